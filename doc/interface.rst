@@ -1,0 +1,527 @@
+.. ---------------------------------------------------------------
+.. interface.rst  Ports, formats, registers and timing rules
+.. ---------------------------------------------------------------
+
+===================
+ers_slice interface
+===================
+
+1 Design
+========
+
+ers_slice is the link-retry egress shaper of one 400G switch port. In every
+cycle of core_clk it can grant one of the queue manager's queues on its west
+edge. The queue manager answers each grant with a 512-bit flit and a 64-bit
+descriptor. The flit receives a link header carrying its sequence number and
+leaves to the port MAC on the east edge. Each flit is also kept in a
+1,024-entry replay buffer until the far end of the link acknowledges it on
+the ack port at the north edge. A nack resends the buffer from the lost flit
+onward. Configuration and counters are reached over an AHB-Lite slave on
+fab_clk.
+
+The block carries one flit per cycle, 409.6 Gb/s at 800 MHz. The number of
+queues is the parameter NUM_QUEUES (16 by default, 8 to 24 legal), written NQ
+below. A cycle is a core_clk cycle unless a fab_clk cycle is named.
+
+2 Ports
+=======
+
+The ports are listed below in the order of the module header. Every port is
+synchronous to the clock in the third column and is sampled at its rising
+edge. Every output except scan_out is driven directly from a flop.
+
+==============  ===  ======  =====  =================================================
+Port            Dir  Width   Clock  Description
+==============  ===  ======  =====  =================================================
+core_clk        in   1              core clock, 1.25 ns
+core_rst_n      in   1              core reset, active low, asynchronous pin
+fab_clk         in   1              fabric clock, 2.5 ns, asynchronous to core_clk
+fab_rst_n       in   1              fabric reset, active low, asynchronous pin
+qm_hoq_count    in   2 x NQ  core   head-of-queue count, queue q at bits [2q+1:2q]
+qm_deq_valid    out  1       core   dequeue grant
+qm_deq_queue    out  5       core   granted queue, meaningful with qm_deq_valid
+qm_flit_valid   in   1       core   flit offered
+qm_flit_ready   out  1       core   flit taken when both are high
+qm_flit_data    in   512     core   flit
+qm_flit_desc    in   64      core   descriptor (section 3.1)
+mac_flit_valid  out  1       core   flit offered
+mac_flit_ready  in   1       core   flit taken when both are high
+mac_flit_data   out  512     core   flit
+mac_flit_hdr    out  64      core   link header (section 3.2)
+ack_valid       in   1       core   ack word present
+ack_word        in   32      core   ack or nack (section 3.3)
+ahb_hsel        in   1       fab    slave select
+ahb_haddr       in   12      fab    byte address in the 4 KB window
+ahb_htrans      in   2       fab    transfer type
+ahb_hwrite      in   1       fab    write
+ahb_hsize       in   3       fab    transfer size, only 2 (word) is legal
+ahb_hwdata      in   32      fab    write data
+ahb_hready      in   1       fab    bus ready
+ahb_hreadyout   out  1       fab    slave ready
+ahb_hresp       out  1       fab    1 = ERROR
+ahb_hrdata      out  32      fab    read data
+scan_en         in   1              scan shift enable, low in functional operation
+scan_in         in   16             scan chain inputs
+scan_out        out  16             scan chain outputs, low while scan_en is low
+==============  ===  ======  =====  =================================================
+
+3 Formats
+=========
+
+3.1 Descriptor
+--------------
+
+The descriptor on qm_flit_desc has the fields below.
+
+=====  ===========================================
+Bits   Field
+=====  ===========================================
+23:0   packet information, passed to the header
+24     start of packet (sop)
+25     end of packet (eop)
+63:26  reserved, ignored
+=====  ===========================================
+
+3.2 Link header
+---------------
+
+The header on mac_flit_hdr has the fields below.
+
+=====  ===========================================
+Bits   Field
+=====  ===========================================
+15:0   sequence number
+20:16  queue
+21     sop
+22     eop
+23     replay flag, 1 on a replayed flit
+47:24  packet information
+63:48  zero
+=====  ===========================================
+
+A replayed flit carries the data and header with which it was first sent,
+with bit 23 set.
+
+3.3 Ack word
+------------
+
+The word on ack_word has the fields below.
+
+=====  ===========================================
+Bits   Field
+=====  ===========================================
+15:0   sequence number n
+16     1 = nack, 0 = ack
+31:17  reserved, ignored
+=====  ===========================================
+
+4 Queue manager interface
+=========================
+
+4.1 Counts and grants
+---------------------
+
+qm_hoq_count gives, for each queue, the number of flits that no grant has
+claimed yet, saturated at 3. The queue manager drives it from a register that
+it updates at the edge that samples qm_deq_valid. The count of a queue can
+rise at any time and falls only through grants. While the queue manager is in
+reset or cannot yet take grants, it must show zero for every queue.
+
+The design registers the counts at the pins. A grant decided in cycle t
+appears on qm_deq_valid in cycle t+1, and the count that the pick stage sees
+in cycle t+3 is the first to include it. The pick stage therefore subtracts
+its own grants to that queue from the two previous cycles, so a queue whose
+count stays at 3 can be granted in every cycle. No grant is ever made to a
+queue whose count, less those grants, is zero.
+
+qm_deq_valid is high for exactly one cycle per grant, and at most one grant
+is made per cycle. qm_deq_queue is below NQ during a grant and its value
+carries no meaning in other cycles.
+
+4.2 Flits
+---------
+
+The queue manager answers every grant with one flit on qm_flit_valid,
+qm_flit_data and qm_flit_desc, in grant order. The flit must be valid within
+1 to 24 cycles of the grant, counted from the cycle in which qm_deq_valid is
+high to the first cycle in which qm_flit_valid is high with that flit. It is
+held until it is taken. A flit is taken at an edge that samples qm_flit_valid
+and qm_flit_ready both high. qm_flit_valid must be low when no grant is
+waiting for its flit.
+
+qm_flit_ready is low while the core domain is in reset, while no grant is
+waiting for its flit, while a replay runs and while the input register is
+full. It does not depend on qm_flit_valid in the same cycle.
+
+4.3 Credits
+-----------
+
+A grant is outstanding from its cycle on qm_deq_valid until its flit is taken.
+At most 32 grants are outstanding. The design holds 32 credits. A credit is
+spent by a grant and returns a few cycles after the flit is taken. Grants go
+on during a replay while credits last.
+
+With answers within 24 cycles the credits never limit the rate, and the
+design grants one flit per cycle when queues are eligible. The derivation is
+in the Picotee-ERS specification, section 3.3.
+
+5 Link protocol
+===============
+
+5.1 Sequence numbers
+--------------------
+
+Sequence numbers are 16 bits and count modulo 2^16. After a core reset the
+first grant reserves sequence number 0, and every later grant reserves the
+next number. A flit keeps the number of its grant, and new flits leave the
+east port in increasing order. Entry e of the replay buffer holds the flit
+whose sequence number is n, with e = n mod 1024.
+
+Two positions define the link state:
+
+* A, the oldest unacknowledged sequence number, 0 after a core reset;
+* S, one past the newest new flit taken at the east port (mac_flit_valid and
+  mac_flit_ready both high), 0 after a core reset. Replayed flits do not move S.
+
+5.2 Ack words
+-------------
+
+An ack word is present when ack_valid is high at an edge, and every such word
+is taken. There is no flow control on the ack port, and one word can arrive in
+every cycle. A word is in range when (n - A) mod 2^16 < (S - A) mod 2^16.
+
+* An ack of n acknowledges every flit up to and including n, and A becomes n+1.
+* A nack of n reports flit n lost and acknowledges every flit before it. A
+  becomes n and a replay starts from n (section 6.2).
+* A word out of range changes nothing and is counted in PROTO_ERRORS. This
+  includes a stale ack of an acknowledged flit, an ack of a flit not yet sent
+  and any word while nothing is outstanding (S = A).
+
+Words are judged in the order of their arrival, and a word sees the effect of
+every earlier word, including one in the previous cycle. For a word sampled
+at edge m, S counts every new flit taken at the east port at edges up to m-2.
+Whether a flit taken at edge m-1, m or m+1 is counted is not specified, since
+a far end cannot acknowledge a flit that soon.
+
+5.3 Release and round-trip time
+-------------------------------
+
+Acknowledged entries are released in sequence order, at up to two per cycle,
+starting a few cycles after the word. A release lowers the in-flight count of
+the entry's queue and raises the free-entry count. Until an entry is released
+it counts against the window of its queue.
+
+Each entry stores the cycle of its grant as a 16-bit timestamp. When the
+entry named by an in-range ack is released, the design takes a round-trip
+sample as the release cycle minus the timestamp, modulo 2^16. No sample is
+taken for a nack, or for an entry that has been read for a replay. The
+estimate srtt is kept in 16.3 fixed point, as the integer R = 8 x srtt, and
+follows each sample s as below, rounding away from zero so that a steady
+sample is reached exactly.
+
+* d = 8s - R
+* R becomes R + ceil(d / 8) when d > 0, and R - ceil(-d / 8) when d < 0.
+* R is never below 8 (1.0).
+
+The exact cycle of a release depends on how many entries the ack frees, so a
+testbench should compare SRTT with a tolerance rather than cycle by cycle.
+
+6 MAC interface
+===============
+
+6.1 Normal operation
+--------------------
+
+The east port offers one flit at a time on mac_flit_valid, mac_flit_data and
+mac_flit_hdr. Once offered, a flit and its header are held unchanged until an
+edge samples mac_flit_ready high. The only exception is a core reset, which
+withdraws an offered flit. mac_flit_ready may change in any cycle and is not
+needed in advance. With mac_flit_ready held high the port can send a flit in
+every cycle. The values of mac_flit_data and mac_flit_hdr are not specified
+while mac_flit_valid is low.
+
+6.2 Replay
+----------
+
+A valid nack of n freezes the path of new flits. New flits that are already in
+the output stage still leave first, with the replay flag clear. The replay
+then sends every entry from n up to the newest new flit that left before the
+first replayed flit, one per cycle while mac_flit_ready is high, with the
+replay flag set. After the last replayed flit the new flits resume with the
+next sequence number, so the far end sees an unbroken sequence after the
+replayed entries.
+
+An ack during a replay moves the replay past the entries it acknowledges. A
+nack during a replay restarts it from its own sequence number. In both cases
+the reads already issued still go out. At most 8 replayed flits can appear
+after the word that made them unnecessary, and every flit that appears is
+correct. The replay ends early when an ack acknowledges its last entry.
+
+7 Shaping and arbitration
+=========================
+
+7.1 Token bucket
+----------------
+
+Each queue has a token bucket in 8.16 fixed point that starts at 0 after a core
+reset. It is updated in every cycle, whether or not the queue is enabled or
+has flits.
+
+* bucket becomes min(burst, bucket - (grant ? 1.0 : 0) + rate)
+* rate is Q_RATE, where any value above 1.0 acts as 1.0
+* burst is Q_BURST in whole flits, where 0 acts as 1
+
+A change of rate or burst applies from the cycle after the register is
+written and does not clear the bucket.
+
+7.2 Window limit
+----------------
+
+The window limit of queue q bounds its in-flight count, the number of its
+grants whose entries are not yet released.
+
+    limit(q) = min(free + inflight(q), max(1, ceil(rate(q) x srtt)))
+
+free is the number of replay-buffer entries that no unreleased grant holds,
+1,024 after a core reset. The product rate(q) x srtt is formed outside the
+pick stage for one queue per cycle, so a change of rate or srtt reaches the
+window limit within 32 cycles. The product is never truncated, and a product
+above 1,024 leaves the limit at free + inflight(q).
+
+7.3 Pick
+--------
+
+A queue is eligible in a cycle when all of these hold:
+
+* Q_ENABLE is set;
+* bucket >= 1.0;
+* inflight(q) < limit(q);
+* free > 0 and a credit is left;
+* its count less its grants of the two previous cycles is above zero;
+* the core domain is not in reset.
+
+A round-robin arbiter grants one eligible queue per cycle, searching from the
+queue after the last one granted. After a core reset the search starts at
+queue 0. In the cycle of the grant the token bucket is charged, the in-flight
+count, the outstanding total and the credits change, and the sequence number
+is reserved.
+
+8 Latency
+=========
+
+Both latencies are counted in core cycles without contention. The rising edges
+of core_clk are numbered, and the cycle that follows edge k is cycle k. The
+limits below are the specification's.
+
+=================  ================================================  =======  =====
+Latency            From, to                                          Planned  Limit
+=================  ================================================  =======  =====
+Forward            flit taken at the west port at edge m, to the     3        6
+                   first cycle m + L in which it is valid at the
+                   east port
+Replay             nack sampled at edge m, to the first cycle m + L  7        8
+                   in which the first replayed flit is valid at the
+                   east port
+=================  ================================================  =======  =====
+
+The replay latency is measured with mac_flit_ready high and the output stage
+empty when the nack arrives. A monitor that samples at the rising edge and
+first sees mac_flit_valid with the flit at edge m' computes L = m' - 1 - m.
+
+9 AHB-Lite slave
+================
+
+9.1 Transfers
+-------------
+
+The slave takes a transfer when an edge samples ahb_hsel, ahb_hready and
+ahb_htrans[1] all high (NONSEQ or SEQ). IDLE and BUSY transfers get a
+zero-wait OKAY response. Every taken transfer crosses into the core domain,
+so ahb_hreadyout is low from the first cycle of the data phase until the
+answer. The number of wait states is not fixed. At the nominal clock periods
+an access without a reset takes at most 16 wait states. A transfer may follow
+the previous one directly, and it waits for the previous crossing to finish.
+Write data are taken from the first cycle of the data phase.
+
+An OKAY answer is one cycle with ahb_hreadyout high and ahb_hresp low, with
+ahb_hrdata valid for a read. An ERROR answer is the usual two cycles, the first
+with ahb_hreadyout low and ahb_hresp high, the second with both high.
+ahb_hrdata is zero outside an OKAY read answer.
+
+9.2 ERROR rules
+---------------
+
+The following transfers get ERROR and change nothing:
+
+* any size other than a word (ahb_hsize not 2);
+* an address whose bits [1:0] are not zero;
+* an unmapped address, including the queue registers of a queue q >= NQ;
+* any transfer while the core domain is in reset (section 11.3).
+
+A write to a read-only register is ignored and gets OKAY. Reserved bits read
+as zero and ignore writes.
+
+10 Registers
+============
+
+The registers are 32-bit words in a 4 KB window. They live in the core domain
+and keep their values over a fabric reset alone. The reset values below are
+those after a core reset, for NQ = 16 where NQ shows.
+
+=========  ==============  ======  ===========  ===========================================
+Offset     Name            Access  Reset        Bits
+=========  ==============  ======  ===========  ===========================================
+0x000      ID              RO      0x4552_0110  [31:16] 0x4552, [15:8] version 0x01,
+                                                [7:0] NQ
+0x004      SRTT_INIT       RW      0x0000_0040  [15:0] starting round-trip time in cycles
+0x008      SRTT            RO      0x0000_0200  [18:0] srtt in 16.3 fixed point
+0x00C      FREE_ENTRIES    RO      0x0000_0400  [10:0] free replay-buffer entries
+0x010      FLITS_SENT      RO      0            new flits taken at the east port
+0x014      FLITS_REPLAYED  RO      0            replayed flits taken at the east port
+0x018      ACKS            RO      0            in-range ack words
+0x01C      NACKS           RO      0            in-range nack words
+0x020      PROTO_ERRORS    RO      0            dropped ack words
+0x100+16q  Q_RATE(q)       RW      0x0001_0000  [16:0] flits per cycle, 16 fraction bits
+0x104+16q  Q_BURST(q)      RW      0x0000_0004  [7:0] bucket depth in flits
+0x108+16q  Q_ENABLE(q)     RW      0            [0] queue may be granted
+0x10C+16q  Q_GRANTS(q)     RO      0            grants to queue q
+=========  ==============  ======  ===========  ===========================================
+
+A write to SRTT_INIT also loads the estimator with the written value as a
+whole number of cycles, and a value of 0 loads 1.0. The estimator starts from
+the reset value of SRTT_INIT after a core reset. Q_RATE and Q_BURST read back
+as written, and the acting values of section 7.1 are applied inside. FREE_ENTRIES
+shows the free count that the pick stage uses.
+
+The counters are 32 bits wide and wrap at 2^32. Each counts its event within 8
+cycles of the edge that makes it. Ack words dropped during a core reset are not
+counted.
+
+11 Resets
+=========
+
+11.1 Timing of the reset pins
+-----------------------------
+
+core_rst_n and fab_rst_n are asynchronous, active low, and each reaches only a
+synchronizer in its own domain. Every flop resets synchronously. A reset must
+be held low for at least 4 cycles of its own clock. Let f be the first edge of
+the domain's clock that samples the pin low and r the first that samples it
+high. The domain is in reset from edge f + D to edge r + D - 1, and edge r + D
+is the first at which its ports act normally. D is 3 for the core domain and
+2 for the fabric domain.
+
+11.2 Core reset
+---------------
+
+core_rst_n is the reset of the port. The queue manager's logic for this port
+and the far end of the link must be reset with it, because after it no grant
+is outstanding and the design sends sequence number 0 next. While the core
+domain is in reset:
+
+* qm_deq_valid, qm_flit_ready and mac_flit_valid are low, and an offered flit
+  is withdrawn;
+* ack words are dropped and not counted;
+* every AHB transfer gets ERROR.
+
+A core reset leaves every register and counter at its reset value, the buffer empty
+(A = S = 0, free = 1,024), the credits at 32 and every token bucket at 0.
+Replay-buffer contents are not cleared and are never read before they are
+written again.
+
+11.3 Core reset seen from the fabric
+------------------------------------
+
+The fabric side learns of a core reset through a synchronizer, so its view
+lags the pin. The rules below hold for every AHB transfer, with times counted
+in fab_clk edges.
+
+* A transfer taken 8 or more edges after core_rst_n falls and before it rises
+  gets ERROR.
+* A transfer taken 8 or more edges after core_rst_n rises is answered normally.
+* A transfer taken at other times, or in progress when core_rst_n falls, may
+  get either answer.
+
+Whatever the answer, a write answered OKAY has been performed and a write
+answered ERROR has changed no register. A core reset that follows returns
+every register to its reset value in either case. A request that is still
+pending when the core leaves reset is answered ERROR and never performed late.
+
+11.4 Fabric reset
+-----------------
+
+A fabric reset alone leaves the core domain running with its register values
+and traffic. While the fabric domain is in reset, ahb_hreadyout is high,
+ahb_hresp low and ahb_hrdata zero, and transfers are ignored. The fabric must
+start no transfer to the slave during that time, and its first transfer may be
+taken at edge r + 2. That transfer is answered normally, after extra wait
+states if the crossing is still settling from before the reset.
+
+An access that a fabric reset interrupts is performed once or not at all, and
+which of the two is not specified. No other register changes, and the access
+is never performed twice.
+
+12 Where requests meet
+======================
+
+The table gives the outcome wherever two requests can meet on one resource in
+the same cycle or in neighbouring cycles. "Free" means that either order is
+correct and a testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Grant and release on one queue's in-flight count in one cycle
+     - Both apply: the count becomes count + 1 - released. The same holds for
+       the free-entry count and for a credit spent and returned together.
+   * - AHB write to a queue's rate, burst or enable in the cycle in which the
+       pick stage grants and charges that queue
+     - The pick and the bucket update of that cycle use the old value, and the
+       charge is kept. The new value applies from the next cycle.
+   * - Counter read in the cycle in which the counter counts
+     - Free: the read returns the value before or after the increment. No
+       increment is lost.
+   * - SRTT_INIT write in the cycle of a round-trip sample
+     - The load wins and the sample is dropped.
+   * - Replay read and release read on one metadata bank
+     - The replay read wins and the release read waits one cycle.
+   * - Two ack words in consecutive cycles
+     - The second is judged against A as the first left it.
+   * - Ack word and a transfer at the east port in nearby cycles
+     - Free for transfers at edges m-1 to m+1 of a word at edge m (section 5.2).
+   * - Nack while the output stage holds new flits
+     - Those flits leave first and are included in the replay.
+   * - Ack during a replay
+     - The replay moves past the acknowledged entries. Reads already issued
+       still go out.
+   * - Nack during a replay
+     - The replay restarts from the new sequence number. Reads already issued
+       still go out.
+   * - Ack of the entry a replay is about to read
+     - Free: the entry is either not read, or read and sent. A read already
+       issued always goes out. At most 8 such flits follow the ack.
+   * - Q_ENABLE cleared while the queue has outstanding grants
+     - Outstanding grants are answered and sent. Only new grants stop.
+   * - Core reset alone
+     - Section 11.2. The queue manager and far end are reset with it. AHB
+       transfers get ERROR.
+   * - Core reset during an AHB access
+     - Either answer, with the write performed exactly when OKAY is returned
+       (section 11.3).
+   * - Fabric reset alone
+     - The core runs on with its registers. An access in flight is performed
+       once or not at all, never twice.
+   * - Ack word in the first cycle after a core reset
+     - A word sampled at edge r + 3 is taken and judged with A = S = 0, so any
+       word is out of range until a flit has been sent.
+   * - Flit offered in the first cycle after a core reset
+     - Not taken: qm_flit_ready stays low until a grant is waiting for its
+       flit.
+   * - AHB transfer in the first cycle after a core reset
+     - Section 11.3: ERROR or a normal answer, consistent with the register.
+   * - AHB transfer in the first cycle after a fabric reset
+     - A transfer taken at edge r + 2 is answered normally, possibly after
+       extra wait states.
