@@ -188,20 +188,29 @@ Two positions define the link state:
 
 An ack word is present when ack_valid is high at an edge, and every such word
 is taken. There is no flow control on the ack port, and one word can arrive in
-every cycle. A word is in range when (n - A) mod 2^16 < (S - A) mod 2^16.
+every cycle. With d = (n - A) mod 2^16 and w = (S - A) mod 2^16, an ack is in
+range when d < w and a nack when d <= w.
 
 * An ack of n acknowledges every flit up to and including n, and A becomes n+1.
 * A nack of n reports flit n lost and acknowledges every flit before it. A
   becomes n and a replay starts from n (section 6.2).
-* A word out of range changes nothing and is counted in PROTO_ERRORS. This
-  includes a stale ack of an acknowledged flit, an ack of a flit not yet sent
-  and any word while nothing is outstanding (S = A).
+* A nack of S acknowledges every flit sent and replays nothing. The far end
+  sends it when it already holds every flit and then receives a corrupted one.
+* A repeated ack of A-1 changes nothing and is not counted.
+* Any other word out of range changes nothing and is counted in PROTO_ERRORS.
+  This includes an older stale ack, an ack of a flit not yet sent and any ack
+  while nothing is outstanding (S = A).
 
 Words are judged in the order of their arrival, and a word sees the effect of
 every earlier word, including one in the previous cycle. For a word sampled
 at edge m, S counts every new flit taken at the east port at edges up to m-2.
 Whether a flit taken at edge m-1, m or m+1 is counted is not specified, since
 a far end cannot acknowledge a flit that soon.
+
+The design has no retransmission timer. The far end must answer every flit it
+receives, and must repeat its last word when no flit has reached it for longer
+than a round trip, because a lost nack or a lost last ack would otherwise stop
+the link with its window full.
 
 5.3 Release and round-trip time
 -------------------------------
@@ -249,7 +258,8 @@ then sends every entry from n up to the newest new flit that left before the
 first replayed flit, one per cycle while mac_flit_ready is high, with the
 replay flag set. After the last replayed flit the new flits resume with the
 next sequence number, so the far end sees an unbroken sequence after the
-replayed entries.
+replayed entries. A nack of S replays nothing, and new flits go on without a
+pause.
 
 An ack during a replay moves the replay past the entries it acknowledges. A
 nack during a replay restarts it from its own sequence number. In both cases
@@ -380,7 +390,7 @@ Offset     Name            Access  Reset        Bits
 0x014      FLITS_REPLAYED  RO      0            replayed flits taken at the east port
 0x018      ACKS            RO      0            in-range ack words
 0x01C      NACKS           RO      0            in-range nack words
-0x020      PROTO_ERRORS    RO      0            dropped ack words
+0x020      PROTO_ERRORS    RO      0            ack words counted as out of range (section 5.2)
 0x100+16q  Q_RATE(q)       RW      0x0001_0000  [16:0] flits per cycle, 16 fraction bits
 0x104+16q  Q_BURST(q)      RW      0x0000_0004  [7:0] bucket depth in flits
 0x108+16q  Q_ENABLE(q)     RW      0            [0] queue may be granted
@@ -515,8 +525,12 @@ correct and a testbench must accept both.
      - The core runs on with its registers. An access in flight is performed
        once or not at all, never twice.
    * - Ack word in the first cycle after a core reset
-     - A word sampled at edge r + 3 is taken and judged with A = S = 0, so any
-       word is out of range until a flit has been sent.
+     - A word sampled at edge r + 3 is taken and judged with A = S = 0. A nack
+       of 0 is in range and changes nothing, and every other word is out of
+       range until a flit has been sent.
+   * - Nack of S while new flits wait in the output stage
+     - Free for those flits: they leave first and may be sent again as
+       replayed flits.
    * - Flit offered in the first cycle after a core reset
      - Not taken: qm_flit_ready stays low until a grant is waiting for its
        flit.
