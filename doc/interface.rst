@@ -228,8 +228,8 @@ estimate srtt is kept in 16.3 fixed point, as the integer R = 8 x srtt, and
 follows each sample s as below, rounding away from zero so that a steady
 sample is reached exactly.
 
-* d = 8s - R
-* R becomes R + ceil(d / 8) when d > 0, and R - ceil(-d / 8) when d < 0.
+* e = 8s - R
+* R becomes R + ceil(e / 8) when e > 0, and R - ceil(-e / 8) when e < 0.
 * R is never below 8 (1.0).
 
 The exact cycle of a release depends on how many entries the ack frees, so a
