@@ -22,7 +22,7 @@ for each of them. Coordinates are in um from the block's south-west corner.
 The outline is a rectangle with its long axis east-west. The core estimate in
 the Picotee-ERS specification, section 9.1, gives a core of about 355 by
 172 um, and the flow keeps a margin of 2.16 um on every side, so the block is
-about 359 by 176 um. These figures rest on the plan's cell estimate. They are
+about 359 by 176 um. These figures rest on an estimate of the cell area. They are
 replaced after the first synthesis, and the outline is frozen at RTL freeze.
 Until then, pin positions are given as rules rather than coordinates.
 

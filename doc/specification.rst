@@ -123,7 +123,7 @@ integration notes, section 3.
 
 A grant decided in cycle t spends a credit and appears on qm_deq_valid in
 cycle t+1. The queue manager answers within 24 cycles of that, so the flit is
-valid by cycle t+25 and is taken at the next edge. The plan allows four cycles
+valid by cycle t+25 and is taken at the next edge. The design allows four cycles
 from the answer until the credit is back in the pick loop, in cycle t+29. A
 credit is therefore away for at most 29 cycles, and one grant per cycle needs
 29 credits.
@@ -389,7 +389,7 @@ run.
 The outline is a rectangle of about 2:1 with its long axis east-west. Its
 height is set by the port pitch, since 128 slices are stacked. The starting
 utilization is 52%, counted as cells, taps and macros over the core area. The
-cell area below is the plan's estimate of 0.14 um2 for each of 50,000 cells.
+cell area below is an estimate of 0.14 um2 for each of 50,000 cells.
 The first synthesis will replace it, and the derivation is then repeated with
 the same steps. Until then the core area and outline are estimates.
 
@@ -519,7 +519,7 @@ chains invert. scan_out is held low while scan_en is low.
 13 Size
 =======
 
-The table gives the plan's cell estimate at 16 queues. The first synthesis
+The table gives the cell estimate at 16 queues. The first synthesis
 replaces it, and NUM_QUEUES is then set so that the count comes nearest
 50,000.
 
@@ -534,5 +534,5 @@ hold buffers at macro inputs        3,000
 total (estimate)                    51,000
 ==================================  ==========
 
-The hold buffers were not in the plan's first estimate. They follow from the
+The hold buffers were missing from the first estimate. They follow from the
 count of timed macro inputs in section 6.
