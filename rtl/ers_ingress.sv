@@ -1,0 +1,196 @@
+// ---------------------------------------------------------------
+// ers_ingress.sv  West input, grant FIFO and header stage
+// ---------------------------------------------------------------
+
+module ers_ingress
+  import ers_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  input  logic                  qm_flit_valid,
+  output logic                  qm_flit_ready,
+  input  logic [FLIT_BITS-1:0]  qm_flit_data,
+  input  logic [DESC_BITS-1:0]  qm_flit_desc,
+
+  input  logic                  grant_valid,
+  input  logic [QUEUE_BITS-1:0] grant_queue,
+  input  logic [STAMP_BITS-1:0] grant_stamp,
+  output logic                  credit_return,
+
+  input  logic                  advance,
+  input  logic                  freeze,
+
+  output logic                  header_valid,
+  output logic [FLIT_BITS-1:0]  header_data,
+  output logic [META_BITS-1:0]  header_meta,
+  output logic                  meta_write
+);
+
+  localparam int SLOT_BITS  = FLIT_BITS + DESC_BITS;
+  localparam int GRANT_BITS = QUEUE_BITS + STAMP_BITS;
+
+  // ---------------------------------------------------------------
+  // Input slots
+  // ---------------------------------------------------------------
+  // Two slots because qm_flit_ready is registered: a flit can arrive in the
+  // cycle after the header stage stops. A slot is loaded straight from the
+  // pins whenever ready is high and the write pointer names it. That slot is
+  // always empty then, so loading it with no valid flit loses nothing.
+  logic                 ready_q;
+  logic [1:0]           slot_valid_q;
+  logic                 write_slot_q;
+  logic                 read_slot_q;
+  logic [SLOT_BITS-1:0] slot_q [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    ers_station #(
+      .WIDTH (SLOT_BITS)
+    ) u_slot (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (ready_q && (write_slot_q == 1'(s))),
+      .d       ({qm_flit_desc, qm_flit_data}),
+      .q       (slot_q[s])
+    );
+  end
+
+  logic                 accept;
+  logic                 head_valid;
+  logic [SLOT_BITS-1:0] head;
+  logic                 take;
+
+  assign accept     = qm_flit_valid && ready_q;
+  assign head_valid = slot_valid_q[read_slot_q];
+  assign head       = slot_q[read_slot_q];
+  assign take       = advance && head_valid;
+
+  // ---------------------------------------------------------------
+  // Grant FIFO
+  // ---------------------------------------------------------------
+  logic [GRANT_BITS-1:0] grant_fifo_q [CREDITS];
+  logic [4:0]            fifo_write_q;
+  logic [4:0]            fifo_read_q;
+  logic [5:0]            fifo_count_q;
+  logic [GRANT_BITS-1:0] fifo_head;
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      grant_fifo_q[fifo_write_q] <= {grant_stamp, grant_queue};
+    end
+  end
+
+  assign fifo_head = grant_fifo_q[fifo_read_q];
+
+  // ---------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------
+  // waiting_q counts grants whose flit has not been accepted yet. Ready is
+  // raised only for such a grant and only when a slot will be free even if
+  // the header stage takes nothing in the next cycle.
+  logic [5:0] waiting_q;
+  logic [5:0] waiting_next;
+  logic [1:0] slots_next;
+
+  assign waiting_next = waiting_q + 6'(grant_valid) - 6'(accept);
+  assign slots_next   = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) + 2'(accept) - 2'(take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q      <= 1'b0;
+      slot_valid_q <= 2'b00;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= 1'b0;
+      waiting_q    <= '0;
+      fifo_write_q <= '0;
+      fifo_read_q  <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      ready_q   <= !freeze && (waiting_next != '0) && (slots_next <= 2'd1);
+      waiting_q <= waiting_next;
+      if (ready_q) begin
+        slot_valid_q[write_slot_q] <= qm_flit_valid;
+      end
+      if (accept) begin
+        write_slot_q <= !write_slot_q;
+      end
+      if (take) begin
+        slot_valid_q[read_slot_q] <= 1'b0;
+        read_slot_q               <= !read_slot_q;
+        fifo_read_q               <= fifo_read_q + 5'd1;
+      end
+      if (grant_valid) begin
+        fifo_write_q <= fifo_write_q + 5'd1;
+      end
+      fifo_count_q <= fifo_count_q + 6'(grant_valid) - 6'(take);
+    end
+  end
+
+  assign qm_flit_ready = ready_q;
+
+  // ---------------------------------------------------------------
+  // Header stage
+  // ---------------------------------------------------------------
+  logic [SEQ_BITS-1:0]  seq_q;
+  logic                 header_valid_q;
+  logic                 meta_write_q;
+  logic [META_BITS-1:0] meta;
+
+  always_comb begin
+    meta                             = '0;
+    meta[F_SEQ +: SEQ_BITS]          = seq_q;
+    meta[F_QUEUE +: QUEUE_BITS]      = fifo_head[QUEUE_BITS-1:0];
+    meta[F_SOP]                      = head[FLIT_BITS + 24];
+    meta[F_EOP]                      = head[FLIT_BITS + 25];
+    meta[F_INFO +: 24]               = head[FLIT_BITS +: 24];
+    meta[F_STAMP +: STAMP_BITS]      = fifo_head[GRANT_BITS-1:QUEUE_BITS];
+  end
+
+  ers_station #(
+    .WIDTH (FLIT_BITS + META_BITS)
+  ) u_header (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (take),
+    .d       ({meta, head[FLIT_BITS-1:0]}),
+    .q       ({header_meta, header_data})
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_q          <= '0;
+      header_valid_q <= 1'b0;
+      meta_write_q   <= 1'b0;
+    end else begin
+      meta_write_q <= take;
+      if (advance) begin
+        header_valid_q <= head_valid;
+      end
+      if (take) begin
+        seq_q <= seq_q + SEQ_BITS'(1);
+      end
+    end
+  end
+
+  assign header_valid  = header_valid_q;
+  assign meta_write    = meta_write_q;
+  assign credit_return = meta_write_q;
+
+  // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(accept && slot_valid_q[write_slot_q]))
+        else $error("ers_ingress: flit accepted into a full slot");
+      assert (!take || fifo_count_q != '0)
+        else $error("ers_ingress: flit without a grant");
+      assert (fifo_count_q <= 6'(CREDITS))
+        else $error("ers_ingress: grant FIFO overflow");
+      assert (!accept || waiting_q != '0)
+        else $error("ers_ingress: flit accepted with no grant waiting");
+    end
+  end
+
+endmodule
