@@ -49,7 +49,7 @@ module ers_replay
   // A nack loads the pointer and takes the newest flit that entered the
   // output stage as the end. The new path stops in the same cycle, so that
   // end can no longer move. A nack whose number is not behind the end gives
-  // an empty replay. An ack moves the pointer only forward and never past
+  // an empty replay and does not stop the new path. An ack moves the pointer only forward and never past
   // the end. Each case forms its own next pointer and end test in parallel.
   logic                nack;
   logic                ack_moves;
@@ -97,7 +97,7 @@ module ers_replay
   logic                  pipe_busy;
 
   assign issue            = enable && running;
-  assign frozen           = freeze_q || nack;
+  assign frozen           = freeze_q || (nack && (entered != word_seq));
   assign stage_valid_next = enable ? {stage_valid_q[STAGES-2:0], issue} : stage_valid_q;
   assign pipe_busy        = (stage_valid_next != '0);
 
