@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl  Clock skew and insertion delay by corner
+# -----------------------------------------------------------------------------
+
+source flow/scripts/corners.tcl
+
+read_db $::env(DB)
+stage_settings
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+  read_spef -corner ss $::env(SPEF)
+  read_spef -corner ff $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Resets and scan ports are left out. The resets reach only synchronizers,
+# and scan_en reaches every register.
+set skipped {core_rst_n fab_rst_n scan_en scan_in* scan_out*}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  set skip 0
+  foreach pattern $skipped { if {[string match $pattern [get_name $port]]} { set skip 1 } }
+  if {!$skip} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} { lappend outputs $port }
+}
+
+# One path to each register that a port reaches, and one from each register
+# that reaches a port.
+set port_registers [dict create]
+foreach {side ports} [list -from $inputs -to $outputs] {
+  foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [expr {$side eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { dict set port_registers [get_name $cell] 1 }
+  }
+}
+puts "port registers: [dict size $port_registers]"
+
+# -----------------------------------------------------------------------------
+# Arrivals
+# -----------------------------------------------------------------------------
+
+# Latencies as sign-off measures them, midway between early and late.
+source /opt/signoff/sdc.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+
+proc summary {values} {
+  set count [llength $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  list $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean
+}
+
+puts [format "%-9s %-6s %-10s %7s %9s %9s %9s %9s %11s" \
+  clock corner sinks count min_ps max_ps mean_ps skew_ps worst_dev_ps]
+dict for {clock pins} $latencies {
+  set period [expr {[get_property [get_clocks $clock] period]}]
+  foreach corner {ss ff} {
+    set all {}
+    set at_ports {}
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} continue
+      set value [expr {[dict get $corners $corner] * 1e12}]
+      lappend all $value
+      set inst [get_name [get_cells -of_objects [get_pins $pin]]]
+      if {[dict exists $port_registers $inst]} { lappend at_ports $value }
+    }
+    foreach {group values} [list all $all ports $at_ports] {
+      if {[llength $values] == 0} continue
+      lassign [summary $values] count low high mean
+      set deviation [expr {max($high - $mean, $mean - $low)}]
+      puts [format "%-9s %-6s %-10s %7d %9.1f %9.1f %9.1f %9.1f %11.1f" \
+        $clock $corner $group $count $low $high $mean [expr {$high - $low}] $deviation]
+      if {$group eq "ports"} {
+        set limit [expr {max(0.05 * $period, 30.0)}]
+        if {$deviation > $limit} {
+          puts [format "  port registers of %s at %s lie %.1f ps from their mean, beyond %.1f" \
+            $clock $corner $deviation $limit]
+        }
+      }
+    }
+  }
+}
