@@ -1,0 +1,136 @@
+# -----------------------------------------------------------------------------
+# backend.mk  Scan, clock tree, routing, GDS and sign-off
+# -----------------------------------------------------------------------------
+
+BACKEND_THREADS ?= 6
+BACKEND_DIR     ?= $(BUILD)/backend
+FLOW_DIR        ?= $(BUILD)/flow
+PLACED_DB       ?= $(FLOW_DIR)/3_place.odb
+SYNTH_NETLIST   ?= $(FLOW_DIR)/1_synth.v
+FLOORPLAN_DB    ?= $(FLOW_DIR)/2_floorplan.odb
+FLOW_SDC        ?= flow/sdc/ers_slice.func.sdc
+SIGNOFF_OUT     ?= $(BUILD)/signoff_backend
+
+SCAN_DB         := $(BACKEND_DIR)/4_1_scan.odb
+SCAN_NETLIST    := $(BACKEND_DIR)/ers_slice_scan.v
+SCAN_CHAINS     := $(BACKEND_DIR)/scan_chains.txt
+CTS_DB          := $(BACKEND_DIR)/4_2_cts.odb
+ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
+FINAL_DB        := $(BACKEND_DIR)/6_final.odb
+FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
+FINAL_GDS       := $(BACKEND_DIR)/6_final.gds
+
+SDC_FILES       := flow/settings.tcl flow/sdc/ers_slice.common.sdc $(FLOW_SDC)
+STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES)
+
+export BACKEND_THREADS BACKEND_DIR FLOW_SDC PLACED_DB SCAN_DB SCAN_NETLIST SYNTH_NETLIST \
+       SCAN_CHAINS CTS_DB ROUTE_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes. Each stamp holds the
+# inputs' checksums and is rewritten only when one of them differs, so a
+# fresh checkout or a touched file with the same content rebuilds nothing.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+$(BACKEND_DIR)/scan.stamp: flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(PLACED_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/cts.stamp: flow/scripts/cts.tcl $(STAGE_COMMON) $(SCAN_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/route.stamp: flow/scripts/route.tcl $(STAGE_COMMON) $(CTS_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/gds.stamp: flow/scripts/gds.tcl flow/scripts/def2gds.py flow/settings.tcl $(FINAL_DB) FORCE
+	$(content_stamp)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+OPENROAD = openroad -exit -no_init -threads $(BACKEND_THREADS)
+
+# Runs one stage script with its log beside the checkpoint.
+define run_stage
+	@mkdir -p $(BACKEND_DIR)
+	set -o pipefail; $(OPENROAD) $(1) 2>&1 | tee $(BACKEND_DIR)/$(2).log > /dev/null
+endef
+
+$(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAINS) &: $(BACKEND_DIR)/scan.stamp
+	$(call run_stage,flow/scripts/scan_stitch.tcl,4_1_scan)
+
+$(CTS_DB): $(BACKEND_DIR)/cts.stamp
+	$(call run_stage,flow/scripts/cts.tcl,4_2_cts)
+
+$(ROUTE_DB): $(BACKEND_DIR)/route.stamp
+	$(call run_stage,flow/scripts/route.tcl,5_route)
+
+$(FINAL_DB) $(FINAL_NETLIST) &: $(BACKEND_DIR)/finish.stamp
+	$(call run_stage,flow/scripts/finish.tcl,6_finish)
+
+$(FINAL_GDS): $(BACKEND_DIR)/gds.stamp
+	$(call run_stage,flow/scripts/gds.tcl,6_gds)
+
+scan:   $(SCAN_DB)
+cts:    $(CTS_DB)
+route:  $(ROUTE_DB)
+finish: $(FINAL_DB)
+gds:    $(FINAL_GDS)
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# Each check runs even when an earlier one failed, so the summary names
+# every failure.
+OWN_CHECKS = \
+  "scan_shift_sim scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
+  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
+  "xcheck scripts/xcheck --netlist $(SYNTH_NETLIST) --work $(BACKEND_DIR)/xcheck" \
+  "utilization scripts/utilization $(FLOORPLAN_DB) 52 1" \
+  "utilization_final scripts/utilization $(FINAL_DB)" \
+  "vt_share scripts/vt_share $(FINAL_NETLIST)" \
+  "clock_report $(OPENROAD) scripts/clock_report.tcl"
+
+own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST)
+	@rm -f $(BACKEND_DIR)/own_checks.failed
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    name=$${check%% *}; command=$${check#* }; \
+	    echo "=== $$name"; \
+	    if DB=$(FINAL_DB) $$command > $(BACKEND_DIR)/$$name.log 2>&1; then \
+	        passed=$$((passed + 1)); tail -3 $(BACKEND_DIR)/$$name.log; \
+	    else \
+	        failed=$$((failed + 1)); echo "$$name" >> $(BACKEND_DIR)/own_checks.failed; \
+	        tail -15 $(BACKEND_DIR)/$$name.log; \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every own check must fail on its bad input.
+check-cases: $(SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
+	tests/cases/run_cases $(BACKEND_DIR)/cases
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The whole run, both modes and every corner, then the project's own checks.
+signoff: $(FINAL_GDS) $(FINAL_DB)
+	@status=0; \
+	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-full: signoff
+
+.PHONY: FORCE scan cts route finish gds own-checks check-cases signoff signoff-full
