@@ -110,7 +110,6 @@ module ers_regs #(
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_event         <= 1'b0;
-      grant_queue         <= 5'd0;
       flit_sent_event     <= 1'b0;
       flit_replayed_event <= 1'b0;
       ack_event           <= 1'b0;
@@ -118,7 +117,6 @@ module ers_regs #(
       proto_error_event   <= 1'b0;
     end else begin
       grant_event         <= ev_grant;
-      grant_queue         <= ev_grant_queue;
       flit_sent_event     <= ev_flit_sent;
       flit_replayed_event <= ev_flit_replayed;
       ack_event           <= ev_ack;
@@ -126,6 +124,9 @@ module ers_regs #(
       proto_error_event   <= ev_proto_error;
     end
   end
+
+  always_ff @(posedge clk)
+    grant_queue <= ev_grant_queue;
 
   // ---------------------------------------------------------------
   // Link registers and counters
