@@ -1,0 +1,18 @@
+# -----------------------------------------------------------------------------
+# ers_slice.toml  Sign-off configuration of ers_slice
+# -----------------------------------------------------------------------------
+
+include = "signoff/ers_slice.limits.toml"
+design  = "design.json"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of this register file has single-port pins.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
