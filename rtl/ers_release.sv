@@ -89,6 +89,11 @@ module ers_release
   // ---------------------------------------------------------------
   // Freed entries
   // ---------------------------------------------------------------
+  // The sample is counted to the cycle in which the pick loop first sees the
+  // entry free, RELEASE_LAG cycles after its metadata is read out, so that
+  // a window of srtt entries keeps a queue at its rate.
+  localparam int RELEASE_LAG = 3;
+
   logic [1:0]            freed_q;
   logic [QUEUE_BITS-1:0] freed_queue_q [2];
   logic                  sample_valid_q;
@@ -98,7 +103,7 @@ module ers_release
   for (genvar k = 0; k < 2; k++) begin : g_port
     assign target_hit[k] = read_q[k] && target_valid_q &&
                            (read_seq_q + SEQ_BITS'(k) == target_q);
-    assign age[k]        = cycle_count - meta_data[k][F_STAMP +: STAMP_BITS];
+    assign age[k]        = cycle_count + STAMP_BITS'(RELEASE_LAG) - meta_data[k][F_STAMP +: STAMP_BITS];
   end
 
   always_ff @(posedge clk) begin
