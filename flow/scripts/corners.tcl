@@ -23,6 +23,8 @@ foreach lib [concat $fast_libs $macro_libs] {
 proc stage_settings {} {
   global dont_use_cells platform_dir signal_layers clock_layers
   set_dont_use $dont_use_cells
+  # Delay cells are freed for hold repair, where one replaces several buffers.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

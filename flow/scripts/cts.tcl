@@ -54,10 +54,10 @@ proc pin_center {iterm} {
   list $x $y
 }
 
-# Leaf nets below a root net, through tree buffers and not through clock
-# gates, each with the places of its register clock pins.
-proc leaf_nets {root} {
-  set leaves {}
+# Nets below a root net, through tree buffers and not through clock gates,
+# each with the places of its register and clock-gate clock pins.
+proc register_nets {root} {
+  set found {}
   set nets [list $root]
   while {[llength $nets] > 0} {
     set next {}
@@ -73,39 +73,66 @@ proc leaf_nets {root} {
               lappend next [$output getNet]
             }
           }
-        } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        } elseif {[regexp {^(SDFH|DFF|ICG)} $master]} {
           lappend sinks [pin_center $iterm]
         }
       }
-      if {[llength $sinks] > 0} { lappend leaves $net $sinks }
+      if {[llength $sinks] > 0} { lappend found $net $sinks }
     }
     set nets $next
   }
-  return $leaves
+  return $found
 }
 
-set leaves_of [dict create]
+# Each macro takes a buffer of its own at its clock pin, fed from above the
+# leaf whose registers or clock gates lie nearest. The buffer keeps the extra
+# load off the leaf and matches the leaf buffer's delay.
+set nets_of [dict create]
+set pins_of [dict create]
 foreach {iterm root} $macro_clocks {
-  if {![dict exists $leaves_of $root]} {
-    dict set leaves_of $root [leaf_nets $root]
+  dict lappend pins_of [[$iterm getInst] getName] $iterm
+  dict set root_of [[$iterm getInst] getName] $root
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {macro iterms} $pins_of {
+  set root [dict get $root_of $macro]
+  if {![dict exists $nets_of $root]} {
+    dict set nets_of $root [register_nets $root]
   }
-  lassign [pin_center $iterm] pin_x pin_y
+  lassign [pin_center [lindex $iterms 0]] pin_x pin_y
   set best_net $root
   set best_distance inf
-  foreach {leaf sinks} [dict get $leaves_of $root] {
+  foreach {net sinks} [dict get $nets_of $root] {
     foreach sink $sinks {
       lassign $sink x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
-        set best_net $leaf
+        set best_net $net
       }
     }
   }
-  $iterm connect $best_net
-  puts [format "%-48s %-32s %7.1f um" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-    [$best_net getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # One level up, so the macro's own buffer takes the place of the leaf's.
+  set driver [$best_net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} { set best_net [$input getNet] }
+    }
+  }
+  set load_pins {}
+  foreach iterm $iterms {
+    $iterm connect $best_net
+    lappend load_pins [get_pins $macro/[[$iterm getMTerm] getName]]
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_[lindex $vt_flavours 0] \
+    -net [get_nets [$best_net getName]] -load_pins $load_pins \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  puts [format "%-56s %-32s %7.1f um" $macro [$best_net getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -128,7 +155,7 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

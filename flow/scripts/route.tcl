@@ -38,7 +38,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
