@@ -9,22 +9,24 @@ PLACED_DB       ?= $(FLOW_DIR)/3_place.odb
 SYNTH_NETLIST   ?= $(FLOW_DIR)/1_synth.v
 FLOORPLAN_DB    ?= $(FLOW_DIR)/2_floorplan.odb
 FLOW_SDC        ?= flow/sdc/ers_slice.func.sdc
+SHIFT_SDC       ?= flow/sdc/ers_slice.shift.sdc
 SIGNOFF_OUT     ?= $(BUILD)/signoff_backend
 
 SCAN_DB         := $(BACKEND_DIR)/4_1_scan.odb
 SCAN_NETLIST    := $(BACKEND_DIR)/ers_slice_scan.v
 SCAN_CHAINS     := $(BACKEND_DIR)/scan_chains.txt
 CTS_DB          := $(BACKEND_DIR)/4_2_cts.odb
+SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 FINAL_DB        := $(BACKEND_DIR)/6_final.odb
 FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
 FINAL_GDS       := $(BACKEND_DIR)/6_final.gds
 
 SDC_FILES       := flow/settings.tcl flow/sdc/ers_slice.common.sdc $(FLOW_SDC)
-STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES)
+STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES) $(SHIFT_SDC)
 
-export BACKEND_THREADS BACKEND_DIR FLOW_SDC PLACED_DB SCAN_DB SCAN_NETLIST SYNTH_NETLIST \
-       SCAN_CHAINS CTS_DB ROUTE_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
+export BACKEND_THREADS BACKEND_DIR FLOW_SDC SHIFT_SDC PLACED_DB SCAN_DB SCAN_NETLIST \
+       SYNTH_NETLIST SCAN_CHAINS CTS_DB SHIFT_DB ROUTE_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -45,7 +47,9 @@ $(BACKEND_DIR)/scan.stamp: flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(PLACED
 	$(content_stamp)
 $(BACKEND_DIR)/cts.stamp: flow/scripts/cts.tcl $(STAGE_COMMON) $(SCAN_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/route.stamp: flow/scripts/route.tcl $(STAGE_COMMON) $(CTS_DB) FORCE
+$(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/route.stamp: flow/scripts/route.tcl $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
 	$(content_stamp)
@@ -70,6 +74,9 @@ $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAINS) &: $(BACKEND_DIR)/scan.stamp
 $(CTS_DB): $(BACKEND_DIR)/cts.stamp
 	$(call run_stage,flow/scripts/cts.tcl,4_2_cts)
 
+$(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
+	$(call run_stage,flow/scripts/shift_hold.tcl,4_3_shift_hold)
+
 $(ROUTE_DB): $(BACKEND_DIR)/route.stamp
 	$(call run_stage,flow/scripts/route.tcl,5_route)
 
@@ -80,7 +87,7 @@ $(FINAL_GDS): $(BACKEND_DIR)/gds.stamp
 	$(call run_stage,flow/scripts/gds.tcl,6_gds)
 
 scan:   $(SCAN_DB)
-cts:    $(CTS_DB)
+cts:    $(SHIFT_DB)
 route:  $(ROUTE_DB)
 finish: $(FINAL_DB)
 gds:    $(FINAL_GDS)

@@ -6,7 +6,9 @@ source [file dirname [info script]]/corners.tcl
 
 read_db $::env(PLACED_DB)
 stage_settings
-read_constraints $::env(FLOW_SDC)
+# Shift constraints leave scan_en free, so its tree to every SE pin is
+# buffered here. Functional mode holds it constant and would skip it.
+read_constraints $::env(SHIFT_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,33 @@
+# -----------------------------------------------------------------------------
+# shift_hold.tcl  Hold repair in scan shift mode
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/corners.tcl
+
+read_db $::env(CTS_DB)
+stage_settings
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# In shift both clock pins run in phase, so the AHB crossings, the lockup
+# latches and scan_en to every SE pin get hold checks that functional mode
+# never makes. Functional hold is already met, and setup at 10 ns is not
+# at risk, so only hold is repaired here.
+report_worst_slack -min
+report_tns -min
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+foreach name {ss ff} {
+  puts "scene $name"
+  report_checks -path_delay min -scenes $name -group_path_count 1 -format end
+  report_checks -path_delay max -scenes $name -group_path_count 1 -format end
+}
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(SHIFT_DB)
