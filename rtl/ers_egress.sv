@@ -81,6 +81,9 @@ module ers_egress
   // ---------------------------------------------------------------
   // Occupancy and sequence counts
   // ---------------------------------------------------------------
+  // sent_q counts from the registered transfer pulse, a cycle late, so that
+  // mac_flit_ready does not run into its carry chain. The range check allows
+  // for that lag.
   logic                out_replayed;
   logic [SEQ_BITS-1:0] sent_q;
   logic [SEQ_BITS-1:0] entered_q;
@@ -102,7 +105,7 @@ module ers_egress
       out_valid_q     <= full_q || (out_valid_q && !pop) || arrive;
       flit_sent_q     <= pop && !out_replayed;
       flit_replayed_q <= pop && out_replayed;
-      if (pop && !out_replayed) begin
+      if (flit_sent_q) begin
         sent_q <= sent_q + SEQ_BITS'(1);
       end
       if (arrive && !replay_valid) begin
