@@ -27,6 +27,43 @@ global_route \
   -congestion_report_file $out/congestion.rpt \
   -verbose
 
+# -----------------------------------------------------------------------------
+# M6 over the replay-buffer wall
+# -----------------------------------------------------------------------------
+
+# M6 is the one horizontal signal layer over the SRAMs. Each M6 guide that
+# overlaps the wall takes one track across its span, so a sweep along x
+# gives the demand at every column against the tracks left after the
+# adjustment.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set wall_top 0
+set wall_bottom inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  set wall_top [expr {max($wall_top, [$box yMax] / double($dbu))}]
+  set wall_bottom [expr {min($wall_bottom, [$box yMin] / double($dbu))}]
+}
+set events {}
+set guides [open $out/route.guide]
+while {[gets $guides line] >= 0} {
+  if {[llength $line] != 5 || [lindex $line 4] ne "M6"} continue
+  lassign $line x1 y1 x2 y2
+  if {$y2 / double($dbu) <= $wall_bottom || $y1 / double($dbu) >= $wall_top} continue
+  lappend events [list $x1 1] [list $x2 -1]
+}
+close $guides
+set demand 0
+set peak 0
+foreach event [lsort -integer -index 0 [lsort -integer -index 1 $events]] {
+  incr demand [lindex $event 1]
+  set peak [expr {max($peak, $demand)}]
+}
+set tracks [expr {int(($wall_top - $wall_bottom) / 0.064 * 0.75)}]
+puts [format "M6 over the wall (y %.1f to %.1f um): peak demand %d of %d tracks" \
+  $wall_bottom $wall_top $peak $tracks]
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
