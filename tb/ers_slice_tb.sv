@@ -65,6 +65,7 @@ module ers_slice_tb;
   // ---------------------------------------------------------------------------
 
   real   period_ns = 1.25;
+  real   nominal_period_ns;
   string test      = "workload";
   string step      = "reset";
   int unsigned watchdog = 20000;
@@ -103,6 +104,7 @@ module ers_slice_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    nominal_period_ns = period_ns;
     void'($value$plusargs("test=%s", test));
   end
 
@@ -439,6 +441,41 @@ module ers_slice_tb;
     end
   endtask
 
+  // With acks held and srtt known, each queue takes exactly its window, so
+  // an in-flight count that a release left wrong shows here
+  task automatic audit_windows(int queues);
+    int unsigned earlier [MAX_QUEUES];
+    localparam int WINDOW = 12;
+    step = "window audit";
+    stop_traffic();
+    `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 4000, "quiet link before the audit")
+    wait_core(ENTRIES / 2);
+    u_far.hold = 1;
+    set_srtt(WINDOW);
+    for (int q = 0; q < queues; q++) begin
+      set_rate(q, 17'h1_0000);
+      set_backlog(q, ENDLESS);
+      u_sb.window_cap[q] = WINDOW;
+      earlier[q] = u_sb.grants[q];
+    end
+    wait_core(WINDOW_SETTLE);
+    for (int q = 0; q < queues; q++)
+      set_enable(q, 1'b1);
+    wait_core(100);
+    for (int q = 0; q < queues; q++)
+      if (u_sb.grants[q] - earlier[q] != WINDOW)
+        fail($sformatf("queue %0d took %0d grants at a window of %0d",
+                       q, u_sb.grants[q] - earlier[q], WINDOW));
+    for (int q = 0; q < queues; q++) begin
+      set_enable(q, 1'b0);
+      u_sb.window_cap[q] = 0;
+    end
+    u_far.hold = 0;
+    `WAIT_UNTIL(link_idle(), 400, "audit flits acknowledged")
+    wait_core(RELEASE_SETTLE);
+    set_srtt(64);
+  endtask
+
   function automatic real gbps(int unsigned flits, int unsigned cycles);
     return 512.0 * flits / (cycles * period_ns);
   endfunction
@@ -542,6 +579,7 @@ module ers_slice_tb;
     logic [15:0] target;
     logic [15:0] nacked;
     int unsigned replayed;
+    int          loaded_outstanding;
     step = "configure";
     u_far.ack_delay   = 24;
     u_far.repeat_idle = 200;
@@ -594,6 +632,7 @@ module ers_slice_tb;
     u_far.send_nack(nacked);
     `WAIT_UNTIL(u_sb.link.flits_replayed >= replayed + 100, 200, "100 replayed flits")
     `WAIT_UNTIL(!u_sb.link.owed, 200, "replay end")
+    loaded_outstanding = u_qm.max_outstanding;
     if (u_sb.run_length < 100 || u_sb.run_seq != nacked)
       fail($sformatf("loaded replay from %0d ran %0d flits from %0d in a row",
                      nacked, u_sb.run_length, u_sb.run_seq));
@@ -641,8 +680,16 @@ module ers_slice_tb;
       fail($sformatf("only %0d flits were lost under load", u_far.losses - 3));
     u_far.lose_every = 0;
 
+    audit_windows(8);
     drain(2000);
     check_counters();
+
+    // Credits return a few cycles after the take, so a long replay under
+    // load ends up with every credit spent
+    step = "credits during a replay";
+    if (loaded_outstanding != CREDITS)
+      fail($sformatf("at most %0d grants outstanding during a loaded replay, %0d credits exist",
+                     loaded_outstanding, CREDITS));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -737,6 +784,25 @@ module ers_slice_tb;
     u_far.send_ack(u_sb.link.next_new - 1);
     settle_block();
 
+    // Each delay puts the release walk at another distance behind the replay
+    // reads, so that both meet on one metadata bank in neighbouring cycles
+    for (int trial = 0; trial < 24; trial++) begin
+      int delay;
+      delay = 16 + trial % 8;
+      step  = $sformatf("acks %0d cycles behind a replay, one per %0d flits",
+                        delay, 1 + trial / 8);
+      u_far.ack_delay = delay;
+      u_far.ack_every = 1 + trial / 8;
+      send_block(90);
+      first = u_sb.link.next_new - 80;
+      u_far.send_nack(first);
+      u_far.hold = 0;
+      `WAIT_UNTIL(!u_sb.link.owed, 300, "replay end")
+      `WAIT_UNTIL(link_idle(), 300, "block acknowledged")
+    end
+    u_far.ack_delay = 16;
+    u_far.ack_every = 1;
+
     step = "traffic after the replays";
     for (int q = 0; q < 4; q++)
       set_backlog(q, ENDLESS);
@@ -744,6 +810,7 @@ module ers_slice_tb;
     wait_core(600);
     u_far.lose_every = 0;
 
+    audit_windows(4);
     drain(1500);
     check_counters();
   endtask
@@ -1001,6 +1068,32 @@ module ers_slice_tb;
     for (int q = 0; q < 4; q++)
       set_enable(q, 1'b0);
 
+    // Every queue below the line rate, so each bucket bit counts
+    step = "every queue shaped";
+    for (int q = 0; q < num_queues; q++) begin
+      set_rate(q, 17'h0C00 + 17'(q * 'h2D));
+      set_burst(q, 8'd2);
+      set_backlog(q, ENDLESS);
+    end
+    for (int q = 0; q < num_queues; q++)
+      set_enable(q, 1'b1);
+    wait_core(300);
+    for (int q = 0; q < num_queues; q++)
+      earlier[q] = u_sb.grants[q];
+    wait_core(SHAPER_WINDOW);
+    for (int q = 0; q < num_queues; q++) begin
+      int taken;
+      taken    = u_sb.grants[q] - earlier[q];
+      expected = int'((longint'(queue_rate[q]) * SHAPER_WINDOW) >> 16);
+      if (taken > expected + 4 || taken < expected - 6)
+        fail($sformatf("queue %0d at rate 0x%05h took %0d grants in %0d cycles, %0d expected",
+                       q, queue_rate[q], taken, SHAPER_WINDOW, expected));
+    end
+    stop_traffic();
+    `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 600, "shaped queues acknowledged")
+    for (int q = 0; q < num_queues; q++)
+      set_enable(q, 1'b0);
+
     // Round robin from the queue after the last one granted
     step = "round robin";
     for (int i = 0; i < 4; i++) begin
@@ -1109,6 +1202,7 @@ module ers_slice_tb;
       fail($sformatf("only %0d flits were lost under backpressure", u_far.losses));
 
     u_mac.pattern = READY_ALWAYS;
+    audit_windows(4);
     drain(1500);
     check_counters();
   endtask
@@ -1147,6 +1241,8 @@ module ers_slice_tb;
     `WAIT_UNTIL(u_sb.link.nacks == 1, 1200, "nack")
     wait_core(300);
 
+    u_far.ack_delay = 40;
+    audit_windows(num_queues);
     drain(4000);
     check_counters();
   endtask
@@ -1417,6 +1513,42 @@ module ers_slice_tb;
                      data, u_sb.srtt_low, u_sb.srtt_high));
     note($sformatf("SRTT 0x%05h within 0x%05h..0x%05h", data, u_sb.srtt_low, u_sb.srtt_high));
 
+    // The sample is the named entry's own round trip. A nack, an entry read
+    // for a replay and a repeated ack give none.
+    step = "srtt samples";
+    wait_core(RELEASE_SETTLE);
+    u_far.hold = 1;
+    set_srtt(10);
+    u_sb.track_srtt = 1;
+    add_backlog(0, 1);
+    wait_core(100);
+    add_backlog(0, 9);
+    `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0
+                && u_sb.link.outstanding() == 10, 300, "ten flits held")
+    wait_core(50);
+    u_far.hold = 0;
+    `WAIT_UNTIL(link_idle(), 300, "ten flits acknowledged")
+    wait_core(RELEASE_SETTLE);
+    u_sb.track_srtt = 0;
+    reg_read(REG_SRTT, data);
+    if (data + SRTT_ONE < u_sb.srtt_low || data > u_sb.srtt_high + SRTT_ONE)
+      fail($sformatf("SRTT reads 0x%05h after one sample, the bench bounds it to 0x%05h..0x%05h",
+                     data, u_sb.srtt_low, u_sb.srtt_high));
+    u_far.hold = 1;
+    add_backlog(0, 6);
+    `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0
+                && u_sb.link.outstanding() == 6, 300, "six flits held")
+    wait_core(12);
+    u_far.send_nack(u_sb.link.next_new - 3);
+    `WAIT_UNTIL(!u_sb.link.owed, 100, "replay end")
+    wait_core(12);
+    u_far.hold = 0;
+    `WAIT_UNTIL(link_idle(), 300, "replayed flits acknowledged")
+    wait_core(RELEASE_SETTLE);
+    u_far.send_word(ack_of(u_sb.link.oldest - 1));
+    wait_core(RELEASE_SETTLE);
+    reg_expect(REG_SRTT, data, "SRTT after a nack, acks of replayed entries and a repeated ack");
+
     drain(300);
     check_counters();
   endtask
@@ -1435,6 +1567,18 @@ module ers_slice_tb;
       set_backlog(q, ENDLESS);
       set_enable(q, 1'b1);
     end
+  endtask
+
+  // Returns after fab edge r, so that the next access is taken at r+2
+  task automatic wait_fabric_reset_end();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge fab_clk);
+      waited++;
+      if (waited > 20)
+        fail("no end of fabric reset");
+    end while (!(fab_seen && !fab_low && fab_edge == fab_rise + 1));
   endtask
 
   task automatic write_near_reset(input logic [11:0] address, input logic [31:0] value,
@@ -1533,7 +1677,7 @@ module ers_slice_tb;
         fab_rst_n = 1'b1;
       end
     join
-    `WAIT_UNTIL(fab_seen && !fab_low && fab_edge == fab_rise + 1, 20, "end of fabric reset")
+    wait_fabric_reset_end();
     @(posedge fab_clk);
     reg_read(reg_burst(6), data);
     if (data != 4 && data != 9)
@@ -1542,7 +1686,81 @@ module ers_slice_tb;
     reg_expect(reg_rate(6), 32'h1_0000, "Q_RATE(6) after fabric reset");
     reg_expect(reg_enable(2), 1, "Q_ENABLE(2) after fabric reset");
     reg_write(reg_burst(6), 32'd4);
+
+    // The interrupted write lands once or not at all, and the next access is
+    // performed on its own, wherever the reset cut the handshake
+    for (int cut = 0; cut < 14; cut++) begin
+      logic [31:0] before_cut;
+      step = $sformatf("fabric reset %0d edges into a write", cut);
+      reg_read(reg_burst(6), before_cut);
+      fork
+        u_ahb.access(1'b1, reg_burst(6), 3'd2, 32'(20 + cut), data, error, abandoned);
+        begin
+          repeat (cut + 1) @(posedge fab_clk);
+          #(0.7);
+          fab_rst_n = 1'b0;
+          #(4 * FAB_PERIOD_NS + 0.2);
+          fab_rst_n = 1'b1;
+        end
+      join
+      wait_fabric_reset_end();
+      @(posedge fab_clk);
+      write_near_reset(reg_burst(7), 32'(60 + cut), error);
+      if (error)
+        fail("first write after a fabric reset got ERROR");
+      reg_expect(reg_burst(7), 32'(60 + cut), "Q_BURST(7) written right after a fabric reset");
+      reg_read(reg_burst(6), data);
+      if (data != before_cut && data != 20 + cut)
+        fail($sformatf("Q_BURST(6) reads %0d after a write of %0d cut by a fabric reset",
+                       data, 20 + cut));
+    end
+    reg_write(reg_burst(6), 32'd4);
+    reg_write(reg_burst(7), 32'd4);
     wait_core(300);
+    stop_traffic();
+    `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 800, "quiet link before slowing the core")
+
+    // With a slow core the acknowledge of a cut write can arrive after the
+    // fabric has left its reset. The switch is made at a core edge, which
+    // keeps core edges apart from fab edges.
+    @(posedge core_clk);
+    period_ns = 5 * nominal_period_ns;
+    for (int trial = 0; trial < 48; trial++) begin
+      logic [31:0] before_cut;
+      int          cut;
+      int          later;
+      cut   = trial / 12;
+      later = trial % 12;
+      step  = $sformatf("fabric reset %0d edges into a write, next access %0d edges late, slow core",
+                        cut, later);
+      reg_read(reg_burst(6), before_cut);
+      fork
+        u_ahb.access(1'b1, reg_burst(6), 3'd2, 32'(40 + trial), data, error, abandoned);
+        begin
+          repeat (cut + 1) @(posedge fab_clk);
+          #(0.7);
+          fab_rst_n = 1'b0;
+          #(4 * FAB_PERIOD_NS + 0.2);
+          fab_rst_n = 1'b1;
+        end
+      join
+      wait_fabric_reset_end();
+      repeat (later + 1) @(posedge fab_clk);
+      write_near_reset(reg_burst(7), 32'(100 + trial), error);
+      if (error)
+        fail("first write after a fabric reset got ERROR");
+      reg_expect(reg_burst(7), 32'(100 + trial), "Q_BURST(7) written after a fabric reset");
+      reg_read(reg_burst(6), data);
+      if (data != before_cut && data != 40 + trial)
+        fail($sformatf("Q_BURST(6) reads %0d after a write of %0d cut by a fabric reset",
+                       data, 40 + trial));
+    end
+    @(posedge core_clk);
+    period_ns = nominal_period_ns;
+    reg_write(reg_burst(6), 32'd4);
+    reg_write(reg_burst(7), 32'd4);
+    restart_traffic();
+    wait_core(100);
     stop_traffic();
     `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 800, "quiet link before counters")
     check_counters();
@@ -1552,12 +1770,14 @@ module ers_slice_tb;
     restart_traffic();
     wait_core(200);
     fork
-      core_reset(20 * FAB_PERIOD_NS);
+      core_reset(80 * FAB_PERIOD_NS);
       begin
         repeat (10) @(posedge fab_clk);
         u_ahb.access(1'b1, reg_burst(6), 3'd2, 32'd66, data, error, abandoned);
         if (!error)
           fail("write well inside a core reset was answered OKAY");
+        if (core_rst_n)
+          fail("write well inside a core reset was answered only after the reset");
       end
     join
     repeat (9) @(posedge fab_clk);
