@@ -124,12 +124,9 @@ module ers_egress
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(full_q && !out_valid_q))
-        else $error("ers_egress: skid entry held behind an empty output");
-      assert (!(replay_valid && new_valid))
-        else $error("ers_egress: new and replayed flit offered together");
-      assert (!(arrive && !replay_valid && new_header[F_SEQ +: SEQ_BITS] != entered_q))
-        else $error("ers_egress: new flit out of sequence");
+      skid_behind_output: assert (!(full_q && !out_valid_q));
+      merge_one_source: assert (!(replay_valid && new_valid));
+      new_flits_in_order: assert (!(arrive && !replay_valid && new_header[F_SEQ +: SEQ_BITS] != entered_q));
     end
   end
 

@@ -182,14 +182,10 @@ module ers_ingress
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(accept && slot_valid_q[write_slot_q]))
-        else $error("ers_ingress: flit accepted into a full slot");
-      assert (!take || fifo_count_q != '0)
-        else $error("ers_ingress: flit without a grant");
-      assert (fifo_count_q <= 6'(CREDITS))
-        else $error("ers_ingress: grant FIFO overflow");
-      assert (!accept || waiting_q != '0)
-        else $error("ers_ingress: flit accepted with no grant waiting");
+      accept_into_free_slot: assert (!(accept && slot_valid_q[write_slot_q]));
+      take_has_grant: assert (!take || fifo_count_q != '0);
+      fifo_within_credits: assert (fifo_count_q <= 6'(CREDITS));
+      accept_has_grant: assert (!accept || waiting_q != '0);
     end
   end
 

@@ -89,10 +89,8 @@ module ers_meta_store
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ((replay_hit & (release_hit[0] | release_hit[1])) == '0)
-        else $error("ers_meta_store: release read on the replay bank");
-      assert ((release_hit[0] & release_hit[1]) == '0)
-        else $error("ers_meta_store: two release reads on one bank");
+      replay_bank_exclusive: assert ((replay_hit & (release_hit[0] | release_hit[1])) == '0);
+      release_banks_distinct: assert ((release_hit[0] & release_hit[1]) == '0);
     end
   end
 

@@ -176,14 +176,10 @@ module ers_pick
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ((grant & (grant - 1'b1)) == '0)
-        else $error("ers_pick: more than one grant");
-      assert (!grant_any || (free_q != '0 && credits_q != '0))
-        else $error("ers_pick: grant without a free entry or credit");
-      assert (free_q <= LIMIT_BITS'(ENTRIES) && credits_q <= 6'(CREDITS))
-        else $error("ers_pick: free entries or credits above their maximum");
-      assert (free_ok_q == (free_q != '0) && credit_ok_q == (credits_q != '0))
-        else $error("ers_pick: nonzero flags out of step");
+      single_grant: assert ((grant & (grant - 1'b1)) == '0);
+      grant_has_entry_and_credit: assert (!grant_any || (free_q != '0 && credits_q != '0));
+      counts_within_limits: assert (free_q <= LIMIT_BITS'(ENTRIES) && credits_q <= 6'(CREDITS));
+      flags_match_counts: assert (free_ok_q == (free_q != '0) && credit_ok_q == (credits_q != '0));
     end
   end
 

@@ -145,12 +145,9 @@ module ers_queue
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!grant || request)
-        else $error("ers_queue: grant without request");
-      assert (inflight_q >= LIMIT_BITS'(release_q))
-        else $error("ers_queue: release below zero in flight");
-      assert (inflight_q <= LIMIT_BITS'(ENTRIES))
-        else $error("ers_queue: more in flight than entries");
+      grant_needs_request: assert (!grant || request);
+      release_within_in_flight: assert (inflight_q >= LIMIT_BITS'(release_q));
+      in_flight_within_entries: assert (inflight_q <= LIMIT_BITS'(ENTRIES));
     end
   end
 

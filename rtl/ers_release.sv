@@ -142,12 +142,9 @@ module ers_release
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!read_q[0] || meta_data[0][F_SEQ +: SEQ_BITS] == read_seq_q)
-        else $error("ers_release: metadata of another flit");
-      assert (!read_q[1] || meta_data[1][F_SEQ +: SEQ_BITS] == read_seq_q + SEQ_BITS'(1))
-        else $error("ers_release: metadata of another flit");
-      assert ((acked - release_at_q) <= SEQ_BITS'(ENTRIES))
-        else $error("ers_release: more than a buffer of entries to free");
+      first_metadata_matches: assert (!read_q[0] || meta_data[0][F_SEQ +: SEQ_BITS] == read_seq_q);
+      second_metadata_matches: assert (!read_q[1] || meta_data[1][F_SEQ +: SEQ_BITS] == read_seq_q + SEQ_BITS'(1));
+      release_within_buffer: assert ((acked - release_at_q) <= SEQ_BITS'(ENTRIES));
     end
   end
 

@@ -178,12 +178,9 @@ module ers_replay
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!replaying_q || pointer_q != last_q)
-        else $error("ers_replay: replay running with nothing left");
-      assert (!replaying_q || freeze_q)
-        else $error("ers_replay: replay running without freeze");
-      assert (!(stage_valid_q != '0) || freeze_q)
-        else $error("ers_replay: reads in flight without freeze");
+      replay_has_entries_left: assert (!replaying_q || pointer_q != last_q);
+      replay_holds_freeze: assert (!replaying_q || freeze_q);
+      reads_hold_freeze: assert (!(stage_valid_q != '0) || freeze_q);
     end
   end
 

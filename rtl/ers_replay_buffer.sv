@@ -125,8 +125,7 @@ module ers_replay_buffer
 
       always_ff @(posedge clk) begin
         if (!rst) begin
-          assert (!(write_here && read_here))
-            else $error("ers_replay_buffer: read and write on one bank");
+          bank_read_or_write: assert (!(write_here && read_here));
         end
       end
     end

@@ -425,6 +425,17 @@ module ers_slice
   );
 
   // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+  // An entry is written only after the release engine has passed the flit
+  // that held it before.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst) begin
+      entry_free_when_written: assert (!meta_write || (header_meta[F_SEQ +: SEQ_BITS] - release_at) < SEQ_BITS'(ENTRIES));
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------
   // Chains are stitched after synthesis. Until then scan_out is held low.
