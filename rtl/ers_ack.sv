@@ -42,11 +42,9 @@ module ers_ack
   // ---------------------------------------------------------------
   // Range check
   // ---------------------------------------------------------------
-  // acked_q is the oldest unacknowledged sequence number. An ack is in range
-  // when it lies in [acked_q, sent), a nack also when it equals sent. The far
-  // end repeats its newest ack while idle, so an ack of acked_q - 1 is
-  // dropped without counting it as an error. sent is registered once more
-  // here, because it comes from the east edge.
+  // An ack of acked_q - 1 is the far end's idle repeat and is dropped
+  // without counting it as an error. sent is registered once more here
+  // because it comes from the east edge.
   logic [SEQ_BITS-1:0] sent_q;
   logic [SEQ_BITS-1:0] acked_q;
   logic [SEQ_BITS-1:0] distance;

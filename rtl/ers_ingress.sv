@@ -86,9 +86,8 @@ module ers_ingress
   // ---------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------
-  // waiting_q counts grants whose flit has not been accepted yet. Ready is
-  // raised only for such a grant and only when a slot will be free even if
-  // the header stage takes nothing in the next cycle.
+  // Ready is raised only for a grant still waiting for its flit, and only
+  // when a slot stays free even if the header stage takes nothing.
   logic [5:0] waiting_q;
   logic [5:0] waiting_next;
   logic [1:0] slots_next;

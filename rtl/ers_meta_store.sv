@@ -24,10 +24,9 @@ module ers_meta_store
   // ---------------------------------------------------------------
   // Bank requests
   // ---------------------------------------------------------------
-  // A bank keeps its read data while it is not read, so a replay word stays
-  // at the bank output while the replay path stands. The release engine
-  // keeps off the banks that a replay uses, and a replay read still wins
-  // over a release read that meets it.
+  // A bank holds its read data while it is not read, which keeps a replay
+  // word at its output while the path stands. The release engine keeps off
+  // the replay's banks, and a replay read wins over any release read.
   logic [7:0] replay_hit;
   logic [7:0] release_hit [2];
 

@@ -58,8 +58,6 @@ module ers_pick
   // ---------------------------------------------------------------
   // Shared loop state
   // ---------------------------------------------------------------
-  // free_ok_q and credit_ok_q are the nonzero tests of the counts, kept as
-  // registers so that they enter the arbiter straight from flops.
   logic [LIMIT_BITS-1:0] free_q;
   logic                  free_ok_q;
   logic [5:0]            credits_q;

@@ -59,9 +59,8 @@ module ers_queue
   // ---------------------------------------------------------------
   // Loop state
   // ---------------------------------------------------------------
-  // bucket is 8.16 fixed point. bucket_ok and under_window are kept as
-  // registers beside the values they describe, so that the pick loop starts
-  // from flops and its next values only need the grant as a late select.
+  // bucket_ok and under_window are kept as flops beside their values, so
+  // the loop starts from flops and the grant is only a late select.
   logic [23:0]           bucket_q;
   logic                  bucket_ok_q;
   logic [LIMIT_BITS-1:0] inflight_q;

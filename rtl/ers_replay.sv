@@ -29,9 +29,8 @@ module ers_replay
   // ---------------------------------------------------------------
   // State
   // ---------------------------------------------------------------
-  // The read pipe has one valid bit per stage, from the issue register (0)
-  // through the SRAM output (2) and the read register (3) to the east
-  // station (4). It moves only on enable, in step with the buffer.
+  // Stage 0 is the issue register, 2 the SRAM output, 3 the read register
+  // and 4 the east station.
   localparam int STAGES = 5;
 
   logic                  replaying_q;
@@ -46,11 +45,10 @@ module ers_replay
   // ---------------------------------------------------------------
   // Nack and ack
   // ---------------------------------------------------------------
-  // A nack loads the pointer and takes the newest flit that entered the
-  // output stage as the end. The new path stops in the same cycle, so that
-  // end can no longer move. A nack whose number is not behind the end gives
-  // an empty replay and does not stop the new path. An ack moves the pointer only forward and never past
-  // the end. Each case forms its own next pointer and end test in parallel.
+  // A nack takes the newest flit that entered the output stage as the end,
+  // and the new path stops in the same cycle so that the end cannot move.
+  // A nack of the end itself replays nothing and does not stop the path.
+  // An ack moves the pointer forward, never past the end.
   logic                nack;
   logic                ack_moves;
   logic [SEQ_BITS-1:0] span;

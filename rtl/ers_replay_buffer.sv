@@ -26,10 +26,8 @@ module ers_replay_buffer
     // ---------------------------------------------------------------
     // Read address in the channels
     // ---------------------------------------------------------------
-    // Each slice group keeps its own copy of the read address, so that no
-    // control wire runs between groups. Stage 3 holds the address that the
-    // SRAMs take at the next advance. Stage 4 holds the address that the
-    // SRAM outputs now show.
+    // Each slice group keeps its own copy, so no control wire runs between
+    // groups. The output copy names the row that the SRAM outputs show.
     logic       address_valid_q;
     logic [1:0] address_bank_q;
     logic [7:0] address_row_q;

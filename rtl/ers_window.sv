@@ -64,8 +64,7 @@ module ers_window
   // ---------------------------------------------------------------
   // Multiplier operands
   // ---------------------------------------------------------------
-  // One queue per cycle. The product rate x srtt has 19 fraction bits and is
-  // formed from four 17 x 5 partial products over three register stages.
+  // One queue per cycle, from four 17 x 5 partial products.
   logic [QUEUE_BITS-1:0] index_q;
   logic [RATE_BITS-1:0]  rate_a_q;
   logic [SRTT_BITS-1:0]  srtt_a_q;
