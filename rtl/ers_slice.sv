@@ -5,7 +5,7 @@
 module ers_slice
   import ers_pkg::*;
 #(
-  parameter int NUM_QUEUES = 16
+  parameter int NUM_QUEUES = 24
 )
 (
   input  logic                    core_clk,
