@@ -7,7 +7,7 @@ source flow/scripts/corners.tcl
 read_db $::env(DB)
 stage_settings
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
+read_constraints [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/sdc/ers_slice.func.sdc"}]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
   read_spef -corner ss $::env(SPEF)
@@ -20,31 +20,8 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 # Port registers
 # -----------------------------------------------------------------------------
 
-# Resets and scan ports are left out. The resets reach only synchronizers,
-# and scan_en reaches every register.
-set skipped {core_rst_n fab_rst_n scan_en scan_in* scan_out*}
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  set skip 0
-  foreach pattern $skipped { if {[string match $pattern [get_name $port]]} { set skip 1 } }
-  if {!$skip} { lappend inputs $port }
-}
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_out* [get_name $port]]} { lappend outputs $port }
-}
-
-# One path to each register that a port reaches, and one from each register
-# that reaches a port.
-set port_registers [dict create]
-foreach {side ports} [list -from $inputs -to $outputs] {
-  foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [expr {$side eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne ""} { dict set port_registers [get_name $cell] 1 }
-  }
-}
+source flow/scripts/port_registers.tcl
+set port_registers [port_registers]
 puts "port registers: [dict size $port_registers]"
 
 # -----------------------------------------------------------------------------

@@ -145,6 +145,49 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Port registers to the mean arrival
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival over all registers, so the
+# registers at the ports must sit near it. An early one gets a buffer on its
+# clock pin, shared with the other early ones of its leaf. Late ones are only
+# counted, since moving a pin up the tree by odb leaves the parasitics
+# estimate inconsistent (EST-0104).
+source [file dirname [info script]]/port_registers.tcl
+set at_ports [port_registers]
+set tolerance 20e-12
+set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
+for {set round 0} {$round < 2} {incr round} {
+  set early [dict create]
+  set late 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins { lappend values [dict get $corners ss] }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {pin corners} $pins {
+      set inst [get_name [get_cells -of_objects $pin]]
+      if {![dict exists $at_ports $inst]} continue
+      set offset [expr {[dict get $corners ss] - $mean}]
+      if {$offset < -$tolerance} {
+        dict lappend early [get_name [get_nets -of_objects $pin]] $pin
+      } elseif {$offset > $tolerance} {
+        incr late
+      }
+    }
+  }
+  set index 0
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets $net] -load_pins $pins \
+      -buffer_name port_clock_buffer_${round}_$index -net_name port_clock_${round}_$index
+    incr index
+  }
+  puts "port balance round $round: [llength [concat {*}[dict values $early]]] early registers on $index buffers, $late late left"
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew
 report_checks -path_delay max -group_path_count 1
 report_worst_slack -max

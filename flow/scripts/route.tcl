@@ -81,6 +81,12 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
 estimate_parasitics -global_routing
+foreach name {ss ff} {
+  puts "scene $name"
+  report_checks -path_delay max -scenes $name -group_path_count 3 -format end
+  report_checks -path_delay min -scenes $name -group_path_count 3 -format end
+}
+report_checks -path_delay min
 report_tns -max
 report_tns -min
 report_worst_slack -max
