@@ -16,3 +16,24 @@ name = "fakeram_256x128"
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
+
+# -----------------------------------------------------------------------------
+# Flow views
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/backend/6_final.odb"
+gds   = "build/backend/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/ers_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/ers_slice.shift.sdc"]
