@@ -1,0 +1,117 @@
+# -----------------------------------------------------------------------------
+# settings.tcl  Flow settings by stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Design and kit
+# =============================================================================
+set design             ers_slice
+set platform_dir       $::env(FLOW_HOME)/platforms/asap7
+set lib_dir            $platform_dir/lib/NLDM
+set lef_dir            $platform_dir/lef
+
+# The first flavour gives the flops and the clock buffers.
+set vt_flavours        {L R SL}
+set vt_names           {L LVT R RVT SL SLVT}
+
+set tech_lef           $lef_dir/asap7_tech_1x_201209.lef
+set macro_masters      {fakeram_256x128 fakeregfile_128x64}
+
+proc flavour_libs {corner} {
+    global lib_dir vt_flavours vt_names
+    set files {}
+    foreach flavour $vt_flavours {
+        set vt [dict get $vt_names $flavour]
+        lappend files \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+set slow_libs          [flavour_libs SS]
+set fast_libs          [flavour_libs FF]
+set macro_libs         [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
+set cell_lefs          [lmap flavour $vt_flavours {string cat $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef}]
+set macro_lefs         [lmap master $macro_masters {string cat $lef_dir/$master.lef}]
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+set synth_period_ps    1250
+
+# Flops without a scan twin stay out, so that every register maps to DFFHQN
+# and can be swapped for SDFH after synthesis.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+    DFFHQx4_* DFFLQx4_* DFFLQNx*_* DFFASRHQNx1_*
+}
+
+set tie_high           {TIEHIx1_ASAP7_75t_L H}
+set tie_low            {TIELOx1_ASAP7_75t_L L}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+set core_utilization   0.52
+set aspect_ratio       2.0
+
+# Core margin inside the die. 2.16 um is a whole number of rows (0.27) and of
+# M4 tracks (0.048), so macros flush with the core sit on their pin tracks.
+set core_margin        2.16
+set site_width         0.054
+set row_height         0.27
+
+# Replay-buffer wall along the south edge
+set wall_macro_width   16.72
+set wall_macro_height  84.0
+set wall_channel_min   8.0
+set wall_gate_width    12.0
+set wall_gate_after    1
+
+# Metadata pairs over the wall's back-to-back junctions
+set meta_macro_width   8.36
+set meta_channel_width 4.0
+
+# Rows this close to a macro are cut
+set macro_row_halo     0.54
+
+# Soft blockage over each wall channel mouth, reaching this far into the
+# channel and above it
+set mouth_depth        10.0
+set mouth_rise         4.0
+
+set tap_cell           TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+# Pin layers: horizontal on the west and east edges, vertical on north and south
+set edge_layers_we     {M4 M6}
+set edge_layers_ns     {M5 M7}
+set north_span         40.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m7_width           0.544
+set m7_pitch           21.6
+set mesh_width         1.6
+set mesh_pitch         21.6
+
+# =============================================================================
+# Placement and routing layers
+# =============================================================================
+set place_density      0.55
+set signal_layers      {M2 M7}
+set clock_layers       {M4 M7}
+set supply_only_layers {M8 M9}
