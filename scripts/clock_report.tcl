@@ -52,16 +52,19 @@ dict for {clock pins} $latencies {
       set inst [get_name [get_cells -of_objects [get_pins $pin]]]
       if {[dict exists $port_registers $inst]} { lappend at_ports $value }
     }
+    # Deviation counts from the mean over all registers, which the port
+    # budgets use.
+    set overall [lindex [summary $all] 3]
     foreach {group values} [list all $all ports $at_ports] {
       if {[llength $values] == 0} continue
       lassign [summary $values] count low high mean
-      set deviation [expr {max($high - $mean, $mean - $low)}]
+      set deviation [expr {max($high - $overall, $overall - $low)}]
       puts [format "%-9s %-6s %-10s %7d %9.1f %9.1f %9.1f %9.1f %11.1f" \
         $clock $corner $group $count $low $high $mean [expr {$high - $low}] $deviation]
       if {$group eq "ports"} {
         set limit [expr {max(0.05 * $period, 30.0)}]
         if {$deviation > $limit} {
-          puts [format "  port registers of %s at %s lie %.1f ps from their mean, beyond %.1f" \
+          puts [format "  port registers of %s at %s lie %.1f ps from the mean, beyond %.1f" \
             $clock $corner $deviation $limit]
         }
       }
