@@ -1,0 +1,31 @@
+# -----------------------------------------------------------------------------
+# ci.mk  Checks that run on every landing
+# -----------------------------------------------------------------------------
+
+CI_LOG   := $(BUILD)/ci
+CI_STEPS := ci-function place flow-early check-floorplan check-floorplan-cases
+
+# Bench and mutants on the RTL, in one sign-off run of their own
+ci-function:
+	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+# Each step runs even when an earlier one failed, so that the summary names
+# every failure. The closing line counts them.
+ci:
+	@mkdir -p $(CI_LOG)
+	@rm -f $(CI_LOG)/passed $(CI_LOG)/failed
+	@for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	        echo "$$step" >> $(CI_LOG)/passed; \
+	    else \
+	        echo "$$step" >> $(CI_LOG)/failed; \
+	    fi; \
+	done; \
+	passed=$$(cat $(CI_LOG)/passed 2>/dev/null | wc -l); \
+	failed=$$(cat $(CI_LOG)/failed 2>/dev/null | wc -l); \
+	if [ $$failed -ne 0 ]; then echo "failed steps:"; cat $(CI_LOG)/failed; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci ci-function
