@@ -109,9 +109,26 @@ check-floorplan-cases: $(PLACED_DB)
 	done; \
 	test $$failed -eq 0
 
+# Each flow check must stop the stage on its bad input with its own message
+FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-0002 \
+             flow_floating_supply:FLW-0003 flow_illegal_macro:FLW-0006
+
+flow-check-cases: $(PLACED_DB)
+	@failed=0; \
+	for entry in $(FLOW_CASES); do \
+	    case=$${entry%%:*}; code=$${entry#*:}; log=$(FLOW_DIR)/$$case.log; \
+	    DB=$(PLACED_DB) $(FLOW_ENV) openroad -no_init -exit tests/cases/$$case.tcl > $$log 2>&1; \
+	    if grep -q "ERROR $$code" $$log; then \
+	        echo "$$case: stopped"; grep -m 1 "ERROR $$code" $$log; \
+	    else \
+	        echo "$$case: not stopped by $$code, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
 flow-early: $(PLACED_DB)
 	signoff run signoff/ers_slice.toml --early $(PLACED_DB) --out $(FLOW_EARLY)
 
-CI_STEPS += place check-floorplan check-floorplan-cases flow-early
+CI_STEPS += place check-floorplan check-floorplan-cases flow-check-cases flow-early
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases flow-early
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases flow-check-cases flow-early

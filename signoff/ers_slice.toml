@@ -37,3 +37,13 @@ sdc  = ["flow/sdc/ers_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/sdc/ers_slice.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Inserted logic
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops at placement and the chains are stitched after it, each scan_out gated by scan_en"

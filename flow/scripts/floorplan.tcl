@@ -136,25 +136,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# =============================================================================
-# Macro legality
-# =============================================================================
-set core [$block getCoreArea]
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        utl::error FLW 12 "[$inst getName] lies outside the core"
-    }
-    foreach other $macros {
-        set fence [$other getBBox]
-        if {$other ne $inst && [$box xMin] < [$fence xMax] && [$fence xMin] < [$box xMax] &&
-            [$box yMin] < [$fence yMax] && [$fence yMin] < [$box yMax]} {
-            utl::error FLW 13 "[$inst getName] overlaps [$other getName]"
-        }
-    }
-}
+check_macros
 
 # =============================================================================
 # Rows, taps and keep-outs

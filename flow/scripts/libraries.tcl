@@ -15,10 +15,10 @@ foreach lib [concat $slow_libs $macro_libs] {
 # scenes, or parasitic estimation fails. A constraint that names nothing
 # stops the stage.
 set modes {func shift}
-proc read_modes {} {
+proc read_modes {{sdc_dir flow/sdc}} {
     global modes slow_libs macro_libs platform_dir
     foreach mode $modes {
-        set sdc flow/sdc/ers_slice.$mode.sdc
+        set sdc $sdc_dir/ers_slice.$mode.sdc
         utl::teeStringBegin
         read_sdc -mode $mode $sdc
         set messages [utl::teeStringEnd]
@@ -54,5 +54,29 @@ proc check_supplies {} {
     }
     if {[llength $floating]} {
         utl::error FLW 3 "[llength $floating] supply pins unconnected, first: [lindex $floating 0]"
+    }
+}
+
+# Every macro fixed, inside the core and clear of the others
+proc check_macros {} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            utl::error FLW 4 "[$inst getName] is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            utl::error FLW 5 "[$inst getName] lies outside the core"
+        }
+        foreach other $macros {
+            set fence [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$fence xMax] && [$fence xMin] < [$box xMax] &&
+                [$box yMin] < [$fence yMax] && [$fence yMin] < [$box yMax]} {
+                utl::error FLW 6 "[$inst getName] overlaps [$other getName]"
+            }
+        }
     }
 }

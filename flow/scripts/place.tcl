@@ -44,6 +44,7 @@ utl::info FLW 41 "$swapped flops swapped to SDFH, $clock_gates clock gates kept"
 
 read_modes
 check_constraints
+check_macros
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
