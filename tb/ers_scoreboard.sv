@@ -87,6 +87,7 @@ module ers_scoreboard #(
   int unsigned ready_cycles;
   int unsigned east_idle_ready;
   int          grant_log [$];
+  int unsigned grant_log_cycle [$];
   int          last_queue;
 
   // replay runs
@@ -133,6 +134,7 @@ module ers_scoreboard #(
     expected.delete();
     words.delete();
     grant_log.delete();
+    grant_log_cycle.delete();
     west_seq   = '0;
     held       = 0;
     east_flits = 0;
@@ -189,6 +191,7 @@ module ers_scoreboard #(
 
   function automatic void clear_grant_log();
     grant_log.delete();
+    grant_log_cycle.delete();
   endfunction
 
   function automatic bit queue_on(int queue);
@@ -279,8 +282,10 @@ module ers_scoreboard #(
     grants[queue]++;
     inflight[queue]++;
     last_queue = queue;
-    if (log_grants)
+    if (log_grants) begin
       grant_log.push_back(queue);
+      grant_log_cycle.push_back(cycle);
+    end
   endfunction
 
   // ---------------------------------------------------------------------------

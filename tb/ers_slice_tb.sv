@@ -66,6 +66,7 @@ module ers_slice_tb;
 
   real   period_ns = 1.25;
   real   nominal_period_ns;
+  bit    trace_registers;
   string test      = "workload";
   string step      = "reset";
   int unsigned watchdog = 20000;
@@ -106,6 +107,7 @@ module ers_slice_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     nominal_period_ns = period_ns;
     void'($value$plusargs("test=%s", test));
+    trace_registers = $test$plusargs("trace_registers");
   end
 
   always #(period_ns / 2.0) core_clk = ~core_clk;
@@ -268,6 +270,8 @@ module ers_slice_tb;
     u_ahb.access(1'b0, address, 3'd2, '0, data, error, abandoned);
     if (error || abandoned)
       fail($sformatf("read of 0x%03h answered %s", address, error ? "ERROR" : "nothing"));
+    if (trace_registers)
+      note($sformatf("read 0x%03h: 0x%08h", address, data));
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -275,6 +279,8 @@ module ers_slice_tb;
     bit          error;
     bit          abandoned;
     u_ahb.access(1'b1, address, 3'd2, data, unused, error, abandoned);
+    if (trace_registers)
+      note($sformatf("write 0x%03h: 0x%08h, %s", address, data, error ? "ERROR" : "OKAY"));
     if (error || abandoned)
       fail($sformatf("write of 0x%03h answered %s", address, error ? "ERROR" : "nothing"));
   endtask
@@ -425,47 +431,45 @@ module ers_slice_tb;
       reg_expect(reg_grants(q), u_sb.grants[q], $sformatf("Q_GRANTS(%0d)", q));
   endtask
 
-  // Rates that add up to 1.25 flits per cycle, lowest on queue 0
-  function automatic logic [16:0] spread_rate(int queue, int queues);
-    longint total;
-    total = 64'h1_4000 * (3 * (queues - 1) + 2 * queue);
-    return 17'(total / (4 * queues * (queues - 1)));
+  // Rates that rise with the queue number and add up to total
+  function automatic logic [16:0] spread_rate(int queue, int queues, longint total);
+    return 17'(total * (3 * (queues - 1) + 2 * queue) / (4 * queues * (queues - 1)));
   endfunction
 
   task automatic open_all_queues(int first, int queues);
     for (int q = first; q < first + queues; q++)
-      set_rate(q, spread_rate(q - first, queues));
+      set_rate(q, spread_rate(q - first, queues, 64'h1_4000));
     for (int q = first; q < first + queues; q++) begin
       set_backlog(q, ENDLESS);
       set_enable(q, 1'b1);
     end
   endtask
 
-  // With acks held and srtt known, each queue takes exactly its window, so
-  // an in-flight count that a release left wrong shows here
+  // With acks held and srtt known, each queue takes exactly its own window,
+  // so an in-flight count or window product that went to the wrong queue shows
   task automatic audit_windows(int queues);
     int unsigned earlier [MAX_QUEUES];
-    localparam int WINDOW = 12;
+    localparam int SRTT = 32;
     step = "window audit";
     stop_traffic();
     `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 4000, "quiet link before the audit")
     wait_core(ENTRIES / 2);
     u_far.hold = 1;
-    set_srtt(WINDOW);
+    set_srtt(SRTT);
     for (int q = 0; q < queues; q++) begin
-      set_rate(q, 17'h1_0000);
+      set_rate(q, 17'(('h1_0000 / SRTT) * (8 + q)));
       set_backlog(q, ENDLESS);
-      u_sb.window_cap[q] = WINDOW;
+      u_sb.window_cap[q] = 8 + q;
       earlier[q] = u_sb.grants[q];
     end
     wait_core(WINDOW_SETTLE);
     for (int q = 0; q < queues; q++)
       set_enable(q, 1'b1);
-    wait_core(100);
+    wait_core(600);
     for (int q = 0; q < queues; q++)
-      if (u_sb.grants[q] - earlier[q] != WINDOW)
+      if (u_sb.grants[q] - earlier[q] != 8 + q)
         fail($sformatf("queue %0d took %0d grants at a window of %0d",
-                       q, u_sb.grants[q] - earlier[q], WINDOW));
+                       q, u_sb.grants[q] - earlier[q], 8 + q));
     for (int q = 0; q < queues; q++) begin
       set_enable(q, 1'b0);
       u_sb.window_cap[q] = 0;
@@ -554,10 +558,8 @@ module ers_slice_tb;
     wait_core(20);
     nacks = 0;
     foreach (sent_back[i]) begin
-      u_far.send_nack(u_sb.link.next_new - sent_back[i]);
+      nack_and_wait(u_sb.link.next_new - sent_back[i], 100);
       nacks++;
-      wait_core(4);
-      `WAIT_UNTIL(!u_sb.link.owed, 100, "replay end")
       wait_core(20);
     end
     if (u_sb.replay_count != nacks || u_sb.forward_count < 12)
@@ -711,6 +713,15 @@ module ers_slice_tb;
     `WAIT_UNTIL(!u_sb.link.owed, 1200, "replay end")
     u_far.hold = 0;
     `WAIT_UNTIL(link_idle(), 600, "block acknowledged")
+  endtask
+
+  // Waits until the design has judged the nack and its replay has ended
+  task automatic nack_and_wait(logic [15:0] seq, int limit);
+    int unsigned nacks;
+    nacks = u_sb.link.nacks;
+    u_far.send_nack(seq);
+    `WAIT_UNTIL(u_sb.link.nacks != nacks, 20, "nack judged")
+    `WAIT_UNTIL(!u_sb.link.owed, limit, "replay end")
   endtask
 
   task automatic wait_replayed(int unsigned count);
@@ -969,6 +980,7 @@ module ers_slice_tb;
     int          low;
     int          position;
     int          last;
+    int          taken;
     localparam int SHAPER_WINDOW = 2048;
 
     // Windows with srtt at 20 cycles and no acks, so no sample moves it
@@ -1071,7 +1083,7 @@ module ers_slice_tb;
     // Every queue below the line rate, so each bucket bit counts
     step = "every queue shaped";
     for (int q = 0; q < num_queues; q++) begin
-      set_rate(q, 17'h0C00 + 17'(q * 'h2D));
+      set_rate(q, spread_rate(q, num_queues, 64'h0_CCCC));
       set_burst(q, 8'd2);
       set_backlog(q, ENDLESS);
     end
@@ -1093,6 +1105,73 @@ module ers_slice_tb;
     `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 600, "shaped queues acknowledged")
     for (int q = 0; q < num_queues; q++)
       set_enable(q, 1'b0);
+
+    // Each queue alone with 1 to 5 flits: grants in consecutive cycles and
+    // never one more than the queue manager holds
+    step = "count edges";
+    for (int q = 0; q < num_queues; q++) begin
+      set_rate(q, 17'h1_0000);
+      set_burst(q, 8'd8);
+    end
+    for (int q = 0; q < num_queues; q++)
+      set_enable(q, 1'b1);
+    for (int q = 0; q < num_queues; q++)
+      for (int flits = 1; flits <= 5; flits++) begin
+        u_sb.clear_grant_log();
+        u_sb.log_grants = 1;
+        add_backlog(q, flits);
+        wait_core(16);
+        u_sb.log_grants = 0;
+        if (u_sb.grant_log.size() != flits)
+          fail($sformatf("queue %0d with %0d flits took %0d grants", q, flits,
+                         u_sb.grant_log.size()));
+        foreach (u_sb.grant_log[i])
+          if (u_sb.grant_log[i] != q || u_sb.grant_log_cycle[i] != u_sb.grant_log_cycle[0] + i)
+            fail($sformatf("queue %0d with %0d flits was not granted in %0d consecutive cycles",
+                           q, flits, flits));
+      end
+    `WAIT_UNTIL(link_idle(), 200, "count-edge flits acknowledged")
+
+    // Each queue alone from a bucket deeper than 64 flits, acks held. Over
+    // 220 cycles from its first grant it takes its burst plus 110 flits.
+    step = "deep buckets";
+    u_far.hold = 1;
+    wait_core(RELEASE_SETTLE);
+    set_srtt(600);
+    for (int q = 0; q < num_queues; q++)
+      set_enable(q, 1'b0);
+    for (int q = 0; q < num_queues; q++) begin
+      set_rate(q, 17'h0_8000);
+      set_burst(q, 8'(72 + q));
+    end
+    wait_core(200);
+    for (int q = 0; q < num_queues; q++) begin
+      set_srtt(600);
+      wait_core(WINDOW_SETTLE);
+      u_sb.clear_grant_log();
+      u_sb.log_grants = 1;
+      set_backlog(q, ENDLESS);
+      set_enable(q, 1'b1);
+      wait_core(260);
+      set_enable(q, 1'b0);
+      u_sb.log_grants = 0;
+      stop_traffic();
+      taken = 0;
+      foreach (u_sb.grant_log_cycle[i])
+        if (u_sb.grant_log_cycle[i] < u_sb.grant_log_cycle[0] + 220)
+          taken++;
+      expected = 72 + q + 110;
+      if (taken < expected - 2 || taken > expected + 2)
+        fail($sformatf("queue %0d with burst %0d took %0d grants in 220 cycles, %0d expected",
+                       q, 72 + q, taken, expected));
+      `WAIT_UNTIL(u_qm.outstanding() == 0 && u_sb.expected.size() == 0, 100, "deep-bucket flits sent")
+      u_far.hold = 0;
+      `WAIT_UNTIL(link_idle(), 300, "deep-bucket flits acknowledged")
+      wait_core(ENTRIES / 4);
+      u_far.hold = 1;
+    end
+    u_far.hold = 0;
+    set_srtt(64);
 
     // Round robin from the queue after the last one granted
     step = "round robin";
@@ -1132,6 +1211,7 @@ module ers_slice_tb;
   task automatic run_full_rate();
     int unsigned first;
     int unsigned granted;
+    int unsigned errors;
     localparam int WINDOW = 65_600;
     step = "configure";
     u_far.ack_delay = 8;
@@ -1142,7 +1222,27 @@ module ers_slice_tb;
     set_burst(0, 8'd2);
     set_backlog(0, ENDLESS);
     set_enable(0, 1'b1);
-    wait_core(200);
+
+    // Words out of range while S passes 32,768, with acks for every second
+    // flit so that each word finds a free cycle on the ack port
+    step = "out-of-range words as S grows";
+    u_far.ack_every = 2;
+    errors = u_sb.link.errors;
+    for (int i = 0; i < 540; i++) begin
+      wait_core(64);
+      case (i % 4)
+        0: u_far.send_word(ack_of(u_sb.link.next_new + 16'(100 + i % 50)));
+        1: u_far.send_word(ack_of(u_sb.link.oldest - 16'(300 + i % 100)));
+        2: u_far.send_word(nack_of(u_sb.link.next_new + 16'(60 + i % 30)));
+        default: u_far.send_word(nack_of(u_sb.link.oldest - 16'(2 + i % 500)));
+      endcase
+    end
+    wait_core(20);
+    if (u_sb.link.errors - errors != 540)
+      fail($sformatf("%0d of 540 out-of-range words counted", u_sb.link.errors - errors));
+    note($sformatf("out-of-range words sent up to sequence %0d", u_sb.link.next_new));
+    u_far.ack_every = 1;
+    wait_core(400);
 
     step = "window";
     first = u_sb.grants[0];
@@ -1193,6 +1293,11 @@ module ers_slice_tb;
     u_far.lose_every  = 180;
     wait_core(2000);
 
+    step = "short replays under stalls";
+    u_mac.low_percent = 50;
+    u_far.lose_every  = 30;
+    wait_core(2000);
+
     step = "long stalls";
     u_mac.pattern    = READY_STALLS;
     u_far.lose_every = 250;
@@ -1213,6 +1318,7 @@ module ers_slice_tb;
 
   task automatic run_oversubscribed();
     int unsigned most;
+    int unsigned replayed;
     step = "configure";
     u_far.ack_delay = 1100;
     u_qm.answer_min = 1;
@@ -1241,7 +1347,30 @@ module ers_slice_tb;
     `WAIT_UNTIL(u_sb.link.nacks == 1, 1200, "nack")
     wait_core(300);
 
+    // A nack of A with all 1,024 entries held replays every one of them
+    step = "replay of the whole buffer";
+    stop_traffic();
+    `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 4000, "quiet link")
+    wait_core(ENTRIES / 2);
     u_far.ack_delay = 40;
+    u_far.hold      = 1;
+    set_srtt(2048);
+    for (int q = 0; q < num_queues; q++)
+      set_backlog(q, ENDLESS);
+    `WAIT_UNTIL(u_sb.link.outstanding() == ENTRIES, 1500, "1,024 flits held")
+    wait_core(12);
+    replayed = u_sb.link.flits_replayed;
+    nack_and_wait(u_sb.link.oldest, 1200);
+    if (u_sb.link.flits_replayed - replayed != ENTRIES || u_sb.run_length != ENTRIES)
+      fail($sformatf("nack of A with 1,024 flits held replayed %0d, %0d in a row",
+                     u_sb.link.flits_replayed - replayed, u_sb.run_length));
+    replayed = u_sb.link.flits_replayed;
+    nack_and_wait(u_sb.link.oldest + 1, 1200);
+    if (u_sb.link.flits_replayed - replayed != ENTRIES - 1)
+      fail($sformatf("nack of A+1 with 1,024 flits held replayed %0d",
+                     u_sb.link.flits_replayed - replayed));
+    u_far.hold = 0;
+
     audit_windows(num_queues);
     drain(4000);
     check_counters();
@@ -1324,6 +1453,19 @@ module ers_slice_tb;
                      low, bench_count(address)));
   endtask
 
+  // Counters are left to check_counters, since words may arrive at once
+  task automatic check_reset_values();
+    reg_expect(REG_ID, {24'h4552_01, 8'(num_queues)}, "ID");
+    reg_expect(REG_SRTT_INIT, 32'd64, "SRTT_INIT at reset");
+    reg_expect(REG_SRTT, 32'h200, "SRTT at reset");
+    reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES at reset");
+    for (int q = 0; q < num_queues; q++) begin
+      reg_expect(reg_rate(q), 32'h1_0000, $sformatf("Q_RATE(%0d) at reset", q));
+      reg_expect(reg_burst(q), 32'd4, $sformatf("Q_BURST(%0d) at reset", q));
+      reg_expect(reg_enable(q), 0, $sformatf("Q_ENABLE(%0d) at reset", q));
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] read_a;
@@ -1333,21 +1475,8 @@ module ers_slice_tb;
     logic [16:0] rate;
 
     step = "reset values";
-    reg_expect(REG_ID, {24'h4552_01, 8'(num_queues)}, "ID");
-    reg_expect(REG_SRTT_INIT, 32'd64, "SRTT_INIT");
-    reg_expect(REG_SRTT, 32'h200, "SRTT");
-    reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES");
-    reg_expect(REG_FLITS_SENT, 0, "FLITS_SENT");
-    reg_expect(REG_FLITS_REPLAYED, 0, "FLITS_REPLAYED");
-    reg_expect(REG_ACKS, 0, "ACKS");
-    reg_expect(REG_NACKS, 0, "NACKS");
-    reg_expect(REG_PROTO_ERRORS, 0, "PROTO_ERRORS");
-    for (int q = 0; q < num_queues; q++) begin
-      reg_expect(reg_rate(q), 32'h1_0000, $sformatf("Q_RATE(%0d)", q));
-      reg_expect(reg_burst(q), 32'd4, $sformatf("Q_BURST(%0d)", q));
-      reg_expect(reg_enable(q), 0, $sformatf("Q_ENABLE(%0d)", q));
-      reg_expect(reg_grants(q), 0, $sformatf("Q_GRANTS(%0d)", q));
-    end
+    check_reset_values();
+    check_counters();
 
     // Raw writes below leave the shaper model at its widest, an upper bound
     step = "read and write";
@@ -1539,8 +1668,7 @@ module ers_slice_tb;
     `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0
                 && u_sb.link.outstanding() == 6, 300, "six flits held")
     wait_core(12);
-    u_far.send_nack(u_sb.link.next_new - 3);
-    `WAIT_UNTIL(!u_sb.link.owed, 100, "replay end")
+    nack_and_wait(u_sb.link.next_new - 3, 100);
     wait_core(12);
     u_far.hold = 0;
     `WAIT_UNTIL(link_idle(), 300, "replayed flits acknowledged")
@@ -1601,7 +1729,13 @@ module ers_slice_tb;
     // R8: core reset alone with grants outstanding
     step = "traffic before core reset";
     restart_traffic();
-    set_rate(5, 17'h0_1234);
+    set_srtt(33);
+    for (int q = 0; q < num_queues; q++) begin
+      set_rate(q, 17'h0_F000 - 17'(q * 'h111));
+      set_burst(q, 8'(5 + q));
+      if (q >= 4)
+        set_enable(q, 1'b1);
+    end
     wait_core(400);
     if (u_qm.outstanding() == 0)
       fail("no grant outstanding before the core reset");
@@ -1632,14 +1766,9 @@ module ers_slice_tb;
     u_qm.stale_offer = 0;
     wait_core(12);
     expect_link(1, 0, 1, 0, "words right after the core reset");
-    reg_expect(REG_FLITS_SENT, 0, "FLITS_SENT after core reset");
-    reg_expect(reg_rate(5), 32'h1_0000, "Q_RATE(5) after core reset");
-    reg_expect(reg_enable(0), 0, "Q_ENABLE(0) after core reset");
-    reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES after core reset");
-    reg_expect(REG_SRTT, 32'h200, "SRTT after core reset");
-    reg_expect(REG_NACKS, 1, "NACKS after a nack of 0 right after reset");
-    reg_expect(REG_PROTO_ERRORS, 1, "PROTO_ERRORS after an ack right after reset");
     reg_write(reg_burst(6), 32'd4);
+    check_reset_values();
+    check_counters();
 
     // First grant after the reset searches from queue 0
     step = "first grant after core reset";
@@ -1801,8 +1930,24 @@ module ers_slice_tb;
       write_near_reset(reg_burst(7), 32'd91, error);
       if (error)
         fail("write 8 fabric cycles after a core reset got ERROR");
+
       reg_expect(reg_burst(7), 32'd91, "Q_BURST(7) written after the core reset");
       reg_write(reg_burst(7), 32'd4);
+      // A read cut the same way answers ERROR with zero data, or the value
+      step = $sformatf("core reset %.1f ns before a read", reset_lead[i]);
+      restart_traffic();
+      wait_core(100);
+      @(posedge fab_clk);
+      fork
+        begin
+          #(FAB_PERIOD_NS - reset_lead[i]);
+          core_reset(4 * period_ns + 0.2);
+        end
+        u_ahb.access(1'b0, REG_ID, 3'd2, '0, data, error, abandoned);
+      join
+      if (!error && data != {24'h4552_01, 8'(num_queues)})
+        fail($sformatf("read of ID near a core reset answered OKAY with 0x%08h", data));
+      repeat (9) @(posedge fab_clk);
     end
 
     // Access in the first fabric cycle after a core reset ends
@@ -1827,7 +1972,8 @@ module ers_slice_tb;
 
   initial begin
     case (test)
-      "full_rate":      watchdog = 80_000;
+      "full_rate":      watchdog = 140_000;
+      "gating":         watchdog = 40_000;
       "oversubscribed": watchdog = 24_000;
       "registers":      watchdog = 30_000;
       "resets":         watchdog = 30_000;
