@@ -5,7 +5,7 @@
 Flow from a fresh clone
 =======================
 
-A fresh clone of main at 76a17e7 ran
+A fresh clone of main at db0eb29 ran
 ``make place check-floorplan check-floorplan-cases flow-check-cases`` with
 ``BUILD`` pointing at an empty folder and ``THREADS=8``, while other jobs kept
 the machine's load near 10. Every target passed, and the placed timing equalled
