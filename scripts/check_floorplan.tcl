@@ -223,20 +223,37 @@ foreach {head data} {qm_flit_desc qm_flit_data mac_flit_hdr mac_flit_data} {
 # =============================================================================
 # Scan chains
 # =============================================================================
-# Chains count once scan_in drives a flop's SI. A plain placement has none.
-set chains 0
-set stitched 0
-foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" || [string match BUF* [[$iterm getInst] getName]]} {
-                incr chains
-                set stitched 1
-                break
+# Chains count once scan_in drives a flop's SI, through port buffers if any.
+# A plain placement has none.
+proc reaches_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return 1
+        }
+        if {$depth < 8 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+                    [reaches_scan_input [$output getNet] [expr {$depth + 1}]]} {
+                    return 1
+                }
             }
         }
     }
+    return 0
 }
+
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" &&
+        [reaches_scan_input [$bterm getNet] 0]} {
+        incr chains
+    }
+}
+set stitched [expr {$chains > 0}]
 if {$stitched && $chains != 16} {
     fault "$chains scan chains, not 16"
 }
