@@ -90,7 +90,6 @@ set tap_distance       25
 # Pin layers: horizontal on the west and east edges, vertical on north and south
 set edge_layers_we     {M4 M6}
 set edge_layers_ns     {M5 M7}
-set north_span         40.0
 
 # =============================================================================
 # Power grid
