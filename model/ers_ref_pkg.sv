@@ -158,6 +158,13 @@ package ers_ref_pkg;
 
   // Follows the east port and the ack port in the order the design sees them.
   // Each update returns an empty string, or the rule that the design broke.
+  //
+  // A replay run covers run_start up to the replay end in order. A word that
+  // moves or restarts the run leaves the reads already issued, which may
+  // still appear, at most LATE_REPLAYS of them after that word and none from
+  // before the oldest abandoned pointer. A restart at an entry whose read was
+  // issued sends that entry twice, so a flit equal to run_start while the
+  // run is shorter than the late allowance is taken as the late read.
   class ers_link_ref;
 
     logic [15:0] oldest;
@@ -168,10 +175,12 @@ package ers_ref_pkg;
     bit          owed;
     bit          armed;
     bit          started;
+    logic [15:0] run_start;
     logic [15:0] run_next;
+    int          run_count;
     int          early_new;
     int          late_left;
-    logic [15:0] late_next;
+    logic [15:0] late_floor;
 
     // counts
     int unsigned acks;
@@ -192,10 +201,12 @@ package ers_ref_pkg;
       owed           = 0;
       armed          = 0;
       started        = 0;
+      run_start      = '0;
       run_next       = '0;
+      run_count      = 0;
       early_new      = 0;
       late_left      = 0;
-      late_next      = '0;
+      late_floor     = '0;
       acks           = 0;
       nacks          = 0;
       repeats        = 0;
@@ -223,12 +234,21 @@ package ers_ref_pkg;
       return message;
     endfunction
 
-    // Older run may still deliver the reads it had issued
-    function void keep_late_reads();
-      if (owed || armed) begin
-        late_next = run_next;
-        late_left = LATE_REPLAYS;
-      end
+    // The run under way gives up its pointer, whose issued reads may follow
+    function void abandon_run();
+      if (!(owed || armed || started))
+        return;
+      if (late_left == 0
+          || seq_distance(run_next, next_new) > seq_distance(late_floor, next_new))
+        late_floor = run_next;
+      late_left = LATE_REPLAYS;
+    endfunction
+
+    function void start_run(logic [15:0] seq);
+      run_start = seq;
+      run_next  = seq;
+      run_count = 0;
+      started   = 0;
     endfunction
 
     function word_kind_t ack_word(ack_word_t word);
@@ -239,8 +259,8 @@ package ers_ref_pkg;
           acks   = acks + 1;
           oldest = word.seq + 1;
           if ((owed || armed) && seq_distance(run_next, next_new) > seq_distance(oldest, next_new)) begin
-            keep_late_reads();
-            run_next = oldest;
+            abandon_run();
+            start_run(oldest);
           end
           if (oldest == next_new) begin
             owed  = 0;
@@ -249,10 +269,9 @@ package ers_ref_pkg;
         end
         WORD_NACK: begin
           nacks = nacks + 1;
-          keep_late_reads();
-          oldest    = word.seq;
-          run_next  = word.seq;
-          started   = 0;
+          abandon_run();
+          oldest = word.seq;
+          start_run(word.seq);
           early_new = 0;
           owed      = (word.seq != next_new);
           armed     = (word.seq == next_new);
@@ -277,7 +296,12 @@ package ers_ref_pkg;
         if (early_new > EARLY_FLITS)
           armed = 0;
       end
-      late_left  = 0;
+
+      // Flits already in the output stage leave ahead of the replay reads
+      if (!((owed || armed) && !started)) begin
+        late_left = 0;
+        started   = 0;
+      end
       next_new   = next_new + 1;
       flits_sent = flits_sent + 1;
       return message;
@@ -288,16 +312,21 @@ package ers_ref_pkg;
       message = "";
       flits_replayed = flits_replayed + 1;
       if ((owed || armed) && seq == run_next) begin
-        late_left = 0;
         started   = 1;
         owed      = 1;
         armed     = 0;
         run_next  = run_next + 1;
+        run_count = run_count + 1;
         if (run_next == next_new)
           owed = 0;
-      end else if (late_left > 0 && seq == late_next) begin
+      end else if (started && seq == run_start && run_count <= late_left) begin
+        late_left = late_left - run_count;
+        run_next  = run_start + 1;
+        run_count = 1;
+        owed      = (run_next != next_new);
+      end else if (late_left > 0
+                   && seq_distance(late_floor, seq) < seq_distance(late_floor, next_new)) begin
         late_left = late_left - 1;
-        late_next = late_next + 1;
       end else if (owed || armed)
         message = $sformatf("replayed flit %0d where %0d was next", seq, run_next);
       else

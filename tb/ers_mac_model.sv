@@ -16,6 +16,7 @@ module ers_mac_model (
   ready_pattern_t pattern = READY_ALWAYS;
   int             low_percent = 30;
   int             stall_max   = 40;
+  bit             script;
 
   int phase;
   int stall_left;
@@ -38,6 +39,7 @@ module ers_mac_model (
           mac_flit_ready <= ($urandom_range(99) >= 10);
         end
       end
+      READY_SCRIPT:       mac_flit_ready <= script;
       default:            mac_flit_ready <= 1'b0;
     endcase
   end

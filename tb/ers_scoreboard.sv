@@ -48,6 +48,7 @@ module ers_scoreboard #(
   bit log_grants  = 0;
   bit track_srtt  = 0;
   int window_cap [MAX_QUEUES];
+  bit trace = 0;
 
   // ---------------------------------------------------------------------------
   // State
@@ -91,8 +92,6 @@ module ers_scoreboard #(
   int          last_queue;
 
   // replay runs
-  int unsigned run_first;
-  int unsigned run_last;
   int unsigned run_length;
   logic [15:0] run_seq;
   int unsigned last_east;
@@ -119,6 +118,7 @@ module ers_scoreboard #(
   int unsigned release_busy;
 
   initial begin
+    trace = $test$plusargs("trace_link");
     for (int q = 0; q < MAX_QUEUES; q++)
       window_cap[q] = 0;
     clear();
@@ -242,6 +242,9 @@ module ers_scoreboard #(
                             next_new_history[(word.sampled - WORD_DELAY) % 8]);
     oldest = link.oldest;
     kind   = link.ack_word(word.word);
+    if (trace)
+      note($sformatf("word %s %0d sampled at %0d, judged %s, A %0d S %0d", word.word.nack ? "nack" : "ack",
+                     word.word.seq, word.sampled, kind.name(), link.oldest, link.next_new));
     if (kind != early_kind)
       fail($sformatf("testbench sent ack word 0x%08h at cycle %0d, whose range depends on flits in flight",
                      word.word, word.sampled));
@@ -316,6 +319,8 @@ module ers_scoreboard #(
 
   function automatic void take_flit(header_t header, logic [511:0] data);
     int unsigned slot;
+    if (trace)
+      note($sformatf("east %0d%s", header.seq, header.replay ? " replayed" : ""));
     slot = entry(header.seq);
     if (!header.replay) begin
       expected_t flit;
@@ -347,11 +352,9 @@ module ers_scoreboard #(
       if (last_east_replay && last_east == cycle - 1)
         run_length++;
       else begin
-        run_first  = cycle;
         run_length = 1;
         run_seq    = header.seq;
       end
-      run_last = cycle;
     end
     last_east        = cycle;
     last_east_replay = header.replay;

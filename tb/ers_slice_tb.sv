@@ -654,6 +654,9 @@ module ers_slice_tb;
     wait_core(40);
     if (u_sb.link.flits_replayed != replayed || u_sb.link.outstanding() != 0)
       fail("nack of S replayed flits or left flits outstanding");
+    reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES after a nack of S");
+    add_backlog(0, 1);
+    `WAIT_UNTIL(u_sb.link.next_new == target + 1, 100, "new flit after a nack of S")
 
     step = "nack of S, output stage full";
     u_mac.pattern = READY_NEVER;
@@ -814,6 +817,58 @@ module ers_slice_tb;
     u_far.ack_delay = 16;
     u_far.ack_every = 1;
 
+    // T3 and T4: a nack while the output stage holds new flits and the MAC
+    // stalls; the new path resumes only after the replay pipe has drained
+    for (int repeats = 0; repeats < 3; repeats++) begin
+      logic [15:0] seq;
+      step = $sformatf("nack during stalls, %0d more nacks behind it", repeats);
+      u_far.hold   = 1;
+      u_mac.script = 1'b0;
+      u_mac.pattern = READY_SCRIPT;
+      seq = u_sb.link.next_new;
+      add_backlog(0, 4);
+      wait_core(40);
+      u_mac.script = 1'b1;
+      wait_core(1);
+      u_mac.script = 1'b0;
+      `WAIT_UNTIL(u_sb.link.next_new == seq + 1, 10, "first flit out")
+      wait_core(4);
+      u_far.send_nack(seq);
+      for (int i = 0; i < repeats; i++)
+        u_far.send_nack(seq);
+      wait_core(1);
+      u_mac.script = 1'b1;
+      wait_core(1);
+      u_mac.script = 1'b0;
+      wait_core(8);
+      u_mac.pattern = READY_ALWAYS;
+      `WAIT_UNTIL(!u_sb.link.owed && u_sb.link.next_new == seq + 4, 100, "replay and flit 4")
+      u_far.hold = 0;
+      `WAIT_UNTIL(link_idle(), 200, "stalled block acknowledged")
+    end
+
+    // T5 and T6: an ack of the whole block at the pointer, while the release
+    // walk meets the replay reads on the metadata banks
+    for (int gap = 1; gap <= 4; gap++) begin
+      logic [15:0] seq;
+      step = $sformatf("ack overtaking a replay %0d cycles behind its nack", gap);
+      u_far.hold = 1;
+      seq = u_sb.link.next_new;
+      add_backlog(1, 4);
+      `WAIT_UNTIL(u_sb.link.next_new == seq + 4, 60, "block of four sent")
+      wait_core(12);
+      u_far.send_nack(seq);
+      wait_core(gap);
+      u_far.send_ack(seq + 3);
+      wait_core(30);
+      add_backlog(1, 2);
+      `WAIT_UNTIL(u_sb.link.next_new == seq + 6, 60, "new flits after the overtaken replay")
+      u_far.hold = 0;
+      `WAIT_UNTIL(link_idle(), 200, "block acknowledged")
+      wait_core(RELEASE_SETTLE);
+      reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES after an overtaken replay");
+    end
+
     step = "traffic after the replays";
     for (int q = 0; q < 4; q++)
       set_backlog(q, ENDLESS);
@@ -930,6 +985,27 @@ module ers_slice_tb;
     `WAIT_UNTIL(u_far.words_dropped == 1, 200, "nack lost on the wire")
     `WAIT_UNTIL(link_idle(), 600, "recovery from a lost nack")
 
+    // The window of queue 2 is 4 flits, and the one ack that covers them
+    // is lost, so only the repeat can restart the queue
+    step = "lost ack, window full";
+    wait_core(RELEASE_SETTLE);
+    set_rate(2, 17'h0_1000);
+    set_srtt(64);
+    wait_core(WINDOW_SETTLE);
+    set_enable(2, 1'b1);
+    u_far.ack_every   = 4;
+    u_far.flush_after = 1000;
+    u_far.drop_words  = 1;
+    add_backlog(2, 8);
+    `WAIT_UNTIL(u_far.words_dropped == 2, 300, "ack of a full window lost on the wire")
+    wait_core(50);
+    if (u_sb.grants[2] != 4)
+      fail($sformatf("queue 2 took %0d grants with a window of 4 and no ack", u_sb.grants[2]));
+    `WAIT_UNTIL(u_sb.grants[2] == 8 && link_idle(), 1200, "queue 2 restarted by a repeated ack")
+    u_far.ack_every   = 1;
+    u_far.flush_after = 8;
+    set_enable(2, 1'b0);
+
     step = "lost last ack";
     u_far.hold = 1;
     add_backlog(1, 12);
@@ -938,7 +1014,7 @@ module ers_slice_tb;
     wait_core(12);
     u_far.drop_words = 1;
     u_far.hold       = 0;
-    `WAIT_UNTIL(u_far.words_dropped == 2, 200, "ack lost on the wire")
+    `WAIT_UNTIL(u_far.words_dropped == 3, 200, "ack lost on the wire")
     `WAIT_UNTIL(link_idle(), 600, "recovery from a lost ack")
     wait_core(250);
     if (u_sb.link.repeats < repeats + 3)
@@ -1038,9 +1114,18 @@ module ers_slice_tb;
     set_backlog(7, 2);
     set_enable(7, 1'b1);
     `WAIT_UNTIL(u_sb.grants[7] == 2 && link_idle(), 600, "two flits at rate 1/1024")
+    step = "rate 1/65536 at srtt 1";
+    set_srtt(0);
+    set_rate(8, 17'h0_0001);
+    wait_core(WINDOW_SETTLE);
+    u_sb.window_cap[8] = 1;
+    set_backlog(8, 2);
+    set_enable(8, 1'b1);
+    `WAIT_UNTIL(u_sb.grants[8] == 2 && link_idle(), 600, "two flits at rate 1/65536")
     u_sb.window_cap[6] = 0;
     u_sb.window_cap[7] = 0;
-    for (int q = 5; q < 8; q++)
+    u_sb.window_cap[8] = 0;
+    for (int q = 5; q < 9; q++)
       set_enable(q, 1'b0);
 
     // Rates below the line rate, each queue held to its own
@@ -1995,8 +2080,9 @@ module ers_slice_tb;
       "resets":         run_resets();
       default:          fail($sformatf("no run named '%s'", test));
     endcase
-    note($sformatf("%0d cycles, %0d flits sent, %0d replayed, %0d AHB transfers",
-                   cycle, u_sb.link.flits_sent, u_sb.link.flits_replayed, u_ahb.accesses));
+    note($sformatf("%0d cycles, %0d flits sent, %0d replayed, %0d ack words (%0d repeats), %0d AHB transfers, at most %0d wait states",
+                   cycle, u_sb.link.flits_sent, u_sb.link.flits_replayed, u_far.words_sent,
+                   u_far.repeats_sent, u_ahb.accesses, u_ahb.most_waits));
     finished = 1;
     $finish;
   end

@@ -12,7 +12,8 @@ package ers_tb_pkg;
     READY_TWO_OF_THREE,
     READY_RANDOM,
     READY_STALLS,
-    READY_NEVER
+    READY_NEVER,
+    READY_SCRIPT
   } ready_pattern_t;
 
   typedef enum int {
