@@ -151,29 +151,70 @@ estimate_parasitics -placement
 
 # Port budgets count from the mean arrival over all registers, so the
 # registers at the ports must sit near it. An early one gets a buffer on its
-# clock pin, shared with the other early ones of its leaf. Late ones are only
-# counted, since moving a pin up the tree by odb leaves the parasitics
-# estimate inconsistent (EST-0104).
+# clock pin, shared with the other early ones of its leaf.
 source [file dirname [info script]]/port_registers.tcl
 set at_ports [port_registers]
 set tolerance 20e-12
 set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
-for {set round 0} {$round < 2} {incr round} {
-  set early [dict create]
-  set late 0
+proc port_offsets {} {
+  global at_ports
+  set offsets {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set values {}
     dict for {pin corners} $pins { lappend values [dict get $corners ss] }
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     dict for {pin corners} $pins {
-      set inst [get_name [get_cells -of_objects $pin]]
-      if {![dict exists $at_ports $inst]} continue
-      set offset [expr {[dict get $corners ss] - $mean}]
-      if {$offset < -$tolerance} {
-        dict lappend early [get_name [get_nets -of_objects $pin]] $pin
-      } elseif {$offset > $tolerance} {
-        incr late
+      if {[dict exists $at_ports [get_name [get_cells -of_objects $pin]]]} {
+        lappend offsets $pin [expr {[dict get $corners ss] - $mean}]
       }
+    }
+  }
+  return $offsets
+}
+
+# Late port registers sit behind a clock gate whose branch the tree builder
+# left long (the output stage at the east pins). Such a gate's clock pin moves
+# up one level first, through the timer's connect_pin, since an odb edit
+# leaves the parasitics estimate inconsistent. Registers that this makes
+# early are then buffered below.
+set late_behind [dict create]
+foreach {pin offset} [port_offsets] {
+  if {$offset <= $tolerance} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      dict incr late_behind [$source getName]
+      break
+    }
+    if {![regexp {^BUF} [[$source getMaster] getName]]} break
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal]} { set net [$input getNet] }
+    }
+  }
+}
+dict for {gate count} $late_behind {
+  if {$count < 8} continue
+  set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal]} { set upper [$input getNet] }
+  }
+  set pin [get_pins $gate/CLK]
+  disconnect_pin [[$clock_pin getNet] getName] $pin
+  connect_pin [$upper getName] $pin
+  puts "port balance: clock gate $gate with $count late port registers moved up to [$upper getName]"
+}
+estimate_parasitics -placement
+
+for {set round 0} {$round < 4} {incr round} {
+  set early [dict create]
+  foreach {pin offset} [port_offsets] {
+    if {$offset < -$tolerance} {
+      dict lappend early [get_name [get_nets -of_objects $pin]] $pin
     }
   }
   set index 0
@@ -182,9 +223,10 @@ for {set round 0} {$round < 2} {incr round} {
       -buffer_name port_clock_buffer_${round}_$index -net_name port_clock_${round}_$index
     incr index
   }
-  puts "port balance round $round: [llength [concat {*}[dict values $early]]] early registers on $index buffers, $late late left"
+  puts "port balance round $round: [llength [concat {*}[dict values $early]]] early registers on $index buffers"
   estimate_parasitics -placement
 }
+
 detailed_placement
 estimate_parasitics -placement
 
