@@ -30,3 +30,29 @@ $(MODEL_DIR)/%.result: $(MODEL_DIR)/%.verifier
 
 .PHONY: model
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.verifier
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+# Each case edits the link model so that a known rule is broken. The run must
+# end with an error, else the model no longer sees that fault.
+MODEL_CASES := $(wildcard tests/cases/murphi_*.sed)
+
+model-cases:
+	@mkdir -p $(MODEL_DIR)/cases
+	@for case in $(MODEL_CASES); do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case model/murphi/ers_link.m > $(MODEL_DIR)/cases/$$name.m; \
+	    if cmp -s model/murphi/ers_link.m $(MODEL_DIR)/cases/$$name.m; then \
+	        echo "$$name: the edit matched nothing"; exit 1; \
+	    fi; \
+	    rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/cases/$$name.c $(MODEL_DIR)/cases/$$name.m || exit 1; \
+	    cc -O2 -mcx16 -o $(MODEL_DIR)/cases/$$name $(MODEL_DIR)/cases/$$name.c -lpthread || exit 1; \
+	    timeout 300 $(MODEL_DIR)/cases/$$name > $(MODEL_DIR)/cases/$$name.log 2>&1; \
+	    if grep -q 'No error found' $(MODEL_DIR)/cases/$$name.log; then \
+	        echo "$$name: no error found, the model missed the fault"; exit 1; \
+	    fi; \
+	    grep -m1 -E 'Assertion failed|Invariant|liveness|deadlock' $(MODEL_DIR)/cases/$$name.log | sed "s/^/$$name: /"; \
+	done
+
+.PHONY: model-cases
