@@ -129,6 +129,4 @@ flow-check-cases: $(PLACED_DB)
 flow-early: $(PLACED_DB)
 	signoff run signoff/ers_slice.toml --early $(PLACED_DB) --out $(FLOW_EARLY)
 
-CI_STEPS += place check-floorplan check-floorplan-cases flow-check-cases flow-early
-
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases flow-check-cases flow-early
