@@ -20,8 +20,8 @@ onward. Configuration and counters are reached over an AHB-Lite slave on
 fab_clk.
 
 The block carries one flit per cycle, 409.6 Gb/s at 800 MHz. The number of
-queues is the parameter NUM_QUEUES (16 by default, 8 to 24 legal), written NQ
-below. A cycle is a core_clk cycle unless a fab_clk cycle is named.
+queues is the parameter NUM_QUEUES, written NQ below. It is 24 in this design,
+and the interface holds for any value from 8 to 24. A cycle is a core_clk cycle unless a fab_clk cycle is named.
 
 2 Ports
 =======
@@ -222,11 +222,13 @@ it counts against the window of its queue.
 
 Each entry stores the cycle of its grant as a 16-bit timestamp. When the
 entry named by an in-range ack is released, the design takes a round-trip
-sample as the release cycle minus the timestamp, modulo 2^16. No sample is
-taken for a nack, or for an entry that has been read for a replay. The
-estimate srtt is kept in 16.3 fixed point, as the integer R = 8 x srtt, and
-follows each sample s as below, rounding away from zero so that a steady
-sample is reached exactly.
+sample as the release cycle minus the timestamp, modulo 2^16. The release
+cycle is the first cycle in which the pick stage counts the entry as free, so
+that a window of srtt entries keeps a queue at its rate. No sample is taken
+for a nack, or for an entry that has been read for a replay. The estimate srtt
+is kept in 16.3 fixed point, as the integer R = 8 x srtt, and follows each
+sample s as below, rounding away from zero so that a steady sample is reached
+exactly.
 
 * e = 8s - R
 * R becomes R + ceil(e / 8) when e > 0, and R - ceil(-e / 8) when e < 0.
@@ -263,9 +265,15 @@ pause.
 
 An ack during a replay moves the replay past the entries it acknowledges. A
 nack during a replay restarts it from its own sequence number. In both cases
-the reads already issued still go out. At most 8 replayed flits can appear
-after the word that made them unnecessary, and every flit that appears is
-correct. The replay ends early when an ack acknowledges its last entry.
+the replay pointer is abandoned and the reads already issued still go out.
+The replay ends early when an ack acknowledges its last entry.
+
+The late reads are bounded for each ack or nack word on its own. After such a
+word, at most 8 replayed flits from reads issued before it can appear, and
+each of them holds an entry at or after the oldest replay pointer abandoned
+since the replay began. A later word starts a new allowance of 8. A nack that
+restarts the replay at an entry whose read was already issued can therefore
+send that entry twice. Every flit that appears is correct.
 
 7 Shaping and arbitration
 =========================
@@ -346,7 +354,9 @@ first sees mac_flit_valid with the flit at edge m' computes L = m' - 1 - m.
 
 The slave takes a transfer when an edge samples ahb_hsel, ahb_hready and
 ahb_htrans[1] all high (NONSEQ or SEQ). IDLE and BUSY transfers get a
-zero-wait OKAY response. Every taken transfer crosses into the core domain,
+zero-wait OKAY response. A transfer taken while the fabric side sees the core
+domain in reset is answered ERROR by the fabric side at once and does not
+cross (section 11.3). Every other taken transfer crosses into the core domain,
 so ahb_hreadyout is low from the first cycle of the data phase until the
 answer. The number of wait states is not fixed. At the nominal clock periods
 an access without a reset takes at most 16 wait states. A transfer may follow
@@ -376,12 +386,12 @@ as zero and ignore writes.
 
 The registers are 32-bit words in a 4 KB window. They live in the core domain
 and keep their values over a fabric reset alone. The reset values below are
-those after a core reset, for NQ = 16 where NQ shows.
+those after a core reset, with NQ = 24 where NQ shows.
 
 =========  ==============  ======  ===========  ===========================================
 Offset     Name            Access  Reset        Bits
 =========  ==============  ======  ===========  ===========================================
-0x000      ID              RO      0x4552_0110  [31:16] 0x4552, [15:8] version 0x01,
+0x000      ID              RO      0x4552_0118  [31:16] 0x4552, [15:8] version 0x01,
                                                 [7:0] NQ
 0x004      SRTT_INIT       RW      0x0000_0040  [15:0] starting round-trip time in cycles
 0x008      SRTT            RO      0x0000_0200  [18:0] srtt in 16.3 fixed point
@@ -447,7 +457,9 @@ lags the pin. The rules below hold for every AHB transfer, with times counted
 in fab_clk edges.
 
 * A transfer taken 8 or more edges after core_rst_n falls and before it rises
-  gets ERROR.
+  gets ERROR. The fabric side answers it without crossing, in the two cycles
+  of the ERROR response that follow the take, so the answer comes while the
+  reset lasts and does not wait for its end.
 * A transfer taken 8 or more edges after core_rst_n rises is answered normally.
 * A transfer taken at other times, or in progress when core_rst_n falls, may
   get either answer.
