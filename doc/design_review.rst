@@ -14,15 +14,21 @@ given only the requirements, the plan and the drafted limits. Each read
 worked concrete cases through the plan for one kind of failure: ordinary
 operation, limits, errors and mode changes, and the budgets. Findings R1 to
 R12 come from that review, and the plan was changed as each row states.
-Findings R13 onward were found later, by working cases through the interface
-and the protocol models in the same way, and each changed the interface or the
-specification as stated. A later change of the architecture is reviewed the
-same way and added here.
+Findings R13 to R26 were found later by working cases through the interface
+and the protocol models in the same way. Findings R27 onward were found by the
+testbench, the macro models and the flow after the RTL was written. A later
+change of the architecture is reviewed the same way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column
-names the testbench run (test=NAME) or flow check that covers the row. No run
-has reported a result yet, so every cover is marked planned.
+names the testbench run (test=NAME) or flow run that covers the row, and its
+status as measured. The testbench status comes from
+``signoff run --only lock,design,bench`` with the testbench at 371d970 and
+the RTL at 87bf2dc (NUM_QUEUES 24), where 11 of the 12 runs pass and
+test=nack fails on R27 alone. That miss stands in the testbench's pending list
+until the credit fix lands. A bench run with the fix applied to the same RTL
+passed all 12 runs. The protocol models are those of the Picotee-ERS protocol
+models document, and both run clean. A row marked open has no result yet.
 
 2 Findings
 ==========
@@ -47,8 +53,8 @@ The table lists every finding with its failing case in brief.
      - The replay path advances in lockstep on the output stage's enable. An
        SRAM is read only in a cycle in which the path advances, and its output
        holds while the path stands.
-     - test=nack (100 replayed flits in 100 cycles), test=workload with
-       periodic nacks, planned
+     - test=nack (100 replayed flits in 100 cycles, periodic nacks under
+       load): checks pass, run fails on R27 only
    * - R2
      - With mac_flit_ready registered and the enable registered again, two
        flits arrive after a stall, so a two-entry output stage overflows or
@@ -57,8 +63,8 @@ The table lists every finding with its failing case in brief.
      - mac_flit_ready only pops the output stage, and its occupancy register
        alone decides the enable in the same cycle. A registered enable would
        need a third entry.
-     - test=backpressure (ready low one cycle in three), test=full_rate,
-       planned
+     - test=backpressure (ready two cycles in three, random ready, long
+       stalls) and test=workload (egress_gbps 409.6): pass
    * - R3
      - The free-entry count sat outside the pick loop. Grants in two
        consecutive cycles both saw one free entry, and sequence X+1
@@ -66,8 +72,8 @@ The table lists every finding with its failing case in brief.
      - serious
      - The free-entry count, outstanding total and credits live in the pick
        loop. A grant lowers them in its own cycle.
-     - test=oversubscribed with the bench's entry-reuse assertion, pipeline
-       model, planned
+     - test=oversubscribed with the entry-reuse assertion, pipeline model at
+       four entries: pass
    * - R4
      - The timestamp was taken at the header stage and the sample at ack
        arrival, leaving 7 cycles out of the window. One queue at full rate
@@ -76,7 +82,8 @@ The table lists every finding with its failing case in brief.
      - The timestamp is the grant cycle, carried through the grant FIFO, and
        the sample is taken at release. srtt keeps three fraction bits and the
        window is rounded up.
-     - test=one_queue (409.6 Gb/s with a fixed far-end delay), planned
+     - test=one_queue (one queue at the line rate with a fixed far-end
+       delay): pass
    * - R5
      - srtt of 0, or a product rate x srtt that truncates to zero, made no
        queue eligible. No flit was sent, no ack returned and srtt never
@@ -84,23 +91,26 @@ The table lists every finding with its failing case in brief.
      - serious
      - The window limit is at least one flit, and srtt is never below one
        cycle.
-     - test=gating (SRTT_INIT 0, and a low-rate queue at the smallest srtt),
-       pipeline model deadlock check, planned
+     - test=gating (srtt zero, low rates at srtt 1 and 400), pipeline model
+       deadlock check: pass
    * - R6
      - Sixteen credits carried one flit per cycle only up to a 12-cycle answer
        from the queue manager. At 20 cycles the rate was 0.70 flit per cycle.
      - serious
      - The answer is bounded at 24 cycles, with 32 credits and a 32-entry
        grant FIFO. Three credits are spare (specification, section 3.3).
-     - test=workload with the queue manager at its longest answer, planned
+     - test=one_queue (queue manager answering at its 24-cycle limit, line
+       rate reached): pass
    * - R7
      - Two-way muxes in each channel sent 1,024 read wires east over the wall,
        where M6 has about 984 usable tracks before power straps.
      - serious
      - The four-way bank mux is completed in each slice group, so 512 wires
        leave the wall. Buffer write data are taps from the new-flit bus.
-     - flow: global route congestion report over the wall, and the worst
-       slack of that stage in sign-off timing, planned
+     - global route of the placement (back-end runs backend_1 and
+       backend_2): no overflow, M6 over the wall peaks at 363 of 984 tracks
+       at 16 queues and 407 of 984 at 24. Slack of the stage in sign-off
+       timing: open
    * - R8
      - A core reset alone left the queue manager owing flits to an empty grant
        FIFO and the far end expecting the old sequence, so every later header
@@ -108,8 +118,8 @@ The table lists every finding with its failing case in brief.
      - serious
      - core_rst_n is the port's reset, and the queue manager and far end are
        reset with it. qm_flit_ready is low while the grant FIFO is empty.
-     - test=resets (core reset in mid-traffic, flit offered at edge r + 3),
-       planned
+     - test=resets (core reset in mid-traffic, flit offered at edge r + 3):
+       pass
    * - R9
      - An AHB write that met a core reset was answered ERROR by the fabric
        side but still performed by the core after its reset ended.
@@ -117,22 +127,23 @@ The table lists every finding with its failing case in brief.
      - The core acts only on a request seen rising after its reset ended. A
        request found high then is acknowledged with an error flag and writes
        nothing.
-     - test=resets (write 1 ns after core_rst_n falls, response checked
-       against the register), planned
+     - test=resets (core reset shortly before a write and a read, response
+       checked against the register): pass
    * - R10
      - scan_en was held constant in both modes, so sign-off's check failed and
        the switch from shift to capture was never timed.
      - serious
      - In shift, scan_en is an ordinary input with the 1.25 ns budget. Only
        func holds it low.
-     - flow: signoff run --early in both modes, and the shift-mode timing
-       report of scan_en to SE paths, planned
+     - signoff run --early on the placed database of run 003: sdc,
+       constrained and exceptions pass in both modes, and shift setup WNS
+       +1,154.6 ps with scan_en timed to every SE pin: pass
    * - R11
      - A 16-bit rate cannot express 1.0, so a full-rate queue with a burst of
        two missed one grant in 65,536 cycles.
      - minor
      - Rates are 17 bits with 16 fraction bits.
-     - test=full_rate (rate 1.0, burst 2, over 65,536 cycles), planned
+     - test=full_rate (rate 1.0, burst 2, over 65,536 cycles): pass
    * - R12
      - The locked cell limit of 100,000 lets a 150,000-cell synthesis pass,
        while the requirements plan about 50,000.
@@ -140,7 +151,8 @@ The table lists every finding with its failing case in brief.
      - No change. The 50,000 is an estimate and the lock is a ceiling against
        runaway synthesis. NUM_QUEUES is set from the first synthesis to come
        nearest 50,000.
-     - flow: synthesis cell count, reported with its run, planned
+     - run 001: 50,010 logic cells at 24 queues against 42,365 at 16, so
+       NUM_QUEUES is 24. Run 003: 49,907 logic cells and 53,069 cells: done
    * - R13
      - The far end holds every flit and then receives a corrupted duplicate,
        so it nacks S. The range rule dropped that nack. If the last ack had
@@ -148,7 +160,8 @@ The table lists every finding with its failing case in brief.
      - serious
      - A nack is in range when (n - A) mod 2^16 <= (S - A) mod 2^16. A nack
        of S acknowledges every flit sent and replays nothing.
-     - link model, test=bad_acks (nack of S), planned
+     - link model, test=bad_acks and test=nack (nack of S): link model
+       clean, test=bad_acks passes, checks of test=nack pass
    * - R14
      - After R13, a nack of S has a replay end of S - 1, older than its start.
        A controller that computes the length as (end - n) mod 2^16 would
@@ -156,8 +169,8 @@ The table lists every finding with its failing case in brief.
      - serious
      - An end older than the start is an empty replay, and new flits go on
        without a pause (specification, section 4.4).
-     - test=nack (nack of S with and without flits in the output stage),
-       planned
+     - test=nack (nack of S with the output stage empty and full): checks
+       pass, run fails on R27 only
    * - R15
      - The block has no retransmission timer. A lost nack, or a lost last ack
        with the window full, leaves both ends waiting for good.
@@ -165,14 +178,14 @@ The table lists every finding with its failing case in brief.
      - The far end repeats its last word when no flit has reached it for a
        round trip. The interface and the integration notes state this as a
        rule for the link partner.
-     - link model with and without the repeat, test=bad_acks (lost nack),
-       planned
+     - link model with and without the repeat, test=bad_acks (lost nack,
+       lost ack with the window full, lost last ack): pass
    * - R16
      - With the repeats of R15, an idle healthy link sends repeated acks of
        A - 1, which the range rule counted in PROTO_ERRORS on every repeat.
      - minor
      - A repeated ack of A - 1 changes nothing and is not counted.
-     - test=bad_acks, planned
+     - test=bad_acks: pass
    * - R17
      - A window product held in 11 bits wraps. Rate 1.0 with SRTT_INIT 2048
        gives 0, the limit becomes max(1, 0) = 1, and the queue sends one flit
@@ -180,7 +193,7 @@ The table lists every finding with its failing case in brief.
      - serious
      - The product is compared untruncated, and the limit saturates above any
        in-flight count.
-     - test=one_queue at SRTT_INIT 2048, planned
+     - test=one_queue at SRTT_INIT 2048 (every entry in use): pass
    * - R18
      - The smoothing step (sample - srtt) / 8 truncated in 16.3 fixed point
        stops up to 7/8 cycle short of a steady sample, so the window is one
@@ -188,7 +201,7 @@ The table lists every finding with its failing case in brief.
      - minor
      - The step is rounded away from zero, so a steady sample is reached
        exactly (interface, section 5.3).
-     - test=one_queue (SRTT read after a steady delay), planned
+     - test=one_queue (SRTT read after a steady delay): pass
    * - R19
      - The 16-bit timestamp wraps. An entry held for 65,536 cycles or more,
        for example behind an 82 us MAC stall, gives a sample too small by a
@@ -206,8 +219,8 @@ The table lists every finding with its failing case in brief.
      - The fabric side's acknowledge resets to busy. The interrupted access is
        performed once or not at all, never twice, and no other register
        changes.
-     - test=resets (fabric reset during a write, then an access at fab edge
-       r + 2), planned
+     - test=resets (fabric reset swept across a write at two core clock
+       ratios, then an access at fab edge r + 2): pass
    * - R21
      - The slave leaves reset two fab edges after fab_rst_n rises. A master on
        the same pin with a faster synchronizer can start a transfer earlier,
@@ -216,7 +229,7 @@ The table lists every finding with its failing case in brief.
      - serious
      - The fabric starts no transfer before fab edge r + 2, stated in the
        interface and the integration notes.
-     - test=resets (first access at fab edge r + 2), planned. The rule itself
+     - test=resets (first access at fab edge r + 2): pass. The rule itself
        rests on the chip.
    * - R22
      - The fabric side sees a core reset only through a synchronizer, so an
@@ -225,7 +238,8 @@ The table lists every finding with its failing case in brief.
      - A transfer 8 or more fab edges inside the reset gets ERROR, one 8 or
        more after it is answered normally, and a write is performed exactly
        when it is answered OKAY.
-     - test=resets, planned
+     - test=resets (transfer inside a long core reset, resets near a
+       transfer): pass
    * - R23
      - Every SRAM input needs 50 ps of hold and a flop gives about 42 ps in the
        FF corner, so 2,848 timed macro inputs each need a hold buffer. The
@@ -233,7 +247,9 @@ The table lists every finding with its failing case in brief.
      - minor
      - About 3,000 buffers are added to the size estimate and placed in the
        channels next to their macros (specification, section 6).
-     - flow: hold timing at FF in sign-off, planned
+     - hold at FF after global-route repair (backend_2): 3 endpoints short,
+       worst -16.9 ps at mac_flit_data[60], after 7,632 hold buffers at the
+       clock tree and 1,467 more, far above the estimate. Sign-off hold: open
    * - R24
      - An ack word can name a flit taken at the east port in the same or a
        neighbouring cycle, so the range test depends on the cycle in which S
@@ -241,7 +257,7 @@ The table lists every finding with its failing case in brief.
      - minor
      - S counts every transfer up to edge m - 2 for a word at edge m, and the
        three edges after are free. A far end cannot answer that soon.
-     - test=bad_acks (ack of a flit not yet sent), planned
+     - test=bad_acks (boundaries, ack of a flit not yet sent): pass
    * - R25
      - The queue manager could show stale counts while it is still in reset
        after the slice has left its own, and the slice would grant flits that
@@ -249,24 +265,76 @@ The table lists every finding with its failing case in brief.
      - serious
      - The queue manager shows zero for every queue until it can take grants,
        stated as an interface rule.
-     - test=resets with the queue manager model reset by core_rst_n, planned
+     - test=resets with the queue manager model reset by core_rst_n: pass
    * - R26
      - The RTL ties scan_out low, but after stitching each scan_out is the
        last flop of its chain and toggles in functional operation, unlike the
        stated behaviour.
      - minor
      - Scan insertion gates each scan_out with scan_en.
-     - flow: scan shift simulation through every chain, and the four-state
-       reset simulation, planned
+     - scan shift simulation, 16 of 16 chains flushed at 24 queues
+       (backend_2): pass. Four-state reset simulation on the 16-queue netlist
+       (backend_1): pass, not yet repeated at 24 queues
+   * - R27
+     - The credit of a flit returned when the flit left the west input
+       register. During a replay that register stands with two flits, so
+       their credits stay away and grants stop at 30 outstanding, where the
+       interface allows 32.
+     - minor
+     - The grant FIFO pops and the credit returns at the take at the west
+       port. The 30 credits left still cover the 29 that the line rate needs.
+     - test=nack (credits during a loaded replay): fails until the fix lands
+   * - R28
+     - The plan let an SRAM output hold while the replay path stands. The
+       kit's model of fakeram_256x128 drives unknown data in a cycle without
+       ce, so a replayed flit that waits through a MAC stall is corrupt.
+     - serious
+     - While the path stands, each replay-buffer SRAM reads again the row
+       that its output shows. New flits are frozen during a replay, so that
+       read never meets a write (specification, section 4.4).
+     - test=backpressure (short replays under stalls), test=replay_overlap
+       (T3 and T4, stalls during a replay): pass
+   * - R29
+     - The SI setup arc of SDFH does not depend on SE. With scan_in timed on
+       core_clk at its 1.25 ns budget in func, every scan_in to SI path
+       missed setup by about 300 ps on a trial placement.
+     - minor
+     - In func, scan_in is held low by case analysis, with the reason that
+       scan_en is held low there too. Shift times these paths at 10 ns.
+     - signoff run --early on the placed database of run 003 (sdc,
+       constrained): pass
+   * - R30
+     - In shift both clock pins carry the tester clock. The constraints
+       assume both in phase from one source, so a chain may cross from
+       fab_clk to core_clk through one lockup latch and the AHB crossing
+       flops are timed between the two. Skew between two tester sources
+       would break both.
+     - minor
+     - The integration notes require both clock pins to be driven in phase
+       from one tester source in shift. A shift hold pass repairs the
+       in-phase paths.
+     - shift hold pass (backend_2): 47 endpoints from -279.6 ps to +15.0 ps
+       with 127 buffers. Sign-off shift timing: open
+   * - R31
+     - The bump columns stand every 25 um with alternating nets, while the
+       M9 mesh has a strap of each net every 21.6 um. The VDD bump column at
+       x = 25 um lies 2 um from a VSS strap and 7 um from the nearest VDD
+       strap, so not every bump site lands on a strap of its own net as the
+       integration notes state.
+     - minor
+     - Open. Either the mesh pitch follows the bump columns, or the static
+       IR analysis feeds each bump at the nearest strap of its net.
+     - static IR analysis: open, its supply sites are not yet configured
 
 3 Reviewed and consistent
 =========================
 
 These cases were worked through and found consistent, so they need no change:
 
-* macro area of 24,719 um2 and 52% utilization at about 355 by 172 um;
-* 616 west-edge pins in 88 um against 1,604 M4 and M6 slots, and 121 south
-  gate pins in 12 um against 218 M5 and M7 slots;
+* macro area of 24,719 um2 and 52% starting utilization at about 2:1, which
+  the flow met with a core of 352.03 by 175.50 um (run 003);
+* 632 west-edge pins at 24 queues in the 88.3 um band against 1,610 M4 and M6
+  slots, and 121 south gate pins in 12.04 um against 219 M5 and M7 slots;
 * 430 to 580 ps of margin at the port registers at SS, and the SRAM read at
   240 ps with its derate;
 * sequence wrap at 2^16 against 1,024 entries, since 2^16 is a multiple of
