@@ -19,18 +19,25 @@ for each of them. Coordinates are in um from the block's south-west corner.
 2 Outline
 =========
 
-The outline is a rectangle with its long axis east-west. The core estimate in
-the Picotee-ERS specification, section 9.1, gives a core of about 355 by
-172 um, and the flow keeps a margin of 2.16 um on every side, so the block is
-about 359 by 176 um. These figures rest on an estimate of the cell area. They are
-replaced after the first synthesis, and the outline is frozen at RTL freeze.
-Until then, pin positions are given as rules rather than coordinates.
+The outline is a rectangle with its long axis east-west. The core is derived in
+the Picotee-ERS specification, section 9.1, from the synthesized cell area, and
+the flow keeps a margin of 2.16 um on every side. The table gives the outline
+that the floorplan of run 003 built at NUM_QUEUES 24. It is frozen at RTL
+freeze.
+
+==========  ==================  =========
+Box         Size (um)           Aspect
+==========  ==================  =========
+die         356.35 x 179.82     1.98
+core        352.03 x 175.50     2.01
+==========  ==================  =========
 
 The port pitch P of the column is the block height plus the channel that the
-chip keeps between neighbouring slices. That channel carries the ack\_ nets to
-the north edge of each slice and the ahb\_ and scan\_ nets to the gate on its
-south edge. The block uses M1 to M7 for signals and M8 and M9 for its own
-supply mesh, so the chip routes nothing over the block.
+chip keeps between neighbouring slices, so P is at least 179.82 um. That
+channel carries the ack\_ nets to the north edge of each slice and the ahb\_
+and scan\_ nets to the gate on its south edge. The block uses M1 to M7 for
+signals and M8 and M9 for its own supply mesh, so the chip routes nothing over
+the block.
 
 3 Pins
 ======
@@ -38,34 +45,29 @@ supply mesh, so the chip routes nothing over the block.
 3.1 Edges
 ---------
 
-Every interface sits on one edge. The table gives the edges and layers.
+Every interface sits on one edge. The table gives the edges, spans and layers
+as placed by the floorplan of run 003, in die coordinates.
 
 ===============================================  ============================  ========
-Pins                                             Edge and span                 Layers
+Pins                                             Edge and span (um)            Layers
 ===============================================  ============================  ========
-qm\_ (queue manager)                             west, logic band (y 84 to     M4, M6
-                                                 172 of the core)
-mac\_ (port MAC)                                 east, logic band              M4, M6
-ack\_, core_clk, core_rst_n                      north, near the middle        M5, M7
-ahb\_, scan\_, fab_clk, fab_rst_n                south, in the 12 um gate      M5, M7
-                                                 between slice groups 1 and 2
+qm\_ (queue manager), 632 pins                   west, y 88.34 to 176.65       M4, M6
+mac\_ (port MAC), 578 pins                       east, y 88.34 to 176.65       M4, M6
+ack\_, core_rst_n, core_clk, 35 pins             north, x 171.86 to 178.38     M5, M7
+ahb\_, scan\_, fab_clk, fab_rst_n, 121 pins      south, x 172.67 to 183.71     M5, M7
 ===============================================  ============================  ========
 
-The replay-buffer wall fills the south 84 um of the west and east edges, which
-carry no pins there.
+The replay-buffer wall fills the south 86.16 um of the west and east edges,
+which carry no pins there. The south pins stand in the 12.04 um gate between
+slice groups 1 and 2, which spans x 172.13 to 184.17.
 
 3.2 Order
 ---------
 
-Pin positions are 0.096 um apart. Even positions use the lower layer of the
-edge (M4 or M5) and odd positions the upper (M6 or M7), and each pin is snapped
-to the nearest track of its layer. This puts a pin on every fourth M4 or M5 track and
-every third M6 or M7 track.
-
-On the west and east edges, position 0 is the southernmost, and the group is
-centred in the logic band. The data and header lanes take the same positions on
-both edges, so each lane runs straight across the block and the neighbours can
-match them. The table gives the positions, with NQ the number of queues.
+On the west and east edges position 0 is the southernmost pin. The pins of
+each edge are spread evenly over the span above, and each is snapped to the
+nearest track of its layer. Even positions use M6 and odd positions M4. The
+table gives the order, with NQ the number of queues (24).
 
 ===========================  ==============================  ==========================
 Position                     West edge                       East edge
@@ -80,22 +82,36 @@ Position                     West edge                       East edge
 ===========================  ==============================  ==========================
 
 Bit 511 of the data therefore lies at the north end of the data lanes and bit 0
-at the south end, with the descriptor or header above them. At NQ = 16 the
-west group spans 616 positions (59 um) and the east group 578 (55 um).
+at the south end, with the descriptor or header above them. The west edge has
+632 pins at a pitch of 0.140 um and the east edge 578 at 0.153 um, so a data
+lane does not leave at the height where it enters. The table gives some
+heights from the placed pins.
 
-On the north edge the pins run from west to east as ack_valid, then
-ack_word[31] down to ack_word[0], ending 2 um west of the middle of the edge.
-core_clk stands at the middle and core_rst_n 2 um east of it.
+================  ==========  ==========
+Pin               West (um)   East (um)
+================  ==========  ==========
+flit_data[0]      88.34       88.34
+flit_data[511]    159.85      166.57
+desc or hdr[63]   168.83      176.36
+topmost pin       176.65      176.65
+================  ==========  ==========
 
-In the south gate the pins run from west to east in the order below, 121 pins
-in 11.6 um, centred in the gate.
+The neighbours take the exact coordinates from the LEF abstract.
 
-* scan_in[0] to [15], scan_en
-* ahb_hsel, ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hready
-* ahb_haddr[11:0], ahb_hwdata[31:0]
-* fab_clk, fab_rst_n
-* ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
-* scan_out[0] to [15]
+On the north edge the pins run from west to east as ack_word[31] down to
+ack_word[0], then ack_valid, core_rst_n and core_clk, 0.192 um apart. core_clk
+stands at the middle of the edge, and the layers alternate from M7 at the west
+end.
+
+In the south gate the pins run from west to east in the order below, 0.092 um
+apart, with the layers alternating from M5 at the west end.
+
+* ahb_haddr[11] to [0], ahb_htrans[1] and [0], ahb_hsel, ahb_hwrite,
+  ahb_hready, ahb_hsize[2] to [0]
+* ahb_hwdata[31] to [0]
+* ahb_hreadyout, ahb_hresp, ahb_hrdata[31] to [0]
+* fab_rst_n, fab_clk
+* scan_en, scan_in[15] to [0], scan_out[15] to [0]
 
 4 Supplies and bumps
 ====================
@@ -116,20 +132,26 @@ between slices is below one seventh of the block height. The flow must place a
 VDD strap on M9 under every VDD bump column and a VSS strap under every VSS
 bump column. The static IR analysis feeds each rail at exactly these sites.
 
-The table gives the sites for P equal to the estimated block height of 176 um,
-the smallest pitch possible. A channel c moves row j north by (2j + 1) x c / 8.
+The table gives the sites for P equal to the block height of 179.82 um, the
+smallest pitch possible. A channel c moves row j north by (2j + 1) x c / 8.
 
 ======  ======  ========  ==================================
 Row     Net     y (um)    x (um)
 ======  ======  ========  ==================================
-0       VDD     22.0      25, 75, 125, 175, 225, 275, 325
-1       VSS     66.0      50, 100, 150, 200, 250, 300, 350
-2       VDD     110.0     25, 75, 125, 175, 225, 275, 325
-3       VSS     154.0     50, 100, 150, 200, 250, 300, 350
+0       VDD     22.48     25, 75, 125, 175, 225, 275, 325
+1       VSS     67.43     50, 100, 150, 200, 250, 300, 350
+2       VDD     112.39    25, 75, 125, 175, 225, 275, 325
+3       VSS     157.34    50, 100, 150, 200, 250, 300, 350
 ======  ======  ========  ==================================
 
 Rows 0 and 1 lie over the replay-buffer wall, which draws 48 mW of the 60 mW
 that the analysis assigns to the macros. Each rail has 14 bumps over the block.
+
+Note that the grid built by the flow does not yet meet the strap rule above.
+Its M9 straps alternate between VDD and VSS every 10.8 um, so each net has a
+strap every 21.6 um, and only some bump columns fall on a strap of their own
+net (x = 125 does, x = 25 does not). The static IR analysis has not been run,
+and its supply sites are not yet configured.
 
 The static drop within the block, from its bump sites to every cell and macro
 pin, stays within 3% of the supply on each rail, which is 21 mV at 0.70 V.
@@ -145,9 +167,11 @@ port registers to their mean arrival, and every port budget in the Picotee-ERS
 specification, section 3.1, is counted from that mean arrival. The chip must
 therefore deliver core_clk so that the block's port registers and the
 registers of the queue manager and MAC at the other end of each port path see
-the same arrival, within the skew that those budgets leave. The block's
-insertion delay from the pin to its port registers is given in the Liberty
-view after clock tree synthesis. It has not been measured yet.
+the same arrival, within the skew that those budgets leave. On the clock tree
+built on the placement of run 003 with commit d7796cd, the port registers
+arrive within 24.5 ps (SS) and 27.1 ps (FF) of the mean over all registers. The block's insertion delay from
+the pin to its port registers is given in the Liberty view. It has not been
+recorded for the 24-queue tree yet.
 
 fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
@@ -155,8 +179,11 @@ block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's port
 registers in the same way.
 
-In scan shift both clock pins carry the tester's 10 ns clock. The block has no
-clock outputs and no generated clocks.
+In scan shift both clock pins carry the tester's 10 ns clock, and they must be
+driven in phase from one source. Scan chain 0 passes from the fab_clk
+registers to core_clk registers through a lockup latch, and the shift
+constraints time that step and the AHB crossing with both clocks in phase. The
+block has no clock outputs and no generated clocks.
 
 6 Resets
 ========
