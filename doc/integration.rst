@@ -59,7 +59,7 @@ ahb\_, scan\_, fab_clk, fab_rst_n, 121 pins      south, x 172.67 to 183.71     M
 
 The replay-buffer wall fills the south 86.16 um of the west and east edges,
 which carry no pins there. The south pins stand in the 12.04 um gate between
-slice groups 1 and 2, which spans x 172.13 to 184.17.
+slice groups 1 and 2, which spans x 172.13 to 184.19 between the macros.
 
 3.2 Order
 ---------
