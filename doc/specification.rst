@@ -14,19 +14,21 @@ switch. The switch holds 128 identical slices, one per port, stacked north to
 south. Each slice sits between the queue manager on its west edge and the port
 MAC on its east edge, so flits cross the slice along its long axis.
 
-In every cycle the slice may grant one of 16 queues. The queue manager answers
-each grant with a 512-bit flit and a 64-bit descriptor. The flit receives a
-link header with its sequence number and leaves on the east edge, and a copy
-is written into a 1,024-entry replay buffer. It stays there until the far end
-acknowledges it. A nack resends the buffer from the lost flit onward. The
-slice carries one flit per cycle, 512 bits at 800 MHz or 409.6 Gb/s.
+In every cycle the slice may grant one of its 24 queues. The queue manager
+answers each grant with a 512-bit flit and a 64-bit descriptor. The flit
+receives a link header with its sequence number and leaves on the east edge,
+and a copy is written into a 1,024-entry replay buffer. It stays there until
+the far end acknowledges it. A nack resends the buffer from the lost flit
+onward. The slice carries one flit per cycle, 512 bits at 800 MHz or
+409.6 Gb/s.
 
 The design is flat, in ASAP7. The level and its top module are both named
-ers_slice. The queue count is the parameter NUM_QUEUES (16 planned, 8 to 24
-allowed). It is set once from the first synthesis so that the cell count comes
-nearest 50,000, and throughput does not depend on it. Ports, formats and
-registers are specified in the Picotee-ERS interface document, which is the
-reference for verification.
+ers_slice. The queue count is the parameter NUM_QUEUES, which may lie between
+8 and 24 and does not change the throughput. It was set once from the first
+synthesis (run 001), where each queue costs 956 logic cells and 24 queues come
+nearest 50,000 logic cells with 50,010. NUM_QUEUES is therefore 24. Ports,
+formats and registers are specified in the Picotee-ERS interface document,
+which is the reference for verification.
 
 2 Clocks, modes and resets
 ==========================
@@ -40,10 +42,13 @@ core_clk   1.25 ns       everything except the fabric side of the bridge
 fab_clk    2.50 ns       AHB-Lite slave, asynchronous to core_clk
 =========  ============  ===============================================
 
-The two modes are set by the constraints. In func, scan_en is held low by case
-analysis. In shift, both clock ports run at 10 ns from the tester and scan_en
-is an ordinary input with the 1.25 ns port budget, so the switch between shift
-and capture is timed on every SE pin and clock gate. Every clock has 40 ps of
+The two modes are set by the constraints. In func, scan_en and scan_in are
+held low by case analysis. scan_in is held because the SI setup arc of the
+scan flop does not depend on SE, and a scan_in path would otherwise be timed
+to every first flop of a chain in a mode that never shifts. In shift, both
+clock ports run at 10 ns from one tester source, in phase, and scan_en is an
+ordinary input with the 1.25 ns port budget, so the switch between shift and
+capture is timed on every SE pin and clock gate. Every clock has 40 ps of
 setup and 10 ps of hold uncertainty. Cells and nets get a 5% OCV derate, and
 the SRAMs, which have only a typical view, get 10%. Setup is met at SS
 (0.63 V, 100 C) and hold at SS and FF.
@@ -63,7 +68,8 @@ side's copy of the acknowledge resets to busy, so a fabric reset in the middle
 of an access cannot start a second access before the first has ended. The
 core side acts only on a request that it has seen rise after its own reset
 ended. A request that is already high when a core reset ends is acknowledged
-with an error flag and changes no register.
+with an error flag and changes no register. A transfer taken while the fabric
+side sees the core in reset is answered ERROR at once and does not cross.
 
 3 Interfaces
 ============
@@ -98,25 +104,30 @@ the margin, which is why they are balanced to their mean arrival.
 3.2 Pins against tracks
 -----------------------
 
-The qm\_ and mac\_ pins use the logic band's part of the west and east edges,
-88 um high, on M4 and M6. The north pins use M5 and M7, and the south pins use
-M5 and M7 in the 12 um gate of the replay-buffer wall. A slot is every second
-track, so each pin keeps a free track beside it. The table counts pins at
-NUM_QUEUES = 16. The west edge has 584 + 2 x NUM_QUEUES pins, 632 at 24 queues.
+The qm\_ and mac\_ pins use the logic band's part of the west and east edges
+on M4 and M6, over the 88.3 um from the top of the wall's keep-out to the
+north corner. The north pins use M5 and M7, and the south pins use M5 and M7
+in the 12.04 um gate of the replay-buffer wall. A slot is every second track,
+so each pin could keep a free track beside it. The west edge carries
+584 + 2 x NUM_QUEUES pins, since qm_hoq_count is 48 bits wide at 24 queues.
+The table counts pins and tracks as built in the floorplan of run 003.
 
-=======================  ====  ===============  ==============================  =====  =========
-Edge                     Pins  Length           Tracks                          Slots  Slots used
-=======================  ====  ===============  ==============================  =====  =========
-west, band (qm\_)        616   88 um            M4 1,833 + M6 1,375 = 3,208     1,604  38%
-east, band (mac\_)       578   88 um            3,208                           1,604  36%
-north (ack\_, clock)     35    355 um           M5 7,395 + M7 5,546 = 12,941    6,470  1%
-south gate (ahb\_ etc.)  121   12 um            M5 250 + M7 187 = 437           218    56%
-=======================  ====  ===============  ==============================  =====  =========
+=======================  ====  ========  ==============================  =====  ==========
+Edge                     Pins  Length    Tracks                          Slots  Slots used
+=======================  ====  ========  ==============================  =====  ==========
+west, band (qm\_)        632   88.3 um   M4 1,840 + M6 1,380 = 3,220     1,610  39%
+east, band (mac\_)       578   88.3 um   3,220                           1,610  36%
+north (ack\_, clock)     35    356 um    M5 7,424 + M7 5,568 = 12,992    6,496  1%
+south gate (ahb\_ etc.)  121   12.04 um  M5 250 + M7 188 = 438           219    55%
+=======================  ====  ========  ==============================  =====  ==========
 
 The track pitches are those of the platform (M4 and M5 48 nm, M6 and M7
 64 nm). The south gate is the tightest edge. It carries the 86 ahb\_ pins, 33
-scan\_ pins, fab_clk and fab_rst_n. The pin order is given in the Picotee-ERS
-integration notes, section 3.
+scan\_ pins, fab_clk and fab_rst_n. The flow spreads the pins of the west and
+east edges evenly over the band, 0.140 um apart on the west and 0.153 um on
+the east, so a data lane leaves the east edge up to 6.7 um north of where it
+enters on the west. The pin order and coordinates are given in the
+Picotee-ERS integration notes, section 3.
 
 3.3 Queue manager credits
 -------------------------
@@ -133,6 +144,14 @@ timestamp), which leaves 3 credits spare. Counted as the interface counts, from
 qm_deq_valid to qm_flit_valid, one flit per cycle holds for answers up to 27
 cycles. Counted from the grant decision, that is 28 cycles. With 16 credits the
 limit would have been 11 cycles at the pins.
+
+The interface states that a credit returns a few cycles after its flit is
+taken at the west port, so that grants go on during a replay until 32 are
+outstanding. The RTL of run 003 returns the credit only when the flit leaves
+the west input register, which stands during a replay, so a long replay holds
+two credits away and grants stop at 30 outstanding. The 30 credits still cover
+the 29 that the line rate needs. The fix moves the grant FIFO pop and the
+credit return to the take at the west port (Picotee-ERS design review, R27).
 
 3.4 Window and buffer size
 --------------------------
@@ -172,7 +191,7 @@ srtt leaves the limit at the free entries.
 4 Units and pipeline
 ====================
 
-The units are listed below in the order in which they are designed, hardest
+The units are listed below in the order in which they were designed, hardest
 first.
 
 ==================  =================================================================
@@ -182,7 +201,7 @@ ers_pick            eligibility, round-robin arbiter, grant, sequence reservatio
 ers_queue           one per queue: token bucket, in-flight count, window limit
 ers_replay          nack handling, replay pointer, path freeze, replay reads
 ers_release         frees acknowledged entries, in-flight counts, round-trip sample
-ers_window          free-entry view, smoothed round-trip time, shared multiplier
+ers_window          smoothed round-trip time, shared window multiplier
 ers_ack             ack register at the north pins, range checks
 ers_ingress         west input register with skid, grant FIFO, header stage
 ers_station         clock-gated bus register
@@ -219,33 +238,42 @@ change slowly and arrive registered from ers_window.
 4.2 Window, release and round-trip time
 ---------------------------------------
 
-The ack word is registered at the north pins, and the next cycle checks it
-against the acknowledged and last sent sequence numbers. The release engine
-walks the newly acknowledged entries at up to two per cycle. It reads their
-queue numbers from the metadata store, lowers those queues' in-flight counts
-and raises the free-entry count. Two consecutive entries lie in different
-metadata banks, so both reads of a cycle go to different banks. When the
-engine frees the entry that an ack named, it takes a round-trip sample from the
-entry's grant timestamp, unless that entry has been read for a replay. The
-smoothing, the sampling rules and the window limit are specified in the
-Picotee-ERS interface document, sections 5.3 and 7.2. A shared pipelined
-multiplier forms rate(q) x srtt for one queue per cycle.
+The ack word is registered at the north pins and checked in the same cycle
+against the acknowledged and last sent sequence numbers, and the result is
+registered. The release engine walks the newly acknowledged entries at up to
+two per cycle. It reads their queue numbers from the metadata store, lowers
+those queues' in-flight counts and raises the free-entry count. Two
+consecutive entries lie in different metadata banks, so both reads of a cycle
+go to different banks, and the engine keeps off the banks that the replay
+reads in that cycle.
+
+When the engine frees the entry that an ack named, it takes a round-trip
+sample from the entry's grant timestamp, unless that entry has been read for
+a replay. The sample is counted to the cycle in which the pick loop first sees
+the entry free, three cycles after its metadata is read out, rather than to
+the metadata read. A window of srtt entries then covers the whole time that a
+grant holds its entry, and one queue at rate 1.0 receives every grant (87.5%
+of grants when the sample ended at the metadata read). The smoothing, the
+sampling rules and the window limit are specified in the Picotee-ERS interface
+document, sections 5.3 and 7.2. A shared pipelined multiplier forms
+rate(q) x srtt for one queue per cycle.
 
 4.3 Flit path
 -------------
 
 A new flit is taken into the west input register, which has a skid entry
-because qm_flit_ready is registered. The header stage pops the grant FIFO,
-counts the sequence number, forms the header, writes the metadata entry and
-sends data and address to the replay buffer. A station near the middle of the
-die carries the flit on to the output stage at the east pins.
+because qm_flit_ready is registered. The header stage takes the queue and
+grant timestamp from the grant FIFO, counts the sequence number, forms the
+header, writes the metadata entry and sends data and address to the replay
+buffer. A station near the middle of the die carries the flit on to the output
+stage at the east pins.
 
 The output stage is a two-entry skid buffer. mac_flit_ready only pops it, and
 its occupancy register alone decides, in the same cycle, the advance enable of
 the path that feeds it. The path advances while at most one entry is held, so
 two entries carry one flit per cycle and absorb a stall. The enable drives the
-clock gates of every station on its path. If the enable has to be registered
-once more for timing, the output stage needs a third entry.
+clock gates of every station on its path, and it was not registered again, so
+the output stage keeps two entries.
 
 4.4 Replay
 ----------
@@ -258,14 +286,26 @@ flit, and the buffer's one access per cycle is the replay read, so each bank
 sees at most one access per cycle. Replayed flits carry the header rebuilt from
 the metadata store with the replay flag set.
 
-The replay path advances in lockstep on its enable like the new-flit path. An
-SRAM is read only in a cycle in which the path advances, and its output holds
-while the path stands, so a replay runs at one flit per cycle without a deeper
-output stage. An ack during a replay moves the replay pointer past the
-acknowledged entries, and a nack restarts it. A nack whose sequence number is
-past the replay end (a nack of S) is an empty replay, and the controller must
-not take it as a wrap of the whole sequence space. When the replay ends, the
-new-flit path resumes with its held flits.
+The replay path advances in lockstep on its enable like the new-flit path, so
+a replay runs at one flit per cycle without a deeper output stage. An SRAM is
+read when the path advances. While the path stands, each replay-buffer SRAM
+reads again the row that its output already shows. This departs from the
+plan, which let the SRAM output hold while the path stands, because the kit's
+model of fakeram_256x128 drives unknown data in a cycle without ce, and the
+typical-only view states nothing better for the macro itself. The re-read
+costs SRAM power only during a stall in a replay. New flits are frozen during
+a replay, so the re-read never meets a write, which an assertion checks. The
+metadata banks are read only as the path advances, because the model of
+fakeregfile_128x64 holds its read data while it is not read.
+
+An ack during a replay moves the replay pointer past the acknowledged entries,
+and a nack restarts it. Reads already issued still go out in both cases. A nack
+whose sequence number is the replay end (a nack of S) is an empty replay, and
+the controller does not take it as a wrap of the whole sequence space. The
+new-flit path resumes with its held flits only when the pointer has reached
+the end and no replay read is left in the read stages. Resuming when the
+pointer reaches the end would let a held flit meet replayed flits still in
+flight, which the pipeline model showed.
 
 4.5 Configuration and counters
 ------------------------------
@@ -281,26 +321,34 @@ protocol errors, and read-only views of srtt and the free-entry count.
 Both latencies are counted in core cycles without contention, from the edge
 that captures the event at the pins to the first cycle in which the flit is
 valid at the east pins. The exact counting rule is in the Picotee-ERS
-interface document, section 8. The table gives the planned stages, with the
+interface document, section 8. The table gives the stages as built, with the
 cycle counted from that edge.
 
 =====  ==========================================  =============================================
 Cycle  New flit (limit 6)                          Nack to first replayed flit (limit 8)
 =====  ==========================================  =============================================
-0      west input register                         ack register at the north pins
-1      header stage, metadata write                range check
-2      middle station, buffer write registers      path freeze, first read address
-3      output stage, valid at the east pins        read address in the channel registers
-4                                                  SRAM read
+0      west input register                         ack register at the north pins, range check
+1      header stage, metadata write                range result register, path freeze,
+                                                   replay pointer and end, first read issued
+2      middle station, buffer write registers      issue register
+3      output stage, valid at the east pins        read address in the channel registers,
+                                                   SRAM read
+4                                                  SRAM output, two-way mux in each channel,
+                                                   metadata read
 5                                                  bank mux completed in the second channel,
-                                                   read register
-6                                                  station at the east end of the wall
+                                                   read register, metadata output
+6                                                  station at the east end of the wall,
+                                                   replay header rebuilt
 7                                                  output stage, valid at the east pins
 =====  ==========================================  =============================================
 
-The new-flit path has three spare cycles and the replay path one. A station
-may be added on the new-flit path if placed timing needs it. The replay path
-cannot take another, because only one spare cycle remains.
+The testbench measured 3 cycles for the forward latency and 7 for the replay
+latency (test=latency), so the new-flit path has three spare cycles and the
+replay path one. The range check moved into the cycle of the ack register and
+the freeze one cycle earlier than planned, which kept the count at 7 and
+freed cycle 2 for the issue register that fans out to the four slice groups.
+A station may be added on the new-flit path if placed timing needs it. The
+replay path cannot take another without using its last spare cycle.
 
 6 Timing budget
 ===============
@@ -309,10 +357,10 @@ At 1.25 ns a stage that starts and ends at a flop keeps about 1,050 ps for
 logic and wire (1,250 less 40 of uncertainty, about 100 of clock to output
 with its derate and about 60 of setup). An SS gate takes about 40 ps, so this
 is 20 to 25 gate levels. A stage that starts at an SRAM loses 240 ps to the
-read (218 ps plus the 10% derate) instead of the flop's 100 ps. A hop of
-180 um on M6 costs about 100 ps with one repeater, from the platform's layer
-resistance and capacitance. The table lists the planned stages, with
-estimates that sign-off timing will replace.
+read (218 ps plus the 10% derate) instead of the flop's 100 ps. That figure
+rests on the typical-only SRAM view and is an estimate. A hop of 180 um on M6
+costs about 100 ps with one repeater, from the platform's layer resistance and
+capacitance. The table lists the planned stages with their estimates.
 
 =================================  ================================  ===========  ========
 Stage                              Path                              Distance     Estimate
@@ -325,23 +373,35 @@ station to output stage            middle to east edge               170 um     
 path enable                        occupancy register to the clock   355 um       400 ps
                                    gates of every station
 range check                        ack register, modular compares    local        400 ps
-address to channels                replay controller to the          330 um       300 ps
+address to channels                issue register to the             330 um       300 ps
                                    8 channels
-SRAM read to read register         240 ps read, 2:1 mux, 41 um,      41 um        400 ps
+SRAM read to read register         240 ps read, 2:1 mux, 42.5 um,    42.5 um      400 ps
                                    completion of the bank mux
 read register to east-end station  second channels to the east end   280 um       250 ps
                                    on M6 over the wall
 =================================  ================================  ===========  ========
 
-The pick loop is the tightest stage, with about 200 ps to spare. Its design
-avoids adders on the grant path (section 4.1). The ack pins are registered
-before they fan out to every queue's window state.
+Placement of the 24-queue design (run 003) met setup in func with +59.4 ps
+and in shift with +1,154.6 ps at SS, with ideal clocks and placement
+parasitics. The worst functional paths are listed below. The pick loop is
+the tightest stage, as planned, and its design avoids adders on the grant
+path (section 4.1). The ack pins are registered before they fan out to every
+queue's window state.
 
-Hold is tight only at the macro inputs. Every SRAM input needs 50 ps of hold,
-and an SDFHx1 in the FF corner gives about 42 ps of clock to output, so with
-10 ps of uncertainty each of the 2,848 timed macro inputs needs about 20 ps of
-added delay, about one buffer each. These buffers stand in the channels next
-to their macros.
+=========  =====  ================================================================
+Slack      Depth  Path
+=========  =====  ================================================================
++59.4 ps   22     queue rate to token bucket of queue 20 (pick loop)
++67.3 ps   23     release read sequence to round-trip sample
++74.0 ps   25     ack result register to replay pointer
++79.2 ps   26     ack result register to replay state
+=========  =====  ================================================================
+
+Hold is tight at the macro inputs. Every SRAM input needs 50 ps of hold
+(typical-only view, an estimate), and an SDFHx1 in the FF corner gives about
+42 ps of clock to output, so with 10 ps of uncertainty each of the 2,848
+timed macro inputs needs about 20 ps of added delay. These buffers stand in
+the channels next to their macros.
 
 7 Memories
 ==========
@@ -361,8 +421,10 @@ A metadata entry holds the sequence number (16 bits), queue (5), start and end
 of packet (2), packet information (24) and the grant timestamp (16), 63 of its
 64 bits. Replay reads have priority over release reads on a metadata bank.
 Both clocks of a register-file macro are core_clk, and its write mask is tied
-high. The pins of every macro lie on its west edge in M4. The read data come
-218 ps after the clock, and the inputs need 50 ps of setup and of hold.
+high. The pins of every macro lie on its west edge in M4. The kit gives only a
+typical view of each macro, by which the read data come 218 ps after the clock
+and the inputs need 50 ps of setup and of hold, so every timing figure through
+a macro is an estimate.
 
 Because 2^16 is a multiple of 1,024, the entry of a sequence number stays
 continuous across the wrap of the sequence space. At most 1,024 flits are
@@ -371,14 +433,23 @@ outstanding, far below 2^15, so the modular range tests are never ambiguous.
 8 Protocol models
 =================
 
-The link rules and the pick, replay and release pipeline are model-checked in
-Murphi before ers_replay and ers_release are written. The models, their sizes,
-what they leave out and their results are recorded in the document Picotee-ERS
-protocol models. Two rules of the interface come from the link model: a nack
-of S is in range and replays nothing, and the far end must repeat its last
-word after a quiet round trip. Each counterexample the models find becomes a
-testbench run. This section will summarize their results once the models have
-run.
+The link rules and the pick, replay and release pipeline were model-checked in
+Murphi before ers_replay and ers_release were written. The models, their
+sizes, what they leave out and their results are recorded in the document
+Picotee-ERS protocol models. The link model covers 597,824 states and the
+pipeline model, cut to one queue and four entries, 2,162,932 states. Both run
+clean of deadlock and of their invariants. The rules decided in the models are
+these:
+
+* a nack of S is in range and replays nothing;
+* the far end must repeat its last word after a quiet round trip;
+* a nack during a replay restarts it, and reads already issued still go out;
+* the new-flit path resumes only after the replay read stages have drained;
+* the window limit is at least one flit, and the smoothing step is rounded
+  away from zero.
+
+Each counterexample became a directed testbench case (T1 to T7), spread over
+test=nack, test=bad_acks, test=replay_overlap and test=gating.
 
 9 Floorplan
 ===========
@@ -388,73 +459,108 @@ run.
 
 The outline is a rectangle of about 2:1 with its long axis east-west. Its
 height is set by the port pitch, since 128 slices are stacked. The starting
-utilization is 52%, counted as cells, taps and macros over the core area. The
-cell area below is an estimate of 0.14 um2 for each of 50,000 cells.
-The first synthesis will replace it, and the derivation is then repeated with
-the same steps. Until then the core area and outline are estimates.
+utilization is 52%, counted as cells, taps and macros over the core area, and
+0.5% of the core is set aside for the taps and end caps. The cell area is that
+of the 53,069 cells synthesized at NUM_QUEUES 24 (run 003), by their LEF
+outlines. The wall fixes the width, so the channels take whatever the 2:1
+outline leaves, rounded up to whole sites (0.054 um). The height is rounded
+up to whole rows (0.27 um). The table derives the core that the floorplan of
+run 003 built.
 
-=====================================  ==================================  ============
-Quantity                               Derivation                          Value
-=====================================  ==================================  ============
-replay-buffer macros                   16 x 16.72 x 84.0 um                22,472 um2
-metadata macros                        8 x 8.36 x 33.6 um                  2,247 um2
-macros                                                                     24,719 um2
-cells and taps (estimate)              50,000 x 0.14 um2                   7,000 um2
-core area (estimate)                   (24,719 + 7,000) / 0.52             61,000 um2
-wall width                             16 x 16.72 + 8 x 8 + 12             343.5 um
-core width                             wall width with a 5.7 um margin     355 um
-                                       at each end
-core height (estimate)                 61,000 / 355                        172 um
-aspect ratio                           355 / 172                           2.06
-logic band height                      172 - 84                            88 um
-=====================================  ==================================  ============
+=====================================  ====================================  ============
+Quantity                               Derivation                            Value
+=====================================  ====================================  ============
+replay-buffer macros                   16 x 16.72 x 84.0 um                  22,472 um2
+metadata macros                        8 x 8.36 x 33.6 um                    2,247 um2
+macros                                                                       24,719 um2
+cells (run 003)                        53,069 cells                          7,088 um2
+core area needed                       (24,719 + 7,088) / (0.52 - 0.005)     61,761 um2
+width at 2:1                           sqrt(2 x 61,761)                      351.5 um
+wall channel                           (351.5 - 16 x 16.72 - 12) / 8,        9.018 um
+                                       rounded up to sites
+core width                             16 x 16.74 + 8 x 9.018 + 12.042       352.03 um
+core height                            61,761 / 352.03, rounded up to rows   175.50 um
+core area                              352.03 x 175.50                       61,781 um2
+aspect ratio                           352.03 / 175.50                       2.01
+die                                    core with a 2.16 um margin            356.35 x 179.82 um
+logic band height                      175.50 - 84.0                         91.5 um
+=====================================  ====================================  ============
 
-The cells use about 19% of the area that the macros leave, 7,000 of 36,300 um2,
-so the band has room for the two 576-bit buses and their repeaters. The outline
-is frozen at RTL freeze from the first synthesis.
+The floorplan of run 003 reported 51.97% utilization with the taps (32,107 um2)
+and placement ended at 54.0% (33,340 um2) after buffering and the swap to scan
+flops. The cells use 19% of the 37,062 um2 that the macros leave, 23% after
+placement, so the band has room for the two 576-bit buses and their
+repeaters. The outline is frozen at RTL freeze.
 
 9.2 Replay-buffer wall
 ----------------------
 
 The replay buffer forms a wall along the south edge, 84 um deep, one row of 16
-macros in slice order from west to east. Each slice group holds banks 0 and 1
-as a facing pair (MY, then R0) around one pin channel, then banks 2 and 3 around
-a second. Pairs stand back to back. The channels are 8 um wide and hold the
+macros in slice order from west to east that spans the core width exactly, so
+no sliver of rows is left beside it. Each slice group holds banks 0 and 1 as a
+facing pair (MY, then R0) around one pin channel, then banks 2 and 3 around a
+second. Pairs stand back to back. Each macro takes a step of 16.74 um, its
+width rounded up to whole sites. The channels are 9.018 um wide and hold the
 write and read registers, the bank muxes and the hold buffers of their two
-macros. The first channel of a group sends its two banks' data 41.4 um east to
-the second, which completes the four-way bank mux, so only 512 read wires leave
-the wall. The macros block M1 to M4 only, so buses may cross the wall on M5 to
-M7, with repeaters only in the channels. The table gives the planned x
-positions at the 355 um width.
+macros. Logic is kept out of the top 10 um of each channel and 4 um above it
+by a soft blockage, so its wires have a clear way in. The first channel of a
+group sends its two banks' data 42.5 um east to the second, which completes
+the four-way bank mux, so only 512 read wires leave the wall. The macros block
+M1 to M4 only, so buses may cross the wall on M5 to M7, with repeaters only in
+the channels. The table gives the x positions as built, in die coordinates.
 
 ==============  =================  ==================
 Object          West edge (um)     East edge (um)
 ==============  =================  ==================
-slice group 0   5.74               88.62
-slice group 1   88.62              171.50
-south gate      171.50             183.50
-slice group 2   183.50             266.38
-slice group 3   266.38             349.26
+slice group 0   2.160              87.156
+slice group 1   87.156             172.152
+south gate      172.152            184.194
+slice group 2   184.194            269.190
+slice group 3   269.190            354.186
 ==============  =================  ==================
 
 Within a group starting at x0, the macros and channels follow in this order:
-bank 0 (MY) at x0, channel A at x0 + 16.72, bank 1 (R0) at x0 + 24.72, bank 2
-(MY) at x0 + 41.44, channel B at x0 + 58.16 and bank 3 (R0) at x0 + 66.16.
+bank 0 (MY) at x0, channel A at x0 + 16.74, bank 1 (R0) at x0 + 25.758,
+bank 2 (MY) at x0 + 42.498, channel B at x0 + 59.238 and bank 3 (R0) at
+x0 + 68.256.
 
-9.3 Logic band
+9.3 Metadata store
+------------------
+
+The eight metadata macros stand in four facing pairs (MY, then R0) on top of
+the wall, with a 4 um pin channel inside each pair. Each pair is centred on a
+junction where two replay macros stand back to back. Those junctions have no
+pins, so a pair there covers no channel mouth and every wall channel opens
+into the band. Three pairs take the junctions west of the die centre, inside
+slice group 0, between groups 0 and 1 and inside group 1, between the header
+stage and the release engine. The east end of slice group 1 borders the
+south gate, where a pair would cover the gate's mouth and the AHB bridge
+above it. The fourth pair therefore takes the first junction east of the
+gate, inside slice group 2. The table gives the pairs as built.
+
+=========  ============  ===================  ====================
+Banks      Centre (um)   Span in x (um)       Junction
+=========  ============  ===================  ====================
+0, 1       44.70         34.34 to 55.06       inside group 0
+2, 3       87.20         76.84 to 97.56       groups 0 and 1
+4, 5       129.70        119.34 to 140.06     inside group 1
+6, 7       226.74        216.38 to 237.10     inside group 2
+=========  ============  ===================  ====================
+
+Every pair stands from y 86.16 to 119.76 um.
+
+9.4 Logic band
 --------------
 
 The logic band above the wall holds the control. The pick stage and queue
 state sit in its north-west corner, against the qm\_ pins and under the ack\_
 pins. The release engine, window and replay controller sit east of them along
-the north edge. The eight metadata macros stand in four facing pairs against
-the top of the wall, west of centre, between the header stage and the release
-engine. The output stage sits along the east edge, and the AHB bridge above
-the gate. The qm\_ and mac\_ pins put the descriptor or header at the north end
-and the data bits below it from bit 511 down to bit 0, on the same heights on
-both edges, so each bus lane runs straight across the die.
+the north edge. The output stage sits along the east edge, and the AHB bridge
+above the gate. The qm\_ and mac\_ pins put the descriptor or header at the
+north end and the data bits below it from bit 511 down to bit 0, so each bus
+lane runs nearly straight across the die (section 3.2).
 
-9.4 Bus plan
+9.5 Bus plan
 ------------
 
 The table gives the first bus plan. The Picotee-ERS bus plan records the
@@ -476,63 +582,111 @@ Ack             33             north pins to the ack register          M5 and M7
 ==============  =============  ======================================  ==============  ==================================
 
 Over the wall M6 is the only horizontal signal layer. Its 84 um hold 1,312
-tracks, about 984 after the router's adjustment and before power straps. The
-512 replay-read wires use about half of them. Running a two-way mux in each
-channel instead would have needed 1,024.
+tracks, about 984 after the router's adjustment and before power straps.
+Running a two-way mux in each channel would have needed 1,024 wires. The
+global route of the 24-queue placement had no overflow on any layer, and M6
+demand over the wall peaked at 407 of the 984 tracks (back-end run backend_2).
 
 10 Clock tree
 =============
 
-The core_clk tree starts at its pin in the middle of the north edge. The SRAM
-clock pins hang on the register tree next to their channel registers, not on a
-separate macro tree, so each macro and its registers see nearly the same
-arrival. Registers at the ports are balanced to their mean arrival, which the
-port budgets of section 3.1 count from. Clock gates are ICGs with their test
-enable on scan_en. The fab_clk tree starts at its pin in the south gate and
-serves only the fabric side of the bridge, which stands above the gate. The
-clock arrival that the chip must provide is stated in the Picotee-ERS
-integration notes, section 5.
+The core_clk tree starts at its pin in the middle of the north edge and is
+built of BUFx12 (LVT). Each SRAM clock pin hangs on its own buffer one level
+above the nearest register leaf, not on a separate macro tree, so each macro
+and its channel registers see nearly the same arrival. Registers at the ports
+are balanced to the mean arrival of all registers, which the port budgets of
+section 3.1 count from. The output stage's clock gate was moved one tree level
+up and the early port registers were buffered, which brought every port
+register within 24.5 ps (SS) and 27.1 ps (FF) of that mean on the tree built
+on the placement of run 003. Clock gates are ICGs with their test enable on
+scan_en. The fab_clk tree starts at its pin in the south gate and serves only
+the fabric side of the bridge, which stands above the gate. The clock arrival
+that the chip must provide is stated in the Picotee-ERS integration notes,
+section 5.
 
 11 Power
 ========
 
-The grid uses M1 and M2 rails, M5 and M6 straps in the band and over the
-macros, and a mesh on M8 and M9, which carry no signal. It is fed at the bump
-sites given in the Picotee-ERS integration notes, section 4, not along every
-strap. The static drop stays within 3% on each rail, which is 21 mV at the
-typical supply of 0.70 V. For the analysis each 256x128 macro draws 3 mW and
-each 128x64 macro 1.5 mW, 60 mW for all macros, and the cells draw what the
-workload run gives. One VDD row and one VSS row of the block's bumps lie over
-the wall, where 48 mW of the macro power is drawn. SLVT cells are at most 35% of all
-cells.
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9, which carry no
+signal. M6 and M8 are both horizontal, so they never cross, and sparse M7
+straps join them. The macros' own rails run on M4 and meet the M5 straps that
+cross them. The table lists the grid as built by the flow.
+
+=====  ==========  =========  =================  ================================
+Layer  Direction   Width      Pitch of one net   Role
+=====  ==========  =========  =================  ================================
+M1     horizontal  0.018 um   0.54 um            cell rails
+M2     horizontal  0.018 um   0.54 um            cell rails
+M5     vertical    0.12 um    5.4 um             straps over band and macros
+M6     horizontal  0.288 um   5.4 um             straps over band and macros
+M7     vertical    0.544 um   21.6 um            joins M6 to M8
+M8     horizontal  1.6 um     21.6 um            mesh
+M9     vertical    1.6 um     21.6 um            mesh, bump landing
+=====  ==========  =========  =================  ================================
+
+The platform gives M8 and M9 no resistance, so the flow sets them from the
+extraction rules. The grid is fed at the bump sites given in the Picotee-ERS
+integration notes, section 4, not along every strap. The static drop must stay
+within 3% on each rail, which is 21 mV at the typical supply of 0.70 V. For
+the analysis each 256x128 macro draws 3 mW and each 128x64 macro 1.5 mW,
+60 mW for all macros, and the cells draw what the workload run gives. One VDD
+row and one VSS row of the block's bumps lie over the wall, where 48 mW of the
+macro power is drawn. The M9 straps of one net stand 21.6 um apart, while the
+bump columns of one net stand 50 um apart, so not every bump site falls on a
+strap of its own net yet (Picotee-ERS design review, R31). The static IR
+analysis has not been run. SLVT cells are at most 35% of all cells, and run 003
+placed 7.1%.
 
 12 Scan
 =======
 
-Scan uses 16 chains, stitched by placement and balanced in length. At the
-estimated 10,000 flops a chain holds about 630 flops and loads in 6.3 us at 100 MHz. A
-chain crosses from one clock domain to the other at most once, through a
-lockup latch, and no chain ends on the first stage of a synchronizer. Flops
-are mapped to DFFHQN and swapped to SDFH, whose only output is QN, so the
-chains invert. scan_out is held low while scan_en is low.
+Scan uses 16 chains, stitched by placement and balanced in length. The
+10,572 flops of the 24-queue design make chains of 660 or 661 flops, which
+load in 6.6 us at 100 MHz. A chain crosses from one clock domain to the other
+at most once, through a lockup latch. Only chain 0 crosses, with the fab_clk
+registers at its head. No chain ends on the first stage of a synchronizer.
+Flops are mapped to DFFHQN and swapped to SDFH, whose only output is QN, so the
+chains invert. scan_out is held low while scan_en is low. The scan shift
+simulation flushed all 16 chains of the stitched 24-queue netlist (back-end run
+backend_2).
 
 13 Size
 =======
 
-The table gives the cell estimate at 16 queues. The first synthesis
-replaces it, and NUM_QUEUES is then set so that the count comes nearest
-50,000.
+The table gives the first synthesis at both ends of the decision (run 001) and
+the synthesis of the RTL as it stands (run 003). Logic cells leave out buffers
+and ties.
 
-==================================  ==========
-Part                                Cells
-==================================  ==========
-queues (16)                         24,000
-flit path and buffer channels       15,000
-release, window and replay          5,000
-bridge and registers                4,000
-hold buffers at macro inputs        3,000
-total (estimate)                    51,000
-==================================  ==========
+===========================  ==========  ===========  ========  ======  ======
+Run                          NUM_QUEUES  Logic cells  Cells     Flops   SLVT
+===========================  ==========  ===========  ========  ======  ======
+001, RTL f7ec16f             16          42,365       45,078    9,424   11.3%
+001, RTL f7ec16f             24          50,010       53,176    10,572  13.2%
+003, RTL 87bf2dc             24          49,907       53,069    10,572  11.3%
+===========================  ==========  ===========  ========  ======  ======
 
-The hold buffers were missing from the first estimate. They follow from the
-count of timed macro inputs in section 6.
+Each queue adds 956 logic cells (1,012 cells). The count nearest 50,000 logic
+cells is reached at 24 queues, the top of the accepted range. Placement adds
+buffers and reaches 55,902 cells with the taps left out (run 003). The clock
+tree stage adds 7,632 hold buffers (back-end run backend_2), more than twice
+the 3,000 that the timed macro inputs alone predicted.
+
+14 Verification
+===============
+
+The sign-off configuration is signoff/ers_slice.toml, which includes the
+specification's limits in signoff/ers_slice.limits.toml. The testbench prints
+three figures, which the limits hold. The table gives them as measured by
+``signoff run --only lock,design,bench`` with the testbench at 371d970 and the
+RTL at 87bf2dc.
+
+==========================  ========  ==========  ==============
+Figure                      Limit     Measured    Run
+==========================  ========  ==========  ==============
+egress_gbps                 409.6     409.6       test=workload
+forward_latency_cycles      6         3           test=latency
+replay_latency_cycles       8         7           test=latency
+==========================  ========  ==========  ==============
+
+The workload run measures the output rate over its steady window, and the
+latency run reports the worst of each latency that it saw without contention.
