@@ -4,3 +4,4 @@ run,rtl,num_queues,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 002_place_sent_counter,f7ec16f+,16,place,-97.3,-529.4,13.1,,,7473,45078
 003_place_24_queues,87bf2dc,24,place,59.4,0,12.8,0,,8621,53069
 004_clean_checkout,87bf2dc,24,place,59.4,0,12.8,,,8621,53069
+005_place_straight_lanes,2e8ea0e,24,place,30.2,0,13.4,,,8621,53069

@@ -220,6 +220,15 @@ foreach {head data} {qm_flit_desc qm_flit_data mac_flit_hdr mac_flit_data} {
     }
 }
 
+# Flit lanes straight across: each data bit leaves at its entry height
+for {set bit 0} {$bit < 512} {incr bit} {
+    set entry $place(qm_flit_data\[$bit\])
+    set exit  $place(mac_flit_data\[$bit\])
+    if {$entry != $exit} {
+        fault [format "flit lane %d enters at %.3f um and leaves at %.3f um" $bit [um $entry] [um $exit]]
+    }
+}
+
 # =============================================================================
 # Scan chains
 # =============================================================================

@@ -201,9 +201,14 @@ set east_pins [concat mac_flit_valid mac_flit_ready [bits mac_flit_hdr 63 0] [bi
 
 set band_top    [expr {$core_margin + $core_height - 1.0}]
 set band_bottom [expr {$wall_top + $core_margin}]
+# Both edges share the west edge's pitch and end at the foot of the band, so
+# every lane of the flit bus leaves at the height at which it entered.
+# Pins are walked from the foot, so that a lane's position is the same sum
+# on both edges and snaps to the same track.
+set step [expr {($band_top - $band_bottom) / ([llength $west_pins] - 1)}]
 foreach {edge names} [list west $west_pins east $east_pins] {
-    set step [expr {-($band_top - $band_bottom) / ([llength $names] - 1)}]
-    place_edge $names $edge $band_top $step $edge_layers_we
+    set layers [expr {[llength $names] % 2 ? $edge_layers_we : [lreverse $edge_layers_we]}]
+    place_edge [lreverse $names] $edge $band_bottom $step $layers
 }
 
 # North edge: ack pins west of the clock and reset, at the middle
