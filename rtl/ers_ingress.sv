@@ -28,43 +28,8 @@ module ers_ingress
   output logic                  meta_write
 );
 
-  localparam int SLOT_BITS  = FLIT_BITS + DESC_BITS;
   localparam int GRANT_BITS = QUEUE_BITS + STAMP_BITS;
-
-  // ---------------------------------------------------------------
-  // Input slots
-  // ---------------------------------------------------------------
-  // Two slots because qm_flit_ready is registered: a flit can arrive in the
-  // cycle after the header stage stops. A slot is loaded straight from the
-  // pins whenever ready is high and the write pointer names it. That slot is
-  // always empty then, so loading it with no valid flit loses nothing.
-  logic                 ready_q;
-  logic [1:0]           slot_valid_q;
-  logic                 write_slot_q;
-  logic                 read_slot_q;
-  logic [SLOT_BITS-1:0] slot_q [2];
-
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    ers_station #(
-      .WIDTH (SLOT_BITS)
-    ) u_slot (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (ready_q && (write_slot_q == 1'(s))),
-      .d       ({qm_flit_desc, qm_flit_data}),
-      .q       (slot_q[s])
-    );
-  end
-
-  logic                 accept;
-  logic                 head_valid;
-  logic [SLOT_BITS-1:0] head;
-  logic                 take;
-
-  assign accept     = qm_flit_valid && ready_q;
-  assign head_valid = slot_valid_q[read_slot_q];
-  assign head       = slot_q[read_slot_q];
-  assign take       = advance && head_valid;
+  localparam int SLOT_BITS  = GRANT_BITS + FLIT_BITS + DESC_BITS;
 
   // ---------------------------------------------------------------
   // Grant FIFO
@@ -84,49 +49,96 @@ module ers_ingress
   assign fifo_head = grant_fifo_q[fifo_read_q];
 
   // ---------------------------------------------------------------
-  // Ready
+  // Input slots
   // ---------------------------------------------------------------
-  // Ready is raised only for a grant still waiting for its flit, and only
-  // when a slot stays free even if the header stage takes nothing.
-  logic [5:0] waiting_q;
-  logic [5:0] waiting_next;
-  logic [1:0] slots_next;
+  // Two slots because qm_flit_ready is registered: a flit can arrive in the
+  // cycle after the header stage stops. A slot is loaded straight from the
+  // pins, together with the head of the grant FIFO, whenever ready is high
+  // and the write pointer names it. That slot is always empty then, so
+  // loading it with no valid flit loses nothing.
+  logic                 ready_q;
+  logic [1:0]           slot_valid_q;
+  logic                 write_slot_q;
+  logic                 read_slot_q;
+  logic [SLOT_BITS-1:0] slot_q [2];
 
-  assign waiting_next = waiting_q + 6'(grant_valid) - 6'(accept);
-  assign slots_next   = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) + 2'(accept) - 2'(take);
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    ers_station #(
+      .WIDTH (SLOT_BITS)
+    ) u_slot (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (ready_q && (write_slot_q == 1'(s))),
+      .d       ({fifo_head, qm_flit_desc, qm_flit_data}),
+      .q       (slot_q[s])
+    );
+  end
+
+  logic                 accept;
+  logic                 head_valid;
+  logic [SLOT_BITS-1:0] head;
+  logic                 take;
+
+  assign accept     = qm_flit_valid && ready_q;
+  assign head_valid = slot_valid_q[read_slot_q];
+  assign head       = slot_q[read_slot_q];
+  assign take       = advance && head_valid;
+
+  // ---------------------------------------------------------------
+  // Ready, FIFO pop and credit
+  // ---------------------------------------------------------------
+  // A flit taken at the pins moves the read pointer at once, but the count
+  // subtracts the take a cycle later from taken_q. Ready is formed both with
+  // and without the take, which only selects, so qm_flit_valid stays clear of
+  // the count arithmetic.
+  logic [5:0] fifo_kept;
+  logic [1:0] slots_kept;
+  logic       ready_idle;
+  logic       ready_taken;
+  logic       taken_q;
+
+  assign fifo_kept   = fifo_count_q + 6'(grant_valid) - 6'(taken_q);
+  assign slots_kept  = 2'(slot_valid_q[0]) + 2'(slot_valid_q[1]) - 2'(take);
+  assign ready_idle  = !freeze && (fifo_kept != '0) && (slots_kept <= 2'd1);
+  assign ready_taken = !freeze && (fifo_kept > 6'd1) && (slots_kept == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q      <= 1'b0;
+      taken_q      <= 1'b0;
       slot_valid_q <= 2'b00;
       write_slot_q <= 1'b0;
       read_slot_q  <= 1'b0;
-      waiting_q    <= '0;
       fifo_write_q <= '0;
       fifo_read_q  <= '0;
       fifo_count_q <= '0;
     end else begin
-      ready_q   <= !freeze && (waiting_next != '0) && (slots_next <= 2'd1);
-      waiting_q <= waiting_next;
+      ready_q      <= accept ? ready_taken : ready_idle;
+      fifo_count_q <= fifo_kept;
+      taken_q      <= accept;
       if (ready_q) begin
         slot_valid_q[write_slot_q] <= qm_flit_valid;
       end
       if (accept) begin
         write_slot_q <= !write_slot_q;
+        fifo_read_q  <= fifo_read_q + 5'd1;
       end
       if (take) begin
         slot_valid_q[read_slot_q] <= 1'b0;
         read_slot_q               <= !read_slot_q;
-        fifo_read_q               <= fifo_read_q + 5'd1;
       end
       if (grant_valid) begin
         fifo_write_q <= fifo_write_q + 5'd1;
       end
-      fifo_count_q <= fifo_count_q + 6'(grant_valid) - 6'(take);
     end
   end
 
   assign qm_flit_ready = ready_q;
+
+  // The credit comes back from the take at the pins rather than from the
+  // header stage, because flits held in the slots through a replay would
+  // otherwise keep two credits away from the pick loop.
+  assign credit_return = taken_q;
 
   // ---------------------------------------------------------------
   // Header stage
@@ -139,11 +151,11 @@ module ers_ingress
   always_comb begin
     meta                             = '0;
     meta[F_SEQ +: SEQ_BITS]          = seq_q;
-    meta[F_QUEUE +: QUEUE_BITS]      = fifo_head[QUEUE_BITS-1:0];
+    meta[F_QUEUE +: QUEUE_BITS]      = head[SLOT_BITS-GRANT_BITS +: QUEUE_BITS];
     meta[F_SOP]                      = head[FLIT_BITS + 24];
     meta[F_EOP]                      = head[FLIT_BITS + 25];
     meta[F_INFO +: 24]               = head[FLIT_BITS +: 24];
-    meta[F_STAMP +: STAMP_BITS]      = fifo_head[GRANT_BITS-1:QUEUE_BITS];
+    meta[F_STAMP +: STAMP_BITS]      = head[SLOT_BITS-STAMP_BITS +: STAMP_BITS];
   end
 
   ers_station #(
@@ -174,7 +186,6 @@ module ers_ingress
 
   assign header_valid  = header_valid_q;
   assign meta_write    = meta_write_q;
-  assign credit_return = meta_write_q;
 
   // ---------------------------------------------------------------
   // Checks
@@ -182,9 +193,9 @@ module ers_ingress
   always_ff @(posedge clk) begin
     if (!rst) begin
       accept_into_free_slot: assert (!(accept && slot_valid_q[write_slot_q]));
-      take_has_grant: assert (!take || fifo_count_q != '0);
-      fifo_within_credits: assert (fifo_count_q <= 6'(CREDITS));
-      accept_has_grant: assert (!accept || waiting_q != '0);
+      ready_has_grant: assert (!ready_q || fifo_count_q > 6'(taken_q));
+      accept_has_grant: assert (!accept || fifo_count_q > 6'(taken_q));
+      fifo_within_credits: assert (fifo_count_q + 6'(grant_valid) <= 6'(CREDITS));
     end
   end
 
