@@ -23,11 +23,9 @@ Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column
 names the testbench run (test=NAME) or flow run that covers the row, and its
 status as measured. The testbench status comes from
-``signoff run --only lock,design,bench`` with the testbench at 371d970 and
-the RTL at 87bf2dc (NUM_QUEUES 24), where 11 of the 12 runs pass and
-test=nack fails on R27 alone. That miss stands in the testbench's pending list
-until the credit fix lands. A bench run with the fix applied to the same RTL
-passed all 12 runs. The protocol models are those of the Picotee-ERS protocol
+``signoff run --only lock,design,bench,mutants`` with the testbench at 371d970
+and the RTL at e86434f (NUM_QUEUES 24), where all 12 runs pass and the mutants
+check catches 30 of 30 and 19 of 20. The protocol models are those of the Picotee-ERS protocol
 models document, and both run clean. A row marked open has no result yet.
 
 2 Findings
@@ -98,7 +96,7 @@ The table lists every finding with its failing case in brief.
        from the queue manager. At 20 cycles the rate was 0.70 flit per cycle.
      - serious
      - The answer is bounded at 24 cycles, with 32 credits and a 32-entry
-       grant FIFO. Three credits are spare (specification, section 3.3).
+       grant FIFO. Four credits are spare (specification, section 3.3).
      - test=one_queue (queue manager answering at its 24-cycle limit, line
        rate reached): pass
    * - R7
@@ -282,8 +280,9 @@ The table lists every finding with its failing case in brief.
        interface allows 32.
      - minor
      - The grant FIFO pops and the credit returns at the take at the west
-       port. The 30 credits left still cover the 29 that the line rate needs.
-     - test=nack (credits during a loaded replay): fails until the fix lands
+       port, and the grant's queue and timestamp travel with the flit through
+       the input slots (e86434f).
+     - test=nack (credits during a loaded replay, 32 outstanding): pass
    * - R28
      - The plan let an SRAM output hold while the replay path stands. The
        kit's model of fakeram_256x128 drives unknown data in a cycle without
@@ -341,7 +340,7 @@ These cases were worked through and found consistent, so they need no change:
   1,024 and at most 1,024 flits are outstanding;
 * the range rule when nothing is outstanding, where after R13 only a nack of S
   is in range and it changes nothing;
-* credit return four cycles after the answer, which needs 29 of the 32
+* credit return at the take, registered twice, which needs 28 of the 32
   credits at a 24-cycle answer;
 * a nack while the output stage holds new flits, which the replay end covers,
   so those flits are sent again rather than lost behind the replay;

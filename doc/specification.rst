@@ -134,24 +134,20 @@ Picotee-ERS integration notes, section 3.
 
 A grant decided in cycle t spends a credit and appears on qm_deq_valid in
 cycle t+1. The queue manager answers within 24 cycles of that, so the flit is
-valid by cycle t+25 and is taken at the next edge. The design allows four cycles
-from the answer until the credit is back in the pick loop, in cycle t+29. A
-credit is therefore away for at most 29 cycles, and one grant per cycle needs
-29 credits.
+valid by cycle t+25 and is taken at the edge that ends that cycle. The take
+pops the grant FIFO, and the credit is registered twice on its way back, so it
+can fund a new grant by cycle t+28. A credit is therefore away for at most 28
+cycles, and one grant per cycle needs 28 credits.
 
 The design holds 32 credits and a 32-entry grant FIFO (queue and grant
-timestamp), which leaves 3 credits spare. Counted as the interface counts, from
-qm_deq_valid to qm_flit_valid, one flit per cycle holds for answers up to 27
-cycles. Counted from the grant decision, that is 28 cycles. With 16 credits the
-limit would have been 11 cycles at the pins.
+timestamp), which leaves 4 credits spare. Counted as the interface counts, from
+qm_deq_valid to qm_flit_valid, one flit per cycle holds for answers up to 28
+cycles. With 16 credits the limit would have been 12 cycles at the pins.
 
-The interface states that a credit returns a few cycles after its flit is
-taken at the west port, so that grants go on during a replay until 32 are
-outstanding. The RTL of run 003 returns the credit only when the flit leaves
-the west input register, which stands during a replay, so a long replay holds
-two credits away and grants stop at 30 outstanding. The 30 credits still cover
-the 29 that the line rate needs. The fix moves the grant FIFO pop and the
-credit return to the take at the west port (Picotee-ERS design review, R27).
+Because the credit returns at the take, the queue and timestamp of a grant
+travel with its flit through the west input slots. Flits that wait there
+during a replay hold no credit, so grants go on until 32 are outstanding
+(Picotee-ERS design review, R27).
 
 3.4 Window and buffer size
 --------------------------
@@ -262,8 +258,9 @@ rate(q) x srtt for one queue per cycle.
 -------------
 
 A new flit is taken into the west input register, which has a skid entry
-because qm_flit_ready is registered. The header stage takes the queue and
-grant timestamp from the grant FIFO, counts the sequence number, forms the
+because qm_flit_ready is registered. The take pops the grant FIFO, and the
+grant's queue and timestamp are held with the flit. The header stage counts
+the sequence number, forms the
 header, writes the metadata entry and sends data and address to the replay
 buffer. A station near the middle of the die carries the flit on to the output
 stage at the east pins.
