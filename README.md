@@ -1,0 +1,116 @@
+# Picotee-ERS
+
+Picotee-ERS is the link-retry egress shaper for one 400G port of a switch. The
+block `ers_slice` takes flits of 512 bits with a 64-bit descriptor from the
+queue manager on its west edge, gives each a link header with its sequence
+number and sends it to the MAC on its east edge, one flit per cycle at 800 MHz
+(409.6 Gb/s). A pick stage grants one of 24 shaped queues per cycle. Every
+flit is kept in a 1,024-entry replay buffer of sixteen 256x128 SRAMs until the
+far end acknowledges it, and a nack resends the buffer from the lost flit on.
+Configuration and counters sit behind an AHB-Lite slave on the fabric clock.
+The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
+8 fakeregfile_128x64 macros.
+
+![Placed ers_slice](doc/images/ers_slice_layout.png)
+
+The picture shows the placed design of run 006: the replay-buffer wall of 16
+SRAMs along the south edge in facing pairs around their pin channels, the gate
+for the AHB and scan pins between slice groups 1 and 2, the eight metadata
+register files in pairs on top of the wall, and the cell density of the logic
+band, where the pick stage of the 24 queues fills the west and middle. It is
+made by `make picture` from the placed database.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure. Figures come from commit 6f7fba4 (RTL e86434f) unless the run names another.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, func setup | 800 MHz; placed WNS of at least -62 ps | +62.1 ps (ideal clocks, 5% OCV, 40 ps uncertainty) | run 006 |
+| Shift setup at SS | 100 MHz | +1177.2 ps | run 006 |
+| Hold at SS and FF | 0 ps | +13.1 ps at placement (ideal clocks); routed: not measured yet | run 006 |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`FIGURE egress_gbps`, test=workload) | `make bench` at e86434f |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | `make bench` at e86434f |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | `make bench` at e86434f |
+| Size | about 50,000 cells | 50,281 logic cells, 53,444 cells, NUM_QUEUES 24 | runs 001 and 006 |
+| Outline | about 2:1, 52% starting utilization | core 352.46 x 175.77 um (2.01:1), sized for 52%, 53.9% after placement | run 006 |
+| Layers | M1 to M7 signal, M8 and M9 power | held by `scripts/check_floorplan.tcl` | run 006 |
+| SLVT share | at most 35% of cells | 13.1% at synthesis | run 006 |
+| Static IR drop | at most 3% per rail | not measured yet | open |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `--only mutants` at e86434f |
+| Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
+
+## Status
+
+The design is not signed off: no whole `signoff run` has given SIGNOFF PASS.
+
+Closed:
+- Specification, interface, design review (R1 to R12 and the project's own
+  findings), integration notes and protocol models in `doc/`.
+- Both Murphi models run clean, and each planted fault of `make model-cases`
+  is found.
+- RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files
+  instantiated, scan ports in the RTL.
+- Testbench: all 12 runs pass, with the three figures at or better than their
+  limits, and the mutants check passes.
+- Constraints for func and shift, synthesis, floorplan, power grid and
+  placement, with placed func setup slack at SS of +62.1 ps.
+- `signoff run --early` on the placed database passes lock, placement,
+  exceptions, constrained and sdc in both modes.
+- The floorplan check holds outline, utilization, macro slots and orientation,
+  keep-outs, pin sides, order and flit lanes, scan chains and layers, and
+  rejects each of its bad inputs.
+
+Open:
+- Scan stitching, clock tree, routing, GDS and the whole `signoff run` in
+  both modes at every corner: the back-end stages exist (`make scan cts route
+  finish gds`), but no routed database of the current RTL has been signed
+  off, so timing with a built tree, hold at FF, the port-register balance, DRC,
+  LVS, power and IR drop are not measured.
+- The bump sites for the static drop analysis do not all stand on M9 straps of
+  their own net (design review, R31), so power.sources is not set.
+- Coverage is not yet part of CI, and the RTL is not frozen.
+- The bus plan with measured station slacks is not written.
+- Weaknesses listed in the design review: no replay timer (the far end must
+  repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
+  (R19, not covered by a run), shift-mode clocks assumed in phase from one
+  tester source.
+
+## Using the repository
+
+The project needs these tools on the machine: `signoff` (the project's
+sign-off command, version 1.6), OpenROAD with its OpenSTA, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module,
+rumur (Debian package) for the protocol models, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is created on first use.
+
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench and
+mutants through `signoff run --only lock,design,bench,mutants`, the flow
+through placement with its checks and their bad inputs, `signoff run --early`
+on the placed database and the floorplan check with its bad inputs, and closes
+on a line that counts passed and failed steps.
+
+| Target | What it does |
+|---|---|
+| `make bench` | the 12 testbench runs through signoff |
+| `make mutants` | mutant runs through signoff |
+| `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
+| `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
+| `make scan cts route finish gds` | back-end stages in `build/backend` |
+| `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the own checks |
+
+A stage is run again only when the content of its inputs changes. The thread
+count is pinned (`THREADS`, 8 for the front of the flow, 6 for the back end).
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbench |
+| `model/` | reference model of the link rules, register-file model, Murphi models |
+| `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings |
+| `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks) |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification, interface, design review, protocol models, integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs that the own checks must reject |
