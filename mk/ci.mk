@@ -5,9 +5,9 @@
 CI_LOG   := $(BUILD)/ci
 CI_STEPS := ci-function place flow-check-cases flow-early check-floorplan check-floorplan-cases
 
-# Bench and mutants on the RTL, in one sign-off run of their own
+# Bench, coverage and mutants on the RTL, in one sign-off run of their own
 ci-function:
-	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Each step runs even when an earlier one failed, so that the summary names
 # every failure. The closing line counts them.

@@ -39,6 +39,7 @@ figure. Figures come from commit 6f7fba4 (RTL e86434f) unless the run names anot
 | SLVT share | at most 35% of cells | 13.1% at synthesis | run 006 |
 | Static IR drop | at most 3% per rail | not measured yet | open |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `--only mutants` at e86434f |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff `--only coverage` at fc2684e |
 | Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
 
 ## Status
@@ -53,7 +54,8 @@ Closed:
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files
   instantiated, scan ports in the RTL.
 - Testbench: all 12 runs pass, with the three figures at or better than their
-  limits, and the mutants check passes.
+  limits. The mutants check passes, and coverage, in CI, reaches 99.7% of lines
+  and 99.2% of branches.
 - Constraints for func and shift, synthesis, floorplan, power grid and
   placement, with placed func setup slack at SS of +62.1 ps.
 - `signoff run --early` on the placed database passes lock, placement,
@@ -70,7 +72,7 @@ Open:
   LVS, power and IR drop are not measured.
 - The bump sites for the static drop analysis do not all stand on M9 straps of
   their own net (design review, R31), so power.sources is not set.
-- Coverage is not yet part of CI, and the RTL is not frozen.
+- The RTL is not frozen.
 - The bus plan with measured station slacks is not written.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
@@ -85,8 +87,8 @@ sign-off command, version 1.6), OpenROAD with its OpenSTA, Yosys with
 rumur (Debian package) for the protocol models, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is created on first use.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench and
-mutants through `signoff run --only lock,design,bench,mutants`, the flow
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench, line and branch
+coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement with its checks and their bad inputs, `signoff run --early`
 on the placed database and the floorplan check with its bad inputs, and closes
 on a line that counts passed and failed steps.
