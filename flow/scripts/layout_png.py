@@ -24,6 +24,7 @@ view.set_config("background-color", "#ffffff")
 for layer in view.each_layer():
     layer.visible = f"{layer.source_layer}/{layer.source_datatype}" in args.show
 view.zoom_fit()
-height = int(args.width * view.box().height() / view.box().width()) or args.width
+box = view.active_cellview().cell.dbbox()
+height = int(args.width * box.height() / box.width())
 view.save_image(args.out, args.width, height)
 print(f"wrote {args.out} ({args.width} x {height})")
