@@ -73,7 +73,7 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement

@@ -279,7 +279,8 @@ proc place_near {inst x y} {
 set scan_en_net [port_input_net scan_en]
 set and_master [$db findMaster AND2x2_ASAP7_75t_[lindex $vt_flavours 0]]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-foreach master [list $and_master $latch_master] {
+set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]]
+foreach master [list $and_master $latch_master $port_buffer_master] {
   if {$master eq "NULL"} { utl::error FLW 102 "scan cell master missing from the database" }
 }
 set clock_nets [dict create]
@@ -326,14 +327,26 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set previous_domain $domain
   }
 
-  # Gate on scan_en so the port stays low in functional mode.
+  # Gate on scan_en so the port stays low in functional mode. A port left
+  # without its buffer, since the tie had none, gets one.
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$c"]
   set gated [odb::dbNet_create $block "scan_out_gated_$c"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_en_net
   [$gate findITerm Y] connect $gated
-  [scan_out_pin "scan_out\[$c\]"] connect $gated
   place_near $gate {*}[center [lindex $chain end]]
+  set port_pin [scan_out_pin "scan_out\[$c\]"]
+  if {[catch {$port_pin getInst}]} {
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$c"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$c"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $port_pin connect $buffered
+    set box [$port_pin getBBox]
+    place_near $buffer [$box xCenter] [$box yCenter]
+  } else {
+    $port_pin connect $gated
+  }
 
   set last [lindex $chain end]
   if {[dict exists $follower $last]} {
