@@ -6,3 +6,6 @@ run,rtl,num_queues,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 004_clean_checkout,87bf2dc,24,place,59.4,0,12.8,,,8621,53069
 005_place_straight_lanes,2e8ea0e,24,place,30.2,0,13.4,,,8621,53069
 006_place_credit_fix,44e883d,24,place,62.1,0,13.1,,,8679,53444
+backend_2_cts,87bf2dc,24,cts,12.9,0,12.8,,,,
+backend_2_route,87bf2dc,24,global_route,7.2,0,-16.9,0,,,
+backend_2_final,87bf2dc,24,detailed_route,-4.2,-4.2,-7.4,0,11,9734,67662
