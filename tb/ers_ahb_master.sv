@@ -53,8 +53,20 @@ module ers_ahb_master (
   // Read data is zero outside an OKAY read answer
   // ---------------------------------------------------------------------------
 
+  // The outputs are judged only once the first fabric reset has reached the
+  // slave's registers, because a netlist starts from random flop values.
+  int  reset_edges = 0;
+  bit  reset_acted = 1'b0;
+
+  always @(posedge fab_clk) begin
+    if (!fab_rst_n && reset_edges < 3)
+      reset_edges <= reset_edges + 1;
+    if (reset_edges >= 3)
+      reset_acted <= 1'b1;
+  end
+
   always @(posedge fab_clk)
-    if (ahb_hrdata != 0 && !(read_phase && ahb_hreadyout && !ahb_hresp))
+    if (reset_acted && ahb_hrdata != 0 && !(read_phase && ahb_hreadyout && !ahb_hresp))
       fail($sformatf("ahb_hrdata is 0x%08h outside a read answer", ahb_hrdata));
 
   // ---------------------------------------------------------------------------
