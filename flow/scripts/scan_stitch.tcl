@@ -233,23 +233,29 @@ lappend chains $current
 # Ports and tie-offs
 # -----------------------------------------------------------------------------
 
+# The net behind a port's input buffer. Placement gives unread ports none,
+# so such a port gets its buffer here.
 proc port_input_net {name} {
-  global block
+  global block port_buffer_master
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
-    return $net
   }
-  # Take the port buffer's output where placement inserted one.
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
       return [[output_pin $load] getNet]
     }
   }
-  return $net
+  set buffer [odb::dbInst_create $block $port_buffer_master "[string map {[ _ ] {}} $name]_buffer"]
+  set buffered [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  place_near $buffer [$box xCenter] [$box yCenter]
+  return $buffered
 }
 
 # The RTL ties each scan_out low. Returns the pin that the gate must drive,
@@ -276,13 +282,13 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-set scan_en_net [port_input_net scan_en]
 set and_master [$db findMaster AND2x2_ASAP7_75t_[lindex $vt_flavours 0]]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]]
 foreach master [list $and_master $latch_master $port_buffer_master] {
   if {$master eq "NULL"} { utl::error FLW 102 "scan cell master missing from the database" }
 }
+set scan_en_net [port_input_net scan_en]
 set clock_nets [dict create]
 foreach domain $domains {
   dict set clock_nets $domain [[$block findBTerm $domain] getNet]
