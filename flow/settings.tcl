@@ -76,6 +76,11 @@ set wall_gate_after    1
 set meta_macro_width   8.36
 set meta_channel_width 4.0
 
+# The register file's lowest pin lies on its bottom edge in M4. Standing flush
+# on the wall, its only access ran within M4 spacing of the SRAM's obstruction
+# and the router left 11 markers there, so the pairs stand two rows higher.
+set meta_lift          0.54
+
 # Rows this close to a macro are cut
 set macro_row_halo     0.54
 

@@ -102,8 +102,8 @@ foreach bank [lsort -integer [dict keys $metadata]] {
         fault "[$inst getName] is [$inst getOrient], not $want"
     }
     set box [$inst getBBox]
-    if {[$box yMin] != $wall_top} {
-        fault "[$inst getName] does not stand on the wall"
+    if {[$box yMin] != $wall_top + round($meta_lift * $dbu)} {
+        fault "[$inst getName] does not stand $meta_lift um above the wall"
     }
     if {[$box xMin] <= $last_x} {
         fault "[$inst getName] is out of bank order west to east"

@@ -74,3 +74,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops at placement and the chains are stitched after it, each scan_out gated by scan_en"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch (DLLx1) where the one scan chain that changes clock domain passes from one clock to the other"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mac_flit_hdr[48]", "mac_flit_hdr[49]", "mac_flit_hdr[50]", "mac_flit_hdr[51]", "mac_flit_hdr[52]", "mac_flit_hdr[53]", "mac_flit_hdr[54]", "mac_flit_hdr[55]", "mac_flit_hdr[56]", "mac_flit_hdr[57]", "mac_flit_hdr[58]", "mac_flit_hdr[59]", "mac_flit_hdr[60]", "mac_flit_hdr[61]", "mac_flit_hdr[62]", "mac_flit_hdr[63]"]
+reason = "header bits 63 to 48 are zero by the interface's header format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ack_word[17]", "ack_word[18]", "ack_word[19]", "ack_word[20]", "ack_word[21]", "ack_word[22]", "ack_word[23]", "ack_word[24]", "ack_word[25]", "ack_word[26]", "ack_word[27]", "ack_word[28]", "ack_word[29]", "ack_word[30]", "ack_word[31]",
+          "qm_flit_desc[26]", "qm_flit_desc[27]", "qm_flit_desc[28]", "qm_flit_desc[29]", "qm_flit_desc[30]", "qm_flit_desc[31]", "qm_flit_desc[32]", "qm_flit_desc[33]", "qm_flit_desc[34]", "qm_flit_desc[35]", "qm_flit_desc[36]", "qm_flit_desc[37]", "qm_flit_desc[38]", "qm_flit_desc[39]", "qm_flit_desc[40]", "qm_flit_desc[41]", "qm_flit_desc[42]", "qm_flit_desc[43]", "qm_flit_desc[44]", "qm_flit_desc[45]", "qm_flit_desc[46]", "qm_flit_desc[47]", "qm_flit_desc[48]", "qm_flit_desc[49]", "qm_flit_desc[50]", "qm_flit_desc[51]", "qm_flit_desc[52]", "qm_flit_desc[53]", "qm_flit_desc[54]", "qm_flit_desc[55]", "qm_flit_desc[56]", "qm_flit_desc[57]", "qm_flit_desc[58]", "qm_flit_desc[59]", "qm_flit_desc[60]", "qm_flit_desc[61]", "qm_flit_desc[62]", "qm_flit_desc[63]",
+          "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+          "ahb_htrans[0]"]
+reason = "reserved ack word and descriptor bits are ignored by the interface, no register has a field above bit 16, and IDLE and BUSY transfers are answered alike"

@@ -114,11 +114,11 @@ for {set slice 0} {$slice < 4} {incr slice} {
 # =============================================================================
 # Metadata store
 # =============================================================================
-# Four facing pairs stand on the wall, each centred on a junction where two
+# Four facing pairs stand just above the wall, each centred on a junction where two
 # replay macros stand back to back, so every wall channel opens into the band.
 # Three junctions lie west of the gate; the fourth pair takes the first one
 # east of it.
-set meta_y [expr {$core_margin + $wall_macro_height}]
+set meta_y [expr {$core_margin + $wall_macro_height + $meta_lift}]
 set meta_half [expr {$meta_macro_width + $meta_channel_width / 2.0}]
 set meta_junctions [list {*}[lrange $wall_junctions 0 2] [lindex $wall_junctions 4]]
 for {set pair 0} {$pair < 4} {incr pair} {
