@@ -29,15 +29,15 @@ figure. Figures come from commit 6f7fba4 (RTL e86434f) unless the run names anot
 |---|---|---|---|
 | Core clock at SS, func setup | 800 MHz; placed WNS of at least -62 ps | +62.1 ps (ideal clocks, 5% OCV, 40 ps uncertainty) | run 006 |
 | Shift setup at SS | 100 MHz | +1177.2 ps | run 006 |
-| Hold at SS and FF | 0 ps | +13.1 ps at placement (ideal clocks); routed: not measured yet | run 006 |
+| Setup and hold at sign-off | 0 ps | setup -4.2 ps at SS (1 endpoint), hold -7.3 ps at FF, -70.3 ps in shift | whole signoff run on backend_2 (RTL 87bf2dc) |
 | Throughput | 409.6 Gb/s | 409.6 Gb/s (`FIGURE egress_gbps`, test=workload) | `make bench` at e86434f |
 | Forward latency | at most 6 cycles | 3 cycles (test=latency) | `make bench` at e86434f |
 | Replay latency | at most 8 cycles | 7 cycles (test=latency) | `make bench` at e86434f |
 | Size | about 50,000 cells | 50,281 logic cells, 53,444 cells, NUM_QUEUES 24 | runs 001 and 006 |
 | Outline | about 2:1, 52% starting utilization | core 352.46 x 175.77 um (2.01:1), sized for 52%, 53.9% after placement | run 006 |
 | Layers | M1 to M7 signal, M8 and M9 power | held by `scripts/check_floorplan.tcl` | run 006 |
-| SLVT share | at most 35% of cells | 13.1% at synthesis | run 006 |
-| Static IR drop | at most 3% per rail | not measured yet | open |
+| SLVT share | at most 35% of cells | 13.1% at synthesis, 6.5% on the routed block | run 006, backend_2 |
+| Static IR drop | at most 3% per rail | passes with every M9 pin as a source; at the bump sites not measured | signoff run on backend_2 (RTL 87bf2dc) |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `--only mutants` at e86434f |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff `--only coverage` at fc2684e |
 | Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
@@ -65,15 +65,32 @@ Closed:
   rejects each of its bad inputs.
 
 Open:
-- Scan stitching, clock tree, routing, GDS and the whole `signoff run` in
-  both modes at every corner: the back-end stages exist (`make scan cts route
-  finish gds`), but no routed database of the current RTL has been signed
-  off, so timing with a built tree, hold at FF, the port-register balance, DRC,
-  LVS, power and IR drop are not measured.
-- The bump sites for the static drop analysis do not all stand on M9 straps of
-  their own net (design review, R31), so power.sources is not set.
+- Sign-off of the current RTL. A first whole `signoff run` in both modes at
+  every corner was made on the routed database of RTL 87bf2dc (backend_2), one
+  RTL change older than e86434f, so its rtl check fails by design. It ended
+  SIGNOFF FAIL with 21 checks passing (among them equiv, crossings, lvs, drc,
+  grid, power and ir) and these misses: setup -4.2 ps on one endpoint at SS,
+  hold -7.3 ps at FF and -70.3 ps in shift from scan_in, port-register skew up
+  to 90 ps against 62.5 ps, clock slew at TT over 60 ps on 16 pins, 48 slew
+  misses and 20 unbuffered ports (scan_out among them), 11 M4 spacing markers
+  at a register-file pin, structure items still to be listed (the lockup
+  latch, tied header bits and reserved input bits, listed since), gatesim (a
+  testbench check before reset, fixed since in d04a62b), and the record file.
+  Scan on 16 chains of 660 and 661 flops flushes in the project's own shift
+  simulation on the scan-inserted and final netlists.
+- The port registers are not at their pins: the bus plan (first version in
+  `doc/bus_plan.rst`, placement figures) finds input slots up to 265 um from
+  the qm_ pins and output-stage registers up to 268 um from the mac_ pins.
+- IR drop was judged with every M9 pin shape as a source, not at the bump
+  sites, because the bump sites do not all stand on M9 straps of their own net
+  (design review, R31). OpenROAD's own analysis on an approximate bump grid
+  read 2.66% on VDD and 2.18% on VSS (backend_2), an estimate.
+- Fixes after that run are in the scripts but not yet routed: port buffers on
+  every scan port, a 20% slew margin at global route, the clock-gate move and
+  port-register balancing after the tree, and the metadata pairs 0.54 um above
+  the wall. Each miss stands in `signoff/pending`.
+- `make signoff` has not yet run in one pass from a clean checkout.
 - The RTL is not frozen.
-- The bus plan with measured station slacks is not written.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
   (R19, not covered by a run), shift-mode clocks assumed in phase from one
