@@ -78,8 +78,9 @@ set meta_channel_width 4.0
 
 # The register file's lowest pin lies on its bottom edge in M4. Standing flush
 # on the wall, its only access ran within M4 spacing of the SRAM's obstruction
-# and the router left 11 markers there, so the pairs stand two rows higher.
-set meta_lift          0.54
+# and the router left 11 markers there, so the pairs stand two rows higher,
+# rounded up to the 0.048 um M4 track grid that place_macro snaps to.
+set meta_lift          0.576
 
 # Rows this close to a macro are cut
 set macro_row_halo     0.54

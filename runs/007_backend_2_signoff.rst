@@ -43,7 +43,7 @@ late output-stage clock branch       clock gate moved up one level, early port
                                      registers buffered in four rounds
 scan ports without a buffer          port buffers on every scan_in and scan_out
 slew over 320 ps                     20% slew margin at global route
-M4 markers at the register files     metadata pairs 0.54 um above the wall
+M4 markers at the register files     metadata pairs 0.576 um above the wall
 structure items                      [[allow]] entries with reasons
 gatesim in cycle 1                   testbench judges ahb_hrdata after reset
 ===================================  =========================================

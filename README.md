@@ -87,7 +87,7 @@ Open:
   read 2.66% on VDD and 2.18% on VSS (backend_2), an estimate.
 - Fixes after that run are in the scripts but not yet routed: port buffers on
   every scan port, a 20% slew margin at global route, the clock-gate move and
-  port-register balancing after the tree, and the metadata pairs 0.54 um above
+  port-register balancing after the tree, and the metadata pairs 0.576 um above
   the wall. Each miss stands in `signoff/pending`.
 - `make signoff` has not yet run in one pass from a clean checkout.
 - The RTL is not frozen.
