@@ -10,3 +10,4 @@ backend_2_cts,87bf2dc,24,cts,12.9,0,12.8,,,,
 backend_2_route,87bf2dc,24,global_route,7.2,0,-16.9,0,,,
 backend_2_final,87bf2dc,24,detailed_route,-4.2,-4.2,-7.4,0,11,9734,67662
 backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
+008_clean_checkout_ci,f7dcace,24,place,114.7,0,12.7,,,,
