@@ -220,12 +220,19 @@ starting a few cycles after the word. A release lowers the in-flight count of
 the entry's queue and raises the free-entry count. Until an entry is released
 it counts against the window of its queue.
 
-Each entry stores the cycle of its grant as a 16-bit timestamp. When the
-entry named by an in-range ack is released, the design takes a round-trip
-sample as the release cycle minus the timestamp, modulo 2^16. The release
-cycle is the first cycle in which the pick stage counts the entry as free, so
-that a window of srtt entries keeps a queue at its rate. No sample is taken
-for a nack, or for an entry that has been read for a replay. The estimate srtt
+Each entry stores the cycle of its grant as a 16-bit timestamp. An in-range
+ack releases the entries from A as it stood before the word up to the named
+entry. When the oldest of them, the entry at the old A, is released, the
+design takes a round-trip sample as the release cycle minus its timestamp,
+modulo 2^16. The release cycle is the first cycle in which the pick stage
+counts the entry as free, so that a window of srtt entries keeps a queue at
+its rate. The oldest entry is used rather than the named one because the far
+end may acknowledge cumulatively: with one ack for every 32 flits, the named
+entry's round trip is up to 31 cycles shorter than the time its oldest entry
+held its place, and a window of that size would hold a queue at rate 1.0
+below one flit per cycle. No sample is taken for a nack, or when the oldest
+released entry has been read for a replay. When acks arrive faster than the
+release engine frees their entries, only the newest ack's sample is taken. The estimate srtt
 is kept in 16.3 fixed point, as the integer R = 8 x srtt, and follows each
 sample s as below, rounding away from zero so that a steady sample is reached
 exactly.
@@ -473,11 +480,17 @@ pending when the core leaves reset is answered ERROR and never performed late.
 -----------------
 
 A fabric reset alone leaves the core domain running with its register values
-and traffic. While the fabric domain is in reset, ahb_hreadyout is high,
-ahb_hresp low and ahb_hrdata zero, and transfers are ignored. The fabric must
-start no transfer to the slave during that time, and its first transfer may be
-taken at edge r + 2. That transfer is answered normally, after extra wait
-states if the crossing is still settling from before the reset.
+and traffic. While the fabric domain is in reset (edges f + 2 to r + 1),
+ahb_hresp is low and ahb_hrdata zero, and ahb_hreadyout is high unless a
+transfer has been taken during the reset. The slave does not perform such a
+transfer. It holds ahb_hreadyout low from the cycle after the take until the
+reset has ended, and then gives the two-cycle ERROR response, so a transfer
+whose address phase falls in the synchronizer's two edges after the pin rises
+(edges r and r + 1) is never answered OKAY without being performed. A master
+held in reset by the same pin drives no transfer and sees ahb_hreadyout high
+throughout. The first transfer answered normally is one taken at edge r + 2,
+after extra wait states if the crossing is still settling from before the
+reset.
 
 An access that a fabric reset interrupts is performed once or not at all, and
 which of the two is not specified. No other register changes, and the access
@@ -549,5 +562,7 @@ correct and a testbench must accept both.
    * - AHB transfer in the first cycle after a core reset
      - Section 11.3: ERROR or a normal answer, consistent with the register.
    * - AHB transfer in the first cycle after a fabric reset
-     - A transfer taken at edge r + 2 is answered normally, possibly after
-       extra wait states.
+     - A transfer taken at edge r or r + 1, while the synchronizer still
+       holds the fabric side in reset, waits with ahb_hreadyout low and gets
+       ERROR; it writes nothing. A transfer taken at edge r + 2 is answered
+       normally, possibly after extra wait states (section 11.4).

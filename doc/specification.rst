@@ -69,7 +69,13 @@ of an access cannot start a second access before the first has ended. The
 core side acts only on a request that it has seen rise after its own reset
 ended. A request that is already high when a core reset ends is acknowledged
 with an error flag and changes no register. A transfer taken while the fabric
-side sees the core in reset is answered ERROR at once and does not cross.
+side sees the core in reset is answered ERROR at once and does not cross. A
+transfer taken while the fabric side itself is in reset, including the two
+edges of its synchronizer after the pin rises, waits with ahb_hreadyout low
+until the reset has ended and then gets ERROR. The crossing's held address,
+data and write flag have no reset and load only while the handshake is idle,
+so a fabric reset cannot change them under a request that the core has yet
+to take.
 
 3 Interfaces
 ============
@@ -243,9 +249,13 @@ consecutive entries lie in different metadata banks, so both reads of a cycle
 go to different banks, and the engine keeps off the banks that the replay
 reads in that cycle.
 
-When the engine frees the entry that an ack named, it takes a round-trip
-sample from the entry's grant timestamp, unless that entry has been read for
-a replay. The sample is counted to the cycle in which the pick loop first sees
+When the engine frees the oldest entry that an ack newly releases, the one
+at A as it stood before the word, it takes a round-trip sample from that
+entry's grant timestamp, unless it has been read for a replay. The named
+entry would serve only a far end that acknowledges every flit: with
+cumulative acks its round trip is shorter than the time the oldest entry
+held its place, and a window sized to it holds a full-rate queue below one
+flit per cycle. The sample is counted to the cycle in which the pick loop first sees
 the entry free, three cycles after its metadata is read out, rather than to
 the metadata read. A window of srtt entries then covers the whole time that a
 grant holds its entry, and one queue at rate 1.0 receives every grant (87.5%

@@ -15,6 +15,7 @@ module ers_ack
   output logic                word_valid,
   output logic                word_nack,
   output logic [SEQ_BITS-1:0] word_seq,
+  output logic [SEQ_BITS-1:0] word_from,
   output logic [SEQ_BITS-1:0] acked,
   output logic                proto_error
 );
@@ -60,9 +61,12 @@ module ers_ack
   // ---------------------------------------------------------------
   // Result register
   // ---------------------------------------------------------------
+  // word_from is A as it stood before the word: for an ack, the oldest
+  // entry that the word newly releases.
   logic                word_valid_q;
   logic                word_nack_q;
   logic [SEQ_BITS-1:0] word_seq_q;
+  logic [SEQ_BITS-1:0] word_from_q;
   logic                proto_error_q;
 
   always_ff @(posedge clk) begin
@@ -72,12 +76,14 @@ module ers_ack
       word_valid_q  <= 1'b0;
       word_nack_q   <= 1'b0;
       word_seq_q    <= '0;
+      word_from_q   <= '0;
       proto_error_q <= 1'b0;
     end else begin
       sent_q        <= sent;
       word_valid_q  <= valid_q && in_range;
       word_nack_q   <= nack_q;
       word_seq_q    <= seq_q;
+      word_from_q   <= acked_q;
       proto_error_q <= valid_q && !in_range && !repeated;
       if (valid_q && in_range) begin
         acked_q <= nack_q ? seq_q : seq_q + SEQ_BITS'(1);
@@ -88,6 +94,7 @@ module ers_ack
   assign word_valid  = word_valid_q;
   assign word_nack   = word_nack_q;
   assign word_seq    = word_seq_q;
+  assign word_from   = word_from_q;
   assign acked       = acked_q;
   assign proto_error = proto_error_q;
 

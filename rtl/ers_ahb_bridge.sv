@@ -40,7 +40,8 @@ module ers_ahb_bridge (
     FAB_SETTLE,
     FAB_WAIT,
     FAB_ERROR_FIRST,
-    FAB_ERROR_LAST
+    FAB_ERROR_LAST,
+    FAB_EARLY
   } fab_state_t;
 
   // Crossing signals
@@ -127,16 +128,27 @@ module ers_ahb_bridge (
       end
       FAB_ERROR_FIRST:
         state_next = FAB_ERROR_LAST;
+      FAB_EARLY:
+        state_next = FAB_ERROR_FIRST;
       default:
         state_next = FAB_IDLE;
     endcase
   end
 
   // State and response
+  // A transfer whose address phase falls within the fabric reset, which
+  // lasts two edges beyond the pin for its synchronizer, is not taken into
+  // the crossing. It is remembered in FAB_EARLY, waits with ahb_hreadyout
+  // low while the reset lasts, and then gets the ERROR response, so that no
+  // transfer is answered OKAY without being performed.
+  logic early;
+
+  assign early = take || (state == FAB_EARLY);
+
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
-      state         <= FAB_IDLE;
-      ahb_hreadyout <= 1'b1;
+      state         <= early ? FAB_EARLY : FAB_IDLE;
+      ahb_hreadyout <= !early;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= 32'd0;
     end else begin

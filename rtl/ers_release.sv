@@ -14,7 +14,7 @@ module ers_release
   input  logic [SEQ_BITS-1:0]     acked,
   input  logic                    word_valid,
   input  logic                    word_nack,
-  input  logic [SEQ_BITS-1:0]     word_seq,
+  input  logic [SEQ_BITS-1:0]     word_from,
   input  logic                    sample_skip,
   input  logic [STAMP_BITS-1:0]   cycle_count,
 
@@ -33,8 +33,12 @@ module ers_release
   // ---------------------------------------------------------------
   // Sample target
   // ---------------------------------------------------------------
-  // Only the entry named by the newest ack is kept. When acks outrun the
-  // release engine, the sample of an older one is lost.
+  // The sample is taken from the oldest entry that an ack newly releases,
+  // which has waited longest for it. An entry that the ack names can be up
+  // to a coalescing interval younger, and a window sized to its round trip
+  // would hold a queue below its rate. Only the newest ack's target is
+  // kept: when acks outrun the release engine, the sample of an older one
+  // is lost.
   logic                target_valid_q;
   logic [SEQ_BITS-1:0] target_q;
   logic [1:0]          target_hit;
@@ -45,7 +49,7 @@ module ers_release
       target_q       <= '0;
     end else if (word_valid && !word_nack) begin
       target_valid_q <= !sample_skip;
-      target_q       <= word_seq;
+      target_q       <= word_from;
     end else if (target_hit != 2'b00) begin
       target_valid_q <= 1'b0;
     end

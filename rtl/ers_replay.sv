@@ -11,6 +11,7 @@ module ers_replay
   input  logic                  word_valid,
   input  logic                  word_nack,
   input  logic [SEQ_BITS-1:0]   word_seq,
+  input  logic [SEQ_BITS-1:0]   word_from,
   input  logic [SEQ_BITS-1:0]   entered,
   input  logic [SEQ_BITS-1:0]   release_at,
   input  logic                  enable,
@@ -151,10 +152,11 @@ module ers_replay
   // ---------------------------------------------------------------
   // Every unreleased entry below mark_q has been read for a replay, because
   // the pointer only skips entries that an ack has already freed. The mark
-  // is dropped once the release engine reaches it.
+  // is dropped once the release engine reaches it. An ack gives no sample
+  // when the oldest entry it releases, the sampled one, lies below the mark.
   logic [SEQ_BITS-1:0] mark_gap;
 
-  assign mark_gap    = mark_q - word_seq;
+  assign mark_gap    = mark_q - word_from;
   assign sample_skip = mark_valid_q && (mark_gap != '0) && (mark_gap <= SEQ_BITS'(ENTRIES));
 
   always_ff @(posedge clk) begin

@@ -220,6 +220,7 @@ module ers_slice
   logic [SEQ_BITS-1:0]   sent;
   logic [SEQ_BITS-1:0]   entered;
   logic [SEQ_BITS-1:0]   word_seq;
+  logic [SEQ_BITS-1:0]   word_from;
   logic [SEQ_BITS-1:0]   acked;
   logic [SEQ_BITS-1:0]   release_at;
   logic                  advance;
@@ -245,6 +246,7 @@ module ers_slice
     .word_valid  (word_valid),
     .word_nack   (word_nack),
     .word_seq    (word_seq),
+    .word_from   (word_from),
     .acked       (acked),
     .proto_error (proto_error)
   );
@@ -257,7 +259,7 @@ module ers_slice
     .acked         (acked),
     .word_valid    (word_valid),
     .word_nack     (word_nack),
-    .word_seq      (word_seq),
+    .word_from     (word_from),
     .sample_skip   (sample_skip),
     .cycle_count   (cycle_count),
     .blocked_banks (blocked_banks),
@@ -277,6 +279,7 @@ module ers_slice
     .word_valid    (word_valid),
     .word_nack     (word_nack),
     .word_seq      (word_seq),
+    .word_from     (word_from),
     .entered       (entered),
     .release_at    (release_at),
     .enable        (advance),
