@@ -262,4 +262,13 @@ module ers_ahb_bridge (
     end
   end
 
+  // ---------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------
+  // The core takes the held copy up to three core cycles after the request
+  // rises, so it must not change, not even in a fabric reset, until the
+  // handshake is idle again.
+  hold_stable_unless_raised: assert property (
+    @(posedge fab_clk) !raise |=> $stable({hold_addr, hold_write, hold_size_ok, hold_wdata}));
+
 endmodule
