@@ -30,6 +30,7 @@ module ers_ahb_master (
 
   bit          check_waits = 1;
   int          most_waits;
+  int          last_waits;
   int unsigned accesses;
 
   // Another slave's data phase holds the bus while this is set
@@ -144,6 +145,7 @@ module ers_ahb_master (
       fail("ERROR answer without its first cycle");
     if (!error && first_error)
       fail("ERROR answer ended with ahb_hresp low");
+    last_waits = waits;
     if (waits > most_waits)
       most_waits = waits;
     if (check_waits && waits > WAIT_LIMIT + (error ? 1 : 0))
@@ -159,8 +161,16 @@ module ers_ahb_master (
     @(negedge fab_clk);
     drive_address(write, address, size);
     take_address(held, abandoned);
+
+    // The slave may still take an address phase at the first edge that sees
+    // the pin low, so it keeps its write data like a master whose own reset
+    // is synchronized.
     if (abandoned) begin
+      @(negedge fab_clk);
       drive_idle();
+      ahb_hwdata = write ? wdata : $urandom;
+      @(negedge fab_clk);
+      ahb_hwdata = $urandom;
       return;
     end
     @(negedge fab_clk);

@@ -22,6 +22,7 @@ module ers_far_end (
   int ack_delay   = 16;
   int ack_every   = 1;
   int flush_after = 8;
+  bit coalesce    = 0;
   bit hold        = 0;
   int lose_every  = 0;
   int repeat_idle = 0;
@@ -160,9 +161,12 @@ module ers_far_end (
         end
       end
 
-      // Acks, every few flits or after a wait
+      // Acks, every few flits or after a wait. A coalescing receiver times
+      // its flush from the last flit, so a steady stream gets one ack per
+      // ack_every flits.
       if (!hold && unacked > 0
-          && (unacked >= ack_every || cycle - first_unacked >= flush_after)) begin
+          && (unacked >= ack_every
+              || cycle - (coalesce ? last_flit : first_unacked) >= flush_after)) begin
         schedule(make_word(last_accepted, 1'b0), cycle + ack_delay);
         unacked = 0;
       end

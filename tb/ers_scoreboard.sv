@@ -222,16 +222,19 @@ module ers_scoreboard #(
       inflight[grant_queue[entry(seq)]]--;
   endfunction
 
-  function automatic void sample_srtt(logic [15:0] seq, int unsigned sampled, int unsigned freed);
+  // The sample belongs to the oldest entry that the ack releases. It is
+  // freed first, but the upper bound still waits for the whole release,
+  // since release reads can stand behind replay reads on the banks.
+  function automatic void sample_srtt(logic [15:0] oldest, int unsigned sampled, int unsigned freed);
     int unsigned seen;
     int unsigned start;
-    if (!track_srtt || sent_replayed[entry(seq)])
+    if (!track_srtt || sent_replayed[entry(oldest)])
       return;
-    seen      = sampled - grant_cycle[entry(seq)];
+    seen      = sampled - grant_cycle[entry(oldest)];
     srtt_low  = srtt_next(srtt_low, seen + 4);
     start     = (release_busy > sampled + 8) ? release_busy : sampled + 8;
     release_busy = start + (freed + 1) / 2;
-    srtt_high = srtt_next(srtt_high, release_busy - grant_cycle[entry(seq)] + 2);
+    srtt_high = srtt_next(srtt_high, release_busy - grant_cycle[entry(oldest)] + 2);
   endfunction
 
   function automatic void take_word(word_t word);
@@ -251,7 +254,7 @@ module ers_scoreboard #(
     case (kind)
       WORD_ACK: begin
         acknowledge(oldest, link.oldest);
-        sample_srtt(word.word.seq, word.sampled, seq_distance(oldest, link.oldest));
+        sample_srtt(oldest, word.sampled, seq_distance(oldest, link.oldest));
       end
       WORD_NACK: begin
         acknowledge(oldest, link.oldest);

@@ -228,18 +228,23 @@ module ers_slice_tb;
       fail($sformatf("scan_out is 0x%04h with scan_en low", scan_out));
   end
 
-  // Fabric domain in reset from edge f+2 to r+1, seen at the next edge
+  // Fabric domain in reset from edge f+2 to r+1, seen at the next edge. A
+  // transfer taken in that time holds hreadyout low until the reset ends.
   int unsigned fab_edge;
   int unsigned fab_fall;
   int unsigned fab_rise;
   bit          fab_low;
   bit          fab_seen;
+  bit          fab_early_take;
+  int unsigned fab_take;
 
   always @(posedge fab_clk) begin
+    bit in_reset;
     fab_edge <= fab_edge + 1;
     if (!fab_rst_n && !fab_low) begin
-      fab_low  = 1;
-      fab_fall = fab_edge;
+      fab_low        = 1;
+      fab_fall       = fab_edge;
+      fab_early_take = 0;
     end else if (fab_rst_n && fab_low) begin
       fab_low  = 0;
       fab_rise = fab_edge;
@@ -247,9 +252,16 @@ module ers_slice_tb;
     end
     if (fab_seen && ((fab_low && fab_edge >= fab_fall + 3)
                      || (!fab_low && fab_edge <= fab_rise + 2)))
-      if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != 0)
+      if ((!ahb_hreadyout && !fab_early_take) || ahb_hresp || ahb_hrdata != 0)
         fail($sformatf("fabric in reset, yet hreadyout %b hresp %b hrdata 0x%08h",
                        ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    in_reset = fab_seen && ((fab_low && fab_edge >= fab_fall + 2)
+                            || (!fab_low && fab_edge <= fab_rise + 1));
+    if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+      fab_take = fab_edge;
+      if (in_reset)
+        fab_early_take = 1;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -496,6 +508,7 @@ module ers_slice_tb;
   int          round_robin [4]  = '{1, 3, 4, 6};
   logic [11:0] unmapped [7]     = '{12'h024, 12'h028, 12'h040, 12'h0FC, 12'h800, 12'hFFC, 12'h0F0};
   real         reset_lead [4]   = '{1.0, 0.3, 1.8, 2.4};
+  int          stall_length [3] = '{2, 4, 7};
 
   // ---------------------------------------------------------------------------
   // Run workload: sustained traffic over every queue
@@ -868,6 +881,35 @@ module ers_slice_tb;
       wait_core(RELEASE_SETTLE);
       reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES after an overtaken replay");
     end
+
+    // A nack of N+100 releases N..N+99 while the replay reads N+100 on. A
+    // MAC stall then stands the replay pipe with the walk still running, and
+    // each start and length leaves a different entry in the read register
+    // while the walk passes its bank.
+    foreach (stall_length[i])
+      for (int delay = 3; delay < 13; delay++) begin
+        logic [15:0] seq;
+        int unsigned replayed;
+        step = $sformatf("MAC stall of %0d cycles %0d cycles after a nack, release walk behind",
+                         stall_length[i], delay);
+        u_mac.script  = 1'b1;
+        u_mac.pattern = READY_SCRIPT;
+        send_block(120);
+        seq      = u_sb.link.next_new - 120;
+        replayed = u_sb.link.flits_replayed;
+        u_far.send_nack(seq + 100);
+        wait_core(delay);
+        if (u_sb.link.flits_replayed - replayed >= 20)
+          fail("replay of 20 flits ended before the MAC stall");
+        u_mac.script = 1'b0;
+        wait_core(stall_length[i]);
+        u_mac.script = 1'b1;
+        settle_block();
+        if (u_sb.link.flits_replayed - replayed != 20)
+          fail($sformatf("nack of %0d with 120 flits held replayed %0d",
+                         seq + 100, u_sb.link.flits_replayed - replayed));
+      end
+    u_mac.pattern = READY_ALWAYS;
 
     step = "traffic after the replays";
     for (int q = 0; q < 4; q++)
@@ -1297,7 +1339,11 @@ module ers_slice_tb;
     int unsigned first;
     int unsigned granted;
     int unsigned errors;
-    localparam int WINDOW = 65_600;
+    int unsigned flits;
+    logic [31:0] srtt;
+    localparam int WINDOW           = 65_600;
+    localparam int COALESCED_SETTLE = 1500;
+    localparam int COALESCED_WINDOW = 2000;
     step = "configure";
     u_far.ack_delay = 8;
     u_qm.answer_min = 3;
@@ -1338,6 +1384,32 @@ module ers_slice_tb;
                      granted, WINDOW, WINDOW - granted));
     note($sformatf("%0d grants in %0d cycles, sequence now %0d",
                    granted, WINDOW, u_sb.link.next_new));
+
+    // One ack per 32 flits. The window must cover the oldest entry of each
+    // ack, which waits up to 31 cycles longer than the entry named.
+    step = "coalesced acks";
+    u_far.ack_delay   = 40;
+    u_far.ack_every   = 32;
+    u_far.coalesce    = 1;
+    u_far.flush_after = 16;
+    u_far.repeat_idle = 200;
+    set_srtt(64);
+    u_sb.track_srtt   = 1;
+    wait_core(COALESCED_SETTLE);
+    first = u_sb.east_flits;
+    wait_core(COALESCED_WINDOW);
+    flits = u_sb.east_flits - first;
+    $display("coalesced acks egress_gbps %.3f (%0d flits in %0d cycles)",
+             gbps(flits, COALESCED_WINDOW), flits, COALESCED_WINDOW);
+    if (flits != COALESCED_WINDOW)
+      fail($sformatf("one queue with one ack per 32 flits carried %.3f Gb/s, the line rate is %.3f",
+                     gbps(flits, COALESCED_WINDOW), gbps(COALESCED_WINDOW, COALESCED_WINDOW)));
+    reg_read(REG_SRTT, srtt);
+    u_sb.track_srtt = 0;
+    if (srtt + SRTT_ONE < u_sb.srtt_low || srtt > u_sb.srtt_high + SRTT_ONE)
+      fail($sformatf("SRTT reads 0x%05h with coalesced acks, the bench bounds it to 0x%05h..0x%05h",
+                     srtt, u_sb.srtt_low, u_sb.srtt_high));
+    note($sformatf("SRTT %0d cycles with coalesced acks", srtt / SRTT_ONE));
 
     drain(400);
     check_counters();
@@ -1727,8 +1799,9 @@ module ers_slice_tb;
                      data, u_sb.srtt_low, u_sb.srtt_high));
     note($sformatf("SRTT 0x%05h within 0x%05h..0x%05h", data, u_sb.srtt_low, u_sb.srtt_high));
 
-    // The sample is the named entry's own round trip. A nack, an entry read
-    // for a replay and a repeated ack give none.
+    // One ack releases ten entries, and the sample is the round trip of the
+    // oldest, granted 100 cycles before the one the ack names. A nack, an
+    // entry read for a replay and a repeated ack give none.
     step = "srtt samples";
     wait_core(RELEASE_SETTLE);
     u_far.hold = 1;
@@ -1794,6 +1867,13 @@ module ers_slice_tb;
     end while (!(fab_seen && !fab_low && fab_edge == fab_rise + 1));
   endtask
 
+  // Every queue's RATE, BURST and ENABLE, then SRTT_INIT
+  function automatic logic [11:0] config_address(int index);
+    if (index == 3 * num_queues)
+      return REG_SRTT_INIT;
+    return 12'h100 + 12'(16 * (index / 3) + 4 * (index % 3));
+  endfunction
+
   task automatic write_near_reset(input logic [11:0] address, input logic [31:0] value,
                                   output bit error);
     logic [31:0] data;
@@ -1809,6 +1889,8 @@ module ers_slice_tb;
     bit          error;
     bit          abandoned;
     logic [31:0] data;
+    logic [31:0] snapshot [3 * MAX_QUEUES + 1];
+    int          write_waits;
     u_ahb.check_waits = 0;
 
     // R8: core reset alone with grants outstanding
@@ -1930,6 +2012,86 @@ module ers_slice_tb;
     end
     reg_write(reg_burst(6), 32'd4);
     reg_write(reg_burst(7), 32'd4);
+
+    // The pin falls at each edge from the address phase of a Q_RATE(2)
+    // write to just past its answer, with queue 2 carrying traffic.
+    step = "configuration before rate writes cut by a fabric reset";
+    set_rate(2, 17'h0_E000);
+    write_waits = u_ahb.last_waits;
+    for (int index = 0; index <= 3 * num_queues; index++)
+      reg_read(config_address(index), snapshot[index]);
+    for (int late = 0; late <= write_waits + 2; late++) begin
+      logic [16:0] before_cut;
+      logic [16:0] rate;
+      int unsigned base;
+      step = $sformatf("fabric reset %0d edges after the address phase of a Q_RATE(2) write", late);
+      before_cut = queue_rate[2];
+      rate       = 17'h0_C000 + 17'(late * 'h300);
+      u_sb.shaper_widen(2, rate, queue_burst[2]);
+      @(negedge fab_clk);
+      base = fab_edge;
+      @(posedge fab_clk);
+      fork
+        u_ahb.access(1'b1, reg_rate(2), 3'd2, 32'(rate), data, error, abandoned);
+        begin
+          repeat (late) @(posedge fab_clk);
+          #(0.7);
+          fab_rst_n = 1'b0;
+          #(4 * FAB_PERIOD_NS + 0.2);
+          fab_rst_n = 1'b1;
+        end
+      join
+      if (fab_take != base + 1 || fab_fall != base + 1 + late)
+        fail($sformatf("write taken at fab edge %0d and pin seen low at %0d, expected %0d and %0d",
+                       fab_take, fab_fall, base + 1, base + 1 + late));
+      wait_fabric_reset_end();
+      @(posedge fab_clk);
+      reg_read(reg_rate(2), data);
+      if (data != before_cut && data != rate)
+        fail($sformatf("Q_RATE(2) reads 0x%05h after a write of 0x%05h cut by a fabric reset, it was 0x%05h",
+                       data, rate, before_cut));
+      queue_rate[2] = 17'(data);
+      u_sb.shaper_set(2, 17'(data), queue_burst[2]);
+      for (int index = 0; index <= 3 * num_queues; index++)
+        if (config_address(index) != reg_rate(2))
+          reg_expect(config_address(index), snapshot[index],
+                     "register after a Q_RATE(2) write cut by a fabric reset");
+    end
+    set_rate(2, 17'h1_0000);
+
+    // Transfers taken at edges r, r+1 and r+2 of a fabric reset. The slave
+    // is still in reset at r and r+1, so these wait and get ERROR.
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [31:0] stored;
+      bit          write;
+      string       kind;
+      int          late;
+      write = (trial % 2 == 0);
+      kind  = write ? "write" : "read";
+      late  = trial / 2;
+      step  = $sformatf("%s taken at fabric edge r+%0d", kind, late);
+      reg_read(reg_burst(6), stored);
+      @(negedge fab_clk);
+      fab_rst_n = 1'b0;
+      repeat (5) @(posedge fab_clk);
+      #(0.7);
+      fab_rst_n = 1'b1;
+      repeat (late) @(posedge fab_clk);
+      u_ahb.access(write, reg_burst(6), 3'd2, 32'(30 + trial), data, error, abandoned);
+      if (abandoned || fab_take != fab_rise + late)
+        fail($sformatf("%s meant for fab edge r+%0d was taken at r+%0d", kind, late,
+                       fab_take - fab_rise));
+      if (late < 2 && !error)
+        fail($sformatf("%s taken at fab edge r+%0d, in the fabric reset, got OKAY", kind, late));
+      if (late == 2 && error)
+        fail($sformatf("%s taken at fab edge r+2 got ERROR", kind));
+      if (!write && !error && data != stored)
+        fail($sformatf("read of Q_BURST(6) taken at fab edge r+%0d gave 0x%08h, it holds 0x%08h",
+                       late, data, stored));
+      reg_expect(reg_burst(6), (write && late == 2) ? 32'(30 + trial) : stored,
+                 $sformatf("Q_BURST(6) after a %s taken at fab edge r+%0d", kind, late));
+    end
+    reg_write(reg_burst(6), 32'd4);
     wait_core(300);
     stop_traffic();
     `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 800, "quiet link before slowing the core")
@@ -2057,11 +2219,12 @@ module ers_slice_tb;
 
   initial begin
     case (test)
-      "full_rate":      watchdog = 140_000;
+      "full_rate":      watchdog = 150_000;
       "gating":         watchdog = 40_000;
       "oversubscribed": watchdog = 24_000;
       "registers":      watchdog = 30_000;
-      "resets":         watchdog = 30_000;
+      "replay_overlap": watchdog = 40_000;
+      "resets":         watchdog = 60_000;
       default:          watchdog = 20_000;
     endcase
     start();
