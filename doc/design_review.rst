@@ -15,8 +15,11 @@ worked concrete cases through the plan for one kind of failure: ordinary
 operation, limits, errors and mode changes, and the budgets. Findings R1 to
 R12 come from that review, and the plan was changed as each row states.
 Findings R13 to R26 were found later by working cases through the interface
-and the protocol models in the same way. Findings R27 onward were found by the
-testbench, the macro models and the flow after the RTL was written. A later
+and the protocol models in the same way. Findings R27 to R31 were found by the
+testbench, the macro models and the flow after the RTL was written. Findings
+R32 to R35 come from a second plan review. Each of them is covered by a
+directed testbench step that was run on the RTL at f2bcf0b and again on the
+current RTL, which holds the fixes of 8c7e4fc and ef7760b. A later
 change of the architecture is reviewed the same way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
@@ -324,6 +327,65 @@ The table lists every finding with its failing case in brief.
      - Open. Either the mesh pitch follows the bump columns, or the static
        IR analysis feeds each bump at the nearest strap of its net.
      - static IR analysis: open, its supply sites are not yet configured
+   * - R32
+     - A nack of N+100 with 120 entries held makes the release engine walk
+       N to N+99 at two per cycle while the replay reads N+100 onward. If a
+       MAC stall stands the replay path and a release read reaches the
+       metadata bank whose output still serves the read register, the flit
+       leaves with the header of another entry of that bank.
+     - serious
+     - Already handled. The release engine keeps off the banks of replay
+       pipe stages 2 and 3, so a standing read register keeps its bank
+       output. With stage 3 taken out of the blocked banks the step fails at
+       a 2-cycle stall 7 cycles after the nack, where flit 4051 leaves in
+       place of 4139 ("data of replayed flit 4051 differ from the first
+       send").
+     - test=replay_overlap, steps "MAC stall of L cycles D cycles after a
+       nack, release walk behind" (L of 2, 4 and 7, D from 3 to 12): pass at
+       f2bcf0b and on the current RTL
+   * - R33
+     - The far end may acknowledge cumulatively. With one ack per 32 flits
+       the named entry's round trip is up to 31 cycles shorter than the time
+       the oldest released entry held its place, and a window of srtt
+       entries holds one queue at rate 1.0 below the line rate.
+     - serious
+     - Fixed in RTL commit 8c7e4fc. The sample is taken from the oldest
+       entry that the ack releases, and none when that entry was read for a
+       replay (interface, section 5.3). The testbench bounds SRTT by the
+       same rule.
+     - test=full_rate, step "coalesced acks" (one ack per 32 flits, flushed
+       after 16 quiet cycles, 2,000 cycles measured after 1,500 to settle):
+       327.7 Gb/s at f2bcf0b, and 409.6 Gb/s with SRTT inside its bounds on
+       the current RTL.
+       test=registers, step "srtt samples" (one ack for ten entries, the
+       oldest granted 100 cycles before the named one): SRTT 0x000b8 against
+       bounds of 0x0011d to 0x00128 at f2bcf0b, pass on the current RTL
+   * - R34
+     - A fabric reset can fall at any edge from the address phase of a
+       Q_RATE write on a busy queue to its answer. If it changed the held
+       copy of the crossing while the core could still take it, the core
+       would write a mix of two accesses or another register.
+     - serious
+     - Already handled. The held copy changes only when a request is
+       raised, which the bridge asserts in RTL simulation since ef7760b.
+     - test=resets, steps "fabric reset K edges after the address phase of
+       a Q_RATE(2) write" (K from 0 to the write's wait states plus 2, which
+       is 0 to 9, with every queue's RATE, BURST and ENABLE and SRTT_INIT
+       read back after each): pass at f2bcf0b and on the current RTL
+   * - R35
+     - A transfer taken at fab edge r or r + 1 meets the slave still in
+       reset. The slave ignored it with ahb_hreadyout high, so a write was
+       answered OKAY without being performed and a read returned zero with
+       OKAY.
+     - serious
+     - Fixed in RTL commit 8c7e4fc. Such a transfer waits with
+       ahb_hreadyout low until the reset ends and then gets the two-cycle
+       ERROR response (interface, sections 11.4 and 12).
+     - test=resets, steps "write taken at fabric edge r+K" and "read taken
+       at fabric edge r+K" (K of 0, 1 and 2): at f2bcf0b the run fails with
+       "write taken at fab edge r+0, in the fabric reset, got OKAY". On the
+       current RTL r and r + 1 get ERROR with Q_BURST(6) unchanged, and
+       r + 2 is answered normally: pass
 
 3 Reviewed and consistent
 =========================
