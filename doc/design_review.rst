@@ -321,9 +321,12 @@ The table lists every finding with its failing case in brief.
        strap, so not every bump site lands on a strap of its own net as the
        integration notes state.
      - minor
-     - Open. Either the mesh pitch follows the bump columns, or the static
-       IR analysis feeds each bump at the nearest strap of its net.
-     - static IR analysis: open, its supply sites are not yet configured
+     - Fixed. The M9 straps alternate every 25/3 um starting with VDD at
+       25/3 um, so every bump column lies on a strap of its own net, and the
+       static IR analysis feeds each rail at its 14 bump sites.
+     - floorplan check (bump sites, 28 checked, 0 off their straps on the
+       new grid, 22 on the old one; bad input floorplan_bump_off_strap);
+       static IR: see the sign-off run of the routed design
 
 3 Reviewed and consistent
 =========================

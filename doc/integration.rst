@@ -132,26 +132,28 @@ between slices is below one seventh of the block height. The flow must place a
 VDD strap on M9 under every VDD bump column and a VSS strap under every VSS
 bump column. The static IR analysis feeds each rail at exactly these sites.
 
-The table gives the sites for P equal to the block height of 179.82 um, the
+The table gives the sites for P equal to the block height of 180.09 um, the
 smallest pitch possible. A channel c moves row j north by (2j + 1) x c / 8.
 
 ======  ======  ========  ==================================
 Row     Net     y (um)    x (um)
 ======  ======  ========  ==================================
-0       VDD     22.48     25, 75, 125, 175, 225, 275, 325
-1       VSS     67.43     50, 100, 150, 200, 250, 300, 350
-2       VDD     112.39    25, 75, 125, 175, 225, 275, 325
-3       VSS     157.34    50, 100, 150, 200, 250, 300, 350
+0       VDD     22.51     25, 75, 125, 175, 225, 275, 325
+1       VSS     67.53     50, 100, 150, 200, 250, 300, 350
+2       VDD     112.56    25, 75, 125, 175, 225, 275, 325
+3       VSS     157.58    50, 100, 150, 200, 250, 300, 350
 ======  ======  ========  ==================================
 
 Rows 0 and 1 lie over the replay-buffer wall, which draws 48 mW of the 60 mW
 that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 
-Note that the grid built by the flow does not yet meet the strap rule above.
-Its M9 straps alternate between VDD and VSS every 10.8 um, so each net has a
-strap every 21.6 um, and only some bump columns fall on a strap of their own
-net (x = 125 does, x = 25 does not). The static IR analysis has not been run,
-and its supply sites are not yet configured.
+The M9 straps are 1.6 um wide and alternate between VDD and VSS every 25/3 um,
+starting with VDD at x = 25/3 um, so each net has a strap every 50/3 um and
+every bump column falls on the centre of a strap of its own net (within 6 nm,
+the grid's rounding). M8 straps cross them every 21.6 um. The floorplan check
+fails on any bump site that is not on an M9 strap of its net, and the static
+IR analysis of the sign-off feeds each rail at exactly the 14 sites of the
+table, one point a bump (power.sources in the sign-off configuration).
 
 The static drop within the block, from its bump sites to every cell and macro
 pin, stays within 3% of the supply on each rail, which is 21 mV at 0.70 V.

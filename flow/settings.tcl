@@ -113,6 +113,16 @@ set m7_pitch           21.6
 set mesh_width         1.6
 set mesh_pitch         21.6
 
+# The M9 straps follow the bump columns of the integration notes, VDD at
+# x = 25 + 50k and VSS at x = 50 + 50k. Straps of alternating nets every 25/3 um
+# put a strap of its own net under every column, three times denser than the
+# columns themselves. The offset counts from the core's west edge.
+set m9_width           1.6
+set m9_pitch           [expr {50.0 / 3.0}]
+set m9_spacing         [expr {$m9_pitch / 2.0 - $m9_width}]
+set m9_first_vdd       [expr {25.0 - $m9_pitch}]
+set bump_pitch         50.0
+
 # =============================================================================
 # Placement and routing layers
 # =============================================================================

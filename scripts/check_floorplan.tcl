@@ -297,6 +297,38 @@ foreach layer {M1 M2 M5 M6 M8 M9} {
 }
 
 # =============================================================================
+# Bump sites
+# =============================================================================
+# Every bump of the integration notes lands on an M9 strap of its own net.
+# Rows 0 and 2 are VDD, rows 1 and 3 VSS, at y = (2j + 1) x height / 8.
+set die_width   [expr {double([$die xMax]) / $dbu}]
+set die_height  [expr {double([$die yMax]) / $dbu}]
+set bump_faults 0
+set bump_count  0
+foreach {row net first} {0 VDD 25.0 1 VSS 50.0 2 VDD 25.0 3 VSS 50.0} {
+    set y [expr {(2 * $row + 1) * $die_height / 8.0}]
+    for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        incr bump_count
+        set landed 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq "M9"
+                    && [$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu
+                    && [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
+                    set landed 1
+                }
+            }
+        }
+        if {!$landed} {
+            incr bump_faults
+            fault [format "%s bump at (%.2f, %.2f) um is not on an M9 strap of its net" $net $x $y]
+        }
+    }
+}
+utl::info FLW 704 "$bump_count bump sites checked, $bump_faults off their straps"
+
+# =============================================================================
 # Verdict
 # =============================================================================
 utl::info FLW 702 [format "core %.2f x %.2f um, utilization %.3f, %d macros, %d faults" \

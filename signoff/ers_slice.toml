@@ -39,6 +39,16 @@ name = "shift"
 sdc  = ["flow/sdc/ers_slice.shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Each rail is fed at its 14 bump sites over the block (integration notes,
+# section 4), on the M9 strap of its own net under each bump column.
+[power]
+sources.VDD = [["M9", 25.000, 22.511], ["M9", 75.000, 22.511], ["M9", 125.000, 22.511], ["M9", 175.000, 22.511], ["M9", 225.000, 22.511], ["M9", 275.000, 22.511], ["M9", 325.000, 22.511], ["M9", 25.000, 112.556], ["M9", 75.000, 112.556], ["M9", 125.000, 112.556], ["M9", 175.000, 112.556], ["M9", 225.000, 112.556], ["M9", 275.000, 112.556], ["M9", 325.000, 112.556]]
+sources.VSS = [["M9", 50.000, 67.534], ["M9", 100.000, 67.534], ["M9", 150.000, 67.534], ["M9", 200.000, 67.534], ["M9", 250.000, 67.534], ["M9", 300.000, 67.534], ["M9", 350.000, 67.534], ["M9", 50.000, 157.579], ["M9", 100.000, 157.579], ["M9", 150.000, 157.579], ["M9", 200.000, 157.579], ["M9", 250.000, 157.579], ["M9", 300.000, 157.579], ["M9", 350.000, 157.579]]
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
