@@ -116,6 +116,7 @@ module ers_scoreboard #(
   logic [18:0] srtt_low;
   logic [18:0] srtt_high;
   int unsigned release_busy;
+  int unsigned release_early;
 
   initial begin
     trace = $test$plusargs("trace_link");
@@ -158,7 +159,8 @@ module ers_scoreboard #(
     end
     srtt_low     = srtt_load(16'd64);
     srtt_high    = srtt_low;
-    release_busy = 0;
+    release_busy  = 0;
+    release_early = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -224,16 +226,18 @@ module ers_scoreboard #(
 
   // The sample belongs to the oldest entry that the ack releases. It is
   // freed first, but the upper bound still waits for the whole release,
-  // since release reads can stand behind replay reads on the banks.
+  // since release reads can stand behind replay reads on the banks. The
+  // lower bound waits for the walk of earlier acks, at two entries a cycle.
   function automatic void sample_srtt(logic [15:0] oldest, int unsigned sampled, int unsigned freed);
-    int unsigned seen;
+    int unsigned earliest;
     int unsigned start;
+    earliest      = (release_early > sampled + 4) ? release_early : sampled + 4;
+    release_early = earliest + freed / 2;
+    start         = (release_busy > sampled + 8) ? release_busy : sampled + 8;
+    release_busy  = start + (freed + 1) / 2;
     if (!track_srtt || sent_replayed[entry(oldest)])
       return;
-    seen      = sampled - grant_cycle[entry(oldest)];
-    srtt_low  = srtt_next(srtt_low, seen + 4);
-    start     = (release_busy > sampled + 8) ? release_busy : sampled + 8;
-    release_busy = start + (freed + 1) / 2;
+    srtt_low  = srtt_next(srtt_low, earliest - grant_cycle[entry(oldest)]);
     srtt_high = srtt_next(srtt_high, release_busy - grant_cycle[entry(oldest)] + 2);
   endfunction
 

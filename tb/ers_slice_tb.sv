@@ -1630,6 +1630,7 @@ module ers_slice_tb;
     bit          error_a;
     bit          error_b;
     logic [16:0] rate;
+    logic [15:0] held_from;
 
     step = "reset values";
     check_reset_values();
@@ -1834,6 +1835,35 @@ module ers_slice_tb;
     u_far.send_word(ack_of(u_sb.link.oldest - 1));
     wait_core(RELEASE_SETTLE);
     reg_expect(REG_SRTT, data, "SRTT after a nack, acks of replayed entries and a repeated ack");
+
+    // One ack releases 128 held entries and a second, ten cycles later,
+    // the next two. The walk reaches the second ack's oldest entry about 55
+    // cycles after that ack arrives, and its sample must wait for it.
+    step = "sample behind the release walk";
+    u_far.hold = 1;
+    set_srtt(200);
+    wait_core(WINDOW_SETTLE);
+    add_backlog(0, 134);
+    `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0
+                && u_sb.link.outstanding() == 134, 400, "134 flits held")
+    wait_core(12);
+    set_srtt(10);
+    u_sb.track_srtt = 1;
+    held_from = u_sb.link.oldest;
+    u_far.send_ack(held_from + 127);
+    wait_core(10);
+    u_far.send_ack(held_from + 129);
+    wait_core(2 * RELEASE_SETTLE);
+    u_sb.track_srtt = 0;
+    reg_read(REG_SRTT, data);
+    if (data + SRTT_ONE < u_sb.srtt_low || data > u_sb.srtt_high + SRTT_ONE)
+      fail($sformatf("SRTT reads 0x%05h after an ack behind the release walk, the bench bounds it to 0x%05h..0x%05h",
+                     data, u_sb.srtt_low, u_sb.srtt_high));
+    note($sformatf("SRTT 0x%05h within 0x%05h..0x%05h after an ack behind the release walk",
+                   data, u_sb.srtt_low, u_sb.srtt_high));
+    u_far.hold = 0;
+    u_far.send_ack(u_sb.link.next_new - 1);
+    `WAIT_UNTIL(link_idle(), 300, "held flits acknowledged")
 
     drain(300);
     check_counters();
