@@ -34,6 +34,11 @@ module ers_slice_tb;
   // Time for an ack that frees up to 64 entries to release them all
   localparam int  RELEASE_SETTLE = 40;
 
+  // Write cut by a fabric reset inside a core reset, swept
+  localparam real SWEEP_LAG_FROM = -10.0;
+  localparam int  SWEEP_LAG      = 23;
+  localparam int  SWEEP_NEXT     = 14;
+
   localparam logic [11:0] REG_ID             = 12'h000;
   localparam logic [11:0] REG_SRTT_INIT      = 12'h004;
   localparam logic [11:0] REG_SRTT           = 12'h008;
@@ -509,6 +514,7 @@ module ers_slice_tb;
   logic [11:0] unmapped [7]     = '{12'h024, 12'h028, 12'h040, 12'h0FC, 12'h800, 12'hFFC, 12'h0F0};
   real         reset_lead [4]   = '{1.0, 0.3, 1.8, 2.4};
   int          stall_length [3] = '{2, 4, 7};
+  real         sweep_ratio [3]  = '{1.0, 3.6, 5.0};
 
   // ---------------------------------------------------------------------------
   // Run workload: sustained traffic over every queue
@@ -2241,6 +2247,92 @@ module ers_slice_tb;
     wait_core(400);
     drain(800);
     check_counters();
+
+    // A write cut by a fabric reset inside a core reset can still be seen by
+    // the core as it leaves reset. Its error acknowledge then reaches the
+    // fabric after the fabric's own reset, and the next write must not take
+    // it for an answer of its own. The core pin falls shortly before the
+    // first write's request rises, so that the core never starts it. The
+    // sweep moves the fabric pin across the end of the core reset and the
+    // next write across the acknowledge, at three core periods.
+    u_ahb.check_waits = 0;
+    foreach (sweep_ratio[i]) begin
+      @(posedge core_clk);
+      period_ns = sweep_ratio[i] * nominal_period_ns;
+      for (int trial = 0; trial < SWEEP_LAG * SWEEP_NEXT; trial++) begin
+        real         lag;
+        int          next;
+        real         core_low;
+        real         lead;
+        int          delay;
+        real         raise_at;
+        int          rise_edge;
+        bit          cut_done;
+        logic [31:0] next_data;
+        bit          next_error;
+        bit          next_abandoned;
+        lag       = SWEEP_LAG_FROM + 1.25 * (trial / SWEEP_NEXT);
+        next      = 1 + trial % SWEEP_NEXT;
+        step      = $sformatf("write cut by a fabric reset %.2f ns after a core reset, next write %0d edges after it, core period %.2f ns",
+                              lag, next, period_ns);
+        core_low  = 5 * period_ns + 0.2;
+        lead      = 1.5 * period_ns + 1.0;
+        delay     = $rtoi((lead + 0.1) / FAB_PERIOD_NS);
+        raise_at  = (delay + 2) * FAB_PERIOD_NS;
+        rise_edge = $rtoi((raise_at - lead + core_low) / FAB_PERIOD_NS) + 1;
+        cut_done  = 0;
+        repeat (12) @(posedge fab_clk);
+        #(0.1);
+        fork
+          begin
+            repeat (delay) @(posedge fab_clk);
+            u_ahb.access(1'b1, reg_burst(6), 3'd2, 32'(200 - trial % 150), data, error, abandoned);
+            cut_done = 1;
+          end
+          begin
+            #(raise_at - lead - 0.1);
+            core_rst_n = 1'b0;
+            #(core_low);
+            core_rst_n = 1'b1;
+            forget_configuration();
+          end
+          begin
+            #(raise_at - lead - 0.1 + core_low + lag);
+            fab_rst_n = 1'b0;
+            #(4 * FAB_PERIOD_NS + 0.2);
+            fab_rst_n = 1'b1;
+          end
+          begin
+            int edges;
+            edges = 0;
+            while (edges < rise_edge + next - 2 || !cut_done || !fab_rst_n) begin
+              @(posedge fab_clk);
+              edges++;
+            end
+            u_ahb.access(1'b1, reg_burst(7), 3'd2, 32'(8 + trial % 150), next_data, next_error,
+                         next_abandoned);
+          end
+        join
+        repeat (12) @(posedge fab_clk);
+        reg_expect(reg_burst(6), 32'd4, "Q_BURST(6) after a write cut inside a core reset");
+        reg_read(reg_burst(7), data);
+        if (next_abandoned && data != 4 && data != 8 + trial % 150)
+          fail($sformatf("Q_BURST(7) reads %0d after a write of %0d cut by the fabric reset",
+                         data, 8 + trial % 150));
+        if (!next_abandoned && next_error && data != 4)
+          fail($sformatf("Q_BURST(7) reads %0d after a write of %0d near both resets answered ERROR",
+                         data, 8 + trial % 150));
+        if (!next_abandoned && !next_error && data != 8 + trial % 150)
+          fail($sformatf("Q_BURST(7) reads %0d after a write of %0d near both resets answered OKAY",
+                         data, 8 + trial % 150));
+        write_near_reset(reg_burst(7), 32'd4, error);
+        if (error)
+          fail("write after both resets had ended got ERROR");
+      end
+    end
+
+    @(posedge core_clk);
+    period_ns = nominal_period_ns;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2254,7 +2346,7 @@ module ers_slice_tb;
       "oversubscribed": watchdog = 24_000;
       "registers":      watchdog = 30_000;
       "replay_overlap": watchdog = 40_000;
-      "resets":         watchdog = 60_000;
+      "resets":         watchdog = 150_000;
       default:          watchdog = 20_000;
     endcase
     start();
