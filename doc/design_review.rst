@@ -362,7 +362,12 @@ The table lists every finding with its failing case in brief.
        the current RTL.
        test=registers, step "srtt samples" (one ack for ten entries, the
        oldest granted 100 cycles before the named one): SRTT 0x000b8 against
-       bounds of 0x0011d to 0x00128 at f2bcf0b, pass on the current RTL
+       bounds of 0x0011d to 0x00128 at f2bcf0b, pass on the current RTL.
+       test=registers, step "sample behind the release walk" (one ack for
+       128 held entries, then one for the next two, whose oldest entry the
+       walk reaches about 55 cycles after that ack): SRTT 0x00155 within
+       0x0014f to 0x00193 on the current RTL. A sample counted from the
+       ack's arrival reads 0x00121 and fails
    * - R34
      - A fabric reset can fall at any edge from the address phase of a
        Q_RATE write on a busy queue to its answer. If it changed the held
