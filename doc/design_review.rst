@@ -17,10 +17,11 @@ R12 come from that review, and the plan was changed as each row states.
 Findings R13 to R26 were found later by working cases through the interface
 and the protocol models in the same way. Findings R27 to R31 were found by the
 testbench, the macro models and the flow after the RTL was written. Findings
-R32 to R35 come from a second plan review. Each of them is covered by a
-directed testbench step that was run on the RTL at f2bcf0b and again on the
-current RTL, which holds the fixes of 8c7e4fc and ef7760b. A later
-change of the architecture is reviewed the same way and added here.
+R32 to R35 come from a second plan review, and R36 from a testbench step
+written for R34. Each of them is covered by a directed testbench step that was
+run on the RTL at f2bcf0b and again on the current RTL, which holds the fixes
+of 8c7e4fc and ef7760b. A later change of the architecture is reviewed the same
+way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column
@@ -394,6 +395,22 @@ The table lists every finding with its failing case in brief.
        "write taken at fab edge r+0, in the fabric reset, got OKAY". On the
        current RTL r and r + 1 get ERROR with Q_BURST(6) unchanged, and
        r + 2 is answered normally: pass
+
+   * - R36
+     - A write is raised, the core is reset, and a fabric reset then drops
+       the request. The core leaves reset with the old request still in its
+       synchronizer and answers it with the error flag, while the fabric
+       side has taken a new write and raised it. The late answer closes the
+       new write with ERROR, and the core then performs that write.
+     - serious
+     - Fixed. The core side answers no request that it saw before it was
+       armed again after its reset, and the fabric side raises a new request
+       only when it sees the core armed, answering a waiting transfer ERROR
+       itself when the core is not (interface, section 11.3).
+     - test=resets, step "write cut by a fabric reset inside a core reset"
+       at core periods of 1.25, 4.5 and 6.25 ns: at ef7760b the 6.25 ns case
+       fails with "Q_BURST(7) reads 63 after a write of 63 near both resets
+       answered ERROR"; pass with the fix
 
 3 Reviewed and consistent
 =========================

@@ -476,6 +476,15 @@ answered ERROR has changed no register. A core reset that follows returns
 every register to its reset value in either case. A request that is still
 pending when the core leaves reset is answered ERROR and never performed late.
 
+After its reset the core side takes a request only once it has seen the
+request line low, from its third cycle out of reset on. It answers no request
+that it saw before that, because the fabric side may have dropped such a
+request and raised a new one, which a late answer would close. The fabric
+side learns through a synchronizer when the core side is ready. A transfer
+waiting for the core when the core side stops being ready gets ERROR from the
+fabric side, and a transfer taken before the core side is ready again waits
+with ahb_hreadyout low.
+
 11.4 Fabric reset
 -----------------
 

@@ -50,6 +50,8 @@ module ers_ahb_bridge (
   logic        ack;
   logic        ack_sync;
   logic        core_down;
+  logic        armed;
+  logic        core_ready;
   logic [11:0] hold_addr;
   logic        hold_write;
   logic        hold_size_ok;
@@ -79,6 +81,12 @@ module ers_ahb_bridge (
     .q   (core_down)
   );
 
+  ers_sync u_sync_armed (
+    .clk (fab_clk),
+    .d   (armed),
+    .q   (core_ready)
+  );
+
   // ---------------------------------------------------------------
   // Fabric side, AHB-Lite slave
   // ---------------------------------------------------------------
@@ -97,7 +105,7 @@ module ers_ahb_bridge (
 
   assign take = ahb_hsel && ahb_hready && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
 
-  assign handshake_idle = !req && !ack_copy && !ack_sync;
+  assign handshake_idle = !req && !ack_copy && !ack_sync && core_ready;
   assign raise          = ((state == FAB_DATA) || (state == FAB_SETTLE)) && !core_down && handshake_idle;
   assign answer         = (state == FAB_WAIT) && ack_sync;
 
@@ -125,6 +133,8 @@ module ers_ahb_bridge (
           state_next = FAB_ERROR_FIRST;
         else if (ack_sync)
           state_next = FAB_IDLE;
+        else if (!core_ready)
+          state_next = FAB_ERROR_FIRST;
       end
       FAB_ERROR_FIRST:
         state_next = FAB_ERROR_LAST;
@@ -162,12 +172,14 @@ module ers_ahb_bridge (
   // Handshake
   // A fabric reset keeps a raised request up until the core answers it,
   // because a request cut short may still be seen by the core and answered
-  // after a new access has started. With the core in reset it is dropped
-  // at once, since the core answers it only with the error flag.
+  // after a new access has started. Once the core has been reset it answers
+  // no request that it saw before its reset, so the request is dropped and
+  // the transfer gets ERROR here. A new request waits until the core is
+  // armed again, which it becomes only after seeing the request low.
   always_ff @(posedge fab_clk) begin
     if (fab_rst)
-      req <= req && !ack_sync && !core_down;
-    else if (ack_sync)
+      req <= req && !ack_sync && core_ready;
+    else if (ack_sync || !core_ready)
       req <= 1'b0;
     else if (raise)
       req <= 1'b1;
@@ -209,7 +221,6 @@ module ers_ahb_bridge (
   // ---------------------------------------------------------------
 
   logic [1:0] settle;
-  logic       armed;
   logic       busy;
   logic       start;
 
@@ -218,7 +229,10 @@ module ers_ahb_bridge (
   // The core acts only on a request that rose after its own reset ended. The
   // synchronizer shows a request up to two cycles late, so a low req_sync
   // arms the core only from the third cycle after reset. A request seen
-  // high before that is answered with the error flag and writes nothing.
+  // high before that is not answered at all, because the fabric side may
+  // already have dropped it and raised a new one, which a late answer would
+  // then close. The fabric side answers it with ERROR when it sees the core
+  // unarmed.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       settle  <= 2'b00;
@@ -234,7 +248,7 @@ module ers_ahb_bridge (
         busy <= 1'b1;
       else if (reg_ack)
         busy <= 1'b0;
-      if ((busy && reg_ack) || (start && !armed))
+      if (busy && reg_ack)
         ack <= 1'b1;
       else if (!req_sync)
         ack <= 1'b0;
@@ -256,9 +270,6 @@ module ers_ahb_bridge (
     if (busy && reg_ack) begin
       core_rdata <= reg_rdata;
       core_error <= reg_error;
-    end else if (start && !armed) begin
-      core_rdata <= 32'd0;
-      core_error <= 1'b1;
     end
   end
 

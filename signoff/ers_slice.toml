@@ -66,8 +66,8 @@ reason = "the reset pins still reach only their synchronizers, whose first stage
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_bridge.req", "u_ahb_bridge.ack", "core_rst"]
-reason = "four-phase request and acknowledge of the AHB bridge, and the core reset seen from the fabric side"
+from   = ["u_ahb_bridge.req", "u_ahb_bridge.ack", "u_ahb_bridge.armed", "core_rst"]
+reason = "four-phase request and acknowledge of the AHB bridge, and the core reset and the core side's readiness seen from the fabric side"
 
 [[crossing]]
 scheme = "qualified"
