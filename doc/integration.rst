@@ -147,13 +147,15 @@ Row     Net     y (um)    x (um)
 Rows 0 and 1 lie over the replay-buffer wall, which draws 48 mW of the 60 mW
 that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 
-The M9 straps are 1.6 um wide and alternate between VDD and VSS every 25/3 um,
-starting with VDD at x = 25/3 um, so each net has a strap every 50/3 um and
+The M9 straps are 1.6 um wide and alternate between VDD and VSS every 25/7 um,
+starting with VDD at x = 25/7 um, so each net has a strap every 50/7 um and
 every bump column falls on the centre of a strap of its own net (within 6 nm,
-the grid's rounding). M8 straps cross them every 21.6 um. The floorplan check
-fails on any bump site that is not on an M9 strap of its net, and the static
-IR analysis of the sign-off feeds each rail at exactly the 14 sites of the
-table, one point a bump (power.sources in the sign-off configuration).
+the grid's rounding). The M8 straps are 1.6 um wide and alternate every P / 28,
+starting with VDD at y = P / 8 - P / 14, so a strap of each row's net runs
+under every bump row. The floorplan check fails on any bump site that is not on
+an M9 strap of its net, and the static IR analysis of the sign-off feeds each
+rail at exactly the 14 sites of the table, one point a bump (power.sources in
+the sign-off configuration).
 
 The static drop within the block, from its bump sites to every cell and macro
 pin, stays within 3% of the supply on each rail, which is 21 mV at 0.70 V.

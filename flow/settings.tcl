@@ -111,16 +111,20 @@ set m6_pitch           5.4
 set m7_width           0.544
 set m7_pitch           21.6
 set mesh_width         1.6
-set mesh_pitch         21.6
 
 # The M9 straps follow the bump columns of the integration notes, VDD at
-# x = 25 + 50k and VSS at x = 50 + 50k. Straps of alternating nets every 25/3 um
-# put a strap of its own net under every column, three times denser than the
-# columns themselves. The offset counts from the core's west edge.
+# x = 25 + 50k and VSS at x = 50 + 50k. Straps of alternating nets every 25/7 um
+# put a strap of its own net under every column. The static drop needs them
+# this dense, since the bumps feed the block at points.
 set m9_width           1.6
-set m9_pitch           [expr {50.0 / 3.0}]
+set m9_pitch           [expr {50.0 / 7.0}]
 set m9_spacing         [expr {$m9_pitch / 2.0 - $m9_width}]
-set m9_first_vdd       [expr {25.0 - $m9_pitch}]
+set m9_first_vdd       [expr {fmod(25.0, $m9_pitch)}]
+
+# The M8 straps follow the bump rows at y = (2j + 1) x P / 8, VDD on rows 0 and
+# 2, where P is the die height. Alternating every P / 28, each net has a strap
+# under every row of its own, so each bump lands on a crossing of its net.
+set m8_rows_per_pitch  14
 set bump_pitch         50.0
 
 # =============================================================================

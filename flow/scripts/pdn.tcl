@@ -31,7 +31,12 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 
 # M7 carries only sparse straps that join the M6 straps to the mesh
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 4.0
+set die_area [[ord::get_db_block] getDieArea]
+set die_height [expr {[$die_area dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m8_pitch [expr {$die_height / $m8_rows_per_pitch}]
+set m8_first_vdd [expr {fmod($die_height / 8.0, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2.0 - $mesh_width}] \
+    -pitch $m8_pitch -offset [expr {$m8_first_vdd - $core_margin}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
     -offset [expr {$m9_first_vdd - $core_margin}] -starts_with POWER
 
