@@ -72,9 +72,15 @@ report_worst_slack -min
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 
+# The scan enable nets reach flops all over the band, and the router takes
+# their long spans on M2 and M3, where the estimate from global route reads
+# their slew at half of the extracted value. A fanout limit keeps each of
+# their segments short. The setup margin covers the 15 ps that detailed
+# routing took from the worst path.
 global_route -start_incremental
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
