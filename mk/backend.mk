@@ -21,6 +21,8 @@ ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 FINAL_DB        := $(BACKEND_DIR)/6_final.odb
 FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
 FINAL_GDS       := $(BACKEND_DIR)/6_final.gds
+FINAL_SPEF      := $(BACKEND_DIR)/6_final.spef
+VIEW_LIBS       := $(BACKEND_DIR)/ers_slice_ss.lib $(BACKEND_DIR)/ers_slice_ff.lib
 
 SDC_FILES       := flow/settings.tcl flow/sdc/ers_slice.common.sdc $(FLOW_SDC)
 STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES) $(SHIFT_SDC)
@@ -53,6 +55,8 @@ $(BACKEND_DIR)/route.stamp: flow/scripts/route.tcl $(STAGE_COMMON) $(SHIFT_DB) F
 	$(content_stamp)
 $(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
 	$(content_stamp)
+$(BACKEND_DIR)/views.stamp: flow/scripts/views.tcl flow/settings.tcl $(FLOW_SDC) $(FINAL_DB) FORCE
+	$(content_stamp)
 $(BACKEND_DIR)/gds.stamp: flow/scripts/gds.tcl flow/scripts/def2gds.py flow/settings.tcl $(FINAL_DB) FORCE
 	$(content_stamp)
 
@@ -80,17 +84,23 @@ $(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
 $(ROUTE_DB): $(BACKEND_DIR)/route.stamp
 	$(call run_stage,flow/scripts/route.tcl,5_route)
 
-$(FINAL_DB) $(FINAL_NETLIST) &: $(BACKEND_DIR)/finish.stamp
+$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.stamp
 	$(call run_stage,flow/scripts/finish.tcl,6_finish)
 
 $(FINAL_GDS): $(BACKEND_DIR)/gds.stamp
 	$(call run_stage,flow/scripts/gds.tcl,6_gds)
+
+# Liberty views for chip integration, one corner per session
+$(BACKEND_DIR)/ers_slice_%.lib: $(BACKEND_DIR)/views.stamp
+	set -o pipefail; VIEW_CORNER=$* VIEW_LIB=$@ FINAL_SPEF=$(FINAL_SPEF) $(OPENROAD) flow/scripts/views.tcl 2>&1 \
+	    | tee $(BACKEND_DIR)/6_views_$*.log > /dev/null
 
 scan:   $(SCAN_DB)
 cts:    $(SHIFT_DB)
 route:  $(ROUTE_DB)
 finish: $(FINAL_DB)
 gds:    $(FINAL_GDS)
+views:  $(VIEW_LIBS)
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -132,7 +142,7 @@ check-cases: $(SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
 # -----------------------------------------------------------------------------
 
 # The whole run, both modes and every corner, then the project's own checks.
-signoff: $(FINAL_GDS) $(FINAL_DB)
+signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
 	@status=0; \
 	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -140,4 +150,4 @@ signoff: $(FINAL_GDS) $(FINAL_DB)
 
 signoff-full: signoff
 
-.PHONY: FORCE scan cts route finish gds own-checks check-cases signoff signoff-full
+.PHONY: FORCE scan cts route finish gds views own-checks check-cases signoff signoff-full
