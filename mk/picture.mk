@@ -2,14 +2,15 @@
 # picture.mk  Layout picture for the README
 # -----------------------------------------------------------------------------
 
-PICTURE_DB ?= build/flow/3_place.odb
-PICTURE    := doc/images/ers_slice_layout.png
+PICTURE_GDS ?= $(BUILD)/backend/6_final.gds
+PICTURE     := doc/images/ers_slice_layout.png
+PYTHON_EXE  ?= python3
 
-# The picture is a generated file: it is committed with this rule and its two
-# scripts, and made again from the database that PICTURE_DB names.
-picture: $(PICTURE_DB)
-	@mkdir -p $(BUILD)/picture $(dir $(PICTURE))
-	DB=$(PICTURE_DB) OUT=$(BUILD)/picture/boxes.txt openroad -no_init -exit flow/scripts/picture_dump.tcl > $(BUILD)/picture/dump.log 2>&1
-	python3 flow/scripts/picture.py --boxes $(BUILD)/picture/boxes.txt --out $(PICTURE)
+# The picture is a generated file: it is committed with this rule and its
+# script, and made again from the GDS that PICTURE_GDS names.
+picture: $(PICTURE_GDS)
+	@mkdir -p $(dir $(PICTURE))
+	$(PYTHON_EXE) flow/scripts/layout_png.py --gds $(PICTURE_GDS) \
+	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(PICTURE) --width 1400
 
 .PHONY: picture
