@@ -468,11 +468,11 @@ The outline is a rectangle of about 2:1 with its long axis east-west. Its
 height is set by the port pitch, since 128 slices are stacked. The starting
 utilization is 52%, counted as cells, taps and macros over the core area, and
 0.5% of the core is set aside for the taps and end caps. The cell area is that
-of the 53,069 cells synthesized at NUM_QUEUES 24 (run 003), by their LEF
-outlines. The wall fixes the width, so the channels take whatever the 2:1
+of the 53,134 cells of the frozen RTL, synthesized at NUM_QUEUES 24 (run 010),
+by their LEF outlines. The wall fixes the width, so the channels take whatever the 2:1
 outline leaves, rounded up to whole sites (0.054 um). The height is rounded
 up to whole rows (0.27 um). The table derives the core that the floorplan of
-run 003 built.
+run 010 built.
 
 =====================================  ====================================  ============
 Quantity                               Derivation                            Value
@@ -480,24 +480,24 @@ Quantity                               Derivation                            Val
 replay-buffer macros                   16 x 16.72 x 84.0 um                  22,472 um2
 metadata macros                        8 x 8.36 x 33.6 um                    2,247 um2
 macros                                                                       24,719 um2
-cells (run 003)                        53,069 cells                          7,088 um2
-core area needed                       (24,719 + 7,088) / (0.52 - 0.005)     61,761 um2
-width at 2:1                           sqrt(2 x 61,761)                      351.5 um
-wall channel                           (351.5 - 16 x 16.72 - 12) / 8,        9.018 um
+cells (run 010)                        53,134 cells                          7,111 um2
+core area needed                       (24,719 + 7,111) / (0.52 - 0.005)     61,806 um2
+width at 2:1                           sqrt(2 x 61,806)                      351.6 um
+wall channel                           (351.6 - 16 x 16.72 - 12) / 8,        9.018 um
                                        rounded up to sites
 core width                             16 x 16.74 + 8 x 9.018 + 12.042       352.03 um
-core height                            61,761 / 352.03, rounded up to rows   175.50 um
-core area                              352.03 x 175.50                       61,781 um2
-aspect ratio                           352.03 / 175.50                       2.01
-die                                    core with a 2.16 um margin            356.35 x 179.82 um
-logic band height                      175.50 - 84.0                         91.5 um
+core height                            61,806 / 352.03, rounded up to rows   175.77 um
+core area                              352.03 x 175.77                       61,876 um2
+aspect ratio                           352.03 / 175.77                       2.00
+die                                    core with a 2.16 um margin            356.35 x 180.09 um
+logic band height                      175.77 - 84.0                         91.8 um
 =====================================  ====================================  ============
 
-The floorplan of run 003 reported 51.97% utilization with the taps (32,107 um2)
-and placement ended at 54.0% (33,340 um2) after buffering and the swap to scan
-flops. The cells use 19% of the 37,062 um2 that the macros leave, 23% after
+The floorplan of run 010 reported 51.93% utilization with the taps (32,131 um2)
+and placement ended at 53.8% (33,268 um2) after buffering and the swap to scan
+flops. The cells use 19% of the 37,157 um2 that the macros leave, 23% after
 placement, so the band has room for the two 576-bit buses and their
-repeaters. The outline is frozen at RTL freeze.
+repeaters. This outline is frozen with the RTL.
 
 9.2 Replay-buffer wall
 ----------------------
@@ -627,8 +627,8 @@ M2     horizontal  0.018 um   0.54 um            cell rails
 M5     vertical    0.12 um    5.4 um             straps over band and macros
 M6     horizontal  0.288 um   5.4 um             straps over band and macros
 M7     vertical    0.544 um   21.6 um            joins M6 to M8
-M8     horizontal  1.6 um     21.6 um            mesh
-M9     vertical    1.6 um     21.6 um            mesh, bump landing
+M8     horizontal  1.6 um     P / 14, 12.86 um   mesh, under the bump rows
+M9     vertical    1.6 um     50 / 7, 7.14 um    mesh, under the bump columns
 =====  ==========  =========  =================  ================================
 
 The platform gives M8 and M9 no resistance, so the flow sets them from the
@@ -638,11 +638,14 @@ within 3% on each rail, which is 21 mV at the typical supply of 0.70 V. For
 the analysis each 256x128 macro draws 3 mW and each 128x64 macro 1.5 mW,
 60 mW for all macros, and the cells draw what the workload run gives. One VDD
 row and one VSS row of the block's bumps lie over the wall, where 48 mW of the
-macro power is drawn. The M9 straps of one net stand 21.6 um apart, while the
-bump columns of one net stand 50 um apart, so not every bump site falls on a
-strap of its own net yet (Picotee-ERS design review, R31). The static IR
-analysis has not been run. SLVT cells are at most 35% of all cells, and run 003
-placed 7.1%.
+macro power is drawn.
+
+The bumps feed the mesh at points, so the drop near each bump is set by the
+M8 and M9 straps around it, which the sign-off reads at 0.4 ohm per square.
+Each net has an M9 strap under every bump column of its own and an M8 strap
+under every bump row of its own, so every bump lands on a crossing of its
+net, and the two layers are as dense as their spacing allows at 1.6 um. P is
+the die height, 180.09 um. SLVT cells are at most 35% of all cells.
 
 12 Scan
 =======
