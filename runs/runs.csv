@@ -11,3 +11,7 @@ backend_2_route,87bf2dc,24,global_route,7.2,0,-16.9,0,,,
 backend_2_final,87bf2dc,24,detailed_route,-4.2,-4.2,-7.4,0,11,9734,67662
 backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 008_clean_checkout_ci,f7dcace,24,place,114.7,0,12.7,,,,
+009_route_sparse_mesh,ef7760b,24,place,59.5,0,12.7,,,8693,53617
+009_route_sparse_mesh,ef7760b,24,cts,19.8,0,9.0,,,,
+009_route_sparse_mesh,ef7760b,24,global_route,2.1,0,2.4,0,,,
+009_route_sparse_mesh,ef7760b,24,signoff,-51.1,-459.3,-0.3,0,0,,
