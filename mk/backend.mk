@@ -11,6 +11,7 @@ FLOORPLAN_DB    ?= $(FLOW_DIR)/2_floorplan.odb
 FLOW_SDC        ?= flow/sdc/ers_slice.func.sdc
 SHIFT_SDC       ?= flow/sdc/ers_slice.shift.sdc
 SIGNOFF_OUT     ?= $(BUILD)/signoff_backend
+SIGNOFF_ARGS    ?=
 
 SCAN_DB         := $(BACKEND_DIR)/4_1_scan.odb
 SCAN_NETLIST    := $(BACKEND_DIR)/ers_slice_scan.v
@@ -144,7 +145,7 @@ check-cases: $(SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
 # The whole run, both modes and every corner, then the project's own checks.
 signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
 	@status=0; \
-	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
