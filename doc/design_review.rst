@@ -24,13 +24,13 @@ of 8c7e4fc and ef7760b. A later change of the architecture is reviewed the same
 way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
-misses a limit of the specification, and minor otherwise. The last column
-names the testbench run (test=NAME) or flow run that covers the row, and its
-status as measured. The testbench status comes from
-``signoff run --only lock,design,bench,mutants`` with the testbench at 371d970
-and the RTL at e86434f (NUM_QUEUES 24), where all 12 runs pass and the mutants
-check catches 30 of 30 and 19 of 20. The protocol models are those of the Picotee-ERS protocol
-models document, and both run clean. A row marked open has no result yet.
+misses a limit of the specification, and minor otherwise. The last column names
+the testbench run (test=NAME) or flow run that covers the row, and its status
+as measured. The testbench status comes from ``signoff run --only
+lock,design,bench,coverage,mutants`` at 54197cc (NUM_QUEUES 24), where all 16
+bench items pass and the mutants check catches 30 of 30 and 19 of 20. The
+protocol models are those of the Picotee-ERS protocol models document, and both
+run clean. A row marked open has no result yet.
 
 2 Findings
 ==========
