@@ -79,8 +79,14 @@ report_worst_slack -min
 # routing took from the worst path.
 global_route -start_incremental
 set_max_fanout 24 [current_design]
+
+# The delay cells are freed for hold repair only. As fanout buffers they gave
+# 412 ps of slew on 1,574 pins of run 010.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $delay_cells
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
