@@ -15,3 +15,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 009_route_sparse_mesh,ef7760b,24,cts,19.8,0,9.0,,,,
 009_route_sparse_mesh,ef7760b,24,global_route,2.1,0,2.4,0,,,
 009_route_sparse_mesh,ef7760b,24,signoff,-51.1,-459.3,-0.3,0,0,,
+010_route_dense_mesh,54197cc,24,place,,,,,,8549,53134
+010_route_dense_mesh,54197cc,24,global_route,-23.2,-55.8,13.6,0,,,
+010_route_dense_mesh,54197cc,24,signoff,-1.3,-1.3,-15.4,0,0,9943,

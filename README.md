@@ -11,90 +11,100 @@ Configuration and counters sit behind an AHB-Lite slave on the fabric clock.
 The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 8 fakeregfile_128x64 macros.
 
-![Placed ers_slice](doc/images/ers_slice_layout.png)
+![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the placed design of run 006: the replay-buffer wall of 16
-SRAMs along the south edge in facing pairs around their pin channels, the gate
-for the AHB and scan pins between slice groups 1 and 2, the eight metadata
-register files in pairs on top of the wall, and the cell density of the logic
-band, where the pick stage of the 24 queues fills the west and middle. It is
-made by `make picture` from the placed database.
+The picture shows the routed design of run 010 from its GDS, M3 to M7 only
+(M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the replay-buffer wall of
+16 SRAMs along the south edge, where only M5 to M7 cross the macros, the pin
+channels between the facing pairs, and the logic band above, where M6 carries
+the flit lanes east to west. The M5 and M6 straps show as the regular grid.
+It is made by `make picture` from the GDS.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure. Figures come from commit 6f7fba4 (RTL e86434f) unless the run names another.
+figure. Figures come from commit a9f9c81 (RTL 54197cc), whose routed database
+is run 010, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, func setup | 800 MHz; placed WNS of at least -62 ps | +62.1 ps (ideal clocks, 5% OCV, 40 ps uncertainty) | run 006 |
-| Shift setup at SS | 100 MHz | +1177.2 ps | run 006 |
-| Setup and hold at sign-off | 0 ps | setup -4.2 ps at SS (1 endpoint), hold -7.3 ps at FF, -70.3 ps in shift | whole signoff run on backend_2 (RTL 87bf2dc) |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`FIGURE egress_gbps`, test=workload) | `make bench` at e86434f |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | `make bench` at e86434f |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | `make bench` at e86434f |
-| Size | about 50,000 cells | 50,281 logic cells, 53,444 cells, NUM_QUEUES 24 | runs 001 and 006 |
-| Outline | about 2:1, 52% starting utilization | core 352.46 x 175.77 um (2.01:1), sized for 52%, 53.9% after placement | run 006 |
-| Layers | M1 to M7 signal, M8 and M9 power | held by `scripts/check_floorplan.tcl` | run 006 |
-| SLVT share | at most 35% of cells | 13.1% at synthesis, 6.5% on the routed block | run 006, backend_2 |
-| Static IR drop | at most 3% per rail | passes with every M9 pin as a source; at the bump sites not measured | signoff run on backend_2 (RTL 87bf2dc) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `--only mutants` at e86434f |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff `--only coverage` at fc2684e |
+| Setup at SS, func | 0 ps | -1.3 ps on one endpoint | whole `signoff run`, run 010 |
+| Hold at FF, func and shift | 0 ps | -5.4 ps at FF (5 endpoints), -15.4 ps in shift from scan_in (9 endpoints) | whole `signoff run`, run 010 |
+| Port-register skew | at most 62.5 ps | 93.4 ps (405 of 1,727 port registers over) | whole `signoff run`, run 010 |
+| Slew at SS | 320 ps | 1,677 pins over, worst 412 ps | whole `signoff run`, run 010 |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 4.41%, VSS 5.17% | whole `signoff run`, run 010 (macro power as specified, an estimate) |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass | whole `signoff run`, run 010 |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | `signoff run --only lock,design,bench,coverage,mutants` at 54197cc |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | same run |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | same run |
+| Size | about 50,000 cells | 53,134 cells at synthesis, NUM_QUEUES 24 | run 010 |
+| Outline | about 2:1, 52% starting utilization | core 352.03 x 175.77 um (2.00:1), 51.9% at the floorplan, 53.8% after placement | run 010 |
+| Layers | M1 to M7 signal, M8 and M9 power | held by `scripts/check_floorplan.tcl` | run 010 |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist | `make own-checks`, run 010 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | function run at 54197cc |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | function run at 54197cc |
 | Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
 
 ## Status
 
-The design is not signed off: no whole `signoff run` has given SIGNOFF PASS.
+The design is not signed off: the whole `signoff run` on the routed database
+of the frozen RTL ended SIGNOFF FAIL with 21 checks passing. Every miss stands in `signoff/pending` with
+its figure and cause.
+
+The RTL is frozen at commit 54197cc. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Closed:
-- Specification, interface, design review (R1 to R12 and the project's own
-  findings), integration notes and protocol models in `doc/`.
+- Specification, interface, design review (R1 to R36), integration notes and
+  protocol models in `doc/`, with the outline derived from the frozen RTL's
+  synthesis in the specification, section 9.1.
 - Both Murphi models run clean, and each planted fault of `make model-cases`
   is found.
-- RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files
-  instantiated, scan ports in the RTL.
-- Testbench: all 12 runs pass, with the three figures at or better than their
-  limits. The mutants check passes, and coverage, in CI, reaches 99.7% of lines
-  and 99.2% of branches.
-- Constraints for func and shift, synthesis, floorplan, power grid and
-  placement, with placed func setup slack at SS of +62.1 ps.
-- `signoff run --early` on the placed database passes lock, placement,
-  exceptions, constrained and sdc in both modes.
-- The floorplan check holds outline, utilization, macro slots and orientation,
-  keep-outs, pin sides, order and flit lanes, scan chains and layers, and
-  rejects each of its bad inputs.
+- RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
+- Testbench: all 16 bench items pass, with the three figures at or better than
+  their limits, and the directed steps of the second plan review (R32 to R36).
+  Coverage (99.7% of lines, 99.2% of branches) and mutants run in CI.
+- Scan on 16 chains, a clock tree from the north pin with the macros' clock
+  pins on the register tree, global route without overflow (M6 over the wall at
+  381 of 984 tracks), detailed route without violations, fill, GDS and Liberty
+  views at SS and FF (run 010).
+- The whole `signoff run` in both modes at every corner on run 010: 21 checks pass, among them equiv, crossings, structure, lvs, drc, grid, macros, power, bench, coverage and mutants, and rtl, routing and record failed only on pending rows that are removed since.
+- The own checks of `make own-checks` (scan shift simulation on the
+  scan-inserted and final netlists, four-state reset simulation, utilization,
+  SLVT share, clock report), each seen to fail on its bad input in
+  `tests/cases/`: 6 of 7 pass, and xcheck fails (below).
 
 Open:
-- Sign-off of the current RTL. A first whole `signoff run` in both modes at
-  every corner was made on the routed database of RTL 87bf2dc (backend_2), one
-  RTL change older than e86434f, so its rtl check fails by design. It ended
-  SIGNOFF FAIL with 21 checks passing (among them equiv, crossings, lvs, drc,
-  grid, power and ir) and these misses: setup -4.2 ps on one endpoint at SS,
-  hold -7.3 ps at FF and -70.3 ps in shift from scan_in, port-register skew up
-  to 90 ps against 62.5 ps, clock slew at TT over 60 ps on 16 pins, 48 slew
-  misses and 20 unbuffered ports (scan_out among them), 11 M4 spacing markers
-  at a register-file pin, structure items still to be listed (the lockup
-  latch, tied header bits and reserved input bits, listed since), gatesim (a
-  testbench check before reset, fixed since in d04a62b), and the record file.
-  Scan on 16 chains of 660 and 661 flops flushes in the project's own shift
-  simulation on the scan-inserted and final netlists.
-- The port registers are not at their pins: the bus plan (first version in
-  `doc/bus_plan.rst`, placement figures) finds input slots up to 265 um from
-  the qm_ pins and output-stage registers up to 268 um from the mac_ pins.
-- IR drop was judged with every M9 pin shape as a source, not at the bump
-  sites, because the bump sites do not all stand on M9 straps of their own net
-  (design review, R31). OpenROAD's own analysis on an approximate bump grid
-  read 2.66% on VDD and 2.18% on VSS (backend_2), an estimate.
-- Fixes after that run are in the scripts but not yet routed: port buffers on
-  every scan port, a 20% slew margin at global route, the clock-gate move and
-  port-register balancing after the tree, and the metadata pairs 0.576 um above
-  the wall. Each miss stands in `signoff/pending`.
-- `make signoff` has not yet run in one pass from a clean checkout.
-- The RTL is not frozen.
+- Timing of run 010: setup -1.3 ps at SS on one control path, hold -5.4 ps at
+  FF on 5 qm\_ inputs and -15.4 ps in shift from scan_in (shift hold is
+  repaired only at placement).
+- Port-register skew of 93.4 ps against 62.5 ps and clock slew at TT up to
+  127.7 ps: the input slots arrive late behind their clock gates.
+- 1,677 slew misses at SS behind delay cells that the fanout repair at global
+  route took as buffers. The script keeps them out since e6054e9, not yet
+  routed.
+- Static IR drop of 4.41% on VDD and 5.17% on VSS against 3% (14.6% and 8.4%
+  on the sparser mesh of run 009), worst at the metadata register files on top
+  of the wall. An estimate, on the macro power of the specification.
+- gatesim and the own four-state check (xcheck) fail on one RTL fault: the
+  AHB bridge keeps its FAB_EARLY state through the fabric reset, so a
+  power-up or unknown value of it holds ahb_hreadyout low in reset. This is
+  the first change after the freeze, with that failing test as its reason.
+- The port registers are not at their pins: input slots stand up to 263 um
+  from the qm\_ pins and output-stage registers up to 264 um from the mac\_
+  pins (`doc/bus_plan.rst`).
+- An ECO stage on the routed database was tried on run 009 and failed (its
+  detailed route reported 1.5 million markers), so the last violations are
+  not yet fixed by ECO.
+- `make signoff` was run from a clean build folder in two steps on one
+  checkout (`make gds`, then `make signoff` after a commit that changed no
+  flow input), not in one pass.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
-  (R19, not covered by a run), shift-mode clocks assumed in phase from one
-  tester source.
+  and counters that wrap at 2^32 (R19, not covered by a run), shift-mode
+  clocks assumed in phase from one tester source (R30), and mutant 106
+  ('!ack_sync' in the bridge's idle term), which survives and may be
+  equivalent since 54197cc, which is not proved.
 
 ## Using the repository
 
@@ -117,6 +127,8 @@ on a line that counts passed and failed steps.
 | `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
 | `make scan cts route finish gds` | back-end stages in `build/backend` |
+| `make views` | Liberty views of the routed block at SS and FF, one corner per session |
+| `make picture` | the layout picture above, from the routed GDS |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the own checks |
 
 A stage is run again only when the content of its inputs changes. The thread
