@@ -492,12 +492,14 @@ A fabric reset alone leaves the core domain running with its register values
 and traffic. While the fabric domain is in reset (edges f + 2 to r + 1),
 ahb_hresp is low and ahb_hrdata zero, and ahb_hreadyout is high unless a
 transfer has been taken during the reset. The slave does not perform such a
-transfer. It holds ahb_hreadyout low from the cycle after the take until the
-reset has ended, and then gives the two-cycle ERROR response, so a transfer
-whose address phase falls in the synchronizer's two edges after the pin rises
-(edges r and r + 1) is never answered OKAY without being performed. A master
-held in reset by the same pin drives no transfer and sees ahb_hreadyout high
-throughout. The first transfer answered normally is one taken at edge r + 2,
+transfer and answers it at once with the two-cycle ERROR response, ahb_hresp
+high in the two cycles after the take and ahb_hreadyout low in the first of
+them. A transfer whose address phase falls in the synchronizer's two edges
+after the pin rises (edges r and r + 1) is therefore never answered OKAY
+without being performed. These outputs depend only on the transfers taken in
+the reset, so they are known after edge f + 3 whatever the state at power-up.
+A master held in reset by the same pin drives no transfer and sees
+ahb_hreadyout high throughout. The first transfer answered normally is one taken at edge r + 2,
 after extra wait states if the crossing is still settling from before the
 reset.
 
@@ -572,6 +574,6 @@ correct and a testbench must accept both.
      - Section 11.3: ERROR or a normal answer, consistent with the register.
    * - AHB transfer in the first cycle after a fabric reset
      - A transfer taken at edge r or r + 1, while the synchronizer still
-       holds the fabric side in reset, waits with ahb_hreadyout low and gets
-       ERROR; it writes nothing. A transfer taken at edge r + 2 is answered
+       holds the fabric side in reset, gets the two-cycle ERROR response at
+       once and writes nothing. A transfer taken at edge r + 2 is answered
        normally, possibly after extra wait states (section 11.4).

@@ -40,8 +40,7 @@ module ers_ahb_bridge (
     FAB_SETTLE,
     FAB_WAIT,
     FAB_ERROR_FIRST,
-    FAB_ERROR_LAST,
-    FAB_EARLY
+    FAB_ERROR_LAST
   } fab_state_t;
 
   // Crossing signals
@@ -138,28 +137,26 @@ module ers_ahb_bridge (
       end
       FAB_ERROR_FIRST:
         state_next = FAB_ERROR_LAST;
-      FAB_EARLY:
-        state_next = FAB_ERROR_FIRST;
       default:
         state_next = FAB_IDLE;
     endcase
   end
 
   // State and response
-  // A transfer whose address phase falls within the fabric reset, which
-  // lasts two edges beyond the pin for its synchronizer, is not taken into
-  // the crossing. It is remembered in FAB_EARLY, waits with ahb_hreadyout
-  // low while the reset lasts, and then gets the ERROR response, so that no
-  // transfer is answered OKAY without being performed.
-  logic early;
+  // A transfer taken while the fabric side is in reset, which lasts two edges
+  // beyond the pin for its synchronizer, gets the two-cycle ERROR response at
+  // once and is not performed. In reset the state follows the registered
+  // response, not its own old value, so an unknown power-up state is gone
+  // after two edges.
+  logic error_first;
 
-  assign early = take || (state == FAB_EARLY);
+  assign error_first = !ahb_hreadyout && ahb_hresp;
 
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
-      state         <= early ? FAB_EARLY : FAB_IDLE;
-      ahb_hreadyout <= !early;
-      ahb_hresp     <= 1'b0;
+      state         <= take ? FAB_ERROR_FIRST : (error_first ? FAB_ERROR_LAST : FAB_IDLE);
+      ahb_hreadyout <= !take;
+      ahb_hresp     <= take || error_first;
       ahb_hrdata    <= 32'd0;
     end else begin
       state         <= state_next;
