@@ -19,21 +19,21 @@ for each of them. Coordinates are in um from the block's south-west corner.
 2 Outline
 =========
 
-The outline is a rectangle with its long axis east-west. The core is derived in
-the Picotee-ERS specification, section 9.1, from the synthesized cell area, and
-the flow keeps a margin of 2.16 um on every side. The table gives the outline
-that the floorplan of run 003 built at NUM_QUEUES 24. It is frozen at RTL
-freeze.
+The outline is a rectangle with its long axis east-west. The core was derived
+in the Picotee-ERS specification, section 9.1, from the synthesized cell area
+of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
+outline is frozen at the values in the table, which the floorplan now takes as
+fixed numbers (64,175 um2 of die).
 
 ==========  ==================  =========
 Box         Size (um)           Aspect
 ==========  ==================  =========
-die         356.35 x 179.82     1.98
-core        352.03 x 175.50     2.01
+die         356.35 x 180.09     1.98
+core        352.03 x 175.77     2.00
 ==========  ==================  =========
 
 The port pitch P of the column is the block height plus the channel that the
-chip keeps between neighbouring slices, so P is at least 179.82 um. That
+chip keeps between neighbouring slices, so P is at least 180.09 um. That
 channel carries the ack\_ nets to the north edge of each slice and the ahb\_
 and scan\_ nets to the gate on its south edge. The block uses M1 to M7 for
 signals and M8 and M9 for its own supply mesh, so the chip routes nothing over

@@ -497,7 +497,9 @@ The floorplan of run 010 reported 51.93% utilization with the taps (32,131 um2)
 and placement ended at 53.8% (33,268 um2) after buffering and the swap to scan
 flops. The cells use 19% of the 37,157 um2 that the macros leave, 23% after
 placement, so the band has room for the two 576-bit buses and their
-repeaters. This outline is frozen with the RTL.
+repeaters. This outline is frozen with the RTL. The floorplan takes the channel (167
+sites) and the core height (651 rows) as fixed values, so a netlist from a
+later RTL change keeps it.
 
 9.2 Replay-buffer wall
 ----------------------

@@ -56,8 +56,9 @@ set tie_low            {TIELOx1_ASAP7_75t_L L}
 # =============================================================================
 # Floorplan
 # =============================================================================
-set core_utilization   0.52
-set aspect_ratio       2.0
+# Frozen outline: core 352.03 x 175.77 um from the synthesis of the frozen RTL
+set wall_channel_sites 167
+set core_rows          651
 
 # Core margin inside the die. 2.16 um is a whole number of rows (0.27) and of
 # M4 tracks (0.048), so macros flush with the core sit on their pin tracks.

@@ -34,8 +34,8 @@ set ratio [expr {$core_width / $core_height}]
 if {$ratio < 1.8 || $ratio > 2.2} {
     fault [format "core aspect %.2f is not about 2:1" $ratio]
 }
-if {$core_utilization != 0.52} {
-    fault "starting utilization is $core_utilization, not 0.52"
+if {abs($core_width - 352.026) > 0.001 || abs($core_height - 175.77) > 0.001} {
+    fault [format "core %.3f x %.3f um is not the frozen 352.026 x 175.77 um" $core_width $core_height]
 }
 
 set used 0.0

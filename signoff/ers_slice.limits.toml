@@ -76,3 +76,10 @@ max = 6
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 8
+
+# Frozen outline: die 356.35 x 180.09 um, derived at 52% starting utilization
+# from the synthesis of the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 64100
+max = 64250

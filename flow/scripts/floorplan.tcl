@@ -41,8 +41,20 @@ if {[dict size $wall] != 4 || [llength [concat {*}[dict values $wall]]] != 32 ||
 }
 
 # =============================================================================
-# Outline from the synthesized area
+# Frozen outline
 # =============================================================================
+# The channel and the core height were derived once from the synthesis of the
+# frozen RTL and are now fixed, so later netlists keep the outline.
+proc snap {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+set channel     [expr {$wall_channel_sites * $site_width}]
+set macro_step  [snap $wall_macro_width $site_width]
+set core_width  [expr {16 * $macro_step + 8 * $channel + [snap $wall_gate_width $site_width]}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -55,33 +67,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps stand every tap_distance along alternate rows, with an end cap on each
-# row end; 0.5% of the core covers them and the rows cut by the wall.
-set tap_share 0.005
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
-
-# The wall spans the core width exactly, so no sliver of rows sits beside it.
-# Its eight channels take whatever width the 2:1 outline leaves.
-proc snap {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-set wall_macros_width [expr {16 * $wall_macro_width + $wall_gate_width}]
-set channel [expr {max($wall_channel_min, (sqrt($core_area * $aspect_ratio) - $wall_macros_width) / 8.0)}]
-set channel [snap $channel $site_width]
-
-set macro_step [snap $wall_macro_width $site_width]
-set core_width  [expr {16 * $macro_step + 8 * $channel + [snap $wall_gate_width $site_width]}]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-utl::info FLW 20 [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, channel %.3f um" \
-    $cell_area $macro_area $core_width $core_height $channel]
+utl::info FLW 20 [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # =============================================================================
 # Replay-buffer wall
