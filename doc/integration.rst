@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. integration.rst  Outline, pins, supplies, clocks and resets for the chip
+.. integration.rst  Outline, pins, supplies, clocks, resets and hand-off views
 .. ---------------------------------------------------------------
 
 =============================
@@ -46,72 +46,88 @@ the block.
 ---------
 
 Every interface sits on one edge. The table gives the edges, spans and layers
-as placed by the floorplan of run 003, in die coordinates.
+of the pins as placed by the floorplan of run 010, in die coordinates of the
+pin centres.
 
 ===============================================  ============================  ========
 Pins                                             Edge and span (um)            Layers
 ===============================================  ============================  ========
-qm\_ (queue manager), 632 pins                   west, y 88.34 to 176.65       M4, M6
-mac\_ (port MAC), 578 pins                       east, y 88.34 to 176.65       M4, M6
+qm\_ (queue manager), 632 pins                   west, y 88.34 to 176.94       M4, M6
+mac\_ (port MAC), 578 pins                       east, y 88.34 to 169.36       M4, M6
 ack\_, core_rst_n, core_clk, 35 pins             north, x 171.86 to 178.38     M5, M7
 ahb\_, scan\_, fab_clk, fab_rst_n, 121 pins      south, x 172.67 to 183.71     M5, M7
 ===============================================  ============================  ========
 
 The replay-buffer wall fills the south 86.16 um of the west and east edges,
 which carry no pins there. The south pins stand in the 12.04 um gate between
-slice groups 1 and 2, which spans x 172.13 to 184.19 between the macros.
+slice groups 1 and 2, which spans x 172.15 to 184.19 between the macros.
 
 3.2 Order
 ---------
 
-On the west and east edges position 0 is the southernmost pin. The pins of
-each edge are spread evenly over the span above, and each is snapped to the
-nearest track of its layer. Even positions use M6 and odd positions M4. The
-table gives the order, with NQ the number of queues (24).
+The pin order in this section is the block's proposal to the owners of the
+queue manager and of the port MAC, who can check the order of their own pins
+against the table of their edge. Each bit of the flit bus is one lane that
+enters on the west edge and leaves on the east edge at the same height, so it
+can run straight across the logic band without a jog. Both edges therefore
+use one order: the descriptor or header at the north end, next to the control
+pins, and the data below it from bit 511 down to bit 0.
 
-===========================  ==============================  ==========================
-Position                     West edge                       East edge
-===========================  ==============================  ==========================
-0 to 511                     qm_flit_data[0] to [511]        mac_flit_data[0] to [511]
-512 to 575                   qm_flit_desc[0] to [63]         mac_flit_hdr[0] to [63]
-576                          qm_flit_ready                   mac_flit_ready
-577                          qm_flit_valid                   mac_flit_valid
-578 to 582                   qm_deq_queue[0] to [4]
-583                          qm_deq_valid
-584 to 583 + 2 x NQ          qm_hoq_count[0] to [2NQ-1]
-===========================  ==============================  ==========================
+On the west and east edges the pins take positions counted from the south end
+of the band. Position p stands at 88.32 + 0.14043 x p um, snapped to the
+nearest track of its layer. The step is the band's 88.61 um (from 2.16 um
+above the wall to 1 um below the core's top) over the 631 gaps of the west
+edge, and the east edge uses the same step from the same foot. Even positions
+use M6 and odd positions M4, so a lane has the same height and the same layer
+on both edges. The table gives the order from north to south. qm_hoq_count has
+two bits for each of the 24 queues.
 
-Bit 511 of the data therefore lies at the north end of the data lanes and bit 0
-at the south end, with the descriptor or header above them. The west edge has
-632 pins at a pitch of 0.140 um and the east edge 578 at 0.153 um, so a data
-lane does not leave at the height where it enters. The table gives some
-heights from the placed pins.
+============  ===========================  ===========================  ================
+Position      West edge (queue manager)    East edge (port MAC)         y (um)
+============  ===========================  ===========================  ================
+631 to 584    qm_hoq_count[47] to [0]                                   176.94 to 170.32
+583           qm_deq_valid                                              170.17
+582 to 578    qm_deq_queue[4] to [0]                                    170.06 to 169.49
+577           qm_flit_valid                mac_flit_valid               169.36
+576           qm_flit_ready                mac_flit_ready               169.23
+575 to 512    qm_flit_desc[63] to [0]      mac_flit_hdr[63] to [0]      169.07 to 160.21
+511 to 0      qm_flit_data[511] to [0]     mac_flit_data[511] to [0]    160.09 to 88.34
+============  ===========================  ===========================  ================
 
-================  ==========  ==========
-Pin               West (um)   East (um)
-================  ==========  ==========
-flit_data[0]      88.34       88.34
-flit_data[511]    159.85      166.57
-desc or hdr[63]   168.83      176.36
-topmost pin       176.65      176.65
-================  ==========  ==========
+The north edge carries the ack\_ word beside the clock and reset of the core,
+0.192 um apart, with the layers alternating from M7 at the west end. core_clk
+stands 0.21 um east of the middle of the edge (178.17 um). The table gives the
+order from west to east.
 
-The neighbours take the exact coordinates from the LEF abstract.
+=========================  ================
+North edge                 x (um)
+=========================  ================
+ack_word[31] to [0]        171.86 to 177.80
+ack_valid                  178.00
+core_rst_n                 178.19
+core_clk                   178.38
+=========================  ================
 
-On the north edge the pins run from west to east as ack_word[31] down to
-ack_word[0], then ack_valid, core_rst_n and core_clk, 0.192 um apart. core_clk
-stands at the middle of the edge, and the layers alternate from M7 at the west
-end.
+In the south gate the pins stand 0.092 um apart, with the layers alternating
+from M5 at the west end. The table gives the order from west to east.
 
-In the south gate the pins run from west to east in the order below, 0.092 um
-apart, with the layers alternating from M5 at the west end.
+=============================================================================  ================
+South gate                                                                     x (um)
+=============================================================================  ================
+ahb_haddr[11] to [0]                                                           172.67 to 173.65
+ahb_htrans[1] and [0], ahb_hsel, ahb_hwrite, ahb_hready, ahb_hsize[2] to [0]   173.77 to 174.42
+ahb_hwdata[31] to [0]                                                          174.49 to 177.36
+ahb_hreadyout, ahb_hresp                                                       177.42 to 177.55
+ahb_hrdata[31] to [0]                                                          177.61 to 180.50
+fab_rst_n, fab_clk                                                             180.59 to 180.69
+scan_en                                                                        180.73
+scan_in[15] to [0]                                                             180.82 to 182.22
+scan_out[15] to [0]                                                            182.29 to 183.71
+=============================================================================  ================
 
-* ahb_haddr[11] to [0], ahb_htrans[1] and [0], ahb_hsel, ahb_hwrite,
-  ahb_hready, ahb_hsize[2] to [0]
-* ahb_hwdata[31] to [0]
-* ahb_hreadyout, ahb_hresp, ahb_hrdata[31] to [0]
-* fab_rst_n, fab_clk
-* scan_en, scan_in[15] to [0], scan_out[15] to [0]
+The neighbours take the exact coordinates from the LEF abstract (section 8).
+scripts/lef_check holds the abstract to the edges, layers and order of this
+section.
 
 4 Supplies and bumps
 ====================
@@ -218,3 +234,110 @@ word when no flit has reached it for longer than a round trip. Without the
 repeat, a lost nack, or a lost last ack with the window full, stops the link.
 The word format and range rules are in the Picotee-ERS interface document,
 section 5.
+
+8 Hand-off views
+================
+
+The views are built from the final routed database by ``make handoff`` into
+``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
+None of them is committed. The figures in this section are those of run 010,
+the best routed database so far, whose whole sign-off run ended SIGNOFF FAIL
+(the misses stand in ``signoff/pending``), so these views are not signed off.
+The table lists each view, the file that it comes from and its use.
+
+===========  =======================================  ===================================  ==========================================
+View         File in build/handoff/                   Built from                           Use
+===========  =======================================  ===================================  ==========================================
+GDS          ers_slice.gds                            the flow's 6_final.gds (make gds)    merge into the chip's layout
+LEF          ers_slice.lef                            6_final.odb by                       chip floorplan, placement and routing
+                                                      flow/scripts/abstract.tcl
+Liberty      ers_slice_ss.lib, ers_slice_ff.lib       make views, one corner a session     chip timing with the block as one cell,
+                                                                                           setup at SS and hold at FF
+Netlist      ers_slice.v                              the flow's 6_final.v                 chip netlist, flat timing, simulation
+                                                                                           and test patterns
+SPEF         ers_slice_ss.spef, ers_slice_ff.spef,    the sign-off run's parasitics, one   flat timing of the chip with the netlist
+             ers_slice_tt.spef                        file a corner
+SDC          ers_slice.func.sdc,                      6_final.odb with the flow's SDC by   the block's clocks, port budgets and
+             ers_slice.shift.sdc                      flow/scripts/handoff_sdc.tcl         exceptions in each mode
+===========  =======================================  ===================================  ==========================================
+
+Chip timing reads the Liberty views where the block is a cell. A flat run
+reads the netlist, the SPEF of its corner and the SDC of its mode instead. The
+Liberty views are written without the port driving cell, since the chip times
+its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
+4 fF load, because the specification's port budgets are stated with them.
+
+8.1 GDS and netlist
+-------------------
+
+ers_slice.gds is the file that the sign-off of run 010 checked for DRC and LVS.
+The kit has no layout for the SRAM and register-file macros, so their 24
+instances are empty cells in it. ers_slice.v is the final netlist after scan insertion, the clock tree
+and routing, without taps, fill and decap. Its 16 chains run from scan_in[i]
+to scan_out[i] and invert, since the scan flop (SDFH) has only QN.
+
+8.2 LEF abstract
+----------------
+
+The abstract is CLASS BLOCK at the frozen outline, 356.346 by 180.090 um, with
+the 1,366 signal pins on their edges as placed (section 3) and VDD and VSS as
+USE POWER and USE GROUND pins on their 50 and 49 M9 straps (section 4). The
+chip routes nothing over the block, so M1 to M9 are obstructed over the whole
+die. Each pin is cut out of its own layer's obstruction with the spacing that
+the layer requires beside a wide shape (0.072 um on M4 to M7, 0.040 um on M9),
+so a wire onto the pin keeps its spacing. The openings reach the die edge for
+the signal pins, and no other opening is left. The pad layer above M9 is not
+obstructed, so the bumps can land on the straps.
+
+The flow's own abstract (6_final.lef from write_abstract_lef in finish.tcl)
+is not handed off. It covers each layer whole, the pins included, and adds the
+implant layers. The hand-off script keeps its pins and outline and writes the
+obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
+technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
+to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
+own checks. On run 010 it printed:
+
+::
+
+  LEF CHECK PASS: ers_slice, CLASS BLOCK, 356.346 x 180.09 um, 1368 pins on the notes'
+  edges, layers and order, 9 routing layers obstructed but for the pin openings
+
+8.3 Parasitics
+--------------
+
+The sign-off run extracts the routed database once and writes the result
+under the name of each of its corners (SS, FF and TT), since the kit has one
+set of extraction rules. The three files therefore hold the same parasitics
+of 72,860 nets, which also equal the flow's 6_final.spef but for the date
+line. When the database is newer than the last sign-off run, ``make handoff``
+runs the parasitics check of the sign-off alone first, which gives the same
+extraction.
+
+8.4 Constraints
+---------------
+
+Each SDC is written by write_sdc after the flow's SDC of its mode has been
+read on the routed database with the parasitics at SS and FF. It is one file
+in ps and fF, with no ``source`` command and no procedure of the flow. Its
+header lists the clocks, the port delays of each interface with their
+reference register, the exceptions, the case analysis, the derates and the
+port drive and load.
+
+Port delays count from the register that stands nearest the mean clock
+arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
+that name under the block's instance path. The sign-off names the register
+nearest the mean of each corner on its own, so a chip run with these files
+can read a port's slack up to the offset in the table away from the
+sign-off's. The table gives these registers for run 010.
+
+=========  ===================================  ===============  ===============  ==================
+Clock      Reference register                   Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
+=========  ===================================  ===============  ===============  ==================
+core_clk   mac_flit_data[306]$_DFF_P_/CLK       417.6            251.2            1.23
+fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK        106.8            63.4             0.15
+=========  ===================================  ===============  ===============  ==================
+
+The SRAM and register-file macros have typical views only, which both
+corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
+timing figure of a path through a macro is therefore an estimate, in these
+views and in the sign-off of run 010 alike.
