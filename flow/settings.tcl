@@ -132,6 +132,11 @@ set bump_pitch         50.0
 # Placement and routing layers
 # =============================================================================
 set place_density      0.55
+
+# Station columns of the flit path: the first stands this far inside the core
+# edge, and the next one along leaves a gap for the logic between them
+set station_inset      0.5
+set station_gap        3.0
 set signal_layers      {M2 M7}
 set clock_layers       {M4 M7}
 set supply_only_layers {M8 M9}

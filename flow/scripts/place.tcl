@@ -50,10 +50,160 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
 # =============================================================================
+# Stations of the flit path
+# =============================================================================
+# Each station stands as a column at the x that the bus plan gives it, with
+# every flop in the row of its lane's pins, so that a lane runs straight from
+# the west pins to the east pins. Lanes 0 to 511 carry data and lanes 512 up
+# the header or descriptor. The columns are fixed through global placement, so
+# the placer builds the rest around them, and released before legalization.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set lane_y {}
+foreach {port width offset} {qm_flit_data 512 0 qm_flit_desc 64 512} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set box [[lindex [[$block findBTerm "$port\[$bit\]"] getBPins] 0] getBBox]
+        dict set lane_y [expr {$offset + $bit}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+
+# Fixed cells by row, to step over taps and end caps
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set rows {}
+foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [$row getOrient]
+}
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Packs the flops of one station into a column from start_x, eastward or
+# westward, and returns the column's far edge. A flop whose lane has no pin
+# takes the nearest lane that has one.
+proc place_column {flops start_x direction} {
+    global lane_y rows blocked row_height_dbu site_dbu core
+    set cursor {}
+    set far $start_x
+    foreach {inst lane} $flops {
+        while {![dict exists $lane_y $lane]} { incr lane -1 }
+        set y [dict get $lane_y $lane]
+        set row_y [expr {[$core yMin] + int(($y - [$core yMin]) / $row_height_dbu) * $row_height_dbu}]
+        if {![dict exists $rows $row_y]} {
+            utl::error FLW 42 "no row at lane $lane for [$inst getName]"
+        }
+        set width [[$inst getMaster] getWidth]
+        set x [expr {[dict exists $cursor $row_y] ? [dict get $cursor $row_y] : $start_x}]
+        while 1 {
+            set x0 [expr {$direction > 0 ? $x : $x - $width}]
+            set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_dbu) * $site_dbu}]
+            set x1 [expr {$x0 + $width}]
+            set clash 0
+            if {[dict exists $blocked $row_y]} {
+                foreach span [dict get $blocked $row_y] {
+                    lassign $span b0 b1
+                    if {$x0 < $b1 && $b0 < $x1} {
+                        set x [expr {$direction > 0 ? $b1 : $b0}]
+                        set clash 1
+                        break
+                    }
+                }
+            }
+            if {!$clash} break
+        }
+        $inst setOrient [dict get $rows $row_y]
+        $inst setLocation $x0 $row_y
+        $inst setPlacementStatus FIRM
+        dict set cursor $row_y [expr {$direction > 0 ? $x1 : $x0}]
+        set far [expr {$direction > 0 ? max($far, $x1) : min($far, $x0)}]
+    }
+    return $far
+}
+
+# Station flops by name, with the lane of each
+proc station_flops {patterns} {
+    global block
+    set flops {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach {pattern offset} $patterns {
+            if {[regexp $pattern $name -> bit]} {
+                lappend flops $inst [expr {min($offset + $bit, 575)}]
+                break
+            }
+        }
+    }
+    return $flops
+}
+
+# Each station's clock gate stands beside its column, halfway up its lanes
+proc place_gate {name x lane} {
+    global block lane_y core row_height_dbu
+    # Netlist readers differ in escaping the brackets of generate blocks
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 45 "clock gate $name not found"
+    }
+    set y [dict get $lane_y $lane]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] \
+        [expr {[$core yMin] + int(($y - [$core yMin]) / $row_height_dbu) * $row_height_dbu}]
+    $inst setPlacementStatus FIRM
+}
+
+set gap [expr {round($station_gap * $dbu)}]
+set west_x [expr {[$core xMin] + round($station_inset * $dbu)}]
+set east_x [expr {[$core xMax] - round($station_inset * $dbu)}]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+
+set slots [station_flops {{^u_ingress\.g_slot\[\d\]\.u_slot\.q\[(\d+)\]} 0}]
+set slots_east [place_column $slots $west_x 1]
+set header [station_flops {{^header_data\[(\d+)\]} 0 {^header_meta\[(\d+)\]} 512}]
+set header_east [place_column $header [expr {$slots_east + $gap}] 1]
+set middle [station_flops {{^middle_q\[(\d+)\]} 0}]
+set middle_east [place_column $middle $middle_x 1]
+set output [station_flops {{^mac_flit_data\[(\d+)\]} 0 {^mac_flit_hdr\[(\d+)\]} 512 {^u_egress\.skid_q\[(\d+)\]} 0}]
+set output_west [place_column $output $east_x -1]
+set east [station_flops {{^east_q\[(\d+)\]} 0}]
+set east_west [place_column $east [expr {$output_west - $gap}] -1]
+
+foreach {gate x lane} [list \
+        u_ingress.g_slot\[0\].u_slot.u_cg_station.u_icg [expr {$slots_east + $gap / 2}] 144 \
+        u_ingress.g_slot\[1\].u_slot.u_cg_station.u_icg [expr {$slots_east + $gap / 2}] 432 \
+        u_ingress.u_header.u_cg_station.u_icg [expr {$header_east + $gap / 2}] 288 \
+        u_middle_station.u_cg_station.u_icg [expr {$middle_east + $gap / 2}] 288 \
+        u_egress.u_out.u_cg_station.u_icg [expr {$output_west - $gap / 2}] 144 \
+        u_egress.u_skid.u_cg_station.u_icg [expr {$output_west - $gap / 2}] 432 \
+        u_east_station.u_cg_station.u_icg [expr {$east_west - $gap / 2}] 288] {
+    place_gate $gate $x $lane
+}
+utl::info FLW 43 [format "stations placed: %d slot, %d header, %d middle, %d east-end and %d output flops" \
+    [expr {[llength $slots] / 2}] [expr {[llength $header] / 2}] [expr {[llength $middle] / 2}] \
+    [expr {[llength $east] / 2}] [expr {[llength $output] / 2}]]
+utl::info FLW 44 [format "columns: slots %.1f to %.1f, header to %.1f, middle %.1f to %.1f, east-end from %.1f, output %.1f to %.1f um" \
+    [expr {$west_x / double($dbu)}] [expr {$slots_east / double($dbu)}] [expr {$header_east / double($dbu)}] \
+    [expr {$middle_x / double($dbu)}] [expr {$middle_east / double($dbu)}] [expr {$east_west / double($dbu)}] \
+    [expr {$output_west / double($dbu)}] [expr {$east_x / double($dbu)}]]
+
+# =============================================================================
 # Global placement
 # =============================================================================
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $out/3_1_global.odb
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+        && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # =============================================================================
 # Port buffers and electrical repair
