@@ -156,16 +156,23 @@ source [file dirname [info script]]/port_registers.tcl
 set at_ports [port_registers]
 set tolerance 20e-12
 set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
+# A register's offset is the larger of its two corners' offsets from the
+# mean, so a register counts as early only when it is early at both.
 proc port_offsets {} {
   global at_ports
   set offsets {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set values {}
-    dict for {pin corners} $pins { lappend values [dict get $corners ss] }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set means {}
+    foreach corner {ss ff} {
+      set values {}
+      dict for {pin corners} $pins { lappend values [dict get $corners $corner] }
+      dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
     dict for {pin corners} $pins {
       if {[dict exists $at_ports [get_name [get_cells -of_objects $pin]]]} {
-        lappend offsets $pin [expr {[dict get $corners ss] - $mean}]
+        set offset [expr {max([dict get $corners ss] - [dict get $means ss],
+                              [dict get $corners ff] - [dict get $means ff])}]
+        lappend offsets $pin $offset
       }
     }
   }
@@ -240,7 +247,9 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+source [file dirname [info script]]/hold_groups.tcl
+report_hold_groups "func, before hold repair" 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
