@@ -87,7 +87,23 @@ set_dont_use $delay_cells
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+source [file dirname [info script]]/hold_groups.tcl
+report_hold_groups "func, before hold repair" 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# Shift mode hold on the global-route estimate, which placement parasitics
+# alone left 15.4 ps short at FF from scan_in in run 010. The func case
+# analysis on the scan ports is lifted for this and set again after.
+read_constraints $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_hold_groups "shift, before hold repair" 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
