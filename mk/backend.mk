@@ -19,6 +19,7 @@ SCAN_CHAINS     := $(BACKEND_DIR)/scan_chains.txt
 CTS_DB          := $(BACKEND_DIR)/4_2_cts.odb
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
+ECO_DB          := $(BACKEND_DIR)/5_eco.odb
 FINAL_DB        := $(BACKEND_DIR)/6_final.odb
 FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
 FINAL_GDS       := $(BACKEND_DIR)/6_final.gds
@@ -29,7 +30,7 @@ SDC_FILES       := flow/settings.tcl flow/sdc/ers_slice.common.sdc $(FLOW_SDC)
 STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES) $(SHIFT_SDC)
 
 export BACKEND_THREADS BACKEND_DIR FLOW_SDC SHIFT_SDC PLACED_DB SCAN_DB SCAN_NETLIST \
-       SYNTH_NETLIST SCAN_CHAINS CTS_DB SHIFT_DB ROUTE_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
+       SYNTH_NETLIST SCAN_CHAINS CTS_DB SHIFT_DB ROUTE_DB ECO_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -54,7 +55,9 @@ $(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB
 	$(content_stamp)
 $(BACKEND_DIR)/route.stamp: flow/scripts/route.tcl $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
+$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/views.stamp: flow/scripts/views.tcl flow/settings.tcl $(FLOW_SDC) $(FINAL_DB) FORCE
 	$(content_stamp)
@@ -85,6 +88,9 @@ $(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
 $(ROUTE_DB): $(BACKEND_DIR)/route.stamp
 	$(call run_stage,flow/scripts/route.tcl,5_route)
 
+$(ECO_DB): $(BACKEND_DIR)/eco.stamp
+	$(call run_stage,flow/scripts/eco.tcl,5_eco)
+
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.stamp
 	$(call run_stage,flow/scripts/finish.tcl,6_finish)
 
@@ -99,6 +105,7 @@ $(BACKEND_DIR)/ers_slice_%.lib: $(BACKEND_DIR)/views.stamp
 scan:   $(SCAN_DB)
 cts:    $(SHIFT_DB)
 route:  $(ROUTE_DB)
+eco:    $(ECO_DB)
 finish: $(FINAL_DB)
 gds:    $(FINAL_GDS)
 views:  $(VIEW_LIBS)
@@ -147,8 +154,9 @@ signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
 	@status=0; \
 	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-full: signoff
 
-.PHONY: FORCE scan cts route finish gds views own-checks check-cases signoff signoff-full
+.PHONY: FORCE scan cts route eco finish gds views own-checks check-cases signoff signoff-full

@@ -60,9 +60,9 @@ $(HANDOFF_DIR)/ers_slice.%.sdc: flow/scripts/handoff_sdc.tcl flow/scripts/corner
 handoff: $(HANDOFF_VIEWS)
 	scripts/lef_check $(HANDOFF_LEF)
 
-# The sign-off builds the views first and checks the abstract among the own
-# checks, so that a fault in it does not stop the sign-off run.
-signoff: $(HANDOFF_VIEWS)
+# The sign-off run writes the SPEF that the views copy, so make signoff builds
+# them after its run. The abstract is checked among the own checks, so that a
+# fault in it does not stop the sign-off run.
 own-checks check-cases: $(HANDOFF_LEF)
 OWN_CHECKS += "lef_check scripts/lef_check $(HANDOFF_LEF)"
 

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/corners.tcl
 
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 stage_settings
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)

@@ -1,0 +1,147 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed block
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/corners.tcl
+
+read_db $::env(ROUTE_DB)
+stage_settings
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set out $::env(BACKEND_DIR)
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_eco_before.spef
+read_spef -corner ss $out/5_eco_before.spef
+read_spef -corner ff $out/5_eco_before.spef
+file delete $out/5_eco_before.spef
+
+proc report_state {title} {
+  puts "--- $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_check_types -max_slew -max_capacitance
+}
+report_state "func before repair"
+
+# -----------------------------------------------------------------------------
+# Snapshot
+# -----------------------------------------------------------------------------
+
+# Each net's pins with their cells' masters and places. A net whose entry
+# differs after the repair, or that is new, loses its wires and is routed
+# again. Every other wire stays as it is.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_pins]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Setup and electrical repair keep the delay cells out, as at global route.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $delay_cells
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# Shift mode hold, with the func case analysis on the scan ports lifted
+read_constraints $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_state "func after repair, before routing"
+
+# -----------------------------------------------------------------------------
+# Legalization of the new and resized cells
+# -----------------------------------------------------------------------------
+
+# Every other cell is locked, so that the legalizer moves only what the
+# repair touched and the wires of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Wires of the changed nets
+# -----------------------------------------------------------------------------
+
+set after [net_pins]
+set rerouted 0
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+utl::info FLW 60 "ECO: $new_cells cells added, $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+
+# -----------------------------------------------------------------------------
+# Fill and detailed route
+# -----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route \
+  -output_drc $out/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+write_db $::env(ECO_DB)
