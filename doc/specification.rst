@@ -129,10 +129,10 @@ south gate (ahb\_ etc.)  121   12.04 um  M5 250 + M7 188 = 438           219    
 
 The track pitches are those of the platform (M4 and M5 48 nm, M6 and M7
 64 nm). The south gate is the tightest edge. It carries the 86 ahb\_ pins, 33
-scan\_ pins, fab_clk and fab_rst_n. The flow spreads the pins of the west and
-east edges evenly over the band, 0.140 um apart on the west and 0.153 um on
-the east, so a data lane leaves the east edge up to 6.7 um north of where it
-enters on the west. The pin order and coordinates are given in the
+scan\_ pins, fab_clk and fab_rst_n. The flow spreads the pins of the west edge
+evenly over the band and gives the east edge the same pitch from the foot of
+the band, so every lane of the flit bus leaves the east edge at the height at
+which it enters the west edge. The pin order and coordinates are given in the
 Picotee-ERS integration notes, section 3.
 
 3.3 Queue manager credits
