@@ -234,39 +234,40 @@ module ers_slice_tb;
   end
 
   // Fabric domain in reset from edge f+2 to r+1, seen at the next edge. A
-  // transfer taken in that time holds hreadyout low until the reset ends.
-  int unsigned fab_edge;
-  int unsigned fab_fall;
-  int unsigned fab_rise;
-  bit          fab_low;
-  bit          fab_seen;
-  bit          fab_early_take;
-  int unsigned fab_take;
+  // transfer taken at edge t in that time gets the two-cycle ERROR, seen at
+  // t+1 and t+2, and the outputs are idle otherwise. Judging starts at f+4,
+  // since values before it may come from random power-up state.
+  int unsigned fab_edge    = 0;
+  int unsigned fab_fall    = 0;
+  int unsigned fab_rise    = 0;
+  bit          fab_low     = 0;
+  bit          fab_seen    = 0;
+  int unsigned fab_take    = 0;
+  bit          take_last   = 0;
+  bit          take_before = 0;
 
   always @(posedge fab_clk) begin
-    bit in_reset;
+    bit take;
     fab_edge <= fab_edge + 1;
     if (!fab_rst_n && !fab_low) begin
-      fab_low        = 1;
-      fab_fall       = fab_edge;
-      fab_early_take = 0;
+      fab_low  = 1;
+      fab_fall = fab_edge;
     end else if (fab_rst_n && fab_low) begin
       fab_low  = 0;
       fab_rise = fab_edge;
       fab_seen = 1;
     end
-    if (fab_seen && ((fab_low && fab_edge >= fab_fall + 3)
-                     || (!fab_low && fab_edge <= fab_rise + 2)))
-      if ((!ahb_hreadyout && !fab_early_take) || ahb_hresp || ahb_hrdata != 0)
-        fail($sformatf("fabric in reset, yet hreadyout %b hresp %b hrdata 0x%08h",
-                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
-    in_reset = fab_seen && ((fab_low && fab_edge >= fab_fall + 2)
-                            || (!fab_low && fab_edge <= fab_rise + 1));
-    if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+    if (fab_edge >= fab_fall + 4 && (fab_low || fab_edge <= fab_rise + 2))
+      if (ahb_hreadyout != !take_last || ahb_hresp != (take_last || take_before)
+          || ahb_hrdata != 0)
+        fail($sformatf("fabric reset at fab edge f+%0d in step '%s': hreadyout %b hresp %b hrdata 0x%08h, expected %b %b 0",
+                       fab_edge - fab_fall, step, ahb_hreadyout, ahb_hresp, ahb_hrdata,
+                       !take_last, take_last || take_before));
+    take = ahb_hsel && ahb_hready && ahb_htrans[1];
+    if (take)
       fab_take = fab_edge;
-      if (in_reset)
-        fab_early_take = 1;
-    end
+    take_before = take_last;
+    take_last   = take;
   end
 
   // ---------------------------------------------------------------------------
@@ -2096,7 +2097,7 @@ module ers_slice_tb;
     set_rate(2, 17'h1_0000);
 
     // Transfers taken at edges r, r+1 and r+2 of a fabric reset. The slave
-    // is still in reset at r and r+1, so these wait and get ERROR.
+    // is still in reset at r and r+1, so these get ERROR at once.
     for (int trial = 0; trial < 6; trial++) begin
       logic [31:0] stored;
       bit          write;
