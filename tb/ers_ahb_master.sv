@@ -37,6 +37,9 @@ module ers_ahb_master (
   bit          bus_held;
   bit          read_phase;
 
+  // A master on a reset of its own keeps driving while fab_rst_n is low
+  bit          separate_reset = 0;
+
   assign ahb_hready = ahb_hreadyout && !bus_held;
 
   initial begin
@@ -96,7 +99,7 @@ module ers_ahb_master (
       bus_held = 1'b1;
       repeat (held) begin
         @(posedge fab_clk);
-        if (!fab_rst_n) begin
+        if (!fab_rst_n && !separate_reset) begin
           bus_held  = 1'b0;
           abandoned = 1;
           return;
@@ -107,7 +110,7 @@ module ers_ahb_master (
     end
     do begin
       @(posedge fab_clk);
-      if (!fab_rst_n) begin
+      if (!fab_rst_n && !separate_reset) begin
         abandoned = 1;
         return;
       end
@@ -124,7 +127,7 @@ module ers_ahb_master (
     abandoned   = 0;
     forever begin
       @(posedge fab_clk);
-      if (!fab_rst_n) begin
+      if (!fab_rst_n && !separate_reset) begin
         abandoned = 1;
         break;
       end

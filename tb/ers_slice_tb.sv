@@ -34,6 +34,9 @@ module ers_slice_tb;
   // Time for an ack that frees up to 64 entries to release them all
   localparam int  RELEASE_SETTLE = 40;
 
+  // Fab edges with the pin low for transfers inside a fabric reset
+  localparam int  LONG_FABRIC_RESET = 16;
+
   // Write cut by a fabric reset inside a core reset, swept
   localparam real SWEEP_LAG_FROM = -10.0;
   localparam int  SWEEP_LAG      = 23;
@@ -1904,6 +1907,13 @@ module ers_slice_tb;
     end while (!(fab_seen && !fab_low && fab_edge == fab_rise + 1));
   endtask
 
+  task automatic check_fabric_idle();
+    @(posedge fab_clk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("hreadyout %b hresp %b after the ERROR answers, still in the fabric reset",
+                     ahb_hreadyout, ahb_hresp));
+  endtask
+
   // Every queue's RATE, BURST and ENABLE, then SRTT_INIT
   function automatic logic [11:0] config_address(int index);
     if (index == 3 * num_queues)
@@ -1927,6 +1937,7 @@ module ers_slice_tb;
     bit          abandoned;
     logic [31:0] data;
     logic [31:0] snapshot [3 * MAX_QUEUES + 1];
+    logic [31:0] kept;
     int          write_waits;
     u_ahb.check_waits = 0;
 
@@ -2095,6 +2106,49 @@ module ers_slice_tb;
                      "register after a Q_RATE(2) write cut by a fabric reset");
     end
     set_rate(2, 17'h1_0000);
+
+    // Write and read well inside a long fabric reset, from a master on a
+    // reset of its own. Each gets the two-cycle ERROR at once, and the
+    // outputs stay idle until the reset ends.
+    step = "write and read inside a long fabric reset";
+    reg_read(reg_burst(6), kept);
+    u_ahb.separate_reset = 1;
+    fork
+      begin
+        @(negedge fab_clk);
+        fab_rst_n = 1'b0;
+        repeat (LONG_FABRIC_RESET) @(posedge fab_clk);
+        #(0.7);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        @(negedge fab_clk);
+        repeat (5) @(posedge fab_clk);
+        for (int trial = 0; trial < 2; trial++) begin
+          bit    write;
+          string kind;
+          write = (trial == 0);
+          kind  = write ? "write" : "read";
+          u_ahb.access(write, reg_burst(6), 3'd2, 32'd51, data, error, abandoned);
+          if (abandoned || !error)
+            fail($sformatf("%s taken at fab edge f+%0d of a fabric reset got %s", kind,
+                           fab_take - fab_fall, abandoned ? "no answer" : "OKAY"));
+          if (u_ahb.last_waits != 1 || fab_rst_n)
+            fail($sformatf("%s taken at fab edge f+%0d of a fabric reset got ERROR after %0d wait states, with the pin %s",
+                           kind, fab_take - fab_fall, u_ahb.last_waits, fab_rst_n ? "high" : "low"));
+          if (!write && data != 0)
+            fail($sformatf("read inside a fabric reset returned 0x%08h", data));
+        end
+
+        // Idle outputs up to edge r+2, which shows the last edge in reset
+        while (!fab_rst_n)
+          check_fabric_idle();
+        repeat (2)
+          check_fabric_idle();
+      end
+    join
+    u_ahb.separate_reset = 0;
+    reg_expect(reg_burst(6), kept, "Q_BURST(6) after a write inside a fabric reset");
 
     // Transfers taken at edges r, r+1 and r+2 of a fabric reset. The slave
     // is still in reset at r and r+1, so these get ERROR at once.
