@@ -18,19 +18,26 @@ Findings R13 to R26 were found later by working cases through the interface
 and the protocol models in the same way. Findings R27 to R31 were found by the
 testbench, the macro models and the flow after the RTL was written. Findings
 R32 to R35 come from a second plan review, and R36 from a testbench step
-written for R34. Each of them is covered by a directed testbench step that was
-run on the RTL at f2bcf0b and again on the current RTL, which holds the fixes
-of 8c7e4fc and ef7760b. A later change of the architecture is reviewed the same
-way and added here.
+written for R34. Each of R32 to R36 is covered by a directed testbench step
+that was run on the RTL at f2bcf0b and again on the current RTL. R37 was found
+in run 010 by gate-level simulation of the final netlist from random starts
+and by the four-state reset check, and R38 is the one survivor of the mutants
+check. A later change of the architecture is reviewed the same way and added
+here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column names
 the testbench run (test=NAME) or flow run that covers the row, and its status
 as measured. The testbench status comes from ``signoff run --only
-lock,design,bench,coverage,mutants`` at 54197cc (NUM_QUEUES 24), where all 16
-bench items pass and the mutants check catches 30 of 30 and 19 of 20. The
-protocol models are those of the Picotee-ERS protocol models document, and both
-run clean. A row marked open has no result yet.
+lock,design,bench,coverage,mutants`` on the testbench of 0c7c0e6 with the RTL
+of d8adf03 (NUM_QUEUES 24). All 16 bench items pass, coverage reaches 99.7% of
+lines and 99.2% of branches, and the mutants check catches 30 of 30 and 19 of
+20. Layout, timing and netlist rows quote the run records as they stand, most
+of them the whole sign-off run of run 010, whose RTL 54197cc predates the
+bridge change of d8adf03. Of d8adf03 only the synthesized netlist has been
+simulated (R37). The protocol models are those of the Picotee-ERS protocol models document, whose
+recorded runs are clean, and they were not run again for this table. A row
+marked open has no passing result yet.
 
 2 Findings
 ==========
@@ -56,7 +63,7 @@ The table lists every finding with its failing case in brief.
        SRAM is read only in a cycle in which the path advances, and its output
        holds while the path stands.
      - test=nack (100 replayed flits in 100 cycles, periodic nacks under
-       load): checks pass, run fails on R27 only
+       load): pass
    * - R2
      - With mac_flit_ready registered and the enable registered again, two
        flits arrive after a stall, so a two-entry output stage overflows or
@@ -109,10 +116,10 @@ The table lists every finding with its failing case in brief.
      - serious
      - The four-way bank mux is completed in each slice group, so 512 wires
        leave the wall. Buffer write data are taps from the new-flit bus.
-     - global route of the placement (back-end runs backend_1 and
-       backend_2): no overflow, M6 over the wall peaks at 363 of 984 tracks
-       at 16 queues and 407 of 984 at 24. Slack of the stage in sign-off
-       timing: open
+     - global route of runs 007 and 010: no overflow, M6 over the wall at
+       407 and 381 of 984 tracks: pass. No run record gives the slack of the
+       stage, which the Picotee-ERS bus plan, section 1, lists from the
+       database of run 010: open
    * - R8
      - A core reset alone left the queue manager owing flits to an empty grant
        FIFO and the far end expecting the old sequence, so every later header
@@ -137,9 +144,10 @@ The table lists every finding with its failing case in brief.
      - serious
      - In shift, scan_en is an ordinary input with the 1.25 ns budget. Only
        func holds it low.
-     - signoff run --early on the placed database of run 003: sdc,
-       constrained and exceptions pass in both modes, and shift setup WNS
-       +1,154.6 ps with scan_en timed to every SE pin: pass
+     - signoff run --early on the placed database of run 003 (sdc,
+       constrained and exceptions pass, shift setup WNS +1,154.6 ps), and the
+       whole sign-off run of run 010 in both modes, which lists none of sdc,
+       constrained and exceptions among its failed or open checks: pass
    * - R11
      - A 16-bit rate cannot express 1.0, so a full-rate queue with a burst of
        two missed one grant in 65,536 cycles.
@@ -163,7 +171,7 @@ The table lists every finding with its failing case in brief.
      - A nack is in range when (n - A) mod 2^16 <= (S - A) mod 2^16. A nack
        of S acknowledges every flit sent and replays nothing.
      - link model, test=bad_acks and test=nack (nack of S): link model
-       clean, test=bad_acks passes, checks of test=nack pass
+       clean, both runs pass
    * - R14
      - After R13, a nack of S has a replay end of S - 1, older than its start.
        A controller that computes the length as (end - n) mod 2^16 would
@@ -171,8 +179,7 @@ The table lists every finding with its failing case in brief.
      - serious
      - An end older than the start is an empty replay, and new flits go on
        without a pause (specification, section 4.4).
-     - test=nack (nack of S with the output stage empty and full): checks
-       pass, run fails on R27 only
+     - test=nack (nack of S with the output stage empty and full): pass
    * - R15
      - The block has no retransmission timer. A lost nack, or a lost last ack
        with the window full, leaves both ends waiting for good.
@@ -249,9 +256,9 @@ The table lists every finding with its failing case in brief.
      - minor
      - About 3,000 buffers are added to the size estimate and placed in the
        channels next to their macros (specification, section 6).
-     - hold at FF after global-route repair (backend_2): 3 endpoints short,
-       worst -16.9 ps at mac_flit_data[60], after 7,632 hold buffers at the
-       clock tree and 1,467 more, far above the estimate. Sign-off hold: open
+     - run 007: the clock tree took 7,632 hold buffers, far above the
+       estimate. Whole sign-off run of run 010: hold at FF -5.4 ps on 5
+       endpoints in func: open
    * - R24
      - An ack word can name a flit taken at the east port in the same or a
        neighbouring cycle, so the range test depends on the cycle in which S
@@ -274,9 +281,10 @@ The table lists every finding with its failing case in brief.
        stated behaviour.
      - minor
      - Scan insertion gates each scan_out with scan_en.
-     - scan shift simulation, 16 of 16 chains flushed at 24 queues
-       (backend_2): pass. Four-state reset simulation on the 16-queue netlist
-       (backend_1): pass, not yet repeated at 24 queues
+     - scan shift simulation on the scan-inserted and final netlists of run
+       010: pass. The four-state reset check of run 010 fails with
+       ahb_hreadyout and ahb_hresp unknown (R37), and its record does not
+       say whether scan_out was known: open
    * - R27
      - The credit of a flit returned when the flit left the west input
        register. During a replay that register stands with two flits, so
@@ -305,7 +313,8 @@ The table lists every finding with its failing case in brief.
      - In func, scan_in is held low by case analysis, with the reason that
        scan_en is held low there too. Shift times these paths at 10 ns.
      - signoff run --early on the placed database of run 003 (sdc,
-       constrained): pass
+       constrained), and the whole sign-off run of run 010, which lists
+       neither among its failed or open checks: pass
    * - R30
      - In shift both clock pins carry the tester clock. The constraints
        assume both in phase from one source, so a chain may cross from
@@ -316,8 +325,8 @@ The table lists every finding with its failing case in brief.
      - The integration notes require both clock pins to be driven in phase
        from one tester source in shift. A shift hold pass repairs the
        in-phase paths.
-     - shift hold pass (backend_2): 47 endpoints from -279.6 ps to +15.0 ps
-       with 127 buffers. Sign-off shift timing: open
+     - whole sign-off run of run 010: hold in shift at FF -15.4 ps on 9
+       endpoints from scan_in (-36.4 ps in run 009): open
    * - R31
      - The bump columns stand every 25 um with alternating nets, while the
        M9 mesh has a strap of each net every 21.6 um. The VDD bump column at
@@ -331,8 +340,10 @@ The table lists every finding with its failing case in brief.
        then read 14.6% on VDD, so the M9 straps now alternate every 25/7 um
        and the M8 straps lie under the bump rows (specification, section 11).
      - floorplan check (bump sites, 28 checked, 0 off their straps on the
-       new grid, 22 on the old one; bad input floorplan_bump_off_strap);
-       static IR: see the sign-off run of the routed design
+       new grid, 22 on the old one; bad input floorplan_bump_off_strap).
+       Static IR drop fed at the bump sites: VDD 14.61% and VSS 8.42% in run
+       009, and VDD 4.41% and VSS 5.17% on the denser mesh in the whole
+       sign-off run of run 010, against 3%: open
    * - R32
      - A nack of N+100 with 120 entries held makes the release engine walk
        N to N+99 at two per cycle while the replay reads N+100 onward. If a
@@ -389,15 +400,15 @@ The table lists every finding with its failing case in brief.
        answered OKAY without being performed and a read returned zero with
        OKAY.
      - serious
-     - Fixed in RTL commit 8c7e4fc. Such a transfer waits with
-       ahb_hreadyout low until the reset ends and then gets the two-cycle
-       ERROR response (interface, sections 11.4 and 12).
+     - Fixed in RTL commit 8c7e4fc, where such a transfer waited with
+       ahb_hreadyout low until the reset ended and then got ERROR. Since
+       d8adf03 (R37) it gets the two-cycle ERROR response at once
+       (interface, sections 11.4 and 12).
      - test=resets, steps "write taken at fabric edge r+K" and "read taken
        at fabric edge r+K" (K of 0, 1 and 2): at f2bcf0b the run fails with
        "write taken at fab edge r+0, in the fabric reset, got OKAY". On the
        current RTL r and r + 1 get ERROR with Q_BURST(6) unchanged, and
        r + 2 is answered normally: pass
-
    * - R36
      - A write is raised, the core is reset, and a fabric reset then drops
        the request. The core leaves reset with the old request still in its
@@ -405,14 +416,70 @@ The table lists every finding with its failing case in brief.
        side has taken a new write and raised it. The late answer closes the
        new write with ERROR, and the core then performs that write.
      - serious
-     - Fixed. The core side answers no request that it saw before it was
-       armed again after its reset, and the fabric side raises a new request
-       only when it sees the core armed, answering a waiting transfer ERROR
-       itself when the core is not (interface, section 11.3).
+     - Fixed in RTL commit 54197cc. The core side answers no request that it
+       saw before it was armed again after its reset, and the fabric side
+       raises a new request only when it sees the core armed, answering a
+       waiting transfer ERROR itself when the core is not (interface,
+       section 11.3).
      - test=resets, step "write cut by a fabric reset inside a core reset"
        at core periods of 1.25, 4.5 and 6.25 ns: at ef7760b the 6.25 ns case
        fails with "Q_BURST(7) reads 63 after a write of 63 near both resets
        answered ERROR"; pass with the fix
+   * - R37
+     - The bridge kept the state FAB_EARLY through the fabric reset to
+       remember a transfer taken in it, with ahb_hreadyout low in that
+       state. From a power-up value of FAB_EARLY the slave held
+       ahb_hreadyout low through the whole fabric reset, although no
+       transfer had been taken. In run 010 the final netlist failed every
+       run from random starts seed1 and seed2 at cycle 15 with ahb_hreadyout
+       low in the fabric reset, and the four-state reset check found
+       ahb_hreadyout and ahb_hresp unknown in cycles 8 and 9.
+     - minor
+     - Fixed in RTL commit d8adf03. A transfer taken in the fabric reset gets
+       the two-cycle ERROR response at once and is not performed. In reset
+       the state follows the registered response, not its own old value, so
+       ahb_hreadyout and ahb_hresp are known after edge f + 3 whatever the
+       power-up state (interface, section 11.4).
+     - test=resets. Its fabric reset monitor judges every fabric reset, the
+       power-up one included, from edge f + 4. The step "write and read
+       inside a long fabric reset" holds the pin low for 16 edges, takes a
+       write at f + 5 and a read at f + 9 from a master on its own reset,
+       and checks the ERROR at once, idle outputs up to r + 2 and Q_BURST(6)
+       unchanged. With the bridge of 6c93281 the run fails in that step with
+       "fabric reset at fab edge f+6 in step 'write and read inside a long
+       fabric reset': hreadyout 0 hresp 0 hrdata 0x00000000, expected 0 1
+       0", and with the monitor taken out the step's own check reports
+       "write taken at fab edge f+5 of a fabric reset got ERROR after 14 wait
+       states, with the pin high". From random RTL starts (Verilator seeds 29
+       and 30) the old bridge fails at edge f + 4 of the power-up reset. Pass
+       on d8adf03. On the synthesized netlist of d8adf03 gatesim passes every
+       run from seed1, seed2, seed3 and all ones, and the four-state reset
+       check passes, where the synthesized netlist of 6c93281 gives 14
+       unknown samples of ahb_hreadyout and ahb_hresp. The final netlist of
+       d8adf03 is not yet built: open
+   * - R38
+     - Mutant 106 of the mutants check, '!ack_sync' stuck at 1 in the
+       bridge's handshake_idle term, survives every run, so no run shows
+       whether the term is needed.
+     - minor
+     - No change, because the mutant is equivalent. ack_copy is ack_sync one
+       fab edge late and is set in a fabric reset, so the mutant differs
+       only in the first cycle of a rise of ack_sync, and req is still high
+       in that cycle. req falls only at an edge that sees ack_sync high or
+       core_ready low. The core raises ack only for a request that it took
+       while armed, and a core reset clears ack and armed at the same core
+       edge. Both reach the fabric through equal synchronizers, so a rise of
+       ack that the fabric sees arrives before the fall of armed. The
+       mutants check cannot prove this, because it cuts out the
+       synchronizers and takes their outputs as free inputs.
+     - mutants check on the testbench of 0c7c0e6: survives all 12 runs. The
+       assertion ``$rose(ack_sync) |-> req``, bound into the bridge in a
+       simulation outside the bench because the bench may not reach inside
+       the design, holds in all 12 runs on d8adf03. On the bridge without
+       the fix of 54197cc it fails in test=resets, in the step "write cut by
+       a fabric reset -7.50 ns after a core reset, next write 1 edges after
+       it, core period 1.25 ns". Equivalent by argument, not proved. The
+       assertion is not yet in the bridge RTL: open
 
 3 Reviewed and consistent
 =========================
