@@ -34,6 +34,9 @@ module ers_slice_tb;
   // Time for an ack that frees up to 64 entries to release them all
   localparam int  RELEASE_SETTLE = 40;
 
+  // Fab edges with the pin low for transfers inside a fabric reset
+  localparam int  LONG_FABRIC_RESET = 16;
+
   // Write cut by a fabric reset inside a core reset, swept
   localparam real SWEEP_LAG_FROM = -10.0;
   localparam int  SWEEP_LAG      = 23;
@@ -234,39 +237,40 @@ module ers_slice_tb;
   end
 
   // Fabric domain in reset from edge f+2 to r+1, seen at the next edge. A
-  // transfer taken in that time holds hreadyout low until the reset ends.
-  int unsigned fab_edge;
-  int unsigned fab_fall;
-  int unsigned fab_rise;
-  bit          fab_low;
-  bit          fab_seen;
-  bit          fab_early_take;
-  int unsigned fab_take;
+  // transfer taken at edge t in that time gets the two-cycle ERROR, seen at
+  // t+1 and t+2, and the outputs are idle otherwise. Judging starts at f+4,
+  // since values before it may come from random power-up state.
+  int unsigned fab_edge    = 0;
+  int unsigned fab_fall    = 0;
+  int unsigned fab_rise    = 0;
+  bit          fab_low     = 0;
+  bit          fab_seen    = 0;
+  int unsigned fab_take    = 0;
+  bit          take_last   = 0;
+  bit          take_before = 0;
 
   always @(posedge fab_clk) begin
-    bit in_reset;
+    bit take;
     fab_edge <= fab_edge + 1;
     if (!fab_rst_n && !fab_low) begin
-      fab_low        = 1;
-      fab_fall       = fab_edge;
-      fab_early_take = 0;
+      fab_low  = 1;
+      fab_fall = fab_edge;
     end else if (fab_rst_n && fab_low) begin
       fab_low  = 0;
       fab_rise = fab_edge;
       fab_seen = 1;
     end
-    if (fab_seen && ((fab_low && fab_edge >= fab_fall + 3)
-                     || (!fab_low && fab_edge <= fab_rise + 2)))
-      if ((!ahb_hreadyout && !fab_early_take) || ahb_hresp || ahb_hrdata != 0)
-        fail($sformatf("fabric in reset, yet hreadyout %b hresp %b hrdata 0x%08h",
-                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
-    in_reset = fab_seen && ((fab_low && fab_edge >= fab_fall + 2)
-                            || (!fab_low && fab_edge <= fab_rise + 1));
-    if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+    if (fab_edge >= fab_fall + 4 && (fab_low || fab_edge <= fab_rise + 2))
+      if (ahb_hreadyout != !take_last || ahb_hresp != (take_last || take_before)
+          || ahb_hrdata != 0)
+        fail($sformatf("fabric reset at fab edge f+%0d in step '%s': hreadyout %b hresp %b hrdata 0x%08h, expected %b %b 0",
+                       fab_edge - fab_fall, step, ahb_hreadyout, ahb_hresp, ahb_hrdata,
+                       !take_last, take_last || take_before));
+    take = ahb_hsel && ahb_hready && ahb_htrans[1];
+    if (take)
       fab_take = fab_edge;
-      if (in_reset)
-        fab_early_take = 1;
-    end
+    take_before = take_last;
+    take_last   = take;
   end
 
   // ---------------------------------------------------------------------------
@@ -1903,6 +1907,13 @@ module ers_slice_tb;
     end while (!(fab_seen && !fab_low && fab_edge == fab_rise + 1));
   endtask
 
+  task automatic check_fabric_idle();
+    @(posedge fab_clk);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("hreadyout %b hresp %b after the ERROR answers, still in the fabric reset",
+                     ahb_hreadyout, ahb_hresp));
+  endtask
+
   // Every queue's RATE, BURST and ENABLE, then SRTT_INIT
   function automatic logic [11:0] config_address(int index);
     if (index == 3 * num_queues)
@@ -1926,6 +1937,7 @@ module ers_slice_tb;
     bit          abandoned;
     logic [31:0] data;
     logic [31:0] snapshot [3 * MAX_QUEUES + 1];
+    logic [31:0] kept;
     int          write_waits;
     u_ahb.check_waits = 0;
 
@@ -2095,8 +2107,51 @@ module ers_slice_tb;
     end
     set_rate(2, 17'h1_0000);
 
+    // Write and read well inside a long fabric reset, from a master on a
+    // reset of its own. Each gets the two-cycle ERROR at once, and the
+    // outputs stay idle until the reset ends.
+    step = "write and read inside a long fabric reset";
+    reg_read(reg_burst(6), kept);
+    u_ahb.separate_reset = 1;
+    fork
+      begin
+        @(negedge fab_clk);
+        fab_rst_n = 1'b0;
+        repeat (LONG_FABRIC_RESET) @(posedge fab_clk);
+        #(0.7);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        @(negedge fab_clk);
+        repeat (5) @(posedge fab_clk);
+        for (int trial = 0; trial < 2; trial++) begin
+          bit    write;
+          string kind;
+          write = (trial == 0);
+          kind  = write ? "write" : "read";
+          u_ahb.access(write, reg_burst(6), 3'd2, 32'd51, data, error, abandoned);
+          if (abandoned || !error)
+            fail($sformatf("%s taken at fab edge f+%0d of a fabric reset got %s", kind,
+                           fab_take - fab_fall, abandoned ? "no answer" : "OKAY"));
+          if (u_ahb.last_waits != 1 || fab_rst_n)
+            fail($sformatf("%s taken at fab edge f+%0d of a fabric reset got ERROR after %0d wait states, with the pin %s",
+                           kind, fab_take - fab_fall, u_ahb.last_waits, fab_rst_n ? "high" : "low"));
+          if (!write && data != 0)
+            fail($sformatf("read inside a fabric reset returned 0x%08h", data));
+        end
+
+        // Idle outputs up to edge r+2, which shows the last edge in reset
+        while (!fab_rst_n)
+          check_fabric_idle();
+        repeat (2)
+          check_fabric_idle();
+      end
+    join
+    u_ahb.separate_reset = 0;
+    reg_expect(reg_burst(6), kept, "Q_BURST(6) after a write inside a fabric reset");
+
     // Transfers taken at edges r, r+1 and r+2 of a fabric reset. The slave
-    // is still in reset at r and r+1, so these wait and get ERROR.
+    // is still in reset at r and r+1, so these get ERROR at once.
     for (int trial = 0; trial < 6; trial++) begin
       logic [31:0] stored;
       bit          write;
