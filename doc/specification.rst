@@ -71,8 +71,8 @@ ended. A request that is already high when a core reset ends is acknowledged
 with an error flag and changes no register. A transfer taken while the fabric
 side sees the core in reset is answered ERROR at once and does not cross. A
 transfer taken while the fabric side itself is in reset, including the two
-edges of its synchronizer after the pin rises, waits with ahb_hreadyout low
-until the reset has ended and then gets ERROR. The crossing's held address,
+edges of its synchronizer after the pin rises, gets the two-cycle ERROR
+response at once and is not performed. The crossing's held address,
 data and write flag have no reset and load only while the handshake is idle,
 so a fabric reset cannot change them under a request that the core has yet
 to take.

@@ -279,4 +279,10 @@ module ers_ahb_bridge (
   hold_stable_unless_raised: assert property (
     @(posedge fab_clk) !raise |=> $stable({hold_addr, hold_write, hold_size_ok, hold_wdata}));
 
+  // The core acknowledges only a request it has seen, so the synchronized
+  // acknowledge never rises while the request is low. handshake_idle relies
+  // on this when it leaves ack_sync to ack_copy.
+  ack_rises_under_request: assert property (
+    @(posedge fab_clk) $rose(ack_sync) |-> req);
+
 endmodule
