@@ -133,8 +133,8 @@ set bump_pitch         50.0
 # =============================================================================
 set place_density      0.55
 
-# Station columns of the flit path: the first stands this far inside the core
-# edge, and the next one along leaves a gap for the logic between them
+# Port-register columns of the flit path stand this far inside the core edge,
+# with their clock gates this far beyond them
 set station_inset      0.5
 set station_gap        3.0
 set signal_layers      {M2 M7}

@@ -50,13 +50,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
 # =============================================================================
-# Stations of the flit path
+# Port registers of the flit path
 # =============================================================================
-# Each station stands as a column at the x that the bus plan gives it, with
-# every flop in the row of its lane's pins, so that a lane runs straight from
-# the west pins to the east pins. Lanes 0 to 511 carry data and lanes 512 up
-# the header or descriptor. The columns are fixed through global placement, so
-# the placer builds the rest around them, and released before legalization.
+# The input slots and the output stage stand as columns beside the qm_ and
+# mac_ pins, with every flop in the row of its lane's pins, so that each port
+# path is a few microns long and the port registers share one short clock
+# branch. Lanes 0 to 511 carry data and lanes 512 up the descriptor or header.
+# The columns are fixed through global placement, so the placer builds the
+# rest around them, and released before legalization. The stations between
+# them are left to the placer: with the header stage, middle and east-end
+# stations in columns too, every lane at the height of the metadata register
+# files had to cross them on M6, and global route did not converge.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -161,36 +165,22 @@ proc place_gate {name x lane} {
 set gap [expr {round($station_gap * $dbu)}]
 set west_x [expr {[$core xMin] + round($station_inset * $dbu)}]
 set east_x [expr {[$core xMax] - round($station_inset * $dbu)}]
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 
 set slots [station_flops {{^u_ingress\.g_slot\[\d\]\.u_slot\.q\[(\d+)\]} 0}]
 set slots_east [place_column $slots $west_x 1]
-set header [station_flops {{^header_data\[(\d+)\]} 0 {^header_meta\[(\d+)\]} 512}]
-set header_east [place_column $header [expr {$slots_east + $gap}] 1]
-set middle [station_flops {{^middle_q\[(\d+)\]} 0}]
-set middle_east [place_column $middle $middle_x 1]
 set output [station_flops {{^mac_flit_data\[(\d+)\]} 0 {^mac_flit_hdr\[(\d+)\]} 512 {^u_egress\.skid_q\[(\d+)\]} 0}]
 set output_west [place_column $output $east_x -1]
-set east [station_flops {{^east_q\[(\d+)\]} 0}]
-set east_west [place_column $east [expr {$output_west - $gap}] -1]
 
 foreach {gate x lane} [list \
         u_ingress.g_slot\[0\].u_slot.u_cg_station.u_icg [expr {$slots_east + $gap / 2}] 144 \
         u_ingress.g_slot\[1\].u_slot.u_cg_station.u_icg [expr {$slots_east + $gap / 2}] 432 \
-        u_ingress.u_header.u_cg_station.u_icg [expr {$header_east + $gap / 2}] 288 \
-        u_middle_station.u_cg_station.u_icg [expr {$middle_east + $gap / 2}] 288 \
         u_egress.u_out.u_cg_station.u_icg [expr {$output_west - $gap / 2}] 144 \
-        u_egress.u_skid.u_cg_station.u_icg [expr {$output_west - $gap / 2}] 432 \
-        u_east_station.u_cg_station.u_icg [expr {$east_west - $gap / 2}] 288] {
+        u_egress.u_skid.u_cg_station.u_icg [expr {$output_west - $gap / 2}] 432] {
     place_gate $gate $x $lane
 }
-utl::info FLW 43 [format "stations placed: %d slot, %d header, %d middle, %d east-end and %d output flops" \
-    [expr {[llength $slots] / 2}] [expr {[llength $header] / 2}] [expr {[llength $middle] / 2}] \
-    [expr {[llength $east] / 2}] [expr {[llength $output] / 2}]]
-utl::info FLW 44 [format "columns: slots %.1f to %.1f, header to %.1f, middle %.1f to %.1f, east-end from %.1f, output %.1f to %.1f um" \
-    [expr {$west_x / double($dbu)}] [expr {$slots_east / double($dbu)}] [expr {$header_east / double($dbu)}] \
-    [expr {$middle_x / double($dbu)}] [expr {$middle_east / double($dbu)}] [expr {$east_west / double($dbu)}] \
-    [expr {$output_west / double($dbu)}] [expr {$east_x / double($dbu)}]]
+utl::info FLW 43 [format "port registers placed: %d input slot flops from %.1f to %.1f um, %d output stage flops from %.1f to %.1f um" \
+    [expr {[llength $slots] / 2}] [expr {$west_x / double($dbu)}] [expr {$slots_east / double($dbu)}] \
+    [expr {[llength $output] / 2}] [expr {$output_west / double($dbu)}] [expr {$east_x / double($dbu)}]]
 
 # =============================================================================
 # Global placement
