@@ -110,22 +110,22 @@ set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
 set m7_width           0.544
-set m7_pitch           21.6
-set mesh_width         1.6
+set m7_pitch           14.4
+set mesh_width         1.96
 
 # The M9 straps follow the bump columns of the integration notes, VDD at
-# x = 25 + 50k and VSS at x = 50 + 50k. Straps of alternating nets every 25/7 um
+# x = 25 + 50k and VSS at x = 50 + 50k. Straps of alternating nets every 25/9 um
 # put a strap of its own net under every column. The static drop needs them
-# this dense, since the bumps feed the block at points.
-set m9_width           1.6
-set m9_pitch           [expr {50.0 / 7.0}]
-set m9_spacing         [expr {$m9_pitch / 2.0 - $m9_width}]
+# this dense and wide, since the bumps feed the block at points.
+set m9_width           1.76
+set m9_pitch           [expr {50.0 / 9.0}]
+set m9_spacing         [expr {floor(($m9_pitch / 2.0 - $m9_width) * 1000) / 1000}]
 set m9_first_vdd       [expr {fmod(25.0, $m9_pitch)}]
 
 # The M8 straps follow the bump rows at y = (2j + 1) x P / 8, VDD on rows 0 and
-# 2, where P is the die height. Alternating every P / 28, each net has a strap
+# 2, where P is the die height. Alternating every P / 60, each net has a strap
 # under every row of its own, so each bump lands on a crossing of its net.
-set m8_rows_per_pitch  14
+set m8_rows_per_pitch  30
 set bump_pitch         50.0
 
 # =============================================================================

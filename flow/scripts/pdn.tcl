@@ -35,7 +35,7 @@ set die_area [[ord::get_db_block] getDieArea]
 set die_height [expr {[$die_area dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set m8_pitch [expr {$die_height / $m8_rows_per_pitch}]
 set m8_first_vdd [expr {fmod($die_height / 8.0, $m8_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2.0 - $mesh_width}] \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {floor(($m8_pitch / 2.0 - $mesh_width) * 1000) / 1000}] \
     -pitch $m8_pitch -offset [expr {$m8_first_vdd - $core_margin}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
     -offset [expr {$m9_first_vdd - $core_margin}] -starts_with POWER
@@ -53,9 +53,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # =============================================================================
 # The macros' supply rails run on M4 and meet the M5 straps that cross them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128 \
     -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid register_files -layer M5 -width $m5_width -spacing $m5_spacing -pitch 1.393 -offset 0.5
+add_pdn_stripe -grid register_files -layer M7 -width $m7_width -spacing 1.5 -pitch 4.18 -offset 0.8
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
