@@ -18,3 +18,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 010_route_dense_mesh,54197cc,24,place,,,,,,8549,53134
 010_route_dense_mesh,54197cc,24,global_route,-23.2,-55.8,13.6,0,,,
 010_route_dense_mesh,54197cc,24,signoff,-1.3,-1.3,-15.4,0,0,9943,
+012_place_station_columns,d8adf03,24,place,95.1,0,9.3,,,,53391
+012_place_station_columns,d8adf03,24,global_route,,,,1871,,,
+012_place_port_columns,e0bbf09,24,place,63.9,0,14.3,,,,53391
