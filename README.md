@@ -126,13 +126,16 @@ on a line that counts passed and failed steps.
 | `make mutants` | mutant runs through signoff |
 | `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
-| `make scan cts route finish gds` | back-end stages in `build/backend` |
+| `make scan cts route eco finish gds` | back-end stages in `build/backend`, the ECO stage repairing the routed database |
 | `make views` | Liberty views of the routed block at SS and FF, one corner per session |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF abstract, Liberty, netlist, SPEF, SDC), then `scripts/lef_check` |
+| `make bus-report` | stations, repeaters, layers and stage slack of the wide buses |
 | `make picture` | the layout picture above, from the routed GDS |
-| `make signoff` | every result from a clean checkout to GDS, the whole `signoff run` and the own checks |
+| `make signoff` | every result from a clean checkout to GDS, the whole `signoff run`, the own checks and the hand-off views |
 
 A stage is run again only when the content of its inputs changes. The thread
-count is pinned (`THREADS`, 8 for the front of the flow, 6 for the back end).
+count is pinned (`THREADS`, 8 for the front of the flow, `BACKEND_THREADS`, 6
+by default for the back end).
 
 | Folder | Contents |
 |---|---|
@@ -140,7 +143,7 @@ count is pinned (`THREADS`, 8 for the front of the flow, 6 for the back end).
 | `tb/` | self-checking testbench |
 | `model/` | reference model of the link rules, register-file model, Murphi models |
 | `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings |
-| `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks) |
+| `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks, LEF abstract), bus report |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
