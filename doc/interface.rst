@@ -415,13 +415,24 @@ Offset     Name            Access  Reset        Bits
 =========  ==============  ======  ===========  ===========================================
 
 A write to SRTT_INIT also loads the estimator with the written value as a
-whole number of cycles, and a value of 0 loads 1.0. The estimator starts from
-the reset value of SRTT_INIT after a core reset. Q_RATE and Q_BURST read back
-as written, and the acting values of section 7.1 are applied inside. FREE_ENTRIES
-shows the free count that the pick stage uses.
+whole number of cycles, and a value of 0 loads 1.0 while the register reads
+back 0. Every write loads, including one of the value already held. The
+estimator starts from the reset value of SRTT_INIT after a core reset. Q_RATE
+and Q_BURST read back as written, and the acting values of section 7.1 are
+applied inside. FREE_ENTRIES shows the free count that the pick stage uses.
 
-The counters are 32 bits wide and wrap at 2^32. Each counts its event within 8
-cycles of the edge that makes it. Ack words dropped during a core reset are not
+An access that is performed reads or writes its register at one core edge
+after the edge that takes the transfer and before its answer. Which edge is
+not specified, and a read returns the value at that edge. At the nominal
+clock periods a written rate, burst or enable acts on the pick stage, and SRTT
+holds the value loaded by a write to SRTT_INIT, before the write is answered.
+The window limits follow within the time given in section 7.2.
+
+The counters are 32 bits wide and wrap from 0xFFFF_FFFF to 0 without a flag.
+Only a core reset clears them. Each counts its event within 8 cycles of the
+edge that makes it, so a read includes every event made 8 or more cycles
+before the edge that takes the transfer and none made at or after the edge
+that starts its answer. Ack words dropped during a core reset are not
 counted.
 
 11 Resets
