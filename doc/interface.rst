@@ -297,7 +297,8 @@ has flits.
 * burst is Q_BURST in whole flits, where 0 acts as 1
 
 A change of rate or burst applies from the cycle after the register is
-written and does not clear the bucket.
+written and does not clear the bucket, although a lower burst clips it at the
+next update.
 
 7.2 Window limit
 ----------------
@@ -310,8 +311,10 @@ grants whose entries are not yet released.
 free is the number of replay-buffer entries that no unreleased grant holds,
 1,024 after a core reset. The product rate(q) x srtt is formed outside the
 pick stage for one queue per cycle, so a change of rate or srtt reaches the
-window limit within 32 cycles. The product is never truncated, and a product
-above 1,024 leaves the limit at free + inflight(q).
+window limit within 32 cycles. After a core reset every limit is 1 until the
+first product for its queue arrives, within the same 32 cycles. The product
+is never truncated, and a product above 1,024 leaves the limit at
+free + inflight(q).
 
 7.3 Pick
 --------
