@@ -526,68 +526,110 @@ is never performed twice.
 
 The table gives the outcome wherever two requests can meet on one resource in
 the same cycle or in neighbouring cycles. "Free" means that either order is
-correct and a testbench must accept both.
+correct and a testbench must accept both. The last column names the
+testbench run (test=NAME) and the steps that check the case, or states that
+none does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 26 46 28
 
    * - Case
      - Outcome
+     - Checked by
    * - Grant and release on one queue's in-flight count in one cycle
      - Both apply: the count becomes count + 1 - released. The same holds for
        the free-entry count and for a credit spent and returned together.
+     - test=oversubscribed, steps "buffer full" and "window audit";
+       test=nack, step "credits during a replay"
    * - AHB write to a queue's rate, burst or enable in the cycle in which the
        pick stage grants and charges that queue
      - The pick and the bucket update of that cycle use the old value, and the
-       charge is kept. The new value applies from the next cycle.
-   * - Counter read in the cycle in which the counter counts
-     - Free: the read returns the value before or after the increment. No
-       increment is lost.
+       charge is kept. The new value acts from a later cycle, before the write
+       is answered (section 10).
+     - test=resets, steps "fabric reset K edges after the address phase of a
+       Q_RATE(2) write", with queue 2 in traffic and every grant held to the
+       shaper bound
+   * - Register read in the cycle in which the register changes
+     - Free: the read returns the value before or after the change, within
+       the bounds of section 10. No increment is lost.
+     - test=registers, step "counters under traffic" (FLITS_SENT, ACKS and
+       Q_GRANTS)
    * - SRTT_INIT write in the cycle of a round-trip sample
-     - The load wins and the sample is dropped.
+     - SRTT is loaded at one edge (section 10). A sample at that edge is
+       dropped, and a later sample moves SRTT from the loaded value.
+     - test=full_rate, step "coalesced acks" writes SRTT_INIT while samples
+       arrive and bounds SRTT afterwards. The meeting edge is not checked.
    * - Replay read and release read on one metadata bank
-     - The replay read wins and the release read waits one cycle.
+     - The replay read wins. The release walk waits until the bank is free,
+       which takes two cycles, or longer while the replay path stands. Only
+       the release timing of section 5.3 moves.
+     - test=replay_overlap, steps "acks D cycles behind a replay, one per N
+       flits" and "MAC stall of L cycles D cycles after a nack, release walk
+       behind"
    * - Two ack words in consecutive cycles
      - The second is judged against A as the first left it.
+     - test=replay_overlap, step "ack of the nacked entry"; test=resets, step
+       "core reset in mid-traffic"
    * - Ack word and a transfer at the east port in nearby cycles
      - Free for transfers at edges m-1 to m+1 of a word at edge m (section 5.2).
+     - Not driven. The scoreboard fails a run that sends a word whose range
+       depends on those transfers.
    * - Nack while the output stage holds new flits
      - Those flits leave first and are included in the replay.
+     - test=replay_overlap, steps "nack during stalls, N more nacks behind it"
    * - Ack during a replay
      - The replay moves past the acknowledged entries. Reads already issued
        still go out.
+     - test=replay_overlap, steps "ack during replay" and "ack that ends the
+       replay"
    * - Nack during a replay
      - The replay restarts from the new sequence number. Reads already issued
        still go out.
+     - test=replay_overlap, steps "nack during replay, backwards" and "nack
+       during replay, forwards"
    * - Ack of the entry a replay is about to read
      - Free: the entry is either not read, or read and sent. A read already
        issued always goes out. At most 8 such flits follow the ack.
+     - test=replay_overlap, step "ack of the entry about to be read"
    * - Q_ENABLE cleared while the queue has outstanding grants
      - Outstanding grants are answered and sent. Only new grants stop.
+     - test=gating, step "deep buckets"
    * - Core reset alone
      - Section 11.2. The queue manager and far end are reset with it. AHB
        transfers get ERROR.
+     - test=resets, step "core reset in mid-traffic"
    * - Core reset during an AHB access
      - Either answer, with the write performed exactly when OKAY is returned
        (section 11.3).
+     - test=resets, steps "core reset T ns before a write", "core reset T ns
+       before a read" and "transfer inside a core reset"
    * - Fabric reset alone
      - The core runs on with its registers. An access in flight is performed
        once or not at all, never twice.
+     - test=resets, steps "fabric reset in mid-traffic" and "fabric reset K
+       edges into a write"
    * - Ack word in the first cycle after a core reset
      - A word sampled at edge r + 3 is taken and judged with A = S = 0. A nack
        of 0 is in range and changes nothing, and every other word is out of
        range until a flit has been sent.
+     - test=resets, step "core reset in mid-traffic" (an ack of 7 and a nack
+       of 0 just after the reset)
    * - Nack of S while new flits wait in the output stage
      - Free for those flits: they leave first and may be sent again as
        replayed flits.
+     - test=nack, step "nack of S, output stage full"
    * - Flit offered in the first cycle after a core reset
      - Not taken: qm_flit_ready stays low until a grant is waiting for its
        flit.
+     - test=resets, step "core reset in mid-traffic"
    * - AHB transfer in the first cycle after a core reset
      - Section 11.3: ERROR or a normal answer, consistent with the register.
+     - test=resets, step "write in the first cycle after a core reset"
    * - AHB transfer in the first cycle after a fabric reset
      - A transfer taken at edge r or r + 1, while the synchronizer still
        holds the fabric side in reset, gets the two-cycle ERROR response at
        once and writes nothing. A transfer taken at edge r + 2 is answered
        normally, possibly after extra wait states (section 11.4).
+     - test=resets, steps "write taken at fabric edge r+K" and "read taken
+       at fabric edge r+K"
