@@ -540,8 +540,15 @@ none does.
    * - Grant and release on one queue's in-flight count in one cycle
      - Both apply: the count becomes count + 1 - released. The same holds for
        the free-entry count and for a credit spent and returned together.
-     - test=oversubscribed, steps "buffer full" and "window audit";
+     - test=oversubscribed, steps "buffer full" and "window audit", and
        test=nack, step "credits during a replay"
+   * - qm_flit_valid high while no grant waits for its flit
+     - qm_flit_ready is low, so the flit is not taken and nothing changes.
+       While a grant waits, the design cannot tell such a flit from the
+       answer to that grant and takes it as the answer.
+     - test=resets, step "core reset in mid-traffic", where the queue manager
+       model offers flits with no grant outstanding. An early flit while a
+       grant waits is not driven.
    * - AHB write to a queue's rate, burst or enable in the cycle in which the
        pick stage grants and charges that queue
      - The pick and the bucket update of that cycle use the old value, and the
@@ -550,27 +557,50 @@ none does.
      - test=resets, steps "fabric reset K edges after the address phase of a
        Q_RATE(2) write", with queue 2 in traffic and every grant held to the
        shaper bound
+   * - Q_ENABLE cleared while the queue has outstanding grants
+     - Outstanding grants are answered and sent. Only new grants stop.
+     - test=gating, step "deep buckets"
+   * - AHB write to a read-only register in the cycle in which the hardware
+       updates it (a counter, SRTT or FREE_ENTRIES)
+     - The write is ignored and gets OKAY (section 9.2), and the update is
+       kept. Only a write to SRTT_INIT changes the estimator, and no write
+       changes a counter or the free count.
+     - test=registers, step "read-only registers", on an idle link. Not
+       checked while the register changes.
    * - Register read in the cycle in which the register changes
      - Free: the read returns the value before or after the change, within
        the bounds of section 10. No increment is lost.
      - test=registers, step "counters under traffic" (FLITS_SENT, ACKS and
        Q_GRANTS)
+   * - Event for a counter that holds 0xFFFF_FFFF
+     - The counter reads 0 next (section 10).
+     - Not checked, because 2^32 events take about 5.4 s of traffic at one
+       event per cycle.
    * - SRTT_INIT write in the cycle of a round-trip sample
      - SRTT is loaded at one edge (section 10). A sample at that edge is
        dropped, and a later sample moves SRTT from the loaded value.
      - test=full_rate, step "coalesced acks" writes SRTT_INIT while samples
        arrive and bounds SRTT afterwards. The meeting edge is not checked.
-   * - Replay read and release read on one metadata bank
-     - The replay read wins. The release walk waits until the bank is free,
-       which takes two cycles, or longer while the replay path stands. Only
-       the release timing of section 5.3 moves.
-     - test=replay_overlap, steps "acks D cycles behind a replay, one per N
-       flits" and "MAC stall of L cycles D cycles after a nack, release walk
-       behind"
    * - Two ack words in consecutive cycles
      - The second is judged against A as the first left it.
-     - test=replay_overlap, step "ack of the nacked entry"; test=resets, step
-       "core reset in mid-traffic"
+     - test=replay_overlap, step "ack of the nacked entry", and test=resets,
+       step "core reset in mid-traffic"
+   * - Two words on one sequence number n in consecutive cycles
+     - The ack port carries one word per cycle, so an ack and a nack never
+       meet in one cycle. The rules of section 5.2 give these outcomes:
+
+       * a second ack of n is a repeat of A-1 and is dropped uncounted;
+       * a nack of n after an ack of n is out of range and counted in
+         PROTO_ERRORS;
+       * an ack of n after a nack of n is in range, unless n = S, where it is
+         counted in PROTO_ERRORS;
+       * a second nack of n is in range, counted in NACKS and replays again
+         from n. The far end's idle repeats of a nack are counted the same
+         way.
+     - Nack then ack: test=replay_overlap, step "ack of the nacked entry".
+       Nack then nack: test=replay_overlap, steps "nack during stalls, N more
+       nacks behind it". The other pairs are sent only several cycles apart,
+       in test=bad_acks, steps "boundaries" and "nack of S".
    * - Ack word and a transfer at the east port in nearby cycles
      - Free for transfers at edges m-1 to m+1 of a word at edge m (section 5.2).
      - Not driven. The scoreboard fails a run that sends a word whose range
@@ -578,6 +608,10 @@ none does.
    * - Nack while the output stage holds new flits
      - Those flits leave first and are included in the replay.
      - test=replay_overlap, steps "nack during stalls, N more nacks behind it"
+   * - Nack of S while new flits wait in the output stage
+     - Free for those flits: they leave first and may be sent again as
+       replayed flits.
+     - test=nack, step "nack of S, output stage full"
    * - Ack during a replay
      - The replay moves past the acknowledged entries. Reads already issued
        still go out.
@@ -585,23 +619,42 @@ none does.
        replay"
    * - Nack during a replay
      - The replay restarts from the new sequence number. Reads already issued
-       still go out.
+       still go out. A nack of S leaves only the new flits still in the
+       output stage to replay, and none once they have left.
      - test=replay_overlap, steps "nack during replay, backwards" and "nack
-       during replay, forwards"
-   * - Ack of the entry a replay is about to read
-     - Free: the entry is either not read, or read and sent. A read already
-       issued always goes out. At most 8 such flits follow the ack.
-     - test=replay_overlap, step "ack of the entry about to be read"
-   * - Q_ENABLE cleared while the queue has outstanding grants
-     - Outstanding grants are answered and sent. Only new grants stop.
-     - test=gating, step "deep buckets"
+       during replay, forwards". A nack of S during a replay is not checked.
+   * - Nack on the last entry of a replay, or while its last reads drain
+     - The replay restarts as in the row above. The new-flit path stays
+       frozen until the restarted replay has drained, so no new flit leaves
+       between the two replays.
+     - No directed step. The nacks under load of test=nack, step "periodic
+       nacks", and test=backpressure, step "short replays under stalls", can
+       reach it.
+   * - Ack of an entry that a replay is about to read or is reading
+     - Free: an entry not yet read is either skipped, or read and sent. A
+       read already issued goes out with the data and header of the first
+       send, because a released entry is written again only after the replay
+       reads have drained. The entry counts as free from its release, and
+       section 6.2 bounds the flits that follow the ack.
+     - test=replay_overlap, steps "ack of the entry about to be read", "ack
+       overtaking a replay N cycles behind its nack" and "acks D cycles
+       behind a replay, one per N flits"
+   * - Replay read and release read on one metadata bank
+     - The replay read wins. The release walk waits until the bank is free,
+       which takes two cycles, or longer while the replay path stands. Only
+       the release timing of section 5.3 moves.
+     - test=replay_overlap, steps "acks D cycles behind a replay, one per N
+       flits" and "MAC stall of L cycles D cycles after a nack, release walk
+       behind"
    * - Core reset alone
      - Section 11.2. The queue manager and far end are reset with it. AHB
        transfers get ERROR.
      - test=resets, step "core reset in mid-traffic"
    * - Core reset during an AHB access
      - Either answer, with the write performed exactly when OKAY is returned
-       (section 11.3).
+       (section 11.3). A read answered OKAY returns the value at one edge
+       between its take and its answer (section 10), before the reset or
+       after it.
      - test=resets, steps "core reset T ns before a write", "core reset T ns
        before a read" and "transfer inside a core reset"
    * - Fabric reset alone
@@ -609,16 +662,18 @@ none does.
        once or not at all, never twice.
      - test=resets, steps "fabric reset in mid-traffic" and "fabric reset K
        edges into a write"
+   * - Fabric reset during a core reset, with a write pending
+     - Each write is performed exactly when it is answered OKAY, or once or
+       not at all when the fabric reset cuts it. A later write never takes
+       the answer of an earlier one (section 11.3).
+     - test=resets, steps "write cut by a fabric reset T ns after a core
+       reset, next write K edges after it, core period P ns"
    * - Ack word in the first cycle after a core reset
      - A word sampled at edge r + 3 is taken and judged with A = S = 0. A nack
        of 0 is in range and changes nothing, and every other word is out of
        range until a flit has been sent.
      - test=resets, step "core reset in mid-traffic" (an ack of 7 and a nack
        of 0 just after the reset)
-   * - Nack of S while new flits wait in the output stage
-     - Free for those flits: they leave first and may be sent again as
-       replayed flits.
-     - test=nack, step "nack of S, output stage full"
    * - Flit offered in the first cycle after a core reset
      - Not taken: qm_flit_ready stays low until a grant is waiting for its
        flit.
