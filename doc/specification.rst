@@ -617,9 +617,11 @@ section 5.
 ========
 
 The grid runs from the M1 and M2 rails to a mesh on M8 and M9, which carry no
-signal. M6 and M8 are both horizontal, so they never cross, and sparse M7
-straps join them. The macros' own rails run on M4 and meet the M5 straps that
-cross them. The table lists the grid as built by the flow.
+signal. M6 and M8 are both horizontal, so they never cross, and M7 straps join
+them. The SRAMs' own rails run on M4 and meet the M5 straps that cross them.
+Each register file draws about 6 mW in 8.36 x 33.6 um, so it gets a grid of
+its own with M5 and M7 straps down to its M4 rails. The table lists the grid
+as built by the flow.
 
 =====  ==========  =========  =================  ================================
 Layer  Direction   Width      Pitch of one net   Role
@@ -627,10 +629,12 @@ Layer  Direction   Width      Pitch of one net   Role
 M1     horizontal  0.018 um   0.54 um            cell rails
 M2     horizontal  0.018 um   0.54 um            cell rails
 M5     vertical    0.12 um    5.4 um             straps over band and macros
+M5     vertical    0.12 um    1.393 um           over each register file
 M6     horizontal  0.288 um   5.4 um             straps over band and macros
-M7     vertical    0.544 um   21.6 um            joins M6 to M8
-M8     horizontal  1.6 um     P / 14, 12.86 um   mesh, under the bump rows
-M9     vertical    1.6 um     50 / 7, 7.14 um    mesh, under the bump columns
+M7     vertical    0.544 um   14.4 um            joins M6 to M8
+M7     vertical    0.544 um   4.18 um            over each register file
+M8     horizontal  1.96 um    P / 30, 6.00 um    mesh, under the bump rows
+M9     vertical    1.76 um    50 / 9, 5.56 um    mesh, under the bump columns
 =====  ==========  =========  =================  ================================
 
 The platform gives M8 and M9 no resistance, so the flow sets them from the
@@ -646,8 +650,10 @@ The bumps feed the mesh at points, so the drop near each bump is set by the
 M8 and M9 straps around it, which the sign-off reads at 0.4 ohm per square.
 Each net has an M9 strap under every bump column of its own and an M8 strap
 under every bump row of its own, so every bump lands on a crossing of its
-net, and the two layers are as dense as their spacing allows at 1.6 um. P is
-the die height, 180.09 um. SLVT cells are at most 35% of all cells.
+net. Both layers are as wide and dense as the 2 um width limit and the 1 um
+spacing of long wide wires allow. P is the die height, 180.09 um. The split
+of run 010's drop by layer and the effect of each change are recorded in
+run 011. SLVT cells are at most 35% of all cells.
 
 12 Scan
 =======
