@@ -620,9 +620,8 @@ The grid runs from the M1 and M2 rails to a mesh on M8 and M9, which carry no
 signal. M6 and M8 are both horizontal, so they never cross, and M7 straps join
 them. The SRAMs' own rails run on M4 and meet the M5 straps that cross them.
 In the drop analysis of run 011 each register file draws about 6 mW in
-8.36 x 33.6 um, so it gets a grid of
-its own with M5 and M7 straps down to its M4 rails. The table lists the grid
-as built by the flow.
+8.36 x 33.6 um, so it gets a grid of its own with M5 and M7 straps down to its
+M4 rails. The table lists the grid as built by the flow.
 
 =====  ==========  =========  =================  ================================
 Layer  Direction   Width      Pitch of one net   Role
