@@ -39,6 +39,8 @@ report_state "func before repair"
 # Each net's pins with their cells' masters and places. A net whose entry
 # differs after the repair, or that is new, loses its wires and is routed
 # again. Every other wire stays as it is.
+# A threshold swap keeps the cell's layout, so a cell counts by its width and
+# place and not by its master's name.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -46,8 +48,9 @@ proc net_pins {} {
     set entry {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
       lappend entry [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        $footprint [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $entry]
   }
@@ -57,7 +60,8 @@ proc net_pins {} {
 remove_fillers
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  dict set masters [$inst getName] $footprint
 }
 set before [net_pins]
 
@@ -66,6 +70,17 @@ set before [net_pins]
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# Nets of more than 64 pins are kept as they are. Rerouting one of them in
+# the ECO's detailed route gave close to a million markers at 42 GB.
+set large_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 64} {
+    lappend large_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $large_nets
+utl::info FLW 61 "ECO: [llength $large_nets] nets of more than 64 pins kept"
 
 # Setup and electrical repair keep the delay cells out, as at global route.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -95,7 +110,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  if {[dict exists $masters $name] && [dict get $masters $name] eq $footprint} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
