@@ -57,6 +57,15 @@ proc net_pins {} {
   return $pins
 }
 
+# The fill is taken out for the legalizer and put back in its old places,
+# since a decap set down elsewhere crosses the M1 of existing wires. Filling
+# all over again gave close to a million markers in the detailed route.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend fill [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
 remove_fillers
 set masters {}
 foreach inst [$block getInsts] {
@@ -145,9 +154,39 @@ global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 # Fill and detailed route
 # -----------------------------------------------------------------------------
 
+# Old fill stands where no new or moved cell now is, and the gaps left are
+# filled with fillers only, which have no M1 but the rails.
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set index 0
+set db [ord::get_db]
+foreach entry $fill {
+  lassign $entry master_name location orient
+  lassign $location x y
+  set master [$db findMaster $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set clash 0
+  if {[dict exists $occupied $y]} {
+    foreach span [dict get $occupied $y] {
+      if {$x < [lindex $span 1] && [lindex $span 0] < $x1} { set clash 1; break }
+    }
+  }
+  if {$clash} continue
+  set inst [odb::dbInst_create $block $master eco_fill_$index]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr index
+  incr restored
+}
+utl::info FLW 62 "ECO: $restored of [llength $fill] fill cells restored"
 set fill_cells {}
 foreach flavour $vt_flavours {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
