@@ -154,43 +154,54 @@ global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 # Fill and detailed route
 # -----------------------------------------------------------------------------
 
-# Old fill stands where no new or moved cell now is, and the gaps left are
-# filled with fillers only, which have no M1 but the rails.
+# Old fill stands where no new or moved cell now is. Where a new cell took
+# part of an old fill cell's place, the free sites left are closed with
+# single-site fillers of the same flavour, which have no M1 but the rails.
 set occupied {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
-set restored 0
-set index 0
+proc clashes {occupied y x0 x1} {
+  if {![dict exists $occupied $y]} { return 0 }
+  foreach span [dict get $occupied $y] {
+    if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} { return 1 }
+  }
+  return 0
+}
 set db [ord::get_db]
+set restored 0
+set closed 0
+set index 0
 foreach entry $fill {
   lassign $entry master_name location orient
   lassign $location x y
   set master [$db findMaster $master_name]
   set x1 [expr {$x + [$master getWidth]}]
-  set clash 0
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      if {$x < [lindex $span 1] && [lindex $span 0] < $x1} { set clash 1; break }
-    }
+  if {![clashes $occupied $y $x $x1]} {
+    set inst [odb::dbInst_create $block $master eco_fill_$index]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+    incr restored
+    continue
   }
-  if {$clash} continue
-  set inst [odb::dbInst_create $block $master eco_fill_$index]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr index
-  incr restored
-}
-utl::info FLW 62 "ECO: $restored of [llength $fill] fill cells restored"
-set fill_cells {}
-foreach flavour $vt_flavours {
-  foreach cell {FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavour
+  set site [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
+  set step [$site getWidth]
+  for {set sx $x} {$sx + $step <= $x1} {incr sx $step} {
+    if {[clashes $occupied $y $sx [expr {$sx + $step}]]} continue
+    set inst [odb::dbInst_create $block $site eco_fill_$index]
+    $inst setOrient $orient
+    $inst setLocation $sx $y
+    $inst setPlacementStatus PLACED
+    dict lappend occupied $y [list $sx [expr {$sx + $step}]]
+    incr index
+    incr closed
   }
 }
-filler_placement $fill_cells
+utl::info FLW 62 "ECO: $restored of [llength $fill] fill cells restored, $closed single sites closed"
 global_connect
 check_placement -verbose
 
