@@ -19,7 +19,16 @@ SCAN_CHAINS     := $(BACKEND_DIR)/scan_chains.txt
 CTS_DB          := $(BACKEND_DIR)/4_2_cts.odb
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
+
+# The ECO stage is left out unless ECO=1: its detailed route on the routed
+# block diverged twice (981,117 markers at 30% of its first pass, 42 GB), so
+# finish reads the routed database itself.
+ECO             ?= 0
+ifeq ($(ECO),1)
 ECO_DB          := $(BACKEND_DIR)/5_eco.odb
+else
+ECO_DB          := $(ROUTE_DB)
+endif
 FINAL_DB        := $(BACKEND_DIR)/6_final.odb
 FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
 FINAL_GDS       := $(BACKEND_DIR)/6_final.gds
@@ -88,8 +97,9 @@ $(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
 $(ROUTE_DB): $(BACKEND_DIR)/route.stamp
 	$(call run_stage,flow/scripts/route.tcl,5_route)
 
-$(ECO_DB): $(BACKEND_DIR)/eco.stamp
-	$(call run_stage,flow/scripts/eco.tcl,5_eco)
+$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/eco.stamp
+	@mkdir -p $(BACKEND_DIR)
+	set -o pipefail; ECO_DB=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND_DIR)/5_eco.log > /dev/null
 
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.stamp
 	$(call run_stage,flow/scripts/finish.tcl,6_finish)
@@ -105,7 +115,7 @@ $(BACKEND_DIR)/ers_slice_%.lib: $(BACKEND_DIR)/views.stamp
 scan:   $(SCAN_DB)
 cts:    $(SHIFT_DB)
 route:  $(ROUTE_DB)
-eco:    $(ECO_DB)
+eco:    $(BACKEND_DIR)/5_eco.odb
 finish: $(FINAL_DB)
 gds:    $(FINAL_GDS)
 views:  $(VIEW_LIBS)
