@@ -21,3 +21,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 012_place_station_columns,d8adf03,24,place,95.1,0,9.3,,,,53391
 012_place_station_columns,d8adf03,24,global_route,,,,1871,,,
 012_place_port_columns,e0bbf09,24,place,63.9,0,14.3,,,,53391
+013_port_columns_signoff,e0bbf09,24,global_route,-201.6,-338.2,-29.3,0,,,
+013_eco_not_routed,e0bbf09,24,eco_repair,7.2,0,5.2,,,,
+013_port_columns_signoff,e0bbf09,24,signoff,-223.6,,-22.7,0,0,9487,66471

@@ -13,98 +13,91 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 010 from its GDS, M3 to M7 only
+The picture shows the routed design of run 013 from its GDS, M3 to M7 only
 (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the replay-buffer wall of
 16 SRAMs along the south edge, where only M5 to M7 cross the macros, the pin
 channels between the facing pairs, and the logic band above, where M6 carries
-the flit lanes east to west. The M5 and M6 straps show as the regular grid.
-It is made by `make picture` from the GDS.
+the flit lanes east to west. The input slots stand in a column beside the
+qm\_ pins at the west edge and the output stage beside the mac\_ pins at the
+east edge. The M5, M6 and M7 straps show as the regular grid. It is made by
+`make picture` from the GDS.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure. Figures come from commit a9f9c81 (RTL 54197cc), whose routed database
-is run 010, unless the row names another run.
+figure. Figures come from run 013, the whole `signoff run` of RTL e0bbf09,
+built from a fresh clone on d07caf7 through detailed routing and finished on
+a9e5253 (`runs/013_port_columns_signoff.rst`), unless the row names another
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 0 ps | -1.3 ps on one endpoint | whole `signoff run`, run 010 |
-| Hold at FF, func and shift | 0 ps | -5.4 ps at FF (5 endpoints), -15.4 ps in shift from scan_in (9 endpoints) | whole `signoff run`, run 010 |
-| Port-register skew | at most 62.5 ps | 93.4 ps (405 of 1,727 port registers over) | whole `signoff run`, run 010 |
-| Slew at SS | 320 ps | 1,677 pins over, worst 412 ps | whole `signoff run`, run 010 |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 4.41%, VSS 5.17% | whole `signoff run`, run 010 (macro power as specified, an estimate) |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass | whole `signoff run`, run 010 |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | `signoff run --only lock,design,bench,coverage,mutants` at 54197cc |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | same run |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | same run |
-| Size | about 50,000 cells | 53,134 cells at synthesis, NUM_QUEUES 24 | run 010 |
-| Outline | about 2:1, 52% starting utilization | core 352.03 x 175.77 um (2.00:1), 51.9% at the floorplan, 53.8% after placement | run 010 |
-| Layers | M1 to M7 signal, M8 and M9 power | held by `scripts/check_floorplan.tcl` | run 010 |
-| SLVT share | at most 35% of cells | 7.0% on the final netlist | `make own-checks`, run 010 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | function run at 54197cc |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | function run at 54197cc |
+| Setup at SS, func | 0 ps | -223.6 ps on 9 qm\_ input endpoints | run 013 |
+| Hold at FF, func and shift | 0 ps | -22.7 ps on 45 endpoints, input slots to header stage | run 013 |
+| Port-register skew | at most 62.5 ps | 49.7 ps at SS, 48.5 ps at FF | run 013 |
+| Clock slew at TT | 60 ps | 139.6 ps on 11 pins of the middle station's branch | run 013 |
+| Slew at SS | 320 ps | 28 pins over, worst 448 ps | run 013 |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.85%, VSS 2.95% | run 013 (macro power as specified, an estimate) |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass | run 013 |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | run 013 |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | run 013 |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | run 013 |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | run 013 |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 013 |
+| Size | about 50,000 cells | 53,367 cells at synthesis, NUM_QUEUES 24 | run 013 |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 55.8% utilization after routing | run 013 |
+| Power | (reported) | 162.3 mW on the workload run, 132 mW of it in the macros (an estimate) | run 013 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 013 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | run 013 |
 | Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
 
 ## Status
 
-The design is not signed off: the whole `signoff run` on the routed database
-of the frozen RTL ended SIGNOFF FAIL with 21 checks passing. Every miss stands in `signoff/pending` with
-its figure and cause.
+The design is not signed off: the whole `signoff run` of run 013 ended
+SIGNOFF FAIL with 25 checks passing and three failing (slack, clocks,
+electrical). Each miss stands in `signoff/pending` with its figure and cause.
 
-The RTL is frozen at commit 54197cc. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at 54197cc. The one change since, d8adf03 with its
+assertion in e0bbf09, answers a transfer taken in the fabric reset at once,
+with the failing gate-level simulation of run 010 as its reason.
 
 Closed:
-- Specification, interface, design review (R1 to R36), integration notes and
-  protocol models in `doc/`, with the outline derived from the frozen RTL's
-  synthesis in the specification, section 9.1.
-- Both Murphi models run clean, and each planted fault of `make model-cases`
-  is found.
+- Specification, interface (with the cases where two requests meet on one
+  resource), design review (R1 to R38), integration notes, bus plan and
+  protocol models in `doc/`.
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
-- Testbench: all 16 bench items pass, with the three figures at or better than
-  their limits, and the directed steps of the second plan review (R32 to R36).
-  Coverage (99.7% of lines, 99.2% of branches) and mutants run in CI.
-- Scan on 16 chains, a clock tree from the north pin with the macros' clock
-  pins on the register tree, global route without overflow (M6 over the wall at
-  381 of 984 tracks), detailed route without violations, fill, GDS and Liberty
-  views at SS and FF (run 010).
-- The whole `signoff run` in both modes at every corner on run 010: 21 checks pass, among them equiv, crossings, structure, lvs, drc, grid, macros, power, bench, coverage and mutants, and rtl, routing and record failed only on pending rows that are removed since.
-- The own checks of `make own-checks` (scan shift simulation on the
-  scan-inserted and final netlists, four-state reset simulation, utilization,
-  SLVT share, clock report), each seen to fail on its bad input in
-  `tests/cases/`: 6 of 7 pass, and xcheck fails (below).
+- Testbench: all 16 bench items pass with the three figures at or better than
+  their limits; coverage and mutants run in CI. Mutant 106 is equivalent by the
+  argument of R38 and the assertion ack_rises_under_request, not by a proof.
+- The outline is frozen as fixed values in the floorplan (die 356.35 x
+  180.09 um).
+- Port registers in columns beside their pins, port-register skew within
+  limit, static drop within 3% on both rails, gatesim on both netlists, DRC,
+  LVS, equivalence, crossings and the rest of the 25 passing checks (run 013).
+- Hand-off views by `make handoff`, with the own LEF check (`scripts/lef_check`).
 
 Open:
-- Timing of run 010: setup -1.3 ps at SS on one control path, hold -5.4 ps at
-  FF on 5 qm\_ inputs and -15.4 ps in shift from scan_in (shift hold is
-  repaired only at placement).
-- Port-register skew of 93.4 ps against 62.5 ps and clock slew at TT up to
-  127.7 ps: the input slots arrive late behind their clock gates.
-- 1,677 slew misses at SS behind delay cells that the fanout repair at global
-  route took as buffers. The script keeps them out since e6054e9, not yet
-  routed.
-- Static IR drop of 4.41% on VDD and 5.17% on VSS against 3% (14.6% and 8.4%
-  on the sparser mesh of run 009), worst at the metadata register files on top
-  of the wall. An estimate, on the macro power of the specification.
-- gatesim and the own four-state check (xcheck) fail on one RTL fault: the
-  AHB bridge keeps its FAB_EARLY state through the fabric reset, so a
-  power-up or unknown value of it holds ahb_hreadyout low in reset. This is
-  the first change after the freeze, with that failing test as its reason.
-- The port registers are not at their pins: input slots stand up to 263 um
-  from the qm\_ pins and output-stage registers up to 264 um from the mac\_
-  pins (`doc/bus_plan.rst`).
-- An ECO stage on the routed database was tried on run 009 and failed (its
-  detailed route reported 1.5 million markers), so the last violations are
-  not yet fixed by ECO.
-- `make signoff` was run from a clean build folder in two steps on one
-  checkout (`make gds`, then `make signoff` after a commit that changed no
-  flow input), not in one pass.
+- Setup -223.6 ps on 9 qm\_ input paths and the 28 slew misses at SS: the
+  hold cells of those port paths were legalized far from the full input-slot
+  column. Next: free sites beside the column for them, or delay cells as the
+  port buffers.
+- Hold -22.7 ps at FF on 45 endpoints from the input slots to the header
+  stage, in func and shift.
+- Clock slew 139.6 ps at TT on 11 pins of the middle station's gated branch.
+- The ECO stage on the routed database (`make eco ECO=1`) repairs both timing
+  misses in its own timing, but its detailed route diverged in both attempts
+  (about 981,000 markers at 30% of its first pass, 42 GB). It is not part of
+  `make` until the cause is found.
+- The header, middle and east-end stations are left to the placer: with them
+  in columns too, global route did not converge (run 012).
+- Run 013 ran `make signoff` in one pass up to detailed routing; the ECO
+  attempts brought the checkout forward, and finish to sign-off ran on
+  a9e5253, which changed no input of the earlier stages.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
   and counters that wrap at 2^32 (R19, not covered by a run), shift-mode
-  clocks assumed in phase from one tester source (R30), and mutant 106
-  ('!ack_sync' in the bridge's idle term), which survives and may be
-  equivalent since 54197cc, which is not proved.
+  clocks assumed in phase from one tester source (R30), and idle repeats of a
+  nack of S counted in NACKS (interface, section 12).
 
 ## Using the repository
 
