@@ -34,8 +34,8 @@ of d8adf03 (NUM_QUEUES 24). All 16 bench items pass, coverage reaches 99.7% of
 lines and 99.2% of branches, and the mutants check catches 30 of 30 and 19 of
 20. Layout, timing and netlist rows quote the run records as they stand, most
 of them the whole sign-off run of run 010, whose RTL 54197cc predates the
-bridge change of d8adf03. Of d8adf03 only the synthesized netlist has been
-simulated (R37). The protocol models are those of the Picotee-ERS protocol models document, whose
+bridge change of d8adf03. R37 and R38 quote run 013, the whole sign-off run of
+RTL e0bbf09, whose bench, coverage and mutants figures equal those above. The protocol models are those of the Picotee-ERS protocol models document, whose
 recorded runs are clean, and they were not run again for this table. A row
 marked open has no passing result yet.
 
@@ -455,8 +455,9 @@ The table lists every finding with its failing case in brief.
        on d8adf03. On the synthesized netlist of d8adf03 gatesim passes every
        run from seed1, seed2, seed3 and all ones, and the four-state reset
        check passes, where the synthesized netlist of 6c93281 gives 14
-       unknown samples of ahb_hreadyout and ahb_hresp. The final netlist of
-       d8adf03 is not yet built: open
+       unknown samples of ahb_hreadyout and ahb_hresp. Run 013 (RTL e0bbf09):
+       gatesim passes all 24 items on the synthesized and final netlists:
+       pass
    * - R38
      - Mutant 106 of the mutants check, '!ack_sync' stuck at 1 in the
        bridge's handshake_idle term, survives every run, so no run shows
@@ -478,8 +479,9 @@ The table lists every finding with its failing case in brief.
        the design, holds in all 12 runs on d8adf03. On the bridge without
        the fix of 54197cc it fails in test=resets, in the step "write cut by
        a fabric reset -7.50 ns after a core reset, next write 1 edges after
-       it, core period 1.25 ns". Equivalent by argument, not proved. The
-       assertion is not yet in the bridge RTL: open
+       it, core period 1.25 ns". The assertion stands in the bridge RTL as
+       ack_rises_under_request since e0bbf09, and the bench of run 013 passes
+       with it. Equivalent by argument and assertion, not proved: pass
 
 3 Reviewed and consistent
 =========================
