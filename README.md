@@ -46,6 +46,8 @@ run.
 | Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 013 |
 | Size | about 50,000 cells | 53,367 cells at synthesis, NUM_QUEUES 24 | run 013 |
 | Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 55.8% utilization after routing | run 013 |
+| SLVT share | at most 35% of cells | 7.2% on the final netlist | `make own-checks`, run 013 |
+| Own checks | every one passes | 8 of 8 (scan shift on both netlists, four-state reset, utilization at the floorplan and final, SLVT share, clock report, LEF abstract) | `make own-checks`, run 013 |
 | Power | (reported) | 162.3 mW on the workload run, 132 mW of it in the macros (an estimate) | run 013 |
 | Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 013 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | run 013 |
@@ -74,7 +76,12 @@ Closed:
 - Port registers in columns beside their pins, port-register skew within
   limit, static drop within 3% on both rails, gatesim on both netlists, DRC,
   LVS, equivalence, crossings and the rest of the 25 passing checks (run 013).
-- Hand-off views by `make handoff`, with the own LEF check (`scripts/lef_check`).
+- Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF,
+  final netlist, SPEF at SS, TT and FF, SDC of func and shift) into
+  `build/handoff`, built by `make signoff` after its run, and the own LEF
+  check (`scripts/lef_check`), which passes on run 013's abstract.
+- The own checks of `make own-checks`, each seen to fail on its bad input in
+  `tests/cases/`: all 8 pass on run 013.
 
 Open:
 - Setup -223.6 ps on 9 qm\_ input paths and the 28 slew misses at SS: the
