@@ -104,7 +104,10 @@ Open:
   repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
   and counters that wrap at 2^32 (R19, not covered by a run), shift-mode
   clocks assumed in phase from one tester source (R30), and idle repeats of a
-  nack of S counted in NACKS (interface, section 12).
+  nack of S counted in NACKS (interface, section 12). RTL assertions in
+  ers_pick and ers_replay fire before reset has acted when the RTL is
+  simulated from random starts (Verilator seeds 2, 9 and 10); the netlists
+  carry no assertions and gatesim passes.
 
 ## Using the repository
 
