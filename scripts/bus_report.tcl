@@ -6,34 +6,55 @@ if {![info exists ::env(DB)] || ![file isfile $::env(DB)]} {
     utl::error FLW 800 "database [expr {[info exists ::env(DB)] ? $::env(DB) : {(DB not set)}}] not found"
 }
 
-source flow/scripts/libraries.tcl
-read_db $::env(DB)
-if {[info exists ::env(CASE)]} {
-    source $::env(CASE)
+set routed_spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$routed_spef ne "" && ![file isfile $routed_spef]} {
+    utl::error FLW 801 "parasitics $routed_spef not found"
 }
-read_modes
+
+# =============================================================================
+# Libraries, constraints and parasitics
+# =============================================================================
+
+# A routed database is timed as the back end and the sign-off time it: func
+# at SS and FF on its SPEF, with the built tree and the port delays counted
+# from the mean arrival at the registers. The SPEF must be read ahead of the
+# constraints, which look up that arrival. corners.tcl takes its thread
+# count from BACKEND_THREADS.
+if {$routed_spef ne ""} {
+    if {![info exists ::env(BACKEND_THREADS)]} {
+        set ::env(BACKEND_THREADS) $::env(THREADS)
+    }
+    source flow/scripts/corners.tcl
+    read_db $::env(DB)
+    if {[info exists ::env(CASE)]} {
+        source $::env(CASE)
+    }
+    read_spef -corner ss $routed_spef
+    read_spef -corner ff $routed_spef
+    set ::clock_tree_built 1
+    read_constraints flow/sdc/ers_slice.func.sdc
+    set_propagated_clock [all_clocks]
+    set slow_scene ss
+    set fast_scene ff
+    set parasitics "extracted ($routed_spef), propagated clocks"
+} else {
+    # A placed database is timed at SS alone. With ideal clocks its hold
+    # figures mean little, and the wire models of a second scene crash
+    # parasitic estimation.
+    source flow/scripts/libraries.tcl
+    read_db $::env(DB)
+    if {[info exists ::env(CASE)]} {
+        source $::env(CASE)
+    }
+    read_modes
+    estimate_parasitics -placement
+    set slow_scene func_ss
+    set fast_scene ""
+    set parasitics "placement estimate, ideal clocks, FF not timed"
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# =============================================================================
-# Parasitics
-# =============================================================================
-
-# A routed database is timed on the SPEF of its finish stage with its built
-# clock tree. Without one the clocks stay ideal and the wires are estimated
-# from placement.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    if {![file isfile $::env(SPEF)]} {
-        utl::error FLW 801 "parasitics $::env(SPEF) not found"
-    }
-    set_propagated_clock [all_clocks]
-    read_spef $::env(SPEF)
-    set parasitics "extracted ($::env(SPEF)), propagated clocks"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate, ideal clocks"
-}
 
 # =============================================================================
 # Stations
@@ -315,7 +336,23 @@ foreach net [$block getNets] {
     }
 }
 
-set scene    [get_scenes func_ss]
+# Worst slack and endpoint of the paths between two stations in one scene
+proc worst_path {from to scene delay} {
+    set paths [find_timing_paths -scenes [get_scenes $scene] -path_delay $delay \
+                   -from [timing_objects $from 0] -to [timing_objects $to 1] \
+                   -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return {}
+    }
+    set path_end [lindex $paths 0]
+    return [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
+}
+
+set checks [list \
+    setup $slow_scene max \
+    setup $fast_scene max \
+    hold  $slow_scene min \
+    hold  $fast_scene min]
 set no_path  {}
 set rows     {}
 set wire_rows {}
@@ -345,20 +382,26 @@ foreach {bus from to} $stages {
     lassign [dict get $placed $to] x2 y2
     set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
 
-    set paths [find_timing_paths -scenes $scene -path_delay max \
-                   -from [timing_objects $from 0] -to [timing_objects $to 1] \
-                   -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths]} {
-        set path_end [lindex $paths 0]
-        set slack [format "%8.1f" [sta::time_sta_ui [$path_end slack]]]
-        set endpoint [get_full_name [$path_end pin]]
-    } else {
-        set slack [format "%8s" none]
-        set endpoint "no constrained path"
-        lappend no_path "$from to $to"
+    set slacks {}
+    set endpoints {}
+    foreach {check scene delay} $checks {
+        if {$scene eq ""} {
+            lappend slacks [format "%8s" -]
+            continue
+        }
+        set worst [worst_path $from $to $scene $delay]
+        if {![llength $worst]} {
+            lappend slacks [format "%8s" none]
+            lappend no_path "$from to $to ($check, $scene)"
+            continue
+        }
+        lappend slacks [format "%8.1f" [lindex $worst 0]]
+        if {"$check $scene" in [list "setup $slow_scene" "hold $fast_scene"]} {
+            lappend endpoints [lindex $worst 1]
+        }
     }
     lappend rows [format "%-13s %-15s %-15s %7.1f %6d %6d %6d %6d %s  %s" $bus $from $to $distance \
-        $buffers $inverters $delays $logic $slack $endpoint]
+        $buffers $inverters $delays $logic [join $slacks " "] [join $endpoints "  "]]
 
     if {$routed} {
         set nets [source_nets $from]
@@ -386,9 +429,9 @@ lappend report "" [format "Die %.2f x %.2f um, core %.2f x %.2f um from (%.2f, %
     [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
     [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 
-lappend report "" "Stages: func at SS, $parasitics" ""
-lappend report [format "%-13s %-15s %-15s %7s %6s %6s %6s %6s %8s  %s" bus from to "um" \
-    buffer invert delay logic "slack ps" "worst endpoint"]
+lappend report "" "Stages: func, slack in ps, $parasitics" ""
+lappend report [format "%-13s %-15s %-15s %7s %6s %6s %6s %6s %8s %8s %8s %8s  %s" bus from to "um" \
+    buffer invert delay logic "setup SS" "setup FF" "hold SS" "hold FF" "worst setup SS, worst hold FF"]
 lappend report {*}$rows
 
 lappend report "" "Layers"  ""
