@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. integration.rst  Outline, pins, supplies, clocks, resets and hand-off views
+.. integration.rst  Outline, pins, supplies, clocks, resets, scan and views
 .. ---------------------------------------------------------------
 
 =============================
@@ -46,7 +46,7 @@ the block.
 ---------
 
 Every interface sits on one edge. The table gives the edges, spans and layers
-of the pins as placed by the floorplan of run 010, in die coordinates of the
+of the pins as placed by the floorplan of run 013, in die coordinates of the
 pin centres.
 
 ===============================================  ============================  ========
@@ -132,9 +132,15 @@ section.
 4 Supplies and bumps
 ====================
 
+4.1 Supply
+----------
+
 The block has one supply, VDD, and its ground, VSS, at 0.70 V typical and
 0.63 V in the slow corner. It has no level shifters, isolation or switched
 domains.
+
+4.2 Bump sites
+--------------
 
 The chip feeds the block from C4 bumps directly above it, landing on the
 block's M9 straps. The bumps form rows that alternate between VDD and VSS, with
@@ -144,9 +150,7 @@ slice sees the same pattern. Rows 0 and 2 are VDD and rows 1 and 3 are VSS.
 Along a row the bumps are 50 um apart. VDD bumps stand at x = 25 + 50k and VSS
 bumps at x = 50 + 50k, so the two nets are staggered by half a pitch and each
 bump column holds one net. All four rows lie over the block while the channel
-between slices is below one seventh of the block height. The flow must place a
-VDD strap on M9 under every VDD bump column and a VSS strap under every VSS
-bump column. The static IR analysis feeds each rail at exactly these sites.
+between slices is below one seventh of the block height.
 
 The table gives the sites for P equal to the block height of 180.09 um, the
 smallest pitch possible. A channel c moves row j north by (2j + 1) x c / 8.
@@ -163,21 +167,46 @@ Row     Net     y (um)    x (um)
 Rows 0 and 1 lie over the replay-buffer wall, which draws 48 mW of the 60 mW
 that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 
-The M9 straps are 1.6 um wide and alternate between VDD and VSS every 25/7 um,
-starting with VDD at x = 25/7 um, so each net has a strap every 50/7 um and
-every bump column falls on the centre of a strap of its own net (within 6 nm,
-the grid's rounding). The M8 straps are 1.6 um wide and alternate every P / 28,
-starting with VDD at y = P / 8 - P / 14, so a strap of each row's net runs
-under every bump row. The floorplan check fails on any bump site that is not on
-an M9 strap of its net, and the static IR analysis of the sign-off feeds each
-rail at exactly the 14 sites of the table, one point a bump (power.sources in
-the sign-off configuration).
+4.3 Top straps
+--------------
+
+The bumps land on the block's M8 and M9 mesh, which carries no signal. Each
+net has an M9 strap under every bump column of its own and an M8 strap under
+every bump row of its own, so every bump lands on a crossing of its net. The
+table gives the mesh of run 013, measured on its power-grid database.
+
+=====  ==========  ==================  ==================  ====================  ==========
+Layer  Width (um)  Nets alternate      Pitch of one net    First VDD strap       VDD, VSS
+=====  ==========  ==================  ==================  ====================  ==========
+M8     1.96        every P / 60        P / 30, 6.003 um    y = P / 40, 4.502 um  29, 29
+M9     1.76        every 25/9 um       50/9 um, 5.556 um   x = 25/9 um           64, 63
+=====  ==========  ==================  ==================  ====================  ==========
+
+Every bump column falls on the centre of an M9 strap of its own net within
+2 nm, the grid's rounding. The floorplan check fails on any bump site that is
+not on an M9 strap of its net, and the static IR analysis of the sign-off
+feeds each rail at exactly the 14 sites of section 4.2, one point a bump
+(power.sources in the sign-off configuration).
+
+4.4 Power
+---------
+
+The sign-off's power check of run 010 found 163.5 mW at TT on the sustained
+workload of the testbench (test=workload, 12.2 us at one flit per cycle), with
+132.2 mW of it in the SRAM and register-file macros. The macro figure rests on
+the kit's typical-only macro views and is an estimate.
+
+4.5 Static IR drop
+------------------
 
 The static drop within the block, from its bump sites to every cell and macro
-pin, stays within 3% of the supply on each rail, which is 21 mV at 0.70 V.
-This is the block's share only. The drop in the package, bumps and
+pin, must stay within 3% of the supply on each rail, which is 21 mV at
+0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
-chip's own budget must leave the block its 3%.
+chip's own budget must leave the block its 3%. The sign-off of run 010 read
+4.41% on VDD and 5.17% on VSS, both at the metadata register files on top of
+the wall, with the macro power of the specification (3 mW for each 256x128
+macro and 1.5 mW for each 128x64 macro), so the figures are estimates.
 
 5 Clocks
 ========
@@ -199,11 +228,8 @@ block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's port
 registers in the same way.
 
-In scan shift both clock pins carry the tester's 10 ns clock, and they must be
-driven in phase from one source. Scan chain 0 passes from the fab_clk
-registers to core_clk registers through a lockup latch, and the shift
-constraints time that step and the AHB crossing with both clocks in phase. The
-block has no clock outputs and no generated clocks.
+In scan shift both clock pins carry the tester's 10 ns clock in phase from one
+source (section 7). The block has no clock outputs and no generated clocks.
 
 6 Resets
 ========
@@ -221,19 +247,68 @@ while its reset is low. The rules for the chip follow:
   the second fab_clk edge after the slave samples fab_rst_n high;
 * each reset may be applied alone, in any order and at any time.
 
-The behaviour of each domain during and after its reset is specified in the
-Picotee-ERS interface document, section 11. During scan shift the reset pins
-need no particular value, because every flop resets through its data input.
+The table gives what each reset does when it is applied alone. The exact edges
+are specified in the Picotee-ERS interface document, section 11.
 
-7 Link partner
-==============
+==========  =============================  ======================================  ======================================
+Reset       Domain held                    Ports while in reset                    After the reset
+==========  =============================  ======================================  ======================================
+core_rst_n  every register but the         qm_deq_valid, qm_flit_ready and         Every register and counter holds its
+            fabric side of the AHB bridge  mac_flit_valid are low. Ack words are   reset value, the buffer is empty with
+                                           dropped. AHB transfers taken in the     32 credits, and the next flit carries
+                                           reset get ERROR and change no           sequence number 0. A flit offered in
+                                           register.                               the first cycle is not taken.
+fab_rst_n   the fabric side of the AHB     ahb_hreadyout is high, ahb_hresp low    The core runs on with its registers
+            bridge                         and ahb_hrdata zero. A transfer taken   and traffic. An access that the reset
+                                           in reset gets the two-cycle ERROR at    interrupted is performed once or not
+                                           once and is not performed.              at all. The first normal transfer is
+                                                                                   taken at the second fab_clk edge after
+                                                                                   the edge that samples the pin high.
+==========  =============================  ======================================  ======================================
 
-The block has no retransmission timer. The far end of the link must answer
-every flit that it receives with an ack or nack word, and must repeat its last
-word when no flit has reached it for longer than a round trip. Without the
-repeat, a lost nack, or a lost last ack with the window full, stops the link.
-The word format and range rules are in the Picotee-ERS interface document,
-section 5.
+During scan shift the reset pins need no particular value, because every flop
+resets through its data input.
+
+7 Scan
+======
+
+The block has 16 scan chains, each from scan_in[i] to scan_out[i], which the
+scan stage stitched by placement and balanced in length. The table gives the
+chains of run 013, as listed in build/backend/scan_chains.txt, where each
+chain's registers stand in shift order from scan_in to scan_out with the clock
+of each.
+
+=========================  ======  ================================================  ==============
+Chains                     Flops   Registers from scan_in                            Bit at scan_out
+=========================  ======  ================================================  ==============
+0                          665     115 fab_clk registers, lockup latch, 550          inverted
+                                   core_clk registers
+1 to 3, 5 to 11, 13 to 15  665     core_clk registers                                inverted
+4 and 12                   664     core_clk registers                                as shifted in
+=========================  ======  ================================================  ==============
+
+The 10,638 scan flops load in 665 shift cycles, 6.65 us at 100 MHz. Every scan
+flop is an SDFH, whose only output is QN, so each flop passes its bit on
+inverted and a chain of odd length inverts the pattern. The chains follow one
+serpentine through 32 horizontal bands of the die from south to north, with
+the fab_clk registers first, so only chain 0 crosses between the clock
+domains. Each synchronizer's first stage is followed in its chain by its
+second stage, and no chain ends on a first stage.
+
+The crossing of chain 0 goes through one lockup latch (scan_lockup_0, a
+DLLx1), clocked by fab_clk and open while fab_clk is low. It holds the bit
+through the high phase of fab_clk, so the core_clk register after it cannot
+take a bit launched at the same edge, whatever the skew between the two
+trees. Each scan_out is the AND of its chain's last QN with scan_en, so every
+scan_out is low while scan_en is low. scan_en drives the SE pin of every scan
+flop and the test enable of every clock gate.
+
+In shift both clock pins carry the tester's 10 ns clock and must be driven in
+phase from one source. The shift constraints give both clocks the same
+waveform and time them together, so they check the lockup latch and the AHB
+crossing as synchronous paths. Every port has the 1.25 ns budget of the
+specification in shift, scan_en included, so its switch between shift and
+capture is timed on every SE pin and clock gate.
 
 8 Hand-off views
 ================
@@ -341,3 +416,13 @@ The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
 views and in the sign-off of run 010 alike.
+
+9 Link partner
+==============
+
+The block has no retransmission timer. The far end of the link must answer
+every flit that it receives with an ack or nack word, and must repeat its last
+word when no flit has reached it for longer than a round trip. Without the
+repeat, a lost nack, or a lost last ack with the window full, stops the link.
+The word format and range rules are in the Picotee-ERS interface document,
+section 5.
