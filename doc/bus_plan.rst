@@ -2,9 +2,9 @@
 .. bus_plan.rst  Wide buses of ers_slice as placed and routed
 .. ---------------------------------------------------------------
 
-=======================
+====================
 Picotee-ERS bus plan
-=======================
+====================
 
 1 Buses
 =======
@@ -12,208 +12,294 @@ Picotee-ERS bus plan
 ers_slice moves one 576-bit flit per cycle from the qm\_ pins on the west edge
 to the mac\_ pins on the east edge, writes it into the replay-buffer wall along
 the south edge, and reads it back from the wall on a replay. Five wide buses
-carry this traffic. Most of their registers are clock-gated stations
-(ers_station), and each stage from one station to the next is a single cycle
-of core_clk (1.25 ns).
+carry this traffic. Their registers are clock-gated stations (ers_station),
+and each stage from one station to the next is one cycle of core_clk
+(1.25 ns). Every figure in this document is from run 013 (RTL e0bbf09,
+NUM_QUEUES 24), the whole run of the port-register columns and the denser
+grid. Its final database is the routed database as the finish stage wrote it,
+since the ECO stage was left out of the run after its detailed route
+diverged.
 
-The table gives each bus as built in the routed database of run 010 (RTL
-54197cc, NUM_QUEUES 24). The repeaters are the buffers, inverters and delay
-cells that the database holds between consecutive stations, summed over the
-stages of the bus. The slack is the worst setup slack of any of its stages in
-func at SS.
+The table gives the route of each bus in run 013.
 
-==============  =====  ============================================  =======  =========  =======  ========
-Bus             Bits   Registers on the way                          Buffers  Inverters  Delay    Worst
-                                                                                         cells    slack
-==============  =====  ============================================  =======  =========  =======  ========
-New flit        576    input slots, header stage, middle station,    2,950    1,118      2,591    +134.4 ps
-                       output stage
-Buffer write    4x128  write registers of the eight channels         2,326    2,048      1,102    +639.7 ps
-Replay read     512    read registers, east-end station, output      115      512        1,097    +438.6 ps
-                       stage
-Metadata read   46     east-end station, output stage                68       0          28       +444.4 ps
-Ack             18     ack register, range result                    19       27         19       +169.1 ps
-==============  =====  ============================================  =======  =========  =======  ========
+==============  =====  ==============================================  ===========  ========================================
+Bus             Bits   Route                                           Main layers  Registers on the way
+==============  =====  ==============================================  ===========  ========================================
+New flit        576    qm\_ pins to the input column, east to the      M4 and M6,   input slots, header stage, middle
+                       header stage, down and east to the middle       turns on M3  station, output stage
+                       station over each slice group, then up and      and M5
+                       east to the output column and the mac\_ pins
+Buffer write    4x128  header stage down into the two channels of      M4 and M6,   write registers of the eight channels
+                       each slice group, then onto the macros' M4      down on M3
+                       pins                                            and M5
+Replay read     512    macros to the read registers in the second      M3 to M6     read registers, east-end station,
+                       channel of each group, the east-end station                  output stage
+                       in or above that channel, then east to the
+                       output column
+Metadata read   46     register files on top of the wall to the        M4 and M6    east-end station, output stage
+                       east-end header bits, then east to the output
+                       column
+Ack             18     north pins down to the ack register, then to    M2 to M4     ack register, range result
+                       the range result
+==============  =====  ==============================================  ===========  ========================================
 
-The slacks come from ``make bus-report`` on the routed database of run 010,
-timed by OpenSTA at SS with propagated clocks on the parasitics that the
-whole sign-off run of run 010 extracted (its SS SPEF), under the func
-constraints of the flow. The sign-off's own worst setup slack in func at SS
-is -1.3 ps, on a control path from the input slots' read pointer to the header
-stage, which belongs to no bus. Every stage that starts or ends at an SRAM
-rests on the typical-only macro view and is an estimate.
+The ack bus counts the 18 bits that the ack register takes from the 33 ack\_
+pins (sequence number, nack flag and valid), and the metadata read the 46
+header bits that the east-end station rebuilds. The next table gives the
+repeaters and the worst slack of each bus. Repeaters are the buffers,
+inverters and delay cells between consecutive stations, summed over the
+stages of the bus. The slacks are the worst of any stage of the bus in func,
+in ps (section 4), and (e) marks a figure that rests on the macro view.
 
-The flops of every station are SDFH, whose only output is QN, so each bit
-leaves its launching station through one inverter. These inverters are counted
-with the repeaters because the database holds them on the bus. Most delay
-cells come from hold repair.
+==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
+Bus             Buffers  Inverters  Delay   Total    Setup SS     Setup FF     Hold SS      Hold FF
+                                    cells
+==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
+New flit        3,638    1,677      2,699   8,014    -223.1       +273.6       +39.1        -22.7
+Buffer write    2,880    2,048      1,012   5,940    +437.4       +706.9       +69.7        +8.0 (e)
+Replay read     1,035    512        495     2,042    +516.6       +769.6 (e)   +25.5        -9.2
+Metadata read   152      184        0       336      +294.7 (e)   +626.2 (e)   +66.5        +13.4
+Ack             20       19         22      61       +165.3       +347.9       +70.5        +30.7
+==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
 
-2 Floorplan
-===========
+Every station flop is an SDFH, whose only output is QN, so each bit leaves
+its launching station through one inverter. These inverters are counted with
+the repeaters because the database holds them on the bus. Most delay cells
+come from hold repair.
 
-The floorplan of run 010 built a die of 356.35 by 180.09 um around a core of
-352.03 by 175.77 um. The wall stands from y 2.16 to 86.16 um and the logic band
-above it from 86.16 to 177.93 um. The 576 flit lanes enter the west edge and
-leave the east edge between y 88.3 and 169.1 um, on M4 and M6 in turn (288
-pins each), and the 33 ack\_ pins alternate between M5 (16) and M7 (17) on the
-north edge. The SRAM groups are centred at x 44.6, 129.6, 226.7 and 311.7 um
-and the metadata register files sit on top of the wall at y 103.5 um.
+2 Stations
+==========
 
-At the 180 um per repeater that the platform's M6 allows for 100 ps
-(Picotee-ERS specification, section 6), only the replay read of groups 0 and 1
-and the metadata read of the western pairs need a repeater on the way. The
-global route of run 010 had no overflow on any layer and put a peak of 381 of
-the 984 M6 tracks over the wall to use.
+2.1 Port-register columns
+-------------------------
 
-3 Stations as routed
-====================
+The input slots and the output stage are the port registers of the flit path.
+By design they stand as two columns beside the qm\_ and mac\_ pins, each flop
+in the row of its lane's pin, so each port path is a few microns long and the
+port registers of an edge share one short clock branch. Lanes 0 to 511 carry
+the data and lanes 512 up the descriptor or header. The placement script
+packs the input column eastward from 0.5 um inside the core's west edge and
+the output column westward from 0.5 um inside its east edge. It puts the
+clock gates of each column 1.5 um beyond it, at the height of lanes 144 and
+432. The columns are fixed through global placement and released before
+legalization. In run 013 placement packed the 1,118 input-slot flops between
+x 2.7 and 10.7 um and the 1,119 output-stage flops between x 344.7 and
+353.7 um.
 
-The placer does not keep the lanes at the planned stations. Each 128-bit
-slice of the flit is pulled towards the slice group that writes and reads it,
-so most stations of slice s stand over slice group s instead of along a
-straight lane. The table gives the centroid of each station's flops and the
-box they span in run 010, in um.
+The header stage, the middle station and the east-end station are left to the
+placer. With them in columns as well, every lane at the height of the
+metadata register files had to cross them on M6, and global route did not
+converge (run 012).
+
+2.2 Stations as placed
+----------------------
+
+The table gives the centroid of each station's flops and the box that they
+span in the final database of run 013, in um. The stations of the flit path
+are also given by slice s (data bits 128s to 128s + 127), and the east-end
+station by slice group.
 
 ==================  =====  ===============  ================  ================
 Station             Flops  Centroid x, y    Span in x         Span in y
 ==================  =====  ===============  ================  ================
-input slots         1,118  110.9, 110.0     3.1 to 282.4      87.1 to 132.4
-input, slice 0      256    10.1, 96.3       3.1 to 21.1       87.1 to 105.7
-input, slice 1      256    13.2, 114.3      3.3 to 24.5       100.8 to 124.6
-input, slice 2      256    180.8, 100.5     21.4 to 205.7     87.3 to 124.3
-input, slice 3      256    263.3, 125.2     11.3 to 282.4     99.8 to 132.4
-header stage        575    117.2, 107.5     8.7 to 286.4      64.9 to 131.1
-middle station      559    198.7, 86.5      56.8 to 336.7     47.7 to 107.9
-output stage        1,119  228.1, 99.7      61.6 to 352.1     60.3 to 132.4
-output, slice 0     256    92.7, 91.9       61.6 to 214.7     62.0 to 106.5
-output, slice 1     256    174.3, 88.0      110.0 to 257.3    60.3 to 111.4
-output, slice 2     256    284.6, 115.5     252.7 to 344.8    104.1 to 132.4
-output, slice 3     256    344.6, 100.0     335.6 to 352.1    89.5 to 111.4
-east-end, group 0   128    66.4, 75.2       60.7 to 110.9     40.6 to 106.5
-east-end, group 1   128    151.7, 42.2      111.0 to 154.1    13.6 to 73.6
-east-end, group 2   128    249.3, 83.0      241.9 to 257.9    42.8 to 106.8
-east-end, group 3   128    333.7, 67.1      324.0 to 337.0    14.4 to 103.8
-east-end, header    46     188.6, 94.8      146.4 to 226.4    87.9 to 103.0
-ack register        18     211.6, 173.2     184.4 to 215.2    161.9 to 176.4
-range result        51     219.1, 138.6     212.7 to 226.0    125.7 to 150.0
+input slots         1,118  5.4, 127.8       3.3 to 10.1       87.9 to 168.1
+header stage        575    56.0, 110.1      12.1 to 206.7     67.4 to 151.3
+header, slice 0     128    17.1, 95.9       12.1 to 22.9      87.1 to 105.4
+header, slice 1     128    16.3, 112.6      13.0 to 20.8      95.7 to 123.8
+header, slice 2     128    173.0, 91.5      13.6 to 206.7     67.4 to 141.3
+header, slice 3     128    21.4, 143.2      13.5 to 29.5      110.0 to 151.3
+middle station      559    200.5, 90.0      58.0 to 338.4     52.5 to 117.3
+middle, slice 0     128    65.7, 89.7       58.0 to 182.9     60.9 to 104.6
+middle, slice 1     128    149.7, 87.1      144.0 to 156.4    60.9 to 106.8
+middle, slice 2     128    247.7, 77.9      241.7 to 254.2    52.5 to 99.5
+middle, slice 3     128    332.9, 101.5     327.9 to 338.4    87.3 to 117.3
+output stage        1,119  350.7, 128.2     345.4 to 353.3    88.4 to 169.7
+east-end, group 0   128    67.8, 69.6       62.6 to 182.9     21.2 to 103.3
+east-end, group 1   128    152.0, 38.9      148.4 to 154.1    13.4 to 60.3
+east-end, group 2   128    249.4, 59.5      245.1 to 255.2    18.2 to 98.7
+east-end, group 3   128    333.4, 59.6      294.8 to 336.0    22.8 to 108.9
+east-end, header    46     213.7, 95.1      208.6 to 227.3    91.4 to 104.4
+ack register        18     206.3, 170.2     200.5 to 211.3    141.1 to 177.8
+range result        51     212.6, 136.7     206.6 to 217.2    124.3 to 144.9
 ==================  =====  ===============  ================  ================
 
-The write registers stand in their channels and the read registers in the
-second channel of each group, as planned. The east-end station is not at the
-east end. Each quarter of it stands in or just above the second channel of its
-own group, so the long hop of the replay read falls into the stage from the
-east-end station to the output stage, 186 um for group 0.
+The input slots and the output stage of each slice span the same rows within
+2 um (slice 0 from y 88 to 107 um, slice 3 from y 142 to 163 um), so every
+slice leaves the block at the height at which it enters. The write registers stand in their channels (y 42
+to 98 um) and the read registers in or beside the second channel of each
+group (y 11 to 61 um), as planned.
 
-The port registers are not at the pins either. The input slots of slices 2
-and 3 stand 181 and 263 um east of the qm\_ pins, and the output stage of
-slices 0 and 1 stands 264 and 182 um west of the mac\_ pins. The port stages
-of the new-flit bus therefore carry the long east-west crossing and keep the
-least slack of the data stages (+134.4 and +142.3 ps). The Picotee-ERS
-specification, section 3.1, assumes that every port is registered at the
-pins, and its port budgets hold only while these stages keep their slack.
+2.3 What the first bus plan did not keep
+----------------------------------------
 
-4 Layers
+The first bus plan (Picotee-ERS specification, section 9.5) put every station
+on a straight lane across the band: the header stage beside the west pins,
+the middle station at mid-die, the east-end station at the east end of the
+wall, and each lane at its pin height from edge to edge. Of these, run 013
+keeps only the registers at the two edges. The table compares the plan with
+the stations as placed.
+
+==================  ==========================  ==========================================
+Station             First bus plan              Run 013
+==================  ==========================  ==========================================
+input slots         at the qm\_ pins            column at x 3 to 10 um, each flop at its
+                                                lane's height
+header stage        beside the west pins        slices 0, 1 and 3 at x 12 to 30 um, and
+                                                slice 2 pulled towards the write channels
+                                                of group 2 (centroid x 173 um)
+middle station      at mid-die, on the lanes    each slice over its own slice group
+                                                (centroids x 66, 150, 248 and 333 um), at
+                                                y 78 to 102 um, the height of the top of
+                                                the wall
+east-end station    at the east end of the      in or above the second channel of each
+                    wall                        group (centroids x 68, 152, 249 and 333 um)
+output stage        at the mac\_ pins           column at x 345 to 353 um, each flop at
+                                                its lane's height
+==================  ==========================  ==========================================
+
+The lanes are therefore not straight between the port columns. A lane leaves
+the input column at its pin height (y 88 to 169 um), reaches the header
+stage near the west edge, runs south and east to the middle station of its
+slice, and returns north and east to the output column at its pin height. The
+crossing of the die falls into the stages from the header to the middle
+station (164.6 um between centroids) and from the middle station to the
+output (188.4 um), and a replay from group 0 crosses 341.5 um from the
+east-end station to the output column. The port stages are 6.2 um (qm\_ pins
+to input slots) and 6.1 um (output stage to mac\_ pins) long, against 129.6 and
+157.2 um in run 010.
+
+3 Layers
 ========
 
 The flow routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and
-M9 for the supply mesh. The table gives the routed length by layer of the nets
-between the stations of each bus in run 010, in um. A net that feeds two
-stations is counted in each stage that it serves.
+M9 for the supply mesh. The qm\_ and mac\_ pins stand on M4 and M6 in turn (288
+pins each), and the ack\_ pins on M5 (16) and M7 (17). The table gives the
+routed length by layer of the nets between the stations of each bus in run
+013, in um. A net that feeds two stations is counted in each stage that it
+serves.
 
 ==============  ======  ======  ======  ======  ======  ======
 Bus             M2      M3      M4      M5      M6      M7
 ==============  ======  ======  ======  ======  ======  ======
-New flit        38,048  69,146  85,238  47,763  80,086  7,276
-Buffer write    20,109  66,155  36,289  35,087  47,204  2,880
-Replay read     16,307  29,775  9,462   16,107  20,066  2,165
-Metadata read   1,570   3,181   8,392   6,295   16,007  1,897
-Ack             454     907     555     16      4       20
+New flit        41,811  78,858  96,300  59,666  87,330  11,057
+Buffer write    33,491  62,582  88,064  37,634  72,275  2,223
+Replay read     25,473  43,109  42,061  30,042  43,301  3,659
+Metadata read   4,230   5,515   10,985  7,013   15,531  1,485
+Ack             390     987     518     15      3       19
 ==============  ======  ======  ======  ======  ======  ======
 
 The new-flit and metadata buses run mostly on M4 and M6 with their turns on M3
 and M5, as planned. The buffer-write taps go down on M3 and M5 rather than M5
-and M7. The ack bus stays on the lower layers.
+and M7, and the replay read leaves the wall on M3 to M6 in about equal parts.
+The ack bus stays on the lower layers. Global route of run 013 ended without
+overflow on any layer after 18 extra iterations, with a peak of 348 of the
+984 M6 tracks over the wall in use, and detailed route ended without
+violations.
 
-5 Stage timing
+4 Stage timing
 ==============
 
-The table gives every station stage of run 010 with the distance between the
+The table gives every station stage of run 013 with the distance between the
 centroids of its two stations, the repeaters between them (buffers, inverters
-and delay cells) and the worst setup slack in func at SS, timed as in
-section 1. A stage from a port includes the external delay of the interface
+and delay cells) and the worst slack in func, setup and hold at SS and at FF,
+in ps. A stage from or to a port includes the external delay of its interface
 (Picotee-ERS specification, section 3.1). A stage is timed to the D pins of
 its flops, because the SI pins of the scan flops are also timed in func and
-their paths do not belong to the bus.
+their paths do not belong to the bus. Stages marked (e) start or end at an
+SRAM or register file. They rest on the typical-only macro view, read with a
+10% derate at both corners, so their figures are estimates.
 
-====================================  =============  ===============  ==========
-Stage                                 Distance (um)  Repeaters        Slack (ps)
-====================================  =============  ===============  ==========
-qm\_ pins to input slots              129.6          783 + 0 + 1,013  +134.4
-input slots to header                 8.7            3 + 0 + 1,026    +705.9
-header to middle station              102.5          824 + 559 + 110  +297.6
-middle station to output              42.6           121 + 0 + 442    +468.6
-output to mac\_ pins                  157.2          1,219 + 559 + 0  +142.3
-header to write 0, channel 0          140.5          119 + 128 + 0    +922.4
-write 0, channel 0 to SRAMs, group 0  37.3           128 + 128 + 0    +981.8
-header to write 0, channel 1          98.7           131 + 128 + 0    +920.6
-write 0, channel 1 to SRAMs, group 0  37.2           128 + 128 + 0    +978.1
-header to write 1, channel 0          55.4           270 + 128 + 0    +795.3
-write 1, channel 0 to SRAMs, group 1  36.5           129 + 128 + 262  +708.3
-header to write 1, channel 1          80.2           281 + 128 + 0    +800.7
-write 1, channel 1 to SRAMs, group 1  36.5           128 + 128 + 255  +639.7
-header to write 2, channel 0          135.6          114 + 128 + 41   +774.5
-write 2, channel 0 to SRAMs, group 2  37.3           128 + 128 + 249  +813.7
-header to write 2, channel 1          176.7          154 + 128 + 41   +661.5
-write 2, channel 1 to SRAMs, group 2  36.7           130 + 128 + 254  +752.5
-header to write 3, channel 0          220.5          83 + 128 + 0     +692.7
-write 3, channel 0 to SRAMs, group 3  37.3           128 + 128 + 0    +984.2
-header to write 3, channel 1          260.5          147 + 128 + 0    +688.1
-write 3, channel 1 to SRAMs, group 3  37.1           128 + 128 + 0    +957.7
-SRAMs, group 0 to read, group 0       31.7           0 + 0 + 0        +699.7
-read, group 0 to east-end, group 0    43.3           3 + 128 + 85     +832.3
-east-end, group 0 to output           186.2          20 + 0 + 339     +438.6
-SRAMs, group 1 to read, group 1       36.2           1 + 0 + 0        +706.0
-read, group 1 to east-end, group 1    14.3           0 + 128 + 93     +865.5
-east-end, group 1 to output           133.8          20 + 0 + 113     +518.0
-SRAMs, group 2 to read, group 2       35.3           2 + 0 + 0        +598.9
-read, group 2 to east-end, group 2    26.2           2 + 128 + 0      +968.6
-east-end, group 2 to output           37.9           45 + 0 + 141     +679.6
-SRAMs, group 3 to read, group 3       24.6           0 + 0 + 0        +657.1
-read, group 3 to east-end, group 3    28.6           13 + 128 + 65    +852.0
-east-end, group 3 to output           138.1          9 + 0 + 261      +625.8
-metadata macros to east-end header    75.3           6 + 0 + 0        +444.4
-east-end header to output             44.5           62 + 0 + 28      +617.8
-ack\_ pins to ack register            43.4           18 + 0 + 19      +251.7
-ack register to range result          42.2           1 + 27 + 0       +169.1
-====================================  =============  ===============  ==========
+========================================  =============  =================  ========  ========  =======  =======
+Stage                                     Distance (um)  Repeaters          Setup SS  Setup FF  Hold SS  Hold FF
+========================================  =============  =================  ========  ========  =======  =======
+qm\_ pins to input slots                  6.2            590 + 0 + 1,571    -223.1    +273.6    +78.9    +1.2
+input slots to header                     68.4           223 + 559 + 985    +605.4    +901.4    +39.1    -22.7
+header to middle station                  164.6          1,202 + 559 + 143  +328.9    +724.3    +41.2    +1.1
+middle station to output                  188.4          1,064 + 0 + 0      +446.9    +746.1    +88.8    +60.3
+output to mac\_ pins                      6.1            559 + 559 + 0      +453.0    +541.9    +96.9    +54.5
+header to write 0, channel A              81.7           49 + 128 + 44      +738.0    +956.3    +69.7    +53.8
+write 0, channel A to SRAMs, group 0 (e)  38.6           128 + 128 + 0      +859.9    +999.9    +122.2   +42.9
+header to write 0, channel B              57.0           128 + 128 + 44     +678.6    +899.5    +116.8   +102.9
+write 0, channel B to SRAMs, group 0 (e)  37.8           128 + 128 + 0      +865.5    +1004.3   +128.4   +43.3
+header to write 1, channel A              102.7          216 + 128 + 0      +654.2    +834.8    +175.3   +136.1
+write 1, channel A to SRAMs, group 1 (e)  36.9           128 + 128 + 254    +719.2    +951.6    +99.2    +8.0
+header to write 1, channel B              143.5          264 + 128 + 0      +637.5    +826.9    +188.2   +147.3
+write 1, channel B to SRAMs, group 1 (e)  36.4           128 + 128 + 380    +655.5    +919.7    +153.1   +24.4
+header to write 2, channel A              198.7          100 + 128 + 20     +542.9    +787.8    +89.5    +82.2
+write 2, channel A to SRAMs, group 2 (e)  37.9           128 + 128 + 250    +505.9    +823.4    +89.7    +13.5
+header to write 2, channel B              238.8          156 + 128 + 20     +551.6    +807.9    +89.1    +66.1
+write 2, channel B to SRAMs, group 2 (e)  38.4           128 + 128 + 0      +846.7    +994.9    +138.3   +49.7
+header to write 3, channel A              284.6          459 + 128 + 0      +455.6    +716.9    +339.1   +228.7
+write 3, channel A to SRAMs, group 3 (e)  37.1           128 + 128 + 0      +876.1    +1010.7   +114.7   +37.3
+header to write 3, channel B              325.7          484 + 128 + 0      +437.4    +706.9    +371.5   +247.2
+write 3, channel B to SRAMs, group 3 (e)  36.6           128 + 128 + 0      +843.0    +996.4    +133.4   +45.1
+SRAMs, group 0 to read, group 0 (e)       30.5           0 + 0 + 0          +687.4    +822.1    +133.6   +149.2
+read, group 0 to east-end, group 0        37.1           9 + 128 + 118      +793.0    +1021.0   +71.4    +21.5
+east-end, group 0 to output               341.5          505 + 0 + 0        +516.6    +813.6    +163.6   +76.3
+SRAMs, group 1 to read, group 1 (e)       31.6           0 + 0 + 0          +564.3    +769.6    +238.8   +205.2
+read, group 1 to east-end, group 1        6.3            0 + 128 + 97       +864.1    +1033.6   +42.5    +20.2
+east-end, group 1 to output               288.1          285 + 0 + 0        +712.0    +923.4    +80.5    +23.3
+SRAMs, group 2 to read, group 2 (e)       30.1           0 + 0 + 0          +607.3    +797.1    +59.4    +98.9
+read, group 2 to east-end, group 2        25.6           3 + 128 + 35       +929.1    +1075.0   +31.5    +6.7
+east-end, group 2 to output               170.0          128 + 0 + 2        +803.3    +1015.5   +25.5    -9.2
+SRAMs, group 3 to read, group 3 (e)       21.9           0 + 0 + 0          +740.2    +872.5    +142.2   +153.4
+read, group 3 to east-end, group 3        18.1           3 + 128 + 209      +775.5    +1010.6   +55.1    +7.6
+east-end, group 3 to output               85.9           102 + 0 + 34       +776.4    +1000.0   +49.0    +5.5
+metadata macros to east-end header (e)    100.0          60 + 184 + 0       +294.7    +626.2    +336.4   +249.6
+east-end header to output                 170.1          92 + 0 + 0         +848.6    +1018.6   +66.5    +13.4
+ack\_ pins to ack register                41.2           18 + 0 + 22        +165.3    +347.9    +70.5    +30.7
+ack register to range result              39.8           2 + 19 + 0         +175.8    +669.3    +91.0    +39.2
+========================================  =============  =================  ========  ========  =======  =======
 
-The tightest data stages are the two port stages of the new-flit bus. The
-ack register to range result stage keeps +169.1 ps. It holds the modular range
-check, which the specification puts in the cycle of the ack register.
+The figures come from ``make bus-report`` on the final database of run 013
+and its extraction by the finish stage (6_final.spef), which both corners
+read, timed by OpenSTA with propagated clocks under the func constraints of
+the flow. Port delays count from the register nearest the mean clock arrival
+at both corners, as in the hand-off constraints.
 
-6 Latency
+The qm\_ port stage misses setup at SS by 223.1 ps. Hold repair put about
+three delay cells (HB4xp67) on each qm\_ input between its pin and the input
+column, 1,571 on the stage. The repair sized them for hold at FF, where the
+stage keeps +1.2 ps, and at SS the same cells add about 760 ps to the 6 um
+path of qm_flit_data[182], which the finish stage's own timing reads at
+-198.2 ps. The two hold misses at FF are the input slots to the header stage
+(-22.7 ps at header_data[445]) and the east-end station of group 2 to the
+output stage (-9.2 ps). Every other stage meets both checks at both corners.
+
+5 Latency
 =========
 
-The testbench measured both latencies without contention in test=latency on
-RTL 54197cc. The table gives them against the limits of the Picotee-ERS
-specification, section 5, whose cycle table maps each cycle to the stations
-above.
+Both latencies are counted in core cycles without contention, as the
+Picotee-ERS specification, section 5, defines them, whose cycle table maps
+each cycle to the stations above. The testbench measures them in its directed
+run without contention (test=latency). The table gives them against their
+limits.
 
-=================================  =====  ========
-Latency                            Limit  Measured
-=================================  =====  ========
-new flit, west pins to east pins   6      3
-nack to first replayed flit        8      7
-=================================  =====  ========
+=================================  =====  ========  ==================================================
+Latency                            Limit  Measured  Run
+=================================  =====  ========  ==================================================
+new flit, west pins to east pins   6      3         signoff run --only lock,design,bench, RTL e0bbf09
+nack to first replayed flit        8      7         signoff run --only lock,design,bench, RTL e0bbf09
+=================================  =====  ========  ==================================================
 
-The new-flit bus has three spare cycles, so a station may still be added to it
-if the port stages need one. The replay bus has one.
+The new-flit bus has three spare cycles and the replay bus one. A station
+could still be added to the new-flit bus if its long stages needed one.
 
-7 Open points
+6 Open points
 =============
 
-The port registers stand up to 264 um from their pins, so the port budgets of
-the Picotee-ERS specification, section 3.1, rest on the slack of the port
-stages rather than on registers at the pins. The figures are made by ``make
-bus-report``, which reads the database named by BUS_DB and the SPEF named by
-BUS_SPEF, and only reads them.
+The qm\_ port stage misses setup at SS by 223.1 ps and two stages miss hold
+at FF by up to 22.7 ps (section 4). The ECO stage, which repairs such paths on
+the routed database, was left out of run 013 after its detailed route
+diverged, so these misses stand on the final database.
+
+The stations between the port columns do not stand where the first bus plan
+put them, and the lanes are not straight (section 2.3). The long hops sit in
+the header to middle station and middle station to output stages, which keep
++328.9 and +446.9 ps of setup at SS, and in the east-end to output stage of
+group 0 (+516.6 ps).
+
+Every figure of a stage that starts or ends at an SRAM or register file rests
+on the typical-only macro view and is an estimate. The figures are made by
+``make bus-report``, which reads the database named by BUS_DB and the SPEF
+named by BUS_SPEF, and only reads them.
