@@ -208,28 +208,106 @@ chip's own budget must leave the block its 3%. The sign-off of run 010 read
 the wall, with the macro power of the specification (3 mW for each 256x128
 macro and 1.5 mW for each 128x64 macro), so the figures are estimates.
 
-5 Clocks
-========
+5 Clocks and port timing
+========================
+
+5.1 core_clk
+------------
 
 core_clk enters at the middle of the north edge. The block's tree balances its
-port registers to their mean arrival, and every port budget in the Picotee-ERS
-specification, section 3.1, is counted from that mean arrival. The chip must
-therefore deliver core_clk so that the block's port registers and the
-registers of the queue manager and MAC at the other end of each port path see
-the same arrival, within the skew that those budgets leave. On the clock tree
-built on the placement of run 003 with commit d7796cd, the port registers
-arrive within 24.5 ps (SS) and 27.1 ps (FF) of the mean over all registers. The block's insertion delay from
-the pin to its port registers is given in the Liberty view. It has not been
-recorded for the 24-queue tree yet.
+port registers to the mean arrival over all its registers, and every port
+budget in the Picotee-ERS specification, section 3.1, is counted from that
+mean arrival. The chip must therefore deliver core_clk so that the block's
+port registers and the registers of the queue manager and MAC at the other
+end of each port path see the same arrival, within the skew that those
+budgets leave. The sign-off allows each port register to stand at most 5% of
+the period (62.5 ps) from the mean.
+
+The table gives the arrival at the 1,727 core_clk port registers of run 013,
+measured by scripts/clock_report.tcl on the final database with its
+extraction. Each latency is taken midway between the early and the late
+arrival, as the sign-off takes it, and is counted from the core_clk pin.
+
+======  ==============  ============  ============  ============  ============
+Corner  Mean of all     Port min      Port max      Port mean     Farthest
+        registers (ps)  (ps)          (ps)          (ps)          from mean
+======  ==============  ============  ============  ============  ============
+SS      448.3           425.0         498.0         471.8         49.7 ps
+FF      271.4           246.8         319.9         294.0         48.5 ps
+======  ==============  ============  ============  ============  ============
+
+The port registers stand late of the mean rather than around it, up to
+49.7 ps at SS. Over every sink of the tree, macros and clock gates included,
+the Liberty views give an insertion delay of 149.3 to 584.3 ps at SS and 93.0
+to 428.4 ps at FF.
+
+5.2 fab_clk
+-----------
 
 fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
-budget of 1.25 ns is counted from the mean arrival at the bridge's port
-registers in the same way.
+budget of 1.25 ns is counted from the mean arrival at the bridge's registers
+in the same way, with a limit of 125 ps. In run 013 the 88 fab_clk port
+registers arrive between 80.8 and 87.0 ps at SS (mean of all 116 registers
+84.6 ps) and between 46.6 and 52.4 ps at FF (mean 50.0 ps), at most 3.8 ps
+from the mean.
 
 In scan shift both clock pins carry the tester's 10 ns clock in phase from one
 source (section 7). The block has no clock outputs and no generated clocks.
+
+5.3 Port timing
+---------------
+
+The Liberty views (section 8) model the block as one cell, with the setup and
+hold of each input and the delay of each output counted from the edge at the
+block's clock pin. A negative setup means that the data may arrive after that
+edge, because the port registers see the clock some 470 ps (SS) or 290 ps
+(FF) later. For the same reason the hold figures are large, and the data must
+stay stable that long after the edge at the pin. A neighbour whose registers
+are clocked at the block's mean arrival launches later than that. The table
+gives the largest setup and hold over the bits of each input from
+ers_slice_ss.lib and ers_slice_ff.lib of run 013, in ps, the larger of rise
+and fall.
+
+=================  ========  ========  ========  ========  ========
+Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
+=================  ========  ========  ========  ========  ========
+qm_flit_data       core_clk  410.8     293.0     123.6     218.0
+qm_flit_desc       core_clk  88.2      246.4     -49.2     190.3
+qm_hoq_count       core_clk  -116.9    326.5     -92.6     206.9
+qm_flit_valid      core_clk  1.8       286.6     -30.0     173.4
+mac_flit_ready     core_clk  -35.5     286.9     -45.1     169.1
+ack_word           core_clk  -114.6    279.3     -110.0    183.0
+ack_valid          core_clk  -176.8    226.2     -131.3    153.7
+ahb_hsel           fab_clk   310.8     -40.3     137.5     -10.5
+ahb_hwdata         fab_clk   82.0      5.3       33.2      14.6
+=================  ========  ========  ========  ========  ========
+
+qm_flit_data needs its 410.8 ps of setup at SS on bit 182, behind the delay
+cells that the hold repair put on the qm\_ inputs, which make the qm\_ port
+stage miss setup at SS (Picotee-ERS bus plan, section 4). At SS 242 of the
+512 bits need a positive setup, with a median of -5.1 ps. The reset pins
+have setup arcs only (core_rst_n -353.3 ps at SS), since they are
+asynchronous.
+
+The next table gives the clock-to-output delay of the outputs at the 4 fF load
+of the specification's port budgets, the larger of rise and fall, over the
+bits of each output.
+
+=================  ========  ==================  ==================
+Output             Clock     SS (ps)             FF (ps)
+=================  ========  ==================  ==================
+mac_flit_data      core_clk  554.5 to 615.3      336.7 to 365.0
+mac_flit_hdr       core_clk  561.0 to 654.7      340.5 to 391.2
+mac_flit_valid     core_clk  673.2               394.8
+qm_flit_ready      core_clk  650.0               381.7
+qm_deq_valid       core_clk  677.8               393.5
+qm_deq_queue       core_clk  642.2 to 699.7      386.9 to 406.7
+ahb_hrdata         fab_clk   221.5 to 267.0      119.2 to 143.1
+ahb_hreadyout      fab_clk   238.6               125.2
+ahb_hresp          fab_clk   248.7               130.1
+=================  ========  ==================  ==================
 
 6 Resets
 ========
