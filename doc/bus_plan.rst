@@ -254,7 +254,8 @@ ack register to range result              39.8           2 + 19 + 0         +175
 The figures come from ``make bus-report`` on the final database of run 013
 and its extraction by the finish stage (6_final.spef), which both corners
 read, timed by OpenSTA with propagated clocks under the func constraints of
-the flow. Port delays count from the register nearest the mean clock arrival
+the flow. That file equals the parasitics that the run's sign-off extracted
+(SS.spef) but for its date line. Port delays count from the register nearest the mean clock arrival
 at both corners, as in the hand-off constraints.
 
 The qm\_ port stage misses setup at SS by 223.1 ps. Hold repair put about
@@ -266,21 +267,36 @@ path of qm_flit_data[182], which the finish stage's own timing reads at
 (-22.7 ps at header_data[445]) and the east-end station of group 2 to the
 output stage (-9.2 ps). Every other stage meets both checks at both corners.
 
+The whole sign-off run of run 013 timed the same database and reads the same
+worst paths. The table gives its worst slack in func next to the bus report's
+worst stage.
+
+==============  =============================================  ===============
+Check           Sign-off of run 013                            Bus report
+==============  =============================================  ===============
+setup at SS     -223.6 ps at qm_flit_data[182], 9 endpoints,   -223.1 ps
+                all input slots
+hold at FF      -22.7 ps at header_data[445], 45 endpoints     -22.7 ps
+==============  =============================================  ===============
+
 5 Latency
 =========
 
 Both latencies are counted in core cycles without contention, as the
 Picotee-ERS specification, section 5, defines them, whose cycle table maps
 each cycle to the stations above. The testbench measures them in its directed
-run without contention (test=latency). The table gives them against their
-limits.
+run without contention (test=latency), which the bench check of run 013's
+whole sign-off run ran on RTL e0bbf09. The same test passed on the final
+netlist in the run's gate-level check, and the function run on the same RTL
+(``signoff run --only lock,design,bench``) gave the same figures. The table
+gives them against their limits.
 
-=================================  =====  ========  ==================================================
+=================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
-=================================  =====  ========  ==================================================
-new flit, west pins to east pins   6      3         signoff run --only lock,design,bench, RTL e0bbf09
-nack to first replayed flit        8      7         signoff run --only lock,design,bench, RTL e0bbf09
-=================================  =====  ========  ==================================================
+=================================  =====  ========  ======================================
+new flit, west pins to east pins   6      3         bench check of the sign-off of run 013
+nack to first replayed flit        8      7         bench check of the sign-off of run 013
+=================================  =====  ========  ======================================
 
 The new-flit bus has three spare cycles and the replay bus one. A station
 could still be added to the new-flit bus if its long stages needed one.
@@ -289,7 +305,8 @@ could still be added to the new-flit bus if its long stages needed one.
 =============
 
 The qm\_ port stage misses setup at SS by 223.1 ps and two stages miss hold
-at FF by up to 22.7 ps (section 4). The ECO stage, which repairs such paths on
+at FF by up to 22.7 ps (section 4), which the sign-off of run 013 counts as 9
+setup and 45 hold endpoints. The ECO stage, which repairs such paths on
 the routed database, was left out of run 013 after its detailed route
 diverged, so these misses stand on the final database.
 
