@@ -191,10 +191,25 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 4.4 Power
 ---------
 
-The sign-off's power check of run 010 found 163.5 mW at TT on the sustained
-workload of the testbench (test=workload, 12.2 us at one flit per cycle), with
-132.2 mW of it in the SRAM and register-file macros. The macro figure rests on
-the kit's typical-only macro views and is an estimate.
+The block draws its power from the workload run of the testbench
+(test=workload), which carries one flit per cycle for 12.2 us with core_clk
+at 1.25 ns and fab_clk at 2.5 ns. The table gives the power of run 013 at TT
+as the power check of its whole sign-off run reads it, with the activity of
+that run annotated on every pin.
+
+==================================  ========
+Part                                mW
+==================================  ========
+SRAM and register-file macros       132.2
+clock network                       8.2
+sequential cells                    10.7
+combinational cells                 11.1
+total                               162.3
+==================================  ========
+
+The macro figure is what the kit's typical-only macro views give, so it is an
+estimate. The activity comes from a run without cell delays, so glitch power
+is left out.
 
 4.5 Static IR drop
 ------------------
@@ -203,10 +218,21 @@ The static drop within the block, from its bump sites to every cell and macro
 pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
-chip's own budget must leave the block its 3%. The sign-off of run 010 read
-4.41% on VDD and 5.17% on VSS, both at the metadata register files on top of
-the wall, with the macro power of the specification (3 mW for each 256x128
-macro and 1.5 mW for each 128x64 macro), so the figures are estimates.
+chip's own budget must leave the block its 3%. The table gives the worst drop
+of run 013 from the IR check of its whole sign-off run, which feeds each rail
+at its 14 bump sites and uses the macro power of the specification (3 mW for
+each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
+estimates.
+
+======  ========  ========  ==========================================================
+Rail    Drop      Voltage   Worst point
+======  ========  ========  ==========================================================
+VDD     1.85%     12.9 mV   macro_clock_buffer_015311 at (43.6, 118.5)
+VSS     2.95%     20.7 mV   clkbuf_leaf_0_core_clk at (33.3, 106.4)
+======  ========  ========  ==========================================================
+
+Both worst points lie at metadata register files 0 and 1 on top of the wall. The VSS drop leaves 0.3 mV of the block's share, so the chip must not
+count on any margin there.
 
 5 Clocks and port timing
 ========================
@@ -237,7 +263,12 @@ FF      271.4           246.8         319.9         294.0         48.5 ps
 ======  ==============  ============  ============  ============  ============
 
 The port registers stand late of the mean rather than around it, up to
-49.7 ps at SS. Over every sink of the tree, macros and clock gates included,
+49.7 ps at SS. The clocks check of run 013's whole sign-off run reads the same
+spread, 49.7 ps at SS, 48.3 ps at TT and 48.5 ps at FF, farthest at
+u_ingress.g_slot[0].u_slot.q[276], with none of the 1,727 port registers over
+the limit. Its clock slew check fails at TT on 11 clock pins inside the block
+(139.6 ps at middle_q[556] against 60 ps). The arrivals above already
+include it. Over every sink of the tree, macros and clock gates included,
 the Liberty views give an insertion delay of 149.3 to 584.3 ps at SS and 93.0
 to 428.4 ps at FF.
 
