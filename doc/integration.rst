@@ -424,9 +424,10 @@ capture is timed on every SE pin and clock gate.
 
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
-None of them is committed. The figures in this section are those of run 010,
-the best routed database so far, whose whole sign-off run ended SIGNOFF FAIL
-(the misses stand in ``signoff/pending``), so these views are not signed off.
+None of them is committed. The figures in this section are those of run 013,
+whose whole sign-off run ended SIGNOFF FAIL on setup at SS, hold at FF and
+slew (the slack, clocks and electrical checks), so these views are not signed
+off.
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -454,18 +455,18 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 010 checked for DRC and LVS.
-The kit has no layout for the SRAM and register-file macros, so their 24
-instances are empty cells in it. ers_slice.v is the final netlist after scan insertion, the clock tree
-and routing, without taps, fill and decap. Its 16 chains run from scan_in[i]
-to scan_out[i] and invert, since the scan flop (SDFH) has only QN.
+ers_slice.gds is the file that the sign-off of run 013 checked for DRC and LVS,
+both of which pass. The kit has no layout for the SRAM and register-file
+macros, so their 24 instances are empty cells in it. ers_slice.v is the final
+netlist after scan insertion, the clock tree and routing, without taps, fill
+and decap. It holds the 16 chains of section 7.
 
 8.2 LEF abstract
 ----------------
 
 The abstract is CLASS BLOCK at the frozen outline, 356.346 by 180.090 um, with
 the 1,366 signal pins on their edges as placed (section 3) and VDD and VSS as
-USE POWER and USE GROUND pins on their 50 and 49 M9 straps (section 4). The
+USE POWER and USE GROUND pins on their 64 and 63 M9 straps (section 4). The
 chip routes nothing over the block, so M1 to M9 are obstructed over the whole
 die. Each pin is cut out of its own layer's obstruction with the spacing that
 the layer requires beside a wide shape (0.072 um on M4 to M7, 0.040 um on M9),
@@ -492,7 +493,7 @@ own checks. On run 010 it printed:
 The sign-off run extracts the routed database once and writes the result
 under the name of each of its corners (SS, FF and TT), since the kit has one
 set of extraction rules. The three files therefore hold the same parasitics
-of 72,860 nets, which also equal the flow's 6_final.spef but for the date
+of 68,840 nets in run 013, which also equal the flow's 6_final.spef but for the date
 line. When the database is newer than the last sign-off run, ``make handoff``
 runs the parasitics check of the sign-off alone first, which gives the same
 extraction.
@@ -524,7 +525,7 @@ fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK        106.8            63.4           
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 010 alike.
+views and in the sign-off of run 013 alike.
 
 9 Link partner
 ==============
