@@ -191,9 +191,9 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 4.4 Power
 ---------
 
-The block draws its power from the workload run of the testbench
-(test=workload), which carries one flit per cycle for 12.2 us with core_clk
-at 1.25 ns and fab_clk at 2.5 ns. The table gives the power of run 013 at TT
+The power is taken on the workload run of the testbench (test=workload),
+which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
+fab_clk at 2.5 ns. The table gives the power of run 013 at TT
 as the power check of its whole sign-off run reads it, with the activity of
 that run annotated on every pin.
 
@@ -208,7 +208,8 @@ total                               162.3
 ==================================  ========
 
 The macro figure is what the kit's typical-only macro views give, so it is an
-estimate. The activity comes from a run without cell delays, so glitch power
+estimate. The static IR analysis (section 4.5) uses the 60 mW of macro power
+that the specification states instead. The activity comes from a run without cell delays, so glitch power
 is left out.
 
 4.5 Static IR drop
@@ -231,8 +232,9 @@ VDD     1.85%     12.9 mV   macro_clock_buffer_015311 at (43.6, 118.5)
 VSS     2.95%     20.7 mV   clkbuf_leaf_0_core_clk at (33.3, 106.4)
 ======  ========  ========  ==========================================================
 
-Both worst points lie at metadata register files 0 and 1 on top of the wall. The VSS drop leaves 0.3 mV of the block's share, so the chip must not
-count on any margin there.
+Both worst points lie at metadata register files 0 and 1 on top of the wall.
+The VSS drop leaves 0.3 mV of the block's share, so the chip must not count
+on any margin there.
 
 5 Clocks and port timing
 ========================
