@@ -419,7 +419,13 @@ phase from one source. The shift constraints give both clocks the same
 waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
-capture is timed on every SE pin and clock gate.
+capture is timed on every SE pin and clock gate. The scan shift simulation of
+run 013 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 013 shift mode meets setup everywhere, and
+at FF it misses hold on 45 endpoints, 5 of them on the chains (worst
+-8.7 ps at the SI pin of middle_q[309]) and the rest the functional misses
+from the input slots to the header stage and into the output stage (worst
+-22.7 ps).
 
 8 Hand-off views
 ================
@@ -482,7 +488,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On run 010 it printed:
+own checks. On run 013 it printed:
 
 ::
 
@@ -515,14 +521,15 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 010.
+sign-off's. The table gives these registers for run 013, the same in both
+modes.
 
-=========  ===================================  ===============  ===============  ==================
-Clock      Reference register                   Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
-=========  ===================================  ===============  ===============  ==================
-core_clk   mac_flit_data[306]$_DFF_P_/CLK       417.6            251.2            1.23
-fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK        106.8            63.4             0.15
-=========  ===================================  ===============  ===============  ==================
+=========  ========================================  ===============  ===============  ==================
+Clock      Reference register                        Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
+=========  ========================================  ===============  ===============  ==================
+core_clk   u_pick.credits_q[5]$_SDFF_PP1_/CLK        448.3            271.4            3.12
+fab_clk    u_ahb_bridge.hold_addr[4]$_DFFE_PP_/CLK   84.6             50.0             0.37
+=========  ========================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
