@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. integration.rst  Outline, pins, supplies, clocks, resets and hand-off views
+.. integration.rst  Outline, pins, supplies, clocks, resets, scan and views
 .. ---------------------------------------------------------------
 
 =============================
@@ -46,7 +46,7 @@ the block.
 ---------
 
 Every interface sits on one edge. The table gives the edges, spans and layers
-of the pins as placed by the floorplan of run 010, in die coordinates of the
+of the pins as placed by the floorplan of run 013, in die coordinates of the
 pin centres.
 
 ===============================================  ============================  ========
@@ -132,9 +132,15 @@ section.
 4 Supplies and bumps
 ====================
 
+4.1 Supply
+----------
+
 The block has one supply, VDD, and its ground, VSS, at 0.70 V typical and
 0.63 V in the slow corner. It has no level shifters, isolation or switched
 domains.
+
+4.2 Bump sites
+--------------
 
 The chip feeds the block from C4 bumps directly above it, landing on the
 block's M9 straps. The bumps form rows that alternate between VDD and VSS, with
@@ -144,9 +150,7 @@ slice sees the same pattern. Rows 0 and 2 are VDD and rows 1 and 3 are VSS.
 Along a row the bumps are 50 um apart. VDD bumps stand at x = 25 + 50k and VSS
 bumps at x = 50 + 50k, so the two nets are staggered by half a pitch and each
 bump column holds one net. All four rows lie over the block while the channel
-between slices is below one seventh of the block height. The flow must place a
-VDD strap on M9 under every VDD bump column and a VSS strap under every VSS
-bump column. The static IR analysis feeds each rail at exactly these sites.
+between slices is below one seventh of the block height.
 
 The table gives the sites for P equal to the block height of 180.09 um, the
 smallest pitch possible. A channel c moves row j north by (2j + 1) x c / 8.
@@ -163,47 +167,180 @@ Row     Net     y (um)    x (um)
 Rows 0 and 1 lie over the replay-buffer wall, which draws 48 mW of the 60 mW
 that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 
-The M9 straps are 1.6 um wide and alternate between VDD and VSS every 25/7 um,
-starting with VDD at x = 25/7 um, so each net has a strap every 50/7 um and
-every bump column falls on the centre of a strap of its own net (within 6 nm,
-the grid's rounding). The M8 straps are 1.6 um wide and alternate every P / 28,
-starting with VDD at y = P / 8 - P / 14, so a strap of each row's net runs
-under every bump row. The floorplan check fails on any bump site that is not on
-an M9 strap of its net, and the static IR analysis of the sign-off feeds each
-rail at exactly the 14 sites of the table, one point a bump (power.sources in
-the sign-off configuration).
+4.3 Top straps
+--------------
+
+The bumps land on the block's M8 and M9 mesh, which carries no signal. Each
+net has an M9 strap under every bump column of its own and an M8 strap under
+every bump row of its own, so every bump lands on a crossing of its net. The
+table gives the mesh of run 013, measured on its power-grid database.
+
+=====  ==========  ==================  ==================  ====================  ==========
+Layer  Width (um)  Nets alternate      Pitch of one net    First VDD strap       VDD, VSS
+=====  ==========  ==================  ==================  ====================  ==========
+M8     1.96        every P / 60        P / 30, 6.003 um    y = P / 40, 4.502 um  29, 29
+M9     1.76        every 25/9 um       50/9 um, 5.556 um   x = 25/9 um           64, 63
+=====  ==========  ==================  ==================  ====================  ==========
+
+Every bump column falls on the centre of an M9 strap of its own net within
+2 nm, the grid's rounding. The floorplan check fails on any bump site that is
+not on an M9 strap of its net, and the static IR analysis of the sign-off
+feeds each rail at exactly the 14 sites of section 4.2, one point a bump
+(power.sources in the sign-off configuration).
+
+4.4 Power
+---------
+
+The power is taken on the workload run of the testbench (test=workload),
+which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
+fab_clk at 2.5 ns. The table gives the power of run 013 at TT
+as the power check of its whole sign-off run reads it, with the activity of
+that run annotated on every pin.
+
+==================================  ========
+Part                                mW
+==================================  ========
+SRAM and register-file macros       132.2
+clock network                       8.2
+sequential cells                    10.7
+combinational cells                 11.1
+total                               162.3
+==================================  ========
+
+The macro figure is what the kit's typical-only macro views give, so it is an
+estimate. The static IR analysis (section 4.5) uses the 60 mW of macro power
+that the specification states instead. The activity comes from a run without cell delays, so glitch power
+is left out.
+
+4.5 Static IR drop
+------------------
 
 The static drop within the block, from its bump sites to every cell and macro
-pin, stays within 3% of the supply on each rail, which is 21 mV at 0.70 V.
-This is the block's share only. The drop in the package, bumps and
+pin, must stay within 3% of the supply on each rail, which is 21 mV at
+0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
-chip's own budget must leave the block its 3%.
+chip's own budget must leave the block its 3%. The table gives the worst drop
+of run 013 from the IR check of its whole sign-off run, which feeds each rail
+at its 14 bump sites and uses the macro power of the specification (3 mW for
+each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
+estimates.
 
-5 Clocks
-========
+======  ========  ========  ==========================================================
+Rail    Drop      Voltage   Worst point
+======  ========  ========  ==========================================================
+VDD     1.85%     12.9 mV   macro_clock_buffer_015311 at (43.6, 118.5)
+VSS     2.95%     20.7 mV   clkbuf_leaf_0_core_clk at (33.3, 106.4)
+======  ========  ========  ==========================================================
+
+Both worst points lie at metadata register files 0 and 1 on top of the wall.
+The VSS drop leaves 0.3 mV of the block's share, so the chip must not count
+on any margin there.
+
+5 Clocks and port timing
+========================
+
+5.1 core_clk
+------------
 
 core_clk enters at the middle of the north edge. The block's tree balances its
-port registers to their mean arrival, and every port budget in the Picotee-ERS
-specification, section 3.1, is counted from that mean arrival. The chip must
-therefore deliver core_clk so that the block's port registers and the
-registers of the queue manager and MAC at the other end of each port path see
-the same arrival, within the skew that those budgets leave. On the clock tree
-built on the placement of run 003 with commit d7796cd, the port registers
-arrive within 24.5 ps (SS) and 27.1 ps (FF) of the mean over all registers. The block's insertion delay from
-the pin to its port registers is given in the Liberty view. It has not been
-recorded for the 24-queue tree yet.
+port registers to the mean arrival over all its registers, and every port
+budget in the Picotee-ERS specification, section 3.1, is counted from that
+mean arrival. The chip must therefore deliver core_clk so that the block's
+port registers and the registers of the queue manager and MAC at the other
+end of each port path see the same arrival, within the skew that those
+budgets leave. The sign-off allows each port register to stand at most 5% of
+the period (62.5 ps) from the mean.
+
+The table gives the arrival at the 1,727 core_clk port registers of run 013,
+measured by scripts/clock_report.tcl on the final database with its
+extraction. Each latency is taken midway between the early and the late
+arrival, as the sign-off takes it, and is counted from the core_clk pin.
+
+======  ==============  ============  ============  ============  ============
+Corner  Mean of all     Port min      Port max      Port mean     Farthest
+        registers (ps)  (ps)          (ps)          (ps)          from mean
+======  ==============  ============  ============  ============  ============
+SS      448.3           425.0         498.0         471.8         49.7 ps
+FF      271.4           246.8         319.9         294.0         48.5 ps
+======  ==============  ============  ============  ============  ============
+
+The port registers stand late of the mean rather than around it, up to
+49.7 ps at SS. The clocks check of run 013's whole sign-off run reads the same
+spread, 49.7 ps at SS, 48.3 ps at TT and 48.5 ps at FF, farthest at
+u_ingress.g_slot[0].u_slot.q[276], with none of the 1,727 port registers over
+the limit. Its clock slew check fails at TT on 11 clock pins inside the block
+(139.6 ps at middle_q[556] against 60 ps). The arrivals above already
+include it. Over every sink of the tree, macros and clock gates included,
+the Liberty views give an insertion delay of 149.3 to 584.3 ps at SS and 93.0
+to 428.4 ps at FF.
+
+5.2 fab_clk
+-----------
 
 fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
-budget of 1.25 ns is counted from the mean arrival at the bridge's port
-registers in the same way.
+budget of 1.25 ns is counted from the mean arrival at the bridge's registers
+in the same way, with a limit of 125 ps. In run 013 the 88 fab_clk port
+registers arrive between 80.8 and 87.0 ps at SS (mean of all 116 registers
+84.6 ps) and between 46.6 and 52.4 ps at FF (mean 50.0 ps), at most 3.8 ps
+from the mean.
 
-In scan shift both clock pins carry the tester's 10 ns clock, and they must be
-driven in phase from one source. Scan chain 0 passes from the fab_clk
-registers to core_clk registers through a lockup latch, and the shift
-constraints time that step and the AHB crossing with both clocks in phase. The
-block has no clock outputs and no generated clocks.
+In scan shift both clock pins carry the tester's 10 ns clock in phase from one
+source (section 7). The block has no clock outputs and no generated clocks.
+
+5.3 Port timing
+---------------
+
+The Liberty views (section 8) model the block as one cell, with the setup and
+hold of each input and the delay of each output counted from the edge at the
+block's clock pin. A negative setup means that the data may arrive after that
+edge, because the port registers see the clock some 470 ps (SS) or 290 ps
+(FF) later. For the same reason the hold figures are large, and the data must
+stay stable that long after the edge at the pin. A neighbour whose registers
+are clocked at the block's mean arrival launches later than that. The table
+gives the largest setup and hold over the bits of each input from
+ers_slice_ss.lib and ers_slice_ff.lib of run 013, in ps, the larger of rise
+and fall.
+
+=================  ========  ========  ========  ========  ========
+Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
+=================  ========  ========  ========  ========  ========
+qm_flit_data       core_clk  410.8     293.0     123.6     218.0
+qm_flit_desc       core_clk  88.2      246.4     -49.2     190.3
+qm_hoq_count       core_clk  -116.9    326.5     -92.6     206.9
+qm_flit_valid      core_clk  1.8       286.6     -30.0     173.4
+mac_flit_ready     core_clk  -35.5     286.9     -45.1     169.1
+ack_word           core_clk  -114.6    279.3     -110.0    183.0
+ack_valid          core_clk  -176.8    226.2     -131.3    153.7
+ahb_hsel           fab_clk   310.8     -40.3     137.5     -10.5
+ahb_hwdata         fab_clk   82.0      5.3       33.2      14.6
+=================  ========  ========  ========  ========  ========
+
+qm_flit_data needs its 410.8 ps of setup at SS on bit 182, behind the delay
+cells that the hold repair put on the qm\_ inputs, which make the qm\_ port
+stage miss setup at SS (Picotee-ERS bus plan, section 4). At SS 242 of the
+512 bits need a positive setup, with a median of -5.1 ps. The reset pins
+have setup arcs only (core_rst_n -353.3 ps at SS), since they are
+asynchronous.
+
+The next table gives the clock-to-output delay of the outputs at the 4 fF load
+of the specification's port budgets, the larger of rise and fall, over the
+bits of each output.
+
+=================  ========  ==================  ==================
+Output             Clock     SS (ps)             FF (ps)
+=================  ========  ==================  ==================
+mac_flit_data      core_clk  554.5 to 615.3      336.7 to 365.0
+mac_flit_hdr       core_clk  561.0 to 654.7      340.5 to 391.2
+mac_flit_valid     core_clk  673.2               394.8
+qm_flit_ready      core_clk  650.0               381.7
+qm_deq_valid       core_clk  677.8               393.5
+qm_deq_queue       core_clk  642.2 to 699.7      386.9 to 406.7
+ahb_hrdata         fab_clk   221.5 to 267.0      119.2 to 143.1
+ahb_hreadyout      fab_clk   238.6               125.2
+ahb_hresp          fab_clk   248.7               130.1
+=================  ========  ==================  ==================
 
 6 Resets
 ========
@@ -221,28 +358,84 @@ while its reset is low. The rules for the chip follow:
   the second fab_clk edge after the slave samples fab_rst_n high;
 * each reset may be applied alone, in any order and at any time.
 
-The behaviour of each domain during and after its reset is specified in the
-Picotee-ERS interface document, section 11. During scan shift the reset pins
-need no particular value, because every flop resets through its data input.
+The table gives what each reset does when it is applied alone. The exact edges
+are specified in the Picotee-ERS interface document, section 11.
 
-7 Link partner
-==============
+==========  =============================  ======================================  ======================================
+Reset       Domain held                    Ports while in reset                    After the reset
+==========  =============================  ======================================  ======================================
+core_rst_n  every register but the         qm_deq_valid, qm_flit_ready and         Every register and counter holds its
+            fabric side of the AHB bridge  mac_flit_valid are low. Ack words are   reset value, the buffer is empty with
+                                           dropped. AHB transfers taken in the     32 credits, and the next flit carries
+                                           reset get ERROR and change no           sequence number 0. A flit offered in
+                                           register.                               the first cycle is not taken.
+fab_rst_n   the fabric side of the AHB     ahb_hreadyout is high, ahb_hresp low    The core runs on with its registers
+            bridge                         and ahb_hrdata zero. A transfer taken   and traffic. An access that the reset
+                                           in reset gets the two-cycle ERROR at    interrupted is performed once or not
+                                           once and is not performed.              at all. The first normal transfer is
+                                                                                   taken at the second fab_clk edge after
+                                                                                   the edge that samples the pin high.
+==========  =============================  ======================================  ======================================
 
-The block has no retransmission timer. The far end of the link must answer
-every flit that it receives with an ack or nack word, and must repeat its last
-word when no flit has reached it for longer than a round trip. Without the
-repeat, a lost nack, or a lost last ack with the window full, stops the link.
-The word format and range rules are in the Picotee-ERS interface document,
-section 5.
+During scan shift the reset pins need no particular value, because every flop
+resets through its data input.
+
+7 Scan
+======
+
+The block has 16 scan chains, each from scan_in[i] to scan_out[i], which the
+scan stage stitched by placement and balanced in length. The table gives the
+chains of run 013, as listed in build/backend/scan_chains.txt, where each
+chain's registers stand in shift order from scan_in to scan_out with the clock
+of each.
+
+=========================  ======  ================================================  ==============
+Chains                     Flops   Registers from scan_in                            Bit at scan_out
+=========================  ======  ================================================  ==============
+0                          665     115 fab_clk registers, lockup latch, 550          inverted
+                                   core_clk registers
+1 to 3, 5 to 11, 13 to 15  665     core_clk registers                                inverted
+4 and 12                   664     core_clk registers                                as shifted in
+=========================  ======  ================================================  ==============
+
+The 10,638 scan flops load in 665 shift cycles, 6.65 us at 100 MHz. Every scan
+flop is an SDFH, whose only output is QN, so each flop passes its bit on
+inverted and a chain of odd length inverts the pattern. The chains follow one
+serpentine through 32 horizontal bands of the die from south to north, with
+the fab_clk registers first, so only chain 0 crosses between the clock
+domains. Each synchronizer's first stage is followed in its chain by its
+second stage, and no chain ends on a first stage.
+
+The crossing of chain 0 goes through one lockup latch (scan_lockup_0, a
+DLLx1), clocked by fab_clk and open while fab_clk is low. It holds the bit
+through the high phase of fab_clk, so the core_clk register after it cannot
+take a bit launched at the same edge, whatever the skew between the two
+trees. Each scan_out is the AND of its chain's last QN with scan_en, so every
+scan_out is low while scan_en is low. scan_en drives the SE pin of every scan
+flop and the test enable of every clock gate.
+
+In shift both clock pins carry the tester's 10 ns clock and must be driven in
+phase from one source. The shift constraints give both clocks the same
+waveform and time them together, so they check the lockup latch and the AHB
+crossing as synchronous paths. Every port has the 1.25 ns budget of the
+specification in shift, scan_en included, so its switch between shift and
+capture is timed on every SE pin and clock gate. The scan shift simulation of
+run 013 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 013 shift mode meets setup everywhere, and
+at FF it misses hold on 45 endpoints, 5 of them on the chains (worst
+-8.7 ps at the SI pin of middle_q[309]) and the rest the functional misses
+from the input slots to the header stage and into the output stage (worst
+-22.7 ps).
 
 8 Hand-off views
 ================
 
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
-None of them is committed. The figures in this section are those of run 010,
-the best routed database so far, whose whole sign-off run ended SIGNOFF FAIL
-(the misses stand in ``signoff/pending``), so these views are not signed off.
+None of them is committed. The figures in this section are those of run 013,
+whose whole sign-off run ended SIGNOFF FAIL on setup at SS, hold at FF and
+slew (the slack, clocks and electrical checks), so these views are not signed
+off.
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -270,18 +463,18 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 010 checked for DRC and LVS.
-The kit has no layout for the SRAM and register-file macros, so their 24
-instances are empty cells in it. ers_slice.v is the final netlist after scan insertion, the clock tree
-and routing, without taps, fill and decap. Its 16 chains run from scan_in[i]
-to scan_out[i] and invert, since the scan flop (SDFH) has only QN.
+ers_slice.gds is the file that the sign-off of run 013 checked for DRC and LVS,
+both of which pass. The kit has no layout for the SRAM and register-file
+macros, so their 24 instances are empty cells in it. ers_slice.v is the final
+netlist after scan insertion, the clock tree and routing, without taps, fill
+and decap. It holds the 16 chains of section 7.
 
 8.2 LEF abstract
 ----------------
 
 The abstract is CLASS BLOCK at the frozen outline, 356.346 by 180.090 um, with
 the 1,366 signal pins on their edges as placed (section 3) and VDD and VSS as
-USE POWER and USE GROUND pins on their 50 and 49 M9 straps (section 4). The
+USE POWER and USE GROUND pins on their 64 and 63 M9 straps (section 4). The
 chip routes nothing over the block, so M1 to M9 are obstructed over the whole
 die. Each pin is cut out of its own layer's obstruction with the spacing that
 the layer requires beside a wide shape (0.072 um on M4 to M7, 0.040 um on M9),
@@ -295,7 +488,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On run 010 it printed:
+own checks. On run 013 it printed:
 
 ::
 
@@ -308,7 +501,7 @@ own checks. On run 010 it printed:
 The sign-off run extracts the routed database once and writes the result
 under the name of each of its corners (SS, FF and TT), since the kit has one
 set of extraction rules. The three files therefore hold the same parasitics
-of 72,860 nets, which also equal the flow's 6_final.spef but for the date
+of 68,840 nets in run 013, which also equal the flow's 6_final.spef but for the date
 line. When the database is newer than the last sign-off run, ``make handoff``
 runs the parasitics check of the sign-off alone first, which gives the same
 extraction.
@@ -328,16 +521,27 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 010.
+sign-off's. The table gives these registers for run 013, the same in both
+modes.
 
-=========  ===================================  ===============  ===============  ==================
-Clock      Reference register                   Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
-=========  ===================================  ===============  ===============  ==================
-core_clk   mac_flit_data[306]$_DFF_P_/CLK       417.6            251.2            1.23
-fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK        106.8            63.4             0.15
-=========  ===================================  ===============  ===============  ==================
+=========  ========================================  ===============  ===============  ==================
+Clock      Reference register                        Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
+=========  ========================================  ===============  ===============  ==================
+core_clk   u_pick.credits_q[5]$_SDFF_PP1_/CLK        448.3            271.4            3.12
+fab_clk    u_ahb_bridge.hold_addr[4]$_DFFE_PP_/CLK   84.6             50.0             0.37
+=========  ========================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 010 alike.
+views and in the sign-off of run 013 alike.
+
+9 Link partner
+==============
+
+The block has no retransmission timer. The far end of the link must answer
+every flit that it receives with an ack or nack word, and must repeat its last
+word when no flit has reached it for longer than a round trip. Without the
+repeat, a lost nack, or a lost last ack with the window full, stops the link.
+The word format and range rules are in the Picotee-ERS interface document,
+section 5.
