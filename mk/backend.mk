@@ -133,7 +133,7 @@ OWN_CHECKS = \
   "utilization scripts/utilization $(FLOORPLAN_DB) 52 1" \
   "utilization_final scripts/utilization $(FINAL_DB)" \
   "vt_share scripts/vt_share $(FINAL_NETLIST)" \
-  "clock_report $(OPENROAD) scripts/clock_report.tcl"
+  "clock_report env SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl"
 
 own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST)
 	@rm -f $(BACKEND_DIR)/own_checks.failed
