@@ -132,7 +132,7 @@ on a line that counts passed and failed steps.
 | `make scan cts route eco finish gds` | back-end stages in `build/backend`, the ECO stage repairing the routed database |
 | `make views` | Liberty views of the routed block at SS and FF, one corner per session |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF abstract, Liberty, netlist, SPEF, SDC), then `scripts/lef_check` |
-| `make bus-report` | stations, repeaters, layers and stage slack of the wide buses |
+| `make bus-report` | stations, repeaters, layers and the setup and hold slack of every bus stage at SS and FF |
 | `make picture` | the layout picture above, from the routed GDS |
 | `make signoff` | every result from a clean checkout to GDS, the whole `signoff run`, the own checks and the hand-off views |
 
