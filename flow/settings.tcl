@@ -137,6 +137,18 @@ set place_density      0.55
 # with their clock gates this far beyond them
 set station_inset      0.5
 set station_gap        3.0
+
+# Placeholder kept beside each input-slot flop for each hold repair (ten sites)
+set hold_site_cell     DECAPx4_ASAP7_75t_L
+# A clock sink farther than this from its leaf's driver gets a buffer of
+# its own, shared with the other far sinks of that leaf (um, Manhattan)
+set cts_leaf_reach       40
+
+# Extra hold margin on the header and middle stations for the repairs at the
+# clock tree and global route, for the clock wires that routing adds
+# (hold_margins.tcl)
+set station_hold_extra   30
+
 set signal_layers      {M2 M7}
 set clock_layers       {M4 M7}
 set supply_only_layers {M8 M9}

@@ -58,11 +58,15 @@ FORCE:
 
 $(BACKEND_DIR)/scan.stamp: flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(PLACED_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/cts.stamp: flow/scripts/cts.tcl $(STAGE_COMMON) $(SCAN_DB) FORCE
+CTS_SCRIPTS     := flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_margins.tcl \
+                   flow/scripts/hold_groups.tcl flow/scripts/port_registers.tcl
+ROUTE_SCRIPTS   := flow/scripts/route.tcl flow/scripts/hold_margins.tcl flow/scripts/hold_groups.tcl
+
+$(BACKEND_DIR)/cts.stamp: $(CTS_SCRIPTS) $(STAGE_COMMON) $(SCAN_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/route.stamp: flow/scripts/route.tcl $(STAGE_COMMON) $(SHIFT_DB) FORCE
+$(BACKEND_DIR)/route.stamp: $(ROUTE_SCRIPTS) $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
 	$(content_stamp)

@@ -40,3 +40,16 @@ proc read_constraints {sdc} {
     utl::error FLW 101 "$sdc: [llength $problems] constraint problems, first: [lindex $problems 0]"
   }
 }
+
+# Frees the sites that placement kept beside the input-slot flops for this
+# stage's hold repair (hold_site_cts_*, hold_site_route_*).
+proc release_hold_sites {stage} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold_site_${stage}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  utl::info FLW 70 "$count hold sites released for the $stage hold repair"
+}

@@ -135,6 +135,24 @@ dict for {macro iterms} $pins_of {
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Far sinks of a leaf
+# -----------------------------------------------------------------------------
+
+# Sinks that the clustering leaves over join a distant leaf: in run 013 one
+# leaf of the middle station spanned 133 um, and its far flops saw 139.6 ps
+# of clock slew at TT against 60. In a trial on run 013's scan database,
+# buffering every long clock wire again (repair_clock_nets with a 40 um
+# bound) shortened them but unbalanced the tree: hold before repair fell
+# from -107.8 to -209.5 ps. So only the sinks
+# that stand far from their leaf's driver get a buffer of their own at
+# their centre.
+source [file dirname [info script]]/clock_leaves.tcl
+report_clock_leaves 10 $cts_leaf_reach
+split_far_sinks $cts_leaf_reach $clock_buffer
+detailed_placement
+report_clock_leaves 10 $cts_leaf_reach
+
+# -----------------------------------------------------------------------------
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
 
@@ -249,6 +267,9 @@ report_worst_slack -min
 repair_timing -setup -setup_margin 10 -repair_tns 100
 source [file dirname [info script]]/hold_groups.tcl
 report_hold_groups "func, before hold repair" 10
+release_hold_sites cts
+source [file dirname [info script]]/hold_margins.tcl
+add_hold_margins $station_hold_extra
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
@@ -268,5 +289,6 @@ report_tns -min
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
+report_clock_leaves 10 $cts_leaf_reach
 
 write_db $::env(CTS_DB)

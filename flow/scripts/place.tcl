@@ -89,11 +89,15 @@ foreach inst [$block getInsts] {
 
 # Packs the flops of one station into a column from start_x, eastward or
 # westward, and returns the column's far edge. A flop whose lane has no pin
-# takes the nearest lane that has one.
-proc place_column {flops start_x direction} {
-    global lane_y rows blocked row_height_dbu site_dbu core
+# takes the nearest lane that has one. After each flop, one placeholder cell
+# per name in holds keeps sites free beside it for the delay cells of its
+# port path: hold repair at the clock tree and at global route each remove
+# their own placeholders before they repair.
+proc place_column {flops start_x direction {holds {}}} {
+    global lane_y rows blocked row_height_dbu site_dbu core block hold_site_master
     set cursor {}
     set far $start_x
+    set index 0
     foreach {inst lane} $flops {
         while {![dict exists $lane_y $lane]} { incr lane -1 }
         set y [dict get $lane_y $lane]
@@ -101,30 +105,39 @@ proc place_column {flops start_x direction} {
         if {![dict exists $rows $row_y]} {
             utl::error FLW 42 "no row at lane $lane for [$inst getName]"
         }
-        set width [[$inst getMaster] getWidth]
         set x [expr {[dict exists $cursor $row_y] ? [dict get $cursor $row_y] : $start_x}]
-        while 1 {
-            set x0 [expr {$direction > 0 ? $x : $x - $width}]
-            set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_dbu) * $site_dbu}]
-            set x1 [expr {$x0 + $width}]
-            set clash 0
-            if {[dict exists $blocked $row_y]} {
-                foreach span [dict get $blocked $row_y] {
-                    lassign $span b0 b1
-                    if {$x0 < $b1 && $b0 < $x1} {
-                        set x [expr {$direction > 0 ? $b1 : $b0}]
-                        set clash 1
-                        break
+        set cells [list $inst]
+        foreach hold $holds {
+            set site [odb::dbInst_create $block $hold_site_master hold_site_${hold}_$index]
+            lappend cells $site
+        }
+        incr index
+        foreach cell $cells {
+            set width [[$cell getMaster] getWidth]
+            while 1 {
+                set x0 [expr {$direction > 0 ? $x : $x - $width}]
+                set x0 [expr {[$core xMin] + (($x0 - [$core xMin]) / $site_dbu) * $site_dbu}]
+                set x1 [expr {$x0 + $width}]
+                set clash 0
+                if {[dict exists $blocked $row_y]} {
+                    foreach span [dict get $blocked $row_y] {
+                        lassign $span b0 b1
+                        if {$x0 < $b1 && $b0 < $x1} {
+                            set x [expr {$direction > 0 ? $b1 : $b0}]
+                            set clash 1
+                            break
+                        }
                     }
                 }
+                if {!$clash} break
             }
-            if {!$clash} break
+            $cell setOrient [dict get $rows $row_y]
+            $cell setLocation $x0 $row_y
+            $cell setPlacementStatus FIRM
+            set x [expr {$direction > 0 ? $x1 : $x0}]
+            set far [expr {$direction > 0 ? max($far, $x1) : min($far, $x0)}]
         }
-        $inst setOrient [dict get $rows $row_y]
-        $inst setLocation $x0 $row_y
-        $inst setPlacementStatus FIRM
-        dict set cursor $row_y [expr {$direction > 0 ? $x1 : $x0}]
-        set far [expr {$direction > 0 ? max($far, $x1) : min($far, $x0)}]
+        dict set cursor $row_y $x
     }
     return $far
 }
@@ -166,8 +179,9 @@ set gap [expr {round($station_gap * $dbu)}]
 set west_x [expr {[$core xMin] + round($station_inset * $dbu)}]
 set east_x [expr {[$core xMax] - round($station_inset * $dbu)}]
 
+set hold_site_master [$db findMaster $hold_site_cell]
 set slots [station_flops {{^u_ingress\.g_slot\[\d\]\.u_slot\.q\[(\d+)\]} 0}]
-set slots_east [place_column $slots $west_x 1]
+set slots_east [place_column $slots $west_x 1 {cts route}]
 set output [station_flops {{^mac_flit_data\[(\d+)\]} 0 {^mac_flit_hdr\[(\d+)\]} 512 {^u_egress\.skid_q\[(\d+)\]} 0}]
 set output_west [place_column $output $east_x -1]
 
@@ -181,6 +195,7 @@ foreach {gate x lane} [list \
 utl::info FLW 43 [format "port registers placed: %d input slot flops from %.1f to %.1f um, %d output stage flops from %.1f to %.1f um" \
     [expr {[llength $slots] / 2}] [expr {$west_x / double($dbu)}] [expr {$slots_east / double($dbu)}] \
     [expr {[llength $output] / 2}] [expr {$output_west / double($dbu)}] [expr {$east_x / double($dbu)}]]
+utl::info FLW 44 "hold sites kept: [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold_site_*]]"
 
 # =============================================================================
 # Global placement
@@ -190,7 +205,8 @@ write_db $out/3_1_global.odb
 
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
-        && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+        && ![string match TAPCELL* [[$inst getMaster] getName]]
+        && ![string match hold_site_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

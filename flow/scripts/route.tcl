@@ -89,6 +89,9 @@ repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use $delay_cells
 source [file dirname [info script]]/hold_groups.tcl
 report_hold_groups "func, before hold repair" 10
+release_hold_sites route
+source [file dirname [info script]]/hold_margins.tcl
+add_hold_margins $station_hold_extra
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # Shift mode hold on the global-route estimate, which placement parasitics
@@ -99,6 +102,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+add_hold_margins $station_hold_extra
 report_hold_groups "shift, before hold repair" 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 read_constraints $::env(FLOW_SDC)
@@ -119,6 +123,13 @@ report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
+
+# A trial ends here with GR_ONLY=1, so that an idea is judged at global
+# route before a detailed route is spent on it.
+if {[info exists ::env(GR_ONLY)] && $::env(GR_ONLY)} {
+  write_db $out/5_1_global_route.odb
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Antennas
