@@ -20,10 +20,10 @@ CTS_DB          := $(BACKEND_DIR)/4_2_cts.odb
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 
-# The ECO stage is left out unless ECO=1: its detailed route on the routed
-# block diverged twice (981,117 markers at 30% of its first pass, 42 GB), so
-# finish reads the routed database itself.
-ECO             ?= 0
+# The ECO stage mends the last slew, setup and hold misses on the routed
+# block by threshold swaps alone, which need no routing (flow/scripts/eco.tcl).
+# ECO=0 leaves it out, and finish then reads the routed database itself.
+ECO             ?= 1
 ifeq ($(ECO),1)
 ECO_DB          := $(BACKEND_DIR)/5_eco.odb
 else

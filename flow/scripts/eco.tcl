@@ -1,6 +1,18 @@
 # -----------------------------------------------------------------------------
-# eco.tcl  Timing repair on the routed block
+# eco.tcl  Threshold swaps on the routed block
 # -----------------------------------------------------------------------------
+
+# The last timing misses are mended on the routed database by swapping cells
+# between threshold flavours only. The three flavours of a cell share one
+# layout but for the implant, so no cell moves or grows and every wire stays
+# as detailed routing left it: the stage needs no routing, only a new GDS.
+# A hold miss takes a slower flavour on its path (SLVT to LVT to RVT) where
+# the setup slack through the cell allows it; a setup miss then takes faster
+# flavours (RVT to LVT to SLVT) where the hold slack through the cell allows it.
+#
+# An earlier form of this stage resized cells and added delay cells, which
+# needs routing again; its detailed route on the routed block diverged twice
+# (981,117 markers at 30% of the first pass, run 013).
 
 source [file dirname [info script]]/corners.tcl
 
@@ -11,6 +23,15 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set out $::env(BACKEND_DIR)
 set block [ord::get_db_block]
+
+# Setup slack that a cell must keep through it before it takes a slower
+# flavour and the hold slack before it takes a faster one, and the slack that
+# each endpoint is brought to
+set setup_guard 40
+set hold_target 2
+set hold_guard  15
+set setup_target 2
+set rounds      12
 
 # -----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -28,186 +49,225 @@ proc report_state {title} {
   report_worst_slack -min
   report_tns -max
   report_tns -min
-  report_check_types -max_slew -max_capacitance
 }
-report_state "func before repair"
+
+# Footprint and place of every cell, to show at the end that none changed
+proc footprints {} {
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    lappend entries [list [$inst getName] $footprint [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $entries]
+}
+set before [footprints]
+set masters_before [llength [$block getInsts]]
 
 # -----------------------------------------------------------------------------
-# Snapshot
+# Modes and flavours
 # -----------------------------------------------------------------------------
 
-# Each net's pins with their cells' masters and places. A net whose entry
-# differs after the repair, or that is new, loses its wires and is routed
-# again. Every other wire stays as it is.
-# A threshold swap keeps the cell's layout, so a cell counts by its width and
-# place and not by its master's name.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] \
-        $footprint [$inst getLocation] [$inst getOrient]]
+# Shift mode, with the func case analysis on the scan ports lifted, as the
+# hold repairs of the clock-tree and route stages have it
+proc set_mode {mode} {
+  if {$mode eq "func"} {
+    read_constraints $::env(FLOW_SDC)
+  } else {
+    read_constraints $::env(SHIFT_SDC)
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_in*]
+  }
+  set_propagated_clock [all_clocks]
+}
+
+proc flavour_cell {master order} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} { return "" }
+  if {![dict exists $order $flavour]} { return "" }
+  set name ${base}_ASAP7_75t_[dict get $order $flavour]
+  if {[llength [get_lib_cells -quiet */$name]] == 0} { return "" }
+  return $name
+}
+set slower {SL L L R}
+set faster {R L L SL}
+
+# For each endpoint below the target in the present mode, the output pins of
+# its data path from the endpoint back to the startpoint. The clock network
+# before the startpoint is left out: a clock buffer feeds other endpoints too.
+# The names are read out in full first, since a swap updates the timing, after
+# which the path objects of the search are no longer valid.
+proc candidates {delay target} {
+  set lists {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $target \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set data 0
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {$name eq $start} { set data 1 }
+      if {$data && [get_property $pin direction] eq "output"} {
+        lappend drivers $name
+      }
     }
-    dict set pins [$net getName] [lsort $entry]
+    lappend lists [lreverse $drivers]
+  }
+  return $lists
+}
+
+# The slack of each pin of the lists in the present mode, for the guard
+proc pin_slacks {lists property} {
+  set slacks {}
+  foreach drivers $lists {
+    foreach name $drivers {
+      if {[dict exists $slacks $name]} continue
+      set slack [get_property [get_pins $name] $property]
+      if {$slack eq ""} { set slack -1e9 }
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+# Swaps the first cell on each list, from the endpoint back, that has a
+# flavour in the given order and whose guard slack is at least the guard.
+# Cells in keep are passed over.
+proc swap_round {lists order guards guard tag {keep {}}} {
+  set swaps 0
+  set done {}
+  foreach drivers $lists {
+    foreach name $drivers {
+      set inst [get_cells -of_objects [get_pins $name]]
+      set inst_name [get_full_name $inst]
+      if {[dict exists $keep $inst_name]} continue
+      if {[dict exists $done $inst_name]} break
+      set master [get_property $inst ref_name]
+      set cell [flavour_cell $master $order]
+      if {$cell eq ""} continue
+      set slack $guard
+      foreach g $guards {
+        if {[dict get $g $name] < $slack} { set slack [dict get $g $name] }
+      }
+      if {$slack < $guard} continue
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      puts "$tag swap $inst_name $master -> $cell"
+      dict set done $inst_name 1
+      incr swaps
+      break
+    }
+  }
+  return $swaps
+}
+
+# -----------------------------------------------------------------------------
+# Slew by faster flavours, guarded by hold in both modes
+# -----------------------------------------------------------------------------
+
+# The pins over their slew limit, read from the timer's violator report. A
+# line of it that names a pin and does not parse stops the stage.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      utl::error FLW 65 "ECO: slew report line not understood: $line"
+    }
+    if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
   }
   return $pins
 }
 
-# The fill is taken out for the legalizer and put back in its old places,
-# since a decap set down elsewhere crosses the M1 of existing wires. Filling
-# all over again gave close to a million markers in the detailed route.
-set fill {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    lappend fill [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# Each pin over its limit names the driver of its net (or is one); the driver
+# takes a faster flavour, which sharpens its edge without moving it.
+proc slew_candidates {} {
+  set lists {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+    }
+    set driver_name [get_full_name $driver]
+    if {[lsearch -exact $lists [list $driver_name]] < 0} { lappend lists [list $driver_name] }
   }
+  return $lists
 }
-remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-  dict set masters [$inst getName] $footprint
-}
-set before [net_pins]
 
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-
-global_route -start_incremental
-
-# Nets of more than 64 pins are kept as they are. Rerouting one of them in
-# the ECO's detailed route gave close to a million markers at 42 GB.
-set large_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 64} {
-    lappend large_nets [get_nets [$net getName]]
+set slew_swapped {}
+set_mode func
+for {set round 0} {$round < 3} {incr round} {
+  set lists [slew_candidates]
+  puts "slew round $round: [llength $lists] drivers over their limit"
+  if {[llength $lists] == 0} break
+  set func_hold [pin_slacks $lists slack_min]
+  set_mode shift
+  set shift_hold [pin_slacks $lists slack_min]
+  set_mode func
+  set swaps [swap_round $lists $faster [list $func_hold $shift_hold] $hold_guard slew]
+  foreach drivers $lists {
+    dict set slew_swapped [get_full_name [get_cells -of_objects [get_pins [lindex $drivers 0]]]] 1
   }
+  puts "slew round $round: $swaps cells to a faster flavour"
+  if {$swaps == 0} break
 }
-set_dont_touch $large_nets
-utl::info FLW 61 "ECO: [llength $large_nets] nets of more than 64 pins kept"
-
-# Setup and electrical repair keep the delay cells out, as at global route.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set_dont_use $delay_cells
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-
-# Shift mode hold, with the func case analysis on the scan ports lifted
-read_constraints $::env(SHIFT_SDC)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_in*]
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-read_constraints $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_state "func after repair, before routing"
 
 # -----------------------------------------------------------------------------
-# Legalization of the new and resized cells
+# Setup by faster flavours, guarded by hold in both modes
 # -----------------------------------------------------------------------------
 
-# Every other cell is locked, so that the legalizer moves only what the
-# repair touched and the wires of the rest stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-  if {[dict exists $masters $name] && [dict get $masters $name] eq $footprint} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set_mode func
+report_state "func before threshold swaps for setup"
+for {set round 0} {$round < $rounds} {incr round} {
+  set lists [candidates max $setup_target]
+  if {[llength $lists] == 0} break
+  set func_hold [pin_slacks $lists slack_min]
+  set_mode shift
+  set shift_hold [pin_slacks $lists slack_min]
+  set_mode func
+  set swaps [swap_round $lists $faster [list $func_hold $shift_hold] $hold_guard setup]
+  puts "func setup round $round: [llength $lists] endpoints, $swaps cells to a faster flavour"
+  if {$swaps == 0} break
+}
+report_state "func after threshold swaps for setup"
+
+# -----------------------------------------------------------------------------
+# Hold by slower flavours, guarded by setup in func
+# -----------------------------------------------------------------------------
+
+foreach mode {func shift} {
+  set_mode $mode
+  report_state "$mode before threshold swaps for hold"
+  for {set round 0} {$round < $rounds} {incr round} {
+    set lists [candidates min $hold_target]
+    if {[llength $lists] == 0} break
+    set_mode func
+    set func_setup [pin_slacks $lists slack_max]
+    set swaps [swap_round $lists $slower [list $func_setup] $setup_guard hold $slew_swapped]
+    set_mode $mode
+    puts "$mode hold round $round: [llength $lists] endpoints, $swaps cells to a slower flavour"
+    if {$swaps == 0} break
   }
+  report_state "$mode after threshold swaps for hold"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+
+set_mode func
+report_state "func at the end"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
 
 # -----------------------------------------------------------------------------
-# Wires of the changed nets
+# Nothing moved or grew
 # -----------------------------------------------------------------------------
 
-set after [net_pins]
-set rerouted 0
-dict for {name entry} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+if {[footprints] ne $before || [llength [$block getInsts]] != $masters_before} {
+  utl::error FLW 63 "ECO: a cell was added, moved or resized; only threshold swaps keep the wires valid"
 }
-set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
-utl::info FLW 60 "ECO: $new_cells cells added, $rerouted nets to route again"
-
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
-
-# -----------------------------------------------------------------------------
-# Fill and detailed route
-# -----------------------------------------------------------------------------
-
-# Old fill stands where no new or moved cell now is. Where a new cell took
-# part of an old fill cell's place, the free sites left are closed with
-# single-site fillers of the same flavour, which have no M1 but the rails.
-set occupied {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
-}
-proc clashes {occupied y x0 x1} {
-  if {![dict exists $occupied $y]} { return 0 }
-  foreach span [dict get $occupied $y] {
-    if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} { return 1 }
-  }
-  return 0
-}
-set db [ord::get_db]
-set restored 0
-set closed 0
-set index 0
-foreach entry $fill {
-  lassign $entry master_name location orient
-  lassign $location x y
-  set master [$db findMaster $master_name]
-  set x1 [expr {$x + [$master getWidth]}]
-  if {![clashes $occupied $y $x $x1]} {
-    set inst [odb::dbInst_create $block $master eco_fill_$index]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr index
-    incr restored
-    continue
-  }
-  regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavour
-  set site [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
-  set step [$site getWidth]
-  for {set sx $x} {$sx + $step <= $x1} {incr sx $step} {
-    if {[clashes $occupied $y $sx [expr {$sx + $step}]]} continue
-    set inst [odb::dbInst_create $block $site eco_fill_$index]
-    $inst setOrient $orient
-    $inst setLocation $sx $y
-    $inst setPlacementStatus PLACED
-    dict lappend occupied $y [list $sx [expr {$sx + $step}]]
-    incr index
-    incr closed
-  }
-}
-utl::info FLW 62 "ECO: $restored of [llength $fill] fill cells restored, $closed single sites closed"
-global_connect
-check_placement -verbose
-
-detailed_route \
-  -output_drc $out/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+utl::info FLW 64 "ECO: every cell keeps its footprint and place, no routing needed"
 
 write_db $::env(ECO_DB)
