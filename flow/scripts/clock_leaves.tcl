@@ -6,7 +6,16 @@
 # wire with a slow edge, which the placement estimate understates. For each
 # net that drives register, macro or clock-gate clock pins, prints the
 # farthest such sink from the driver (Manhattan), widest first, and how many
-# nets have one beyond the given limit (um).
+# nets have one beyond the given limit (um). Distances are taken between pin
+# positions: a macro's origin lies up to 84 um from its clock pin.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 proc report_clock_leaves {count limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -15,14 +24,14 @@ proc report_clock_leaves {count limit} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
+    lassign [pin_xy $driver] dx dy
     set sinks 0
     set reach 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-      lassign [$inst getLocation] x y
+      lassign [pin_xy $iterm] x y
       set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
       incr sinks
     }
@@ -52,13 +61,13 @@ proc split_far_sinks {reach buffer_cell} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
+    lassign [pin_xy $driver] dx dy
     set far {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-      lassign [$inst getLocation] x y
+      lassign [pin_xy $iterm] x y
       if {abs($x - $dx) + abs($y - $dy) > $limit} {
         lappend far [list $iterm $x $y]
       }

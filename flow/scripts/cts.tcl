@@ -268,6 +268,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 source [file dirname [info script]]/hold_groups.tcl
 report_hold_groups "func, before hold repair" 10
 release_hold_sites cts
+# The placeholders leave the timer's parasitics behind them (EST-0104 once
+# the far-sink buffers changed), so they are estimated again.
+estimate_parasitics -placement
 source [file dirname [info script]]/hold_margins.tcl
 add_hold_margins $station_hold_extra
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
