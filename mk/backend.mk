@@ -68,7 +68,7 @@ $(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB
 	$(content_stamp)
 $(BACKEND_DIR)/route.stamp: $(ROUTE_SCRIPTS) $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
+$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
 	$(content_stamp)

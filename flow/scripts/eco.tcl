@@ -37,8 +37,11 @@ set rounds      12
 # Parasitics of the routed wires
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_eco_before.spef
+# Extracted in a session of its own (eco_extract.tcl), since extraction
+# reorders the wires of the database it runs on.
+set ::env(ECO_SPEF) $out/5_eco_before.spef
+exec openroad -exit -no_init -threads $::env(BACKEND_THREADS) \
+  [file dirname [info script]]/eco_extract.tcl >@ stdout 2>@ stderr
 read_spef -corner ss $out/5_eco_before.spef
 read_spef -corner ff $out/5_eco_before.spef
 file delete $out/5_eco_before.spef
