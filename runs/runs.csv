@@ -25,3 +25,7 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 013_eco_not_routed,e0bbf09,24,eco_repair,7.2,0,5.2,,,,
 013_port_columns_signoff,e0bbf09,24,signoff,-223.6,,-22.7,0,0,9487,66471
 014_hold_sites_far_sinks,e0bbf09,24,global_route,23.4,0,-6.1,0,,,
+015_hold_sites_signoff,e0bbf09,24,global_route,16.5,0,-3.0,0,,,
+015_hold_sites_signoff,e0bbf09,24,signoff,5.9,,-11.0,0,0,9885,50259
+015_hold_sites_signoff,e0bbf09,24,eco_signoff,5.9,,-1.8,0,41316,9885,50259
+016_clock_pins_trial,e0bbf09,24,global_route,-6.25,,0.7,0,,,
