@@ -13,7 +13,7 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 013 from its GDS, M3 to M7 only
+The picture shows the routed design of run 016 from its GDS, M3 to M7 only
 (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the replay-buffer wall of
 16 SRAMs along the south edge, where only M5 to M7 cross the macros, the pin
 channels between the facing pairs, and the logic band above, where M6 carries
@@ -25,39 +25,41 @@ east edge. The M5, M6 and M7 straps show as the regular grid. It is made by
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure. Figures come from run 013, the whole `signoff run` of RTL e0bbf09,
-built from a fresh clone on d07caf7 through detailed routing and finished on
-a9e5253 (`runs/013_port_columns_signoff.rst`), unless the row names another
-run.
+figure. Figures come from run 016, the whole `signoff run` of RTL e0bbf09,
+built by `make signoff` from a fresh clone of 2487b80 into an empty build
+folder in one pass, with the ECO stage of 35e77a5
+(`runs/016_clock_pins_signoff.rst`), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | 0 ps | -223.6 ps on 9 qm\_ input endpoints | run 013 |
-| Hold at FF, func and shift | 0 ps | -22.7 ps on 45 endpoints, input slots to header stage | run 013 |
-| Port-register skew | at most 62.5 ps | 49.7 ps at SS, 48.5 ps at FF | run 013 |
-| Clock slew at TT | 60 ps | 139.6 ps on 11 pins of the middle station's branch | run 013 |
-| Slew at SS | 320 ps | 28 pins over, worst 448 ps | run 013 |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.85%, VSS 2.95% | run 013 (macro power as specified, an estimate) |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass | run 013 |
-| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | run 013 |
-| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | run 013 |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | run 013 |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | run 013 |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 013 |
-| Size | about 50,000 cells | 53,367 cells at synthesis, NUM_QUEUES 24 | run 013 |
-| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 55.8% utilization after routing | run 013 |
-| SLVT share | at most 35% of cells | 7.2% on the final netlist | `make own-checks`, run 013 |
-| Own checks | every one passes | 8 of 8 (scan shift on both netlists, four-state reset, utilization at the floorplan and final, SLVT share, clock report, LEF abstract) | `make own-checks`, run 013 |
-| Power | (reported) | 162.3 mW on the workload run, 132 mW of it in the macros (an estimate) | run 013 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 013 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | run 013 |
+| Setup at SS, func and shift | 0 ps | +36.8 ps | run 016 |
+| Hold at FF, func and shift | 0 ps | +2.6 ps | run 016 |
+| Port-register skew | at most 62.5 ps | 28.4 ps at SS, 21.5 ps at FF | run 016 |
+| Clock slew at TT | 60 ps | 80.9 ps on 2 pins (u_meta_store.replay_bank_q[0], [2]) | run 016 |
+| Slew at SS | 320 ps | 1 pin over, 381.9 ps (place10504/A) | run 016 |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.89%, VSS 2.87% | run 016 (macro power as specified, an estimate) |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | run 016 |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | run 016 |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | run 016 |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | run 016 |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | run 016 |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 016 |
+| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | run 016 |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.0% utilization after routing | run 016 |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist | `make own-checks`, run 016 |
+| Own checks | every one passes | 8 of 8 (scan shift on both netlists, four-state reset, utilization at the floorplan and final, SLVT share, clock report, LEF abstract) | `make own-checks`, run 016 |
+| Power | (reported) | 162.2 mW on the workload run, 132.2 mW of it in the macros (an estimate) | run 016 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 016 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | run 016 |
 | Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
 
 ## Status
 
-The design is not signed off: the whole `signoff run` of run 013 ended
-SIGNOFF FAIL with 25 checks passing and three failing (slack, clocks,
-electrical). Each miss stands in `signoff/pending` with its figure and cause.
+The design is not signed off: the whole `signoff run` of run 016 ended
+SIGNOFF FAIL with 25 checks passing, two open (clocks, electrical) and slack
+failing only because its pending row covered nothing once setup and hold
+passed; that row is removed. The two misses left stand in `signoff/pending`
+with their figures and the attempts made on them.
 
 The RTL was frozen at 54197cc. The one change since, d8adf03 with its
 assertion in e0bbf09, answers a transfer taken in the fabric reset at once,
@@ -73,33 +75,35 @@ Closed:
   argument of R38 and the assertion ack_rises_under_request, not by a proof.
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
   180.09 um).
-- Port registers in columns beside their pins, port-register skew within
-  limit, static drop within 3% on both rails, gatesim on both netlists, DRC,
-  LVS, equivalence, crossings and the rest of the 25 passing checks (run 013).
+- Setup and hold in both modes at every corner, port-register skew, static
+  drop within 3% on both rails, gatesim on both netlists, DRC, LVS, routing,
+  equivalence, crossings and the rest of the 25 passing checks (run 016).
+- The ECO stage (`flow/scripts/eco.tcl`, on by default) mends slew, setup
+  and hold misses on the routed database by threshold swaps alone, so no
+  cell moves and no wire is routed again; run 016 took it from -2.28 to
+  +2.64 ps of hold in its own timing.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF,
   final netlist, SPEF at SS, TT and FF, SDC of func and shift) into
   `build/handoff`, built by `make signoff` after its run, and the own LEF
-  check (`scripts/lef_check`), which passes on run 013's abstract.
+  check (`scripts/lef_check`), which passes on run 016's abstract.
 - The own checks of `make own-checks`, each seen to fail on its bad input in
-  `tests/cases/`: all 8 pass on run 013.
+  `tests/cases/`: all 8 pass on run 016.
 
 Open:
-- Setup -223.6 ps on 9 qm\_ input paths and the 28 slew misses at SS: the
-  hold cells of those port paths were legalized far from the full input-slot
-  column. Next: free sites beside the column for them, or delay cells as the
-  port buffers.
-- Hold -22.7 ps at FF on 45 endpoints from the input slots to the header
-  stage, in func and shift.
-- Clock slew 139.6 ps at TT on 11 pins of the middle station's gated branch.
-- The ECO stage on the routed database (`make eco ECO=1`) repairs both timing
-  misses in its own timing, but its detailed route diverged in both attempts
-  (about 981,000 markers at 30% of its first pass, 42 GB). It is not part of
-  `make` until the cause is found.
+- Clock slew 80.9 ps at TT against 60 ps on 2 pins of the metadata store's
+  bank register (70.5 ps in run 015, 139.6 ps elsewhere in run 013).
+- Slew 381.9 ps at SS against 320 ps on one pin, place10504/A (6 pins in run
+  015, 28 in run 013).
+- The ECO stage's guard against moved or resized cells (FLW 63) and its
+  stop on an unreadable slew report (FLW 65) have not been seen to fail on a
+  bad input.
+- Run 016 ran the ECO stage of 35e77a5: the checkout was brought forward
+  from 2487b80 during detailed routing, and 35e77a5 changes only the ECO
+  stage, which no earlier stage reads.
+- The bus plan and the integration notes carry the figures of run 013; they
+  have not been brought to run 016.
 - The header, middle and east-end stations are left to the placer: with them
   in columns too, global route did not converge (run 012).
-- Run 013 ran `make signoff` in one pass up to detailed routing; the ECO
-  attempts brought the checkout forward, and finish to sign-off ran on
-  a9e5253, which changed no input of the earlier stages.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
   and counters that wrap at 2^32 (R19, not covered by a run), shift-mode
@@ -109,10 +113,32 @@ Open:
   simulated from random starts (Verilator seeds 2, 9 and 10); the netlists
   carry no assertions and gatesim passes.
 
+## Release 1.0
+
+Release 1.0 is the RTL of e0bbf09 with its testbench, the constraints of
+both modes, the flow from synthesis to GDS with its ECO stage, the sign-off
+configuration with the specification's limits, the own checks with their
+bad inputs, and the documents in `doc/`. The hand-off views are built by
+`make handoff` (or `make signoff`) from a clean checkout; none is committed.
+
+It rests on run 016 (`make signoff` in one pass from a fresh clone, see
+above): SIGNOFF FAIL, not signed off. `signoff run --release` was not run,
+since not every check passes. The release goes out from run 016's routed
+database with these misses:
+
+- clock slew at TT: 80.9 ps against 60 ps on 2 pins;
+- slew at SS: 381.9 ps against 320 ps on 1 pin.
+
+Known weaknesses that stay open, from the design review: no replay timer,
+a round-trip timestamp that wraps after 65,536 cycles and counters that wrap
+at 2^32 (R19), shift-mode clocks assumed in phase from one tester source
+(R30), and mutant 106 held equivalent by argument and assertion only (R38).
+The bus plan and the integration notes give the figures of run 013.
+
 ## Using the repository
 
 The project needs these tools on the machine: `signoff` (the project's
-sign-off command, version 1.6), OpenROAD with its OpenSTA, Yosys with
+sign-off command, version 1.6; only its SIGNOFF PASS signs the block off), OpenROAD with its OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module,
 rumur (Debian package) for the protocol models, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is created on first use.
