@@ -35,7 +35,9 @@ lines and 99.2% of branches, and the mutants check catches 30 of 30 and 19 of
 20. Layout, timing and netlist rows quote the run records as they stand, most
 of them the whole sign-off run of run 010, whose RTL 54197cc predates the
 bridge change of d8adf03. R37 and R38 quote run 013, the whole sign-off run of
-RTL e0bbf09, whose bench, coverage and mutants figures equal those above. The protocol models are those of the Picotee-ERS protocol models document, whose
+RTL e0bbf09, whose bench, coverage and mutants figures equal those above.
+R23, R30 and R31 quote run 016, the latest whole sign-off run of the same
+RTL; the other layout rows were not brought to it. The protocol models are those of the Picotee-ERS protocol models document, whose
 recorded runs are clean, and they were not run again for this table. A row
 marked open has no passing result yet.
 
@@ -257,8 +259,9 @@ The table lists every finding with its failing case in brief.
      - About 3,000 buffers are added to the size estimate and placed in the
        channels next to their macros (specification, section 6).
      - run 007: the clock tree took 7,632 hold buffers, far above the
-       estimate. Whole sign-off run of run 010: hold at FF -5.4 ps on 5
-       endpoints in func: open
+       estimate. Whole sign-off run of run 016: hold at FF +2.6 ps in func
+       and shift, after 6,279 delay cells at the clock tree and 283 at global
+       route, so the count stays far above the estimate: pass
    * - R24
      - An ack word can name a flit taken at the east port in the same or a
        neighbouring cycle, so the range test depends on the cycle in which S
@@ -325,8 +328,9 @@ The table lists every finding with its failing case in brief.
      - The integration notes require both clock pins to be driven in phase
        from one tester source in shift. A shift hold pass repairs the
        in-phase paths.
-     - whole sign-off run of run 010: hold in shift at FF -15.4 ps on 9
-       endpoints from scan_in (-36.4 ps in run 009): open
+     - whole sign-off run of run 016: hold in shift at FF +2.6 ps (-15.4 ps
+       in run 010, -36.4 ps in run 009). The in-phase assumption itself is
+       not covered by a run: pass for the repair, open for the assumption
    * - R31
      - The bump columns stand every 25 um with alternating nets, while the
        M9 mesh has a strap of each net every 21.6 um. The VDD bump column at
@@ -342,8 +346,9 @@ The table lists every finding with its failing case in brief.
      - floorplan check (bump sites, 28 checked, 0 off their straps on the
        new grid, 22 on the old one; bad input floorplan_bump_off_strap).
        Static IR drop fed at the bump sites: VDD 14.61% and VSS 8.42% in run
-       009, and VDD 4.41% and VSS 5.17% on the denser mesh in the whole
-       sign-off run of run 010, against 3%: open
+       009, VDD 4.41% and VSS 5.17% on the denser mesh in the whole
+       sign-off run of run 010, and VDD 1.89% and VSS 2.87% in the whole
+       sign-off run of run 016, against 3%: pass
    * - R32
      - A nack of N+100 with 120 entries held makes the release engine walk
        N to N+99 at two per cycle while the replay reads N+100 onward. If a
