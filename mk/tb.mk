@@ -1,11 +1,18 @@
 # -----------------------------------------------------------------------------
-# tb.mk  Testbench and mutants through signoff
+# tb.mk  Testbench, random starts and mutants
 # -----------------------------------------------------------------------------
 
 bench:
 	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff_bench
 
+# Every bench run again from random initial state, one build for all seeds
+BENCH_RANDOM_SEEDS ?= 2 9 10
+BENCH_RANDOM_DIR   ?= $(BUILD)/bench_random
+
+bench-random:
+	scripts/bench_random --work $(BENCH_RANDOM_DIR) --seeds "$(BENCH_RANDOM_SEEDS)" --jobs 4
+
 mutants:
 	signoff run signoff/ers_slice.toml -j 4 --only mutants --out $(BUILD)/signoff_mutants
 
-.PHONY: bench mutants
+.PHONY: bench bench-random mutants

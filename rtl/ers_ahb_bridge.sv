@@ -276,13 +276,25 @@ module ers_ahb_bridge (
   // The core takes the held copy up to three core cycles after the request
   // rises, so it must not change, not even in a fabric reset, until the
   // handshake is idle again.
+`ifndef SYNTHESIS
+  // Checked from the first fabric reset on, since random starts fire them
+  // earlier
+  logic fab_reset_seen = 1'b0;
+
+  always @(posedge fab_clk)
+    if (fab_rst)
+      fab_reset_seen <= 1'b1;
+
   hold_stable_unless_raised: assert property (
-    @(posedge fab_clk) !raise |=> $stable({hold_addr, hold_write, hold_size_ok, hold_wdata}));
+    @(posedge fab_clk) disable iff (!fab_reset_seen)
+    !raise |=> $stable({hold_addr, hold_write, hold_size_ok, hold_wdata}));
 
   // The core acknowledges only a request it has seen, so the synchronized
   // acknowledge never rises while the request is low. handshake_idle relies
   // on this when it leaves ack_sync to ack_copy.
   ack_rises_under_request: assert property (
-    @(posedge fab_clk) $rose(ack_sync) |-> req);
+    @(posedge fab_clk) disable iff (!fab_reset_seen)
+    $rose(ack_sync) |-> req);
+`endif
 
 endmodule

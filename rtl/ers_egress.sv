@@ -124,9 +124,19 @@ module ers_egress
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      skid_behind_output: assert (!(full_q && !out_valid_q));
-      merge_one_source: assert (!(replay_valid && new_valid));
-      new_flits_in_order: assert (!(arrive && !replay_valid && new_header[F_SEQ +: SEQ_BITS] != entered_q));
+`ifndef SYNTHESIS
+      // Checked from the first reset on, since random starts fire them earlier
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        skid_behind_output: assert (!(full_q && !out_valid_q));
+        merge_one_source: assert (!(replay_valid && new_valid));
+        new_flits_in_order: assert (!(arrive && !replay_valid && new_header[F_SEQ +: SEQ_BITS] != entered_q));
+      end
+`endif
     end
   end
 

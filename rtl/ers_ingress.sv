@@ -192,10 +192,20 @@ module ers_ingress
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      accept_into_free_slot: assert (!(accept && slot_valid_q[write_slot_q]));
-      ready_has_grant: assert (!ready_q || fifo_count_q > 6'(taken_q));
-      accept_has_grant: assert (!accept || fifo_count_q > 6'(taken_q));
-      fifo_within_credits: assert (fifo_count_q + 6'(grant_valid) <= 6'(CREDITS));
+`ifndef SYNTHESIS
+      // Checked from the first reset on, since random starts fire them earlier
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        accept_into_free_slot: assert (!(accept && slot_valid_q[write_slot_q]));
+        ready_has_grant: assert (!ready_q || fifo_count_q > 6'(taken_q));
+        accept_has_grant: assert (!accept || fifo_count_q > 6'(taken_q));
+        fifo_within_credits: assert (fifo_count_q + 6'(grant_valid) <= 6'(CREDITS));
+      end
+`endif
     end
   end
 

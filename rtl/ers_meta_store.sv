@@ -88,8 +88,18 @@ module ers_meta_store
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      replay_bank_exclusive: assert ((replay_hit & (release_hit[0] | release_hit[1])) == '0);
-      release_banks_distinct: assert ((release_hit[0] & release_hit[1]) == '0);
+`ifndef SYNTHESIS
+      // Checked from the first reset on, since random starts fire them earlier
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        replay_bank_exclusive: assert ((replay_hit & (release_hit[0] | release_hit[1])) == '0);
+        release_banks_distinct: assert ((release_hit[0] & release_hit[1]) == '0);
+      end
+`endif
     end
   end
 

@@ -174,10 +174,21 @@ module ers_pick
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      single_grant: assert ((grant & (grant - 1'b1)) == '0);
-      grant_has_entry_and_credit: assert (!grant_any || (free_q != '0 && credits_q != '0));
-      counts_within_limits: assert (free_q <= LIMIT_BITS'(ENTRIES) && credits_q <= 6'(CREDITS));
-      flags_match_counts: assert (free_ok_q == (free_q != '0) && credit_ok_q == (credits_q != '0));
+`ifndef SYNTHESIS
+      // The checks start only after rst has been seen high. From a random
+      // start, rst can read low for a few cycles before any reset has acted.
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        single_grant: assert ((grant & (grant - 1'b1)) == '0);
+        grant_has_entry_and_credit: assert (!grant_any || (free_q != '0 && credits_q != '0));
+        counts_within_limits: assert (free_q <= LIMIT_BITS'(ENTRIES) && credits_q <= 6'(CREDITS));
+        flags_match_counts: assert (free_ok_q == (free_q != '0) && credit_ok_q == (credits_q != '0));
+      end
+`endif
     end
   end
 

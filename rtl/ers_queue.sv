@@ -144,9 +144,19 @@ module ers_queue
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      grant_needs_request: assert (!grant || request);
-      release_within_in_flight: assert (inflight_q >= LIMIT_BITS'(release_q));
-      in_flight_within_entries: assert (inflight_q <= LIMIT_BITS'(ENTRIES));
+`ifndef SYNTHESIS
+      // Checked from the first reset on, since random starts fire them earlier
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        grant_needs_request: assert (!grant || request);
+        release_within_in_flight: assert (inflight_q >= LIMIT_BITS'(release_q));
+        in_flight_within_entries: assert (inflight_q <= LIMIT_BITS'(ENTRIES));
+      end
+`endif
     end
   end
 

@@ -146,9 +146,19 @@ module ers_release
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      first_metadata_matches: assert (!read_q[0] || meta_data[0][F_SEQ +: SEQ_BITS] == read_seq_q);
-      second_metadata_matches: assert (!read_q[1] || meta_data[1][F_SEQ +: SEQ_BITS] == read_seq_q + SEQ_BITS'(1));
-      release_within_buffer: assert ((acked - release_at_q) <= SEQ_BITS'(ENTRIES));
+`ifndef SYNTHESIS
+      // Checked from the first reset on, since random starts fire them earlier
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        first_metadata_matches: assert (!read_q[0] || meta_data[0][F_SEQ +: SEQ_BITS] == read_seq_q);
+        second_metadata_matches: assert (!read_q[1] || meta_data[1][F_SEQ +: SEQ_BITS] == read_seq_q + SEQ_BITS'(1));
+        release_within_buffer: assert ((acked - release_at_q) <= SEQ_BITS'(ENTRIES));
+      end
+`endif
     end
   end
 

@@ -178,9 +178,20 @@ module ers_replay
   // ---------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst) begin
-      replay_has_entries_left: assert (!replaying_q || pointer_q != last_q);
-      replay_holds_freeze: assert (!replaying_q || freeze_q);
-      reads_hold_freeze: assert (!(stage_valid_q != '0) || freeze_q);
+`ifndef SYNTHESIS
+      // The checks start only after rst has been seen high. From a random
+      // start, rst can read low for a few cycles before any reset has acted.
+      static logic reset_seen = 1'b0;
+
+      if ($past(rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        replay_has_entries_left: assert (!replaying_q || pointer_q != last_q);
+        replay_holds_freeze: assert (!replaying_q || freeze_q);
+        reads_hold_freeze: assert (!(stage_valid_q != '0) || freeze_q);
+      end
+`endif
     end
   end
 

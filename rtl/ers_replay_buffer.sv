@@ -123,7 +123,17 @@ module ers_replay_buffer
 
       always_ff @(posedge clk) begin
         if (!rst) begin
-          bank_read_or_write: assert (!(write_here && read_here));
+`ifndef SYNTHESIS
+          // Checked from the first reset on, since random starts fire them earlier
+          static logic reset_seen = 1'b0;
+
+          if ($past(rst))
+            reset_seen = 1'b1;
+
+          if (reset_seen) begin
+            bank_read_or_write: assert (!(write_here && read_here));
+          end
+`endif
         end
       end
     end

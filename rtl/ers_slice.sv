@@ -434,7 +434,17 @@ module ers_slice
   // that held it before.
   always_ff @(posedge core_clk) begin
     if (!core_rst) begin
-      entry_free_when_written: assert (!meta_write || (header_meta[F_SEQ +: SEQ_BITS] - release_at) < SEQ_BITS'(ENTRIES));
+`ifndef SYNTHESIS
+      // Checked from the first reset on, since random starts fire them earlier
+      static logic reset_seen = 1'b0;
+
+      if ($past(core_rst))
+        reset_seen = 1'b1;
+
+      if (reset_seen) begin
+        entry_free_when_written: assert (!meta_write || (header_meta[F_SEQ +: SEQ_BITS] - release_at) < SEQ_BITS'(ENTRIES));
+      end
+`endif
     end
   end
 
