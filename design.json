@@ -72,7 +72,7 @@
       "+test=full_rate",
       "+test=backpressure",
       "+test=oversubscribed",
-      "+test=one_queue",
+      "+test=one_queue+timestamp_wrap",
       "+test=registers",
       "+test=resets"
     ]

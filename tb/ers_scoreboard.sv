@@ -117,6 +117,8 @@ module ers_scoreboard #(
   logic [18:0] srtt_high;
   int unsigned release_busy;
   int unsigned release_early;
+  logic [15:0] sample_low;
+  logic [15:0] sample_high;
 
   initial begin
     trace = $test$plusargs("trace_link");
@@ -228,6 +230,9 @@ module ers_scoreboard #(
   // freed first, but the upper bound still waits for the whole release,
   // since release reads can stand behind replay reads on the banks. The
   // lower bound waits for the walk of earlier acks, at two entries a cycle.
+  // The timestamp has 16 bits, so both bounds are taken modulo 2^16, and a
+  // run must keep a long hold clear of the point where they would straddle
+  // a multiple of 65,536.
   function automatic void sample_srtt(logic [15:0] oldest, int unsigned sampled, int unsigned freed);
     int unsigned earliest;
     int unsigned start;
@@ -237,8 +242,10 @@ module ers_scoreboard #(
     release_busy  = start + (freed + 1) / 2;
     if (!track_srtt || sent_replayed[entry(oldest)])
       return;
-    srtt_low  = srtt_next(srtt_low, earliest - grant_cycle[entry(oldest)]);
-    srtt_high = srtt_next(srtt_high, release_busy - grant_cycle[entry(oldest)] + 2);
+    sample_low  = 16'(earliest - grant_cycle[entry(oldest)]);
+    sample_high = 16'(release_busy - grant_cycle[entry(oldest)] + 2);
+    srtt_low    = srtt_next(srtt_low, sample_low);
+    srtt_high   = srtt_next(srtt_high, sample_high);
   endfunction
 
   function automatic void take_word(word_t word);

@@ -373,6 +373,8 @@ module ers_slice_tb;
     forget_configuration();
     core_rst_n = 1'b0;
     fab_rst_n  = 1'b0;
+    for (int q = 0; q < MAX_QUEUES; q++)
+      set_backlog(q, 0);
     #(12 * period_ns + 0.3);
     core_rst_n = 1'b1;
     #(2.1);
@@ -1593,6 +1595,131 @@ module ers_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run timestamp_wrap: round trips across the 16-bit timestamp wrap
+  // ---------------------------------------------------------------------------
+
+  localparam int          WRAP        = 65_536;
+  localparam logic [16:0] WRAP_RATE   = 17'h0_0200;
+  localparam int          WRAP_WINDOW = 300;
+
+  // One flit on queue 0, returned once the east port has taken it
+  task automatic send_one(output logic [15:0] seq);
+    seq = u_sb.link.next_new;
+    add_backlog(0, 1);
+    `WAIT_UNTIL(u_sb.link.next_new == seq + 1, 200, "flit sent")
+  endtask
+
+  task automatic expect_srtt(input string what, output logic [31:0] srtt);
+    reg_read(REG_SRTT, srtt);
+    if (srtt + SRTT_ONE < u_sb.srtt_low || srtt > u_sb.srtt_high + SRTT_ONE)
+      fail($sformatf("SRTT reads 0x%05h %s, the model bounds it to 0x%05h..0x%05h after a sample of %0d..%0d cycles",
+                     srtt, what, u_sb.srtt_low, u_sb.srtt_high, u_sb.sample_low, u_sb.sample_high));
+  endtask
+
+  // With acks held, queue 1 takes exactly the window that the model gives
+  // for the SRTT read back
+  task automatic expect_window(input logic [31:0] srtt, output int unsigned window);
+    int unsigned earlier;
+    window  = window_limit(ENTRIES, 0, WRAP_RATE, 19'(srtt));
+    earlier = u_sb.grants[1];
+    u_far.hold         = 1;
+    u_sb.window_cap[1] = window;
+    set_backlog(1, ENDLESS);
+    set_enable(1, 1'b1);
+    wait_core(WRAP_WINDOW);
+    if (u_sb.grants[1] - earlier != window)
+      fail($sformatf("queue 1 at rate 0x%05h took %0d grants at SRTT 0x%05h, the model's window is %0d",
+                     WRAP_RATE, u_sb.grants[1] - earlier, srtt, window));
+    set_enable(1, 1'b0);
+    stop_traffic();
+    u_sb.window_cap[1] = 0;
+    u_far.hold         = 0;
+    `WAIT_UNTIL(link_idle(), 400, "window acknowledged")
+    wait_core(RELEASE_SETTLE);
+  endtask
+
+  task automatic run_timestamp_wrap();
+    logic [15:0] held;
+    logic [15:0] previous;
+    logic [31:0] srtt;
+    logic [31:0] srtt_before;
+    int unsigned first;
+    int unsigned samples;
+    int unsigned window_before;
+    int unsigned window_after;
+    localparam int CHAIN_HOLD = 2_600;
+    localparam int LONG_HOLD  = WRAP + 400;
+
+    step = "configure";
+    u_far.ack_delay = 16;
+    u_qm.answer_min = 1;
+    u_qm.answer_max = 4;
+    set_burst(1, 8'd255);
+    set_enable(0, 1'b1);
+    set_srtt(1000);
+    u_sb.track_srtt = 1;
+
+    // The bench cannot see where the design's timestamp wraps. Each flit is
+    // held until the next one has been granted, so the holds overlap and
+    // together span more than 65,536 cycles, and at least one of them is
+    // granted before the wrap and released after it.
+    step = "round trips across the timestamp wrap";
+    u_far.hold = 1;
+    first      = cycle;
+    samples    = 0;
+    send_one(held);
+    while (cycle - first < WRAP + CHAIN_HOLD) begin
+      int hold;
+      hold = CHAIN_HOLD + 97 * (samples % 7);
+      wait_core(hold / 2);
+      previous = held;
+      send_one(held);
+      wait_core(hold / 2);
+      u_far.send_ack(previous);
+      `WAIT_UNTIL(u_sb.link.oldest == held, 20, "ack judged")
+      wait_core(RELEASE_SETTLE);
+      samples++;
+      expect_srtt($sformatf("after round trip %0d", samples), srtt);
+    end
+    u_far.hold = 0;
+    `WAIT_UNTIL(link_idle(), 200, "last held flit acknowledged")
+    wait_core(RELEASE_SETTLE);
+    samples++;
+    expect_srtt("after the last round trip", srtt);
+    note($sformatf("%0d round trips of %0d to %0d cycles over %0d cycles, SRTT 0x%05h",
+                   samples, CHAIN_HOLD, CHAIN_HOLD + 97 * 6, cycle - first, srtt));
+
+    step = "window after the wrap";
+    set_rate(1, WRAP_RATE);
+    wait_core(WINDOW_SETTLE);
+    expect_window(srtt, window_before);
+
+    // The MAC may hold ready low for any time. A round trip of 65,536
+    // cycles or more is sampled modulo 2^16, far below its true length.
+    step = "flit held behind the MAC for over 65,536 cycles";
+    expect_srtt("before the long stall", srtt_before);
+    u_mac.pattern = READY_NEVER;
+    held = u_sb.link.next_grant;
+    add_backlog(0, 1);
+    `WAIT_UNTIL(u_sb.link.next_grant == held + 1, 100, "grant of the held flit")
+    wait_core(LONG_HOLD);
+    u_mac.pattern = READY_ALWAYS;
+    `WAIT_UNTIL(link_idle(), 200, "held flit acknowledged")
+    wait_core(RELEASE_SETTLE);
+    expect_srtt($sformatf("after a round trip of over %0d cycles", LONG_HOLD), srtt);
+    note($sformatf("SRTT 0x%05h before the long stall and 0x%05h after it, model sample %0d..%0d cycles",
+                   srtt_before, srtt, u_sb.sample_low, u_sb.sample_high));
+
+    step = "window after the long stall";
+    expect_window(srtt, window_after);
+    note($sformatf("queue 1 at rate 0x%05h: window %0d after the wrap, %0d after the long stall",
+                   WRAP_RATE, window_before, window_after));
+
+    drain(600);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run registers: map, access rules and counters
   // ---------------------------------------------------------------------------
 
@@ -2394,18 +2521,21 @@ module ers_slice_tb;
   // Test selection and verdict
   // ---------------------------------------------------------------------------
 
-  initial begin
-    case (test)
-      "full_rate":      watchdog = 150_000;
-      "gating":         watchdog = 40_000;
-      "oversubscribed": watchdog = 24_000;
-      "registers":      watchdog = 30_000;
-      "replay_overlap": watchdog = 40_000;
-      "resets":         watchdog = 150_000;
-      default:          watchdog = 20_000;
+  function automatic int run_cycles(string name);
+    case (name)
+      "full_rate":      return 150_000;
+      "gating":         return 40_000;
+      "oversubscribed": return 24_000;
+      "registers":      return 30_000;
+      "replay_overlap": return 40_000;
+      "resets":         return 150_000;
+      "timestamp_wrap": return 160_000;
+      default:          return 20_000;
     endcase
-    start();
-    case (test)
+  endfunction
+
+  task automatic run(string name);
+    case (name)
       "workload":       run_workload();
       "latency":        run_latency();
       "nack":           run_nack();
@@ -2418,8 +2548,55 @@ module ers_slice_tb;
       "one_queue":      run_one_queue();
       "registers":      run_registers();
       "resets":         run_resets();
-      default:          fail($sformatf("no run named '%s'", test));
+      "timestamp_wrap": run_timestamp_wrap();
+      default:          fail($sformatf("no run named '%s'", name));
     endcase
+  endtask
+
+  // Models back to their power-up settings between runs of one sequence
+  task automatic default_settings();
+    u_far.ack_delay   = 16;
+    u_far.ack_every   = 1;
+    u_far.flush_after = 8;
+    u_far.coalesce    = 0;
+    u_far.hold        = 0;
+    u_far.lose_every  = 0;
+    u_far.repeat_idle = 0;
+    u_far.drop_words  = 0;
+    u_far.drop_nack   = 0;
+    u_qm.answer_min   = 1;
+    u_qm.answer_max   = 1;
+    u_qm.packet_max   = 4;
+    u_qm.stale_offer  = 0;
+    u_mac.pattern     = READY_ALWAYS;
+    u_sb.measure      = 0;
+    u_sb.log_grants   = 0;
+    u_sb.track_srtt   = 0;
+    u_sb.shaper_check = 1;
+    for (int q = 0; q < MAX_QUEUES; q++)
+      u_sb.window_cap[q] = 0;
+  endtask
+
+  // +test=A+B runs A, then B after a reset of both domains, to stay within
+  // the twelve runs that sign-off allows
+  initial begin
+    string names [$];
+    int    from;
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == "+") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        default_settings();
+        @(negedge core_clk);
+      end
+      watchdog = cycle + run_cycles(names[i]);
+      start();
+      run(names[i]);
+    end
     note($sformatf("%0d cycles, %0d flits sent, %0d replayed, %0d ack words (%0d repeats), %0d AHB transfers, at most %0d wait states",
                    cycle, u_sb.link.flits_sent, u_sb.link.flits_replayed, u_far.words_sent,
                    u_far.repeats_sent, u_ahb.accesses, u_ahb.most_waits));
