@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 CI_LOG   := $(BUILD)/ci
-CI_STEPS := ci-function place flow-check-cases flow-early check-floorplan check-floorplan-cases
+CI_STEPS := ci-function bench-random prove-bridge place flow-check-cases flow-early check-floorplan check-floorplan-cases
 
 # Bench, coverage and mutants on the RTL, in one sign-off run of their own
 ci-function:
