@@ -109,16 +109,27 @@ check-floorplan-cases: $(PLACED_DB)
 	done; \
 	test $$failed -eq 0
 
-# Each flow check must stop the stage on its bad input with its own message
+# Each flow check must stop the stage on its bad input with its own message.
+# A case marked pass gives checks good input and must end without an error,
+# to show that they do not stop on everything.
 FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-0002 \
-             flow_floating_supply:FLW-0003 flow_illegal_macro:FLW-0006
+             flow_floating_supply:FLW-0003 flow_illegal_macro:FLW-0006 \
+             eco_resized_cell:FLW-0063 eco_slew_scene_column:FLW-0065 \
+             eco_guards_clean:pass
 
 flow-check-cases: $(PLACED_DB)
 	@failed=0; \
 	for entry in $(FLOW_CASES); do \
 	    case=$${entry%%:*}; code=$${entry#*:}; log=$(FLOW_DIR)/$$case.log; \
 	    DB=$(PLACED_DB) $(FLOW_ENV) openroad -no_init -exit tests/cases/$$case.tcl > $$log 2>&1; \
-	    if grep -q "ERROR $$code" $$log; then \
+	    status=$$?; \
+	    if [ $$code = pass ]; then \
+	        if [ $$status -eq 0 ] && ! grep -q "ERROR" $$log; then \
+	            echo "$$case: passed"; sed '1,/^Components/d' $$log; \
+	        else \
+	            echo "$$case: did not pass, see $$log"; failed=1; \
+	        fi; \
+	    elif grep -q "ERROR $$code" $$log; then \
 	        echo "$$case: stopped"; grep -m 1 "ERROR $$code" $$log; \
 	    else \
 	        echo "$$case: not stopped by $$code, see $$log"; failed=1; \

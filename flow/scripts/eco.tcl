@@ -15,6 +15,7 @@
 # (981,117 markers at 30% of the first pass, run 013).
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_guards.tcl
 
 read_db $::env(ROUTE_DB)
 stage_settings
@@ -55,16 +56,8 @@ proc report_state {title} {
 }
 
 # Footprint and place of every cell, to show at the end that none changed
-proc footprints {} {
-  set entries {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
-    lappend entries [list [$inst getName] $footprint [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $entries]
-}
 set before [footprints]
-set masters_before [llength [$block getInsts]]
+set cells_before [llength [$block getInsts]]
 
 # -----------------------------------------------------------------------------
 # Modes and flavours
@@ -166,21 +159,11 @@ proc swap_round {lists order guards guard tag {keep {}}} {
 # Slew by faster flavours, guarded by hold in both modes
 # -----------------------------------------------------------------------------
 
-# The pins over their slew limit, read from the timer's violator report. A
-# line of it that names a pin and does not parse stops the stage.
+# The pins over their slew limit, read from the timer's violator report
 proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
-  set text [utl::teeStringEnd]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {![string match "*VIOLATED*" $line]} continue
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      utl::error FLW 65 "ECO: slew report line not understood: $line"
-    }
-    if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
-  }
-  return $pins
+  return [slew_report_pins [utl::teeStringEnd]]
 }
 
 # Each pin over its limit names the driver of its net (or is one); the driver
@@ -268,9 +251,6 @@ report_checks -path_delay min -group_path_count 3 -format end
 # Nothing moved or grew
 # -----------------------------------------------------------------------------
 
-if {[footprints] ne $before || [llength [$block getInsts]] != $masters_before} {
-  utl::error FLW 63 "ECO: a cell was added, moved or resized; only threshold swaps keep the wires valid"
-}
-utl::info FLW 64 "ECO: every cell keeps its footprint and place, no routing needed"
+check_footprints $before $cells_before
 
 write_db $::env(ECO_DB)
