@@ -221,8 +221,13 @@ The table lists every finding with its failing case in brief.
      - No change. The effect is a smaller window for some round trips after
        such a stall, never a lost flit, and a wider timestamp does not fit the
        one spare metadata bit.
-     - not covered, because a 65,536-cycle stall exceeds the testbench's time
-       budget
+     - test=timestamp_wrap, run after test=one_queue in one bench run: 25
+       overlapping holds of 2,600 to 3,182 cycles over 70,592 cycles, so one
+       of them spans the wrap wherever it falls, then a MAC stall that holds
+       one flit for 65,936 cycles. SRTT is checked against the model after
+       every sample, and queue 1's window at rate 1/128 after each step.
+       SRTT falls from 0x06BD7 to 0x06005 on the sample of about 425 cycles,
+       and the window from 31 to 25 flits. The run takes 0.7 s: pass
    * - R20
      - A fabric reset in the middle of an AHB write left its outcome open, and
        a second access could start before the first had ended.
@@ -259,9 +264,15 @@ The table lists every finding with its failing case in brief.
      - About 3,000 buffers are added to the size estimate and placed in the
        channels next to their macros (specification, section 6).
      - run 007: the clock tree took 7,632 hold buffers, far above the
-       estimate. Whole sign-off run of run 016: hold at FF +2.6 ps in func
-       and shift, after 6,279 delay cells at the clock tree and 283 at global
-       route, so the count stays far above the estimate: pass
+       estimate. Counted in the databases (run 017's record), the clock tree
+       left 8,985 hold cells in run 015 and 6,279 in run 016, of which 3,793
+       and 1,019 feed macro inputs. The rest (scan, header, port) did not
+       move. Run 015's SRAM clocks were about 90 ps late at FF behind their
+       far-sink buffers, and the macros still late in run 016 were behind a
+       BUFx4f clock buffer, which is now the tree's BUFx12 (1,061 macro
+       inputs below 10 ps before repair and 6,222 hold cells in run 017's
+       trial B). Hold is met at sign-off in run 016 (+2.6 ps at FF), and the
+       count stays far above the estimate: pass
    * - R24
      - An ack word can name a flit taken at the east port in the same or a
        neighbouring cycle, so the range test depends on the cycle in which S
@@ -468,7 +479,8 @@ The table lists every finding with its failing case in brief.
        bridge's handshake_idle term, survives every run, so no run shows
        whether the term is needed.
      - minor
-     - No change, because the mutant is equivalent. ack_copy is ack_sync one
+     - No change, because the mutant is equivalent while every synchronizer
+       takes a new input at its first edge. ack_copy is ack_sync one
        fab edge late and is set in a fabric reset, so the mutant differs
        only in the first cycle of a rise of ack_sync, and req is still high
        in that cycle. req falls only at an edge that sees ack_sync high or
@@ -486,7 +498,35 @@ The table lists every finding with its failing case in brief.
        a fabric reset -7.50 ns after a core reset, next write 1 edges after
        it, core period 1.25 ns". The assertion stands in the bridge RTL as
        ack_rises_under_request since e0bbf09, and the bench of run 013 passes
-       with it. Equivalent by argument and assertion, not proved: pass
+       with it. make prove-bridge, a CI step, proves the mutant equivalent
+       in 29 to 39 s. It joins the bridge and its mutant copy in a miter with the
+       synchronizers in, as two flops each, and abc pdr proves that every
+       output agrees in every cycle. The proof starts with every flop at
+       zero and both resets high. It assumes that each reset changes only at
+       an edge of its own clock and is seen by at least four of those edges,
+       and that every fab_clk period holds exactly two core_clk edges. Plain
+       k-induction does not close, because steps without a clock edge
+       repeat any state. With resets shorter than four edges, or with the
+       clock ratio left free, the tool finds a difference. The same term
+       stuck at 0 must fail, and it fails with a counterexample. A
+       synchronizer that takes an input one edge late is not covered: pass
+   * - R39
+     - A synchronizer may take a changed input one edge late when the source
+       edge falls just before the sampling edge. With ers_sync replaced by a
+       model that may do so, the same choice in both copies, the equivalence
+       of R38 fails at step 49. The request rises just before a core edge and
+       is seen one edge late, the core arms after its reset and performs an
+       access whose request the fabric side had already dropped in a fabric
+       reset, and its acknowledge reaches the fabric with req low. The
+       '!ack_sync' term then blocks that stale acknowledge, which mutant 106
+       would answer on the next transfer. The unmutated bridge still performs
+       the dropped access on the core side.
+     - minor
+     - Open. No change has been made. The bench has no way to make a
+       synchronizer resolve late, and the model of the proof is kept outside
+       the repository, so no run in the project shows the case.
+     - The formal model with a late synchronizer, run once outside make:
+       open
 
 3 Reviewed and consistent
 =========================

@@ -144,6 +144,13 @@ set hold_site_cell     DECAPx4_ASAP7_75t_L
 # its own, shared with the other far sinks of that leaf (um, Manhattan)
 set cts_leaf_reach       40
 
+# Clock-pin slew that the clock-tree and global-route stages report against,
+# at SS: 5 ps below the 60 ps limit at TT, which is never slower than SS
+set clock_pin_slew_bound 55
+
+# Longest signal wire that the repair at global route leaves unbuffered (um)
+set max_signal_wire      120
+
 # Extra hold margin on the header and middle stations for the repairs at the
 # clock tree and global route, for the clock wires that routing adds
 # (hold_margins.tcl)

@@ -60,7 +60,8 @@ $(BACKEND_DIR)/scan.stamp: flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(PLACED
 	$(content_stamp)
 CTS_SCRIPTS     := flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_margins.tcl \
                    flow/scripts/hold_groups.tcl flow/scripts/port_registers.tcl
-ROUTE_SCRIPTS   := flow/scripts/route.tcl flow/scripts/hold_margins.tcl flow/scripts/hold_groups.tcl
+ROUTE_SCRIPTS   := flow/scripts/route.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_margins.tcl \
+                   flow/scripts/hold_groups.tcl
 
 $(BACKEND_DIR)/cts.stamp: $(CTS_SCRIPTS) $(STAGE_COMMON) $(SCAN_DB) FORCE
 	$(content_stamp)
@@ -68,7 +69,7 @@ $(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB
 	$(content_stamp)
 $(BACKEND_DIR)/route.stamp: $(ROUTE_SCRIPTS) $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
+$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_guards.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
 	$(content_stamp)

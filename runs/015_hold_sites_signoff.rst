@@ -21,7 +21,9 @@ Stage                                  Figure
 =====================================  ==================================
 synthesis, floorplan, grid, placement  75 s, 7 s, 82 s, 238 s
 clock tree                             42 far sinks on 36 buffers;
-                                       2,206 delay cells, 437 resized
+                                       8,985 hold cells (the repair's line
+                                       reads 2,206 buffers and 437 resized,
+                                       see run 017)
 global route                           no overflow; after repair setup
                                        +16.5 ps at SS, hold -2.97 ps at FF
                                        (333 + 4 delay cells)

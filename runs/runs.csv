@@ -30,3 +30,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 015_hold_sites_signoff,e0bbf09,24,eco_signoff,5.9,,-1.8,0,41316,9885,50259
 016_clock_pins_trial,e0bbf09,24,global_route,-6.25,,0.7,0,,,
 016_clock_pins_signoff,e0bbf09,24,signoff,36.8,,2.6,0,0,9604,50259
+017_clock_leaves_trial_a,e0bbf09,24,global_route,20.3,,-13.2,0,,,
+017_clock_leaves_trial_b,e0bbf09,24,global_route,27.6,,-4.7,0,,,
+017_clock_leaves_trial_c,e0bbf09,24,global_route,10.9,,-3.8,0,,,

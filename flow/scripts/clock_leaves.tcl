@@ -121,3 +121,169 @@ proc split_far_sinks {reach buffer_cell} {
   }
   utl::info FLW 73 "far clock sinks: $moved sinks moved onto $index buffers of their own"
 }
+
+# -----------------------------------------------------------------------------
+# Sinks behind a macro
+# -----------------------------------------------------------------------------
+
+# Leaf nets route on the signal layers, and the SRAMs and register files
+# block M1 to M4. A sink that a macro separates from its leaf's driver is
+# reached around the macro on M2 and M3: in run 016 a leaf at x 118 um drove
+# two flops at x 144 um over the top of two register files, 107 um of wire
+# for 29 um of distance, and their clock slew was 80.9 ps at TT against 60.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Whether a horizontal or vertical segment runs through a box's inside
+proc segment_hits {x1 y1 x2 y2 box} {
+  lassign $box left bottom right top
+  set low_x [expr {min($x1, $x2)}]
+  set high_x [expr {max($x1, $x2)}]
+  set low_y [expr {min($y1, $y2)}]
+  set high_y [expr {max($y1, $y2)}]
+  expr {$high_x > $left && $low_x < $right && $high_y > $bottom && $low_y < $top}
+}
+
+# Blocked when both L-shaped paths between the two points cross a macro
+proc path_blocked {x1 y1 x2 y2 boxes} {
+  set blocked 0
+  foreach box $boxes {
+    if {[segment_hits $x1 $y1 $x2 $y1 $box] || [segment_hits $x2 $y1 $x2 $y2 $box]} {
+      incr blocked
+      break
+    }
+  }
+  foreach box $boxes {
+    if {[segment_hits $x1 $y1 $x1 $y2 $box] || [segment_hits $x1 $y2 $x2 $y2 $box]} {
+      incr blocked
+      break
+    }
+  }
+  expr {$blocked == 2}
+}
+
+# Leaf nets of the tree builder, each with its register clock pins, its
+# driver's place and the net that feeds its buffer. Clock gates and macros
+# stay where they are, and the buffers added later (macro, far-sink and port
+# clock buffers) are no leaves of the tree's.
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+    set parent NULL
+    foreach input [$buffer getITerms] {
+      if {[$input isInputSignal]} { set parent [$input getNet] }
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] == 0 || $parent eq "NULL"} continue
+    lappend leaves [list $net $parent [pin_xy $driver] $sinks]
+  }
+  return $leaves
+}
+
+# Each register behind a macro moves to the nearest sibling leaf (same parent
+# net, so the same depth and clock gate) whose driver it can reach without a
+# macro between and within reach (um). The move goes through the timer's
+# connect_pin, since an odb edit leaves the parasitics estimate inconsistent.
+# Registers without such a sibling stay, and are listed: most of them are a
+# few microns from their driver.
+proc move_blocked_sinks {reach} {
+  set block [ord::get_db_block]
+  set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+  set boxes [macro_boxes]
+  set leaves [clock_leaf_nets]
+  set children [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net parent place
+    dict lappend children [$parent getName] [list $net $place]
+  }
+  set moved 0
+  set left 0
+  foreach leaf $leaves {
+    lassign $leaf net parent place sinks
+    lassign $place dx dy
+    foreach iterm $sinks {
+      lassign [pin_xy $iterm] x y
+      if {![path_blocked $dx $dy $x $y $boxes]} continue
+      set best ""
+      set best_distance inf
+      foreach sibling [dict get $children [$parent getName]] {
+        lassign $sibling other other_place
+        if {$other eq $net} continue
+        lassign $other_place ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance > $limit || $distance >= $best_distance} continue
+        if {[path_blocked $ox $oy $x $y $boxes]} continue
+        set best $other
+        set best_distance $distance
+      }
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      if {$best eq ""} {
+        puts [format "  behind a macro, no sibling leaf: %-56s on %s, %.1f um" $name [$net getName] \
+          [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]]
+        incr left
+        continue
+      }
+      set pin [get_pins $name]
+      disconnect_pin [$net getName] $pin
+      connect_pin [$best getName] $pin
+      puts [format "  behind a macro: %-56s %s -> %s (%.1f um)" $name [$net getName] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      incr moved
+    }
+  }
+  utl::info FLW 76 "clock sinks behind a macro: $moved moved to a sibling leaf, $left left"
+}
+
+# -----------------------------------------------------------------------------
+# Clock-pin slew
+# -----------------------------------------------------------------------------
+
+# Worst slew over the register and clock-gate clock pins, where the clock
+# slew limit applies, and how many stand over the bound (ps), then the same
+# for the macros' clock pins. The bound is taken at SS, whose slew is never
+# below TT's.
+proc report_clock_pin_slew {title bound} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+      set kind [expr {[$master isBlock] ? "macro" : "register"}]
+      set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      dict lappend found $kind [list $name [get_property [get_pins $name] slew_max]]
+    }
+  }
+  foreach kind {register macro} {
+    set pins [lsort -real -decreasing -index 1 [dict get $found $kind]]
+    set over 0
+    foreach entry $pins {
+      if {[lindex $entry 1] > $bound} { incr over }
+    }
+    puts [format "clock-pin slew, %s, %s pins: worst %.1f ps at %s; %d of %d over %g ps" \
+      $title $kind [lindex $pins 0 1] [lindex $pins 0 0] $over [llength $pins] $bound]
+    foreach entry [lrange $pins 0 [expr {min($over, 5) - 1}]] {
+      puts [format "  %-64s %6.1f ps" {*}$entry]
+    }
+  }
+}

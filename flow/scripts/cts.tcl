@@ -86,7 +86,10 @@ proc register_nets {root} {
 
 # Each macro takes a buffer of its own at its clock pin, fed from above the
 # leaf whose registers or clock gates lie nearest. The buffer keeps the extra
-# load off the leaf and matches the leaf buffer's delay.
+# load off the leaf and is the leaf's own cell, so that it matches the leaf's
+# delay. A BUFx4f there (run 016) took 85 ps at SS into a register file's two
+# clock pins, against 27 to 36 ps for the leaves beside it, and the late
+# macros needed 1,019 hold cells on their inputs.
 set nets_of [dict create]
 set pins_of [dict create]
 foreach {iterm root} $macro_clocks {
@@ -125,7 +128,7 @@ dict for {macro iterms} $pins_of {
     $iterm connect $best_net
     lappend load_pins [get_pins $macro/[[$iterm getMTerm] getName]]
   }
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_[lindex $vt_flavours 0] \
+  insert_buffer -buffer_cell $clock_buffer \
     -net [get_nets [$best_net getName]] -load_pins $load_pins \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
@@ -145,9 +148,11 @@ detailed_placement
 # bound) shortened them but unbalanced the tree: hold before repair fell
 # from -107.8 to -209.5 ps. So only the sinks
 # that stand far from their leaf's driver get a buffer of their own at
-# their centre.
+# their centre. Registers behind a macro from their leaf's driver first move
+# to a sibling leaf on their own side.
 source [file dirname [info script]]/clock_leaves.tcl
 report_clock_leaves 10 $cts_leaf_reach
+move_blocked_sinks $cts_leaf_reach
 split_far_sinks $cts_leaf_reach $clock_buffer
 detailed_placement
 report_clock_leaves 10 $cts_leaf_reach
@@ -293,5 +298,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
 report_clock_leaves 10 $cts_leaf_reach
+report_clock_pin_slew "clock tree, placement estimate" $clock_pin_slew_bound
 
 write_db $::env(CTS_DB)

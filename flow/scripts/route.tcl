@@ -67,6 +67,8 @@ puts [format "M6 over the wall (y %.1f to %.1f um): peak demand %d of %d tracks"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+source [file dirname [info script]]/clock_leaves.tcl
+report_clock_pin_slew "global route" $clock_pin_slew_bound
 
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -84,7 +86,13 @@ set_max_fanout 24 [current_design]
 # 412 ps of slew on 1,574 pins of run 010.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_dont_use $delay_cells
-repair_design -slew_margin 20
+
+# Long flit-path wires climb out of the wall channels and detour above the
+# wall on M2 to M4. In run 016 a BUFx3 drove 141 um of distance over 212 um
+# of wire, 35 fF, and its load saw 381.9 ps of slew at SS against 320, where
+# global route had estimated it under the repair's target. A length bound
+# buffers such wires whatever the estimate reads.
+repair_design -slew_margin 20 -max_wire_length $max_signal_wire
 repair_timing -setup -setup_margin 25 -repair_tns 100
 unset_dont_use $delay_cells
 source [file dirname [info script]]/hold_groups.tcl
@@ -126,6 +134,8 @@ report_tns -max
 report_tns -min
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew
+report_clock_pin_slew "global route, after repair" $clock_pin_slew_bound
 
 # A trial ends here with GR_ONLY=1, so that an idea is judged at global
 # route before a detailed route is spent on it.
