@@ -23,7 +23,8 @@ The outline is a rectangle with its long axis east-west. The core was derived
 in the Picotee-ERS specification, section 9.1, from the synthesized cell area
 of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
 outline is frozen at the values in the table, which the floorplan now takes as
-fixed numbers (64,175 um2 of die).
+fixed numbers. The placement check of run 016 measured the same box (64,174
+um2 of die).
 
 ==========  ==================  =========
 Box         Size (um)           Aspect
@@ -46,7 +47,7 @@ the block.
 ---------
 
 Every interface sits on one edge. The table gives the edges, spans and layers
-of the pins as placed by the floorplan of run 013, in die coordinates of the
+of the pins as placed by the floorplan of run 016, in die coordinates of the
 pin centres.
 
 ===============================================  ============================  ========
@@ -173,7 +174,7 @@ that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 The bumps land on the block's M8 and M9 mesh, which carries no signal. Each
 net has an M9 strap under every bump column of its own and an M8 strap under
 every bump row of its own, so every bump lands on a crossing of its net. The
-table gives the mesh of run 013, measured on its power-grid database.
+table gives the mesh of run 016, measured on its power-grid database.
 
 =====  ==========  ==================  ==================  ====================  ==========
 Layer  Width (um)  Nets alternate      Pitch of one net    First VDD strap       VDD, VSS
@@ -193,24 +194,24 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 013 at TT
+fab_clk at 2.5 ns. The table gives the power of run 016 at TT
 as the power check of its whole sign-off run reads it, with the activity of
-that run annotated on every pin.
+that run annotated on every pin (100% of 231,448 pins).
 
 ==================================  ========
 Part                                mW
 ==================================  ========
-SRAM and register-file macros       132.2
-clock network                       8.2
-sequential cells                    10.7
-combinational cells                 11.1
-total                               162.3
+SRAM and register-file macros       132.2 (estimate)
+clock network                       8.1
+sequential cells                    10.6
+combinational cells                 11.2
+total                               162.2 (estimate)
 ==================================  ========
 
-The macro figure is what the kit's typical-only macro views give, so it is an
-estimate. The static IR analysis (section 4.5) uses the 60 mW of macro power
-that the specification states instead. The activity comes from a run without cell delays, so glitch power
-is left out.
+The macro figure is what the kit's typical-only macro views give, so it and
+the total are estimates. The static IR analysis (section 4.5) uses the 60 mW
+of macro power that the specification states instead. The activity comes from
+a run without cell delays, so glitch power is left out.
 
 4.5 Static IR drop
 ------------------
@@ -220,7 +221,7 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 013 from the IR check of its whole sign-off run, which feeds each rail
+of run 016 from the IR check of its whole sign-off run, which feeds each rail
 at its 14 bump sites and uses the macro power of the specification (3 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
 estimates.
@@ -228,13 +229,13 @@ estimates.
 ======  ========  ========  ==========================================================
 Rail    Drop      Voltage   Worst point
 ======  ========  ========  ==========================================================
-VDD     1.85%     12.9 mV   macro_clock_buffer_015311 at (43.6, 118.5)
-VSS     2.95%     20.7 mV   clkbuf_leaf_0_core_clk at (33.3, 106.4)
+VDD     1.89%     13.2 mV   macro_clock_buffer_015714 at (43.6, 118.5)
+VSS     2.87%     20.1 mV   clkbuf_leaf_0_core_clk at (33.3, 94.0)
 ======  ========  ========  ==========================================================
 
-Both worst points lie at metadata register files 0 and 1 on top of the wall.
-The VSS drop leaves 0.3 mV of the block's share, so the chip must not count
-on any margin there.
+Both worst points lie within about 1 um of the westmost metadata register
+file on top of the wall. The VSS drop leaves 0.9 mV of the block's share, so
+the chip must not count on any margin there.
 
 5 Clocks and port timing
 ========================
@@ -251,7 +252,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 013,
+The table gives the arrival at the 1,727 core_clk port registers of run 016,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -260,19 +261,19 @@ arrival, as the sign-off takes it, and is counted from the core_clk pin.
 Corner  Mean of all     Port min      Port max      Port mean     Farthest
         registers (ps)  (ps)          (ps)          (ps)          from mean
 ======  ==============  ============  ============  ============  ============
-SS      448.3           425.0         498.0         471.8         49.7 ps
-FF      271.4           246.8         319.9         294.0         48.5 ps
+SS      415.6           389.0         444.0         413.3         28.4 ps
+FF      250.2           231.8         271.7         249.7         21.5 ps
 ======  ==============  ============  ============  ============  ============
 
-The port registers stand late of the mean rather than around it, up to
-49.7 ps at SS. The clocks check of run 013's whole sign-off run reads the same
-spread, 49.7 ps at SS, 48.3 ps at TT and 48.5 ps at FF, farthest at
-u_ingress.g_slot[0].u_slot.q[276], with none of the 1,727 port registers over
-the limit. Its clock slew check fails at TT on 11 clock pins inside the block
-(139.6 ps at middle_q[556] against 60 ps). The arrivals above already
-include it. Over every sink of the tree, macros and clock gates included,
-the Liberty views give an insertion delay of 149.3 to 584.3 ps at SS and 93.0
-to 428.4 ps at FF.
+The port registers stand around the mean, up to 28.4 ps from it at SS. The
+clocks check of run 016's whole sign-off run reads the same spread, 28.4 ps
+at SS, 24.0 ps at TT and 21.5 ps at FF, farthest at
+u_ingress.g_slot[1].u_slot.q[266], with none of the 1,727 port registers over
+the limit. Its clock slew check fails at TT on 2 clock pins inside the block
+(80.9 ps at u_meta_store.replay_bank_q[0] against 60 ps). The arrivals above
+already include it. Over every sink of the tree, macros and clock gates
+included, the Liberty views give an insertion delay of 229.4 to 548.1 ps at SS
+and 154.5 to 387.7 ps at FF.
 
 5.2 fab_clk
 -----------
@@ -281,9 +282,9 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 013 the 88 fab_clk port
-registers arrive between 80.8 and 87.0 ps at SS (mean of all 116 registers
-84.6 ps) and between 46.6 and 52.4 ps at FF (mean 50.0 ps), at most 3.8 ps
+in the same way, with a limit of 125 ps. In run 016 the 88 fab_clk port
+registers arrive between 81.4 and 87.4 ps at SS (mean of all 116 registers
+85.0 ps) and between 47.0 and 52.5 ps at FF (mean 50.0 ps), at most 3.6 ps
 from the mean.
 
 In scan shift both clock pins carry the tester's 10 ns clock in phase from one
@@ -295,34 +296,33 @@ source (section 7). The block has no clock outputs and no generated clocks.
 The Liberty views (section 8) model the block as one cell, with the setup and
 hold of each input and the delay of each output counted from the edge at the
 block's clock pin. A negative setup means that the data may arrive after that
-edge, because the port registers see the clock some 470 ps (SS) or 290 ps
+edge, because the port registers see the clock some 415 ps (SS) or 250 ps
 (FF) later. For the same reason the hold figures are large, and the data must
 stay stable that long after the edge at the pin. A neighbour whose registers
 are clocked at the block's mean arrival launches later than that. The table
 gives the largest setup and hold over the bits of each input from
-ers_slice_ss.lib and ers_slice_ff.lib of run 013, in ps, the larger of rise
+ers_slice_ss.lib and ers_slice_ff.lib of run 016, in ps, the larger of rise
 and fall.
 
 =================  ========  ========  ========  ========  ========
 Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
 =================  ========  ========  ========  ========  ========
-qm_flit_data       core_clk  410.8     293.0     123.6     218.0
-qm_flit_desc       core_clk  88.2      246.4     -49.2     190.3
-qm_hoq_count       core_clk  -116.9    326.5     -92.6     206.9
-qm_flit_valid      core_clk  1.8       286.6     -30.0     173.4
-mac_flit_ready     core_clk  -35.5     286.9     -45.1     169.1
-ack_word           core_clk  -114.6    279.3     -110.0    183.0
-ack_valid          core_clk  -176.8    226.2     -131.3    153.7
-ahb_hsel           fab_clk   310.8     -40.3     137.5     -10.5
-ahb_hwdata         fab_clk   82.0      5.3       33.2      14.6
+qm_flit_data       core_clk  204.7     262.3     38.3      174.2
+qm_flit_desc       core_clk  35.3      202.4     -53.4     152.3
+qm_hoq_count       core_clk  -118.6    297.0     -96.0     183.3
+qm_flit_valid      core_clk  44.7      261.2     -3.4      158.6
+mac_flit_ready     core_clk  -9.6      280.5     -7.4      162.0
+ack_word           core_clk  -89.1     239.5     -95.1     160.6
+ack_valid          core_clk  -153.1    203.8     -119.3    142.0
+ahb_hsel           fab_clk   298.6     -35.0     133.0     -7.1
+ahb_hwdata         fab_clk   85.8      3.7       34.8      12.7
 =================  ========  ========  ========  ========  ========
 
-qm_flit_data needs its 410.8 ps of setup at SS on bit 182, behind the delay
-cells that the hold repair put on the qm\_ inputs, which make the qm\_ port
-stage miss setup at SS (Picotee-ERS bus plan, section 4). At SS 242 of the
-512 bits need a positive setup, with a median of -5.1 ps. The reset pins
-have setup arcs only (core_rst_n -353.3 ps at SS), since they are
-asynchronous.
+qm_flit_data needs its 204.7 ps of setup at SS on bit 149, behind the delay
+cells that the hold repair put on the qm\_ inputs (Picotee-ERS bus plan,
+section 4). At SS 404 of the 512 bits need a positive setup, with a median of
+28.5 ps. The reset pins have setup arcs only (core_rst_n -327.4 ps at SS),
+since they are asynchronous.
 
 The next table gives the clock-to-output delay of the outputs at the 4 fF load
 of the specification's port budgets, the larger of rise and fall, over the
@@ -331,15 +331,15 @@ bits of each output.
 =================  ========  ==================  ==================
 Output             Clock     SS (ps)             FF (ps)
 =================  ========  ==================  ==================
-mac_flit_data      core_clk  554.5 to 615.3      336.7 to 365.0
-mac_flit_hdr       core_clk  561.0 to 654.7      340.5 to 391.2
-mac_flit_valid     core_clk  673.2               394.8
-qm_flit_ready      core_clk  650.0               381.7
-qm_deq_valid       core_clk  677.8               393.5
-qm_deq_queue       core_clk  642.2 to 699.7      386.9 to 406.7
-ahb_hrdata         fab_clk   221.5 to 267.0      119.2 to 143.1
-ahb_hreadyout      fab_clk   238.6               125.2
-ahb_hresp          fab_clk   248.7               130.1
+mac_flit_data      core_clk  486.4 to 546.8      287.7 to 316.5
+mac_flit_hdr       core_clk  490.4 to 706.1      290.4 to 405.8
+mac_flit_valid     core_clk  632.3               366.8
+qm_flit_ready      core_clk  628.2               368.0
+qm_deq_valid       core_clk  758.6               435.8
+qm_deq_queue       core_clk  597.4 to 675.0      355.2 to 398.7
+ahb_hrdata         fab_clk   215.6 to 288.9      115.7 to 151.2
+ahb_hreadyout      fab_clk   269.7               139.3
+ahb_hresp          fab_clk   241.1               127.8
 =================  ========  ==================  ==================
 
 6 Resets
@@ -385,7 +385,7 @@ resets through its data input.
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i], which the
 scan stage stitched by placement and balanced in length. The table gives the
-chains of run 013, as listed in build/backend/scan_chains.txt, where each
+chains of run 016, as listed in build/backend/scan_chains.txt, where each
 chain's registers stand in shift order from scan_in to scan_out with the clock
 of each.
 
@@ -420,22 +420,24 @@ waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
 capture is timed on every SE pin and clock gate. The scan shift simulation of
-run 013 flushed all 16 chains on both the scan-inserted and the final
-netlist. In the sign-off of run 013 shift mode meets setup everywhere, and
-at FF it misses hold on 45 endpoints, 5 of them on the chains (worst
--8.7 ps at the SI pin of middle_q[309]) and the rest the functional misses
-from the input slots to the header stage and into the output stage (worst
--22.7 ps).
+run 016 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 016 shift mode meets setup and hold at every
+corner. Its worst hold is +2.6 ps at FF, on the same functional path into the
+SRAMs of group 2 as in func, and the worst hold on a chain is +14.5 ps at SS
+(east_q[222] to the SI pin of read_data[379]). The sign-off reports no worst
+hold of the chains alone at FF, so that figure is not given.
 
 8 Hand-off views
 ================
 
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
-None of them is committed. The figures in this section are those of run 013,
-whose whole sign-off run ended SIGNOFF FAIL on setup at SS, hold at FF and
-slew (the slack, clocks and electrical checks), so these views are not signed
-off.
+None of them is committed. The figures in this section are those of run 016,
+whose whole sign-off run ended SIGNOFF FAIL, so these views are not signed
+off. Setup and hold pass in both modes at every corner. The slack check fails
+only because its pending row now covers nothing, the clocks check on a clock
+slew of 80.9 ps at TT on 2 pins, and the electrical check on a slew of
+381.9 ps at SS on one pin (place10504/A).
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -463,7 +465,7 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 013 checked for DRC and LVS,
+ers_slice.gds is the file that the sign-off of run 016 checked for DRC and LVS,
 both of which pass. The kit has no layout for the SRAM and register-file
 macros, so their 24 instances are empty cells in it. ers_slice.v is the final
 netlist after scan insertion, the clock tree and routing, without taps, fill
@@ -488,7 +490,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On run 013 it printed:
+own checks. On run 016 it printed:
 
 ::
 
@@ -501,7 +503,7 @@ own checks. On run 013 it printed:
 The sign-off run extracts the routed database once and writes the result
 under the name of each of its corners (SS, FF and TT), since the kit has one
 set of extraction rules. The three files therefore hold the same parasitics
-of 68,840 nets in run 013, which also equal the flow's 6_final.spef but for the date
+of 70,060 nets in run 016, which also equal the flow's 6_final.spef but for the date
 line. When the database is newer than the last sign-off run, ``make handoff``
 runs the parasitics check of the sign-off alone first, which gives the same
 extraction.
@@ -521,20 +523,20 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 013, the same in both
+sign-off's. The table gives these registers for run 016, the same in both
 modes.
 
-=========  ========================================  ===============  ===============  ==================
-Clock      Reference register                        Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
-=========  ========================================  ===============  ===============  ==================
-core_clk   u_pick.credits_q[5]$_SDFF_PP1_/CLK        448.3            271.4            3.12
-fab_clk    u_ahb_bridge.hold_addr[4]$_DFFE_PP_/CLK   84.6             50.0             0.37
-=========  ========================================  ===============  ===============  ==================
+=========  =============================================  ===============  ===============  ==================
+Clock      Reference register                             Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
+=========  =============================================  ===============  ===============  ==================
+core_clk   u_ingress.g_slot[0].u_slot.q[465]$_DFF_P_/CLK  415.6            250.2            1.20
+fab_clk    u_ahb_bridge.hold_wdata[0]$_DFFE_PP_/CLK       85.0             50.0             0.12
+=========  =============================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 013 alike.
+views and in the sign-off of run 016 alike.
 
 9 Link partner
 ==============
