@@ -140,19 +140,24 @@ The bus plan and the integration notes give the figures of run 013.
 The project needs these tools on the machine: `signoff` (the project's
 sign-off command, version 1.6; only its SIGNOFF PASS signs the block off), OpenROAD with its OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module,
-rumur (Debian package) for the protocol models, and the ASAP7 platform of
+rumur (Debian package) for the protocol models, SymbiYosys with ABC for the
+equivalence proof, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is created on first use.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the testbench, line and branch
-coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through placement with its checks and their bad inputs, `signoff run --early`
-on the placed database and the floorplan check with its bad inputs, and closes
-on a line that counts passed and failed steps.
+coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the
+equivalence proof of mutant 106 with its failing twin, every bench run from
+random initial state at seeds 2, 9 and 10, the flow through placement with its
+checks and their bad inputs (the ECO stage's guards among them), `signoff run
+--early` on the placed database and the floorplan check with its bad inputs,
+and closes on a line that counts passed and failed steps.
 
 | Target | What it does |
 |---|---|
 | `make bench` | the 12 testbench runs through signoff |
 | `make mutants` | mutant runs through signoff |
+| `make bench-random` | every bench run from random initial state (`BENCH_RANDOM_SEEDS`, 2 9 10 by default) |
+| `make prove-bridge` | sby proof that mutant 106 of the AHB bridge is equivalent, and that the same term stuck at 0 is not |
 | `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
 | `make scan cts route eco finish gds` | back-end stages in `build/backend`, the ECO stage repairing the routed database |
@@ -172,7 +177,7 @@ by default for the back end).
 | `tb/` | self-checking testbench |
 | `model/` | reference model of the link rules, register-file model, Murphi models |
 | `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings |
-| `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks, LEF abstract), bus report |
+| `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks, LEF abstract), bus report, document figures, random-start bench, equivalence proof |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
