@@ -14,12 +14,14 @@ to the mac\_ pins on the east edge, writes it into the replay-buffer wall along
 the south edge, and reads it back from the wall on a replay. Five wide buses
 carry this traffic. Their registers are clock-gated stations (ers_station),
 and each stage from one station to the next is one cycle of core_clk
-(1.25 ns). Every figure in this document is from run 016, the whole sign-off
-run of 2487b80 with the ECO stage of 35e77a5 (RTL e0bbf09, NUM_QUEUES 24).
-Its final database is the one that the finish stage wrote after the ECO
-stage, and the sign-off of run 016 checked that same database.
+(1.25 ns). Every figure in this document is from run 018, the whole sign-off
+run of fbe1a6d, ECO stage included (NUM_QUEUES 24). Its RTL has the function
+of e0bbf09 and differs only in the gating of simulation-only assertions, so
+the synthesized netlist is the same. Its final database is the one that the
+finish stage wrote after the ECO stage, and the sign-off of run 018 checked
+that same database.
 
-The table gives the route of each bus in run 016.
+The table gives the route of each bus in run 018.
 
 ==============  =====  ==============================================  ===========  ========================================
 Bus             Bits   Route                                           Main layers  Registers on the way
@@ -55,17 +57,17 @@ in ps (section 4), and (e) marks a figure that rests on the macro view.
 Bus             Buffers  Inverters  Delay   Total    Setup SS     Setup FF     Hold SS      Hold FF
                                     cells
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
-New flit        3,607    1,677      4,071   9,355    +35.8        +383.7       +65.3        +24.9
-Buffer write    3,460    2,048      1,154   6,662    +502.0       +751.8       +54.2 (e)    +2.6 (e)
-Replay read     999      512        95      1,606    +583.3       +813.9 (e)   +38.7        +10.9
-Metadata read   157      184        0       341      +251.7 (e)   +597.5 (e)   +101.6       +51.0
-Ack             21       19         26      66       +151.4       +349.8       +71.2        +24.6
+New flit        4,185    1,677      4,069   9,931    +60.8        +406.8       +71.1        +13.5
+Buffer write    4,029    2,048      1,157   7,234    +514.6 (e)   +792.9       +68.3 (e)    +3.6 (e)
+Replay read     1,293    512        156     1,961    +548.5       +780.4       +39.1        +13.1
+Metadata read   200      184        0       384      +321.7 (e)   +626.3 (e)   +104.5       +51.9
+Ack             21       19         24      64       +147.0       +347.5       +66.1        +26.4
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
 
 Every station flop is an SDFH, whose only output is QN, so each bit leaves
 its launching station through one inverter. These inverters are counted with
 the repeaters because the database holds them on the bus. Most delay cells
-come from hold repair, and 3,904 of the new-flit bus's 4,071 stand on its two
+come from hold repair, and 3,890 of the new-flit bus's 4,069 stand on its two
 west stages.
 
 2 Stations
@@ -83,13 +85,13 @@ packs the input column eastward from 0.5 um inside the core's west edge and
 the output column westward from 0.5 um inside its east edge. It puts the
 clock gates of each column 1.5 um beyond it, at the height of lanes 144 and
 432. The columns are fixed through global placement and released before
-legalization. In run 016 the centres of the 1,118 input-slot flops lie
+legalization. In run 018 the centres of the 1,118 input-slot flops lie
 between x 3.3 and 15.5 um and those of the 1,119 output-stage flops between
 x 345.4 and 353.1 um.
 
 The middle station and the east-end station are left to the placer, and so
 is the header stage, which the placer set down beside the input column in
-run 016. With the middle and east-end stations in columns as well, every
+run 018. With the middle and east-end stations in columns as well, every
 lane at the height of the metadata register files had to cross them on M6,
 and global route did not converge (run 012).
 
@@ -97,7 +99,7 @@ and global route did not converge (run 012).
 ----------------------
 
 The table gives the centroid of each station's flops and the box that their
-centres span in the final database of run 016, in um. The stations of the
+centres span in the final database of run 018, in um. The stations of the
 flit path are also given by slice s (data bits 128s to 128s + 127), and the
 east-end station by slice group.
 
@@ -139,12 +141,12 @@ its 512 data flops stand between x 12.9 and 30.4 um.
 The first bus plan (Picotee-ERS specification, section 9.5) put every station
 on a straight lane across the band: the header stage beside the west pins,
 the middle station at mid-die, the east-end station at the east end of the
-wall, and each lane at its pin height from edge to edge. Run 016 keeps the
+wall, and each lane at its pin height from edge to edge. Run 018 keeps the
 registers at the two edges and the header stage beside the west pins. The
 table compares the plan with the stations as placed.
 
 ==================  ==========================  ==========================================
-Station             First bus plan              Run 016
+Station             First bus plan              Run 018
 ==================  ==========================  ==========================================
 input slots         at the qm\_ pins            column at x 3 to 16 um, each flop at its
                                                 lane's height
@@ -177,24 +179,24 @@ The flow routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and
 M9 for the supply mesh. The qm\_ and mac\_ pins stand on M4 and M6 in turn (288
 pins each), and the ack\_ pins on M5 (16) and M7 (17). The table gives the
 routed length by layer of the nets between the stations of each bus in run
-016, in um. A net that feeds two stations is counted in each stage that it
+018, in um. A net that feeds two stations is counted in each stage that it
 serves.
 
 ==============  ======  ======  =======  ======  ======  ======
 Bus             M2      M3      M4       M5      M6      M7
 ==============  ======  ======  =======  ======  ======  ======
-New flit        41,365  77,803  97,843   55,181  84,015  8,215
-Buffer write    35,540  67,507  106,042  48,661  91,781  4,234
-Replay read     24,336  41,368  42,191   30,936  44,171  3,446
-Metadata read   4,325   4,810   10,762   6,434   15,490  1,398
-Ack             407     1,024   525      18      2       16
+New flit        43,108  81,060  98,609   50,950  80,896  6,772
+Buffer write    39,695  72,711  108,156  42,967  85,415  3,795
+Replay read     24,175  42,280  42,291   28,870  44,009  3,384
+Metadata read   3,803   4,773   10,431   6,318   15,181  1,556
+Ack             408     1,021   519      19      1       18
 ==============  ======  ======  =======  ======  ======  ======
 
 The new-flit and metadata buses run mostly on M4 and M6 with their turns on M3
 and M5, as planned. The buffer-write taps go down on M3 and M5 rather than M5
 and M7, and the replay read leaves the wall on M3 to M6 in about equal parts.
-The ack bus stays on the lower layers. Global route of run 016 ended without
-overflow on any layer after 12 extra iterations, with a peak of 348 of the
+The ack bus stays on the lower layers. Global route of run 018 ended without
+overflow on any layer after 11 extra iterations, with a peak of 346 of the
 984 M6 tracks over the wall in use. Detailed route ended without violations,
 and the routing check of the sign-off passed on the final database, which
 the ECO stage had changed after detailed route.
@@ -202,7 +204,7 @@ the ECO stage had changed after detailed route.
 4 Stage timing
 ==============
 
-The table gives every station stage of run 016 with the distance between the
+The table gives every station stage of run 018 with the distance between the
 centroids of its two stations, the repeaters between them (buffers, inverters
 and delay cells) and the worst slack in func, setup and hold at SS and at FF,
 in ps. Logic cells on a stage, such as the bank mux and the merge ahead of the
@@ -217,46 +219,46 @@ so their figures are estimates.
 ========================================  =============  =================  ========  ========  =======  =======
 Stage                                     Distance (um)  Repeaters          Setup SS  Setup FF  Hold SS  Hold FF
 ========================================  =============  =================  ========  ========  =======  =======
-qm\_ pins to input slots                  8.0            558 + 0 + 1,463    +35.8     +383.7    +65.3    +26.7
-input slots to header                     24.4           3 + 559 + 2,441    +374.6    +844.7    +141.5   +28.0
-header to middle station                  207.5          1,444 + 559 + 167  +291.5    +739.3    +97.5    +27.3
-middle station to output                  188.6          1,043 + 0 + 0      +413.8    +704.1    +149.0   +100.3
-output to mac\_ pins                      6.1            559 + 559 + 0      +488.1    +576.0    +68.2    +24.9
-header to write 0, channel A              59.8           68 + 128 + 117     +565.7    +860.1    +106.8   +81.6
-write 0, channel A to SRAMs, group 0 (e)  37.9           128 + 128 + 0      +859.6    +997.0    +121.7   +44.1
-header to write 0, channel B              99.3           127 + 128 + 117    +591.0    +865.9    +77.3    +73.8
-write 0, channel B to SRAMs, group 0 (e)  37.7           128 + 128 + 0      +837.6    +989.6    +148.0   +54.6
-header to write 1, channel A              144.8          218 + 128 + 0      +599.1    +859.9    +139.9   +93.4
-write 1, channel A to SRAMs, group 1 (e)  36.9           128 + 128 + 149    +752.1    +941.2    +54.2    +13.0
-header to write 1, channel B              185.3          261 + 128 + 0      +590.0    +831.9    +178.1   +130.0
-write 1, channel B to SRAMs, group 1 (e)  36.5           129 + 128 + 263    +625.4    +902.1    +117.8   +10.6
-header to write 2, channel A              241.7          360 + 128 + 0      +538.6    +776.2    +269.8   +180.7
-write 2, channel A to SRAMs, group 2 (e)  37.0           128 + 128 + 250    +611.8    +898.4    +72.3    +2.6
-header to write 2, channel B              282.6          400 + 128 + 0      +531.8    +751.8    +261.2   +170.4
-write 2, channel B to SRAMs, group 2 (e)  37.3           128 + 128 + 258    +633.8    +906.6    +65.9    +4.3
-header to write 3, channel A              327.0          488 + 128 + 0      +502.0    +753.9    +328.8   +213.4
-write 3, channel A to SRAMs, group 3 (e)  36.7           128 + 128 + 0      +868.0    +1009.7   +122.1   +39.1
-header to write 3, channel B              367.4          513 + 128 + 0      +528.9    +770.4    +331.3   +213.4
-write 3, channel B to SRAMs, group 3 (e)  36.4           128 + 128 + 0      +830.0    +987.2    +149.7   +55.9
-SRAMs, group 0 to read, group 0 (e)       29.5           0 + 0 + 0          +779.0    +889.6    +111.0   +135.9
-read, group 0 to east-end, group 0        41.7           4 + 128 + 0        +825.7    +1003.3   +97.4    +38.4
-east-end, group 0 to output               335.8          470 + 0 + 0        +583.3    +837.5    +166.6   +82.4
-SRAMs, group 1 to read, group 1 (e)       38.2           0 + 0 + 0          +656.1    +824.7    +188.0   +171.6
-read, group 1 to east-end, group 1        18.2           0 + 128 + 0        +877.0    +1030.3   +87.5    +36.7
-east-end, group 1 to output               282.9          284 + 0 + 0        +669.1    +905.7    +124.1   +67.9
-SRAMs, group 2 to read, group 2 (e)       31.6           0 + 0 + 0          +631.6    +813.9    +124.4   +147.4
-read, group 2 to east-end, group 2        16.8           0 + 128 + 0        +915.9    +1060.5   +81.9    +37.9
-east-end, group 2 to output               180.5          134 + 0 + 1        +734.3    +969.6    +53.8    +23.3
-SRAMs, group 3 to read, group 3 (e)       22.9           0 + 0 + 0          +759.5    +884.9    +114.5   +132.9
-read, group 3 to east-end, group 3        20.3           15 + 128 + 94      +879.6    +1057.3   +49.6    +10.9
-east-end, group 3 to output               84.6           92 + 0 + 0         +813.3    +1003.5   +38.7    +13.6
-metadata macros to east-end header (e)    101.4          65 + 184 + 0       +251.7    +597.5    +357.8   +264.7
-east-end header to output                 171.3          92 + 0 + 0         +773.5    +973.9    +101.6   +51.0
-ack\_ pins to ack register                54.9           18 + 0 + 26        +175.2    +349.8    +76.8    +37.5
-ack register to range result              28.7           3 + 19 + 0         +151.4    +655.1    +71.2    +24.6
+qm\_ pins to input slots                  8.0            555 + 0 + 1,370    +60.8     +406.8    +71.1    +14.8
+input slots to header                     24.4           1 + 559 + 2,520    +379.7    +835.8    +147.4   +37.7
+header to middle station                  207.5          1,733 + 559 + 179  +372.0    +774.4    +81.9    +13.5
+middle station to output                  188.6          1,337 + 0 + 0      +414.6    +686.8    +143.2   +92.2
+output to mac\_ pins                      6.1            559 + 559 + 0      +484.7    +570.2    +71.7    +30.8
+header to write 0, channel A              59.8           69 + 128 + 132     +583.5    +872.7    +88.5    +67.3
+write 0, channel A to SRAMs, group 0 (e)  37.9           128 + 128 + 0      +837.2    +991.6    +136.0   +48.6
+header to write 0, channel B              99.3           133 + 128 + 132    +599.9    +872.2    +81.7    +78.8
+write 0, channel B to SRAMs, group 0 (e)  37.7           128 + 128 + 0      +806.1    +977.6    +165.4   +62.0
+header to write 1, channel A              144.8          280 + 128 + 0      +641.0    +887.2    +124.7   +72.2
+write 1, channel A to SRAMs, group 1 (e)  36.9           128 + 128 + 128    +769.4    +949.6    +68.3    +19.4
+header to write 1, channel B              185.3          336 + 128 + 0      +627.5    +862.4    +157.1   +109.6
+write 1, channel B to SRAMs, group 1 (e)  36.5           129 + 128 + 261    +609.0    +894.2    +109.7   +3.6
+header to write 2, channel A              241.7          491 + 128 + 0      +573.9    +807.1    +236.1   +153.4
+write 2, channel A to SRAMs, group 2 (e)  37.0           128 + 128 + 250    +514.6    +855.4    +88.0    +6.5
+header to write 2, channel B              282.6          534 + 128 + 0      +572.0    +811.4    +225.6   +151.6
+write 2, channel B to SRAMs, group 2 (e)  37.3           128 + 128 + 254    +595.8    +887.1    +84.0    +14.5
+header to write 3, channel A              327.0          568 + 128 + 0      +547.8    +792.9    +292.2   +184.4
+write 3, channel A to SRAMs, group 3 (e)  36.7           128 + 128 + 0      +837.1    +1000.8   +132.6   +39.3
+header to write 3, channel B              367.4          593 + 128 + 0      +541.2    +795.2    +310.0   +193.3
+write 3, channel B to SRAMs, group 3 (e)  36.4           128 + 128 + 0      +824.3    +990.7    +154.9   +51.2
+SRAMs, group 0 to read, group 0 (e)       29.5           0 + 0 + 0          +785.8    +889.4    +93.2    +128.3
+read, group 0 to east-end, group 0        41.7           4 + 128 + 61       +761.0    +1010.9   +79.8    +16.4
+east-end, group 0 to output               335.8          604 + 0 + 0        +548.5    +780.4    +170.1   +88.9
+SRAMs, group 1 to read, group 1 (e)       38.2           0 + 0 + 0          +663.5    +824.8    +181.4   +173.1
+read, group 1 to east-end, group 1        18.2           0 + 128 + 0        +895.9    +1041.4   +74.8    +25.7
+east-end, group 1 to output               282.9          418 + 0 + 0        +668.6    +911.6    +128.5   +68.0
+SRAMs, group 2 to read, group 2 (e)       31.6           0 + 0 + 0          +655.6    +823.6    +105.9   +138.5
+read, group 2 to east-end, group 2        16.8           0 + 128 + 0        +898.4    +1054.9   +82.5    +38.6
+east-end, group 2 to output               180.5          160 + 0 + 1        +759.4    +988.9    +45.3    +14.7
+SRAMs, group 3 to read, group 3 (e)       22.9           0 + 0 + 0          +769.6    +885.3    +106.9   +133.6
+read, group 3 to east-end, group 3        20.3           15 + 128 + 94      +871.6    +1051.7   +56.4    +15.5
+east-end, group 3 to output               84.6           92 + 0 + 0         +801.9    +995.4    +39.1    +13.1
+metadata macros to east-end header (e)    101.4          106 + 184 + 0      +321.7    +626.3    +313.9   +243.5
+east-end header to output                 171.3          94 + 0 + 0         +766.7    +968.3    +104.5   +51.9
+ack\_ pins to ack register                54.9           18 + 0 + 24        +168.5    +347.5    +66.1    +30.1
+ack register to range result              28.7           3 + 19 + 0         +147.0    +652.8    +75.4    +26.4
 ========================================  =============  =================  ========  ========  =======  =======
 
-The figures come from ``make bus-report`` on the final database of run 016
+The figures come from ``make bus-report`` on the final database of run 018
 and its extraction by the finish stage (6_final.spef), which both corners
 read, timed by OpenSTA with propagated clocks under the func constraints of
 the flow. That file equals the parasitics that the run's sign-off extracted
@@ -264,23 +266,25 @@ the flow. That file equals the parasitics that the run's sign-off extracted
 the mean clock arrival at both corners, as in the hand-off constraints.
 
 Every stage meets setup and hold at both corners. The tightest setup is the
-qm\_ port stage at SS (+35.8 ps at qm_flit_data[149]), where hold repair put
-1,463 delay cells between the pins and the input column. The tightest hold is
-at FF on the write registers of group 2 to their SRAMs (+2.6 ps at
-wd_in[127] of slice 2, bank 1), an estimate, since it ends at a macro pin.
+qm\_ port stage at SS (+60.8 ps at qm_flit_data[307]), where hold repair put
+1,370 delay cells between the pins and the input column. The tightest hold is
+at FF on the write registers of group 1 to their SRAMs (+3.6 ps at
+wd_in[0] of slice 1, bank 2), an estimate, since it ends at a macro pin.
 
-The whole sign-off run of run 016 timed the same database. The table gives
+The whole sign-off run of run 018 timed the same database. The table gives
 its worst slack in func next to the bus report's worst stage. Its worst setup
-at SS lies on the register read path (reg_addr[2] to reg_rdata[10]), which
-belongs to no bus, so the bus report's figure is the lower one. The bus
-report times with the flow's own setup of the corners, so its figure for a
-stage can differ from the sign-off's by about a picosecond.
+at SS runs from the metadata store (u_meta_store.release_bank_q[0][0]) to
+sample[15], and its worst hold at FF on a scan chain (east_q[144] to the SI
+pin of read_data[298]). Neither path belongs to a bus, so the sign-off's
+figures are the lower ones. The bus report times with the flow's own setup
+of the corners, so its figure for a stage can differ from the sign-off's by
+about a picosecond.
 
 ==============  =============================================  ===============
-Check           Sign-off of run 016                            Bus report
+Check           Sign-off of run 018                            Bus report
 ==============  =============================================  ===============
-setup at SS     +36.8 ps at reg_rdata[10], no bus              +35.8 ps
-hold at FF      +2.6 ps at wd_in[127] of slice 2, bank 1 (e)   +2.6 ps (e)
+setup at SS     +43.3 ps at sample[15], no bus                 +60.8 ps
+hold at FF      +2.9 ps at read_data[298]/SI, no bus           +3.6 ps (e)
 ==============  =============================================  ===============
 
 5 Latency
@@ -289,8 +293,8 @@ hold at FF      +2.6 ps at wd_in[127] of slice 2, bank 1 (e)   +2.6 ps (e)
 Both latencies are counted in core cycles without contention, as the
 Picotee-ERS specification, section 5, defines them, whose cycle table maps
 each cycle to the stations above. The testbench measures them in its directed
-run without contention (test=latency), which the bench check of run 016's
-whole sign-off run ran on RTL e0bbf09 and which the sign-off records as
+run without contention (test=latency), which the bench check of run 018's
+whole sign-off run ran on the RTL of fbe1a6d and which the sign-off records as
 bench_forward_latency_cycles and bench_replay_latency_cycles. The same test
 passed on the final netlist in the run's gate-level check, from every start
 state, and printed the same figures. The table gives them against their
@@ -299,8 +303,8 @@ limits.
 =================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
 =================================  =====  ========  ======================================
-new flit, west pins to east pins   6      3         bench check of the sign-off of run 016
-nack to first replayed flit        8      7         bench check of the sign-off of run 016
+new flit, west pins to east pins   6      3         bench check of the sign-off of run 018
+nack to first replayed flit        8      7         bench check of the sign-off of run 018
 =================================  =====  ========  ======================================
 
 The new-flit bus has three spare cycles and the replay bus one. A station
@@ -309,19 +313,19 @@ could still be added to the new-flit bus if its long stages needed one.
 6 Open points
 =============
 
-No bus stage misses setup or hold in run 016. The margins that are left are
-small in two places: setup at SS on the qm\_ port stage (+35.8 ps), and hold
-at FF on the write registers into the SRAMs of groups 1 and 2 (+2.6 to
-+13.0 ps), which rest on the typical-only macro view. The sign-off of run 016
-still ends SIGNOFF FAIL, on a clock slew of 80.9 ps at TT on two clock pins
-of the metadata store and a slew of 381.9 ps at SS on one data pin
-(place10504/A).
+No bus stage misses setup or hold in run 018. The margins that are left are
+small in two places: setup at SS on the qm\_ port stage (+60.8 ps), and hold
+at FF on the write registers into the SRAMs of groups 1 and 2 (+3.6 to
++19.4 ps), which rest on the typical-only macro view. The sign-off of run 018
+meets the clock slew limit at TT (31.7 ps against 60 ps) and the slew limit
+(316.1 ps at SS against 320 ps). It still ends SIGNOFF FAIL, only because the
+clocks and electrical checks each keep a pending row that now covers nothing.
 
 The stations between the port columns do not all stand where the first bus
 plan put them, and the lanes are not straight (section 2.3). The long hops
 sit in the header to middle station and middle station to output stages,
-which keep +291.5 and +413.8 ps of setup at SS, and in the east-end to output
-stage of group 0 (+583.3 ps).
+which keep +372.0 and +414.6 ps of setup at SS, and in the east-end to output
+stage of group 0 (+548.5 ps).
 
 Every figure of a stage that starts or ends at an SRAM or register file rests
 on the typical-only macro view and is an estimate. The figures are made by

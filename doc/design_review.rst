@@ -36,8 +36,9 @@ lines and 99.2% of branches, and the mutants check catches 30 of 30 and 19 of
 of them the whole sign-off run of run 010, whose RTL 54197cc predates the
 bridge change of d8adf03. R37 and R38 quote run 013, the whole sign-off run of
 RTL e0bbf09, whose bench, coverage and mutants figures equal those above.
-R23, R30 and R31 quote run 016, the latest whole sign-off run of the same
-RTL; the other layout rows were not brought to it. The protocol models are those of the Picotee-ERS protocol models document, whose
+R23 quotes run 018, the whole sign-off run of release 1.0, and R30 and R31
+quote run 016, the whole sign-off run before it, whose synthesized netlist
+is the same; the other layout rows were not brought to either. The protocol models are those of the Picotee-ERS protocol models document, whose
 recorded runs are clean, and they were not run again for this table. A row
 marked open has no passing result yet.
 
@@ -271,8 +272,9 @@ The table lists every finding with its failing case in brief.
        far-sink buffers, and the macros still late in run 016 were behind a
        BUFx4f clock buffer, which is now the tree's BUFx12 (1,061 macro
        inputs below 10 ps before repair and 6,222 hold cells in run 017's
-       trial B). Hold is met at sign-off in run 016 (+2.6 ps at FF), and the
-       count stays far above the estimate: pass
+       trial B and in run 018). Hold is met at sign-off in run 018 (+2.9 ps
+       at FF in func and shift), and the count stays far above the estimate:
+       pass
    * - R24
      - An ack word can name a flit taken at the east port in the same or a
        neighbouring cycle, so the range test depends on the cycle in which S

@@ -23,7 +23,7 @@ The outline is a rectangle with its long axis east-west. The core was derived
 in the Picotee-ERS specification, section 9.1, from the synthesized cell area
 of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
 outline is frozen at the values in the table, which the floorplan now takes as
-fixed numbers. The placement check of run 016 measured the same box (64,174
+fixed numbers. The placement check of run 018 measured the same box (64,174
 um2 of die).
 
 ==========  ==================  =========
@@ -47,7 +47,7 @@ the block.
 ---------
 
 Every interface sits on one edge. The table gives the edges, spans and layers
-of the pins as placed by the floorplan of run 016, in die coordinates of the
+of the pins as placed by the floorplan of run 018, in die coordinates of the
 pin centres.
 
 ===============================================  ============================  ========
@@ -174,7 +174,7 @@ that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 The bumps land on the block's M8 and M9 mesh, which carries no signal. Each
 net has an M9 strap under every bump column of its own and an M8 strap under
 every bump row of its own, so every bump lands on a crossing of its net. The
-table gives the mesh of run 016, measured on its power-grid database.
+table gives the mesh of run 018, measured on its power-grid database.
 
 =====  ==========  ==================  ==================  ====================  ==========
 Layer  Width (um)  Nets alternate      Pitch of one net    First VDD strap       VDD, VSS
@@ -194,18 +194,18 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 016 at TT
+fab_clk at 2.5 ns. The table gives the power of run 018 at TT
 as the power check of its whole sign-off run reads it, with the activity of
-that run annotated on every pin (100% of 231,448 pins).
+that run annotated on every pin (100% of 232,920 pins).
 
 ==================================  ========
 Part                                mW
 ==================================  ========
 SRAM and register-file macros       132.2 (estimate)
-clock network                       8.1
+clock network                       8.2
 sequential cells                    10.6
-combinational cells                 11.2
-total                               162.2 (estimate)
+combinational cells                 11.8
+total                               162.8 (estimate)
 ==================================  ========
 
 The macro figure is what the kit's typical-only macro views give, so it and
@@ -221,7 +221,7 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 016 from the IR check of its whole sign-off run, which feeds each rail
+of run 018 from the IR check of its whole sign-off run, which feeds each rail
 at its 14 bump sites and uses the macro power of the specification (3 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
 estimates.
@@ -229,13 +229,14 @@ estimates.
 ======  ========  ========  ==========================================================
 Rail    Drop      Voltage   Worst point
 ======  ========  ========  ==========================================================
-VDD     1.89%     13.2 mV   macro_clock_buffer_015714 at (43.6, 118.5)
-VSS     2.87%     20.1 mV   clkbuf_leaf_0_core_clk at (33.3, 94.0)
+VDD     1.99%     13.9 mV   macro_clock_buffer_015714 at (43.8, 118.5)
+VSS     2.93%     20.5 mV   macro_clock_buffer_815722 at (20.0, 85.9)
 ======  ========  ========  ==========================================================
 
-Both worst points lie within about 1 um of the westmost metadata register
-file on top of the wall. The VSS drop leaves 0.9 mV of the block's share, so
-the chip must not count on any margin there.
+Both worst points are clock buffers of macros in the west part of the block,
+the VDD one at the westmost metadata register file and the VSS one at the
+top of the wall. The VSS drop leaves 0.5 mV of the block's share, so the chip must not
+count on any margin there.
 
 5 Clocks and port timing
 ========================
@@ -252,7 +253,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 016,
+The table gives the arrival at the 1,727 core_clk port registers of run 018,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -261,19 +262,18 @@ arrival, as the sign-off takes it, and is counted from the core_clk pin.
 Corner  Mean of all     Port min      Port max      Port mean     Farthest
         registers (ps)  (ps)          (ps)          (ps)          from mean
 ======  ==============  ============  ============  ============  ============
-SS      415.6           389.0         444.0         413.3         28.4 ps
-FF      250.2           231.8         271.7         249.7         21.5 ps
+SS      418.5           396.9         450.0         420.8         31.5 ps
+FF      252.4           232.7         276.7         255.7         24.3 ps
 ======  ==============  ============  ============  ============  ============
 
-The port registers stand around the mean, up to 28.4 ps from it at SS. The
-clocks check of run 016's whole sign-off run reads the same spread, 28.4 ps
-at SS, 24.0 ps at TT and 21.5 ps at FF, farthest at
-u_ingress.g_slot[1].u_slot.q[266], with none of the 1,727 port registers over
-the limit. Its clock slew check fails at TT on 2 clock pins inside the block
-(80.9 ps at u_meta_store.replay_bank_q[0] against 60 ps). The arrivals above
-already include it. Over every sink of the tree, macros and clock gates
-included, the Liberty views give an insertion delay of 229.4 to 548.1 ps at SS
-and 154.5 to 387.7 ps at FF.
+The port registers stand around the mean, up to 31.5 ps from it at SS. The
+clocks check of run 018's whole sign-off run reads the same spread, 31.5 ps
+at SS, 26.8 ps at TT and 24.3 ps at FF, farthest at
+u_ingress.g_slot[1].u_slot.q[241], with none of the 1,727 port registers over
+the limit. Its clock slew limit of 60 ps at TT is met on every clock pin, with
+a worst slew of 31.7 ps at u_ingress.g_slot[0].u_slot.q[42]. Over every sink
+of the tree, macros and clock gates included, the Liberty views give an
+insertion delay of 221.8 to 554.1 ps at SS and 154.7 to 392.4 ps at FF.
 
 5.2 fab_clk
 -----------
@@ -282,9 +282,9 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 016 the 88 fab_clk port
-registers arrive between 81.4 and 87.4 ps at SS (mean of all 116 registers
-85.0 ps) and between 47.0 and 52.5 ps at FF (mean 50.0 ps), at most 3.6 ps
+in the same way, with a limit of 125 ps. In run 018 the 88 fab_clk port
+registers arrive between 81.6 and 87.0 ps at SS (mean of all 116 registers
+84.9 ps) and between 47.1 and 52.2 ps at FF (mean 50.0 ps), at most 3.3 ps
 from the mean.
 
 In scan shift both clock pins carry the tester's 10 ns clock in phase from one
@@ -296,32 +296,32 @@ source (section 7). The block has no clock outputs and no generated clocks.
 The Liberty views (section 8) model the block as one cell, with the setup and
 hold of each input and the delay of each output counted from the edge at the
 block's clock pin. A negative setup means that the data may arrive after that
-edge, because the port registers see the clock some 415 ps (SS) or 250 ps
+edge, because the port registers see the clock some 420 ps (SS) or 250 ps
 (FF) later. For the same reason the hold figures are large, and the data must
 stay stable that long after the edge at the pin. A neighbour whose registers
 are clocked at the block's mean arrival launches later than that. The table
 gives the largest setup and hold over the bits of each input from
-ers_slice_ss.lib and ers_slice_ff.lib of run 016, in ps, the larger of rise
+ers_slice_ss.lib and ers_slice_ff.lib of run 018, in ps, the larger of rise
 and fall.
 
 =================  ========  ========  ========  ========  ========
 Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
 =================  ========  ========  ========  ========  ========
-qm_flit_data       core_clk  204.7     262.3     38.3      174.2
-qm_flit_desc       core_clk  35.3      202.4     -53.4     152.3
-qm_hoq_count       core_clk  -118.6    297.0     -96.0     183.3
-qm_flit_valid      core_clk  44.7      261.2     -3.4      158.6
-mac_flit_ready     core_clk  -9.6      280.5     -7.4      162.0
-ack_word           core_clk  -89.1     239.5     -95.1     160.6
-ack_valid          core_clk  -153.1    203.8     -119.3    142.0
-ahb_hsel           fab_clk   298.6     -35.0     133.0     -7.1
-ahb_hwdata         fab_clk   85.8      3.7       34.8      12.7
+qm_flit_data       core_clk  173.8     255.5     13.9      186.0
+qm_flit_desc       core_clk  37.1      209.9     -53.0     160.1
+qm_hoq_count       core_clk  -153.0    298.5     -104.3    183.0
+qm_flit_valid      core_clk  35.6      261.1     -11.9     163.9
+mac_flit_ready     core_clk  11.6      248.6     -0.5      145.6
+ack_word           core_clk  -86.1     255.2     -93.4     169.3
+ack_valid          core_clk  -150.2    200.9     -117.2    139.9
+ahb_hsel           fab_clk   296.5     -35.4     133.1     -7.4
+ahb_hwdata         fab_clk   85.0      4.6       34.4      12.8
 =================  ========  ========  ========  ========  ========
 
-qm_flit_data needs its 204.7 ps of setup at SS on bit 149, behind the delay
+qm_flit_data needs its 173.8 ps of setup at SS on bit 307, behind the delay
 cells that the hold repair put on the qm\_ inputs (Picotee-ERS bus plan,
-section 4). At SS 404 of the 512 bits need a positive setup, with a median of
-28.5 ps. The reset pins have setup arcs only (core_rst_n -327.4 ps at SS),
+section 4). At SS 295 of the 512 bits need a positive setup, with a median of
+11.5 ps. The reset pins have setup arcs only (core_rst_n -325.8 ps at SS),
 since they are asynchronous.
 
 The next table gives the clock-to-output delay of the outputs at the 4 fF load
@@ -331,15 +331,15 @@ bits of each output.
 =================  ========  ==================  ==================
 Output             Clock     SS (ps)             FF (ps)
 =================  ========  ==================  ==================
-mac_flit_data      core_clk  486.4 to 546.8      287.7 to 316.5
-mac_flit_hdr       core_clk  490.4 to 706.1      290.4 to 405.8
-mac_flit_valid     core_clk  632.3               366.8
-qm_flit_ready      core_clk  628.2               368.0
-qm_deq_valid       core_clk  758.6               435.8
-qm_deq_queue       core_clk  597.4 to 675.0      355.2 to 398.7
-ahb_hrdata         fab_clk   215.6 to 288.9      115.7 to 151.2
-ahb_hreadyout      fab_clk   269.7               139.3
-ahb_hresp          fab_clk   241.1               127.8
+mac_flit_data      core_clk  494.5 to 553.2      294.8 to 322.6
+mac_flit_hdr       core_clk  497.5 to 679.0      296.8 to 395.6
+mac_flit_valid     core_clk  635.8               369.2
+qm_flit_ready      core_clk  632.0               368.3
+qm_deq_valid       core_clk  741.4               425.9
+qm_deq_queue       core_clk  616.7 to 680.5      364.4 to 403.7
+ahb_hrdata         fab_clk   216.2 to 289.0      116.0 to 151.3
+ahb_hreadyout      fab_clk   238.0               125.7
+ahb_hresp          fab_clk   241.0               127.7
 =================  ========  ==================  ==================
 
 6 Resets
@@ -385,7 +385,7 @@ resets through its data input.
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i], which the
 scan stage stitched by placement and balanced in length. The table gives the
-chains of run 016, as listed in build/backend/scan_chains.txt, where each
+chains of run 018, as listed in build/backend/scan_chains.txt, where each
 chain's registers stand in shift order from scan_in to scan_out with the clock
 of each.
 
@@ -420,24 +420,23 @@ waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
 capture is timed on every SE pin and clock gate. The scan shift simulation of
-run 016 flushed all 16 chains on both the scan-inserted and the final
-netlist. In the sign-off of run 016 shift mode meets setup and hold at every
-corner. Its worst hold is +2.6 ps at FF, on the same functional path into the
-SRAMs of group 2 as in func, and the worst hold on a chain is +14.5 ps at SS
-(east_q[222] to the SI pin of read_data[379]). The sign-off reports no worst
-hold of the chains alone at FF, so that figure is not given.
+run 018 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 018 shift mode meets setup and hold at every
+corner. Its worst hold is +2.9 ps at FF, on the chain path from east_q[144] to the
+SI pin of read_data[298], which is also the worst hold in func. At SS the
+worst hold is +6.6 ps (scan_in[15] to the SI pin of cfg_burst[83]).
 
 8 Hand-off views
 ================
 
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
-None of them is committed. The figures in this section are those of run 016,
+None of them is committed. The figures in this section are those of run 018,
 whose whole sign-off run ended SIGNOFF FAIL, so these views are not signed
-off. Setup and hold pass in both modes at every corner. The slack check fails
-only because its pending row now covers nothing, the clocks check on a clock
-slew of 80.9 ps at TT on 2 pins, and the electrical check on a slew of
-381.9 ps at SS on one pin (place10504/A).
+off. Setup and hold pass in both modes at every corner. The clock slew at TT
+is met (31.7 ps against 60 ps), and so is the slew limit (316.1 ps at SS
+against 320 ps). The clocks and the electrical check fail only because each
+keeps a pending row that now covers nothing.
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -465,7 +464,7 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 016 checked for DRC and LVS,
+ers_slice.gds is the file that the sign-off of run 018 checked for DRC and LVS,
 both of which pass. The kit has no layout for the SRAM and register-file
 macros, so their 24 instances are empty cells in it. ers_slice.v is the final
 netlist after scan insertion, the clock tree and routing, without taps, fill
@@ -490,7 +489,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On run 016 it printed:
+own checks. On run 018 it printed:
 
 ::
 
@@ -503,7 +502,7 @@ own checks. On run 016 it printed:
 The sign-off run extracts the routed database once and writes the result
 under the name of each of its corners (SS, FF and TT), since the kit has one
 set of extraction rules. The three files therefore hold the same parasitics
-of 70,060 nets in run 016, which also equal the flow's 6_final.spef but for the date
+of 70,796 nets in run 018, which also equal the flow's 6_final.spef but for the date
 line. When the database is newer than the last sign-off run, ``make handoff``
 runs the parasitics check of the sign-off alone first, which gives the same
 extraction.
@@ -523,20 +522,20 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 016, the same in both
+sign-off's. The table gives these registers for run 018, the same in both
 modes.
 
 =========  =============================================  ===============  ===============  ==================
 Clock      Reference register                             Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
 =========  =============================================  ===============  ===============  ==================
-core_clk   u_ingress.g_slot[0].u_slot.q[465]$_DFF_P_/CLK  415.6            250.2            1.20
-fab_clk    u_ahb_bridge.hold_wdata[0]$_DFFE_PP_/CLK       85.0             50.0             0.12
+core_clk   read_data[511]$_DFF_P_/CLK                     418.5            252.4            0.36
+fab_clk    u_ahb_bridge.hold_wdata[0]$_DFFE_PP_/CLK       84.9             50.0             0.11
 =========  =============================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 016 alike.
+views and in the sign-off of run 018 alike.
 
 9 Link partner
 ==============

@@ -33,3 +33,5 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 017_clock_leaves_trial_a,e0bbf09,24,global_route,20.3,,-13.2,0,,,
 017_clock_leaves_trial_b,e0bbf09,24,global_route,27.6,,-4.7,0,,,
 017_clock_leaves_trial_c,e0bbf09,24,global_route,10.9,,-3.8,0,,,
+018_release_signoff,fbe1a6d,24,global_route,27.6,,-4.7,0,,,
+018_release_signoff,fbe1a6d,24,signoff,43.3,,2.9,0,0,9807,50259

@@ -13,7 +13,7 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 016 from its GDS, M3 to M7 only
+The picture shows the routed design of run 018 from its GDS, M3 to M7 only
 (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the replay-buffer wall of
 16 SRAMs along the south edge, where only M5 to M7 cross the macros, the pin
 channels between the facing pairs, and the logic band above, where M6 carries
@@ -25,115 +25,110 @@ east edge. The M5, M6 and M7 straps show as the regular grid. It is made by
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure. Figures come from run 016, the whole `signoff run` of RTL e0bbf09,
-built by `make signoff` from a fresh clone of 2487b80 into an empty build
-folder in one pass, with the ECO stage of 35e77a5
-(`runs/016_clock_pins_signoff.rst`), unless the row names another run.
+figure. Figures come from run 018, the whole `signoff run` of fbe1a6d, built
+by `make signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an
+empty build folder in one pass (`runs/018_release_signoff.rst`), unless the
+row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and shift | 0 ps | +36.8 ps | run 016 |
-| Hold at FF, func and shift | 0 ps | +2.6 ps | run 016 |
-| Port-register skew | at most 62.5 ps | 28.4 ps at SS, 21.5 ps at FF | run 016 |
-| Clock slew at TT | 60 ps | 80.9 ps on 2 pins (u_meta_store.replay_bank_q[0], [2]) | run 016 |
-| Slew at SS | 320 ps | 1 pin over, 381.9 ps (place10504/A) | run 016 |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.89%, VSS 2.87% | run 016 (macro power as specified, an estimate) |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | run 016 |
-| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | run 016 |
-| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | run 016 |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | run 016 |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | run 016 |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 016 |
-| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | run 016 |
-| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.0% utilization after routing | run 016 |
-| SLVT share | at most 35% of cells | 7.0% on the final netlist | `make own-checks`, run 016 |
-| Own checks | every one passes | 8 of 8 (scan shift on both netlists, four-state reset, utilization at the floorplan and final, SLVT share, clock report, LEF abstract) | `make own-checks`, run 016 |
-| Power | (reported) | 162.2 mW on the workload run, 132.2 mW of it in the macros (an estimate) | run 016 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 016 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | run 016 |
+| Setup at SS, func and shift | 0 ps | +43.3 ps | run 018 |
+| Hold at FF, func and shift | 0 ps | +2.9 ps | run 018 |
+| Port-register skew | at most 62.5 ps | 31.5 ps at SS | run 018 |
+| Clock slew at TT | 60 ps | 31.7 ps, no pin over | run 018 |
+| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | run 018 |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | run 018 (macro power as specified, an estimate) |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | run 018 |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | run 018 |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | run 018 |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | run 018 |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | run 018 |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 018 |
+| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | run 018 |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | run 018 |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist on the final netlist | `make own-checks`, run 018 |
+| Own checks | every one passes | 8 of 8 (scan shift on both netlists, four-state reset, utilization at the floorplan and final, SLVT share, clock report, LEF abstract) | `make own-checks`, run 018 |
+| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | run 018 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 018 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 018 |
 | Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
 
 ## Status
 
-The design is not signed off: the whole `signoff run` of run 016 ended
-SIGNOFF FAIL with 25 checks passing, two open (clocks, electrical) and slack
-failing only because its pending row covered nothing once setup and hold
-passed; that row is removed. The two misses left stand in `signoff/pending`
-with their figures and the attempts made on them.
+The whole `signoff run` of run 018 passed every check and ended SIGNOFF
+FAIL only because the pending rows of clocks and electrical covered nothing
+once the clock slew at TT and the slew at SS were met. The rows are removed
+(b6f1929) and the run's figures recorded (05e2c57); `signoff run --release`
+on the same build folder, from a clone of 05e2c57, is reported in
+`runs/018_release_signoff.rst`. Until its SIGNOFF PASS is recorded there,
+the block is not signed off.
 
-The RTL was frozen at 54197cc. The one change since, d8adf03 with its
-assertion in e0bbf09, answers a transfer taken in the fabric reset at once,
-with the failing gate-level simulation of run 010 as its reason.
+The RTL was frozen at 54197cc. The changes since are d8adf03 with its
+assertion in e0bbf09, which answers a transfer taken in the fabric reset at
+once, with the failing gate-level simulation of run 010 as its reason, and
+00629d9, which starts the RTL checks only after a reset has been seen, in
+simulation-only code (the synthesized netlist is unchanged).
 
 Closed:
 - Specification, interface (with the cases where two requests meet on one
-  resource), design review (R1 to R38), integration notes, bus plan and
-  protocol models in `doc/`.
+  resource), design review (R1 to R39), integration notes, bus plan and
+  protocol models in `doc/`. The bus plan and the integration notes give the
+  figures of run 018.
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
 - Testbench: all 16 bench items pass with the three figures at or better than
-  their limits; coverage and mutants run in CI. Mutant 106 is equivalent by the
-  argument of R38 and the assertion ack_rises_under_request, not by a proof.
+  their limits, the timestamp wrap among them (R19). Coverage, mutants, every
+  bench run from random starts (seeds 2, 9 and 10) and the proof that
+  mutant 106 is equivalent (`make prove-bridge`) run in CI.
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
   180.09 um).
-- Setup and hold in both modes at every corner, port-register skew, static
-  drop within 3% on both rails, gatesim on both netlists, DRC, LVS, routing,
-  equivalence, crossings and the rest of the 25 passing checks (run 016).
+- Every check of the whole `signoff run` of run 018: setup and hold in both
+  modes at every corner, clock slew and port-register skew, slew,
+  static drop within 3% on both rails, gatesim on both netlists, DRC, LVS,
+  routing, equivalence, crossings and the rest.
+- The clock tree moves registers that a macro separates from their leaf's
+  driver to a sibling leaf, and gives each macro the tree's BUFx12. Global
+  route bounds every signal wire at 120 um (`runs/017_clock_leaves_trial.rst`).
 - The ECO stage (`flow/scripts/eco.tcl`, on by default) mends slew, setup
   and hold misses on the routed database by threshold swaps alone, so no
-  cell moves and no wire is routed again; run 016 took it from -2.28 to
-  +2.64 ps of hold in its own timing.
+  cell moves and no wire is routed again. Run 018 took hold from -0.15 to
+  +2.93 ps in its own timing and the last slew miss under its limit. Its
+  guards (FLW 63, FLW 65) are seen to fail on bad inputs in `tests/cases/`.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF,
   final netlist, SPEF at SS, TT and FF, SDC of func and shift) into
   `build/handoff`, built by `make signoff` after its run, and the own LEF
-  check (`scripts/lef_check`), which passes on run 016's abstract.
+  check (`scripts/lef_check`).
 - The own checks of `make own-checks`, each seen to fail on its bad input in
-  `tests/cases/`: all 8 pass on run 016.
+  `tests/cases/`.
 
 Open:
-- Clock slew 80.9 ps at TT against 60 ps on 2 pins of the metadata store's
-  bank register (70.5 ps in run 015, 139.6 ps elsewhere in run 013).
-- Slew 381.9 ps at SS against 320 ps on one pin, place10504/A (6 pins in run
-  015, 28 in run 013).
-- The ECO stage's guard against moved or resized cells (FLW 63) and its
-  stop on an unreadable slew report (FLW 65) have not been seen to fail on a
-  bad input.
-- Run 016 ran the ECO stage of 35e77a5: the checkout was brought forward
-  from 2487b80 during detailed routing, and 35e77a5 changes only the ECO
-  stage, which no earlier stage reads.
-- The bus plan and the integration notes carry the figures of run 013; they
-  have not been brought to run 016.
 - The header, middle and east-end stations are left to the placer: with them
   in columns too, global route did not converge (run 012).
+- From random starts at seeds 1 to 16, `make bench-random` fails every run of
+  seeds 7 and 14 on the bridge's ack_rises_under_request (at 4 and 7 ns),
+  before the core reset has acted. CI runs seeds 2, 9 and 10.
 - Weaknesses listed in the design review: no replay timer (the far end must
-  repeat its last word), a round-trip timestamp that wraps after 65,536 cycles
-  and counters that wrap at 2^32 (R19, not covered by a run), shift-mode
-  clocks assumed in phase from one tester source (R30), and idle repeats of a
-  nack of S counted in NACKS (interface, section 12). RTL assertions in
-  ers_pick and ers_replay fire before reset has acted when the RTL is
-  simulated from random starts (Verilator seeds 2, 9 and 10); the netlists
-  carry no assertions and gatesim passes.
+  repeat its last word), counters that wrap at 2^32 (R19), shift-mode clocks
+  assumed in phase from one tester source (R30), idle repeats of a nack of S
+  counted in NACKS (interface, section 12), and a bridge whose stale
+  acknowledge, after a synchronizer that resolves one edge late, only the
+  term of mutant 106 blocks (R39, shown on a formal model outside make).
 
 ## Release 1.0
 
-Release 1.0 is the RTL of e0bbf09 with its testbench, the constraints of
+Release 1.0 is the RTL of fbe1a6d with its testbench, the constraints of
 both modes, the flow from synthesis to GDS with its ECO stage, the sign-off
 configuration with the specification's limits, the own checks with their
 bad inputs, and the documents in `doc/`. The hand-off views are built by
 `make handoff` (or `make signoff`) from a clean checkout; none is committed.
+The pin order of the LEF abstract stays a proposal to the owners of the
+queue manager and the MAC.
 
-It rests on run 016 (`make signoff` in one pass from a fresh clone, see
-above): SIGNOFF FAIL, not signed off. `signoff run --release` was not run,
-since not every check passes. The release goes out from run 016's routed
-database with these misses:
-
-- clock slew at TT: 80.9 ps against 60 ps on 2 pins;
-- slew at SS: 381.9 ps against 320 ps on 1 pin.
+It rests on run 018 (`make signoff` in one pass from a fresh clone of
+fbe1a6d, see above), in which every check passes.
 
 Known weaknesses that stay open, from the design review: no replay timer,
-a round-trip timestamp that wraps after 65,536 cycles and counters that wrap
-at 2^32 (R19), shift-mode clocks assumed in phase from one tester source
-(R30), and mutant 106 held equivalent by argument and assertion only (R38).
-The bus plan and the integration notes give the figures of run 013.
+counters that wrap at 2^32 (R19), shift-mode clocks assumed in phase from one
+tester source (R30), and the late-synchronizer case of the bridge (R39).
 
 ## Using the repository
 
