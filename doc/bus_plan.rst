@@ -318,8 +318,8 @@ small in two places: setup at SS on the qm\_ port stage (+60.8 ps), and hold
 at FF on the write registers into the SRAMs of groups 1 and 2 (+3.6 to
 +19.4 ps), which rest on the typical-only macro view. The sign-off of run 018
 meets the clock slew limit at TT (31.7 ps against 60 ps) and the slew limit
-(316.1 ps at SS against 320 ps). It still ends SIGNOFF FAIL, only because the
-clocks and electrical checks each keep a pending row that now covers nothing.
+(316.1 ps at SS against 320 ps), and its ``signoff run --release`` ends
+SIGNOFF PASS.
 
 The stations between the port columns do not all stand where the first bus
 plan put them, and the lanes are not straight (section 2.3). The long hops

@@ -432,11 +432,9 @@ worst hold is +6.6 ps (scan_in[15] to the SI pin of cfg_burst[83]).
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
 None of them is committed. The figures in this section are those of run 018,
-whose whole sign-off run ended SIGNOFF FAIL, so these views are not signed
-off. Setup and hold pass in both modes at every corner. The clock slew at TT
-is met (31.7 ps against 60 ps), and so is the slew limit (316.1 ps at SS
-against 320 ps). The clocks and the electrical check fail only because each
-keeps a pending row that now covers nothing.
+whose ``signoff run --release`` ended SIGNOFF PASS. Setup and hold pass in
+both modes at every corner. The clock slew at TT is met (31.7 ps against
+60 ps), and so is the slew limit (316.1 ps at SS against 320 ps).
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================

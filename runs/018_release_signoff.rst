@@ -71,4 +71,10 @@ ps. The VSS drop of 2.93% sits at macro_clock_buffer_815722, the BUFx12 that
 now drives an SRAM's clock pin at the top edge of the wall, 0.07 points below
 the limit.
 
-``signoff run --release`` was still running when this record was written.
+The release run read the build folder of this run from a clone of 05e2c57,
+with 6 jobs, in 35 minutes::
+
+    SIGNOFF PASS ers_slice: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its record check compared the 18 recorded figures and passed.

@@ -55,13 +55,13 @@ row names another run.
 
 ## Status
 
-The whole `signoff run` of run 018 passed every check and ended SIGNOFF
-FAIL only because the pending rows of clocks and electrical covered nothing
-once the clock slew at TT and the slew at SS were met. The rows are removed
-(b6f1929) and the run's figures recorded (05e2c57); `signoff run --release`
-on the same build folder, from a clone of 05e2c57, is reported in
-`runs/018_release_signoff.rst`. Until its SIGNOFF PASS is recorded there,
-the block is not signed off.
+The design is signed off. The whole `signoff run` of run 018 passed every
+check and ended SIGNOFF FAIL only because the pending rows of clocks and
+electrical covered nothing once the clock slew at TT and the slew at SS were
+met. With the rows removed (b6f1929) and the run's figures recorded
+(05e2c57), `signoff run --release` on the same build folder, from a clone of
+05e2c57, ended SIGNOFF PASS with 29 checks passing
+(`runs/018_release_signoff.rst`). The pending list is empty.
 
 The RTL was frozen at 54197cc. The changes since are d8adf03 with its
 assertion in e0bbf09, which answers a transfer taken in the fabric reset at
@@ -124,7 +124,7 @@ The pin order of the LEF abstract stays a proposal to the owners of the
 queue manager and the MAC.
 
 It rests on run 018 (`make signoff` in one pass from a fresh clone of
-fbe1a6d, see above), in which every check passes.
+fbe1a6d, see above) and its `signoff run --release`: SIGNOFF PASS.
 
 Known weaknesses that stay open, from the design review: no replay timer,
 counters that wrap at 2^32 (R19), shift-mode clocks assumed in phase from one
