@@ -6,7 +6,7 @@ bench:
 	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # Every bench run again from random initial state, one build for all seeds
-BENCH_RANDOM_SEEDS ?= 2 9 10
+BENCH_RANDOM_SEEDS ?= 2 7 9 10 14
 BENCH_RANDOM_DIR   ?= $(BUILD)/bench_random
 
 bench-random:

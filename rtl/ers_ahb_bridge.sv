@@ -289,11 +289,25 @@ module ers_ahb_bridge (
     @(posedge fab_clk) disable iff (!fab_reset_seen)
     !raise |=> $stable({hold_addr, hold_write, hold_size_ok, hold_wdata}));
 
+  // ack_sync powers up unknown, and for two fabric edges after the core reset
+  // it still shows ack from before that reset. $rose looks one edge further
+  // back, so the acknowledge check starts no earlier than the fourth fabric
+  // edge after the core side has seen its reset.
+  logic       core_reset_seen  = 1'b0;
+  logic [3:0] core_reset_edges = 4'b0000;
+
+  always @(posedge core_clk)
+    if (core_rst)
+      core_reset_seen <= 1'b1;
+
+  always @(posedge fab_clk)
+    core_reset_edges <= {core_reset_edges[2:0], core_reset_seen};
+
   // The core acknowledges only a request it has seen, so the synchronized
   // acknowledge never rises while the request is low. handshake_idle relies
   // on this when it leaves ack_sync to ack_copy.
   ack_rises_under_request: assert property (
-    @(posedge fab_clk) disable iff (!fab_reset_seen)
+    @(posedge fab_clk) disable iff (!fab_reset_seen || !core_reset_edges[3])
     $rose(ack_sync) |-> req);
 `endif
 
