@@ -16,6 +16,7 @@
     "rtl/ers_replay_buffer.sv",
     "rtl/ers_rf_128x64.sv",
     "rtl/ers_slice.sv",
+    "rtl/ers_sliced_station.sv",
     "rtl/ers_sram_256x128.sv",
     "rtl/ers_station.sv",
     "rtl/ers_sync.sv",

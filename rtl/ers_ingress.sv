@@ -158,8 +158,11 @@ module ers_ingress
     meta[F_STAMP +: STAMP_BITS]      = head[SLOT_BITS-STAMP_BITS +: STAMP_BITS];
   end
 
-  ers_station #(
-    .WIDTH (FLIT_BITS + META_BITS)
+  // One clock gate for each slice group's 128 bits and one for the header
+  // word, as at the middle and east-end stations
+  ers_sliced_station #(
+    .WIDTH      (FLIT_BITS + META_BITS),
+    .GROUP_BITS (FLIT_BITS / 4)
   ) u_header (
     .clk     (clk),
     .scan_en (scan_en),

@@ -367,14 +367,19 @@ module ers_slice
   // Both carry the 48 live header bits. The top 16 are zero and are added
   // at the output stage.
   localparam int CARRY_BITS = FLIT_BITS + 48;
+  // Each station has one clock gate for each slice group of the replay
+  // buffer, whose 128 bits its flops follow along the band, and one for the
+  // header bits (ers_sliced_station).
+  localparam int SLICE_BITS = FLIT_BITS / 4;
 
   logic                  middle_valid_q;
   logic [CARRY_BITS-1:0] middle_q;
   logic [47:0]           replay_header;
   logic [CARRY_BITS-1:0] east_q;
 
-  ers_station #(
-    .WIDTH (CARRY_BITS)
+  ers_sliced_station #(
+    .WIDTH      (CARRY_BITS),
+    .GROUP_BITS (SLICE_BITS)
   ) u_middle_station (
     .clk     (core_clk),
     .scan_en (scan_en),
@@ -393,8 +398,9 @@ module ers_slice
 
   assign replay_header = {replay_meta[47:F_REPLAY+1], 1'b1, replay_meta[F_REPLAY-1:0]};
 
-  ers_station #(
-    .WIDTH (CARRY_BITS)
+  ers_sliced_station #(
+    .WIDTH      (CARRY_BITS),
+    .GROUP_BITS (SLICE_BITS)
   ) u_east_station (
     .clk     (core_clk),
     .scan_en (scan_en),
