@@ -152,9 +152,34 @@ set clock_pin_slew_bound 55
 set max_signal_wire      120
 
 # Extra hold margin on the header and middle stations for the repairs at the
-# clock tree and global route, for the clock wires that routing adds
-# (hold_margins.tcl)
-set station_hold_extra   30
+# clock tree and global route (hold_margins.tcl). It stood for the late,
+# spread branch of the single header gate, and is off since the header and
+# stations have a gate per slice group, balanced at the clock tree (run 021).
+set station_hold_extra   0
+
+# Clock offsets from the register mean that the clock-tree stage sets at FF
+# (ps) for registers fed from a port and for those that drive one, each
+# within the port-register skew limit of 62.5 ps at every corner
+set port_input_offset    0
+set port_output_offset   0
+set port_gate_tolerance  8
+set port_offset_room     45
+set header_offset_room   60
+set header_slot_lag      10
+
+# Clock-pin slew at SS, on the placement estimate, that a clock gate may see
+# after a move up the tree (ps). Global route read 62 ps as 126 ps on a
+# gate that a trial moved onto a long net near the root.
+set gate_move_slew       40
+
+# Each macro is clocked this far ahead of the registers that feed it, at FF
+# (ps), on a free tree net within reach (um) of its clock buffer
+set macro_clock_lead     0
+set macro_clock_reach    45
+set macro_setup_keep     60
+
+# Hold margin of the repairs, on top of the SDC's uncertainty (ps)
+set hold_repair_margin   10
 
 set signal_layers      {M2 M7}
 set clock_layers       {M4 M7}

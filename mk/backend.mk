@@ -16,7 +16,9 @@ SIGNOFF_ARGS    ?=
 SCAN_DB         := $(BACKEND_DIR)/4_1_scan.odb
 SCAN_NETLIST    := $(BACKEND_DIR)/ers_slice_scan.v
 SCAN_CHAINS     := $(BACKEND_DIR)/scan_chains.txt
+TREE_DB         := $(BACKEND_DIR)/4_2_tree.odb
 CTS_DB          := $(BACKEND_DIR)/4_2_cts.odb
+CTS_SCAN_CHAINS := $(BACKEND_DIR)/scan_chains_cts.txt
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 
@@ -39,7 +41,7 @@ SDC_FILES       := flow/settings.tcl flow/sdc/ers_slice.common.sdc $(FLOW_SDC)
 STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES) $(SHIFT_SDC)
 
 export BACKEND_THREADS BACKEND_DIR FLOW_SDC SHIFT_SDC PLACED_DB SCAN_DB SCAN_NETLIST \
-       SYNTH_NETLIST SCAN_CHAINS CTS_DB SHIFT_DB ROUTE_DB ECO_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
+       SYNTH_NETLIST SCAN_CHAINS CTS_SCAN_CHAINS TREE_DB CTS_DB SHIFT_DB ROUTE_DB ECO_DB FINAL_DB FINAL_NETLIST FINAL_GDS FLOORPLAN_DB
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -58,12 +60,16 @@ FORCE:
 
 $(BACKEND_DIR)/scan.stamp: flow/scripts/scan_stitch.tcl $(STAGE_COMMON) $(PLACED_DB) FORCE
 	$(content_stamp)
-CTS_SCRIPTS     := flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_margins.tcl \
-                   flow/scripts/hold_groups.tcl flow/scripts/port_registers.tcl
+TREE_SCRIPTS    := flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl flow/scripts/port_registers.tcl \
+                   flow/scripts/clock_targets.tcl
+CTS_SCRIPTS     := flow/scripts/cts_repair.tcl flow/scripts/scan_order.tcl flow/scripts/clock_leaves.tcl \
+                   flow/scripts/hold_margins.tcl flow/scripts/hold_groups.tcl
 ROUTE_SCRIPTS   := flow/scripts/route.tcl flow/scripts/clock_leaves.tcl flow/scripts/hold_margins.tcl \
                    flow/scripts/hold_groups.tcl
 
-$(BACKEND_DIR)/cts.stamp: $(CTS_SCRIPTS) $(STAGE_COMMON) $(SCAN_DB) FORCE
+$(BACKEND_DIR)/tree.stamp: $(TREE_SCRIPTS) $(STAGE_COMMON) $(SCAN_DB) FORCE
+	$(content_stamp)
+$(BACKEND_DIR)/cts.stamp: $(CTS_SCRIPTS) $(STAGE_COMMON) $(TREE_DB) $(SCAN_CHAINS) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB) FORCE
 	$(content_stamp)
@@ -93,8 +99,11 @@ endef
 $(SCAN_DB) $(SCAN_NETLIST) $(SCAN_CHAINS) &: $(BACKEND_DIR)/scan.stamp
 	$(call run_stage,flow/scripts/scan_stitch.tcl,4_1_scan)
 
-$(CTS_DB): $(BACKEND_DIR)/cts.stamp
-	$(call run_stage,flow/scripts/cts.tcl,4_2_cts)
+$(TREE_DB): $(BACKEND_DIR)/tree.stamp
+	$(call run_stage,flow/scripts/cts.tcl,4_2_tree)
+
+$(CTS_DB) $(CTS_SCAN_CHAINS) &: $(BACKEND_DIR)/cts.stamp
+	$(call run_stage,flow/scripts/cts_repair.tcl,4_2_cts)
 
 $(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
 	$(call run_stage,flow/scripts/shift_hold.tcl,4_3_shift_hold)
@@ -126,6 +135,20 @@ gds:    $(FINAL_GDS)
 views:  $(VIEW_LIBS)
 
 # -----------------------------------------------------------------------------
+# Hold cells by stage
+# -----------------------------------------------------------------------------
+
+HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 6_final
+
+hold-cells:
+	@for stage in $(HOLD_STAGES); do \
+	    log=$(BACKEND_DIR)/hold_cells_$$stage.log; \
+	    DB=$(BACKEND_DIR)/$$stage.odb OUT=$(BACKEND_DIR)/hold_cells_$$stage.tsv \
+	        openroad -exit -no_init -threads 1 scripts/hold_cells.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	    sed -n '/^hold cells in/,$$p' $$log; \
+	done
+
+# -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
 
@@ -133,14 +156,14 @@ views:  $(VIEW_LIBS)
 # every failure.
 OWN_CHECKS = \
   "scan_shift_sim scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
-  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
+  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(CTS_SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
   "xcheck scripts/xcheck --netlist $(SYNTH_NETLIST) --work $(BACKEND_DIR)/xcheck" \
   "utilization scripts/utilization $(FLOORPLAN_DB) 52 1" \
   "utilization_final scripts/utilization $(FINAL_DB)" \
   "vt_share scripts/vt_share $(FINAL_NETLIST)" \
   "clock_report env SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl"
 
-own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST)
+own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST) $(CTS_SCAN_CHAINS)
 	@rm -f $(BACKEND_DIR)/own_checks.failed
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -174,4 +197,4 @@ signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
 
 signoff-full: signoff
 
-.PHONY: FORCE scan cts route eco finish gds views own-checks check-cases signoff signoff-full
+.PHONY: FORCE scan cts route eco finish gds views hold-cells own-checks check-cases signoff signoff-full

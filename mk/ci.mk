@@ -16,7 +16,7 @@ ci:
 	@rm -f $(CI_LOG)/passed $(CI_LOG)/failed
 	@for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) BACKEND_THREADS=$(THREADS); then \
 	        echo "$$step" >> $(CI_LOG)/passed; \
 	    else \
 	        echo "$$step" >> $(CI_LOG)/failed; \

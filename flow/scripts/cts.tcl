@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl  Clock tree, timing repair and legalization
+# cts.tcl  Clock tree and its arrivals by group
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/corners.tcl
@@ -169,20 +169,75 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Port registers to the mean arrival
+# Macro clocks ahead of their registers
 # -----------------------------------------------------------------------------
 
-# Port budgets count from the mean arrival over all registers, so the
-# registers at the ports must sit near it. An early one gets a buffer on its
-# clock pin, shared with the other early ones of its leaf.
+# Off by default (macro_clock_lead 0): in run 021 the buffers moved onto
+# long nets near the root, and the gain at the clock tree was lost at global
+# route.
+source [file dirname [info script]]/clock_targets.tcl
+if {$macro_clock_lead > 0} {
+  lead_macro_clocks $macro_clock_lead $macro_clock_reach $macro_setup_keep
+}
+
+# -----------------------------------------------------------------------------
+# Port registers and the header stage to their targets
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival over all registers, and the port
+# paths have -min 0, so a register fed from a port meets hold with the least
+# delay when it is clocked early, and one that drives a port when it is
+# clocked late. The input slots and the output stage each stand behind their
+# own clock gates, which move to the targets first. Both targets stand at 0:
+# in run 021 the slot gates reached -10 ps at FF only on level-1 nets, whose
+# clock-pin slew read 215 ps at global route. The header stage takes
+# the slots' data through the slot select one cycle later, so its gate
+# follows the slots' arrival, no more than header_slot_lag behind. Clocked
+# earlier, it moves the misses on to the middle station and the buffer
+# write registers that it feeds.
+set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
+balance_gates ports [list \
+  u_ingress.g_slot\[0\].u_slot.u_cg_station.u_icg $port_input_offset \
+  u_ingress.g_slot\[1\].u_slot.u_cg_station.u_icg $port_input_offset \
+  u_egress.u_out.u_cg_station.u_icg $port_output_offset \
+  u_egress.u_skid.u_cg_station.u_icg $port_output_offset] \
+  $port_gate_tolerance -$port_offset_room $port_offset_room $port_buffer \
+  $clock_buffer $gate_move_slew
+set slot_pins {}
+foreach slot {0 1} {
+  lappend slot_pins {*}[gate_sinks [find_inst u_ingress.g_slot\[$slot\].u_slot.u_cg_station.u_icg]]
+}
+set slot_offset [dict get [offset_from [mean_arrival $slot_pins] [register_mean]] ff]
+set header_targets {}
+set station_targets {}
+for {set group 0} {$group < 5} {incr group} {
+  lappend header_targets u_ingress.u_header.g_group\[$group\].u_station.u_cg_station.u_icg \
+    [expr {$slot_offset + $header_slot_lag}]
+  foreach station {u_middle_station u_east_station} {
+    lappend station_targets $station.g_group\[$group\].u_station.u_cg_station.u_icg 0
+  }
+}
+balance_gates header $header_targets $port_gate_tolerance -$header_offset_room $header_offset_room \
+  $port_buffer $clock_buffer $gate_move_slew
+
+# The tree builder balances the gated branches coarsely: in a trial the
+# middle station's groups 0 and 1 came 58 and 64 ps after the mean at FF,
+# and the stage from the header missed hold by up to 54.6 ps.
+balance_gates stations $station_targets $port_gate_tolerance -$header_offset_room $header_offset_room \
+  $port_buffer $clock_buffer $gate_move_slew
+
+# The other port registers are each brought within tolerance of the target
+# of their kind: fed from a port, driving one, or both.
 source [file dirname [info script]]/port_registers.tcl
 set at_ports [port_registers]
 set tolerance 20e-12
-set port_buffer BUFx4f_ASAP7_75t_[lindex $vt_flavours 0]
+set port_targets [dict create in [expr {$port_input_offset * 1e-12}] \
+                              out [expr {$port_output_offset * 1e-12}] both 0.0]
 # A register's offset is the larger of its two corners' offsets from the
-# mean, so a register counts as early only when it is early at both.
+# mean, less its target, so a register counts as early only when it is early
+# at both.
 proc port_offsets {} {
-  global at_ports
+  global at_ports port_targets
   set offsets {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     set means {}
@@ -192,9 +247,11 @@ proc port_offsets {} {
       dict set means $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
     dict for {pin corners} $pins {
-      if {[dict exists $at_ports [get_name [get_cells -of_objects $pin]]]} {
+      set name [get_name [get_cells -of_objects $pin]]
+      if {[dict exists $at_ports $name]} {
+        set target [dict get $port_targets [dict get $at_ports $name]]
         set offset [expr {max([dict get $corners ss] - [dict get $means ss],
-                              [dict get $corners ff] - [dict get $means ff])}]
+                              [dict get $corners ff] - [dict get $means ff]) - $target}]
         lappend offsets $pin $offset
       }
     }
@@ -203,10 +260,8 @@ proc port_offsets {} {
 }
 
 # Late port registers sit behind a clock gate whose branch the tree builder
-# left long (the output stage at the east pins). Such a gate's clock pin moves
-# up one level first, through the timer's connect_pin, since an odb edit
-# leaves the parasitics estimate inconsistent. Registers that this makes
-# early are then buffered below.
+# left long. Such a gate's clock pin moves up one level first. Registers
+# that this makes early are then buffered below.
 set late_behind [dict create]
 foreach {pin offset} [port_offsets] {
   if {$offset <= $tolerance} continue
@@ -225,8 +280,14 @@ foreach {pin offset} [port_offsets] {
     }
   }
 }
+set balanced {}
+foreach {name target} [list u_ingress.g_slot\[0\].u_slot.u_cg_station.u_icg 0 \
+    u_ingress.g_slot\[1\].u_slot.u_cg_station.u_icg 0 u_egress.u_out.u_cg_station.u_icg 0 \
+    u_egress.u_skid.u_cg_station.u_icg 0 {*}$header_targets {*}$station_targets] {
+  lappend balanced [[find_inst $name] getName]
+}
 dict for {gate count} $late_behind {
-  if {$count < 8} continue
+  if {$count < 8 || $gate in $balanced} continue
   set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
   set driver [[$clock_pin getNet] getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
@@ -265,39 +326,4 @@ report_checks -path_delay max -group_path_count 1
 report_worst_slack -max
 report_worst_slack -min
 
-# -----------------------------------------------------------------------------
-# Timing repair at both corners
-# -----------------------------------------------------------------------------
-
-repair_timing -setup -setup_margin 10 -repair_tns 100
-source [file dirname [info script]]/hold_groups.tcl
-report_hold_groups "func, before hold repair" 10
-release_hold_sites cts
-# The placeholders leave the timer's parasitics behind them (EST-0104 once
-# the far-sink buffers changed), so they are estimated again.
-estimate_parasitics -placement
-source [file dirname [info script]]/hold_margins.tcl
-add_hold_margins $station_hold_extra
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-foreach name {ss ff} {
-  puts "scene $name"
-  report_checks -path_delay max -scenes $name -group_path_count 1 -format end
-  report_checks -path_delay min -scenes $name -group_path_count 1 -format end
-}
-report_tns -max
-report_tns -min
-report_worst_slack -max
-report_worst_slack -min
-report_clock_skew
-report_clock_leaves 10 $cts_leaf_reach
-report_clock_pin_slew "clock tree, placement estimate" $clock_pin_slew_bound
-
-write_db $::env(CTS_DB)
+write_db $::env(TREE_DB)

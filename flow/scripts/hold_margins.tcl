@@ -13,6 +13,7 @@
 # this much more hold uncertainty for the repairs (on top of the SDC's),
 # which the next read of the SDC takes off again.
 proc add_hold_margins {extra} {
+  if {$extra == 0} return
   set pins [get_pins -quiet {header_data*/CLK header_meta*/CLK middle_q*/CLK}]
   if {[llength $pins] == 0} {
     utl::error FLW 71 "no header or middle station clock pins for the hold margin"

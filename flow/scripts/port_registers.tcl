@@ -18,14 +18,20 @@ proc port_registers {} {
   }
 
   # One path to each register that a port reaches, and one from each
-  # register that reaches a port
+  # register that reaches a port. Each register is marked in, out or both.
   set found [dict create]
-  foreach {side ports} [list -from $inputs -to $outputs] {
+  foreach {side ports kind} [list -from $inputs in -to $outputs out] {
     foreach path [find_timing_paths $side $ports -path_delay max -group_path_count 100000 \
                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set pin [expr {$side eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
       set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne ""} { dict set found [get_name $cell] 1 }
+      if {$cell eq ""} continue
+      set name [get_name $cell]
+      if {[dict exists $found $name] && [dict get $found $name] ne $kind} {
+        dict set found $name both
+      } else {
+        dict set found $name $kind
+      }
     }
   }
   return $found

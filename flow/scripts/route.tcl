@@ -103,7 +103,7 @@ release_hold_sites route
 estimate_parasitics -global_routing
 source [file dirname [info script]]/hold_margins.tcl
 add_hold_margins $station_hold_extra
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 40
 
 # Shift mode hold on the global-route estimate, which placement parasitics
 # alone left 15.4 ps short at FF from scan_in in run 010. The func case
@@ -115,7 +115,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 add_hold_margins $station_hold_extra
 report_hold_groups "shift, before hold repair" 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # at risk, so only hold is repaired here.
 report_worst_slack -min
 report_tns -min
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
