@@ -202,10 +202,11 @@ proc clock_leaf_nets {} {
 # net, so the same depth and clock gate) whose driver it can reach without a
 # macro between and within reach (um). The move goes through the timer's
 # connect_pin, since an odb edit leaves the parasitics estimate inconsistent.
-# Registers without such a sibling stay, and are listed: most of them are a
-# few microns from their driver.
-proc move_blocked_sinks {reach} {
+# Registers without such a sibling are listed, and those beyond half the
+# reach get a buffer of their own.
+proc move_blocked_sinks {reach buffer_cell} {
   set block [ord::get_db_block]
+  set left_behind [dict create]
   set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
   set boxes [macro_boxes]
   set leaves [clock_leaf_nets]
@@ -238,6 +239,9 @@ proc move_blocked_sinks {reach} {
       if {$best eq ""} {
         puts [format "  behind a macro, no sibling leaf: %-56s on %s, %.1f um" $name [$net getName] \
           [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]]
+        if {abs($x - $dx) + abs($y - $dy) > $limit / 2} {
+          dict lappend left_behind [$net getName] [list $name $x $y]
+        }
         incr left
         continue
       }
@@ -250,6 +254,30 @@ proc move_blocked_sinks {reach} {
     }
   }
   utl::info FLW 76 "clock sinks behind a macro: $moved moved to a sibling leaf, $left left"
+
+  # Sinks without a sibling and beyond half the reach take a buffer of their
+  # own on their side of the macro. In a trial with the header sliced, the
+  # header word's group had no sibling leaves, and 40 of its clock pins read
+  # 100 ps of slew at SS at global route.
+  set index 0
+  dict for {name sinks} $left_behind {
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+      lassign $sink pin_name x y
+      lappend pins [get_pins $pin_name]
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength $sinks]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$sx / $count / double($dbu)}] [expr {$sy / $count / double($dbu)}]] \
+      -buffer_name blocked_sink_buffer_$index -net_name blocked_sink_clock_$index
+    incr index
+  }
+  utl::info FLW 77 "clock sinks behind a macro without a sibling: [llength [concat {*}[dict values $left_behind]]] on $index buffers of their own"
 }
 
 # -----------------------------------------------------------------------------

@@ -152,7 +152,7 @@ detailed_placement
 # to a sibling leaf on their own side.
 source [file dirname [info script]]/clock_leaves.tcl
 report_clock_leaves 10 $cts_leaf_reach
-move_blocked_sinks $cts_leaf_reach
+move_blocked_sinks $cts_leaf_reach $clock_buffer
 split_far_sinks $cts_leaf_reach $clock_buffer
 detailed_placement
 report_clock_leaves 10 $cts_leaf_reach
