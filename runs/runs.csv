@@ -35,3 +35,8 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 017_clock_leaves_trial_c,e0bbf09,24,global_route,10.9,,-3.8,0,,,
 018_release_signoff,fbe1a6d,24,global_route,27.6,,-4.7,0,,,
 018_release_signoff,fbe1a6d,24,signoff,43.3,,2.9,0,0,9807,50259
+019_bench_random_seeds,269b038,24,bench,,,,,,,
+020_hold_clock_baseline,ec30eb8,24,signoff,43.3,,2.9,0,0,9807,50259
+021_clock_targets_trials_a,b0ab0d8,24,global_route,8.7,,-12.0,0,,,
+021_clock_targets_trials_b,b0ab0d8,24,global_route,-1.2,,8.7,0,,,
+021_clock_targets_trials_c,b0ab0d8,24,global_route,20.5,,6.8,0,,,

@@ -55,19 +55,46 @@ row names another run.
 
 ## Status
 
-The design is signed off. The whole `signoff run` of run 018 passed every
+Release 1.0 is signed off. The whole `signoff run` of run 018 passed every
 check and ended SIGNOFF FAIL only because the pending rows of clocks and
 electrical covered nothing once the clock slew at TT and the slew at SS were
 met. With the rows removed (b6f1929) and the run's figures recorded
 (05e2c57), `signoff run --release` on the same build folder, from a clone of
 05e2c57, ended SIGNOFF PASS with 29 checks passing
-(`runs/018_release_signoff.rst`). The pending list is empty.
+(`runs/018_release_signoff.rst`). A whole run of ec30eb8 from a fresh clone
+(run 020) ended SIGNOFF PASS with the same setup, hold, clock slew, VSS
+drop, cell area and power as run 018.
+The pending list is empty.
+
+Work toward release 1.1 recovers the hold cells and clock power that the
+1.0 layout spends (7,716 hold cells, 787 um2, and 8.2 mW of clock power in
+run 020). Since 1.0, main has changed the flow as follows, judged at the
+clock tree and global route only (`runs/021_clock_targets_trials.rst`). No
+detailed route or sign-off run has been made of it, so the figures of the
+table above still come from run 018, and 1.0 is built from its own commit.
+
+- The header stage and the middle and east-end stations have one clock gate
+  per slice group and one for the header word (b0ab0d8), and the clock-tree
+  stage balances those gates to the input slots and to the register mean
+  (`flow/scripts/clock_targets.tcl`).
+- The scan chains are stitched again by clock leaf on the built tree, in the
+  stage `cts_repair.tcl` (`flow/scripts/scan_order.tcl`), with its checks
+  seen to fail on bad inputs in `tests/cases/`.
+- The 30 ps of extra hold margin on the header and middle stations is off.
+- Clock sinks that a macro separates from their leaf, with no sibling leaf
+  to move to, take a buffer of their own (a0e89de, not yet judged at global
+  route).
+- In trial C of run 021, before that last change, the global-route stage
+  ended with 3,173 hold cells against 7,716 (128 against 2,722 on scan
+  inputs, 703 against 2,466 at the header stage) and setup at +20.5 ps.
 
 The RTL was frozen at 54197cc. The changes since are d8adf03 with its
 assertion in e0bbf09, which answers a transfer taken in the fabric reset at
-once, with the failing gate-level simulation of run 010 as its reason, and
-00629d9, which starts the RTL checks only after a reset has been seen, in
-simulation-only code (the synthesized netlist is unchanged).
+once, with the failing gate-level simulation of run 010 as its reason,
+00629d9 and 269b038, which start the RTL checks only after the resets have
+been seen, in simulation-only code (the synthesized netlist is unchanged),
+and b0ab0d8, which gives the three wide stations a clock gate per slice
+group, with the clock-tree log of the 1.0 layout as its reason.
 
 Closed:
 - Specification, interface (with the cases where two requests meet on one
@@ -77,8 +104,9 @@ Closed:
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
 - Testbench: all 16 bench items pass with the three figures at or better than
   their limits, the timestamp wrap among them (R19). Coverage, mutants, every
-  bench run from random starts (seeds 2, 9 and 10) and the proof that
-  mutant 106 is equivalent (`make prove-bridge`) run in CI.
+  bench run from random starts (seeds 2, 7, 9, 10 and 14) and the proof that
+  mutant 106 is equivalent (`make prove-bridge`) run in CI. Seeds 1 to 16
+  passed 192 of 192 runs once (`runs/019_bench_random_seeds.rst`).
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
   180.09 um).
 - Every check of the whole `signoff run` of run 018: setup and hold in both
@@ -103,9 +131,16 @@ Closed:
 Open:
 - The header, middle and east-end stations are left to the placer: with them
   in columns too, global route did not converge (run 012).
-- From random starts at seeds 1 to 16, `make bench-random` fails every run of
-  seeds 7 and 14 on the bridge's ack_rises_under_request (at 4 and 7 ns),
-  before the core reset has acted. CI runs seeds 2, 9 and 10.
+- Release 1.1: one whole `make signoff` of the new flow from a fresh clone,
+  SIGNOFF PASS and `signoff run --release` on it, with the hold cells at
+  most a third of 1.0's and the cell area, the power outside the macros and
+  the clock power below 1.0's. The port-input and macro-input cells did not
+  come down in the trials of run 021: an earlier slot clock or macro clock
+  taken from a net near the root read well at the clock tree and lost its
+  gain at global route, on the slew and delay of the long clock wires.
+- The hold repair keeps its 10 ps of margin over the SDC's uncertainty. No
+  run since the header margin came off has measured the difference between
+  the global-route estimate and sign-off.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
@@ -142,8 +177,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is created on first use.
 The test command is `make ci`, which `.ci/run` calls. It runs the testbench, line and branch
 coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the
 equivalence proof of mutant 106 with its failing twin, every bench run from
-random initial state at seeds 2, 9 and 10, the flow through placement with its
-checks and their bad inputs (the ECO stage's guards among them), `signoff run
+random initial state at seeds 2, 7, 9, 10 and 14, the flow through placement
+and scan stitching with its checks and their bad inputs (the ECO stage's
+guards and the scan re-stitch's checks among them), `signoff run
 --early` on the placed database and the floorplan check with its bad inputs,
 and closes on a line that counts passed and failed steps.
 
@@ -151,11 +187,12 @@ and closes on a line that counts passed and failed steps.
 |---|---|
 | `make bench` | the 12 testbench runs through signoff |
 | `make mutants` | mutant runs through signoff |
-| `make bench-random` | every bench run from random initial state (`BENCH_RANDOM_SEEDS`, 2 9 10 by default) |
+| `make bench-random` | every bench run from random initial state (`BENCH_RANDOM_SEEDS`, 2 7 9 10 14 by default) |
 | `make prove-bridge` | sby proof that mutant 106 of the AHB bridge is equivalent, and that the same term stuck at 0 is not |
 | `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
-| `make scan cts route eco finish gds` | back-end stages in `build/backend`, the ECO stage repairing the routed database |
+| `make scan cts route eco finish gds` | back-end stages in `build/backend` (the clock tree in two, `4_2_tree` and `4_2_cts`), the ECO stage repairing the routed database |
+| `make hold-cells` | hold cells of each back-end stage's database by endpoint group (`scripts/hold_cells.tcl`) |
 | `make views` | Liberty views of the routed block at SS and FF, one corner per session |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF abstract, Liberty, netlist, SPEF, SDC), then `scripts/lef_check` |
 | `make bus-report` | stations, repeaters, layers and the setup and hold slack of every bus stage at SS and FF |
