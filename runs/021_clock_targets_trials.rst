@@ -52,25 +52,26 @@ stations sliced, the header single, no scan re-stitch, the port and macro
 targets and no station balancing. Trial B had everything of the list above
 (7 threads). Trial C kept the scan re-stitch, the sliced header and the
 balancing of the header and station gates, and dropped the port and macro
-targets (8 threads).
+targets (8 threads). Trial D is trial C with the buffers for sinks behind a
+macro that have no sibling leaf (a0e89de, 7 threads).
 
 The table gives the hold cells after each stage and the global-route
 figures, against run 020.
 
-==================================  =========  =========  =========  =========
-Figure                              run 020    A          B          C
-==================================  =========  =========  =========  =========
-hold cells, clock tree              6,222      3,088      1,621      2,103
-hold cells, shift hold              6,464      3,767      1,726      2,228
-hold cells, global route            7,716      5,145      3,605      3,173
-of them scan inputs                 2,722      1,906      144        128
-of them header stage                2,466      602        779        703
-of them port inputs                 1,419      1,209      1,094      1,458
-of them macro inputs                759        768        1,259      620
-setup at SS, global route           +27.6 ps   +8.7 ps    -1.2 ps    +20.5 ps
-hold at FF, global route            -4.7 ps    -12.0 ps   +8.7 ps    +6.8 ps
-clock pins over 55 ps at SS (GR)    1          3          46         40
-==================================  =========  =========  =========  =========
+==================================  =========  =========  =========  =========  =========
+Figure                              run 020    A          B          C          D
+==================================  =========  =========  =========  =========  =========
+hold cells, clock tree              6,222      3,088      1,621      2,103      2,106
+hold cells, shift hold              6,464      3,767      1,726      2,228      2,231
+hold cells, global route            7,716      5,145      3,605      3,173      2,882
+of them scan inputs                 2,722      1,906      144        128        124
+of them header stage                2,466      602        779        703        497
+of them port inputs                 1,419      1,209      1,094      1,458      1,408
+of them macro inputs                759        768        1,259      620        590
+setup at SS, global route           +27.6 ps   +8.7 ps    -1.2 ps    +20.5 ps   +16.2 ps
+hold at FF, global route            -4.7 ps    -12.0 ps   +8.7 ps    +6.8 ps    +6.6 ps
+clock pins over 55 ps at SS (GR)    1          3          46         40         1
+==================================  =========  =========  =========  =========  =========
 
 Run 020's global-route hold includes the 30 ps of station margin, which
 the later trials no longer apply.
@@ -95,8 +96,11 @@ What the trials showed:
   clock pins over 55 ps are the flops of the header word's group (worst
   header_meta[24], 100.0 ps at SS), which the tree stage had listed as
   behind a register file with no sibling leaf to move to. The tree stage
-  now gives such sinks a buffer of their own (not yet judged at global
-  route).
+  now gives such sinks a buffer of their own: in trial D 63 sinks took 8
+  buffers, one clock pin stood over 55 ps at global route (58.6 ps, a gate
+  of the middle station), and the hold cells ended at 2,882 with setup at
+  +16.2 ps. Port inputs (1,408, 469 of them from the shift-mode repair at
+  slot 0) and macro inputs (590) are now the largest groups.
 * The macro targets moved the macro clock buffers onto nets up to 45 um away,
   near the root. At the clock tree the macro-input cells fell to 209, and at
   global route they rose to 1,259, and the SRAM of slice 1, bank 1 missed

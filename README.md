@@ -82,11 +82,11 @@ table above still come from run 018, and 1.0 is built from its own commit.
   seen to fail on bad inputs in `tests/cases/`.
 - The 30 ps of extra hold margin on the header and middle stations is off.
 - Clock sinks that a macro separates from their leaf, with no sibling leaf
-  to move to, take a buffer of their own (a0e89de, not yet judged at global
-  route).
-- In trial C of run 021, before that last change, the global-route stage
-  ended with 3,173 hold cells against 7,716 (128 against 2,722 on scan
-  inputs, 703 against 2,466 at the header stage) and setup at +20.5 ps.
+  to move to, take a buffer of their own (a0e89de).
+- In trial D of run 021, the flow of a0e89de, the global-route stage ended
+  with 2,882 hold cells against 7,716 (124 against 2,722 on scan inputs,
+  497 against 2,466 at the header stage), setup at +16.2 ps, hold at
+  +6.6 ps and one clock pin over 55 ps at SS.
 
 The RTL was frozen at 54197cc. The changes since are d8adf03 with its
 assertion in e0bbf09, which answers a transfer taken in the fabric reset at
