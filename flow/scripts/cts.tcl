@@ -163,7 +163,10 @@ report_clock_leaves 10 $cts_leaf_reach
 
 # Port budgets count from the mean arrival at the registers, which only the
 # built tree gives, so the SDC is read once more.
+# The placement estimate comes first, so that the budgets' reference register
+# is chosen on estimated wires, as the later stages choose it.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -6,10 +6,15 @@ source [file dirname [info script]]/corners.tcl
 
 read_db $::env(CTS_DB)
 stage_settings
+# The parasitics come before the SDC: its port budgets count from the register
+# nearest the mean clock arrival when it is read, and read on bare wires that
+# register stood 13.55 ps before the mean at FF in run 020's layout, where the
+# placement estimate put it 1.25 ps off (scripts/hold_estimate.tcl). Sign-off
+# reads its SDC after the SPEF.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # In shift both clock pins run in phase, so the AHB crossings, the lockup
 # latches and scan_en to every SE pin get hold checks that functional mode
