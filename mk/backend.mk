@@ -148,6 +148,21 @@ hold-cells:
 	    sed -n '/^hold cells in/,$$p' $$log; \
 	done
 
+# Hold slack at FF of the final database under the placement estimate, with
+# the SDC read before it (as the stages read it up to 7e1f527) and after it,
+# and under the sign-off run's FF extraction; then the estimate's error.
+HOLD_ESTIMATES = placement_0 placement_1 spef_1
+
+hold-estimate:
+	@for run in $(HOLD_ESTIMATES); do \
+	    log=$(BACKEND_DIR)/hold_estimate_$$run.log; \
+	    DB=$(FINAL_DB) SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef MODE=func PARASITICS=$${run%_*} \
+	    SDC_AFTER=$${run#*_} OUT=$(BACKEND_DIR)/hold_estimate_$$run.tsv BACKEND_THREADS=1 \
+	        openroad -exit -no_init -threads 1 scripts/hold_estimate.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -E '^(reference|hold_estimate:)' $$log; \
+	done
+	scripts/hold_compare $(BACKEND_DIR)/hold_estimate_placement_1.tsv $(BACKEND_DIR)/hold_estimate_spef_1.tsv
+
 # -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
@@ -197,4 +212,4 @@ signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
 
 signoff-full: signoff
 
-.PHONY: FORCE scan cts route eco finish gds views hold-cells own-checks check-cases signoff signoff-full
+.PHONY: FORCE scan cts route eco finish gds views hold-cells hold-estimate own-checks check-cases signoff signoff-full
