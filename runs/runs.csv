@@ -41,3 +41,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 021_clock_targets_trials_b,b0ab0d8,24,global_route,-1.2,,8.7,0,,,
 021_clock_targets_trials_c,b0ab0d8,24,global_route,20.5,,6.8,0,,,
 021_clock_targets_trials_d,a0e89de,24,global_route,16.2,,6.6,0,,,
+022_sdc_reference_margin_rc1,5933de6,24,global_route,16.2,,6.6,0,,,
+022_sdc_reference_margin_m5,5933de6,24,global_route,7.5,,0.2,0,,,
+022_sdc_reference_margin_rc2,7e1f527,24,global_route,12.9,,9.0,0,,,

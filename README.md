@@ -69,9 +69,10 @@ The pending list is empty.
 Work toward release 1.1 recovers the hold cells and clock power that the
 1.0 layout spends (7,716 hold cells, 787 um2, and 8.2 mW of clock power in
 run 020). Since 1.0, main has changed the flow as follows, judged at the
-clock tree and global route only (`runs/021_clock_targets_trials.rst`). No
-detailed route or sign-off run has been made of it, so the figures of the
-table above still come from run 018, and 1.0 is built from its own commit.
+clock tree and global route only (`runs/021_clock_targets_trials.rst`,
+`runs/022_sdc_reference_margin.rst`). No detailed route or sign-off run of
+it has finished, so the figures of the table above still come from run 018,
+and 1.0 is built from its own commit.
 
 - The header stage and the middle and east-end stations have one clock gate
   per slice group and one for the header word (b0ab0d8), and the clock-tree
@@ -87,6 +88,18 @@ table above still come from run 018, and 1.0 is built from its own commit.
   with 2,882 hold cells against 7,716 (124 against 2,722 on scan inputs,
   497 against 2,466 at the header stage), setup at +16.2 ps, hold at
   +6.6 ps and one clock pin over 55 ps at SS.
+- The stages after the tree estimate parasitics before they read the SDC
+  (7e1f527), as sign-off reads its SDC after the SPEF, so that the port
+  budgets' reference register is the one nearest the mean arrival on
+  estimated wires (13.55 ps off it at FF on bare wires in run 020's layout,
+  1.25 ps with the estimate; `make hold-estimate`,
+  `runs/022_sdc_reference_margin.rst`).
+- A whole `make signoff` of 7e1f527 from a fresh clone ended global route
+  with 2,431 hold cells (port inputs 1,077, macro inputs 589, header stage
+  398, scan inputs 107 in the shift-hold database), setup at +12.9 ps, hold
+  at +9.0 ps, no overflow and one clock pin over 55 ps at SS (61.6 ps, the
+  gate of the middle station's group 0). Its detailed route did not finish
+  within the session, so it has no sign-off figure (run 022).
 
 The RTL was frozen at 54197cc. The changes since are d8adf03 with its
 assertion in e0bbf09, which answers a transfer taken in the fabric reset at
@@ -133,14 +146,23 @@ Open:
   in columns too, global route did not converge (run 012).
 - Release 1.1: one whole `make signoff` of the new flow from a fresh clone,
   SIGNOFF PASS and `signoff run --release` on it, with the hold cells at
-  most a third of 1.0's and the cell area, the power outside the macros and
-  the clock power below 1.0's. The port-input and macro-input cells did not
-  come down in the trials of run 021: an earlier slot clock or macro clock
-  taken from a net near the root read well at the clock tree and lost its
-  gain at global route, on the slew and delay of the long clock wires.
-- The hold repair keeps its 10 ps of margin over the SDC's uncertainty. No
-  run since the header margin came off has measured the difference between
-  the global-route estimate and sign-off.
+  most a third of 1.0's (2,572) and the cell area, the power outside the
+  macros and the clock power below 1.0's. Run 022 reached 2,431 hold cells
+  at global route; no detailed route or sign-off of the new flow has
+  finished. The macro-input cells (589) did not come down in the trials of
+  run 021: a macro clock taken from a net near the root read well at the
+  clock tree and lost its gain at global route.
+- The hold repair keeps its 10 ps of margin over the SDC's uncertainty. On
+  run 020's layout the sign-off extraction read register endpoints at most
+  9.11 ps worse than the placement estimate (99.9th percentile 5.04 ps); a
+  5 ps margin ended global route with +0.2 ps of hold (run 022). The
+  global-route estimate against sign-off is not measured: the full flow
+  keeps no global-route database.
+- Port inputs: 1,077 hold cells in run 022. The budget starts at the
+  reference register's early arrival and the input slots capture at their
+  late arrival, on branches that share only the clock port, so the derate
+  on about 230 ps of insertion is padded on every slot bit. Three attempts
+  at an earlier slot clock (run 021) lost their gain at global route.
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
@@ -193,6 +215,7 @@ and closes on a line that counts passed and failed steps.
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
 | `make scan cts route eco finish gds` | back-end stages in `build/backend` (the clock tree in two, `4_2_tree` and `4_2_cts`), the ECO stage repairing the routed database |
 | `make hold-cells` | hold cells of each back-end stage's database by endpoint group (`scripts/hold_cells.tcl`) |
+| `make hold-estimate` | hold at FF of the final database under the placement estimate and under the sign-off FF extraction, and the estimate's error per register endpoint (`scripts/hold_estimate.tcl`, `scripts/hold_compare`) |
 | `make views` | Liberty views of the routed block at SS and FF, one corner per session |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF abstract, Liberty, netlist, SPEF, SDC), then `scripts/lef_check` |
 | `make bus-report` | stations, repeaters, layers and the setup and hold slack of every bus stage at SS and FF |
