@@ -69,9 +69,11 @@ figures of trial D of run 021, which ran the same stages at 7 threads.
 
 Release candidate 2 is the same command on 7e1f527, from a fresh clone into
 an empty build folder. Its figures below are read from its logs and stage
-databases up to global route. Its detailed route was still running when the
-records were written and ends with the session, so it gives no figure after
-global route. The full flow keeps no global-route database, so its
+databases up to global route. It was stopped in the first optimization
+iteration of its detailed route (16,355 violations after the initial pass,
+which took 19 min 15 s at a peak of 37.5 GB; run 020's initial pass ended
+with 15,956), since it could not finish with its sign-off inside the
+session's window, so it gives no figure after global route. The full flow keeps no global-route database, so its
 global-route cells are the repair's count in ``5_route.log`` (62, all in
 func), added to the shift-hold database's count by group.
 
@@ -107,7 +109,13 @@ global-route overflow               0          0          0          0
 
 Candidate 2's one clock pin over 55 ps is the clock gate of the middle
 station's group 0 (61.6 ps at SS in the flow's estimate; 58.6 ps in trial
-D). The sign-off limit on clock slew is 60 ps at TT.
+D). The sign-off limit on clock slew is 60 ps at TT. In candidate 2's
+shift-hold database that gate hangs on ``delaynet_6_core_clk``, a net of the
+root's delay chain driven by one BUFx12 at x 75.3 um, which also feeds two
+far-sink buffers at x 17.7 and 151.4 um. The delay chain is still built
+(``delaybuf_6`` to ``delaybuf_11`` on the paths read here), and the far-sink
+split that puts loads 134 um apart on it has not been changed. The 1.0
+clock slew of 31.7 ps at TT is therefore not expected to hold in 1.1.
 
 Trial M5 took 547 cells off trial D but ended global route with 0.2 ps of
 hold at FF in the flow's own timing, inside the 9.11 ps by which the

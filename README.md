@@ -98,8 +98,8 @@ and 1.0 is built from its own commit.
   with 2,431 hold cells (port inputs 1,077, macro inputs 589, header stage
   398, scan inputs 107 in the shift-hold database), setup at +12.9 ps, hold
   at +9.0 ps, no overflow and one clock pin over 55 ps at SS (61.6 ps, the
-  gate of the middle station's group 0). Its detailed route did not finish
-  within the session, so it has no sign-off figure (run 022).
+  gate of the middle station's group 0). It was stopped in its detailed
+  route, so it has no sign-off figure (run 022).
 
 The RTL was frozen at 54197cc. The changes since are d8adf03 with its
 assertion in e0bbf09, which answers a transfer taken in the fabric reset at
@@ -158,6 +158,10 @@ Open:
   5 ps margin ended global route with +0.2 ps of hold (run 022). The
   global-route estimate against sign-off is not measured: the full flow
   keeps no global-route database.
+- The gate of the middle station's group 0 hangs on a net of the root's
+  delay chain whose far-sink buffers stand 134 um apart, and its clock pin
+  read 61.6 ps of slew at SS at global route in run 022 (1.0's worst clock
+  slew was 31.7 ps at TT, against 60).
 - Port inputs: 1,077 hold cells in run 022. The budget starts at the
   reference register's early arrival and the input slots capture at their
   late arrival, on branches that share only the clock port, so the derate
