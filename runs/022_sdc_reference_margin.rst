@@ -39,7 +39,8 @@ reference, and is where the global-route repair padded slot 0 (469 cells in
 trial D of run 021).
 
 For the register endpoints (the input slots left out, since their budgets
-move with the reference), ``scripts/hold_compare`` gives how much worse the
+move with the reference: in the SPEF session only the FF corner has
+parasitics, and the reference it chose stood 7.51 ps after the FF mean), ``scripts/hold_compare`` gives how much worse the
 extraction reads each endpoint that the placement estimate reads below
 20 ps: 5,222 endpoints, at most 9.11 ps worse
 (``u_replay_buffer.g_slice[1].g_bank[2].u_sram.wdata[0]$_DFF_P_/SI``),
@@ -148,7 +149,9 @@ Tools
 final database (placement estimate with the SDC read before and after it,
 and the sign-off FF SPEF) and then ``scripts/hold_compare``. The figures
 above were made by the same scripts, called by hand on run 020's
-``6_final.odb`` and sign-off SPEF and on candidate 2's ``4_2_tree.odb``.
+``6_final.odb`` and sign-off SPEF and on candidate 2's ``4_2_tree.odb``;
+``make hold-estimate`` on run 020's database and SPEF gave the same
+figures.
 ``scripts/hold_compare`` stops on an unparsed line: it was run by hand on
 ``tests/cases/hold_compare_unparsed.tsv`` and failed as expected. The case
 is in ``tests/cases/run_cases`` (``make check-cases``), which needs a routed
