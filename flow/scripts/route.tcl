@@ -129,6 +129,22 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
+# Ending the incremental route detours some wires that the repair judged on
+# their first guides. In run 023 a BUFx2 reached three register-file write
+# pins and the next buffer over 91 um, and that load read 370 ps of slew at
+# the end of global route and 366 ps at sign-off, against 320. On a trial of
+# this stage it read 198 ps before the reroute. A second slew pass on the
+# final guides buffers such nets. It has no wire bound, since with one the
+# trial split 65 long wires and lost 190 ps of setup.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_dont_use $delay_cells
+repair_design -slew_margin 20
+unset_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion_slew.rpt
+
 estimate_parasitics -global_routing
 foreach name {ss ff} {
   puts "scene $name"
