@@ -44,3 +44,5 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 022_sdc_reference_margin_rc1,5933de6,24,global_route,16.2,,6.6,0,,,
 022_sdc_reference_margin_m5,5933de6,24,global_route,7.5,,0.2,0,,,
 022_sdc_reference_margin_rc2,7e1f527,24,global_route,12.9,,9.0,0,,,
+023_release_candidate_slew,8b8e818,24,global_route,12.9,,9.0,0,,,
+023_release_candidate_slew,8b8e818,24,signoff,26.5,,2.1,0,0,9446,50694
