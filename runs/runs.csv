@@ -46,3 +46,8 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 022_sdc_reference_margin_rc2,7e1f527,24,global_route,12.9,,9.0,0,,,
 023_release_candidate_slew,8b8e818,24,global_route,12.9,,9.0,0,,,
 023_release_candidate_slew,8b8e818,24,signoff,26.5,,2.1,0,0,9446,50694
+024_release_candidate,c3d12d1,24,global_route,12.9,,9.0,0,,,
+024_release_candidate,c3d12d1,24,signoff,32.4,,2.2,0,0,9449,50694
+025_release_1_1,257538a,24,global_route,12.9,,9.0,0,,,
+025_release_1_1,257538a,24,signoff,32.4,,2.2,0,0,9449,50694
+026_no_dummy_loads_trial,257538a+,24,global_route,-0.4,,8.5,0,,,
