@@ -32,15 +32,13 @@ as measured. The testbench status comes from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the testbench of 0c7c0e6 with the RTL
 of d8adf03 (NUM_QUEUES 24). All 16 bench items pass, coverage reaches 99.7% of
 lines and 99.2% of branches, and the mutants check catches 30 of 30 and 19 of
-20. Layout, timing and netlist rows quote the run records as they stand, most
-of them the whole sign-off run of run 010, whose RTL 54197cc predates the
-bridge change of d8adf03. R37 and R38 quote run 013, the whole sign-off run of
-RTL e0bbf09, whose bench, coverage and mutants figures equal those above.
-R23 quotes run 018, the whole sign-off run of release 1.0, and R30 and R31
-quote run 016, the whole sign-off run before it, whose synthesized netlist
-is the same; the other layout rows were not brought to either. The protocol models are those of the Picotee-ERS protocol models document, whose
-recorded runs are clean, and they were not run again for this table. A row
-marked open has no passing result yet.
+20. Layout, timing and netlist rows quote run 025, the whole sign-off run of
+release 1.1 (257538a, RTL b0ab0d8), and name earlier runs where they give
+the history of a fix. On the RTL of b0ab0d8 and the locked testbench, the
+same run passes all 16 bench items, covers 99.7% of lines and 99.3% of
+branches, and catches the same mutants. The protocol models are those of the Picotee-ERS protocol models
+document, whose recorded runs are clean, and they were not run again for
+this table. A row marked open has no passing result yet.
 
 2 Findings
 ==========
@@ -120,9 +118,10 @@ The table lists every finding with its failing case in brief.
      - The four-way bank mux is completed in each slice group, so 512 wires
        leave the wall. Buffer write data are taps from the new-flit bus.
      - global route of runs 007 and 010: no overflow, M6 over the wall at
-       407 and 381 of 984 tracks: pass. No run record gives the slack of the
-       stage, which the Picotee-ERS bus plan, section 1, lists from the
-       database of run 010: open
+       407 and 381 of 984 tracks. Run 025: no overflow, M6 over the wall at
+       a peak of 367 of 984 tracks, and the replay-read stages meet setup at
+       +506.2 ps at SS and hold at +9.5 ps at FF on the sign-off extraction
+       (Picotee-ERS bus plan, sections 1 and 4): pass
    * - R8
      - A core reset alone left the queue manager owing flits to an empty grant
        FIFO and the far end expecting the old sequence, so every later header
@@ -149,8 +148,8 @@ The table lists every finding with its failing case in brief.
        func holds it low.
      - signoff run --early on the placed database of run 003 (sdc,
        constrained and exceptions pass, shift setup WNS +1,154.6 ps), and the
-       whole sign-off run of run 010 in both modes, which lists none of sdc,
-       constrained and exceptions among its failed or open checks: pass
+       whole sign-off run of run 025 in both modes: sdc, constrained and
+       exceptions pass, shift setup at SS +1,196.6 ps: pass
    * - R11
      - A 16-bit rate cannot express 1.0, so a full-rate queue with a burst of
        two missed one grant in 65,536 cycles.
@@ -267,14 +266,11 @@ The table lists every finding with its failing case in brief.
      - run 007: the clock tree took 7,632 hold buffers, far above the
        estimate. Counted in the databases (run 017's record), the clock tree
        left 8,985 hold cells in run 015 and 6,279 in run 016, of which 3,793
-       and 1,019 feed macro inputs. The rest (scan, header, port) did not
-       move. Run 015's SRAM clocks were about 90 ps late at FF behind their
-       far-sink buffers, and the macros still late in run 016 were behind a
-       BUFx4f clock buffer, which is now the tree's BUFx12 (1,061 macro
-       inputs below 10 ps before repair and 6,222 hold cells in run 017's
-       trial B and in run 018). Hold is met at sign-off in run 018 (+2.9 ps
-       at FF in func and shift), and the count stays far above the estimate:
-       pass
+       and 1,019 feed macro inputs. Release 1.0 (runs 018 and 020) ended
+       with 7,716 hold cells, 759 of them on macro inputs. In run 025 the
+       final layout holds 2,660 hold cells (270.7 um2), 594 of them on macro
+       inputs, and hold is met at sign-off at +2.2 ps at FF in func and
+       shift. The total is now below the estimate of about 3,000: pass
    * - R24
      - An ack word can name a flit taken at the east port in the same or a
        neighbouring cycle, so the range test depends on the cycle in which S
@@ -298,9 +294,9 @@ The table lists every finding with its failing case in brief.
      - minor
      - Scan insertion gates each scan_out with scan_en.
      - scan shift simulation on the scan-inserted and final netlists of run
-       010: pass. The four-state reset check of run 010 fails with
-       ahb_hreadyout and ahb_hresp unknown (R37), and its record does not
-       say whether scan_out was known: open
+       025: pass. ``scripts/xcheck`` on the final netlist of run 025, run by
+       hand, finds all 16 scan_out bits and the other control outputs known
+       after reset: pass
    * - R27
      - The credit of a flit returned when the flit left the west input
        register. During a replay that register stands with two flits, so
@@ -329,8 +325,8 @@ The table lists every finding with its failing case in brief.
      - In func, scan_in is held low by case analysis, with the reason that
        scan_en is held low there too. Shift times these paths at 10 ns.
      - signoff run --early on the placed database of run 003 (sdc,
-       constrained), and the whole sign-off run of run 010, which lists
-       neither among its failed or open checks: pass
+       constrained), and the whole sign-off run of run 025, where both pass
+       and setup in func meets at +32.4 ps at SS: pass
    * - R30
      - In shift both clock pins carry the tester clock. The constraints
        assume both in phase from one source, so a chain may cross from
@@ -341,7 +337,7 @@ The table lists every finding with its failing case in brief.
      - The integration notes require both clock pins to be driven in phase
        from one tester source in shift. A shift hold pass repairs the
        in-phase paths.
-     - whole sign-off run of run 016: hold in shift at FF +2.6 ps (-15.4 ps
+     - whole sign-off run of run 025: hold in shift at FF +2.2 ps (-15.4 ps
        in run 010, -36.4 ps in run 009). The in-phase assumption itself is
        not covered by a run: pass for the repair, open for the assumption
    * - R31
@@ -360,8 +356,8 @@ The table lists every finding with its failing case in brief.
        new grid, 22 on the old one; bad input floorplan_bump_off_strap).
        Static IR drop fed at the bump sites: VDD 14.61% and VSS 8.42% in run
        009, VDD 4.41% and VSS 5.17% on the denser mesh in the whole
-       sign-off run of run 010, and VDD 1.89% and VSS 2.87% in the whole
-       sign-off run of run 016, against 3%: pass
+       sign-off run of run 010, and VDD 2.01% and VSS 2.92% in the whole
+       sign-off run of run 025, against 3%: pass
    * - R32
      - A nack of N+100 with 120 entries held makes the release engine walk
        N to N+99 at two per cycle while the replay reads N+100 onward. If a
@@ -473,7 +469,7 @@ The table lists every finding with its failing case in brief.
        on d8adf03. On the synthesized netlist of d8adf03 gatesim passes every
        run from seed1, seed2, seed3 and all ones, and the four-state reset
        check passes, where the synthesized netlist of 6c93281 gives 14
-       unknown samples of ahb_hreadyout and ahb_hresp. Run 013 (RTL e0bbf09):
+       unknown samples of ahb_hreadyout and ahb_hresp. Run 025 (RTL b0ab0d8):
        gatesim passes all 24 items on the synthesized and final netlists:
        pass
    * - R38
@@ -499,7 +495,7 @@ The table lists every finding with its failing case in brief.
        the fix of 54197cc it fails in test=resets, in the step "write cut by
        a fabric reset -7.50 ns after a core reset, next write 1 edges after
        it, core period 1.25 ns". The assertion stands in the bridge RTL as
-       ack_rises_under_request since e0bbf09, and the bench of run 013 passes
+       ack_rises_under_request since e0bbf09, and the bench of run 025 passes
        with it. make prove-bridge, a CI step, proves the mutant equivalent
        in 29 to 39 s. It joins the bridge and its mutant copy in a miter with the
        synchronizers in, as two flops each, and abc pdr proves that every

@@ -23,7 +23,7 @@ The outline is a rectangle with its long axis east-west. The core was derived
 in the Picotee-ERS specification, section 9.1, from the synthesized cell area
 of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
 outline is frozen at the values in the table, which the floorplan now takes as
-fixed numbers. The placement check of run 018 measured the same box (64,174
+fixed numbers. The placement check of run 025 measured the same box (64,174
 um2 of die).
 
 ==========  ==================  =========
@@ -47,7 +47,7 @@ the block.
 ---------
 
 Every interface sits on one edge. The table gives the edges, spans and layers
-of the pins as placed by the floorplan of run 018, in die coordinates of the
+of the pins as placed by the floorplan of run 025, in die coordinates of the
 pin centres.
 
 ===============================================  ============================  ========
@@ -174,7 +174,7 @@ that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 The bumps land on the block's M8 and M9 mesh, which carries no signal. Each
 net has an M9 strap under every bump column of its own and an M8 strap under
 every bump row of its own, so every bump lands on a crossing of its net. The
-table gives the mesh of run 018, measured on its power-grid database.
+table gives the mesh of run 025, measured on its power-grid database.
 
 =====  ==========  ==================  ==================  ====================  ==========
 Layer  Width (um)  Nets alternate      Pitch of one net    First VDD strap       VDD, VSS
@@ -183,8 +183,9 @@ M8     1.96        every P / 60        P / 30, 6.003 um    y = P / 40, 4.502 um 
 M9     1.76        every 25/9 um       50/9 um, 5.556 um   x = 25/9 um           64, 63
 =====  ==========  ==================  ==================  ====================  ==========
 
-Every bump column falls on the centre of an M9 strap of its own net within
-2 nm, the grid's rounding. The floorplan check fails on any bump site that is
+Every bump column falls within 27 nm of the centre of an M9 strap of its own
+net, because the strap pitch is rounded up to 5.556 um on the grid and the
+offset grows towards the east edge. The floorplan check fails on any bump site that is
 not on an M9 strap of its net, and the static IR analysis of the sign-off
 feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 (power.sources in the sign-off configuration).
@@ -194,18 +195,18 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 018 at TT
-as the power check of its whole sign-off run reads it, with the activity of
-that run annotated on every pin (100% of 232,920 pins).
+fab_clk at 2.5 ns. The table gives the power of run 025 at TT as the power
+check of its whole sign-off run reads it, with the activity of that run
+annotated on every pin (100% of 226,142 pins).
 
 ==================================  ========
 Part                                mW
 ==================================  ========
 SRAM and register-file macros       132.2 (estimate)
-clock network                       8.2
+clock network                       8.4
 sequential cells                    10.6
-combinational cells                 11.8
-total                               162.8 (estimate)
+combinational cells                 11.2
+total                               162.5 (estimate)
 ==================================  ========
 
 The macro figure is what the kit's typical-only macro views give, so it and
@@ -221,7 +222,7 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 018 from the IR check of its whole sign-off run, which feeds each rail
+of run 025 from the IR check of its whole sign-off run, which feeds each rail
 at its 14 bump sites and uses the macro power of the specification (3 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
 estimates.
@@ -229,14 +230,15 @@ estimates.
 ======  ========  ========  ==========================================================
 Rail    Drop      Voltage   Worst point
 ======  ========  ========  ==========================================================
-VDD     1.99%     13.9 mV   macro_clock_buffer_015714 at (43.8, 118.5)
-VSS     2.93%     20.5 mV   macro_clock_buffer_815722 at (20.0, 85.9)
+VDD     2.01%     14.1 mV   delaybuf_6_core_clk at (75.8, 87.2)
+VSS     2.92%     20.5 mV   macro_clock_buffer_815409 at (20.0, 85.9)
 ======  ========  ========  ==========================================================
 
-Both worst points are clock buffers of macros in the west part of the block,
-the VDD one at the westmost metadata register file and the VSS one at the
-top of the wall. The VSS drop leaves 0.5 mV of the block's share, so the chip must not
-count on any margin there.
+Both worst points are clock buffers in the west part of the block. The VDD
+one is a delay buffer of the core_clk tree just above the top of the wall,
+and the VSS one is the clock buffer of the westmost replay-buffer macro at
+the top of the wall. The VSS drop leaves 0.5 mV of the block's share, so the
+chip must not count on any margin there.
 
 5 Clocks and port timing
 ========================
@@ -253,7 +255,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 018,
+The table gives the arrival at the 1,727 core_clk port registers of run 025,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -262,18 +264,18 @@ arrival, as the sign-off takes it, and is counted from the core_clk pin.
 Corner  Mean of all     Port min      Port max      Port mean     Farthest
         registers (ps)  (ps)          (ps)          (ps)          from mean
 ======  ==============  ============  ============  ============  ============
-SS      418.5           396.9         450.0         420.8         31.5 ps
-FF      252.4           232.7         276.7         255.7         24.3 ps
+SS      379.8           362.7         417.6         384.5         37.8 ps
+FF      226.2           211.7         254.0         234.0         27.8 ps
 ======  ==============  ============  ============  ============  ============
 
-The port registers stand around the mean, up to 31.5 ps from it at SS. The
-clocks check of run 018's whole sign-off run reads the same spread, 31.5 ps
-at SS, 26.8 ps at TT and 24.3 ps at FF, farthest at
-u_ingress.g_slot[1].u_slot.q[241], with none of the 1,727 port registers over
+The port registers stand around the mean, up to 37.8 ps from it at SS. The
+clocks check of run 025's whole sign-off run reads the same spread, 37.8 ps
+at SS, 31.1 ps at TT and 27.8 ps at FF, farthest at
+u_ingress.g_slot[0].u_slot.q[446], with none of the 1,727 port registers over
 the limit. Its clock slew limit of 60 ps at TT is met on every clock pin, with
-a worst slew of 31.7 ps at u_ingress.g_slot[0].u_slot.q[42]. Over every sink
+a worst slew of 32.3 ps at u_ingress.g_slot[0].u_slot.q[446]. Over every sink
 of the tree, macros and clock gates included, the Liberty views give an
-insertion delay of 221.8 to 554.1 ps at SS and 154.7 to 392.4 ps at FF.
+insertion delay of 208.1 to 448.6 ps at SS and 138.0 to 288.7 ps at FF.
 
 5.2 fab_clk
 -----------
@@ -282,9 +284,9 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 018 the 88 fab_clk port
-registers arrive between 81.6 and 87.0 ps at SS (mean of all 116 registers
-84.9 ps) and between 47.1 and 52.2 ps at FF (mean 50.0 ps), at most 3.3 ps
+in the same way, with a limit of 125 ps. In run 025 the 88 fab_clk port
+registers arrive between 97.6 and 104.7 ps at SS (mean of all 116 registers
+102.0 ps) and between 57.4 and 63.1 ps at FF (mean 60.8 ps), at most 4.3 ps
 from the mean.
 
 In scan shift both clock pins carry the tester's 10 ns clock in phase from one
@@ -296,33 +298,33 @@ source (section 7). The block has no clock outputs and no generated clocks.
 The Liberty views (section 8) model the block as one cell, with the setup and
 hold of each input and the delay of each output counted from the edge at the
 block's clock pin. A negative setup means that the data may arrive after that
-edge, because the port registers see the clock some 420 ps (SS) or 250 ps
+edge, because the port registers see the clock some 380 ps (SS) or 230 ps
 (FF) later. For the same reason the hold figures are large, and the data must
 stay stable that long after the edge at the pin. A neighbour whose registers
 are clocked at the block's mean arrival launches later than that. The table
 gives the largest setup and hold over the bits of each input from
-ers_slice_ss.lib and ers_slice_ff.lib of run 018, in ps, the larger of rise
+ers_slice_ss.lib and ers_slice_ff.lib of run 025, in ps, the larger of rise
 and fall.
 
 =================  ========  ========  ========  ========  ========
 Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
 =================  ========  ========  ========  ========  ========
-qm_flit_data       core_clk  173.8     255.5     13.9      186.0
-qm_flit_desc       core_clk  37.1      209.9     -53.0     160.1
-qm_hoq_count       core_clk  -153.0    298.5     -104.3    183.0
-qm_flit_valid      core_clk  35.6      261.1     -11.9     163.9
-mac_flit_ready     core_clk  11.6      248.6     -0.5      145.6
-ack_word           core_clk  -86.1     255.2     -93.4     169.3
-ack_valid          core_clk  -150.2    200.9     -117.2    139.9
-ahb_hsel           fab_clk   296.5     -35.4     133.1     -7.4
-ahb_hwdata         fab_clk   85.0      4.6       34.4      12.8
+qm_flit_data       core_clk  37.4      224.1     -47.9     162.0
+qm_flit_desc       core_clk  46.4      227.3     -45.1     161.9
+qm_hoq_count       core_clk  -156.9    271.0     -106.5    170.6
+qm_flit_valid      core_clk  11.3      245.9     -17.9     151.1
+mac_flit_ready     core_clk  12.7      242.0     -2.9      142.3
+ack_word           core_clk  -146.0    210.0     -110.5    143.6
+ack_valid          core_clk  -123.4    171.5     -103.1    125.4
+ahb_hsel           fab_clk   321.4     -30.3     139.2     -2.9
+ahb_hwdata         fab_clk   70.6      20.3      28.1      22.5
 =================  ========  ========  ========  ========  ========
 
-qm_flit_data needs its 173.8 ps of setup at SS on bit 307, behind the delay
+qm_flit_data needs its 37.4 ps of setup at SS on bit 393, behind the delay
 cells that the hold repair put on the qm\_ inputs (Picotee-ERS bus plan,
-section 4). At SS 295 of the 512 bits need a positive setup, with a median of
-11.5 ps. The reset pins have setup arcs only (core_rst_n -325.8 ps at SS),
-since they are asynchronous.
+section 4). At SS 34 of the 512 bits need a positive setup, and the median
+over all bits is -71.9 ps. The reset pins have setup arcs only (core_rst_n
+-271.6 ps at SS), since they are asynchronous.
 
 The next table gives the clock-to-output delay of the outputs at the 4 fF load
 of the specification's port budgets, the larger of rise and fall, over the
@@ -331,15 +333,15 @@ bits of each output.
 =================  ========  ==================  ==================
 Output             Clock     SS (ps)             FF (ps)
 =================  ========  ==================  ==================
-mac_flit_data      core_clk  494.5 to 553.2      294.8 to 322.6
-mac_flit_hdr       core_clk  497.5 to 679.0      296.8 to 395.6
-mac_flit_valid     core_clk  635.8               369.2
-qm_flit_ready      core_clk  632.0               368.3
-qm_deq_valid       core_clk  741.4               425.9
-qm_deq_queue       core_clk  616.7 to 680.5      364.4 to 403.7
-ahb_hrdata         fab_clk   216.2 to 289.0      116.0 to 151.3
-ahb_hreadyout      fab_clk   238.0               125.7
-ahb_hresp          fab_clk   241.0               127.7
+mac_flit_data      core_clk  466.7 to 533.5      279.7 to 309.7
+mac_flit_hdr       core_clk  471.2 to 633.5      282.2 to 365.6
+mac_flit_valid     core_clk  594.1               346.6
+qm_flit_ready      core_clk  608.6               353.0
+qm_deq_valid       core_clk  627.6               366.9
+qm_deq_queue       core_clk  554.9 to 646.3      323.3 to 387.3
+ahb_hrdata         fab_clk   250.3 to 311.9      133.7 to 166.8
+ahb_hreadyout      fab_clk   250.3               134.2
+ahb_hresp          fab_clk   285.3               150.3
 =================  ========  ==================  ==================
 
 6 Resets
@@ -383,30 +385,32 @@ resets through its data input.
 7 Scan
 ======
 
-The block has 16 scan chains, each from scan_in[i] to scan_out[i], which the
-scan stage stitched by placement and balanced in length. The table gives the
-chains of run 018, as listed in build/backend/scan_chains.txt, where each
-chain's registers stand in shift order from scan_in to scan_out with the clock
-of each.
+The block has 16 scan chains, each from scan_in[i] to scan_out[i]. The scan
+stage stitches them by placement, and after the clock tree they are stitched
+again by clock leaf and balanced in length. The table gives the chains of run
+025, as listed in build/backend/scan_chains_cts.txt, where each chain's
+registers stand in shift order from scan_in to scan_out with the clock of
+each.
 
-=========================  ======  ================================================  ==============
-Chains                     Flops   Registers from scan_in                            Bit at scan_out
-=========================  ======  ================================================  ==============
-0                          665     115 fab_clk registers, lockup latch, 550          inverted
-                                   core_clk registers
-1 to 3, 5 to 11, 13 to 15  665     core_clk registers                                inverted
-4 and 12                   664     core_clk registers                                as shifted in
-=========================  ======  ================================================  ==============
+===============================  ======  ================================================  ==============
+Chains                           Flops   Registers from scan_in                            Bit at scan_out
+===============================  ======  ================================================  ==============
+6                                665     115 fab_clk registers, lockup latch, 550          inverted
+                                         core_clk registers
+0 to 5, 7, 8, 10, 11, 13 to 15   665     core_clk registers                                inverted
+9 and 12                         664     core_clk registers                                as shifted in
+===============================  ======  ================================================  ==============
 
 The 10,638 scan flops load in 665 shift cycles, 6.65 us at 100 MHz. Every scan
 flop is an SDFH, whose only output is QN, so each flop passes its bit on
-inverted and a chain of odd length inverts the pattern. The chains follow one
-serpentine through 32 horizontal bands of the die from south to north, with
-the fab_clk registers first, so only chain 0 crosses between the clock
-domains. Each synchronizer's first stage is followed in its chain by its
-second stage, and no chain ends on a first stage.
+inverted and a chain of odd length inverts the pattern. The second stitch
+walks the clock tree leaf by leaf, the fab_clk leaves first, and cuts the
+sequence into chains of balanced length, so only one chain crosses between the
+clock domains (chain 6 in run 025). Each chain is then joined to the scan
+ports nearest its ends. Each synchronizer's first stage is followed in its
+chain by its second stage, and no chain ends on a first stage.
 
-The crossing of chain 0 goes through one lockup latch (scan_lockup_0, a
+The crossing of chain 6 goes through one lockup latch (scan_lockup_6, a
 DLLx1), clocked by fab_clk and open while fab_clk is low. It holds the bit
 through the high phase of fab_clk, so the core_clk register after it cannot
 take a bit launched at the same edge, whatever the skew between the two
@@ -420,21 +424,25 @@ waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
 capture is timed on every SE pin and clock gate. The scan shift simulation of
-run 018 flushed all 16 chains on both the scan-inserted and the final
-netlist. In the sign-off of run 018 shift mode meets setup and hold at every
-corner. Its worst hold is +2.9 ps at FF, on the chain path from east_q[144] to the
-SI pin of read_data[298], which is also the worst hold in func. At SS the
-worst hold is +6.6 ps (scan_in[15] to the SI pin of cfg_burst[83]).
+run 025 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 025 shift mode meets setup and hold at every
+corner. Its worst hold is +2.2 ps at FF, on the path from the write row
+register of the first replay-buffer slice
+(u_replay_buffer.g_slice[0].write_row_q[0][10]) to addr_in[2] of the SRAM
+u_replay_buffer.g_slice[1].g_bank[2], which is also the worst hold in func.
+At SS the worst hold is +4.5 ps (scan_in[7] to the SI pin of
+u_regs.grants[2][224]).
 
 8 Hand-off views
 ================
 
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
-None of them is committed. The figures in this section are those of run 018,
-whose ``signoff run --release`` ended SIGNOFF PASS. Setup and hold pass in
-both modes at every corner. The clock slew at TT is met (31.7 ps against
-60 ps), and so is the slew limit (316.1 ps at SS against 320 ps).
+None of them is committed. The figures in this section are those of run 025,
+whose sign-off ran every check and passed all of them (SIGNOFF PASS). Setup
+and hold pass in both modes at every corner, and the clock slew at TT is met
+(32.3 ps against 60 ps). No pin is over the slew limit, and the worst slew at
+SS is 310.5 ps against 320 ps (scan_out_gate_6/A).
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -462,7 +470,7 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 018 checked for DRC and LVS,
+ers_slice.gds is the file that the sign-off of run 025 checked for DRC and LVS,
 both of which pass. The kit has no layout for the SRAM and register-file
 macros, so their 24 instances are empty cells in it. ers_slice.v is the final
 netlist after scan insertion, the clock tree and routing, without taps, fill
@@ -487,7 +495,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On run 018 it printed:
+own checks. On run 025 it printed:
 
 ::
 
@@ -500,10 +508,10 @@ own checks. On run 018 it printed:
 The sign-off run extracts the routed database once and writes the result
 under the name of each of its corners (SS, FF and TT), since the kit has one
 set of extraction rules. The three files therefore hold the same parasitics
-of 70,796 nets in run 018, which also equal the flow's 6_final.spef but for the date
-line. When the database is newer than the last sign-off run, ``make handoff``
-runs the parasitics check of the sign-off alone first, which gives the same
-extraction.
+of 66,356 nets in run 025, which also equal the flow's 6_final.spef but for
+the date line. When the database is newer than the last sign-off run,
+``make handoff`` runs the parasitics check of the sign-off alone first, which
+gives the same extraction.
 
 8.4 Constraints
 ---------------
@@ -520,20 +528,20 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 018, the same in both
+sign-off's. The table gives these registers for run 025, the same in both
 modes.
 
-=========  =============================================  ===============  ===============  ==================
-Clock      Reference register                             Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
-=========  =============================================  ===============  ===============  ==================
-core_clk   read_data[511]$_DFF_P_/CLK                     418.5            252.4            0.36
-fab_clk    u_ahb_bridge.hold_wdata[0]$_DFFE_PP_/CLK       84.9             50.0             0.11
-=========  =============================================  ===============  ===============  ==================
+=========  ==================================================================  ===============  ===============  ==================
+Clock      Reference register                                                  Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
+=========  ==================================================================  ===============  ===============  ==================
+core_clk   u_replay_buffer.g_slice[2].g_bank[0].u_sram.wdata[47]$_DFF_P_/CLK   379.8            226.2            1.19
+fab_clk    ahb_hrdata[24]$_SDFF_PN0_/CLK                                       102.0            60.8             0.18
+=========  ==================================================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 018 alike.
+views and in the sign-off of run 025 alike.
 
 9 Link partner
 ==============
