@@ -13,93 +13,81 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 018 from its GDS, M3 to M7 only
-(M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the replay-buffer wall of
-16 SRAMs along the south edge, where only M5 to M7 cross the macros, the pin
-channels between the facing pairs, and the logic band above, where M6 carries
-the flit lanes east to west. The input slots stand in a column beside the
-qm\_ pins at the west edge and the output stage beside the mac\_ pins at the
-east edge. The M5, M6 and M7 straps show as the regular grid. It is made by
-`make picture` from the GDS.
+The picture shows the routed design of run 025 (release 1.1) from its GDS,
+M3 to M7 only (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the
+replay-buffer wall of 16 SRAMs along the south edge, where only M5 to M7
+cross the macros, the pin channels between the facing pairs, and the logic
+band above, where M6 carries the flit lanes east to west. The input slots
+stand in a column beside the qm\_ pins at the west edge and the output stage
+beside the mac\_ pins at the east edge. The M5, M6 and M7 straps show as the
+regular grid. It is made by `make picture` from the GDS.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure. Figures come from run 018, the whole `signoff run` of fbe1a6d, built
+The table gives each target of the specification against the figures of
+the two releases. Release 1.0 comes from run 018, the whole `signoff run` of
+fbe1a6d (`runs/018_release_signoff.rst`). Release 1.1 comes from run 025,
+the whole `signoff run` of 257538a (`runs/025_release_1_1.rst`). Each was built
 by `make signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an
-empty build folder in one pass (`runs/018_release_signoff.rst`), unless the
-row names another run.
+empty build folder in one pass, unless the row names another run. Power
+figures rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.0, run 018 | 1.1, run 025 |
 |---|---|---|---|
-| Setup at SS, func and shift | 0 ps | +43.3 ps | run 018 |
-| Hold at FF, func and shift | 0 ps | +2.9 ps | run 018 |
-| Port-register skew | at most 62.5 ps | 31.5 ps at SS | run 018 |
-| Clock slew at TT | 60 ps | 31.7 ps, no pin over | run 018 |
-| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | run 018 |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | run 018 (macro power as specified, an estimate) |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | run 018 |
-| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | run 018 |
-| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | run 018 |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | run 018 |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | run 018 |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | run 018 |
-| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | run 018 |
-| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | run 018 |
-| SLVT share | at most 35% of cells | 7.0% on the final netlist on the final netlist | `make own-checks`, run 018 |
-| Own checks | every one passes | 8 of 8 (scan shift on both netlists, four-state reset, utilization at the floorplan and final, SLVT share, clock report, LEF abstract) | `make own-checks`, run 018 |
-| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | run 018 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | run 018 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | run 018 |
-| Protocol models | no error | both clean (597,824 and 2,162,932 states) | `make model` |
+| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps |
+| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps |
+| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS |
+| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over |
+| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles |
+| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 logic cells in the layout |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist |
+| Own checks | every one passes | 8 of 8 | 8 of 8 |
+| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) |
+| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW |
+| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW |
+| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 |
+| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches |
+| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged |
+
+The own checks are those of `make own-checks`: scan shift on both
+netlists, four-state reset, utilization at the floorplan and final, SLVT
+share, clock report and LEF abstract. Run 020 rebuilt release 1.0 (ec30eb8)
+and repeated run 018's setup, hold, clock slew, VSS drop, cell area and
+power exactly; the rows that name it were read from it because run 018 kept
+no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 
 ## Status
 
-Release 1.0 is signed off. The whole `signoff run` of run 018 passed every
-check and ended SIGNOFF FAIL only because the pending rows of clocks and
-electrical covered nothing once the clock slew at TT and the slew at SS were
-met. With the rows removed (b6f1929) and the run's figures recorded
-(05e2c57), `signoff run --release` on the same build folder, from a clone of
-05e2c57, ended SIGNOFF PASS with 29 checks passing
-(`runs/018_release_signoff.rst`). A whole run of ec30eb8 from a fresh clone
-(run 020) ended SIGNOFF PASS with the same setup, hold, clock slew, VSS
-drop, cell area and power as run 018.
-The pending list is empty.
+Release 1.1 is signed off. Run 025, one `make signoff THREADS=8
+BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8 --record"` of 257538a from a fresh clone
+into an empty build folder, ended SIGNOFF PASS with 28 checks passing,
+and `signoff run --release` on its build folder, from a clone of 257538a,
+ended SIGNOFF PASS with 29 checks passing, the record check among them (`runs/025_release_1_1.rst`). The pending list is
+empty. Release 1.0 stays built from its own commit (below).
 
-Work toward release 1.1 recovers the hold cells and clock power that the
-1.0 layout spends (7,716 hold cells, 787 um2, and 8.2 mW of clock power in
-run 020). Since 1.0, main has changed the flow as follows, judged at the
-clock tree and global route only (`runs/021_clock_targets_trials.rst`,
-`runs/022_sdc_reference_margin.rst`). No detailed route or sign-off run of
-it has finished, so the figures of the table above still come from run 018,
-and 1.0 is built from its own commit.
+Run 024, the same command on c3d12d1, whose flow equals 257538a's, had ended
+SIGNOFF PASS with 28 checks passing and recorded `runs/signoff.csv`
+(257538a). Its build folder was lost with its machine before `signoff run
+--release` had been run on it, so run 025 built the release again. Run 025's
+`--record` left `runs/signoff.csv` as run 024 had written it, and its global
+route, ECO and sign-off figures equal run 024's.
 
-- The header stage and the middle and east-end stations have one clock gate
-  per slice group and one for the header word (b0ab0d8), and the clock-tree
-  stage balances those gates to the input slots and to the register mean
-  (`flow/scripts/clock_targets.tcl`).
-- The scan chains are stitched again by clock leaf on the built tree, in the
-  stage `cts_repair.tcl` (`flow/scripts/scan_order.tcl`), with its checks
-  seen to fail on bad inputs in `tests/cases/`.
-- The 30 ps of extra hold margin on the header and middle stations is off.
-- Clock sinks that a macro separates from their leaf, with no sibling leaf
-  to move to, take a buffer of their own (a0e89de).
-- In trial D of run 021, the flow of a0e89de, the global-route stage ended
-  with 2,882 hold cells against 7,716 (124 against 2,722 on scan inputs,
-  497 against 2,466 at the header stage), setup at +16.2 ps, hold at
-  +6.6 ps and one clock pin over 55 ps at SS.
-- The stages after the tree estimate parasitics before they read the SDC
-  (7e1f527), as sign-off reads its SDC after the SPEF, so that the port
-  budgets' reference register is the one nearest the mean arrival on
-  estimated wires (13.55 ps off it at FF on bare wires in run 020's layout,
-  1.25 ps with the estimate; `make hold-estimate`,
-  `runs/022_sdc_reference_margin.rst`).
-- A whole `make signoff` of 7e1f527 from a fresh clone ended global route
-  with 2,431 hold cells (port inputs 1,077, macro inputs 589, header stage
-  398, scan inputs 107 in the shift-hold database), setup at +12.9 ps, hold
-  at +9.0 ps, no overflow and one clock pin over 55 ps at SS (61.6 ps, the
-  gate of the middle station's group 0). It was stopped in its detailed
-  route, so it has no sign-off figure (run 022).
+Against release 1.0, the 1.1 layout holds 2,660 hold cells
+(7,716 in run 020), 9,449.1 um2 of cells (9,807.4 um2) and 30.25 mW
+outside the macros (30.62 mW), but 8.39 mW of clock power (8.20 mW).
+Two figures of the release's aim are therefore not met: the hold cells stand
+above a third of 1.0's (2,572), and the clock power above 1.0's. Both are
+listed under Open with their causes.
 
 The RTL was frozen at 54197cc. The changes since are d8adf03 with its
 assertion in e0bbf09, which answers a transfer taken in the fabric reset at
@@ -112,8 +100,9 @@ group, with the clock-tree log of the 1.0 layout as its reason.
 Closed:
 - Specification, interface (with the cases where two requests meet on one
   resource), design review (R1 to R39), integration notes, bus plan and
-  protocol models in `doc/`. The bus plan and the integration notes give the
-  figures of run 018.
+  protocol models in `doc/`. The bus plan, the integration notes and the
+  layout, timing and netlist rows of the design review give the figures of
+  run 025.
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
 - Testbench: all 16 bench items pass with the three figures at or better than
   their limits, the timestamp wrap among them (R19). Coverage, mutants, every
@@ -122,18 +111,25 @@ Closed:
   passed 192 of 192 runs once (`runs/019_bench_random_seeds.rst`).
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
   180.09 um).
-- Every check of the whole `signoff run` of run 018: setup and hold in both
-  modes at every corner, clock slew and port-register skew, slew,
-  static drop within 3% on both rails, gatesim on both netlists, DRC, LVS,
-  routing, equivalence, crossings and the rest.
-- The clock tree moves registers that a macro separates from their leaf's
-  driver to a sibling leaf, and gives each macro the tree's BUFx12. Global
-  route bounds every signal wire at 120 um (`runs/017_clock_leaves_trial.rst`).
+- Every check of the whole `signoff run` of run 025: setup and hold in both
+  modes at every corner, clock slew and port-register skew, slew, static
+  drop within 3% on both rails, gatesim on both netlists, DRC, LVS, routing,
+  equivalence, crossings and the rest.
+- Clock tree: the header stage and the middle and east-end stations have one
+  clock gate per slice group and one for the header word (b0ab0d8), balanced
+  to the input slots and to the register mean
+  (`flow/scripts/clock_targets.tcl`); registers that a macro separates from
+  their leaf move to a sibling leaf or take a buffer of their own; each
+  macro has the tree's BUFx12.
+- Scan chains are stitched again by clock leaf on the built tree
+  (`flow/scripts/scan_order.tcl`), 16 balanced chains with the one lockup
+  latch, and the scan shift simulation passes on both netlists.
+- Global route bounds every signal wire at 120 um, and repairs slew a second
+  time on its final guides (c3d12d1).
 - The ECO stage (`flow/scripts/eco.tcl`, on by default) mends slew, setup
   and hold misses on the routed database by threshold swaps alone, so no
-  cell moves and no wire is routed again. Run 018 took hold from -0.15 to
-  +2.93 ps in its own timing and the last slew miss under its limit. Its
-  guards (FLW 63, FLW 65) are seen to fail on bad inputs in `tests/cases/`.
+  cell moves and no wire is routed again. Its guards (FLW 63, FLW 65) are
+  seen to fail on bad inputs in `tests/cases/`.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF,
   final netlist, SPEF at SS, TT and FF, SDC of func and shift) into
   `build/handoff`, built by `make signoff` after its run, and the own LEF
@@ -142,31 +138,41 @@ Closed:
   `tests/cases/`.
 
 Open:
-- The header, middle and east-end stations are left to the placer: with them
-  in columns too, global route did not converge (run 012).
-- Release 1.1: one whole `make signoff` of the new flow from a fresh clone,
-  SIGNOFF PASS and `signoff run --release` on it, with the hold cells at
-  most a third of 1.0's (2,572) and the cell area, the power outside the
-  macros and the clock power below 1.0's. Run 022 reached 2,431 hold cells
-  at global route; no detailed route or sign-off of the new flow has
-  finished. The macro-input cells (589) did not come down in the trials of
-  run 021: a macro clock taken from a net near the root read well at the
-  clock tree and lost its gain at global route.
+- Hold cells: 2,660 in run 025 against a third of 1.0's 7,716 (2,572). By
+  group: port inputs 1,140, macro inputs 594, header stage 544, east end
+  151, scan inputs 119, other 111 and middle station 1
+  (`scripts/hold_cells.tcl` on the routed database). The port inputs are the
+  largest group. Their budget starts at the reference register's early
+  arrival while the input slots capture at their late arrival, on branches
+  that share only the clock port, so the derate on about 230 ps of insertion
+  is padded on every slot bit (`runs/022_sdc_reference_margin.rst`). Three
+  attempts at an earlier slot clock lost their gain at global route, where
+  the moved gates read 215 ps of clock-pin slew at SS
+  (`runs/021_clock_targets_trials.rst`). The macro inputs did not come down
+  either: a macro clock taken from a net near the root read well at the
+  clock tree and lost its gain at global route (run 021).
+- Clock power: 8.39 mW in run 025 against 8.20 mW in run 020. Read from the
+  power check's instance table of run 025, the 1,280 tree buffers take 7.42
+  mW, the 24 macro clock buffers 0.43 mW, the 713 dummy loads 0.28 mW, the
+  12 buffers of the root delay chain 0.11 mW and the 31 clock gates 0.03 mW.
+  The header stage and the middle and east-end stations have five gates each
+  where 1.0 had one (31 gates against 19), and the 426 buffers under them
+  take 1.17 mW. Run 020's build was not kept, so the same split of 1.0 is
+  not at hand and the growth is not placed on one kind of cell. A tree built
+  without dummy loads saved 0.46 mW at the tree stage, but added 195 hold
+  cells by global route and lost 13.3 ps of setup there, so it was not taken
+  (`runs/026_no_dummy_loads_trial.rst`).
 - The hold repair keeps its 10 ps of margin over the SDC's uncertainty. On
   run 020's layout the sign-off extraction read register endpoints at most
   9.11 ps worse than the placement estimate (99.9th percentile 5.04 ps); a
   5 ps margin ended global route with +0.2 ps of hold (run 022). The
   global-route estimate against sign-off is not measured: the full flow
   keeps no global-route database.
-- The gate of the middle station's group 0 hangs on a net of the root's
-  delay chain whose far-sink buffers stand 134 um apart, and its clock pin
-  read 61.6 ps of slew at SS at global route in run 022 (1.0's worst clock
-  slew was 31.7 ps at TT, against 60).
-- Port inputs: 1,077 hold cells in run 022. The budget starts at the
-  reference register's early arrival and the input slots capture at their
-  late arrival, on branches that share only the clock port, so the derate
-  on about 230 ps of insertion is padded on every slot bit. Three attempts
-  at an earlier slot clock (run 021) lost their gain at global route.
+- Two margins of 1.0 are smaller in 1.1: setup at SS (+32.4 ps against +43.3
+  ps) and port skew (37.8 ps against 31.5 ps, limit 62.5 ps), and the clock
+  slew at TT is 0.6 ps higher. Their reasons are in the release notes below.
+- The header, middle and east-end stations are left to the placer: with them
+  in columns too, global route did not converge (run 012).
 - Weaknesses listed in the design review: no replay timer (the far end must
   repeat its last word), counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
@@ -174,18 +180,71 @@ Open:
   acknowledge, after a synchronizer that resolves one edge late, only the
   term of mutant 106 blocks (R39, shown on a formal model outside make).
 
+## Release 1.1
+
+Release 1.1 is built from 257538a: the RTL of b0ab0d8 with the testbench of
+1.0, the same function, outline and limits, and the flow changes below. It
+rests on run 025 (`make signoff` in one pass from a fresh clone of 257538a)
+and its `signoff run --release`. Its figures are recorded in
+`runs/signoff.csv` (257538a).
+
+What changed since 1.0, each judged at the clock tree and global route
+before a detailed route (`runs/021_clock_targets_trials.rst`,
+`runs/022_sdc_reference_margin.rst`, `runs/023_release_candidate_slew.rst`):
+
+- The header stage and the middle and east-end stations have one clock
+  gate per slice group and one for the header word (RTL b0ab0d8, with the
+  clock-tree log of the 1.0 layout as its reason: their single gates had
+  67.9, 128.5 and 163.2 um of average sink wire). The tree stage balances
+  those gates to the input slots and to the register mean.
+- The scan chains are stitched again by clock leaf once the tree is built.
+- The 30 ps of extra hold uncertainty on the header and middle stations'
+  clock pins is off.
+- Clock sinks that a macro separates from their leaf, with no sibling leaf
+  to move to, take a buffer of their own (a0e89de).
+- The stages after the tree estimate parasitics before they read the SDC, as
+  sign-off does (7e1f527), so the port budgets count from the same
+  reference register.
+- Global route repairs slew a second time on its final guides (c3d12d1).
+- `make bench-random` no longer fails seeds 7 and 14: the bridge's
+  acknowledge check waits for the resets, in simulation-only code
+  (269b038), and seeds 7 and 14 run in CI.
+
+What was recovered, run 020 (the rebuild of 1.0) against run 025:
+
+| Figure | 1.0, run 020 | 1.1, run 025 |
+|---|---|---|
+| Hold cells in the final layout | 7,716 (787.0 um2) | 2,660 (270.7 um2) |
+| Cell area | 9,807.4 um2 | 9,449.1 um2 |
+| Power outside the macros, workload at TT | 30.62 mW | 30.25 mW |
+| Clock power, workload at TT | 8.20 mW | 8.39 mW |
+| Synthesized cells | 53,367 | 53,913 |
+
+The margins of release 1.0 against those of 1.1 (run 025):
+
+| Margin | 1.0, run 018 | 1.1, run 025 | Reason for a change |
+|---|---|---|---|
+| Setup at SS | +43.3 ps | +32.4 ps | The worst path runs from the read port of register file 6, whose clock arrives through its own BUFx12 at 424.2 ps, 44.4 ps after the core_clk mean of 379.8 ps, to sample[15], clocked at 346.3 ps. It rests on the register file's typical-only view, so it is an estimate. |
+| Hold at FF | +2.9 ps | +2.2 ps | Both figures are where the ECO stage's threshold swaps stop (1.0 from -0.15 ps, 1.1 from -0.05 ps), not a margin that either flow aims at. |
+| Clock slew at TT | 31.7 ps | 32.3 ps | 0.6 ps more, at a clock pin of input slot 0 (u_ingress.g_slot[0].u_slot.q[446]), 27.7 ps under the limit. The cause was not looked into. |
+| Port skew, core_clk at SS | 31.5 ps | 37.8 ps | The same slot-0 pin stands at 417.6 ps against a mean of 379.8 ps. The register mean came earlier with the shorter root delay chain (12 buffers, 23 in run 020), while the input slots' branch did not, and the three attempts at an earlier slot clock lost their gain at global route (run 021). |
+| Slew at SS | 316.1 ps | 310.5 ps (scan_out_gate_6/A) | Room grew from 3.9 to 9.5 ps. |
+| VSS drop | 2.93% | 2.92% | Room of 0.08 points, at the clock buffer of the macro at the top of the wall (x 20.0 um), as in 1.0. The recovered cells did not move it: the drop there follows the grid and the specification's macro power, which 1.1 did not change. |
+
 ## Release 1.0
 
-Release 1.0 is the RTL of fbe1a6d with its testbench, the constraints of
-both modes, the flow from synthesis to GDS with its ECO stage, the sign-off
-configuration with the specification's limits, the own checks with their
-bad inputs, and the documents in `doc/`. The hand-off views are built by
-`make handoff` (or `make signoff`) from a clean checkout; none is committed.
-The pin order of the LEF abstract stays a proposal to the owners of the
-queue manager and the MAC.
+Release 1.0 is built from fbe1a6d: its RTL with its testbench, the
+constraints of both modes, the flow from synthesis to GDS with its ECO stage,
+the sign-off configuration with the specification's limits, the own checks
+with their bad inputs, and the documents in `doc/`. It rests on run 018
+(`make signoff` in one pass from a fresh clone of fbe1a6d) and its `signoff
+run --release` from a clone of 05e2c57, which recorded run 018's figures:
+SIGNOFF PASS. Its release notes were landed at ec30eb8. A checkout of
+fbe1a6d builds 1.0 with `make signoff`.
 
-It rests on run 018 (`make signoff` in one pass from a fresh clone of
-fbe1a6d, see above) and its `signoff run --release`: SIGNOFF PASS.
+For both releases the hand-off views are built by `make handoff` (or `make
+signoff`) from a clean checkout; none is committed. The pin order of the LEF
+abstract stays a proposal to the owners of the queue manager and the MAC.
 
 Known weaknesses that stay open, from the design review: no replay timer,
 counters that wrap at 2^32 (R19), shift-mode clocks assumed in phase from one
@@ -194,20 +253,22 @@ tester source (R30), and the late-synchronizer case of the bridge (R39).
 ## Using the repository
 
 The project needs these tools on the machine: `signoff` (the project's
-sign-off command, version 1.6; only its SIGNOFF PASS signs the block off), OpenROAD with its OpenSTA, Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module,
-rumur (Debian package) for the protocol models, SymbiYosys with ABC for the
-equivalence proof, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is created on first use.
+sign-off command, version 1.6d; only its SIGNOFF PASS signs the block off),
+OpenROAD with its OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout with its Python module, rumur (Debian package) for the
+protocol models, SymbiYosys with ABC for the equivalence proof, and the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is
+created on first use.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench, line and branch
-coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the
-equivalence proof of mutant 106 with its failing twin, every bench run from
-random initial state at seeds 2, 7, 9, 10 and 14, the flow through placement
-and scan stitching with its checks and their bad inputs (the ECO stage's
-guards and the scan re-stitch's checks among them), `signoff run
---early` on the placed database and the floorplan check with its bad inputs,
-and closes on a line that counts passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls. It runs the testbench,
+line and branch coverage and mutants through `signoff run --only
+lock,design,bench,coverage,mutants`, the equivalence proof of mutant 106
+with its failing twin, every bench run from random initial state at seeds 2,
+7, 9, 10 and 14, the flow through placement and scan stitching with its
+checks and their bad inputs (the ECO stage's guards and the scan re-stitch's
+checks among them), `signoff run --early` on the placed database and the
+floorplan check with its bad inputs, and closes on a line that counts passed
+and failed steps.
 
 | Target | What it does |
 |---|---|
