@@ -51,3 +51,5 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 025_release_1_1,257538a,24,global_route,12.9,,9.0,0,,,
 025_release_1_1,257538a,24,signoff,32.4,,2.2,0,0,9449,50694
 026_no_dummy_loads_trial,257538a+,24,global_route,-0.4,,8.5,0,,,
+027_leaf_buffer_trials_a,257538a+,24,global_route,21.6,,10.0,0,,,
+027_leaf_buffer_trials_b,257538a+,24,global_route,24.1,,9.6,0,,,

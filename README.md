@@ -158,10 +158,13 @@ Open:
   The header stage and the middle and east-end stations have five gates each
   where 1.0 had one (31 gates against 19), and the 426 buffers under them
   take 1.17 mW. Run 020's build was not kept, so the same split of 1.0 is
-  not at hand and the growth is not placed on one kind of cell. A tree built
-  without dummy loads saved 0.46 mW at the tree stage, but added 195 hold
-  cells by global route and lost 13.3 ps of setup there, so it was not taken
-  (`runs/026_no_dummy_loads_trial.rst`).
+  not at hand. Every tree buffer is a BUFx12, and the 585 leaves drive a
+  median of 12 sinks. BUFx6f leaves took 1.03 mW (16%) off the clock at the
+  tree stage and left no clock pin over 55 ps at global route, but ended
+  global route with 3,010 hold cells, the port and macro inputs having risen
+  (run 027, trial A). A tree without dummy loads saved 0.46 mW at the tree
+  stage, but added 195 hold cells by global route and lost 13.3 ps of setup
+  there (run 026). Neither was taken.
 - The hold repair keeps its 10 ps of margin over the SDC's uncertainty. On
   run 020's layout the sign-off extraction read register endpoints at most
   9.11 ps worse than the placement estimate (99.9th percentile 5.04 ps); a
