@@ -207,10 +207,10 @@ at edge m, S counts every new flit taken at the east port at edges up to m-2.
 Whether a flit taken at edge m-1, m or m+1 is counted is not specified, since
 a far end cannot acknowledge a flit that soon.
 
-The design has no retransmission timer. The far end must answer every flit it
-receives, and must repeat its last word when no flit has reached it for longer
-than a round trip, because a lost nack or a lost last ack would otherwise stop
-the link with its window full.
+A lost nack or a lost last ack would stop the link with its window full, so
+the design has a replay timer (section 6.3). While it is off, the far end must
+repeat its last word when no flit has reached it for longer than a round trip.
+The far end must answer every flit it receives in either case.
 
 5.3 Release and round-trip time
 -------------------------------
@@ -282,6 +282,55 @@ since the replay began. A later word starts a new allowance of 8. A nack that
 restarts the replay at an entry whose read was already issued can therefore
 send that entry twice. Every flit that appears is correct.
 
+6.3 Replay timer
+----------------
+
+The replay timer recovers the link when an ack word is lost. It counts core
+cycles while flits are outstanding (S != A) and no replay is in progress, and
+it expires when its count reaches REPLAY_TIMEOUT. An expiry starts a replay
+from A exactly as a nack of A would (section 6.2). It is counted in TIMEOUTS
+and not in NACKS, and the entries it replays give no round-trip sample
+(section 5.3), since they have been read for a replay. REPLAY_TIMEOUT resets
+to 0, which turns the timer off, so that after a core reset the link behaves
+as in release 1.1 until software sets the timeout.
+
+The count restarts from 0 after every cycle in which one of the following
+holds:
+
+* an in-range ack or nack word was judged in the cycle before, so that for a
+  word sampled at edge m the count restarts at edge m + 2;
+* a nack or an expiry has been taken, until its replay's reads have drained
+  into the output stage (one cycle for a nack that replays nothing);
+* S = A;
+* REPLAY_TIMEOUT is written, whatever the value;
+* REPLAY_TIMEOUT is 0.
+
+Otherwise the count advances by one in each cycle up to REPLAY_TIMEOUT - 1,
+where it waits. The timer expires at the first edge e that ends a cycle in
+which the count stands at REPLAY_TIMEOUT - 1, none of the rules above holds
+and no ack word was sampled at edge e - 1. The expiry acts as a nack of A
+sampled at edge e - 1.
+
+With flits outstanding and no replay, for an in-range ack sampled at edge m,
+the timer expires at edge e = m + 2 + REPLAY_TIMEOUT unless one of the rules
+above restarts it first, and the same holds after a nack that replays
+nothing. An out-of-range word, or the repeat of A-1, restarts nothing, and
+sampled at edge e - 1 it puts the expiry off to edge e + 1. From an idle link,
+with the first flit taken at the east port at edge k, the timer expires at an
+edge e with k + 1 + REPLAY_TIMEOUT <= e <= k + 4 + REPLAY_TIMEOUT, and the
+same bound holds after a replay from the edge at which its last read enters
+the output stage.
+
+The timer does not hold while mac_flit_ready is low. The far end's answer to
+a flit already taken at the east port does not depend on later transfers, so
+a stall of the MAC does not delay it, and a replay that starts during a stall
+waits in the output stage as any other replay does.
+
+Software should set REPLAY_TIMEOUT above the longest round trip plus the far
+end's longest delay before an ack. A shorter timeout starts replays that an
+ack in flight would have made unnecessary. They are correct, but they cost
+bandwidth.
+
 7 Shaping and arbitration
 =========================
 
@@ -350,11 +399,15 @@ Forward            flit taken at the west port at edge m, to the     3        6
 Replay             nack sampled at edge m, to the first cycle m + L  7        8
                    in which the first replayed flit is valid at the
                    east port
+Timeout replay     expiry at edge e (section 6.3), to the first      6        8
+                   cycle e + L in which the first replayed flit is
+                   valid at the east port
 =================  ================================================  =======  =====
 
-The replay latency is measured with mac_flit_ready high and the output stage
-empty when the nack arrives. A monitor that samples at the rising edge and
-first sees mac_flit_valid with the flit at edge m' computes L = m' - 1 - m.
+Both replay latencies are measured with mac_flit_ready high and the output
+stage empty when the nack arrives or the timer expires. A monitor that samples
+at the rising edge and first sees mac_flit_valid with the flit at edge m'
+computes L = m' - 1 - m, or L = m' - 1 - e for an expiry.
 
 9 AHB-Lite slave
 ================
@@ -401,7 +454,7 @@ those after a core reset, with NQ = 24 where NQ shows.
 =========  ==============  ======  ===========  ===========================================
 Offset     Name            Access  Reset        Bits
 =========  ==============  ======  ===========  ===========================================
-0x000      ID              RO      0x4552_0118  [31:16] 0x4552, [15:8] version 0x01,
+0x000      ID              RO      0x4552_0218  [31:16] 0x4552, [15:8] version 0x02,
                                                 [7:0] NQ
 0x004      SRTT_INIT       RW      0x0000_0040  [15:0] starting round-trip time in cycles
 0x008      SRTT            RO      0x0000_0200  [18:0] srtt in 16.3 fixed point
@@ -411,6 +464,8 @@ Offset     Name            Access  Reset        Bits
 0x018      ACKS            RO      0            in-range ack words
 0x01C      NACKS           RO      0            in-range nack words
 0x020      PROTO_ERRORS    RO      0            ack words counted as out of range (section 5.2)
+0x024      REPLAY_TIMEOUT  RW      0            [15:0] replay timer in cycles, 0 is off (section 6.3)
+0x028      TIMEOUTS        RO      0            expiries of the replay timer
 0x100+16q  Q_RATE(q)       RW      0x0001_0000  [16:0] flits per cycle, 16 fraction bits
 0x104+16q  Q_BURST(q)      RW      0x0000_0004  [7:0] bucket depth in flits
 0x108+16q  Q_ENABLE(q)     RW      0            [0] queue may be granted
@@ -646,6 +701,43 @@ none does.
      - test=replay_overlap, steps "acks D cycles behind a replay, one per N
        flits" and "MAC stall of L cycles D cycles after a nack, release walk
        behind"
+   * - Replay timer expiry in the cycle in which an ack or nack word is
+       judged
+     - A word sampled at edge e - 1 puts an expiry due at edge e off. An
+       in-range word restarts the timer, so no expiry happens. After an
+       out-of-range word or a repeat of A-1, which is counted or dropped as
+       in section 5.2, the timer expires at edge e + 1 unless a further word
+       arrives.
+     - test=replay_timer, steps "expiry meets an in-range ack" and "expiry
+       meets an out-of-range word"
+   * - Replay timer during a replay
+     - No expiry while the replay's reads are in progress. The count starts
+       again from 0 when they have drained into the output stage, where up
+       to two replayed flits can still wait for mac_flit_ready. A stall that
+       lasts REPLAY_TIMEOUT cycles beyond that expires and replays again, so
+       those flits can be sent twice. Every flit that appears is correct
+       (section 6.2).
+     - test=replay_timer, step "replay longer than the timeout"
+   * - REPLAY_TIMEOUT write in the cycle of an expiry
+     - Free: the expiry on the old value goes ahead, or the write restarts the
+       timer first. The written value acts from the restart, and the write is
+       never lost.
+     - test=replay_timer, step "write in the expiry cycle", with writes spread
+       over the cycles around the expiry
+   * - Replay timer expiry with new flits in the output stage
+     - As a nack of A in the same state: the new flits leave first and are
+       included in the replay (section 6.2).
+     - test=replay_timer, step "expiry with the output stage full"
+   * - Core reset while the replay timer counts
+     - The timer, REPLAY_TIMEOUT and TIMEOUTS return to 0 with the rest
+       (section 11.2), so no expiry follows until REPLAY_TIMEOUT is written
+       again.
+     - test=replay_timer, step "core reset while counting"
+   * - Fabric reset while the replay timer counts
+     - The core domain runs on, and the expiry comes on time. A
+       REPLAY_TIMEOUT write cut by the fabric reset is performed once or not
+       at all (section 11.4).
+     - test=replay_timer, step "fabric reset while counting"
    * - Core reset alone
      - Section 11.2. The queue manager and far end are reset with it. AHB
        transfers get ERROR.

@@ -101,7 +101,9 @@ and the RTL must follow it.
    flits still in the output stage, if any. Acks keep the strict range.
 8. The far end nacks every corrupted flit, also a replayed one, and repeats its
    newest word (an ack of E-1 or a nack of E, E being the flit it expects)
-   while the link is idle. The slice has no replay timer and depends on it.
+   while the link is idle. Release 1.2 adds a replay timer, but the timer is
+   off after every core reset until software sets it, and the slice depends
+   on the repeat while it is off. The models leave the timer out.
 9. The round-trip estimate moves by at least one LSB toward the sample: with
    d = 8 x sample - srtt in 16.3 fixed point, srtt increases by (d + 7) / 8
    for d > 0 and decreases by (7 - d) / 8 for d < 0.
@@ -119,8 +121,9 @@ F1      A corrupted duplicate after the far end holds every flit makes   7
         it nack S. The strict range check drops that nack, so the ack
         it carries is lost. With a full window no flit is sent again
         and the port stops.
-F2      With no replay timer, a lost ack word while the window is full,  8
-        or a lost nack, stops the port for good.
+F2      With no replay timer, or with the timer of release 1.2 off, a    8
+        lost ack word while the window is full, or a lost nack, stops
+        the port for good.
 F3      If the new-flit path resumes when the pointer reaches its end,   4
         a held new flit reaches the output stage in the same cycle as
         the first replayed flit still in the read stages.

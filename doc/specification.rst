@@ -194,7 +194,7 @@ srtt leaves the limit at the free entries.
 ====================
 
 The units are listed below in the order in which they were designed, hardest
-first.
+first. ers_replay_timer was added in release 1.2.
 
 ==================  =================================================================
 Unit                Function
@@ -212,6 +212,7 @@ ers_meta_store      8 two-port SRAMs
 ers_egress          merge of new and replayed flits, output skid at the east pins
 ers_ahb_bridge      AHB-Lite slave and clock-domain crossing
 ers_regs            registers and counters
+ers_replay_timer    replay timer, its expiry taken into the ack result register
 ers_sync            two-flop synchronizer
 ers_clock_gate      ICG wrapper
 ers_sram_256x128    replay-buffer macro wrapper
@@ -314,13 +315,42 @@ the end and no replay read is left in the read stages. Resuming when the
 pointer reaches the end would let a held flit meet replayed flits still in
 flight, which the pipeline model showed.
 
+Release 1.2 adds a replay timer (ers_replay_timer), so that a lost nack or a
+lost last ack no longer stops the link (Picotee-ERS design review, R15). Its
+rules are those of the Picotee-ERS interface document, section 6.3. The timer
+sits beside the range-check stage and reads only register outputs, so its
+expiry does not wait for the range check. Its 16-bit count restarts from zero
+on these signals:
+
+* the range result register holding an in-range word or an expiry;
+* the registered S and A compared for equality;
+* the replay controller's freeze register, or a nack in the result register;
+* a one-cycle strobe after every write of REPLAY_TIMEOUT, and a timeout of 0.
+
+The count waits at REPLAY_TIMEOUT - 1, and the expiry is taken in the first
+cycle in which the ack pin register holds no word. It enters the range
+result register as a nack of A, in place of a word, so the two never meet
+there. From the result register on, the replay controller and the release
+engine treat the expiry as any nack, and its reads set the same replay mark,
+so the entries that it replays give no round-trip sample. The expiry enters
+after the pin register, so no logic is added between the ack\_
+pins and their first registers, and the north path keeps its 680 ps budget.
+
 4.5 Configuration and counters
 ------------------------------
 
 Registers live in the core domain and are reached through the bridge, one
 access at a time. Each queue has a rate, burst, enable and a 32-bit grant
-counter. The link has counters of flits sent, flits replayed, acks, nacks and
-protocol errors, and read-only views of srtt and the free-entry count.
+counter. The link has counters of flits sent, flits replayed, acks, nacks,
+protocol errors and timer expiries, and read-only views of srtt and the
+free-entry count.
+
+The replay timeout (REPLAY_TIMEOUT) resets to 0, which turns the timer off.
+After every core reset the link therefore depends on the far end's repeat of
+its last word until software writes the timeout again. The range result
+register carries a flag with an expiry, so ers_regs counts it in TIMEOUTS and
+not in NACKS. The ID register reads version 0x02 from release 1.2. The
+register map is given in the Picotee-ERS interface document, section 10.
 
 5 Latency
 =========
@@ -356,6 +386,13 @@ the freeze one cycle earlier than planned, which kept the count at 7 and
 freed cycle 2 for the issue register that fans out to the four slice groups.
 A station may be added on the new-flit path if placed timing needs it. The
 replay path cannot take another without using its last spare cycle.
+
+An expiry of the replay timer is decided in the cycle of the range check from
+register outputs alone and taken by the range result register, as a nack
+sampled one edge earlier would be. It then follows the nack column from cycle 1, so its first replayed flit
+is valid at the east pins 6 cycles after the edge that takes the expiry,
+within the same limit of 8 (timeout replay in the Picotee-ERS interface
+document, section 8). This latency has not been measured yet.
 
 6 Timing budget
 ===============
@@ -460,6 +497,19 @@ test=nack, test=bad_acks, test=replay_overlap and test=gating.
 
 9 Floorplan
 ===========
+
+Release 1.2 is built as a functional ECO on the routed database of release
+1.1 (257538a), so the floorplan, clock tree, power grid and scan chains
+described in this and the following sections are kept as 1.1 built them. The
+1.2 RTL is synthesized with the settings of 1.1 into the reference netlist,
+and the 1.1 database is patched only where the logic changes. No 1.1 cell
+moves. New cells are placed in free sites near their loads, new flops are
+stitched into the nearest scan chains with the chain lengths kept balanced,
+only new paths are repaired and only touched nets are routed again. The layout also receives islands of spare
+cells for a later metal-only change. The ECO has a sign-off configuration of
+its own, with the same limits and a [frozen] table that starts from the 1.1
+routed database and keeps its placement, pins, pin order and outline. Its
+risks are reviewed in the Picotee-ERS design review, R47 to R54.
 
 9.1 Area and outline
 --------------------
@@ -708,3 +758,14 @@ replay_latency_cycles       8         7           test=latency
 
 The workload run measures the output rate over its steady window, and the
 latency run reports the worst of each latency that it saw without contention.
+
+Release 1.2 adds the bench item test=replay_timer. Its steps are those that
+the Picotee-ERS interface document, section 12, names for the timer: an expiry
+that meets an in-range ack, one that meets an out-of-range word, a replay
+longer than the timeout, a write in the expiry cycle, an expiry with the
+output stage full, and a core reset and a fabric reset while the timer
+counts. The timeout replay latency is measured as the nack latency is, with
+mac_flit_ready high and the output stage empty at the expiry. No run of
+release 1.2 has been made yet. The figures above come from the RTL before the
+timer, and the rows of the design review for the timer and the ECO (R40 to
+R54) stay open until their runs pass.
