@@ -26,6 +26,8 @@ module ers_regs #(
   output logic [NUM_QUEUES-1:0]    cfg_enable,
   output logic [15:0]              cfg_srtt_init,
   output logic                     cfg_srtt_load,
+  output logic [15:0]              cfg_replay_timeout,
+  output logic                     cfg_replay_timeout_load,
 
   // Events and status
   input  logic                     ev_grant,
@@ -35,6 +37,7 @@ module ers_regs #(
   input  logic                     ev_ack,
   input  logic                     ev_nack,
   input  logic                     ev_proto_error,
+  input  logic                     ev_timeout,
   input  logic [18:0]              st_srtt,
   input  logic [10:0]              st_free_entries
 );
@@ -52,6 +55,8 @@ module ers_regs #(
   localparam logic [3:0] WORD_ACKS           = 4'd6;
   localparam logic [3:0] WORD_NACKS          = 4'd7;
   localparam logic [3:0] WORD_PROTO_ERRORS   = 4'd8;
+  localparam logic [3:0] WORD_REPLAY_TIMEOUT = 4'd9;
+  localparam logic [3:0] WORD_TIMEOUTS       = 4'd10;
 
   localparam logic [1:0] FIELD_RATE          = 2'd0;
   localparam logic [1:0] FIELD_BURST         = 2'd1;
@@ -61,7 +66,7 @@ module ers_regs #(
   localparam logic [7:0] QUEUE_BASE          = 8'h10;
   localparam logic [7:0] QUEUE_END           = QUEUE_BASE + 8'(NUM_QUEUES);
 
-  localparam logic [31:0] ID_VALUE           = {16'h4552, 8'h01, 8'(NUM_QUEUES)};
+  localparam logic [31:0] ID_VALUE           = {16'h4552, 8'h02, 8'(NUM_QUEUES)};
 
   localparam logic [15:0] SRTT_INIT_RESET    = 16'd64;
   localparam logic [16:0] RATE_RESET         = 17'h10000;
@@ -85,7 +90,7 @@ module ers_regs #(
   assign field_index  = reg_addr[3:2];
   assign queue_index  = reg_addr[8:4] - QUEUE_BASE[4:0];
 
-  assign link_hit     = (reg_addr[11:6] == 6'd0) && (word_index <= WORD_PROTO_ERRORS);
+  assign link_hit     = (reg_addr[11:6] == 6'd0) && (word_index <= WORD_TIMEOUTS);
   assign queue_hit    = (reg_addr[11:4] >= QUEUE_BASE) && (reg_addr[11:4] < QUEUE_END);
   assign legal        = reg_size_ok && (reg_addr[1:0] == 2'b00) && (link_hit || queue_hit);
 
@@ -106,6 +111,7 @@ module ers_regs #(
   logic       ack_event;
   logic       nack_event;
   logic       proto_error_event;
+  logic       timeout_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,6 +121,7 @@ module ers_regs #(
       ack_event           <= 1'b0;
       nack_event          <= 1'b0;
       proto_error_event   <= 1'b0;
+      timeout_event       <= 1'b0;
     end else begin
       grant_event         <= ev_grant;
       flit_sent_event     <= ev_flit_sent;
@@ -122,6 +129,7 @@ module ers_regs #(
       ack_event           <= ev_ack;
       nack_event          <= ev_nack;
       proto_error_event   <= ev_proto_error;
+      timeout_event       <= ev_timeout;
     end
   end
 
@@ -139,6 +147,9 @@ module ers_regs #(
   logic [31:0] acks;
   logic [31:0] nacks;
   logic [31:0] proto_errors;
+  logic [15:0] replay_timeout;
+  logic        replay_timeout_load;
+  logic [31:0] timeouts;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -153,11 +164,23 @@ module ers_regs #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      replay_timeout      <= 16'd0;
+      replay_timeout_load <= 1'b0;
+    end else begin
+      replay_timeout_load <= link_write && (word_index == WORD_REPLAY_TIMEOUT);
+      if (link_write && (word_index == WORD_REPLAY_TIMEOUT))
+        replay_timeout <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       flits_sent     <= 32'd0;
       flits_replayed <= 32'd0;
       acks           <= 32'd0;
       nacks          <= 32'd0;
       proto_errors   <= 32'd0;
+      timeouts       <= 32'd0;
     end else begin
       if (flit_sent_event)
         flits_sent <= flits_sent + 32'd1;
@@ -169,11 +192,16 @@ module ers_regs #(
         nacks <= nacks + 32'd1;
       if (proto_error_event)
         proto_errors <= proto_errors + 32'd1;
+      if (timeout_event)
+        timeouts <= timeouts + 32'd1;
     end
   end
 
   assign cfg_srtt_init = srtt_init;
   assign cfg_srtt_load = srtt_load;
+
+  assign cfg_replay_timeout      = replay_timeout;
+  assign cfg_replay_timeout_load = replay_timeout_load;
 
   // ---------------------------------------------------------------
   // Queue registers and grant counters
@@ -235,6 +263,8 @@ module ers_regs #(
       WORD_ACKS:           link_value = acks;
       WORD_NACKS:          link_value = nacks;
       WORD_PROTO_ERRORS:   link_value = proto_errors;
+      WORD_REPLAY_TIMEOUT: link_value = {16'd0, replay_timeout};
+      WORD_TIMEOUTS:       link_value = timeouts;
       default:             link_value = 32'd0;
     endcase
   end

@@ -24,6 +24,7 @@ module ers_replay
   output logic [7:0]            blocked_banks,
   output logic                  east_load,
   output logic                  replay_valid,
+  output logic                  replaying,
   output logic                  sample_skip
 );
 
@@ -122,6 +123,9 @@ module ers_replay
       end
     end
   end
+
+  // The replay timer holds from the nack until the reads have drained.
+  assign replaying    = freeze_q || nack;
 
   assign read_valid   = stage_valid_q[0];
   assign read_entry   = stage_entry_q[0];

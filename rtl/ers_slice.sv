@@ -92,6 +92,8 @@ module ers_slice
   logic [NUM_QUEUES-1:0]            cfg_enable;
   logic [15:0]                      cfg_srtt_init;
   logic                             cfg_srtt_load;
+  logic [15:0]                      cfg_replay_timeout;
+  logic                             cfg_replay_timeout_load;
 
   logic                             grant_valid;
   logic [QUEUE_BITS-1:0]            grant_queue;
@@ -99,6 +101,7 @@ module ers_slice
   logic                             flit_replayed;
   logic                             word_valid;
   logic                             word_nack;
+  logic                             word_timeout;
   logic                             proto_error;
   logic [SRTT_BITS-1:0]             srtt;
   logic [LIMIT_BITS-1:0]            free_entries;
@@ -131,30 +134,33 @@ module ers_slice
   ers_regs #(
     .NUM_QUEUES (NUM_QUEUES)
   ) u_regs (
-    .clk              (core_clk),
-    .rst              (core_rst),
-    .reg_req          (reg_req),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
-    .reg_size_ok      (reg_size_ok),
-    .reg_ack          (reg_ack),
-    .reg_rdata        (reg_rdata),
-    .reg_error        (reg_error),
-    .cfg_rate         (cfg_rate),
-    .cfg_burst        (cfg_burst),
-    .cfg_enable       (cfg_enable),
-    .cfg_srtt_init    (cfg_srtt_init),
-    .cfg_srtt_load    (cfg_srtt_load),
-    .ev_grant         (grant_valid),
-    .ev_grant_queue   (grant_queue),
-    .ev_flit_sent     (flit_sent),
-    .ev_flit_replayed (flit_replayed),
-    .ev_ack           (word_valid && !word_nack),
-    .ev_nack          (word_valid && word_nack),
-    .ev_proto_error   (proto_error),
-    .st_srtt          (srtt),
-    .st_free_entries  (free_entries)
+    .clk                     (core_clk),
+    .rst                     (core_rst),
+    .reg_req                 (reg_req),
+    .reg_write               (reg_write),
+    .reg_addr                (reg_addr),
+    .reg_wdata               (reg_wdata),
+    .reg_size_ok             (reg_size_ok),
+    .reg_ack                 (reg_ack),
+    .reg_rdata               (reg_rdata),
+    .reg_error               (reg_error),
+    .cfg_rate                (cfg_rate),
+    .cfg_burst               (cfg_burst),
+    .cfg_enable              (cfg_enable),
+    .cfg_srtt_init           (cfg_srtt_init),
+    .cfg_srtt_load           (cfg_srtt_load),
+    .cfg_replay_timeout      (cfg_replay_timeout),
+    .cfg_replay_timeout_load (cfg_replay_timeout_load),
+    .ev_grant                (grant_valid),
+    .ev_grant_queue          (grant_queue),
+    .ev_flit_sent            (flit_sent),
+    .ev_flit_replayed        (flit_replayed),
+    .ev_ack                  (word_valid && !word_nack),
+    .ev_nack                 (word_valid && word_nack && !word_timeout),
+    .ev_proto_error          (proto_error),
+    .ev_timeout              (word_timeout),
+    .st_srtt                 (srtt),
+    .st_free_entries         (free_entries)
   );
 
   // ---------------------------------------------------------------
@@ -233,22 +239,42 @@ module ers_slice
   logic                  east_load;
   logic                  replay_valid;
   logic                  sample_skip;
+  logic                  word_present;
+  logic                  idle;
+  logic                  expire;
+  logic                  replaying;
   logic [1:0]            release_meta_read;
   logic [ENTRY_BITS-1:0] release_meta_entry [2];
   logic [META_BITS-1:0]  release_meta       [2];
 
   ers_ack u_ack (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .ack_valid   (ack_valid),
-    .ack_word    (ack_word[16:0]),
-    .sent        (sent),
-    .word_valid  (word_valid),
-    .word_nack   (word_nack),
-    .word_seq    (word_seq),
-    .word_from   (word_from),
-    .acked       (acked),
-    .proto_error (proto_error)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .ack_valid    (ack_valid),
+    .ack_word     (ack_word[16:0]),
+    .sent         (sent),
+    .expire       (expire),
+    .word_present (word_present),
+    .idle         (idle),
+    .word_valid   (word_valid),
+    .word_nack    (word_nack),
+    .word_seq     (word_seq),
+    .word_from    (word_from),
+    .acked        (acked),
+    .word_timeout (word_timeout),
+    .proto_error  (proto_error)
+  );
+
+  ers_replay_timer u_replay_timer (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .timeout      (cfg_replay_timeout),
+    .timeout_load (cfg_replay_timeout_load),
+    .word_present (word_present),
+    .judged       (word_valid),
+    .idle         (idle),
+    .replaying    (replaying),
+    .expire       (expire)
   );
 
   ers_release #(
@@ -291,6 +317,7 @@ module ers_slice
     .blocked_banks (blocked_banks),
     .east_load     (east_load),
     .replay_valid  (replay_valid),
+    .replaying     (replaying),
     .sample_skip   (sample_skip)
   );
 
