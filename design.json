@@ -14,6 +14,7 @@
     "rtl/ers_release.sv",
     "rtl/ers_replay.sv",
     "rtl/ers_replay_buffer.sv",
+    "rtl/ers_replay_timer.sv",
     "rtl/ers_rf_128x64.sv",
     "rtl/ers_slice.sv",
     "rtl/ers_sliced_station.sv",
@@ -65,7 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+replay_timer",
       "+test=nack",
       "+test=replay_overlap",
       "+test=bad_acks",

@@ -17,6 +17,10 @@ package ers_ref_pkg;
   localparam int unsigned RATE_ONE      = 32'h0001_0000;
   localparam int unsigned SRTT_ONE      = 8;
 
+  // ID register: name in [31:16], version in [15:8], queue count in [7:0]
+  localparam logic [15:0] ID_NAME       = 16'h4552;
+  localparam logic [7:0]  ID_VERSION    = 8'h02;
+
   // -------------------------------------------------------------------------
   // Formats
   // -------------------------------------------------------------------------
@@ -62,6 +66,10 @@ package ers_ref_pkg;
     header.replay = replay;
     header.info   = desc.info;
     return header;
+  endfunction
+
+  function automatic logic [31:0] id_value(int queues);
+    return {ID_NAME, ID_VERSION, 8'(queues)};
   endfunction
 
   // -------------------------------------------------------------------------
@@ -153,6 +161,103 @@ package ers_ref_pkg;
   endfunction
 
   // -------------------------------------------------------------------------
+  // Replay timer
+  // -------------------------------------------------------------------------
+
+  typedef enum int {
+    TIMER_QUIET,
+    TIMER_MAYBE,
+    TIMER_EXPIRES
+  } timer_event_t;
+
+  function automatic logic [15:0] timeout_field(logic [31:0] data);
+    return data[15:0];
+  endfunction
+
+  // Steps once per cycle, in the order in which the design judges words. A
+  // cycle in which a restart rule holds leaves the count at 0 for the next.
+  // Where the rules fix the cycle of a restart the count is exact. Where they
+  // bound it (S leaving A, the end of a replay's reads, a REPLAY_TIMEOUT
+  // write), the caller reports a restart that may apply, and the count
+  // becomes a range. A write in flight leaves both values possible, the
+  // written one counting from the write's own restart. The count waits at
+  // REPLAY_TIMEOUT - 1, so a count at or above it is taken as standing there.
+  class ers_timer_ref;
+
+    logic [15:0] timeout;
+    logic [15:0] written;
+    bit          writing;
+    int unsigned write_age;
+    int unsigned count_low;
+    int unsigned count_high;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      timeout    = '0;
+      written    = '0;
+      writing    = 0;
+      write_age  = 0;
+      count_low  = 0;
+      count_high = 0;
+    endfunction
+
+    function void write_start(logic [31:0] data);
+      writing   = 1;
+      written   = timeout_field(data);
+      write_age = 0;
+    endfunction
+
+    function void write_end(bit performed);
+      writing = 0;
+      if (performed) begin
+        timeout = written;
+        if (count_high > write_age)
+          count_high = write_age;
+      end
+    endfunction
+
+    function bit at_limit(int unsigned count, logic [15:0] value);
+      return value != 0 && count + 1 >= value;
+    endfunction
+
+    // word: an ack word of any kind was sampled at the edge that starts the
+    // cycle, which puts an expiry off
+    function timer_event_t step(bit hold, bit may_hold, bit word);
+      timer_event_t event_now;
+      if (writing)
+        write_age = write_age + 1;
+      if (!writing && timeout == 0)
+        hold = 1;
+      if (writing)
+        may_hold = 1;
+      event_now = TIMER_QUIET;
+      if (!hold && !word) begin
+        if (!may_hold && at_limit(count_low, timeout))
+          event_now = TIMER_EXPIRES;
+        else if (at_limit(count_high, timeout) || (writing && written != 0 && write_age > written))
+          event_now = TIMER_MAYBE;
+      end
+      if (hold) begin
+        count_low  = 0;
+        count_high = 0;
+      end else begin
+        count_high = count_high + 1;
+        count_low  = may_hold ? 0 : count_low + 1;
+      end
+      return event_now;
+    endfunction
+
+    function void expired();
+      count_low  = 0;
+      count_high = 0;
+    endfunction
+
+  endclass
+
+  // -------------------------------------------------------------------------
   // Link state and replay order
   // -------------------------------------------------------------------------
 
@@ -189,6 +294,7 @@ package ers_ref_pkg;
     int unsigned errors;
     int unsigned flits_sent;
     int unsigned flits_replayed;
+    int unsigned timeouts;
 
     function new();
       reset();
@@ -213,6 +319,7 @@ package ers_ref_pkg;
       errors         = 0;
       flits_sent     = 0;
       flits_replayed = 0;
+      timeouts       = 0;
     endfunction
 
     function int unsigned outstanding();
@@ -280,6 +387,16 @@ package ers_ref_pkg;
         default:     errors  = errors + 1;
       endcase
       return kind;
+    endfunction
+
+    // A timer expiry acts as a nack of A, counted apart from the nacks
+    function void timeout();
+      timeouts = timeouts + 1;
+      abandon_run();
+      start_run(oldest);
+      early_new = 0;
+      owed      = (oldest != next_new);
+      armed     = (oldest == next_new);
     endfunction
 
     function string new_flit(logic [15:0] seq);

@@ -28,6 +28,7 @@ module ers_far_end (
   int repeat_idle = 0;
   int drop_words  = 0;
   bit drop_nack   = 0;
+  bit answer_all  = 0;
 
   // ---------------------------------------------------------------------------
   // State
@@ -158,6 +159,13 @@ module ers_far_end (
               first_unacked = cycle;
             unacked = unacked + 1;
           end
+
+        // A flit received again is answered with the last ack, so that a
+        // replay started by the design's timer ends
+        end else if (answer_all && seq_distance(seq, expected) - 1 < ENTRIES) begin
+          if (unacked == 0)
+            first_unacked = cycle;
+          unacked = unacked + 1;
         end
       end
 

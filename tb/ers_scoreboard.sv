@@ -27,6 +27,13 @@ module ers_scoreboard #(
   localparam int RESET_DELAY = 3;
   localparam int WORD_DELAY  = 2;
 
+  // Replay timer: cycles for late reads to drain after a word moves a
+  // replay, ready edges in which a possible expiry must show its replay,
+  // and ready edges from a certain expiry to its first replayed flit
+  localparam int LATE_DRAIN   = 16;
+  localparam int EXPIRY_WATCH = 16;
+  localparam int EXPIRY_SHOW  = 12;
+
   typedef struct {
     header_t      header;
     logic [511:0] data;
@@ -120,6 +127,35 @@ module ers_scoreboard #(
   logic [15:0] sample_low;
   logic [15:0] sample_high;
 
+  // replay timer
+  ers_timer_ref timer = new();
+  int unsigned  judged_slot;
+  bit           judged_in_range;
+  bit           judged_before;
+  bit           expiry_open;
+  int unsigned  expiry_from;
+  int           expiry_watch;
+  int unsigned  replay_quiet;
+  int unsigned  east_busy_edge;
+  int           timeout_latency;
+  logic [31:0]  write_value;
+  int unsigned  write_from;
+  int unsigned  write_to;
+  bit           write_performed;
+  bit           write_begin_due;
+  bit           write_finish_due;
+
+  // latest replay run, for the latency of nacks and expiries alike
+  bit           run_fresh;
+  bit           run_touched;
+  bit           run_by_timer;
+  int unsigned  run_start_edge;
+  int unsigned  run_first_shown;
+  int unsigned  run_timer_from;
+  int unsigned  run_timer_to;
+  int           run_ready_edges;
+  int unsigned  last_word_sampled;
+
   initial begin
     trace = $test$plusargs("trace_link");
     for (int q = 0; q < MAX_QUEUES; q++)
@@ -163,6 +199,15 @@ module ers_scoreboard #(
     srtt_high    = srtt_low;
     release_busy  = 0;
     release_early = 0;
+    timer.reset();
+    write_begin_due  = 0;
+    write_finish_due = 0;
+    judged_in_range = 0;
+    judged_before   = 0;
+    expiry_open     = 0;
+    replay_quiet    = 0;
+    run_fresh       = 0;
+    run_by_timer    = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -207,6 +252,21 @@ module ers_scoreboard #(
     srtt_high = srtt_low;
   endfunction
 
+  // REPLAY_TIMEOUT may change in any cycle from the start of the access to
+  // its answer. The timer is stepped two cycles late, so both ends wait for
+  // their cycle.
+  function automatic void timeout_write_start(logic [31:0] data);
+    write_value      = data;
+    write_from       = cycle - 1;
+    write_begin_due  = 1;
+  endfunction
+
+  function automatic void timeout_write_end(bit performed);
+    write_performed  = performed;
+    write_to         = cycle + 1;
+    write_finish_due = 1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
@@ -248,14 +308,137 @@ module ers_scoreboard #(
     srtt_high   = srtt_next(srtt_high, sample_high);
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Replay timer
+  // ---------------------------------------------------------------------------
+
+  // Reads issued before a word that moves or starts a replay may still be
+  // on their way into the output stage
+  function automatic void replay_late(int unsigned slot);
+    if (replay_quiet < slot + LATE_DRAIN)
+      replay_quiet = slot + LATE_DRAIN;
+  endfunction
+
+  function automatic void mark_run(bit by_timer, int unsigned edge_number);
+    run_fresh       = 1;
+    run_touched     = 0;
+    run_by_timer    = by_timer;
+    run_start_edge  = edge_number;
+    run_ready_edges = 0;
+  endfunction
+
+  // The expiry acts as a nack of A judged in cycle 'slot', one of the
+  // cycles from expiry_from to 'latest'
+  function automatic void apply_expiry(int unsigned slot, int unsigned latest);
+    if (trace)
+      note($sformatf("timer expiry in cycles %0d..%0d, A %0d S %0d", expiry_from, latest,
+                     link.oldest, link.next_new));
+    link.timeout();
+    timer.expired();
+    replay_late(slot);
+    mark_run(1'b1, slot + 1);
+    run_timer_from = expiry_from;
+    run_timer_to   = latest;
+    expiry_open    = 0;
+  endfunction
+
+  // One cycle of the timer, stepped with the word sampled at its first
+  // edge. An in-range word restarts the count after the next cycle. S = A
+  // holds for certain up to the edge that takes the first flit and may hold
+  // three cycles longer. A replay holds the timer for certain while three of
+  // its flits are still to be taken, since the output stage holds two, and
+  // may hold it until three cycles after its last flit has been taken.
+  function automatic void step_timer();
+    int unsigned  slot;
+    bit           word_now;
+    bit           in_range;
+    bit           idle_certain;
+    bit           idle_possible;
+    bit           run_certain;
+    bit           run_possible;
+    timer_event_t event_now;
+    slot          = cycle - WORD_DELAY;
+    word_now      = judged_slot == slot;
+    in_range      = word_now && judged_in_range;
+    idle_certain  = next_new_history[(slot - 1) % 8] == link.oldest;
+    idle_possible = next_new_history[(slot - 4) % 8] == link.oldest;
+    run_certain   = link.owed && seq_distance(link.run_next, link.next_new) >= 3;
+    run_possible  = link.owed || slot < replay_quiet;
+    if (write_begin_due && slot >= write_from) begin
+      timer.write_start(write_value);
+      write_begin_due = 0;
+    end
+    if (write_finish_due && !write_begin_due && slot >= write_to) begin
+      timer.write_end(write_performed);
+      write_finish_due = 0;
+    end
+    if (in_range && expiry_open)
+      fail($sformatf("testbench sent an in-range word at edge %0d while the replay timer may have expired since cycle %0d",
+                     slot, expiry_from));
+    event_now = timer.step(judged_before || idle_certain || run_certain,
+                           idle_possible || run_possible, word_now);
+    judged_before = in_range;
+    case (event_now)
+      TIMER_EXPIRES: begin
+        if (!expiry_open)
+          expiry_from = slot;
+        apply_expiry(slot, slot);
+      end
+      TIMER_MAYBE: begin
+        if (!expiry_open) begin
+          expiry_open = 1;
+          expiry_from = slot;
+        end
+        expiry_watch = EXPIRY_WATCH;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // First sight of a replayed flit. One that the link model cannot place
+  // while an expiry may have happened shows that it did.
+  function automatic void show_replay(header_t header);
+    int unsigned slot;
+    if (!header.replay)
+      return;
+    if (expiry_open && header.seq == link.oldest
+        && !((link.owed || link.armed) && link.run_next == header.seq))
+      apply_expiry(cycle - WORD_DELAY, cycle - WORD_DELAY);
+    if (!run_fresh)
+      return;
+    run_fresh       = 0;
+    run_first_shown = cycle;
+    if (!run_by_timer || run_touched)
+      return;
+
+    // With the east port idle and ready since the window opened, the first
+    // flit fixes the cycle of the expiry through the measured latency
+    if (timeout_latency > 0 && east_busy_edge <= run_timer_from) begin
+      slot = cycle - 2 - timeout_latency;
+      if (slot < run_timer_from || slot > run_timer_to)
+        fail($sformatf("first flit of a timer replay at edge %0d puts the expiry in cycle %0d, the rules allow cycles %0d to %0d",
+                       cycle, slot, run_timer_from, run_timer_to));
+    end
+  endfunction
+
   function automatic void take_word(word_t word);
     word_kind_t  kind;
     word_kind_t  early_kind;
     logic [15:0] oldest;
+    bit          replaying;
     early_kind = judge_word(word.word, link.oldest,
                             next_new_history[(word.sampled - WORD_DELAY) % 8]);
-    oldest = link.oldest;
-    kind   = link.ack_word(word.word);
+    oldest    = link.oldest;
+    replaying = link.owed || link.armed;
+    kind      = link.ack_word(word.word);
+    judged_slot     = word.sampled;
+    judged_in_range = (kind == WORD_ACK || kind == WORD_NACK);
+    if (judged_in_range && run_fresh)
+      run_touched = 1;
+    if (judged_in_range && (replaying || kind == WORD_NACK))
+      replay_late(word.sampled);
+    if (kind == WORD_NACK && link.owed)
+      mark_run(1'b0, word.sampled);
     if (trace)
       note($sformatf("word %s %0d sampled at %0d, judged %s, A %0d S %0d", word.word.nack ? "nack" : "ack",
                      word.word.seq, word.sampled, kind.name(), link.oldest, link.next_new));
@@ -415,6 +598,7 @@ module ers_scoreboard #(
       // Ack words, judged two edges late to know S around them
       if (words.size() != 0 && words[0].sampled + WORD_DELAY <= cycle)
         take_word(words.pop_front());
+      step_timer();
 
       // Grant
       if (qm_deq_valid) begin
@@ -441,8 +625,12 @@ module ers_scoreboard #(
       // East port holds an offered flit until it is taken
       if (held && (!mac_flit_valid || mac_flit_data != held_data || mac_flit_hdr != held_header))
         fail("east port changed an offered flit before it was taken");
-      if (mac_flit_valid && !held)
+      if (mac_flit_valid && !held) begin
+        show_replay(mac_flit_hdr);
         show_flit(mac_flit_hdr);
+      end
+      if (mac_flit_valid && mac_flit_ready && mac_flit_hdr[23] && replay_quiet < cycle + 3)
+        replay_quiet = cycle + 3;
       if (mac_flit_ready) begin
         ready_cycles++;
         if (!mac_flit_valid)
@@ -460,7 +648,25 @@ module ers_scoreboard #(
         word.word    = ack_word;
         word.sampled = cycle;
         words.push_back(word);
+        last_word_sampled = cycle;
       end
+
+      // Timer bookkeeping. A stall keeps a replay's reads from draining.
+      if (expiry_open && mac_flit_ready) begin
+        expiry_watch--;
+        if (expiry_watch <= 0)
+          expiry_open = 0;
+      end
+      if (!mac_flit_ready && replay_quiet > cycle - WORD_DELAY)
+        replay_quiet++;
+      if (run_fresh && run_by_timer && !run_touched && mac_flit_ready) begin
+        run_ready_edges++;
+        if (run_ready_edges > EXPIRY_SHOW)
+          fail($sformatf("no replayed flit %0d ready cycles after the replay timer expired",
+                         run_ready_edges));
+      end
+      if (mac_flit_valid || !mac_flit_ready || expected.size() != 0)
+        east_busy_edge = cycle;
     end
 
     next_new_history[cycle % 8] = link.next_new;

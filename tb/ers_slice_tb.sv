@@ -51,6 +51,8 @@ module ers_slice_tb;
   localparam logic [11:0] REG_ACKS           = 12'h018;
   localparam logic [11:0] REG_NACKS          = 12'h01C;
   localparam logic [11:0] REG_PROTO_ERRORS   = 12'h020;
+  localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h024;
+  localparam logic [11:0] REG_TIMEOUTS       = 12'h028;
 
   function automatic logic [11:0] reg_rate(int queue);
     return 12'h100 + 12'(16 * queue);
@@ -386,7 +388,7 @@ module ers_slice_tb;
     reg_read(REG_ID, id);
     u_ahb.check_waits = 1;
     num_queues = id[7:0];
-    if (id[31:8] != 24'h4552_01 || num_queues < 8 || num_queues > MAX_QUEUES)
+    if (id[31:8] != {ID_NAME, ID_VERSION} || num_queues < 8 || num_queues > MAX_QUEUES)
       fail($sformatf("ID reads 0x%08h", id));
     u_qm.num_queues = num_queues;
     u_sb.num_queues = num_queues;
@@ -450,6 +452,7 @@ module ers_slice_tb;
     reg_expect(REG_ACKS, u_sb.link.acks, "ACKS");
     reg_expect(REG_NACKS, u_sb.link.nacks, "NACKS");
     reg_expect(REG_PROTO_ERRORS, u_sb.link.errors, "PROTO_ERRORS");
+    reg_expect(REG_TIMEOUTS, u_sb.link.timeouts, "TIMEOUTS");
     for (int q = 0; q < num_queues; q++)
       reg_expect(reg_grants(q), u_sb.grants[q], $sformatf("Q_GRANTS(%0d)", q));
   endtask
@@ -517,7 +520,7 @@ module ers_slice_tb;
   int          shaper_rate [4]  = '{'h8000, 'h4000, 'h2000, 'h1000};
   int          shaper_burst [4] = '{4, 4, 2, 0};
   int          round_robin [4]  = '{1, 3, 4, 6};
-  logic [11:0] unmapped [7]     = '{12'h024, 12'h028, 12'h040, 12'h0FC, 12'h800, 12'hFFC, 12'h0F0};
+  logic [11:0] unmapped [7]     = '{12'h02C, 12'h03C, 12'h040, 12'h0FC, 12'h800, 12'hFFC, 12'h0F0};
   real         reset_lead [4]   = '{1.0, 0.3, 1.8, 2.4};
   int          stall_length [3] = '{2, 4, 7};
   real         sweep_ratio [3]  = '{1.0, 3.6, 5.0};
@@ -1749,10 +1752,11 @@ module ers_slice_tb;
 
   // Counters are left to check_counters, since words may arrive at once
   task automatic check_reset_values();
-    reg_expect(REG_ID, {24'h4552_01, 8'(num_queues)}, "ID");
+    reg_expect(REG_ID, id_value(num_queues), "ID");
     reg_expect(REG_SRTT_INIT, 32'd64, "SRTT_INIT at reset");
     reg_expect(REG_SRTT, 32'h200, "SRTT at reset");
     reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES at reset");
+    reg_expect(REG_REPLAY_TIMEOUT, 0, "REPLAY_TIMEOUT at reset");
     for (int q = 0; q < num_queues; q++) begin
       reg_expect(reg_rate(q), 32'h1_0000, $sformatf("Q_RATE(%0d) at reset", q));
       reg_expect(reg_burst(q), 32'd4, $sformatf("Q_BURST(%0d) at reset", q));
@@ -1817,7 +1821,7 @@ module ers_slice_tb;
     reg_write(REG_PROTO_ERRORS, 32'h1234);
     reg_write(reg_grants(0), 32'h1234);
     reg_write(reg_grants(num_queues - 1), 32'h1234);
-    reg_expect(REG_ID, {24'h4552_01, 8'(num_queues)}, "ID after a write");
+    reg_expect(REG_ID, id_value(num_queues), "ID after a write");
     reg_expect(REG_SRTT, 32'(srtt_load(37)), "SRTT after a write");
     reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES after a write");
     reg_expect(REG_FLITS_SENT, 0, "FLITS_SENT after a write");
@@ -1873,9 +1877,9 @@ module ers_slice_tb;
     if (error_a || error_b || read_b != 55)
       fail($sformatf("write then read back to back read 0x%08h", read_b));
     u_ahb.access_pair(1'b0, REG_ID, 0, 1'b0, reg_burst(3), 0, read_a, read_b, error_a, error_b);
-    if (error_a || error_b || read_a != {24'h4552_01, 8'(num_queues)} || read_b != 77)
+    if (error_a || error_b || read_a != id_value(num_queues) || read_b != 77)
       fail($sformatf("two reads back to back read 0x%08h and 0x%08h", read_a, read_b));
-    u_ahb.access_pair(1'b0, 12'h024, 0, 1'b0, reg_burst(4), 0, read_a, read_b, error_a, error_b);
+    u_ahb.access_pair(1'b0, 12'h02C, 0, 1'b0, reg_burst(4), 0, read_a, read_b, error_a, error_b);
     if (!error_a || error_b || read_b != 55)
       fail("ERROR then read back to back did not answer ERROR then 55");
 
@@ -2410,7 +2414,7 @@ module ers_slice_tb;
         end
         u_ahb.access(1'b0, REG_ID, 3'd2, '0, data, error, abandoned);
       join
-      if (!error && data != {24'h4552_01, 8'(num_queues)})
+      if (!error && data != id_value(num_queues))
         fail($sformatf("read of ID near a core reset answered OKAY with 0x%08h", data));
       repeat (9) @(posedge fab_clk);
     end
@@ -2518,6 +2522,573 @@ module ers_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run replay_timer: expiries of the replay timer and what meets them
+  // ---------------------------------------------------------------------------
+
+  localparam int MEET_TIMEOUT = 30;
+
+  // The largest value sets every bit of the count on its way up
+  int exact_timeouts [7] = '{1, 2, 3, 8, 40, 300, 65535};
+  int rewrite_old [3]    = '{200, 200, 200};
+  int rewrite_at [3]     = '{60, 150, 60};
+  int rewrite_new [3]    = '{200, 100, 50};
+
+  task automatic begin_step(string name);
+    step = name;
+    note($sformatf("step %s", name));
+  endtask
+
+  task automatic set_timeout(logic [31:0] value);
+    u_sb.timeout_write_start(value);
+    reg_write(REG_REPLAY_TIMEOUT, value);
+    u_sb.timeout_write_end(1'b1);
+  endtask
+
+  // The far end drives an injected word at its next edge, and the design
+  // samples it one edge later
+  task automatic send_at(logic [31:0] word, int unsigned sampled);
+    if (cycle > sampled - 1)
+      fail($sformatf("word for edge %0d asked for in cycle %0d", sampled, cycle));
+    while (cycle < sampled - 1)
+      @(negedge core_clk);
+    u_far.send_word(word);
+    wait_core(2);
+    if (u_sb.last_word_sampled != sampled)
+      fail($sformatf("word meant for edge %0d was sampled at edge %0d", sampled,
+                     u_sb.last_word_sampled));
+  endtask
+
+  // Acks of successive flits, one a cycle, cover every cycle in which the
+  // write may act, so that the count restarts exactly at the last of them
+  task automatic arm_timer(logic [15:0] value, output int unsigned restart);
+    logic [15:0] seq;
+    bit          written;
+    int          after;
+    if (u_sb.link.outstanding() < 64 || u_sb.link.owed || u_sb.timer.timeout != 0)
+      fail("timer armed with fewer than 64 flits held, in a replay or while on");
+    seq     = u_sb.link.oldest;
+    written = 0;
+    after   = 0;
+    fork
+      begin
+        wait_core(4);
+        set_timeout(32'(value));
+        written = 1;
+      end
+      while (after < 3) begin
+        @(negedge core_clk);
+        u_far.send_word(ack_of(seq));
+        seq++;
+        if (written)
+          after++;
+      end
+    join
+    wait_core(4);
+    restart = u_sb.last_word_sampled;
+    if (u_sb.link.outstanding() < 16)
+      fail($sformatf("%0d flits left after arming the timer", u_sb.link.outstanding()));
+  endtask
+
+  // An ack of every flit, sent while a dozen replayed flits are still to come,
+  // when the replay holds the timer for certain
+  task automatic end_replays();
+    `WAIT_UNTIL(u_sb.link.owed && seq_distance(u_sb.link.run_next, u_sb.link.next_new) >= 12,
+                4000, "replay to end with an ack")
+    u_far.send_ack(u_sb.link.next_new - 1);
+    `WAIT_UNTIL(u_sb.link.outstanding() == 0, 20, "ack of every flit judged")
+    `WAIT_UNTIL(!u_sb.link.owed && !u_sb.expiry_open, 400, "end of the replays")
+    wait_core(RELEASE_SETTLE);
+  endtask
+
+  task automatic settle_timer();
+    u_far.hold = 0;
+    `WAIT_UNTIL(link_idle(), 600, "quiet link")
+    set_timeout(0);
+    wait_core(RELEASE_SETTLE);
+  endtask
+
+  task automatic nack_latency(output int latency);
+    int unsigned sampled;
+    sampled = cycle + 4;
+    send_at(nack_of(u_sb.link.oldest), sampled);
+    `WAIT_UNTIL(u_sb.run_start_edge == sampled && !u_sb.run_fresh, 40,
+                "first flit of a nack's replay")
+    latency = u_sb.run_first_shown - 1 - sampled;
+    `WAIT_UNTIL(!u_sb.link.owed, 400, "end of the nack's replay")
+    wait_core(24);
+  endtask
+
+  // The first flit of the next timer replay, with the edge of its expiry as
+  // the model placed it and the latency from that edge
+  task automatic wait_timer_replay(int unsigned timeouts, int limit,
+                                   output int unsigned expiry, output int latency);
+    `WAIT_UNTIL(u_sb.link.timeouts > timeouts && !u_sb.run_fresh, limit, "replay of the timer")
+    if (!u_sb.run_by_timer)
+      fail("the replay after an expiry was started by a word");
+    expiry  = u_sb.run_start_edge;
+    latency = u_sb.run_first_shown - 1 - expiry;
+  endtask
+
+  // Expiry edge that the first flit of a timer replay gives, when the east
+  // port was idle and ready from the expiry on
+  function automatic int unsigned shown_expiry();
+    return u_sb.run_first_shown - 1 - u_sb.timeout_latency;
+  endfunction
+
+  task automatic run_replay_timer();
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+    int unsigned restart;
+    int unsigned expiry;
+    int unsigned base_timeouts;
+    int unsigned base_nacks;
+    int unsigned base_errors;
+    int unsigned base_repeats;
+    int unsigned base_replayed;
+    int unsigned dropped;
+    int          latency;
+    int          nack_cycles;
+    int          worst;
+    int          old_first;
+    int          write_first;
+    step = "configure";
+    u_far.ack_delay   = 16;
+    u_qm.answer_min   = 1;
+    u_qm.answer_max   = 4;
+    for (int q = 0; q < 4; q++)
+      set_enable(q, 1'b1);
+
+    begin_step("timer registers");
+    reg_expect(REG_REPLAY_TIMEOUT, 0, "REPLAY_TIMEOUT at reset");
+    reg_expect(REG_TIMEOUTS, 0, "TIMEOUTS at reset");
+    set_timeout(32'hFFFF_FFFF);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_FFFF, "REPLAY_TIMEOUT after all ones");
+    set_timeout(32'h0001_0000);
+    reg_expect(REG_REPLAY_TIMEOUT, 0, "REPLAY_TIMEOUT after 0x0001_0000");
+    reg_write(REG_TIMEOUTS, 32'h1234);
+    reg_expect(REG_TIMEOUTS, 0, "TIMEOUTS after a write");
+    reg_error(1'b1, REG_REPLAY_TIMEOUT + 12'd2, 3'd2, "unaligned write of REPLAY_TIMEOUT");
+    reg_error(1'b1, REG_REPLAY_TIMEOUT, 3'd1, "halfword write of REPLAY_TIMEOUT");
+    reg_error(1'b0, REG_TIMEOUTS, 3'd1, "halfword read of TIMEOUTS");
+    reg_expect(REG_REPLAY_TIMEOUT, 0, "REPLAY_TIMEOUT after ERROR writes");
+
+    // The expiry acts as a nack sampled one edge earlier, so its replay
+    // comes one cycle sooner after the expiry than a nack's after the nack
+    begin_step("exact expiry");
+    worst = 0;
+    foreach (exact_timeouts[i]) begin
+      int timeout;
+      timeout = exact_timeouts[i];
+      send_block(96);
+      nack_latency(nack_cycles);
+      base_timeouts = u_sb.link.timeouts;
+      arm_timer(16'(timeout), restart);
+      wait_timer_replay(base_timeouts, timeout + 40, expiry, latency);
+      if (expiry != restart + 2 + timeout)
+        fail($sformatf("expiry placed at edge %0d, a word at edge %0d and REPLAY_TIMEOUT %0d give %0d",
+                       expiry, restart, timeout, restart + 2 + timeout));
+      if (latency != nack_cycles - 1)
+        fail($sformatf("timer replay at REPLAY_TIMEOUT %0d came %0d cycles after its expiry, a nack's %0d cycles after the nack",
+                       timeout, latency, nack_cycles));
+      if (u_sb.timeout_latency == 0)
+        u_sb.timeout_latency = latency;
+      if (latency > worst)
+        worst = latency;
+      note($sformatf("REPLAY_TIMEOUT %0d: word at edge %0d, expiry at edge %0d, first replayed flit %0d cycles later",
+                     timeout, restart, expiry, latency));
+      end_replays();
+      settle_timer();
+    end
+    $display("FIGURE timeout_replay_cycles %0d", worst);
+    if (worst > 8)
+      fail($sformatf("timeout replay latency %0d cycles, the limit is 8", worst));
+    check_counters();
+
+    begin_step("timer off");
+    send_block(96);
+    base_timeouts = u_sb.link.timeouts;
+    base_replayed = u_sb.link.flits_replayed;
+    wait_core(3000);
+    arm_timer(100, restart);
+    while (cycle < restart + 50)
+      @(negedge core_clk);
+    set_timeout(0);
+    wait_core(1500);
+    if (u_sb.link.flits_replayed != base_replayed || u_sb.link.timeouts != base_timeouts)
+      fail("a timer that is off replayed flits");
+    u_far.send_ack(u_sb.link.next_new - 1);
+    `WAIT_UNTIL(u_sb.link.outstanding() == 0, 20, "ack of every flit judged")
+    settle_timer();
+    check_counters();
+
+    // Nothing is outstanding, so even a short timeout never expires
+    begin_step("quiet link");
+    base_timeouts = u_sb.link.timeouts;
+    set_timeout(8);
+    wait_core(800);
+    set_timeout(0);
+    if (u_sb.link.timeouts != base_timeouts)
+      fail("the timer expired on a quiet link");
+    check_counters();
+
+    // A word sampled at edge e-1 of an expiry due at edge e, or before it,
+    // restarts the count
+    begin_step("expiry meets an in-range ack");
+    for (int offset = -2; offset <= 2; offset++) begin
+      int unsigned meet;
+      send_block(96);
+      base_timeouts = u_sb.link.timeouts;
+      arm_timer(MEET_TIMEOUT, restart);
+      meet = restart + 1 + MEET_TIMEOUT;
+      send_at(ack_of(u_sb.link.oldest), meet + offset);
+      wait_timer_replay(base_timeouts, 3 * MEET_TIMEOUT, expiry, latency);
+      if (offset <= 0 && (expiry != meet + offset + 2 + MEET_TIMEOUT || latency != u_sb.timeout_latency))
+        fail($sformatf("ack at edge %0d met an expiry due at edge %0d, expiry placed at %0d with latency %0d",
+                       meet + offset, meet + 1, expiry, latency));
+      if (offset > 0 && expiry != meet + 1)
+        fail($sformatf("ack at edge %0d came after an expiry due at edge %0d, expiry placed at %0d",
+                       meet + offset, meet + 1, expiry));
+      end_replays();
+      settle_timer();
+    end
+    check_counters();
+
+    // One word at edge e-1 puts the expiry off to e+1, and one at e-2 leaves
+    // it at e. The last trial sends words at e-1 and e.
+    begin_step("expiry meets an out-of-range word");
+    for (int trial = 0; trial < 7; trial++) begin
+      logic [31:0] word;
+      int unsigned meet;
+      int unsigned due;
+      send_block(96);
+      base_timeouts = u_sb.link.timeouts;
+      base_errors   = u_sb.link.errors;
+      base_repeats  = u_sb.link.repeats;
+      arm_timer(MEET_TIMEOUT, restart);
+      meet  = restart + 1 + MEET_TIMEOUT;
+      case (trial % 3)
+        0:       word = ack_of(u_sb.link.next_new + 16'd40);
+        1:       word = nack_of(u_sb.link.oldest - 16'd3);
+        default: word = ack_of(u_sb.link.oldest - 16'd1);
+      endcase
+      if (trial < 3) begin
+        send_at(word, meet);
+        due = meet + 2;
+      end else if (trial < 6) begin
+        send_at(word, meet - 1);
+        due = meet + 1;
+      end else begin
+        while (cycle < meet - 1)
+          @(negedge core_clk);
+        u_far.send_word(word);
+        u_far.send_word(ack_of(u_sb.link.oldest - 16'd1));
+        wait_core(3);
+        if (u_sb.last_word_sampled != meet + 1)
+          fail($sformatf("second word meant for edge %0d was sampled at edge %0d", meet + 1,
+                         u_sb.last_word_sampled));
+        due = meet + 3;
+      end
+      wait_timer_replay(base_timeouts, 3 * MEET_TIMEOUT, expiry, latency);
+      if (expiry != due || latency != u_sb.timeout_latency)
+        fail($sformatf("word 0x%08h at edge %0d beside an expiry due at edge %0d: expiry at %0d, latency %0d, due at %0d",
+                       word, (trial < 3 || trial == 6) ? meet : meet - 1, meet + 1, expiry, latency, due));
+      if (u_sb.link.errors != base_errors + (trial % 3 != 2)
+          || u_sb.link.repeats != base_repeats + (trial % 3 == 2) + (trial == 6))
+        fail($sformatf("word 0x%08h beside an expiry: %0d errors and %0d repeats", word,
+                       u_sb.link.errors - base_errors, u_sb.link.repeats - base_repeats));
+      end_replays();
+      settle_timer();
+    end
+    check_counters();
+
+    // A write restarts the count, and the new value acts from there
+    begin_step("write while counting");
+    foreach (rewrite_old[i]) begin
+      int unsigned first;
+      int unsigned last;
+      send_block(96);
+      base_timeouts = u_sb.link.timeouts;
+      arm_timer(16'(rewrite_old[i]), restart);
+      while (cycle < restart + rewrite_at[i])
+        @(negedge core_clk);
+      first = cycle;
+      set_timeout(rewrite_new[i]);
+      last = cycle;
+      wait_timer_replay(base_timeouts, rewrite_new[i] + 200, expiry, latency);
+      expiry = shown_expiry();
+      if (expiry < first + rewrite_new[i] || expiry > last + 2 + rewrite_new[i])
+        fail($sformatf("REPLAY_TIMEOUT %0d written in cycles %0d..%0d, %0d cycles after a word with %0d: expiry at edge %0d",
+                       rewrite_new[i], first, last, rewrite_at[i], rewrite_old[i], expiry));
+      end_replays();
+      settle_timer();
+    end
+    check_counters();
+
+    // Each write starts at another cycle around the expiry on the old value
+    begin_step("write in the expiry cycle");
+    old_first   = 0;
+    write_first = 0;
+    for (int offset = -36; offset <= 4; offset += 4) begin
+      int unsigned due;
+      send_block(96);
+      base_timeouts = u_sb.link.timeouts;
+      arm_timer(40, restart);
+      due = restart + 42;
+      while (cycle < due + offset)
+        @(negedge core_clk);
+      set_timeout(25);
+      reg_expect(REG_REPLAY_TIMEOUT, 25, "REPLAY_TIMEOUT written around an expiry");
+      wait_timer_replay(base_timeouts, 200, expiry, latency);
+      if (shown_expiry() == due)
+        old_first++;
+      else
+        write_first++;
+      `WAIT_UNTIL(u_sb.link.timeouts >= base_timeouts + 2, 400, "expiry on the written value")
+      end_replays();
+      settle_timer();
+    end
+    note($sformatf("writes around an expiry: %0d after the expiry on the old value, %0d restarted the count first",
+                   old_first, write_first));
+    check_counters();
+
+    // A replay holds the timer, even while the MAC stalls it
+    begin_step("replay longer than the timeout");
+    for (int trial = 0; trial < 3; trial++) begin
+      int unsigned sampled;
+      send_block(120);
+      base_timeouts = u_sb.link.timeouts;
+      sampled = cycle + 4;
+      send_at(nack_of(u_sb.link.oldest), sampled);
+      `WAIT_UNTIL(u_sb.run_start_edge == sampled && !u_sb.run_fresh, 40,
+                  "first flit of the nack's replay")
+      set_timeout(20);
+      case (trial)
+        1: u_mac.pattern = READY_TWO_OF_THREE;
+        2: begin
+          u_mac.script  = 1'b0;
+          u_mac.pattern = READY_SCRIPT;
+          wait_core(60);
+          u_mac.script = 1'b1;
+        end
+        default: ;
+      endcase
+      `WAIT_UNTIL(!u_sb.link.owed, 600, "end of the nack's replay")
+      if (u_sb.link.timeouts != base_timeouts)
+        fail("the timer expired during a replay");
+      if (trial == 0 && u_sb.run_length != 120)
+        fail($sformatf("replay of 120 flits ran %0d in a row", u_sb.run_length));
+      u_mac.pattern = READY_ALWAYS;
+      wait_timer_replay(base_timeouts, 200, expiry, latency);
+      end_replays();
+      settle_timer();
+    end
+    check_counters();
+
+    begin_step("expiry with the output stage full");
+    begin
+      int unsigned sent;
+      int unsigned early;
+      logic [15:0] oldest;
+      logic [15:0] newest;
+      send_block(80);
+      base_timeouts = u_sb.link.timeouts;
+      arm_timer(60, restart);
+      u_mac.pattern = READY_NEVER;
+      sent = u_sb.link.flits_sent;
+      add_backlog(0, 6);
+      while (cycle < restart + 90)
+        @(negedge core_clk);
+      if (u_sb.link.timeouts != base_timeouts + 1 || u_sb.expected.size() < 2)
+        fail($sformatf("%0d expiries with the MAC stalled, %0d new flits waiting",
+                       u_sb.link.timeouts - base_timeouts, u_sb.expected.size()));
+      oldest = u_sb.link.oldest;
+      u_mac.pattern = READY_ALWAYS;
+      `WAIT_UNTIL(!u_sb.run_fresh, 40, "first replayed flit")
+      early  = u_sb.link.flits_sent - sent;
+      newest = u_sb.link.next_new;
+      `WAIT_UNTIL(!u_sb.link.owed, 200, "end of the replay")
+      if (early < 1 || u_sb.run_seq != oldest || u_sb.run_length != seq_distance(oldest, newest))
+        fail($sformatf("%0d new flits left first, then %0d replayed from %0d, where %0d..%0d were due",
+                       early, u_sb.run_length, u_sb.run_seq, oldest, newest - 1));
+      note($sformatf("%0d new flits left ahead of a replay of %0d", early, u_sb.run_length));
+      settle_timer();
+    end
+    check_counters();
+
+    begin_step("lost nack");
+    set_timeout(64);
+    base_timeouts = u_sb.link.timeouts;
+    base_nacks    = u_sb.link.nacks;
+    dropped       = u_far.words_dropped;
+    u_far.drop_nack = 1;
+    for (int q = 0; q < 4; q++)
+      set_backlog(q, ENDLESS);
+    wait_core(100);
+    u_far.lose(u_sb.link.next_new + 16'd20);
+    `WAIT_UNTIL(u_far.words_dropped == dropped + 1, 300, "nack lost on the wire")
+    `WAIT_UNTIL(u_sb.link.timeouts == base_timeouts + 1, 400, "expiry after a lost nack")
+    wait_core(300);
+    stop_traffic();
+    `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 1000, "recovery from a lost nack")
+    if (u_sb.link.nacks != base_nacks || u_sb.link.timeouts != base_timeouts + 1)
+      fail($sformatf("lost nack gave %0d nacks and %0d expiries", u_sb.link.nacks - base_nacks,
+                     u_sb.link.timeouts - base_timeouts));
+    settle_timer();
+    check_counters();
+
+    // The far end answers the replayed flits, and the entries they free
+    // give no round-trip sample
+    begin_step("lost last ack");
+    set_timeout(100);
+    set_srtt(300);
+    u_far.answer_all = 1;
+    u_far.hold       = 1;
+    base_timeouts = u_sb.link.timeouts;
+    base_nacks    = u_sb.link.nacks;
+    base_errors   = u_sb.link.errors;
+    base_replayed = u_sb.link.flits_replayed;
+    dropped       = u_far.words_dropped;
+    add_backlog(1, 12);
+    `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0,
+                200, "twelve flits sent")
+    wait_core(12);
+    u_far.drop_words = 1;
+    u_far.hold       = 0;
+    `WAIT_UNTIL(u_far.words_dropped == dropped + 1, 200, "ack lost on the wire")
+    `WAIT_UNTIL(u_sb.link.timeouts == base_timeouts + 1, 300, "expiry after a lost ack")
+    `WAIT_UNTIL(link_idle(), 300, "recovery from a lost ack")
+    wait_core(RELEASE_SETTLE);
+    if (u_sb.link.flits_replayed - base_replayed != 12 || u_sb.link.nacks != base_nacks
+        || u_sb.link.errors != base_errors)
+      fail($sformatf("lost last ack of 12 flits: %0d replayed, %0d nacks, %0d errors",
+                     u_sb.link.flits_replayed - base_replayed, u_sb.link.nacks - base_nacks,
+                     u_sb.link.errors - base_errors));
+    reg_expect(REG_SRTT, 32'(srtt_load(300)), "SRTT after acks of entries that the timer replayed");
+    u_far.answer_all = 0;
+    set_srtt(64);
+    settle_timer();
+    check_counters();
+
+    // The core domain keeps counting through a fabric reset, and a cut write
+    // of REPLAY_TIMEOUT acts once or not at all
+    begin_step("fabric reset while counting");
+    u_ahb.check_waits = 0;
+    send_block(96);
+    base_timeouts = u_sb.link.timeouts;
+    arm_timer(120, restart);
+    while (cycle < restart + 30)
+      @(negedge core_clk);
+    fork
+      begin
+        u_ahb.access(1'b1, reg_burst(6), 3'd2, 32'd9, data, error, abandoned);
+        if (!abandoned)
+          fail("write was not interrupted by the fabric reset");
+      end
+      begin
+        repeat (3) @(posedge fab_clk);
+        #(0.7);
+        fab_rst_n = 1'b0;
+        #(4 * FAB_PERIOD_NS + 0.2);
+        fab_rst_n = 1'b1;
+      end
+    join
+    wait_fabric_reset_end();
+    @(posedge fab_clk);
+    reg_read(reg_burst(6), data);
+    if (data != 4 && data != 9)
+      fail($sformatf("Q_BURST(6) reads %0d after an interrupted write of 9", data));
+    reg_write(reg_burst(6), 32'd4);
+    wait_timer_replay(base_timeouts, 200, expiry, latency);
+    if (expiry != restart + 122 || latency != u_sb.timeout_latency)
+      fail($sformatf("expiry across a fabric reset placed at edge %0d with latency %0d, due at %0d",
+                     expiry, latency, restart + 122));
+    end_replays();
+    settle_timer();
+    for (int cut = 0; cut < 12; cut += 3) begin
+      int unsigned first;
+      step = $sformatf("fabric reset while counting, REPLAY_TIMEOUT write cut %0d edges in", cut);
+      send_block(96);
+      base_timeouts = u_sb.link.timeouts;
+      arm_timer(200, restart);
+      while (cycle < restart + 20)
+        @(negedge core_clk);
+      first = cycle;
+      u_sb.timeout_write_start(80);
+      fork
+        u_ahb.access(1'b1, REG_REPLAY_TIMEOUT, 3'd2, 32'd80, data, error, abandoned);
+        begin
+          repeat (cut + 1) @(posedge fab_clk);
+          #(0.7);
+          fab_rst_n = 1'b0;
+          #(4 * FAB_PERIOD_NS + 0.2);
+          fab_rst_n = 1'b1;
+        end
+      join
+      wait_fabric_reset_end();
+      @(posedge fab_clk);
+      reg_read(REG_REPLAY_TIMEOUT, data);
+      u_sb.timeout_write_end(data == 80);
+      if ((data != 200 && data != 80) || (!abandoned && data != (error ? 200 : 80)))
+        fail($sformatf("REPLAY_TIMEOUT reads %0d after a write of 80 %s", data,
+                       abandoned ? "cut by a fabric reset" : error ? "answered ERROR" : "answered OKAY"));
+      wait_timer_replay(base_timeouts, 400, expiry, latency);
+      expiry = shown_expiry();
+      if (data == 200 ? expiry != restart + 202 : expiry < first + 80 || expiry > cycle + 81)
+        fail($sformatf("REPLAY_TIMEOUT %0d after a cut write: expiry at edge %0d, word at edge %0d",
+                       data, expiry, restart));
+      note($sformatf("write cut %0d edges in: REPLAY_TIMEOUT %0d, expiry %0d cycles after the word",
+                     cut, data, expiry - restart));
+      end_replays();
+      settle_timer();
+    end
+    check_counters();
+
+    // Nothing expires after a core reset until REPLAY_TIMEOUT is written
+    begin_step("core reset while counting");
+    set_timeout(200);
+    send_block(40);
+    send_at(ack_of(u_sb.link.oldest), cycle + 4);
+    wait_core(100);
+    core_reset(6 * period_ns);
+    `WAIT_UNTIL(u_sb.active, 20, "end of core reset")
+    repeat (9) @(posedge fab_clk);
+    check_reset_values();
+    check_counters();
+    for (int q = 0; q < 4; q++)
+      set_enable(q, 1'b1);
+    send_block(40);
+    wait_core(600);
+    settle_timer();
+
+    // A write in the first cycle after the reset is answered either way
+    step = "core reset while counting, write as the reset ends";
+    set_timeout(200);
+    send_block(40);
+    send_at(ack_of(u_sb.link.oldest), cycle + 4);
+    wait_core(60);
+    core_reset(6 * period_ns);
+    u_sb.timeout_write_start(150);
+    write_near_reset(REG_REPLAY_TIMEOUT, 32'd150, error);
+    u_sb.timeout_write_end(!error);
+    reg_expect(REG_REPLAY_TIMEOUT, error ? 32'd0 : 32'd150, "REPLAY_TIMEOUT written as the core reset ended");
+    note($sformatf("REPLAY_TIMEOUT write as the core reset ended: %s", error ? "ERROR" : "OKAY"));
+    if (error)
+      set_timeout(150);
+    for (int q = 0; q < 4; q++)
+      set_enable(q, 1'b1);
+    base_timeouts = u_sb.link.timeouts;
+    send_block(40);
+    wait_timer_replay(base_timeouts, 400, expiry, latency);
+    end_replays();
+    settle_timer();
+    u_ahb.check_waits = 1;
+
+    drain(1000);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection and verdict
   // ---------------------------------------------------------------------------
 
@@ -2530,6 +3101,7 @@ module ers_slice_tb;
       "replay_overlap": return 40_000;
       "resets":         return 150_000;
       "timestamp_wrap": return 160_000;
+      "replay_timer":   return 200_000;
       default:          return 20_000;
     endcase
   endfunction
@@ -2549,6 +3121,7 @@ module ers_slice_tb;
       "registers":      run_registers();
       "resets":         run_resets();
       "timestamp_wrap": run_timestamp_wrap();
+      "replay_timer":   run_replay_timer();
       default:          fail($sformatf("no run named '%s'", name));
     endcase
   endtask
@@ -2564,6 +3137,7 @@ module ers_slice_tb;
     u_far.repeat_idle = 0;
     u_far.drop_words  = 0;
     u_far.drop_nack   = 0;
+    u_far.answer_all  = 0;
     u_qm.answer_min   = 1;
     u_qm.answer_max   = 1;
     u_qm.packet_max   = 4;
