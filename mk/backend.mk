@@ -22,14 +22,33 @@ CTS_SCAN_CHAINS := $(BACKEND_DIR)/scan_chains_cts.txt
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 
-# The ECO stage mends the last slew, setup and hold misses on the routed
-# block by threshold swaps alone, which need no routing (flow/scripts/eco.tcl).
-# ECO=0 leaves it out, and finish then reads the routed database itself.
+# Release 1.2 is a functional ECO on release 1.1's routed database
+# (patch.mk), and its last stage is the threshold-swap ECO of
+# flow/scripts/eco.tcl on the patched and routed block. FLOW=full runs the
+# stages below on this RTL from its own placement instead, which is not how
+# release 1.2 is built.
+FLOW            ?= eco
+
+# The swap stage mends the last slew, setup and hold misses on the routed
+# block by threshold swaps alone, which need no routing. ECO=0 leaves it out
+# of the full flow, and finish then reads the routed database itself.
 ECO             ?= 1
+ifeq ($(FLOW),eco)
+SWAP_SOURCE_DB  := $(BACKEND_DIR)/7_5_repair.odb
+ECO_DB          := $(BACKEND_DIR)/7_6_eco.odb
+CHECK_SCAN_NETLIST := $(BACKEND_DIR)/ers_slice_eco_scan.v
+CHECK_CHAINS    := $(BACKEND_DIR)/scan_chains_eco.txt
+CHECK_FLOORPLAN_DB = $(START_FLOORPLAN_DB)
+else
+SWAP_SOURCE_DB  := $(ROUTE_DB)
+CHECK_SCAN_NETLIST := $(SCAN_NETLIST)
+CHECK_CHAINS    := $(CTS_SCAN_CHAINS)
+CHECK_FLOORPLAN_DB := $(FLOORPLAN_DB)
 ifeq ($(ECO),1)
 ECO_DB          := $(BACKEND_DIR)/5_eco.odb
 else
 ECO_DB          := $(ROUTE_DB)
+endif
 endif
 FINAL_DB        := $(BACKEND_DIR)/6_final.odb
 FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
@@ -75,7 +94,7 @@ $(BACKEND_DIR)/shift.stamp: flow/scripts/shift_hold.tcl $(STAGE_COMMON) $(CTS_DB
 	$(content_stamp)
 $(BACKEND_DIR)/route.stamp: $(ROUTE_SCRIPTS) $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_guards.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(ROUTE_DB) FORCE
+$(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_guards.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(SWAP_SOURCE_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
 	$(content_stamp)
@@ -111,9 +130,10 @@ $(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
 $(ROUTE_DB): $(BACKEND_DIR)/route.stamp
 	$(call run_stage,flow/scripts/route.tcl,5_route)
 
-$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/eco.stamp
+$(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/7_6_eco.odb: $(BACKEND_DIR)/eco.stamp
 	@mkdir -p $(BACKEND_DIR)
-	set -o pipefail; ECO_DB=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BACKEND_DIR)/5_eco.log > /dev/null
+	set -o pipefail; ROUTE_DB=$(SWAP_SOURCE_DB) ECO_DB=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 \
+	    | tee $(basename $@).log > /dev/null
 
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.stamp
 	$(call run_stage,flow/scripts/finish.tcl,6_finish)
@@ -129,7 +149,7 @@ $(BACKEND_DIR)/ers_slice_%.lib: $(BACKEND_DIR)/views.stamp
 scan:   $(SCAN_DB)
 cts:    $(SHIFT_DB)
 route:  $(ROUTE_DB)
-eco:    $(BACKEND_DIR)/5_eco.odb
+eco:    $(ECO_DB)
 finish: $(FINAL_DB)
 gds:    $(FINAL_GDS)
 views:  $(VIEW_LIBS)
@@ -138,7 +158,11 @@ views:  $(VIEW_LIBS)
 # Hold cells by stage
 # -----------------------------------------------------------------------------
 
+ifeq ($(FLOW),eco)
+HOLD_STAGES = 7_4_route 7_5_repair 7_6_eco 6_final
+else
 HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 6_final
+endif
 
 hold-cells:
 	@for stage in $(HOLD_STAGES); do \
@@ -170,15 +194,15 @@ hold-estimate:
 # Each check runs even when an earlier one failed, so the summary names
 # every failure.
 OWN_CHECKS = \
-  "scan_shift_sim scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
-  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(CTS_SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
+  "scan_shift_sim scripts/scan_shift_sim --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
+  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(CHECK_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
   "xcheck scripts/xcheck --netlist $(SYNTH_NETLIST) --work $(BACKEND_DIR)/xcheck" \
-  "utilization scripts/utilization $(FLOORPLAN_DB) 52 1" \
+  "utilization scripts/utilization $(CHECK_FLOORPLAN_DB) 52 1" \
   "utilization_final scripts/utilization $(FINAL_DB)" \
   "vt_share scripts/vt_share $(FINAL_NETLIST)" \
   "clock_report env SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl"
 
-own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST) $(CTS_SCAN_CHAINS)
+own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(CHECK_SCAN_NETLIST) $(CHECK_CHAINS)
 	@rm -f $(BACKEND_DIR)/own_checks.failed
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -195,8 +219,9 @@ own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST) $(CTS_SCAN_CHAINS)
 	test $$failed -eq 0
 
 # Every own check must fail on its bad input.
-check-cases: $(SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
-	tests/cases/run_cases $(BACKEND_DIR)/cases
+check-cases: $(CHECK_SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
+	SCAN_NETLIST=$(CHECK_SCAN_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
+	    tests/cases/run_cases $(BACKEND_DIR)/cases
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -120,9 +120,12 @@ FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-
              scan_order_repeated_register:FLW-0112 scan_order_no_lockup:FLW-0113 \
              scan_order_synchronizer_end:FLW-0114 scan_order_enable:FLW-0115 \
              scan_order_crossed_links:FLW-0116 scan_order_missing_gate:FLW-0117 \
-             scan_order_clean:pass
+             scan_order_clean:pass \
+             patch_missing_register:FLW-0140 patch_reference_missing:FLW-0141 \
+             patch_start_cell_moved:FLW-0143 patch_unplaced_cell:FLW-0145 \
+             patch_unstitched_flop:FLW-0146 patch_guards_clean:pass
 
-flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS)
+flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	@failed=0; \
 	for entry in $(FLOW_CASES); do \
 	    case=$${entry%%:*}; code=$${entry#*:}; log=$(FLOW_DIR)/$$case.log; \

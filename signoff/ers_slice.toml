@@ -27,6 +27,34 @@ odb   = "build/backend/6_final.odb"
 gds   = "build/backend/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Functional ECO on release 1.1
+# -----------------------------------------------------------------------------
+
+# Release 1.2 adds the replay timer to release 1.1's routed database. The
+# patch removes no 1.1 cell, so nothing is excepted.
+[frozen]
+start  = "build/start_1_1/src/build/backend/5_eco.odb"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 is built as a functional ECO on the routed database of release 1.1 (257538a), whose cells, pins and outline stay where they are"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[goal]]
+figure = "bench_timeout_replay_cycles"
+max    = 8
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,155 @@
+# -----------------------------------------------------------------------------
+# patch_guards.tcl  Lookups and guards of the functional ECO
+# -----------------------------------------------------------------------------
+
+# Register name without escapes and without the flop-type suffix that
+# synthesis appends, e.g. u_ack.word_seq[3]
+proc eco_register_base {name} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $name] {} base
+  return $base
+}
+
+proc eco_escape {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# Registers of the block by base name
+proc eco_register_index {block} {
+  set index [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+    dict set index [eco_register_base [$inst getName]] $inst
+  }
+  return $index
+}
+
+# Registers of a mapped netlist, base name to full name. Only registers named
+# after an RTL signal (escaped names) are taken: the few that synthesis
+# numbers (_92482_) change their numbers from one synthesis to the next.
+proc eco_reference_registers {path} {
+  if {[catch {open $path} file]} { utl::error FLW 141 "reference netlist: $file" }
+  set text [read $file]
+  close $file
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {\m(?:DFFHQN|SDFH)x\d_ASAP7_75t_\w+\s+\\(\S+)} $text] {
+    dict set names [eco_register_base $name] $name
+  }
+  if {[dict size $names] == 0} { utl::error FLW 141 "reference netlist $path holds no register" }
+  return $names
+}
+
+# The net of each patch port bit: a port NAME_qn reads the QN net of the
+# 1.1 register that register_of gives for NAME, NAME_d the net at its D pin,
+# and NAME_next gets a new net, which will drive that D pin. Returns the
+# nets by bit and the list of changed registers with their new nets.
+proc eco_port_nets {block patch_ports register_of registers} {
+  set port_net [dict create]
+  set changed {}
+  foreach port $patch_ports {
+    lassign $port name direction bit
+    if {$name eq "core_clk"} continue
+    if {![regexp {^(\w+)_(qn|d|next)(\[\d+\])?$} $name -> signal kind index]} {
+      utl::error FLW 140 "patch port $name has no rule"
+    }
+    if {![dict exists $register_of $signal]} {
+      utl::error FLW 140 "patch port $name names no 1.1 register"
+    }
+    set register [dict get $register_of $signal]$index
+    if {![dict exists $registers $register]} {
+      utl::error FLW 140 "register $register of patch port $name is not in the start database"
+    }
+    set inst [dict get $registers $register]
+    switch $kind {
+      qn {
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} { utl::error FLW 140 "$register has no QN net" }
+      }
+      d {
+        set net [[$inst findITerm D] getNet]
+        if {$net eq "NULL"} { utl::error FLW 140 "$register has no D net" }
+      }
+      next {
+        set net [odb::dbNet_create $block "eco_next_[string map {[ _ ] {}} $register]"]
+        lappend changed [list $register $inst $net]
+      }
+    }
+    dict set port_net $bit $net
+  }
+  return [list $port_net $changed]
+}
+
+# Every register of the reference netlist is in the start database or among
+# the patch's registers
+proc eco_check_reference {reference registers added} {
+  set missing {}
+  dict for {base name} $reference {
+    if {![dict exists $registers $base] && $base ni $added} { lappend missing $base }
+  }
+  if {[llength $missing]} {
+    utl::error FLW 141 "[llength $missing] registers of the reference netlist are in neither the start database nor the patch, first [lindex $missing 0]"
+  }
+  utl::info FLW 148 "[dict size $reference] registers of the reference netlist found"
+}
+
+# Place and orientation of every cell that is not fill, one per line
+proc eco_write_placements {block path} {
+  set file [open $path w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    puts $file [list [$inst getName] [$inst getLocation] [$inst getOrient]]
+  }
+  close $file
+}
+
+proc eco_read_placements {path} {
+  if {[catch {open $path} file]} { utl::error FLW 143 "start placements: $file" }
+  set places [dict create]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 3} { utl::error FLW 143 "$path: line not read: $line" }
+    dict set places [lindex $line 0] [lrange $line 1 2]
+  }
+  close $file
+  if {[dict size $places] == 0} { utl::error FLW 143 "$path lists no cell" }
+  return $places
+}
+
+# Start cells that moved or went
+proc check_start_cells {path} {
+  set before [eco_read_placements $path]
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {name place} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend moved "$name removed"
+    } elseif {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+      lappend moved "$name moved from $place to [list [$inst getLocation] [$inst getOrient]]"
+    }
+  }
+  if {[llength $moved]} {
+    utl::error FLW 143 "[llength $moved] start cells moved or removed, first: [lindex $moved 0]"
+  }
+  utl::info FLW 144 "every one of [dict size $before] start cells keeps its place"
+}
+
+# Every new cell placed and, once the scan stage has run, every new flop
+# clocked and stitched
+proc check_new_cells {names {flops 1}} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 145 "new cell $name is missing" }
+    if {![$inst isPlaced]} { utl::error FLW 145 "new cell $name is not placed" }
+    if {!$flops || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach pin {CLK SE SI} {
+      if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+        utl::error FLW 146 "new flop $name has no net on $pin"
+      }
+    }
+  }
+  if {$flops} {
+    utl::info FLW 147 "[llength $names] new cells placed, their flops clocked and stitched"
+  } else {
+    utl::info FLW 147 "[llength $names] new cells placed"
+  }
+}
