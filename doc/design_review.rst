@@ -22,8 +22,11 @@ written for R34. Each of R32 to R36 is covered by a directed testbench step
 that was run on the RTL at f2bcf0b and again on the current RTL. R37 was found
 in run 010 by gate-level simulation of the final netlist from random starts
 and by the four-state reset check, and R38 is the one survivor of the mutants
-check. A later change of the architecture is reviewed the same way and added
-here.
+check. Findings R40 to R54 come from the review of release 1.2, made the same
+way before any run of it. R40 to R46 work cases through the replay timer of
+the interface, and R47 to R54 through the build of 1.2 as a functional ECO on
+the routed database of release 1.1 (specification, section 9). A later change
+of the architecture is reviewed the same way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column names
@@ -38,7 +41,10 @@ the history of a fix. On the RTL of b0ab0d8 and the locked testbench, the
 same run passes all 16 bench items, covers 99.7% of lines and 99.3% of
 branches, and catches the same mutants. The protocol models are those of the Picotee-ERS protocol models
 document, whose recorded runs are clean, and they were not run again for
-this table. A row marked open has no passing result yet.
+this table. A row marked open has no passing result yet. The rows of release
+1.2 quote the bench, coverage and mutants checks on the RTL of fb696c4 with the testbench of 28d2588, and
+the first trial of its ECO (run 028), which did not reach a routed database,
+so its layout rows stay open.
 
 2 Findings
 ==========
@@ -183,14 +189,20 @@ The table lists every finding with its failing case in brief.
        without a pause (specification, section 4.4).
      - test=nack (nack of S with the output stage empty and full): pass
    * - R15
-     - The block has no retransmission timer. A lost nack, or a lost last ack
-       with the window full, leaves both ends waiting for good.
+     - Releases 1.0 and 1.1 have no retransmission timer. A lost nack, or a
+       lost last ack with the window full, leaves both ends waiting for good.
      - serious
-     - The far end repeats its last word when no flit has reached it for a
-       round trip. The interface and the integration notes state this as a
-       rule for the link partner.
+     - Release 1.2 answers it with a replay timer, which replays from A when
+       no in-range word has come for REPLAY_TIMEOUT cycles with flits
+       outstanding (interface, section 6.3). The timer is off after every
+       core reset until software sets it, and while it is off the far end
+       must still repeat its last word when no flit has reached it for a
+       round trip (R45). The interface and the integration notes state both
+       rules for the link partner.
      - link model with and without the repeat, test=bad_acks (lost nack,
-       lost ack with the window full, lost last ack): pass
+       lost ack with the window full, lost last ack): pass on 1.1. The timer
+       is left out of the link model and covered by test=replay_timer, whose
+       steps are those of the interface, section 12: pass on the RTL of fb696c4 with the testbench of 28d2588
    * - R16
      - With the repeats of R15, an idle healthy link sends repeated acks of
        A - 1, which the range rule counted in PROTO_ERRORS on every repeat.
@@ -525,6 +537,271 @@ The table lists every finding with its failing case in brief.
        the repository, so no run in the project shows the case.
      - The formal model with a late synchronizer, run once outside make:
        open
+   * - R40
+     - REPLAY_TIMEOUT is set below the time from a transfer to its ack. With a
+       far end that acknowledges once per 32 flits (R33) and a timeout of 20
+       cycles, every gap between two acks ends in an expiry. Each expiry closes
+       the west input and replays from A, sending again flits that the far end
+       already holds, so the useful rate falls below the line rate.
+     - minor
+     - No change. The replays are correct, and the entries that they replay
+       give no round-trip sample (R46), so srtt is not disturbed as well. The
+       interface tells software to set the timeout above the longest round trip
+       plus the far end's longest delay before an ack (interface, section 6.3).
+     - No step of test=replay_timer sets a timeout below the round trip: open
+       until a run with such a timeout shows every flit in order at the
+       scoreboard, with TIMEOUTS counting the expiries and NACKS unchanged
+   * - R41
+     - The count restarts when the last read of a replay has entered the output
+       stage, where up to two replayed flits can still wait. If the MAC then
+       stalls for longer than REPLAY_TIMEOUT while entries are still
+       unacknowledged, as after a lost nack, the timer expires before those
+       flits have left. The second replay starts from A, so the waiting flits
+       leave and are then sent again.
+     - minor
+     - No change, because every flit that leaves is correct and the cost is one
+       more replay for each such stall. A stall alone makes no expiry while the
+       far end answers the flits taken before it. The interface's row for the
+       timer during a replay says so.
+     - test=replay_timer, steps "replay longer than the timeout" and "expiry
+       with the output stage full": pass on the RTL of fb696c4 with the testbench of 28d2588
+   * - R42
+     - An expiry and an in-range ack of n fall in the same cycle. If the result
+       register took the expiry as a nack of A while the range check still
+       moved A past n, the release engine would never walk the entries from A
+       to n, and they would stay allocated for good. Taking both would replay
+       entries that the ack had just freed.
+     - serious
+     - Already handled. The expiry is taken only in a cycle in which the ack
+       pin register holds no word, so a word of any kind puts it off by a
+       cycle. An in-range word then restarts the count, and an out-of-range
+       word or a repeat of A-1 lets the expiry follow one cycle later, with
+       the protocol error counted through its own register (interface,
+       sections 6.3 and 12).
+     - test=replay_timer, steps "expiry meets an in-range ack" and "expiry
+       meets an out-of-range word": pass on the RTL of fb696c4 with the testbench of 28d2588
+   * - R43
+     - REPLAY_TIMEOUT is lowered from 1,000 to 100 while the count stands at
+       500. A timer that only compared for equality would pass 99, wrap at 2^16
+       and expire 65,135 cycles later (81 us), and with a lost ack the link
+       would stand that long. A write in the cycle of an expiry also needs an
+       outcome that a testbench can check.
+     - serious
+     - Every write holds the count at 0 for one cycle, whatever the value, so a
+       new value always counts from 0. A write that meets an expiry may act
+       after it, when the expiry on the old value goes ahead, or before it,
+       when the count restarts. Both are allowed, and the written value is kept
+       in either case (interface, section 12).
+     - test=replay_timer, step "write in the expiry cycle", with writes spread
+       over the cycles around the expiry (both outcomes seen): pass on
+       the RTL of fb696c4 with the testbench of 28d2588
+   * - R44
+     - A fabric reset cuts a REPLAY_TIMEOUT write, which is then performed once
+       or not at all, and the master cannot tell which from its answer. When it
+       is performed the count restarts and the new value acts, so the expiry
+       edge depends on an outcome that the master cannot see, and a testbench
+       that predicts one edge rejects a correct design. A core reset can also
+       fall between an expiry and its first replayed flit.
+     - minor
+     - Already handled. The testbench accepts the expiry of either outcome, and
+       the value read back after the fabric reset tells which one acts from
+       then on. The core domain runs on through a fabric reset. Every flop of
+       the timer, of the range result register and of the two new registers
+       resets with the core, and S = A = 0 then holds the count, so no expiry
+       outlives a core reset (interface, sections 11.2 and 11.4).
+     - test=replay_timer, steps "core reset while counting" and "fabric reset
+       while counting": pass on the RTL of fb696c4 with the testbench of 28d2588
+   * - R45
+     - Software sets REPLAY_TIMEOUT once after power-up. A core reset alone
+       returns it to 0, and the fabric side may see that reset only as ERROR
+       answers while it lasts (interface, section 11.3). The link then runs
+       without the timer, and a lost last ack with the window full stops it as
+       in R15 unless the far end repeats its last word.
+     - serious
+     - No change in the RTL, because the reset value keeps 1.2 behaving as 1.1
+       for software that does not know the timer. The far end keeps the repeat
+       of R15 while the timer is off (interface, section 5.2), and the
+       integration notes ask the chip's software to write REPLAY_TIMEOUT again
+       after every core reset.
+     - test=replay_timer, step "core reset while counting" (REPLAY_TIMEOUT
+       reads 0 and no expiry follows), and test=bad_acks for the repeat with
+       the timer off: pass on the RTL of fb696c4 with the testbench of 28d2588
+   * - R46
+     - A last ack is lost with srtt at 300 cycles and REPLAY_TIMEOUT at 2,000.
+       The expiry replays from A, and the far end's ack of the replayed flits
+       releases entries granted about 2,300 cycles earlier. Taken as a sample,
+       it would raise srtt by (2,300 - 300) / 8 = 250 cycles, and every window
+       by over 80%, for several round trips.
+     - minor
+     - Already handled. The expiry enters as a nack of A, so its reads set the
+       replay mark, and no sample is taken from an entry read for a replay
+       (interface, section 5.3). An ack that arrives before the first read is
+       issued, during a MAC stall, still gives its sample, which is then a true
+       one.
+     - test=replay_timer, step "lost last ack" (SRTT keeps the value loaded
+       through SRTT_INIT after the timer's replay is acknowledged): pass on
+       the RTL of fb696c4 with the testbench of 28d2588
+   * - R47
+     - The timer reads the replay controller's freeze register, which also
+       gates the advance enable of the new-flit path, the 355 um stage from the
+       output stage's occupancy to the clock gates of every station
+       (specification, section 6). It also reads the registered S and A, the
+       ack pin register's valid flag and the result register. Each tap adds a pin and a wire branch to a 1.1 net. The
+       ECO repairs only new paths, so a 1.1 path slowed by such a load gets no
+       repair, and 1.1 met hold at FF by only +2.2 ps. On the new side, the
+       expiry adds gates between the range check and the 18 result-register
+       flops that it now selects, and the REPLAY_TIMEOUT nets cross the band
+       from ers_regs to the timer. A first form of the timer, which took the
+       in-range result of the range check into the expiry, read -324.3 ps of
+       setup at SS at the result register under the placement estimate of the
+       patched 1.1 layout (run 028).
+     - serious
+     - The timer reads register outputs alone, and the expiry waits for a
+       cycle without a word on the pin register rather than for the range
+       result, so the range check keeps its 1.1 path and the expiry gates the
+       result register from registers. Under the same estimate the patched
+       netlist with that timer reads -26.2 ps of setup at reg_rdata, whose read
+       select now passes the patch's mux, and at least +126.7 ps at every other
+       new or changed endpoint (run 028). The estimate is pessimistic there: a
+       1.1 path through the reset tree reads -44.9 ps under it and passed at
+       sign-off in run 025. The patch cells that read a 1.1 net are placed at the centre
+       of their connections, so each 1.1 net gains about one pin load. New paths
+       are repaired with every net among 1.1 cells alone held (dont_touch) and
+       the 1.1 cells kept at their size, then swapped for threshold. Sign-off
+       times every path, so a 1.1 path made slower shows there.
+     - the sign-off's slack check on the ECO database in func and shift at both
+       corners, with the slack of the range-check stage and of the path enable
+       set against run 025: open
+   * - R48
+     - The RTL adds 67 flops: 16 in the count, 50 in ers_regs and the expiry
+       flag in ers_ack. The tree is not built again and no 1.1 cell moves, so
+       each must hang on an existing leaf buffer. The timer stands beside the
+       ack pin register, whose leaves also drive port registers. A leaf that
+       gains several flops and their wire is slower, and every 1.1 sink on it
+       arrives later. In run 025 the port registers stand up to 37.8 ps from
+       the mean at SS against a limit of 62.5 ps, clock slew reads 32.3 ps at
+       TT against 60 ps, and hold at FF is met by +2.2 ps on paths that the ECO
+       will not repair.
+     - serious
+     - A new flop goes with the leaf of the nearest 1.1 flop on the ungated
+       core_clk tree. Up to three join that leaf. A larger group gets a leaf
+       buffer of its own, of the sibling leaf's master, fed from the sibling's
+       parent net and placed among its flops, with at most 12 flops each, so
+       no 1.1 leaf gains more than three sinks. In run 028 eight new leaf
+       buffers took 59 of the 67 flops, and five 1.1 leaves took one to
+       three each.
+     - scripts/clock_report.tcl on the ECO's final database, and signoff's
+       clocks check (port registers within 62.5 ps of the mean, clock slew
+       within 60 ps at TT) with hold at FF: open, since run 028 did not reach
+       a routed database
+   * - R49
+     - The flow's chain check fails when chain lengths differ by more than 2
+       flops (FLW-0111), and the 1.1 chains hold 664 or 665. Stitched into the
+       nearest chain at its nearest link, the 50 new flops of ers_regs, placed
+       near their loads, fall into one or two chains, and the 16 of the count
+       into the chain through the ack register. One chain then grows by up to
+       50 flops, which fails the check and lengthens the scan load by as many
+       shift cycles.
+     - minor
+     - Each chain takes 4 or 5 of the 67 new flops, so the spread stays within
+       2. A flop goes into the nearest chain that still has room under this
+       rule, at the nearest point of that chain. Every new flop is on core_clk,
+       so none goes ahead of the lockup latch of the chain that crosses
+       domains. The longer scan wires are timed in shift at 10 ns.
+     - the chain check of scan_order.tcl (FLW-0110 to FLW-0117) on the ECO's
+       chain list and netlist: pass in run 028, with chains of 668 to 670
+       flops and 3,230.9 um of scan wire to the new flops' neighbours. The
+       scan shift simulation through every chain of the ECO's netlists: open
+   * - R50
+     - Detailed placement of the new cells moves 1.1 neighbours to make room
+       unless they are locked, and a moved 1.1 cell changes 1.1 paths that get
+       no repair. The [frozen] check counts a moved or removed 1.1 cell against
+       placement and each of the 67 added flops against the clock tree, so it
+       also fails where the layout is right.
+     - serious
+     - Every 1.1 cell is locked around detailed placement and released after
+       it, so only new cells move. The patch removes no 1.1 cell, because the
+       old next state of each changed register stays one arm of the new one,
+       so the [frozen] table needs no exception, and it does not keep the
+       clock tree, which the new leaves change. Every ECO stage compares the
+       place and orientation of every 1.1 cell with the start and stops on
+       any difference (FLW-0143, seen to fail in tests/cases).
+     - the comparison in every ECO stage: pass in run 028 (74,337 start cells
+       in place after the patch, placement and scan stages). The sign-off's
+       frozen check against the 1.1 routed database: open
+   * - R51
+     - The patch is a netlist written over the signals of the 1.1 netlist, and
+       it must change every register whose next state the 1.2 RTL changes. One
+       is easily missed where the change reaches a register from outside its
+       module. The NACKS event leaves out an expiry through a change in
+       ers_slice, not in ers_regs, and left as in 1.1 it counts an expiry in
+       NACKS, so the final netlist differs from the reference. The AHB decode,
+       the read data and the 18 result-register flops of ers_ack change as
+       well. Every 1.1 register is read through its QN pin, so a patch input
+       taken without its inversion fails in the same way.
+     - serious
+     - The reference is the 1.2 RTL synthesized with the settings of 1.1. The
+       patch's registers take the reference's names, and the patch stage stops
+       when a register of the reference is in neither the 1.1 database nor the
+       patch. Equivalence of the patched netlist with the reference then finds
+       a missed or inverted next state, register by register. Synthesis
+       restructures unchanged logic as well, so the two netlists are compared
+       by function, not by structure.
+     - the sign-off's equiv check of the patched and stitched netlist against
+       the reference: pass in run 028 (6 of 6 items, scan_en held at 0). The
+       same check and rtl on the final database, then gatesim: open
+   * - R52
+     - Detailed routing on a routed database can move untouched neighbours and
+       clock wires, and setting them FIXED or dont_touch does not stop it. It
+       can also stop with DRT-1231 on nets that were not touched. Near the
+       timer the neighbours include the core_clk root, which enters at x 178.38
+       um beside the ack pins, and a 1.1 wire that moves changes 1.1 paths that
+       the ECO does not repair.
+     - serious
+     - The untouched nets are held: their wires are detached, and each is made
+       a special net with a copy of every shape, which the routers read as
+       fixed. After routing each net takes its own wire back, and the stage
+       stops if the encoding of any held wire differs (FLW-0162). Nets with a
+       wire below M4 over a new cell are routed again too, since fill stood
+       there. A net made special with its wire still attached loses the wire
+       to the detailed router, which the comparison caught in run 028. The
+       access points stored by the 1.1 route stop the detailed router as it
+       writes its own (a crash in dbITerm::setAccessPoint), so they are
+       removed first.
+     - open. In run 028 the router did not converge within the trial: with
+       811 nets to route the violations fell from 4,892 to 2,140 in four
+       iterations, and with the nets over new cells added (2,135 nets) from
+       6,595 to 1,704 in two, most at the patch's cluster. The global route
+       did not count the held special wires, so the held shapes now stand in
+       it as obstructions, and new cells take two sites of padding: 834
+       violations after two iterations with 2,566 nets to route
+   * - R53
+     - The timer's flops, incrementer and compare are placed near their loads.
+       The range result register stands at x 220 to 238 um, y 124 to 146 um,
+       and ers_regs near the die centre above the wall, where the ack pin
+       registers, the range check and the register read mux leave few free
+       sites. The legalizer then puts new cells farther out, which lengthens
+       the touched nets, and the new nets can overflow the routing tiles
+       there.
+     - minor
+     - The new cells are placed before the spares, and no spare island stands
+       within 20 um of the range result register. In run 028 the largest step
+       of a new cell from its starting point to a legal site was 7.05 um. The
+       global route of the touched nets must end without overflow.
+     - the ECO's global-route congestion report for the tiles around the north
+       pins, and the setup slack of the range-check stage in sign-off: open
+   * - R54
+     - A spare cell placed with floating inputs leaves undriven nets, which the
+       sign-off's structure check rejects. Without dont_touch, the sweep of
+       dead gates after the patch removes it, because its output drives
+       nothing, and a repair step may resize or remove it.
+     - minor
+     - Every input of a spare is tied through a tie cell of its island, and
+       every spare and tie cell is set dont_touch. Spares are placed after the
+       new logic, outside the area kept for it (R53).
+     - the spare stage's own checks, which stop on a spare input left
+       unconnected (FLW-0132) or a cell that moved (FLW-0131): pass in run 028
+       (375 cells in 25 islands). The sign-off's structure and placement checks: open
 
 3 Reviewed and consistent
 =========================
@@ -546,4 +823,9 @@ These cases were worked through and found consistent, so they need no change:
 * a nack while the output stage holds new flits, which the replay end covers,
   so those flits are sent again rather than lost behind the replay;
 * a count of 3 at the queue manager sustaining one grant per cycle on one
-  queue, with the grants of the two previous cycles subtracted.
+  queue, with the grants of the two previous cycles subtracted;
+* the timeout replay latency of 6 cycles, one less than a nack's 7, because
+  the expiry enters the range result register, which a nack reaches one
+  cycle after its pin register;
+* the [frozen] pins, pin order and outline of release 1.2, since the timer
+  adds no port.

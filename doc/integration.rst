@@ -546,9 +546,152 @@ views and in the sign-off of run 025 alike.
 9 Link partner
 ==============
 
-The block has no retransmission timer. The far end of the link must answer
-every flit that it receives with an ack or nack word, and must repeat its last
-word when no flit has reached it for longer than a round trip. Without the
-repeat, a lost nack, or a lost last ack with the window full, stops the link.
-The word format and range rules are in the Picotee-ERS interface document,
-section 5.
+From release 1.2 the block has a replay timer, which replays from the oldest
+unacknowledged flit when no in-range ack or nack has come for REPLAY_TIMEOUT
+cycles with flits outstanding (Picotee-ERS interface document, section 6.3).
+The timer is off after every core reset, so the chip's software must write
+REPLAY_TIMEOUT again after each one. The far end of the link must answer every
+flit that it receives with an ack or nack word, and while the timer is off it
+must repeat its last word when no flit has reached it for longer than a round
+trip. With neither the timer nor the repeat, a lost nack, or a lost last ack
+with the window full, stops the link. The word format and range rules are in
+the Picotee-ERS interface document, section 5.
+
+10 Spare cells
+==============
+
+10.1 Islands
+------------
+
+The release 1.2 layout carries 25 islands of spare cells, so that a later
+logic change can be made by changing wires alone. Release 1.2 is not signed
+off yet, and the figures below come from the ECO's place stage in its first
+trial (run 028) and from a placement of the islands alone on the 1.1 routed
+database. Each island holds 13
+spare gates and flops and two tie cells, 375 cells and 41.92 um2 in all. That
+is 0.44% of the 9,449 um2 of logic cells and 0.18% of the 23,079 um2 of free
+sites that the 1.1 layout leaves outside the blockages once its fill and
+decaps are removed. The
+ECO stage places the islands with flow/scripts/eco_spares.tcl after its own
+new cells, and no other cell moves.
+
+Sixteen islands stand in the logic band on a grid of 8 columns by 2 rows,
+44.00 um apart in x and 45.88 um in y. The grid comes from a pitch of about
+45 um over the band of 352.03 by 91.77 um, so no point of the band is more
+than 44.9 um from an island. A fix that runs out to an island and back then
+adds at most 90 um of wire, less than the 120 um that the route stage leaves
+unbuffered, and needs no repeater of its own. Nine more islands stand one in
+each gap of the replay-buffer wall, that is the eight channels and the south
+gate, midway down the part of the gap below the channel mouth, where the
+write and read registers, bank muxes and hold buffers sit. The table gives
+the centre of each group of islands. Every cell of an island stands within
+20 um of its centre, and the spare report of the ECO stage lists the box
+that each island covers.
+
+=========  ===================  ============================================  ========
+Islands    Region               Centre x (um)                                 y (um)
+=========  ===================  ============================================  ========
+0 to 7     band, south row      24.16 + 44.00 k, k = 0 to 7                   109.10
+8 to 15    band, north row      24.16 + 44.00 k, k = 0 to 7                   154.99
+16 to 19   channels, groups     23.40, 65.90, 108.39, 150.89                  39.16
+           0 and 1
+20         south gate           178.16                                        44.16
+21 to 24   channels, groups     205.43, 247.93, 290.43, 332.93                39.16
+           2 and 3
+=========  ===================  ============================================  ========
+
+No island is placed within 20 um of the range result register
+(u_ack.word_*, x 200.97 to 258.09 um, y 104.47 to 165.80 um with the
+margin), because the cells of the replay timer take the free sites there.
+Islands 5 and 13 fall inside that area, so their cells stand at its edge,
+about 6 um and 12 um from their grid points. The figures in this section come
+from a placement on the 1.1 routed database with its fill removed. The 1.2
+ECO places its own cells first, so an island there may stand a few sites
+from the position given.
+
+10.2 Mix
+--------
+
+The mix covers the fixes that a change made in wires alone most often needs:
+an inverted or added term, a missing enable, a mux, a retimed bit and a
+buffer on a long net. The table gives the cells of one island, which every
+island repeats. The spares use the LVT flavour of the flops, since a change
+in wires alone cannot swap an implant.
+
+=======  =========================  =====  ===========  =================================================
+Kind     Master                     Count  Area (um2)   Serves
+=======  =========================  =====  ===========  =================================================
+dff      DFFHQNx1_ASAP7_75t_L       2      0.583        a retimed bit, or a register with an enable
+                                                        (with ao22 and inv)
+ao22     AO22x1_ASAP7_75t_L         1      0.131        a mux, with one inv for the select
+aoi21    AOI21x1_ASAP7_75t_L        1      0.117        a term added to or removed from an AND-OR
+oai21    OAI21x1_ASAP7_75t_L        1      0.117        a term added to or removed from an OR-AND
+buf      BUFx4f_ASAP7_75t_L         1      0.117        a buffer on a long or heavily loaded net
+nand2    NAND2x1_ASAP7_75t_L        2      0.175        a missing enable or an added term
+nor2     NOR2x1_ASAP7_75t_L         2      0.175        a missing enable or an added term
+inv      INVx2_ASAP7_75t_L          3      0.175        an inverted term, a mux select, the QN of a flop
+tielo    TIELOx1_ASAP7_75t_L        1      0.044        the island's low tie (spare_N_tie_lo)
+tiehi    TIEHIx1_ASAP7_75t_L        1      0.044        the island's high tie (spare_N_tie_hi)
+total                               15     1.677
+=======  =========================  =====  ===========  =================================================
+
+The three inverters serve a mux select, the QN output of a flop and an
+inverted term in the same island. Two flops allow a two-bit retiming or a flop and its enable in one
+island, and a larger change takes cells from the neighbouring islands, which
+stand at most about 45 um away.
+
+10.3 Names and ties
+-------------------
+
+Every spare is named spare_N_KIND_M, where N is the island (section 10.1),
+KIND the kind from the table above and M counts from 0 within the island,
+for example spare_12_nand2_1. The tie nets are spare_N_tie_lo and
+spare_N_tie_hi. Every input of a spare is tied to one of the two nets of its
+own island, and every output is left open. The flops have D and CLK tied low.
+
+The tie level of each input lets a gate act as a smaller gate of the inputs
+that a fix moves, while its other inputs stay on their ties. The table gives
+the inputs that are tied high. Every other input is tied low.
+
+=========  ===============  =========================================================
+Master     Tied high        Use with the other inputs left tied
+=========  ===============  =========================================================
+NAND2x1    A, B             an inverter of the moved input
+NOR2x1     none             an inverter of the moved input
+AOI21x1    A1, A2           a NAND2 of A1 and A2, or a NOR2 of A1 and B
+OAI21x1    B                a NOR2 of A1 and A2, or a NAND2 of A1 and B
+AO22x1     A2, B2           an AND2 of A1 and A2, an OR2 of A1 and B1, or a mux of all four
+=========  ===============  =========================================================
+
+The gates and tie cells are set dont_touch, so that no repair step resizes,
+buffers or removes them. The flops are not, because the clock-tree builder
+stops on a dont_touch flop (ODB-0370). The flops are DFFHQN, not scan flops,
+so they are in no scan chain and the scan check does not count them. The
+largest tie net has 17 loads, under the route stage's fanout limit of 24.
+
+10.4 Using a spare
+------------------
+
+A change in wires alone keeps every cell and every layer up to M1 as the
+released layout has them. Only the routing layers M2 to M7 and the vias V1
+to V6 change, and M8 and M9 carry the supply mesh only. A spare is used as
+follows:
+
+1. The spare is found by name near the fix, for example with
+   ``get_cells spare_*_nand2_*`` and the island positions of section 10.1,
+   taking a cell of the nearest island whose inputs are all still on ties.
+2. Its dont_touch is cleared, because odb refuses to change the connections
+   of a dont_touch cell. The inputs that the fix uses are disconnected from
+   the tie net and connected to the fix's nets, and the output is connected to
+   its loads. The other inputs stay on their ties.
+3. A flop takes its clock from the nearest leaf net of the core_clk tree.
+   It adds a sink to that leaf, so the clock arrival at the other sinks of the
+   leaf is checked again, and the flop is left out of the scan chains.
+4. The round routes the changed nets with every other wire held, as the
+   ECO's route stage does (``route_held`` in flow/scripts/held_route.tcl):
+   the held wires are detached and copied as special wires for the routers,
+   and each takes its own wire back after. No cell moves, so no detailed
+   placement is run. The stock incremental route is not used, since its
+   detailed route reroutes every net (run 028).
+5. The sign-off of the change runs in full, since the rerouted nets also
+   change the parasitics of their neighbours.

@@ -53,3 +53,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 026_no_dummy_loads_trial,257538a+,24,global_route,-0.4,,8.5,0,,,
 027_leaf_buffer_trials_a,257538a+,24,global_route,21.6,,10.0,0,,,
 027_leaf_buffer_trials_b,257538a+,24,global_route,24.1,,9.6,0,,,
+028_eco_patch_trial_scan,fb696c4,24,eco_scan_placement_estimate,-44.9,-1024.4,-15.5,,,,
+028_eco_patch_trial_route4,fb696c4,24,eco_route_two_iterations,,,,0,1704,,
+028_eco_patch_trial_route6,fb696c4,24,eco_route_two_iterations,,,,0,834,,

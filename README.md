@@ -22,6 +22,15 @@ stand in a column beside the qm\_ pins at the west edge and the output stage
 beside the mac\_ pins at the east edge. The M5, M6 and M7 straps show as the
 regular grid. It is made by `make picture` from the GDS.
 
+![Release 1.2 ECO cells](doc/images/ers_slice_eco_cells.png)
+
+The second picture marks the cells that the release 1.2 ECO adds to the 1.1
+layout, in its first trial (run 028, on the database after its scan stage):
+the replay timer's patch of 590 cells (orange) near the die centre above the
+wall, with its eight clock leaf buffers (magenta), and the 25 islands of
+spare cells (cyan) across the logic band and the wall channels. It is made
+by `make picture-eco` from a database and the start placements.
+
 ## Targets and results
 
 The table gives each target of the specification against the figures of
@@ -67,6 +76,13 @@ power exactly; the rows that name it were read from it because run 018 kept
 no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 
 ## Status
+
+Release 1.2, the replay timer added to the 1.1 layout by a functional ECO, is
+in progress and not signed off. Its specification, RTL, testbench and model
+and the ECO flow to a stitched database have landed, and the patched netlist
+is equivalent to the synthesized 1.2 RTL (run 028). The ECO's detailed route
+of the touched nets, its repair and its sign-off are open (Release 1.2,
+below). Releases 1.0 and 1.1 stay built from their own commits.
 
 Release 1.1 is signed off. Run 025, one `make signoff THREADS=8
 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8 --record"` of 257538a from a fresh clone
@@ -176,12 +192,78 @@ Open:
   slew at TT is 0.6 ps higher. Their reasons are in the release notes below.
 - The header, middle and east-end stations are left to the placer: with them
   in columns too, global route did not converge (run 012).
-- Weaknesses listed in the design review: no replay timer (the far end must
-  repeat its last word), counters that wrap at 2^32 (R19), shift-mode clocks
+- Weaknesses listed in the design review: no replay timer in releases 1.0
+  and 1.1 (the far end must repeat its last word; release 1.2 adds one, and
+  with it off the repeat is still needed), counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
   counted in NACKS (interface, section 12), and a bridge whose stale
   acknowledge, after a synchronizer that resolves one edge late, only the
   term of mutant 106 blocks (R39, shown on a formal model outside make).
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds a replay timer, so that a lost nack or a lost last ack no
+longer stops the link until the far end repeats its last word (design review,
+R15). REPLAY_TIMEOUT (0x024) sets it in core cycles and resets to 0, which
+turns it off, TIMEOUTS (0x028) counts its expiries, and the ID register's
+version reads 0x02. An expiry replays from A as a nack of A would, within 8
+cycles of the expiry edge (interface, sections 6.3, 8 and 10, and the new
+rows of section 12). The RTL adds `rtl/ers_replay_timer.sv` and changes
+`ers_ack`, `ers_regs`, `ers_replay` (one added output) and `ers_slice`. The
+timer reads register outputs alone, and its expiry enters the ack result
+register after the pin register, so the north path is unchanged. The bench
+adds test=replay_timer, and the model learns the timer. The design review
+gains R40 to R54.
+
+The layout is built as a functional ECO on release 1.1's routed database
+(`mk/patch.mk`), which `make start` rebuilds from the files of 257538a in
+`build/start_1_1`:
+
+| Stage | Script | What it does |
+|---|---|---|
+| patch synthesis | `flow/scripts/patch_synth.tcl`, `scripts/patch_cells` | maps `flow/eco/timer_patch.v`, the change written over the signals of the 1.1 netlist, with 1.1's synthesis settings |
+| 7_1 patch | `flow/scripts/eco_patch.tcl` | adds the patch cells, joins them to the QN and D nets of the 1.1 registers, hands the changed D pins over, and checks the registers against the reference netlist |
+| 7_2 place | `flow/scripts/eco_place.tcl`, `flow/scripts/eco_spares.tcl` | removes fill, locks every 1.1 cell, places new cells at the centre of their connections, gives large groups of new flops a clock leaf buffer beside their sibling leaf, and places the spare islands |
+| 7_3 scan | `flow/scripts/eco_scan.tcl` | scan enable and chains for the new flops, 16 chains within two flops of each other |
+| 7_4 route | `flow/scripts/eco_route.tcl`, `flow/scripts/held_route.tcl` | fill, and routing of the nets that new cells touch, with every other wire held |
+| 7_5 repair | `flow/scripts/eco_repair.tcl` | repair of the new paths with the nets among 1.1 cells held, and routing of what it changed |
+| 7_6 swaps | `flow/scripts/eco.tcl` | the threshold-swap stage of 1.1 on the repaired database |
+
+Every ECO stage stops if a 1.1 cell has moved, a new cell is unplaced or a
+new flop is unclocked or unstitched, and the patch stage if a register of
+the patch or of the reference netlist is missing. Each of these guards is
+seen to fail on a bad input in `tests/cases/patch_*.tcl`, which CI runs.
+The sign-off configuration gains a [frozen] table (start: the 1.1 routed
+database; keep: placement, pins, pin order and outline) and goals that bound
+cells_moved at 0 and record cells_added, cells_removed and nets_rerouted.
+
+Measured in run 028 (`runs/028_eco_patch_trial.rst`), with the RTL of
+fb696c4 and the flow of ff4f4cf (forms of the route stage before it ran
+from working copies), on run 025's own build folder as the start:
+
+- The patch: 590 cells (69.4 um2), 67 of them flops, 52 registers changed
+  and none removed; the patched and stitched netlist passes `signoff run
+  --only equiv` against the reference netlist (6 of 6 items).
+- No 1.1 cell moved; new cells moved at most 7.05 um to legal sites; 375
+  spare cells in 25 islands; chains of 668 to 670 flops.
+- Under the placement estimate the worst new endpoint is reg_rdata at -26.2
+  ps of setup at SS, where a 1.1 path that passed sign-off reads -44.9 ps.
+
+Open for release 1.2:
+- The route of the touched nets with every other wire held does not
+  converge yet. In its latest form (held wires as obstructions in the
+  global route, two sites of padding around new cells, and the nets with a
+  wire below M5 over a new cell routed again) 834 violations remained after
+  two iterations, most of them at the patch's cluster near the die centre
+  (run 028).
+- The repair stage, the threshold-swap stage, finish and the release run:
+  one `make signoff` from a fresh clone that builds the 1.1 start and the
+  ECO, SIGNOFF PASS with [frozen] judged, and `signoff run --release` on it.
+- The rebuild of the start by `make start` in an empty folder was killed by
+  the memory limit beside an ECO route, so the repeat of run 025's figures
+  is not shown.
+- The bus plan, the integration notes and the hand-off views at the 1.2 run;
+  the README's column for 1.2.
 
 ## Release 1.1
 
@@ -268,8 +350,8 @@ line and branch coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the equivalence proof of mutant 106
 with its failing twin, every bench run from random initial state at seeds 2,
 7, 9, 10 and 14, the flow through placement and scan stitching with its
-checks and their bad inputs (the ECO stage's guards and the scan re-stitch's
-checks among them), `signoff run --early` on the placed database and the
+checks and their bad inputs (the threshold-swap stage's guards, the scan
+re-stitch's checks and the release 1.2 patch guards among them), `signoff run --early` on the placed database and the
 floorplan check with its bad inputs, and closes on a line that counts passed
 and failed steps.
 
@@ -281,14 +363,18 @@ and failed steps.
 | `make prove-bridge` | sby proof that mutant 106 of the AHB bridge is equivalent, and that the same term stuck at 0 is not |
 | `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
-| `make scan cts route eco finish gds` | back-end stages in `build/backend` (the clock tree in two, `4_2_tree` and `4_2_cts`), the ECO stage repairing the routed database |
+| `make scan cts route` | the full flow's back-end stages on this RTL's placement in `build/backend` (the clock tree in two, `4_2_tree` and `4_2_cts`) |
+| `make eco finish gds` | the threshold-swap stage, finish and GDS, on the ECO's repaired database (or with `FLOW=full` on the full flow's route) |
 | `make hold-cells` | hold cells of each back-end stage's database by endpoint group (`scripts/hold_cells.tcl`) |
 | `make hold-estimate` | hold at FF of the final database under the placement estimate and under the sign-off FF extraction, and the estimate's error per register endpoint (`scripts/hold_estimate.tcl`, `scripts/hold_compare`) |
 | `make views` | Liberty views of the routed block at SS and FF, one corner per session |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF abstract, Liberty, netlist, SPEF, SDC), then `scripts/lef_check` |
 | `make bus-report` | stations, repeaters, layers and the setup and hold slack of every bus stage at SS and FF |
 | `make picture` | the layout picture above, from the routed GDS |
-| `make signoff` | every result from a clean checkout to GDS, the whole `signoff run`, the own checks and the hand-off views |
+| `make picture-eco` | the picture of the ECO's new cells and spare islands, from a database and the start placements |
+| `make start` | release 1.1's routed database, rebuilt from the files of 257538a in `build/start_1_1` |
+| `make patch eco-repair` | the ECO stages up to the patch, and up to the repaired database |
+| `make signoff` | every result from a clean checkout to GDS through the 1.1 start and the ECO, the whole `signoff run`, the own checks and the hand-off views; `FLOW=full` takes the back end from this RTL's own placement instead, which is not how 1.2 is built |
 
 A stage is run again only when the content of its inputs changes. The thread
 count is pinned (`THREADS`, 8 for the front of the flow, `BACKEND_THREADS`, 6
