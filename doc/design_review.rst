@@ -669,9 +669,13 @@ The table lists every finding with its failing case in brief.
        are repaired with every net among 1.1 cells alone held (dont_touch) and
        the 1.1 cells kept at their size, then swapped for threshold. Sign-off
        times every path, so a 1.1 path made slower shows there.
-     - the sign-off's slack check on the ECO database in func and shift at both
-       corners, with the slack of the range-check stage and of the path enable
-       set against run 025: open
+     - the sign-off's slack check on the ECO database in func and shift at
+       every corner: open. On run 028's routed trial setup passes after the
+       swap stage, from -57.68 ps before it. The worst path then ran through
+       the reset tree to u_regs.grants, a 1.1 path: the patch reads the reset
+       at the QN net of the reset register, the tree's root, which gained a
+       load and was routed again. Reading it from a leaf near the patch is
+       the next change
    * - R48
      - The RTL adds 67 flops: 16 in the count, 50 in ers_regs and the expiry
        flag in ers_ack. The tree is not built again and no 1.1 cell moves, so
@@ -692,8 +696,8 @@ The table lists every finding with its failing case in brief.
        three each.
      - scripts/clock_report.tcl on the ECO's final database, and signoff's
        clocks check (port registers within 62.5 ps of the mean, clock slew
-       within 60 ps at TT) with hold at FF: open, since run 028 did not reach
-       a routed database
+       within 60 ps at TT) with hold at FF: the clocks check passes on run
+       028's routed trial (16 of 16), but its hold misses (R49), so open
    * - R49
      - The flow's chain check fails when chain lengths differ by more than 2
        flops (FLW-0111), and the 1.1 chains hold 664 or 665. Stitched into the
@@ -710,8 +714,11 @@ The table lists every finding with its failing case in brief.
        domains. The longer scan wires are timed in shift at 10 ns.
      - the chain check of scan_order.tcl (FLW-0110 to FLW-0117) on the ECO's
        chain list and netlist: pass in run 028, with chains of 668 to 670
-       flops and 3,230.9 um of scan wire to the new flops' neighbours. The
-       scan shift simulation through every chain of the ECO's netlists: open
+       flops and 3,230.9 um of scan wire to the new flops' neighbours. On the
+       routed trial without the repair stage the new scan links miss hold by
+       40.3 ps at FF and exceed the slew limit at 58 pins (run 028), which is
+       the repair stage's to mend. The scan shift simulation through every
+       chain of the ECO's netlists: open
    * - R50
      - Detailed placement of the new cells moves 1.1 neighbours to make room
        unless they are locked, and a moved 1.1 cell changes 1.1 paths that get
@@ -727,8 +734,9 @@ The table lists every finding with its failing case in brief.
        place and orientation of every 1.1 cell with the start and stops on
        any difference (FLW-0143, seen to fail in tests/cases).
      - the comparison in every ECO stage: pass in run 028 (74,337 start cells
-       in place after the patch, placement and scan stages). The sign-off's
-       frozen check against the 1.1 routed database: open
+       in place after the patch, placement and scan stages), and the
+       sign-off's frozen check against the 1.1 routed database on run 028's
+       routed trial: pass (4 of 4), which a whole sign-off run must repeat
    * - R51
      - The patch is a netlist written over the signals of the 1.1 netlist, and
        it must change every register whose next state the 1.2 RTL changes. One
@@ -747,9 +755,10 @@ The table lists every finding with its failing case in brief.
        a missed or inverted next state, register by register. Synthesis
        restructures unchanged logic as well, so the two netlists are compared
        by function, not by structure.
-     - the sign-off's equiv check of the patched and stitched netlist against
-       the reference: pass in run 028 (6 of 6 items, scan_en held at 0). The
-       same check and rtl on the final database, then gatesim: open
+     - the sign-off's equiv check against the reference: pass in run 028 on
+       the patched and stitched netlist and on the final netlist of the routed
+       trial (6 of 6 items each, scan_en held at 0). rtl and gatesim on the
+       final database: open
    * - R52
      - Detailed routing on a routed database can move untouched neighbours and
        clock wires, and setting them FIXED or dont_touch does not stop it. It
@@ -773,8 +782,13 @@ The table lists every finding with its failing case in brief.
        iterations, and with the nets over new cells added (2,135 nets) from
        6,595 to 1,704 in two, most at the patch's cluster. The global route
        did not count the held special wires, so the held shapes now stand in
-       it as obstructions, and new cells take two sites of padding: 834
-       violations after two iterations with 2,566 nets to route
+       it as obstructions, and new cells take two sites of padding. That form
+       converged: 0 violations after eight iterations with 2,566 nets routed,
+       every held wire restored unchanged. The sign-off's routing check on
+       that trial still finds 545 violations around the patch, most of them
+       corner spacing on M2 to M4, and one short, because the router does not
+       apply the rules between two regular wires against a special copy. The
+       row stays open until a final pass sees the held wires as regular
    * - R53
      - The timer's flops, incrementer and compare are placed near their loads.
        The range result register stands at x 220 to 238 um, y 124 to 146 um,

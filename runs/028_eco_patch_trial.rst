@@ -10,8 +10,9 @@ functional ECO (``mk/patch.mk``). This trial ran the patch, placement and
 scan stages through ``make signoff`` and the later stages by hand, with the
 RTL of fb696c4 and the flow that landed at ff4f4cf, to learn where the flow
 stands before a release run. The routing forms before the last, and the
-first form of the timer, ran from working copies. The trial did not reach a
-routed database, so no sign-off of 1.2 was made.
+first form of the timer, ran from working copies. The trial reached a
+routed database without the repair stage, and a sign-off run of part of the
+checks on it, which is not a sign-off of 1.2.
 
 Start
 -----
@@ -126,18 +127,66 @@ through tracks that the held wires fill. Two more forms followed:
    32.8 GB. Of the 834, 437 are end-of-line keep-out and 554 lie on M2,
    and 616 still lie between x 160 and 200 um.
 
-Form 6 is the flow as committed. Its run with the stage's 64 iterations
-was started at the end of the trial, at 6 threads.
+Form 6 is the flow as committed (ff4f4cf). Its run with the stage's 64
+iterations converged: 5,188, 834, 625, 50, 13, 13, 2 and 0 violations in
+eight iterations, 35 min at 6 threads and 32.1 GB. All 64,438 held nets took
+their own wires back unchanged, and no start cell moved.
+
+Sign-off of the routed trial
+----------------------------
+
+The repair stage was not run, for lack of time. The threshold-swap stage
+(flow/scripts/eco.tcl) ran on the routed database directly, then finish and
+GDS, and ``signoff run`` with a copy of the configuration pointing at that
+build (files.synth the reference netlist, [frozen] start the 1.1 database)
+ran the checks below at 6 threads. The swap stage took func setup from
+-57.68 ps to +2.59 ps, with 82 cells to faster flavours. The worst path
+before it ran from the core_rst register through the reset tree to
+u_regs.grants: the patch reads the reset at the QN net of that register,
+the tree's root, which gained a load and was routed again. Hold stayed at
+-40.29 ps, since no cell on the two failing paths had a slower flavour to
+take, and 11 drivers stayed over the slew limit.
+
+===========  ======  ==============================================================
+Check        Result  Items
+===========  ======  ==============================================================
+frozen       pass    placement, pins, pin order and outline, 4 of 4
+equiv        pass    final netlist against the reference netlist, 6 of 6
+structure    pass    7 of 7
+placement    pass    4 of 4
+clocks       pass    16 of 16, clock slew and port skew in both modes
+slack        fail    setup passes; hold -40.3 ps at FF on 2 endpoints,
+                     u_regs.timeouts[23] to middle_q[179]/SI (a new scan link)
+electrical   fail    58 pins over the slew limit at SS, worst 573.3 ps at
+                     u_regs.timeouts[12]/SI, on the new scan links
+lvs          fail    1 short, _27234_ to u_meta_store.g_bank[7].u_rf.rdata[27]
+routing      fail    4 of 15; 545 violations, 454 of them corner spacing on M2
+                     to M4, 80 end-of-line, 4 spacing, 1 short (the lvs short)
+===========  ======  ==============================================================
+
+The hold and slew misses lie on the new scan links, which run up to the
+far chains that the balance of lengths sends new flops to and are neither
+buffered nor delayed without the repair stage.
+
+The routing check finds what the route stage's detailed router did not:
+its last iteration reported no violation, but the check counts 545 on the
+restored database, between x 146 and 200 um around the patch. Against a
+special wire the router does not apply the corner-spacing and end-of-line
+rules that hold between two regular wires, so a routed net can stand closer
+to a held wire than the deck allows once that wire is regular again. The
+held copies hide those rules, and a final pass that sees the held wires as
+regular is needed. The drc check had not ended when this record was
+written.
 
 Open
 ----
 
-* A routed ECO database without violations. Form 6 halved the violations
-  left after two iterations, and they stay at the patch's cluster. Whether
-  its 64 iterations converge is not known at the time of writing; a
-  placement that spreads the patch further, or that lets the nets passing
-  over the cluster on M5 and above move too, is the next form to try.
-* The repair stage in its second form, the threshold-swap stage, finish and
-  a sign-off run with [frozen] judged.
+* A route stage that holds wires and still meets the rules between regular
+  wires (545 routing violations and one short in this trial), and the repair
+  stage on the routed database with its own route.
+* The reset: the patch should read it from a leaf of the reset tree near
+  its cluster, not at the root register's QN net.
+* A whole sign-off run of the ECO with [frozen] judged, and the release
+  run.
 * The rebuild of the start by ``make start`` in an empty folder, with its
   figures against run 025.

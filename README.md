@@ -248,17 +248,29 @@ from working copies), on run 025's own build folder as the start:
   spare cells in 25 islands; chains of 668 to 670 flops.
 - Under the placement estimate the worst new endpoint is reg_rdata at -26.2
   ps of setup at SS, where a 1.1 path that passed sign-off reads -44.9 ps.
+- The route of the touched nets with every other wire held ended with no
+  violation that its router reports (2,566 nets routed, eight iterations),
+  and all 64,438 held nets kept their wires unchanged. The sign-off's
+  routing check on the result still finds 545 violations around the patch,
+  most of them corner spacing, which the router does not apply against the
+  held nets' special copies.
+- Without the repair stage, the threshold-swap stage, finish and a
+  `signoff run` of part of the checks on that database: frozen (placement,
+  pins, pin order, outline), equiv, structure, placement and clocks pass;
+  setup passes; hold misses by 40.3 ps at FF on two new scan links, 58 pins
+  exceed the slew limit at SS on the new scan links, lvs finds one short,
+  and routing fails as above.
 
 Open for release 1.2:
-- The route of the touched nets with every other wire held does not
-  converge yet. In its latest form (held wires as obstructions in the
-  global route, two sites of padding around new cells, and the nets with a
-  wire below M5 over a new cell routed again) 834 violations remained after
-  two iterations, most of them at the patch's cluster near the die centre
-  (run 028).
-- The repair stage, the threshold-swap stage, finish and the release run:
-  one `make signoff` from a fresh clone that builds the 1.1 start and the
-  ECO, SIGNOFF PASS with [frozen] judged, and `signoff run --release` on it.
+- A route stage that holds the untouched wires and still meets the rules
+  between regular wires (run 028: 545 routing violations and one short).
+- The repair stage, whose buffers must mend the hold and slew of the new
+  scan links, was not run on the routed database, and the patch reads the
+  reset at the root register of the reset tree, which made a 1.1 path
+  through it 57.7 ps short of setup before the swaps (run 028).
+- The release run: one `make signoff` from a fresh clone that builds the
+  1.1 start and the ECO, SIGNOFF PASS with [frozen] judged, and `signoff
+  run --release` on it.
 - The rebuild of the start by `make start` in an empty folder was killed by
   the memory limit beside an ECO route, so the repeat of run 025's figures
   is not shown.
