@@ -162,7 +162,30 @@ electrical   fail    58 pins over the slew limit at SS, worst 573.3 ps at
 lvs          fail    1 short, _27234_ to u_meta_store.g_bank[7].u_rf.rdata[27]
 routing      fail    4 of 15; 545 violations, 454 of them corner spacing on M2
                      to M4, 80 end-of-line, 4 spacing, 1 short (the lvs short)
+drc          fail    3 of 6; 38 M2.S.6 and 129 M3.S.6 (corner spacing), 14
+                     M4.S.2, all around the patch
 ===========  ======  ==============================================================
+
+Its figures against run 025 (release 1.1):
+
+==========================  ===============  ===============
+Figure                      run 025 (1.1)    run 028 trial
+==========================  ===============  ===============
+setup at SS                 +32.4 ps         +2.6 ps
+hold at FF                  +2.2 ps          -40.3 ps
+port skew, core_clk at SS   37.8 ps          38.2 ps
+clock slew at TT            32.3 ps          32.3 ps
+cells_added                 (none)           973
+cells_removed               (none)           0
+cells_resized               (none)           55
+cells_moved                 (none)           0
+nets_rerouted               (none)           2,536
+==========================  ===============  ===============
+
+The 973 added cells are the patch's 590, the eight leaf buffers and the 375
+spares, and the 55 resized cells are the swap stage's flavour changes. The
+setup margin left is where the swaps stop (the reset-tree path), and it is
+not comparable with 1.1's until the reset is read from a leaf.
 
 The hold and slew misses lie on the new scan links, which run up to the
 far chains that the balance of lengths sends new flops to and are neither
@@ -175,8 +198,8 @@ special wire the router does not apply the corner-spacing and end-of-line
 rules that hold between two regular wires, so a routed net can stand closer
 to a held wire than the deck allows once that wire is regular again. The
 held copies hide those rules, and a final pass that sees the held wires as
-regular is needed. The drc check had not ended when this record was
-written.
+regular is needed. The drc check finds the same corner spacing in the
+GDS.
 
 Open
 ----

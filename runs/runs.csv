@@ -56,3 +56,4 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 028_eco_patch_trial_scan,fb696c4,24,eco_scan_placement_estimate,-44.9,-1024.4,-15.5,,,,
 028_eco_patch_trial_route4,fb696c4,24,eco_route_two_iterations,,,,0,1704,,
 028_eco_patch_trial_route6,fb696c4,24,eco_route_two_iterations,,,,0,834,,
+028_eco_patch_trial_signoff,fb696c4,24,signoff_partial,2.6,,-40.3,,545,,
