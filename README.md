@@ -256,8 +256,10 @@ from working copies), on run 025's own build folder as the start:
   held nets' special copies.
 - Without the repair stage, the threshold-swap stage, finish and a
   `signoff run` of part of the checks on that database: frozen (placement,
-  pins, pin order, outline), equiv, structure, placement and clocks pass;
-  setup passes; hold misses by 40.3 ps at FF on two new scan links, 58 pins
+  pins, pin order, outline; 973 cells added, none removed or moved, 2,536
+  nets rerouted), equiv, structure, placement and clocks pass (port skew
+  38.2 ps at SS against 1.1's 37.8 ps, clock slew 32.3 ps as in 1.1);
+  setup passes at +2.6 ps; hold misses by 40.3 ps at FF on two new scan links, 58 pins
   exceed the slew limit at SS on the new scan links, lvs finds one short,
   and routing fails as above.
 
