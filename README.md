@@ -278,6 +278,10 @@ Open for release 1.2:
   is not shown.
 - The bus plan, the integration notes and the hand-off views at the 1.2 run;
   the README's column for 1.2.
+- The spare stage's guards (FLW-0130 to FLW-0136) were seen to fail only on
+  edited copies of its script, FLW-0133, FLW-0134 and FLW-0136 not at all,
+  and none has a case in `tests/cases/` yet. The held-wire guard (FLW-0162)
+  failed in a real run of the route stage (run 028, form 2).
 
 ## Release 1.1
 
