@@ -52,6 +52,25 @@ set reference [eco_reference_registers $::env(REFERENCE_NETLIST)]
 lassign [eco_port_nets $block $patch_ports $register_of $registers] port_net changed
 
 # -----------------------------------------------------------------------------
+# Reset tap
+# -----------------------------------------------------------------------------
+
+# The reset reaches the patch from a net of the 1.1 reset tree near the
+# registers that change, through a buffer of the patch's own, so that the
+# tree net takes one load. On the root register's QN net, the patch's eight
+# loads made a 1.1 path of the tree 57.7 ps slower (run 028). The tree is
+# made of buffers alone, so each of its nets carries the QN polarity.
+set reset_bit [eco_port_bit $patch_ports core_rst_qn]
+set centroid [eco_centroid [lmap entry $changed { lindex $entry 1 }]]
+set tap_net [eco_reset_tap [dict get $port_net $reset_bit] $centroid]
+set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] eco_reset_tap]
+set reset_net [odb::dbNet_create $block eco_net_reset]
+[$tap findITerm A] connect $tap_net
+[$tap findITerm Y] connect $reset_net
+dict set port_net $reset_bit $reset_net
+utl::info FLW 149 "reset tap on [$tap_net getName], [llength [$tap_net getITerms]] pins"
+
+# -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
 
@@ -83,6 +102,7 @@ foreach cell $patch_cells {
   }
   lappend added $inst
 }
+lappend added $tap
 
 eco_check_reference $reference $registers $added_registers
 
@@ -114,6 +134,7 @@ foreach master [lsort [dict keys $by_master]] { puts $report [format "  %-28s %4
 puts $report "cells removed 0"
 set touched [dict create]
 dict for {bit net} $port_net { dict set touched [$net getName] 1 }
+dict set touched [$tap_net getName] 1
 puts $report "nets touched [dict size $touched]"
 foreach name [lsort -dictionary [dict keys $touched]] { puts $report "  net $name" }
 close $report

@@ -153,3 +153,67 @@ proc check_new_cells {names {flops 1}} {
     utl::info FLW 147 "[llength $names] new cells placed"
   }
 }
+
+# Bit of a patch port by name
+proc eco_port_bit {patch_ports name} {
+  foreach port $patch_ports {
+    lassign $port port_name direction bit
+    if {$port_name eq $name} { return $bit }
+  }
+  utl::error FLW 149 "patch has no port $name"
+}
+
+# Mean location of placed instances
+proc eco_centroid {insts} {
+  if {![llength $insts]} { utl::error FLW 149 "no instances to place a centroid on" }
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+# The net of a buffer tree below root whose driver stands nearest the point,
+# among nets with at most 16 loads, so that one more load changes little.
+# Every cell of the tree must be a buffer, or the polarity is not the root's.
+proc eco_reset_tap {root point} {
+  lassign $point px py
+  set best NULL
+  set best_distance 0
+  set queue [list $root]
+  set seen [dict create [$root getName] 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        set next [$out getNet]
+        if {[dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        lappend queue $next
+      }
+    }
+    if {$net eq $root || $loads > 16} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} { utl::error FLW 149 "no net of [$root getName]'s buffer tree takes a reset tap" }
+  return $best
+}
