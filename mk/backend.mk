@@ -34,7 +34,7 @@ FLOW            ?= eco
 # of the full flow, and finish then reads the routed database itself.
 ECO             ?= 1
 ifeq ($(FLOW),eco)
-SWAP_SOURCE_DB  := $(BACKEND_DIR)/7_5_repair.odb
+SWAP_SOURCE_DB  := $(BACKEND_DIR)/7_5_route.odb
 ECO_DB          := $(BACKEND_DIR)/7_6_eco.odb
 CHECK_SCAN_NETLIST := $(BACKEND_DIR)/ers_slice_eco_scan.v
 CHECK_CHAINS    := $(BACKEND_DIR)/scan_chains_eco.txt
@@ -159,7 +159,7 @@ views:  $(VIEW_LIBS)
 # -----------------------------------------------------------------------------
 
 ifeq ($(FLOW),eco)
-HOLD_STAGES = 7_4_route 7_5_repair 7_6_eco 6_final
+HOLD_STAGES = 7_4_repair 7_5_route 7_6_eco 6_final
 else
 HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 6_final
 endif

@@ -47,8 +47,10 @@ start: $(START_DB)
 # -----------------------------------------------------------------------------
 
 # The patch is mapped from flow/eco/timer_patch.v, added to the start, placed
-# in free sites, clocked and stitched, routed on the nets it touches, and
-# repaired on its own paths. The swap stage and finish of backend.mk follow.
+# in free sites, clocked and stitched, repaired on its own paths under the
+# placement estimate, and routed on the nets that new cells touch, once. The
+# swap stage of backend.mk then reads the extracted block, and finish
+# follows.
 PATCH_DIR        ?= $(BUILD)/patch
 PATCH_RTL        := flow/eco/timer_patch.v
 PATCH_CELLS      := $(PATCH_DIR)/patch_cells.tcl
@@ -59,8 +61,8 @@ ECO_PLACE_DB     := $(BACKEND_DIR)/7_2_place.odb
 ECO_SCAN_DB      := $(BACKEND_DIR)/7_3_scan.odb
 ECO_CHAINS       := $(BACKEND_DIR)/scan_chains_eco.txt
 ECO_SCAN_NETLIST := $(BACKEND_DIR)/ers_slice_eco_scan.v
-ECO_ROUTE_DB     := $(BACKEND_DIR)/7_4_route.odb
-ECO_REPAIR_DB    := $(BACKEND_DIR)/7_5_repair.odb
+ECO_REPAIR_DB    := $(BACKEND_DIR)/7_4_repair.odb
+ECO_ROUTE_DB     := $(BACKEND_DIR)/7_5_route.odb
 PATCH_COMMON     := flow/scripts/patch_guards.tcl $(STAGE_COMMON)
 
 export PATCH_DIR PATCH_RTL PATCH_CELLS START_DB START_PLACES START_CHAINS PATCH_DB ECO_PLACE_DB \
@@ -82,11 +84,10 @@ $(BACKEND_DIR)/eco_place.stamp: flow/scripts/eco_place.tcl flow/scripts/eco_spar
 $(BACKEND_DIR)/eco_scan.stamp: flow/scripts/eco_scan.tcl flow/scripts/scan_order.tcl $(PATCH_COMMON) \
                                $(ECO_PLACE_DB) $(START_CHAINS) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/held_route.tcl $(PATCH_COMMON) \
-                                $(ECO_SCAN_DB) FORCE
+$(BACKEND_DIR)/eco_repair.stamp: flow/scripts/eco_repair.tcl $(PATCH_COMMON) $(ECO_SCAN_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/eco_repair.stamp: flow/scripts/eco_repair.tcl flow/scripts/held_route.tcl \
-                                 flow/scripts/eco_extract.tcl $(PATCH_COMMON) $(ECO_ROUTE_DB) FORCE
+$(BACKEND_DIR)/eco_route.stamp: flow/scripts/eco_route.tcl flow/scripts/held_route.tcl $(PATCH_COMMON) \
+                                $(ECO_REPAIR_DB) FORCE
 	$(content_stamp)
 
 # -----------------------------------------------------------------------------
@@ -107,11 +108,11 @@ $(ECO_PLACE_DB): $(BACKEND_DIR)/eco_place.stamp
 $(ECO_SCAN_DB) $(ECO_CHAINS) $(ECO_SCAN_NETLIST) &: $(BACKEND_DIR)/eco_scan.stamp
 	$(call run_stage,flow/scripts/eco_scan.tcl,7_3_scan)
 
-$(ECO_ROUTE_DB): $(BACKEND_DIR)/eco_route.stamp
-	$(call run_stage,flow/scripts/eco_route.tcl,7_4_route)
-
 $(ECO_REPAIR_DB): $(BACKEND_DIR)/eco_repair.stamp
-	$(call run_stage,flow/scripts/eco_repair.tcl,7_5_repair)
+	$(call run_stage,flow/scripts/eco_repair.tcl,7_4_repair)
+
+$(ECO_ROUTE_DB): $(BACKEND_DIR)/eco_route.stamp
+	$(call run_stage,flow/scripts/eco_route.tcl,7_5_route)
 
 patch:  $(PATCH_DB)
 eco-repair: $(ECO_REPAIR_DB)

@@ -2,34 +2,27 @@
 # eco_repair.tcl  Slew, setup and hold on the patch's own paths
 # -----------------------------------------------------------------------------
 
-# Timing reads the parasitics extracted from the routed block, and the
-# resizer estimates a net from placement once it changes it. Every net among
+# The repair runs on the stitched block ahead of its one route, so that the
+# nets it changes are routed with the rest of the patch's. Every net reads
+# the placement estimate: the patch's nets have no wires yet, and the 1.1
+# wires of the nets that gained pins no longer reach them. Every net among
 # start cells alone is dont_touch, so the repair can buffer only the nets
 # that reach new cells. A start cell that the resizer gives another size
-# takes its own size back, since it may not move; threshold swaps stay.
-# Then the nets of the new and changed cells are routed with the rest held.
+# takes its own size back, since it may not move; threshold swaps stay. The
+# swap stage later reads the extracted block and mends what the estimate
+# missed by swaps alone.
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/patch_guards.tcl
-source [file dirname [info script]]/held_route.tcl
 
-read_db $::env(ECO_ROUTE_DB)
+read_db $::env(ECO_SCAN_DB)
 stage_settings
 set block [ord::get_db_block]
 set out $::env(BACKEND_DIR)
 set start [eco_read_placements $::env(START_PLACES)]
 set ::clock_tree_built 1
 
-# Extracted in a session of its own, since extraction reorders the wires of
-# the database it runs on
-set ::env(ROUTE_DB) $::env(ECO_ROUTE_DB)
-set ::env(ECO_SPEF) $out/7_5_before.spef
-exec openroad -exit -no_init -threads $::env(BACKEND_THREADS) \
-  [file dirname [info script]]/eco_extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
-read_spef -corner ss $out/7_5_before.spef
-read_spef -corner ff $out/7_5_before.spef
-file delete $out/7_5_before.spef
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
@@ -63,14 +56,11 @@ proc footprint {inst} {
 
 set master_of [dict create]
 set status_of [dict create]
-set cells_before [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {[dict exists $start [$inst getName]]} {
     dict set master_of [$inst getName] [$inst getMaster]
     dict set status_of [$inst getName] [$inst getPlacementStatus]
-  } else {
-    dict set cells_before [$inst getName] [list [footprint $inst] [$inst getLocation]]
   }
 }
 set held_nets {}
@@ -105,20 +95,22 @@ dict for {name status} $status_of {
   [$block findInst $name] setPlacementStatus LOCKED
 }
 
-# Delay cells serve hold alone, as in the 1.1 flow
+# Delay cells serve hold alone, as in the 1.1 flow. The hold margin is the
+# 1.1 flow's, from the placement estimate's measured error against sign-off
+# (9.11 ps at most on register endpoints, run 020's final database)
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_dont_use $delay_cells
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -max_wire_length $max_signal_wire
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning \
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal
 report_state "func after repair"
 
 set_mode shift
 report_state "shift before its hold repair"
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning \
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal
 report_state "shift after repair"
 set_mode func
@@ -145,31 +137,6 @@ dict for {name status} $status_of {
 foreach mode {shift func} {
   set_mode $mode
   report_state "$mode at the end of the repair"
-}
-
-# -----------------------------------------------------------------------------
-# Route
-# -----------------------------------------------------------------------------
-
-# Nets of the cells that the repair added, sized or moved
-set touched [dict create]
-set changed_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-  set now [list [footprint $inst] [$inst getLocation]]
-  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq $now} continue
-  lappend changed_cells $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-utl::info FLW 167 "[llength $changed_cells] cells added, sized or moved by the repair"
-
-place_fill
-if {[dict size $touched]} {
-  route_held $touched $out/7_5_repair $changed_cells
 }
 
 set new_cells {}
