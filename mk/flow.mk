@@ -123,7 +123,11 @@ FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-
              scan_order_clean:pass \
              patch_missing_register:FLW-0140 patch_reference_missing:FLW-0141 \
              patch_start_cell_moved:FLW-0143 patch_unplaced_cell:FLW-0145 \
-             patch_unstitched_flop:FLW-0146 patch_guards_clean:pass
+             patch_unstitched_flop:FLW-0146 patch_reset_tap_missing:FLW-0149 \
+             spare_already_placed:FLW-0135 spare_input_open:FLW-0132 \
+             spare_no_supply:FLW-0136 spare_over_macro:FLW-0133 \
+             route_report_unparsed:FLW-0168 \
+             patch_guards_clean:pass
 
 flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	@failed=0; \

@@ -359,24 +359,8 @@ proc place_spare_islands {report} {
   set moved 0
   foreach inst $spares location $chosen {
     if {[$inst getLocation] ne $location} { incr moved }
-    set box [$inst getBBox]
-    foreach area $blocked {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        utl::error FLW 133 "spare [$inst getName] overlaps a macro, blockage, halo or keep-out after legalization"
-      }
-    }
-    foreach term [$inst getITerms] {
-      set type [[$term getMTerm] getSigType]
-      if {[$term getNet] ne "NULL"} continue
-      if {$type in {POWER GROUND}} {
-        utl::error FLW 136 "spare [$inst getName] has no supply on [[$term getMTerm] getName]"
-      }
-      if {[$term isInputSignal] || $type eq "CLOCK"} {
-        utl::error FLW 132 "spare [$inst getName] has input [[$term getMTerm] getName] unconnected"
-      }
-    }
   }
+  check_spare_cells $spares $blocked
 
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -457,4 +441,28 @@ proc place_spare_islands {report} {
       [format "%.2f to %.2f" [expr {$y0 / $um}] [expr {$y1 / $um}]]]
   }
   close $out
+}
+
+# Each spare clear of the blocked areas (boxes in database units), with its
+# supplies and every input connected
+proc check_spare_cells {spares blocked} {
+  foreach inst $spares {
+    set box [$inst getBBox]
+    foreach area $blocked {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        utl::error FLW 133 "spare [$inst getName] overlaps a macro, blockage, halo or keep-out after legalization"
+      }
+    }
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {[$term getNet] ne "NULL"} continue
+      if {$type in {POWER GROUND}} {
+        utl::error FLW 136 "spare [$inst getName] has no supply on [[$term getMTerm] getName]"
+      }
+      if {[$term isInputSignal] || $type eq "CLOCK"} {
+        utl::error FLW 132 "spare [$inst getName] has input [[$term getMTerm] getName] unconnected"
+      }
+    }
+  }
 }

@@ -19,6 +19,11 @@ if {[dict size $nets] != 3 || [llength $changed] != 1} { error "port nets: $nets
 # Every register of the reference netlist
 eco_check_reference [eco_reference_registers $::env(SYNTH_NETLIST)] $registers {}
 
+# A reset tap on the core reset's buffer tree, which carries its polarity
+set root [[[dict get $registers core_rst] findITerm QN] getNet]
+set tap [eco_reset_tap $root [eco_centroid [list [dict get $registers u_ack.word_valid]]]]
+if {$tap eq $root} { error "reset tap on the root net" }
+
 # Nothing moved
 set places $::env(TMPDIR)/patch_guards_clean.txt
 eco_write_placements $block $places
