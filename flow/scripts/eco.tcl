@@ -27,11 +27,14 @@ set block [ord::get_db_block]
 
 # Setup slack that a cell must keep through it before it takes a slower
 # flavour and the hold slack before it takes a faster one, and the slack that
-# each endpoint is brought to
+# each endpoint is brought to. The setup target is near release 1.1's worst
+# setup margin (+32.4 ps, run 025), so that the swaps keep that margin on
+# the paths that the 1.2 patch slows: with a target of 2 ps they stopped at
+# +4.3 ps on the register read, and with 30 ps reached +31.2 ps (run 029).
 set setup_guard 40
 set hold_target 2
 set hold_guard  15
-set setup_target 2
+set setup_target 30
 set rounds      12
 
 # -----------------------------------------------------------------------------
