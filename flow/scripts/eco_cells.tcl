@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     set class spare
   } elseif {[string match eco_clock_leaf_* $name]} {
     set class clock_leaf
-  } elseif {[string match eco_patch_* $name] || [regexp {^(SDFH|DFFHQN)} $cell]} {
+  } elseif {[string match eco_patch_* $name] || $name eq "eco_reset_tap" || [regexp {^(SDFH|DFFHQN)} $cell]} {
     set class patch
   } elseif {[regexp {^(BUF|HB)} $cell]} {
     set class repair_buffer
