@@ -674,8 +674,15 @@ The table lists every finding with its failing case in brief.
        swap stage, from -57.68 ps before it. The worst path then ran through
        the reset tree to u_regs.grants, a 1.1 path: the patch reads the reset
        at the QN net of the reset register, the tree's root, which gained a
-       load and was routed again. Reading it from a leaf near the patch is
-       the next change
+       load and was routed again. In run 029 the patch reads the reset
+       behind a buffer of its own on the tree net nearest the changed
+       registers (FLW-0149, seen to fail in tests/cases), and the whole
+       sign-off run of that trial passed slack in both modes at every
+       corner: setup +4.3 ps at SS on the register read (reg_addr[2] through
+       the 1.1 read select and the patch's mux to reg_rdata[9]), hold +2.1
+       ps at FF on a 1.1 path, as in run 025. The swap stage then stopped at
+       its 2 ps target; with 30 ps, now the target, it read +31.2 ps on the
+       same database. Open until the release run
    * - R48
      - The RTL adds 67 flops: 16 in the count, 50 in ers_regs and the expiry
        flag in ers_ack. The tree is not built again and no 1.1 cell moves, so
@@ -697,7 +704,10 @@ The table lists every finding with its failing case in brief.
      - scripts/clock_report.tcl on the ECO's final database, and signoff's
        clocks check (port registers within 62.5 ps of the mean, clock slew
        within 60 ps at TT) with hold at FF: the clocks check passes on run
-       028's routed trial (16 of 16), but its hold misses (R49), so open
+       028's routed trial (16 of 16), but its hold misses (R49). On run
+       029's trial, with nine new leaf buffers, clocks passes (port skew 35.4
+       ps at SS, clock slew 32.3 ps at TT) and so does hold (+2.1 ps at FF).
+       Open until the release run
    * - R49
      - The flow's chain check fails when chain lengths differ by more than 2
        flops (FLW-0111), and the 1.1 chains hold 664 or 665. Stitched into the
@@ -717,8 +727,12 @@ The table lists every finding with its failing case in brief.
        flops and 3,230.9 um of scan wire to the new flops' neighbours. On the
        routed trial without the repair stage the new scan links miss hold by
        40.3 ps at FF and exceed the slew limit at 58 pins (run 028), which is
-       the repair stage's to mend. The scan shift simulation through every
-       chain of the ECO's netlists: open
+       the repair stage's to mend. In run 029 the repair, now ahead of the
+       route, put 40 buffers on 12 nets for slew and wire length and 8 for
+       hold, and the trial's sign-off passed electrical (no pin over, 12.0 ps
+       of slew room at SS) and slack; the scan shift simulation through
+       every chain passed on the stitched and the final netlists (make
+       own-checks, 8 of 8). Open until the release run
    * - R50
      - Detailed placement of the new cells moves 1.1 neighbours to make room
        unless they are locked, and a moved 1.1 cell changes 1.1 paths that get
@@ -736,7 +750,9 @@ The table lists every finding with its failing case in brief.
      - the comparison in every ECO stage: pass in run 028 (74,337 start cells
        in place after the patch, placement and scan stages), and the
        sign-off's frozen check against the 1.1 routed database on run 028's
-       routed trial: pass (4 of 4), which a whole sign-off run must repeat
+       routed trial: pass (4 of 4), and again in the whole sign-off run of
+       run 029's trial (0 changes in placement, pins, pin order and outline;
+       1,023 cells added, 0 removed, 0 moved). Open until the release run
    * - R51
      - The patch is a netlist written over the signals of the 1.1 netlist, and
        it must change every register whose next state the 1.2 RTL changes. One
@@ -757,8 +773,9 @@ The table lists every finding with its failing case in brief.
        by function, not by structure.
      - the sign-off's equiv check against the reference: pass in run 028 on
        the patched and stitched netlist and on the final netlist of the routed
-       trial (6 of 6 items each, scan_en held at 0). rtl and gatesim on the
-       final database: open
+       trial (6 of 6 items each, scan_en held at 0). On run 029's trial
+       equiv (6 of 6), rtl and gatesim (24 of 24) pass in a whole sign-off
+       run. Open until the release run
    * - R52
      - Detailed routing on a routed database can move untouched neighbours and
        clock wires, and setting them FIXED or dont_touch does not stop it. It
@@ -767,28 +784,32 @@ The table lists every finding with its failing case in brief.
        um beside the ack pins, and a 1.1 wire that moves changes 1.1 paths that
        the ECO does not repair.
      - serious
-     - The untouched nets are held: their wires are detached, and each is made
-       a special net with a copy of every shape, which the routers read as
-       fixed. After routing each net takes its own wire back, and the stage
-       stops if the encoding of any held wire differs (FLW-0162). Nets with a
-       wire below M4 over a new cell are routed again too, since fill stood
-       there. A net made special with its wire still attached loses the wire
-       to the detailed router, which the comparison caught in run 028. The
-       access points stored by the 1.1 route stop the detailed router as it
-       writes its own (a crash in dbITerm::setAccessPoint), so they are
-       removed first.
-     - open. In run 028 the router did not converge within the trial: with
-       811 nets to route the violations fell from 4,892 to 2,140 in four
-       iterations, and with the nets over new cells added (2,135 nets) from
-       6,595 to 1,704 in two, most at the patch's cluster. The global route
-       did not count the held special wires, so the held shapes now stand in
-       it as obstructions, and new cells take two sites of padding. That form
-       converged: 0 violations after eight iterations with 2,566 nets routed,
-       every held wire restored unchanged. The sign-off's routing check on
-       that trial still finds 545 violations around the patch, most of them
-       corner spacing on M2 to M4, and one short, because the router does not
-       apply the rules between two regular wires against a special copy. The
-       row stays open until a final pass sees the held wires as regular
+     - The untouched nets are held. The global route runs with them marked
+       special, which it skips, and with their shapes as obstructions, since
+       it does not count the wires of special nets. The detailed route runs
+       with them regular and without guides: it applies every rule between
+       wires against them and routes the nets that have guides. The clock
+       tree's non-default rules are set aside while it runs, since the
+       router counts them against the supply rails where the 1.1 layout
+       passes, and it then rips up clock nets to mend them. A held wire that
+       the router writes again is compared shape by shape, and a moved one
+       is counted (FLW-0170). Violations left on routed nets send their
+       nets to a further round, up to three (FLW-0168). Nets with a wire
+       below M5 over a new cell are routed again too, since fill stood
+       there. The access points stored by the 1.1 route stop the detailed
+       router as it writes its own (a crash in dbITerm::setAccessPoint), so
+       they are removed first.
+     - run 028 held the untouched nets as special copies of their shapes:
+       its route converged to 0 router violations, but the sign-off's
+       routing check found 545 violations around the patch, each between a
+       routed and a held wire, most of them corner spacing on M2 to M4, and
+       one short: the router applies neither corner spacing nor end-of-line
+       rules against a special copy. Run 029 kept the held wires regular:
+       with the clock rules in place 215 violations stayed, between clock
+       nets and the rails all over the die; with them set aside the route
+       of 2,721 nets converged to 0 in seven iterations, no held wire
+       changed its shapes, and the trial's whole sign-off run passed
+       routing (0 violations), drc and lvs. Open until the release run
    * - R53
      - The timer's flops, incrementer and compare are placed near their loads.
        The range result register stands at x 220 to 238 um, y 124 to 146 um,
@@ -803,7 +824,10 @@ The table lists every finding with its failing case in brief.
        of a new cell from its starting point to a legal site was 7.05 um. The
        global route of the touched nets must end without overflow.
      - the ECO's global-route congestion report for the tiles around the north
-       pins, and the setup slack of the range-check stage in sign-off: open
+       pins, and the setup slack of the range-check stage in sign-off: the
+       global route of run 029's trial ended without overflow (2.81% of its
+       capacity in use) and its sign-off passed slack, the worst path being
+       the register read (R47). Open until the release run
    * - R54
      - A spare cell placed with floating inputs leaves undriven nets, which the
        sign-off's structure check rejects. Without dont_touch, the sweep of
@@ -815,7 +839,10 @@ The table lists every finding with its failing case in brief.
        new logic, outside the area kept for it (R53).
      - the spare stage's own checks, which stop on a spare input left
        unconnected (FLW-0132) or a cell that moved (FLW-0131): pass in run 028
-       (375 cells in 25 islands). The sign-off's structure and placement checks: open
+       (375 cells in 25 islands). Those on a spare's inputs, supplies and
+       place (FLW-0132, FLW-0133, FLW-0135, FLW-0136) are seen to fail on bad
+       inputs in tests/cases. The sign-off's structure and placement checks
+       pass on run 029's trial. Open until the release run
 
 3 Reviewed and consistent
 =========================

@@ -689,9 +689,14 @@ follows:
    leaf is checked again, and the flop is left out of the scan chains.
 4. The round routes the changed nets with every other wire held, as the
    ECO's route stage does (``route_held`` in flow/scripts/held_route.tcl):
-   the held wires are detached and copied as special wires for the routers,
-   and each takes its own wire back after. No cell moves, so no detailed
-   placement is run. The stock incremental route is not used, since its
-   detailed route reroutes every net (run 028).
+   the global route runs with the held nets marked special and their shapes
+   as obstructions, and the detailed route with them regular and without
+   guides, so that every rule between wires holds against them; the clock
+   tree's non-default rules are set aside while it runs. No cell moves, so
+   no detailed placement is run. The stock incremental route is not used,
+   since its detailed route reroutes every net (run 028), and held special
+   copies are not used, since the router applies no corner spacing or
+   end-of-line rule against them (run 028, 545 violations at sign-off;
+   run 029 routed with regular held wires to 0).
 5. The sign-off of the change runs in full, since the rerouted nets also
    change the parasitics of their neighbours.

@@ -57,3 +57,8 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 028_eco_patch_trial_route4,fb696c4,24,eco_route_two_iterations,,,,0,1704,,
 028_eco_patch_trial_route6,fb696c4,24,eco_route_two_iterations,,,,0,834,,
 028_eco_patch_trial_signoff,fb696c4,24,signoff_partial,2.6,,-40.3,,545,,
+029_eco_route_rules_repair,fb696c4,24,eco_repair_placement_estimate,-13.3,-13.3,-11.5,,,,
+029_eco_route_rules_route,fb696c4,24,eco_route,,,,0,0,,
+029_eco_route_rules_swaps,fb696c4,24,eco_swaps_target_2ps,4.3,0,2.1,,,,
+029_eco_route_rules_signoff,fb696c4,24,signoff_trial,4.3,,2.1,0,0,9573,
+029_eco_route_rules_swaps30,fb696c4,24,eco_swaps_target_30ps,31.2,0,2.1,,,,

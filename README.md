@@ -25,11 +25,12 @@ regular grid. It is made by `make picture` from the GDS.
 ![Release 1.2 ECO cells](doc/images/ers_slice_eco_cells.png)
 
 The second picture marks the cells that the release 1.2 ECO adds to the 1.1
-layout, in its first trial (run 028, on the database after its scan stage):
-the replay timer's patch of 590 cells (orange) near the die centre above the
-wall, with its eight clock leaf buffers (magenta), and the 25 islands of
-spare cells (cyan) across the logic band and the wall channels. It is made
-by `make picture-eco` from a database and the start placements.
+layout, in its second trial (run 029, on the trial's final database): the
+replay timer's patch of 591 cells (orange) near the die centre above the
+wall, with its nine clock leaf buffers (magenta), the repair's 48 buffers
+(yellow), and the 25 islands of spare cells (cyan) across the logic band and
+the wall channels. It is made by `make picture-eco` from a database and the
+start placements.
 
 ## Targets and results
 
@@ -78,11 +79,14 @@ no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 ## Status
 
 Release 1.2, the replay timer added to the 1.1 layout by a functional ECO, is
-in progress and not signed off. Its specification, RTL, testbench and model
-and the ECO flow to a stitched database have landed, and the patched netlist
-is equivalent to the synthesized 1.2 RTL (run 028). The ECO's detailed route
-of the touched nets, its repair and its sign-off are open (Release 1.2,
-below). Releases 1.0 and 1.1 stay built from their own commits.
+in progress and not signed off. Its specification, RTL, testbench, model and
+ECO flow have landed. A trial of the whole ECO (run 029), on run 025's build
+folder as the start, passed every check of a whole `signoff run` but record,
+which only a release run's `--record` fills: frozen with no 1.1 cell moved,
+routing, drc, lvs, equiv against the synthesized 1.2 RTL, slack and the
+rest. The release run, which rebuilds the start from 257538a in an empty
+folder, is open (Release 1.2, below). Releases 1.0 and 1.1 stay built from
+their own commits.
 
 Release 1.1 is signed off. Run 025, one `make signoff THREADS=8
 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8 --record"` of 257538a from a fresh clone
@@ -225,63 +229,73 @@ The layout is built as a functional ECO on release 1.1's routed database
 | 7_1 patch | `flow/scripts/eco_patch.tcl` | adds the patch cells, joins them to the QN and D nets of the 1.1 registers, hands the changed D pins over, and checks the registers against the reference netlist |
 | 7_2 place | `flow/scripts/eco_place.tcl`, `flow/scripts/eco_spares.tcl` | removes fill, locks every 1.1 cell, places new cells at the centre of their connections, gives large groups of new flops a clock leaf buffer beside their sibling leaf, and places the spare islands |
 | 7_3 scan | `flow/scripts/eco_scan.tcl` | scan enable and chains for the new flops, 16 chains within two flops of each other |
-| 7_4 route | `flow/scripts/eco_route.tcl`, `flow/scripts/held_route.tcl` | fill, and routing of the nets that new cells touch, with every other wire held |
-| 7_5 repair | `flow/scripts/eco_repair.tcl` | repair of the new paths with the nets among 1.1 cells held, and routing of what it changed |
-| 7_6 swaps | `flow/scripts/eco.tcl` | the threshold-swap stage of 1.1 on the repaired database |
+| 7_4 repair | `flow/scripts/eco_repair.tcl` | repair of the new paths under the placement estimate, with the nets among 1.1 cells held and the 1.1 cells kept at their size |
+| 7_5 route | `flow/scripts/eco_route.tcl`, `flow/scripts/held_route.tcl` | fill, and one route of the nets that new cells touch, in rounds, with every other wire held as a regular wire |
+| 7_6 swaps | `flow/scripts/eco.tcl` | the threshold-swap stage of 1.1 on the extracted, routed database |
 
 Every ECO stage stops if a 1.1 cell has moved, a new cell is unplaced or a
 new flop is unclocked or unstitched, and the patch stage if a register of
-the patch or of the reference netlist is missing. Each of these guards is
-seen to fail on a bad input in `tests/cases/patch_*.tcl`, which CI runs.
-The sign-off configuration gains a [frozen] table (start: the 1.1 routed
-database; keep: placement, pins, pin order and outline) and goals that bound
-cells_moved at 0 and record cells_added, cells_removed and nets_rerouted.
+the patch or of the reference netlist is missing or the reset tree offers no
+tap. The spare stage stops on a spare with an open input, without supplies,
+over a macro, or placed twice, and the route stage on a router report line
+that it cannot read or on violations left on routed nets after three rounds.
+Each of these guards is seen to fail on a bad input in `tests/cases/`
+(patch_*, spare_*, route_report_*), which CI runs. The sign-off
+configuration gains a [frozen] table (start: the 1.1 routed database; keep:
+placement, pins, pin order and outline) and goals that bound cells_moved at
+0 and record cells_added, cells_removed and nets_rerouted.
 
-Measured in run 028 (`runs/028_eco_patch_trial.rst`), with the RTL of
-fb696c4 and the flow of ff4f4cf (forms of the route stage before it ran
-from working copies), on run 025's own build folder as the start:
+How the route holds the 1.1 wires: the global route runs with every
+untouched net marked special and its shapes as obstructions, and the
+detailed route with those nets regular and without guides, so that it
+applies every rule between wires against them and routes only the nets
+that have guides. The clock tree's non-default rules are set aside while it
+runs, since the router counts them against the supply rails where the 1.1
+layout passes. Run 028 had held the untouched nets as special copies,
+against which the router applies neither corner spacing nor end-of-line
+rules: the sign-off's routing check then found 545 violations
+(`runs/028_eco_patch_trial.rst`). The repair runs ahead of the route under
+the placement estimate, so that the ECO routes once, and the patch reads
+the core reset behind a buffer of its own on a net of the reset tree near
+it, not at the tree's root.
 
-- The patch: 590 cells (69.4 um2), 67 of them flops, 52 registers changed
-  and none removed; the patched and stitched netlist passes `signoff run
-  --only equiv` against the reference netlist (6 of 6 items).
-- No 1.1 cell moved; new cells moved at most 7.05 um to legal sites; 375
-  spare cells in 25 islands; chains of 668 to 670 flops.
-- Under the placement estimate the worst new endpoint is reg_rdata at -26.2
-  ps of setup at SS, where a 1.1 path that passed sign-off reads -44.9 ps.
-- The route of the touched nets with every other wire held ended with no
-  violation that its router reports (2,566 nets routed, eight iterations),
-  and all 64,438 held nets kept their wires unchanged. The sign-off's
-  routing check on the result still finds 545 violations around the patch,
-  most of them corner spacing, which the router does not apply against the
-  held nets' special copies.
-- Without the repair stage, the threshold-swap stage, finish and a
-  `signoff run` of part of the checks on that database: frozen (placement,
-  pins, pin order, outline; 973 cells added, none removed or moved, 2,536
-  nets rerouted), equiv, structure, placement and clocks pass (port skew
-  38.2 ps at SS against 1.1's 37.8 ps, clock slew 32.3 ps as in 1.1);
-  setup passes at +2.6 ps; hold misses by 40.3 ps at FF on two new scan links, 58 pins
-  exceed the slew limit at SS on the new scan links, lvs finds one short,
-  and routing fails as above.
+Measured in run 029 (`runs/029_eco_route_rules.rst`), with the RTL of
+fb696c4 and the flow of this tree before its last change (the swap stage's
+setup target was still 2 ps), on run 025's own build folder as the start.
+These are trial figures, not a sign-off of 1.2:
+
+- The patch: 591 cells, 67 of them flops, 52 registers changed and none
+  removed; with the clock leaf buffers (9), the repair's buffers (48) and
+  the spares (375), 1,023 cells added, 0 removed, 0 moved, 6 resized
+  (flavour swaps), and 2,767 nets routed again.
+- Route: 2,721 nets routed in one round, 0 violations in seven iterations
+  of the detailed router (31 min 51 s at 8 threads, 38.6 GB), 0 overflow,
+  and no held wire changed its shapes.
+- `signoff run` of every check on the trial build: 29 passed, record
+  failed (the figures are recorded by a release run's `--record`). Against
+  run 025: setup +4.3 ps at SS (+32.4), hold +2.1 ps at FF (+2.2), port skew
+  35.4 ps (37.8), clock slew 32.3 ps (32.3), slew room 12.0 ps (9.5), VSS
+  drop 2.92% (2.92%), cell area 9,573.0 um2 (9,449.1), power outside the
+  macros 30.39 mW (30.25) and clock power 8.46 mW (8.39), both estimates
+  on the macros' typical views. `make own-checks` passed 8 of 8, the scan
+  shift simulation on both netlists among them.
+- The setup loss is the register read: the 1.1 read select now feeds the
+  patch's mux ahead of reg_rdata. The swap stage stopped at its 2 ps target
+  there; run again with a target of 30 ps on the same routed database it
+  read +31.2 ps of setup and +2.1 ps of hold, and 30 ps is now the target.
+  No sign-off has run with it.
 
 Open for release 1.2:
-- A route stage that holds the untouched wires and still meets the rules
-  between regular wires (run 028: 545 routing violations and one short).
-- The repair stage, whose buffers must mend the hold and slew of the new
-  scan links, was not run on the routed database, and the patch reads the
-  reset at the root register of the reset tree, which made a 1.1 path
-  through it 57.7 ps short of setup before the swaps (run 028).
 - The release run: one `make signoff` from a fresh clone that builds the
   1.1 start and the ECO, SIGNOFF PASS with [frozen] judged, and `signoff
-  run --release` on it.
-- The rebuild of the start by `make start` in an empty folder was killed by
-  the memory limit beside an ECO route, so the repeat of run 025's figures
-  is not shown.
+  run --release` on it. With it, the rebuild of the start by `make start`
+  in an empty folder and its repeat of run 025's figures.
 - The bus plan, the integration notes and the hand-off views at the 1.2 run;
-  the README's column for 1.2.
-- The spare stage's guards (FLW-0130 to FLW-0136) were seen to fail only on
-  edited copies of its script, FLW-0133, FLW-0134 and FLW-0136 not at all,
-  and none has a case in `tests/cases/` yet. The held-wire guard (FLW-0162)
-  failed in a real run of the route stage (run 028, form 2).
+  the README's column for 1.2 and the 1.2 layout picture. The picture of the
+  added cells and spare islands (doc/images/ers_slice_eco_cells.png) is from
+  run 029's trial.
+- The ECO's detailed route needs about 38 GB of the machine's 47 GB (run
+  029), so the start's rebuild and an ECO route cannot run side by side.
 
 ## Release 1.1
 
