@@ -5,9 +5,11 @@
 CI_LOG   := $(BUILD)/ci
 CI_STEPS := ci-function bench-random prove-bridge place flow-check-cases flow-early check-floorplan check-floorplan-cases
 
-# Bench, coverage and mutants on the RTL, in one sign-off run of their own
+# Bench, coverage and mutants on the RTL, in one sign-off run of their own,
+# at the thread count of the run (8 in CI), which keeps CI within its 40
+# minutes now that the bench has the replay timer and the flow 29 cases
 ci-function:
-	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/ers_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Each step runs even when an earlier one failed, so that the summary names
 # every failure. The closing line counts them.

@@ -10,7 +10,7 @@ BENCH_RANDOM_SEEDS ?= 2 7 9 10 14
 BENCH_RANDOM_DIR   ?= $(BUILD)/bench_random
 
 bench-random:
-	scripts/bench_random --work $(BENCH_RANDOM_DIR) --seeds "$(BENCH_RANDOM_SEEDS)" --jobs 4
+	scripts/bench_random --work $(BENCH_RANDOM_DIR) --seeds "$(BENCH_RANDOM_SEEDS)" --jobs $(THREADS)
 
 mutants:
 	signoff run signoff/ers_slice.toml -j 4 --only mutants --out $(BUILD)/signoff_mutants
