@@ -681,8 +681,9 @@ The table lists every finding with its failing case in brief.
        corner: setup +4.3 ps at SS on the register read (reg_addr[2] through
        the 1.1 read select and the patch's mux to reg_rdata[9]), hold +2.1
        ps at FF on a 1.1 path, as in run 025. The swap stage then stopped at
-       its 2 ps target; with 30 ps, now the target, it read +31.2 ps on the
-       same database. Open until the release run
+       its 2 ps target; with 30 ps, now the target, the same database read
+       +31.2 ps of setup and +2.1 ps of hold in a whole sign-off run. Open
+       until the release run
    * - R48
      - The RTL adds 67 flops: 16 in the count, 50 in ers_regs and the expiry
        flag in ers_ack. The tree is not built again and no 1.1 cell moves, so

@@ -128,7 +128,7 @@ not a rebuild, and the stages ran from this working tree.
 ==========================  ===============  ===============  ===============
 Figure                      run 025 (1.1)    run 028 trial    run 029 trial
 ==========================  ===============  ===============  ===============
-setup at SS                 +32.4 ps         +2.6 ps          +4.3 ps
+setup at SS                 +32.4 ps         +2.6 ps          +4.3 ps (a)
 hold at FF                  +2.2 ps          -40.3 ps         +2.1 ps
 port skew, core_clk at SS   37.8 ps          38.2 ps          35.4 ps
 clock slew at TT            32.3 ps          32.3 ps          32.3 ps
@@ -144,6 +144,8 @@ cells_moved                 (none)           0                0
 nets_rerouted               (none)           2,536            2,767
 routing violations          0                545              0
 ==========================  ===============  ===============  ===============
+
+(a) +31.2 ps with the swap stage's setup target at 30 ps (below).
 
 Power figures are estimates: the macros have typical views alone. The
 1,023 added cells are the patch's 591 (the reset tap among them), nine
@@ -161,8 +163,14 @@ The swap stage brings each endpoint to its setup target of 2 ps, which left
 +31.19 ps and hold +2.07 ps in func at the end under its own extraction,
 with 34 cells to faster flavours for setup (12 with 2 ps) and the same four
 to slower ones for hold. With 2 ps its own figures (+4.28 ps, +2.07 ps)
-equalled the sign-off's. The target is now 30 ps. No sign-off has run on the
-30 ps database.
+equalled the sign-off's. The target is now 30 ps. Finish and GDS then ran
+on that database (build/t30), and a whole ``signoff run`` of a copy of the
+configuration naming them ended as the first: 29 checks passed and record
+failed, here because ``runs/signoff.csv`` has no row for the copy's name.
+Setup read +31.2 ps at SS (reg_addr[2] to reg_rdata[3]), hold +2.1 ps at FF
+on the same 1.1 path, 14 cells resized (flavours), and every other figure of
+the table above unchanged. Against run 025 the setup margin is then 1.2 ps
+smaller.
 
 What stays open
 ---------------

@@ -260,9 +260,10 @@ the core reset behind a buffer of its own on a net of the reset tree near
 it, not at the tree's root.
 
 Measured in run 029 (`runs/029_eco_route_rules.rst`), with the RTL of
-fb696c4 and the flow of this tree before its last change (the swap stage's
-setup target was still 2 ps), on run 025's own build folder as the start.
-These are trial figures, not a sign-off of 1.2:
+fb696c4 and the flow of 05d67e1 to 619bc5f, on run 025's own build folder
+as the start; the route ran before the stage compared held wires by their
+shapes (a script compared them after). These are trial figures, not a
+sign-off of 1.2:
 
 - The patch: 591 cells, 67 of them flops, 52 registers changed and none
   removed; with the clock leaf buffers (9), the repair's buffers (48) and
@@ -281,9 +282,10 @@ These are trial figures, not a sign-off of 1.2:
   shift simulation on both netlists among them.
 - The setup loss is the register read: the 1.1 read select now feeds the
   patch's mux ahead of reg_rdata. The swap stage stopped at its 2 ps target
-  there; run again with a target of 30 ps on the same routed database it
-  read +31.2 ps of setup and +2.1 ps of hold, and 30 ps is now the target.
-  No sign-off has run with it.
+  there. Run again with a target of 30 ps on the same routed database, now
+  the target, with finish, GDS and a whole `signoff run` after it: 29
+  passed and record failed as before, setup +31.2 ps at SS (1.2 ps below
+  1.1's), hold +2.1 ps, the other figures unchanged.
 
 Open for release 1.2:
 - The release run: one `make signoff` from a fresh clone that builds the
