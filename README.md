@@ -285,7 +285,8 @@ sign-off of 1.2:
   there. Run again with a target of 30 ps on the same routed database, now
   the target, with finish, GDS and a whole `signoff run` after it: 29
   passed and record failed as before, setup +31.2 ps at SS (1.2 ps below
-  1.1's), hold +2.1 ps, the other figures unchanged.
+  1.1's), hold +2.1 ps, 14 cells resized (flavours), the other figures
+  unchanged.
 
 Open for release 1.2:
 - The release run: one `make signoff` from a fresh clone that builds the
