@@ -15,13 +15,18 @@ the south edge, and reads it back from the wall on a replay. Five wide buses
 carry this traffic. Their registers are clock-gated stations (ers_station),
 and the header, middle and east-end stations have one clock gate for each
 slice group (ers_sliced_station). Each stage from one station to the next is
-one cycle of core_clk (1.25 ns). Every figure in this document is from run
-025, the whole sign-off run of 257538a (release 1.1) from a fresh clone, ECO
-stage included (NUM_QUEUES 24). Its final database is the one that the finish
-stage wrote after the ECO stage, and the sign-off of run 025 checked that same
-database.
+one cycle of core_clk (1.25 ns).
 
-The table gives the route of each bus in run 025.
+Release 1.2 is the routed layout of release 1.1 with the replay timer added by
+a functional ECO. The ECO moves no 1.1 cell and routes again only the nets
+that reach its new cells or run over them, so every station stands where run
+025 (the whole sign-off run of 257538a, release 1.1) placed it. Figures of the
+placement are therefore those of run 025. Figures of timing and wiring are
+those of the ECO's trial, run 029, on run 025's own build folder as the start,
+whose swap stage still had its setup target of 2 ps. Release 1.2's own figures
+will be those of its release run, run 030. Each figure below names its run.
+
+The table gives the route of each bus, which the ECO keeps.
 
 ==============  =====  ==============================================  ===========  ========================================
 Bus             Bits   Route                                           Main layers  Registers on the way
@@ -47,21 +52,24 @@ Ack             18     north pins down to the ack register, then to    M2 to M4 
 
 The ack bus counts the 18 bits that the ack register takes from the 33 ack\_
 pins (sequence number, nack flag and valid), and the metadata read the 46
-header bits that the east-end station rebuilds. The next table gives the
-repeaters and the worst slack of each bus. Repeaters are the buffers,
-inverters and delay cells between consecutive stations, summed over the
-stages of the bus. The slacks are the worst of any stage of the bus in func,
-in ps (section 4), and (e) marks a figure that rests on the macro view.
+header bits that the east-end station rebuilds. In release 1.2 an expiry of
+the replay timer enters the range result as a nack, after the ack register,
+so the path from the north pins is the one of release 1.1. The next table
+gives the repeaters and the worst slack of each bus in run 029. Repeaters are
+the buffers, inverters and delay cells between consecutive stations, summed
+over the stages of the bus. The slacks are the worst of any stage of the bus
+in func, in ps (section 4), and (e) marks a figure that rests on the macro
+view.
 
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
 Bus             Buffers  Inverters  Delay   Total    Setup SS     Setup FF     Hold SS      Hold FF
                                     cells
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
-New flit        4,125    1,118      1,686   6,929    +245.2       +500.8       +29.1        +2.3
-Buffer write    4,139    2,048      505     6,692    +548.6       +814.8       +65.7        +9.7 (e)
-Replay read     1,223    512        155     1,890    +506.2       +795.1       +33.7        +9.5
-Metadata read   179      184        0       363      +396.3 (e)   +703.4 (e)   +190.4       +107.7
-Ack             21       22         18      61       +129.2       +388.5       +75.4        +32.2
+New flit        4,125    1,118      1,686   6,929    +243.0       +499.6       +29.1        +2.3
+Buffer write    4,139    2,048      505     6,692    +546.1       +815.5       +65.6        +9.1 (e)
+Replay read     1,223    512        155     1,890    +490.0       +817.1 (e)   +33.4        +9.6
+Metadata read   179      184        0       363      +393.9 (e)   +700.3 (e)   +183.9       +103.2
+Ack             25       24         18      67       +117.0       +390.0       +71.8        +30.1
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
 
 Every station flop is an SDFH, whose only output is QN. On a stage without
@@ -70,7 +78,10 @@ inverters are counted with the repeaters because the database holds them on
 the bus. Where logic follows the station, as behind the input slots and the
 middle and east-end stations, the inversion is taken into that logic and the
 stage has no such inverters. Most delay cells come from hold repair, and
-1,639 of the new-flit bus's 1,686 stand on its two west stages.
+1,639 of the new-flit bus's 1,686 stand on its two west stages. Every stage
+of the buses but the ack bus has as many repeaters as in run 025. The ack bus
+has 4 buffers and 2 inverters more than its 61 repeaters of run 025, all on
+its stage into the range result, where the patch's logic joins it.
 
 2 Stations
 ==========
@@ -89,7 +100,8 @@ clock gates of each column 1.5 um beyond it, at the height of lanes 144 and
 432. The columns are fixed through global placement and released before
 legalization. In run 025 the centres of the 1,118 input-slot flops lie
 between x 3.3 and 15.5 um and those of the 1,119 output-stage flops between
-x 345.4 and 353.1 um.
+x 345.4 and 353.1 um. Release 1.2 keeps them there, since its sign-off holds
+the placement of every 1.1 cell frozen (run 029: 0 changes).
 
 The middle station and the east-end station are left to the placer, and so
 is the header stage, which the placer set down beside the input column in
@@ -103,7 +115,10 @@ and global route did not converge (run 012).
 The table gives the centroid of each station's flops and the box that their
 centres span in the final database of run 025, in um. The stations of the
 flit path are also given by slice s (data bits 128s to 128s + 127), and the
-east-end station by slice group.
+east-end station by slice group. The ECO moves none of these flops. Its only
+flop in a station is u_ack.word_timeout, which joins the range result, whose
+52 flops have their centroid at 227.3, 140.6 um in run 029 within the same
+box. The bus report of run 029 reads every other row as run 025 did.
 
 ==================  =====  ===============  ================  ================
 Station             Flops  Centroid x, y    Span in x         Span in y
@@ -146,8 +161,9 @@ The first bus plan (Picotee-ERS specification, section 9.5) put every station
 on a straight lane across the band: the header stage beside the west pins,
 the middle station at mid-die, the east-end station at the east end of the
 wall, and each lane at its pin height from edge to edge. Run 025 keeps the
-registers at the two edges and the header stage beside the west pins. The
-table compares the plan with the stations as placed.
+registers at the two edges and the header stage beside the west pins, and
+release 1.2 keeps run 025's placement. The table compares the plan with the
+stations as placed.
 
 ==================  ==========================  ==============================================
 Station             First bus plan              Run 025
@@ -174,41 +190,56 @@ of the die falls into the stages from the header to the middle station
 (196.3 um between centroids) and from the middle station to the output
 (184.0 um), and a replay from group 0 crosses 339.4 um from the east-end
 station to the output column. The port stages are 8.0 um (qm\_ pins to input
-slots) and 6.1 um (output stage to mac\_ pins) long.
+slots) and 6.1 um (output stage to mac\_ pins) long. These distances are
+those of run 025, which the frozen placement keeps.
 
 3 Layers
 ========
 
 The flow routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and
 M9 for the supply mesh. The qm\_ and mac\_ pins stand on M4 and M6 in turn (288
-pins each), and the ack\_ pins on M5 (16) and M7 (17). The table gives the
-routed length by layer of the nets between the stations of each bus in run
-025, in um. A net that feeds two stations is counted in each stage that it
-serves.
+pins each), and the ack\_ pins on M5 (16) and M7 (17). Release 1.2 keeps every
+pin where release 1.1 placed it (run 029: 0 changes to pins and pin order).
+The table gives the routed length by layer of the nets between the stations
+of each bus in run 029, in um. A net that feeds two stations is counted in
+each stage that it serves.
 
 ==============  ======  ======  =======  ======  ======  ======
 Bus             M2      M3      M4       M5      M6      M7
 ==============  ======  ======  =======  ======  ======  ======
-New flit        44,586  74,976  96,345   39,731  76,070  5,582
-Buffer write    51,905  79,841  111,324  46,399  84,693  6,566
-Replay read     25,876  41,718  40,277   28,351  43,609  3,731
-Metadata read   4,809   5,226   9,916    6,579   14,419  1,740
-Ack             709     1,022   646      14      2       17
+New flit        44,934  72,958  93,275   39,911  79,241  5,799
+Buffer write    52,425  78,103  108,566  47,004  88,266  6,867
+Replay read     26,020  40,067  38,834   29,246  44,955  3,863
+Metadata read   4,858   4,727   8,932    6,439   15,370  1,854
+Ack             823     1,184   761      49      2       17
 ==============  ======  ======  =======  ======  ======  ======
 
 The new-flit and metadata buses run mostly on M4 and M6 with their turns on M3
 and M5, as planned. The buffer-write taps go down on M3 and M5 rather than M5
 and M7, and the replay read leaves the wall on M3 to M6 in about equal parts.
-The ack bus stays on the lower layers. Global route of run 025 ended without
-overflow on any layer after 10 extra iterations, with a peak of 367 of the
-984 M6 tracks over the wall in use. Detailed route ended without violations,
-and the routing check of the sign-off passed on the final database, which
-the ECO stage had changed after detailed route.
+The ack bus stays on the lower layers.
+
+The ECO holds every wire that it does not route again, so most wires of the
+buses are those of release 1.1's route, and the lengths above differ from
+run 025's by the bus nets that it routed again. Global route of run 025
+ended without overflow on any layer after 10 extra iterations, with a peak
+of 367 of the 984 M6 tracks over the wall in use, and its detailed route
+ended without violations.
+
+The ECO of run 029 then routed the 2,721 nets that reach its new cells or run
+over them, 2,023 of them without their old wires, with the other 64,333 nets
+held. Its global route ended without overflow at 2.81% of its capacity in use.
+Its detailed route went from 14,606 violations to 0 in seven iterations, in
+one round of 31 min 51 s at 8 threads with a peak of 38.6 GB. The router wrote
+78 held nets again, among them the 74 nets of the clock tree's non-default
+rules, and a comparison of their shapes after run 029 found every one
+unchanged. The routing check of run 029's sign-off passed on the final
+database with 0 violations.
 
 4 Stage timing
 ==============
 
-The table gives every station stage of run 025 with the distance between the
+The table gives every station stage of run 029 with the distance between the
 centroids of its two stations, the repeaters between them (buffers, inverters
 and delay cells) and the worst slack in func, setup and hold at SS and at FF,
 in ps. Logic cells on a stage, such as the bank mux and the merge ahead of the
@@ -223,128 +254,144 @@ so their figures are estimates.
 ========================================  =============  =================  ========  ========  =======  =======
 Stage                                     Distance (um)  Repeaters          Setup SS  Setup FF  Hold SS  Hold FF
 ========================================  =============  =================  ========  ========  =======  =======
-qm\_ pins to input slots                  8.0            538 + 0 + 1,122    +245.2    +500.8    +65.6    +15.8
-input slots to header                     28.6           46 + 0 + 517       +845.2    +1031.3   +29.1    +2.3
-header to middle station                  196.3          1,703 + 559 + 47   +474.5    +828.4    +94.9    +40.5
-middle station to output                  184.0          1,279 + 0 + 0      +533.1    +797.1    +69.6    +27.5
-output to mac\_ pins                      6.1            559 + 559 + 0      +464.2    +556.9    +80.5    +39.9
-header to write 0, channel A              56.2           71 + 128 + 0       +857.7    +1043.5   +65.7    +26.8
-write 0, channel A to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +809.9    +987.3    +127.2   +35.7
-header to write 0, channel B              95.6           134 + 128 + 0      +835.5    +1019.2   +120.3   +61.0
-write 0, channel B to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +846.8    +997.8    +115.2   +30.6
-header to write 1, channel A              140.6          304 + 128 + 0      +708.1    +900.6    +132.8   +64.7
-write 1, channel A to SRAMs, group 1 (e)  36.9           128 + 128 + 135    +745.4    +952.8    +73.2    +11.8
-header to write 1, channel B              181.2          357 + 128 + 0      +686.5    +887.5    +167.9   +88.9
-write 1, channel B to SRAMs, group 1 (e)  36.1           128 + 128 + 243    +773.9    +961.9    +71.1    +9.7
-header to write 2, channel A              237.5          487 + 128 + 0      +552.9    +830.2    +242.3   +137.0
-write 2, channel A to SRAMs, group 2 (e)  37.1           128 + 128 + 127    +825.5    +988.5    +72.2    +10.9
-header to write 2, channel B              277.9          517 + 128 + 0      +549.3    +825.9    +248.0   +149.6
+qm\_ pins to input slots                  8.0            538 + 0 + 1,122    +243.0    +499.6    +66.6    +16.1
+input slots to header                     28.6           46 + 0 + 517       +845.0    +1031.2   +29.1    +2.3
+header to middle station                  196.3          1,703 + 559 + 47   +469.4    +831.6    +91.2    +39.4
+middle station to output                  184.0          1,279 + 0 + 0      +525.6    +824.9    +67.1    +25.6
+output to mac\_ pins                      6.1            559 + 559 + 0      +462.7    +555.6    +81.8    +40.9
+header to write 0, channel A              56.2           71 + 128 + 0       +857.1    +1043.2   +65.6    +26.5
+write 0, channel A to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +810.0    +987.3    +127.0   +35.6
+header to write 0, channel B              95.6           134 + 128 + 0      +836.6    +1018.9   +115.3   +58.4
+write 0, channel B to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +845.1    +997.2    +116.9   +31.4
+header to write 1, channel A              140.6          304 + 128 + 0      +733.8    +916.3    +128.8   +64.1
+write 1, channel A to SRAMs, group 1 (e)  36.9           128 + 128 + 135    +745.9    +952.7    +71.6    +11.1
+header to write 1, channel B              181.2          357 + 128 + 0      +697.7    +903.6    +162.1   +87.9
+write 1, channel B to SRAMs, group 1 (e)  36.1           128 + 128 + 243    +705.9    +931.4    +69.9    +9.1
+header to write 2, channel A              237.5          487 + 128 + 0      +578.6    +847.8    +240.5   +139.6
+write 2, channel A to SRAMs, group 2 (e)  37.1           128 + 128 + 127    +780.4    +963.7    +69.2    +10.1
+header to write 2, channel B              277.9          517 + 128 + 0      +575.1    +843.5    +246.6   +148.7
 write 2, channel B to SRAMs, group 2 (e)  37.1           128 + 128 + 0      +819.9    +988.5    +131.4   +44.8
-header to write 3, channel A              323.1          614 + 128 + 0      +548.6    +814.8    +307.7   +178.4
-write 3, channel A to SRAMs, group 3 (e)  36.4           128 + 128 + 0      +864.2    +1008.8   +127.8   +40.0
-header to write 3, channel B              362.1          631 + 128 + 0      +559.5    +829.2    +322.0   +177.3
-write 3, channel B to SRAMs, group 3 (e)  37.0           128 + 128 + 0      +778.2    +964.8    +167.0   +62.1
-SRAMs, group 0 to read, group 0 (e)       23.6           0 + 0 + 0          +754.1    +868.0    +125.5   +145.2
-read, group 0 to east-end, group 0        32.4           2 + 128 + 71       +915.5    +1071.7   +57.3    +18.7
-east-end, group 0 to output               339.4          577 + 0 + 0        +506.2    +795.1    +257.5   +141.9
-SRAMs, group 1 to read, group 1 (e)       36.3           0 + 0 + 0          +648.4    +817.4    +200.2   +177.9
-read, group 1 to east-end, group 1        10.9           0 + 128 + 0        +1009.5   +1106.7   +33.7    +10.0
-east-end, group 1 to output               287.9          412 + 0 + 0        +691.4    +907.0    +178.5   +96.9
-SRAMs, group 2 to read, group 2 (e)       22.9           0 + 0 + 0          +661.0    +820.0    +101.7   +132.0
-read, group 2 to east-end, group 2        17.9           1 + 128 + 84       +927.1    +1074.3   +40.2    +9.5
-east-end, group 2 to output               167.3          176 + 0 + 0        +752.5    +970.4    +103.8   +46.5
-SRAMs, group 3 to read, group 3 (e)       35.9           0 + 0 + 0          +780.1    +892.2    +60.1    +113.3
-read, group 3 to east-end, group 3        24.5           0 + 128 + 0        +898.4    +1065.1   +61.6    +16.3
-east-end, group 3 to output               62.6           55 + 0 + 0         +805.7    +1009.1   +62.1    +25.1
-metadata macros to east-end header (e)    95.7           83 + 184 + 0       +396.3    +703.4    +216.1   +176.9
-east-end header to output                 177.4          96 + 0 + 0         +738.0    +935.0    +190.4   +107.7
-ack\_ pins to ack register                61.0           18 + 0 + 18        +254.7    +388.5    +75.4    +32.2
-ack register to range result              30.8           3 + 22 + 0         +129.2    +641.4    +93.3    +40.1
+header to write 3, channel A              323.1          614 + 128 + 0      +546.1    +815.5    +298.6   +173.0
+write 3, channel A to SRAMs, group 3 (e)  36.4           128 + 128 + 0      +864.2    +1008.8   +127.9   +40.0
+header to write 3, channel B              362.1          631 + 128 + 0      +558.4    +828.8    +318.5   +177.0
+write 3, channel B to SRAMs, group 3 (e)  37.0           128 + 128 + 0      +776.6    +964.0    +168.6   +62.9
+SRAMs, group 0 to read, group 0 (e)       23.6           0 + 0 + 0          +752.3    +868.3    +123.8   +144.3
+read, group 0 to east-end, group 0        32.4           2 + 128 + 71       +919.6    +1073.6   +57.0    +18.6
+east-end, group 0 to output               339.4          577 + 0 + 0        +490.0    +822.7    +241.1   +130.7
+SRAMs, group 1 to read, group 1 (e)       36.3           0 + 0 + 0          +647.6    +817.1    +200.7   +176.7
+read, group 1 to east-end, group 1        10.9           0 + 128 + 0        +1009.9   +1107.0   +33.4    +9.6
+east-end, group 1 to output               287.9          412 + 0 + 0        +675.2    +910.1    +179.8   +96.4
+SRAMs, group 2 to read, group 2 (e)       22.9           0 + 0 + 0          +654.4    +819.4    +101.0   +131.6
+read, group 2 to east-end, group 2        17.9           1 + 128 + 84       +925.7    +1073.7   +40.6    +9.6
+east-end, group 2 to output               167.3          176 + 0 + 0        +753.7    +971.6    +100.3   +44.3
+SRAMs, group 3 to read, group 3 (e)       35.9           0 + 0 + 0          +781.2    +892.8    +58.7    +112.6
+read, group 3 to east-end, group 3        24.5           0 + 128 + 0        +897.9    +1060.3   +61.9    +16.7
+east-end, group 3 to output               62.6           55 + 0 + 0         +808.5    +1010.7   +59.4    +23.2
+metadata macros to east-end header (e)    95.7           83 + 184 + 0       +393.9    +700.3    +224.2   +183.6
+east-end header to output                 177.4          96 + 0 + 0         +747.5    +940.6    +183.9   +103.2
+ack\_ pins to ack register                61.0           18 + 0 + 18        +257.2    +390.0    +71.8    +30.1
+ack register to range result              30.8           7 + 24 + 0         +117.0    +635.3    +99.5    +43.7
 ========================================  =============  =================  ========  ========  =======  =======
 
-The figures come from ``make bus-report`` on the final database of run 025
+The figures come from ``make bus-report`` on the final database of run 029
 and its extraction by the finish stage (6_final.spef), which both corners
 read, timed by OpenSTA with propagated clocks under the func constraints of
 the flow. That file equals the parasitics that the run's sign-off extracted
 (SS.spef) but for its date line. Port delays count from the register nearest
 the mean clock arrival at both corners, as in the hand-off constraints.
 
-Every stage meets setup and hold at both corners. The tightest setup is at
-SS from the ack register to the range result (+129.2 ps at acked[15]). The
-qm\_ port stage, where hold repair put 1,122 delay cells between the pins and
-the input column, keeps +245.2 ps. The tightest hold is at FF from the input
-slots to the header stage (+2.3 ps at header_meta[48]).
+Every stage meets setup and hold at both corners. The tightest setup is at SS
+from the ack register to the range result (+117.0 ps at acked[2]). That is
+12.2 ps less than in run 025, and the patch's logic now joins that stage (313
+logic cells on it against 278). The qm\_ port stage, where hold repair put
+1,122 delay cells between the pins and the input column, keeps +243.0 ps. The
+tightest hold is at FF from the input slots to the header stage (+2.3 ps at
+header_meta[38]), as in run 025. The other stages, with the same repeaters as
+in run 025, moved by up to 68.0 ps of setup at SS (from +773.9 to +705.9 ps,
+write registers of group 1's second channel into their SRAMs) and by up to
+11.2 ps of hold at FF (from +141.9 to +130.7 ps, east-end station of group 0
+to the output). The cause was not looked into. The stages that had less than
+20 ps of hold at FF in run 025 lost at most 0.8 ps.
 
-The whole sign-off run of run 025 timed the same database. The table gives
-its worst slack in func next to the bus report's worst stage. Its worst setup
-at SS runs from a metadata register file (rdata_out[52] of
-u_meta_store.g_bank[6]) to sample[15]. That path belongs to no bus and starts
-at a macro pin, so its figure is an estimate. Its worst hold at FF runs from
-u_replay_buffer.g_slice[0].write_row_q[0][10] to the address pin addr_in[2]
-of the SRAM u_replay_buffer.g_slice[1].g_bank[2]. That path belongs to no bus
-either and ends at a macro pin, so its figure is also an estimate. The
-sign-off's next hold path at FF is the bus report's worst stage, from the
-input slots (u_ingress.g_slot[1].u_slot.q[543]) to header_meta[48], and both
-read +2.3 ps for it. The bus report times with the flow's own setup of the
-corners, so its figure for a stage can differ from the sign-off's by about a
-picosecond.
+The whole sign-off run of run 029 timed the same database. The table gives its
+worst slack in func next to the bus report's worst stage. Its worst setup at
+SS runs from reg_addr[2] through the 1.1 read select and the patch's mux to
+reg_rdata[9]. That path belongs to no bus. The swap stage of run 029 had a
+setup target of 2 ps and stopped there at +4.3 ps. Its target is now 30 ps,
+and with it the same routed database read +31.2 ps at SS in a second sign-off
+of run 029. The sign-off's worst hold at FF runs from
+u_replay_buffer.g_slice[0].write_row_q[0][10] to the address pin addr_in[2] of
+the SRAM u_replay_buffer.g_slice[1].g_bank[2]. That path belongs to no bus
+either and ends at a macro pin, so its figure is an estimate. The bus report
+times with the flow's own setup of the corners, so its figure for a stage can
+differ from the sign-off's by about a picosecond.
 
 ==============  =============================================  ===============
-Check           Sign-off of run 025                            Bus report
+Check           Sign-off of run 029                            Bus report
 ==============  =============================================  ===============
-setup at SS     +32.4 ps (e) at sample[15], no bus             +129.2 ps
-hold at FF      +2.2 ps (e) at addr_in[2] of an SRAM, no bus   +2.3 ps
+setup at SS     +4.3 ps at reg_rdata[9], no bus                +117.0 ps
+hold at FF      +2.1 ps (e) at addr_in[2] of an SRAM, no bus   +2.3 ps
 ==============  =============================================  ===============
 
 5 Latency
 =========
 
-Both latencies are counted in core cycles without contention, as the
+The latencies are counted in core cycles without contention, as the
 Picotee-ERS specification, section 5, defines them, whose cycle table maps
-each cycle to the stations above. The testbench measures them in its directed
-run without contention (test=latency), which the bench check of run 025's
-whole sign-off run ran on the RTL of 257538a and which the sign-off records as
-bench_forward_latency_cycles and bench_replay_latency_cycles. The same test
-passed on the final netlist in the run's gate-level check, from every start
-state, and printed the same figures. The table gives them against their
-limits.
+each cycle to the stations above. Release 1.2 adds the replay that an expiry
+of the replay timer starts (Picotee-ERS interface document, section 8). The
+testbench measures all three in its directed run without contention
+(test=latency+replay_timer), which the bench check of run 029's whole
+sign-off run ran on the RTL of fb696c4 and which the sign-off records as
+bench_forward_latency_cycles, bench_replay_latency_cycles and
+bench_timeout_replay_cycles. The same test passed on the final netlist in
+the run's gate-level check, from every start state, and printed the same
+figures. The table gives them against their limits.
 
 =================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
 =================================  =====  ========  ======================================
-new flit, west pins to east pins   6      3         bench check of the sign-off of run 025
-nack to first replayed flit        8      7         bench check of the sign-off of run 025
+new flit, west pins to east pins   6      3         bench check of the sign-off of run 029
+nack to first replayed flit        8      7         bench check of the sign-off of run 029
+timer expiry to first replayed     8      6         bench check of the sign-off of run 029
+flit
 =================================  =====  ========  ======================================
 
 The new-flit bus has three spare cycles and the replay bus one. A station
-could still be added to the new-flit bus if its long stages needed one.
+could still be added to the new-flit bus if its long stages needed one. An
+expiry acts as a nack sampled one edge before it (Picotee-ERS interface
+document, section 6.3), so its replay takes the same stations as a nack's,
+and counted from the expiry edge it is one cycle shorter.
 
 6 Open points
 =============
 
-No bus stage misses setup or hold in run 025. The margins that are left are
-small in hold at FF: +2.3 ps from the input slots to the header stage, +10.0
-and +9.5 ps from the read registers of groups 1 and 2 to their east-end
-stations, and +9.7 to +11.8 ps from the write registers of group 1 and of the
-first channel of group 2 into their SRAMs, which rest on the typical-only
-macro view. The smallest setup is +129.2 ps at SS, from the ack register to
-the range result.
+No bus stage misses setup or hold in run 029. The margins that are left are
+small in hold at FF: +2.3 ps from the input slots to the header stage, +9.6
+ps from the read registers of groups 1 and 2 to their east-end stations, and
++9.1 to +11.1 ps from the write registers of group 1 and of the first
+channel of group 2 into their SRAMs, which rest on the typical-only macro
+view. The smallest setup is +117.0 ps at SS, from the ack register to the
+range result.
 
-The sign-off of run 025 ran every check and ended SIGNOFF PASS. No pin is
-over the slew limit at any corner. The worst at SS is 310.5 ps against
-320 ps, at the gate of scan output 6 (scan_out_gate_6/A), which belongs to
-no bus of this plan. The clock slew limit at TT is met (32.3 ps against
-60 ps).
+The sign-off of run 029 ran every check and passed all but record, which only
+a release run's ``--record`` fills, so release 1.2 is not signed off. No pin
+is over the slew limit at any corner. The worst at SS is 308.0 ps against 320
+ps, at place10178/A. The clock slew limit at TT is met (32.3 ps against 60
+ps).
 
 The stations between the port columns do not all stand where the first bus
 plan put them, and the lanes are not straight (section 2.3). The long hops
 sit in the header to middle station and middle station to output stages,
-which keep +474.5 and +533.1 ps of setup at SS, and in the east-end to output
-stage of group 0 (+506.2 ps).
+which keep +469.4 and +525.6 ps of setup at SS, and in the east-end to output
+stage of group 0 (+490.0 ps).
 
 Every figure of a stage that starts or ends at an SRAM or register file rests
 on the typical-only macro view and is an estimate. The figures are made by
 ``make bus-report``, which reads the database named by BUS_DB and the SPEF
 named by BUS_SPEF, and only reads them. ``scripts/doc_figures`` runs it on a
 build folder and gathers the figures of this document and of the
-Picotee-ERS integration notes into one file, with the source of each.
+Picotee-ERS integration notes into one file, with the source of each. On a
+release 1.2 build folder it reads the global route and the grid from the 1.1
+start in ``build/start_1_1/src/build`` and the ECO's own figures from its
+stage logs and reports.

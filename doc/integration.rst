@@ -16,6 +16,19 @@ and the port MACs to the east. Every copy is the same block in the same
 orientation (R0), so the pin positions, bump sites and clock arrival below hold
 for each of them. Coordinates are in um from the block's south-west corner.
 
+Release 1.2 adds a replay timer (section 9) to the routed layout of release
+1.1 by a functional ECO, which keeps the outline, the pins, their order, the
+supply grid and the place of every 1.1 cell as release 1.1 built them. Its
+sign-off holds the placement, the pins, the pin order and the outline frozen
+against the 1.1 database, and in run 029, the ECO's trial, it found no change
+to any of them. The ECO has no step that builds a grid. Figures that the ECO
+leaves as they were are therefore those of run 025, the sign-off run of
+release 1.1.
+Figures that the ECO can change (timing, clocks, power, drop, scan chains and
+the views) are those of run 029, whose swap stage still had its setup target
+of 2 ps, until the release run of 1.2, run 030, gives its own. Release 1.2 is
+not signed off.
+
 2 Outline
 =========
 
@@ -24,7 +37,7 @@ in the Picotee-ERS specification, section 9.1, from the synthesized cell area
 of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
 outline is frozen at the values in the table, which the floorplan now takes as
 fixed numbers. The placement check of run 025 measured the same box (64,174
-um2 of die).
+um2 of die), and the frozen check of run 029 found the outline unchanged.
 
 ==========  ==================  =========
 Box         Size (um)           Aspect
@@ -48,7 +61,8 @@ the block.
 
 Every interface sits on one edge. The table gives the edges, spans and layers
 of the pins as placed by the floorplan of run 025, in die coordinates of the
-pin centres.
+pin centres. Release 1.2 keeps every pin and its order (run 029: 0 changes),
+and its hand-off abstract holds the same pins.
 
 ===============================================  ============================  ========
 Pins                                             Edge and span (um)            Layers
@@ -174,7 +188,8 @@ that the analysis assigns to the macros. Each rail has 14 bumps over the block.
 The bumps land on the block's M8 and M9 mesh, which carries no signal. Each
 net has an M9 strap under every bump column of its own and an M8 strap under
 every bump row of its own, so every bump lands on a crossing of its net. The
-table gives the mesh of run 025, measured on its power-grid database.
+table gives the mesh of run 025, measured on its power-grid database. The ECO
+of release 1.2 does not touch the grid, so the mesh is the same.
 
 =====  ==========  ==================  ==================  ====================  ==========
 Layer  Width (um)  Nets alternate      Pitch of one net    First VDD strap       VDD, VSS
@@ -195,24 +210,26 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 025 at TT as the power
+fab_clk at 2.5 ns. The table gives the power of run 029 at TT as the power
 check of its whole sign-off run reads it, with the activity of that run
-annotated on every pin (100% of 226,142 pins).
+annotated on every pin (100% of 229,124 pins). The power check rests on the
+macros' typical-only views, so every figure in the table is an estimate.
 
-==================================  ========
+==================================  ================
 Part                                mW
-==================================  ========
+==================================  ================
 SRAM and register-file macros       132.2 (estimate)
-clock network                       8.4
-sequential cells                    10.6
-combinational cells                 11.2
-total                               162.5 (estimate)
-==================================  ========
+clock network                       8.5 (estimate)
+sequential cells                    10.7 (estimate)
+combinational cells                 11.2 (estimate)
+total                               162.6 (estimate)
+==================================  ================
 
-The macro figure is what the kit's typical-only macro views give, so it and
-the total are estimates. The static IR analysis (section 4.5) uses the 60 mW
-of macro power that the specification states instead. The activity comes from
-a run without cell delays, so glitch power is left out.
+The macro figure is what the kit's typical-only macro views give. The static
+IR analysis (section 4.5) uses the 60 mW of macro power that the
+specification states instead. The activity comes from a run without cell
+delays, so glitch power is left out. Release 1.1 read 162.5 mW in run 025,
+so release 1.2 draws about 0.1 mW more, also an estimate.
 
 4.5 Static IR drop
 ------------------
@@ -222,7 +239,7 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 025 from the IR check of its whole sign-off run, which feeds each rail
+of run 029 from the IR check of its whole sign-off run, which feeds each rail
 at its 14 bump sites and uses the macro power of the specification (3 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
 estimates.
@@ -238,7 +255,7 @@ Both worst points are clock buffers in the west part of the block. The VDD
 one is a delay buffer of the core_clk tree just above the top of the wall,
 and the VSS one is the clock buffer of the westmost replay-buffer macro at
 the top of the wall. The VSS drop leaves 0.5 mV of the block's share, so the
-chip must not count on any margin there.
+chip must not count on any margin there. Both figures equal those of run 025.
 
 5 Clocks and port timing
 ========================
@@ -255,7 +272,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 025,
+The table gives the arrival at the 1,727 core_clk port registers of run 029,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -264,18 +281,25 @@ arrival, as the sign-off takes it, and is counted from the core_clk pin.
 Corner  Mean of all     Port min      Port max      Port mean     Farthest
         registers (ps)  (ps)          (ps)          (ps)          from mean
 ======  ==============  ============  ============  ============  ============
-SS      379.8           362.7         417.6         384.5         37.8 ps
-FF      226.2           211.7         254.0         234.0         27.8 ps
+SS      387.7           372.4         423.1         391.3         35.4 ps
+FF      230.7           217.7         257.3         238.0         26.6 ps
 ======  ==============  ============  ============  ============  ============
 
-The port registers stand around the mean, up to 37.8 ps from it at SS. The
-clocks check of run 025's whole sign-off run reads the same spread, 37.8 ps
-at SS, 31.1 ps at TT and 27.8 ps at FF, farthest at
+The port registers stand around the mean, up to 35.4 ps from it at SS. The
+clocks check of run 029's whole sign-off run reads the same spread, 35.4 ps
+at SS, 29.6 ps at TT and 26.6 ps at FF, farthest at
 u_ingress.g_slot[0].u_slot.q[446], with none of the 1,727 port registers over
 the limit. Its clock slew limit of 60 ps at TT is met on every clock pin, with
 a worst slew of 32.3 ps at u_ingress.g_slot[0].u_slot.q[446]. Over every sink
 of the tree, macros and clock gates included, the Liberty views give an
-insertion delay of 208.1 to 448.6 ps at SS and 138.0 to 288.7 ps at FF.
+insertion delay of 214.1 to 453.9 ps at SS and 142.0 to 292.5 ps at FF.
+
+The ECO keeps the 1.1 tree and hangs its 67 new flops on nine leaf buffers of
+its own and five 1.1 leaves. Even so the mean arrival over all registers is
+7.9 ps later at SS and 4.5 ps later at FF than in run 025 (379.8 and 226.2
+ps), and the port registers moved with it. The cause was not looked into. A
+chip that timed its ports against release 1.1 must take the arrival of
+release 1.2 from its own views.
 
 5.2 fab_clk
 -----------
@@ -284,9 +308,9 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 025 the 88 fab_clk port
-registers arrive between 97.6 and 104.7 ps at SS (mean of all 116 registers
-102.0 ps) and between 57.4 and 63.1 ps at FF (mean 60.8 ps), at most 4.3 ps
+in the same way, with a limit of 125 ps. In run 029 the 88 fab_clk port
+registers arrive between 97.5 and 104.7 ps at SS (mean of all 116 registers
+101.9 ps) and between 57.4 and 63.1 ps at FF (mean 60.8 ps), at most 4.4 ps
 from the mean.
 
 In scan shift both clock pins carry the tester's 10 ns clock in phase from one
@@ -303,28 +327,34 @@ edge, because the port registers see the clock some 380 ps (SS) or 230 ps
 stay stable that long after the edge at the pin. A neighbour whose registers
 are clocked at the block's mean arrival launches later than that. The table
 gives the largest setup and hold over the bits of each input from
-ers_slice_ss.lib and ers_slice_ff.lib of run 025, in ps, the larger of rise
-and fall.
+ers_slice_ss.lib and ers_slice_ff.lib of run 029, in ps, the larger of rise
+and fall. These views were written by ``make handoff`` from run 029's final
+database.
 
 =================  ========  ========  ========  ========  ========
 Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
 =================  ========  ========  ========  ========  ========
-qm_flit_data       core_clk  37.4      224.1     -47.9     162.0
-qm_flit_desc       core_clk  46.4      227.3     -45.1     161.9
-qm_hoq_count       core_clk  -156.9    271.0     -106.5    170.6
-qm_flit_valid      core_clk  11.3      245.9     -17.9     151.1
-mac_flit_ready     core_clk  12.7      242.0     -2.9      142.3
-ack_word           core_clk  -146.0    210.0     -110.5    143.6
-ack_valid          core_clk  -123.4    171.5     -103.1    125.4
-ahb_hsel           fab_clk   321.4     -30.3     139.2     -2.9
-ahb_hwdata         fab_clk   70.6      20.3      28.1      22.5
+qm_flit_data       core_clk  32.4      229.3     -51.0     165.4
+qm_flit_desc       core_clk  41.4      232.5     -48.2     165.3
+qm_hoq_count       core_clk  -163.4    277.4     -110.5    174.7
+qm_flit_valid      core_clk  5.1       252.1     -21.7     155.0
+mac_flit_ready     core_clk  -13.9     255.1     -22.5     149.4
+ack_word           core_clk  -155.4    218.9     -116.3    149.1
+ack_valid          core_clk  -132.8    180.8     -109.0    131.1
+ahb_hsel           fab_clk   322.6     -24.0     139.7     0.1
+ahb_hwdata         fab_clk   74.6      20.3      31.5      22.5
 =================  ========  ========  ========  ========  ========
 
-qm_flit_data needs its 37.4 ps of setup at SS on bit 393, behind the delay
+qm_flit_data needs its 32.4 ps of setup at SS on bit 393, behind the delay
 cells that the hold repair put on the qm\_ inputs (Picotee-ERS bus plan,
-section 4). At SS 34 of the 512 bits need a positive setup, and the median
-over all bits is -71.9 ps. The reset pins have setup arcs only (core_rst_n
--271.6 ps at SS), since they are asynchronous.
+section 4). At SS 28 of the 512 bits need a positive setup, and the median
+over all bits is -76.9 ps. The reset pins have setup arcs only (core_rst_n
+-281.1 ps at SS), since they are asynchronous. Against run 025 the core_clk
+inputs but mac_flit_ready need 3 to 10 ps less setup and about as much more
+hold, and the core_clk outputs come 3 to 8 ps later, in line with the later
+clock arrival of section 5.1. mac_flit_ready needs 26.6 ps less setup at SS,
+and ahb_hreadyout comes 42.2 ps later and ahb_hresp 24.6 ps earlier at SS.
+The causes of these three were not looked into.
 
 The next table gives the clock-to-output delay of the outputs at the 4 fF load
 of the specification's port budgets, the larger of rise and fall, over the
@@ -333,15 +363,15 @@ bits of each output.
 =================  ========  ==================  ==================
 Output             Clock     SS (ps)             FF (ps)
 =================  ========  ==================  ==================
-mac_flit_data      core_clk  466.7 to 533.5      279.7 to 309.7
-mac_flit_hdr       core_clk  471.2 to 633.5      282.2 to 365.6
-mac_flit_valid     core_clk  594.1               346.6
-qm_flit_ready      core_clk  608.6               353.0
-qm_deq_valid       core_clk  627.6               366.9
-qm_deq_queue       core_clk  554.9 to 646.3      323.3 to 387.3
-ahb_hrdata         fab_clk   250.3 to 311.9      133.7 to 166.8
-ahb_hreadyout      fab_clk   250.3               134.2
-ahb_hresp          fab_clk   285.3               150.3
+mac_flit_data      core_clk  474.8 to 541.6      284.9 to 314.9
+mac_flit_hdr       core_clk  479.2 to 641.5      287.4 to 370.8
+mac_flit_valid     core_clk  601.5               350.5
+qm_flit_ready      core_clk  615.1               357.1
+qm_deq_valid       core_clk  632.5               370.3
+qm_deq_queue       core_clk  561.1 to 653.3      327.2 to 391.7
+ahb_hrdata         fab_clk   252.4 to 311.9      135.6 to 166.8
+ahb_hreadyout      fab_clk   292.5               152.4
+ahb_hresp          fab_clk   260.7               139.5
 =================  ========  ==================  ==================
 
 6 Resets
@@ -379,36 +409,42 @@ fab_rst_n   the fabric side of the AHB     ahb_hreadyout is high, ahb_hresp low 
                                                                                    the edge that samples the pin high.
 ==========  =============================  ======================================  ======================================
 
-During scan shift the reset pins need no particular value, because every flop
-resets through its data input.
+A core reset also turns the replay timer of release 1.2 off, since
+REPLAY_TIMEOUT returns to 0 (section 9). During scan shift the reset pins need
+no particular value, because every flop resets through its data input.
 
 7 Scan
 ======
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. The scan
 stage stitches them by placement, and after the clock tree they are stitched
-again by clock leaf and balanced in length. The table gives the chains of run
-025, as listed in build/backend/scan_chains_cts.txt, where each chain's
-registers stand in shift order from scan_in to scan_out with the clock of
-each.
+again by clock leaf and balanced in length. The ECO of release 1.2 stitches
+each of its 67 new flops between two neighbours in the 1.1 chains and keeps
+the 16 chains within two flops of each other (run 029: 3,218.0 um of new scan
+wire). The table gives the chains of run 029, as listed in
+build/backend/scan_chains_eco.txt, where each chain's registers stand in
+shift order from scan_in to scan_out with the clock of each.
 
-===============================  ======  ================================================  ==============
-Chains                           Flops   Registers from scan_in                            Bit at scan_out
-===============================  ======  ================================================  ==============
-6                                665     115 fab_clk registers, lockup latch, 550          inverted
-                                         core_clk registers
-0 to 5, 7, 8, 10, 11, 13 to 15   665     core_clk registers                                inverted
-9 and 12                         664     core_clk registers                                as shifted in
-===============================  ======  ================================================  ==============
+=================================  ======  ================================================  ==============
+Chains                             Flops   Registers from scan_in                            Bit at scan_out
+=================================  ======  ================================================  ==============
+6                                  670     115 fab_clk registers, lockup latch, 555          as shifted in
+                                           core_clk registers
+0 to 2, 7, 9, 12, 14               670     core_clk registers                                as shifted in
+3                                  669     core_clk registers                                inverted
+4, 5, 8, 10, 11, 13, 15            668     core_clk registers                                as shifted in
+=================================  ======  ================================================  ==============
 
-The 10,638 scan flops load in 665 shift cycles, 6.65 us at 100 MHz. Every scan
+The 10,705 scan flops load in 670 shift cycles, 6.70 us at 100 MHz. Every scan
 flop is an SDFH, whose only output is QN, so each flop passes its bit on
-inverted and a chain of odd length inverts the pattern. The second stitch
+inverted and a chain of odd length inverts the pattern. In release 1.1 (run
+025) fifteen chains had 665 flops and inverted, and chains 9 and 12 had 664,
+so a tester program of release 1.1 does not fit release 1.2. The second stitch
 walks the clock tree leaf by leaf, the fab_clk leaves first, and cuts the
 sequence into chains of balanced length, so only one chain crosses between the
-clock domains (chain 6 in run 025). Each chain is then joined to the scan
-ports nearest its ends. Each synchronizer's first stage is followed in its
-chain by its second stage, and no chain ends on a first stage.
+clock domains (chain 6 in both releases). Each chain is then joined to the
+scan ports nearest its ends. Each synchronizer's first stage is followed in
+its chain by its second stage, and no chain ends on a first stage.
 
 The crossing of chain 6 goes through one lockup latch (scan_lockup_6, a
 DLLx1), clocked by fab_clk and open while fab_clk is low. It holds the bit
@@ -424,25 +460,28 @@ waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
 capture is timed on every SE pin and clock gate. The scan shift simulation of
-run 025 flushed all 16 chains on both the scan-inserted and the final
-netlist. In the sign-off of run 025 shift mode meets setup and hold at every
-corner. Its worst hold is +2.2 ps at FF, on the path from the write row
+run 029 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 029 shift mode meets setup and hold at every
+corner. Its worst hold is +2.1 ps at FF, on the path from the write row
 register of the first replay-buffer slice
 (u_replay_buffer.g_slice[0].write_row_q[0][10]) to addr_in[2] of the SRAM
 u_replay_buffer.g_slice[1].g_bank[2], which is also the worst hold in func.
-At SS the worst hold is +4.5 ps (scan_in[7] to the SI pin of
+At SS the worst hold is +10.0 ps (scan_in[7] to the SI pin of
 u_regs.grants[2][224]).
 
 8 Hand-off views
 ================
 
 The views are built from the final routed database by ``make handoff`` into
-``build/handoff/``, and ``make signoff`` builds them ahead of its sign-off run.
-None of them is committed. The figures in this section are those of run 025,
-whose sign-off ran every check and passed all of them (SIGNOFF PASS). Setup
-and hold pass in both modes at every corner, and the clock slew at TT is met
+``build/handoff/``, and ``make signoff`` builds them after its sign-off run,
+whose parasitics they copy. None of them is committed. The figures in this
+section are those of run 029, whose views were built by ``make handoff`` from
+copies of its final database, GDS, netlist and sign-off parasitics, because
+the trial's own build folder held only an abstract. Its sign-off ran every
+check and passed all but record, which only a release run fills. Setup and
+hold pass in both modes at every corner, and the clock slew at TT is met
 (32.3 ps against 60 ps). No pin is over the slew limit, and the worst slew at
-SS is 310.5 ps against 320 ps (scan_out_gate_6/A).
+SS is 308.0 ps against 320 ps (place10178/A).
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -470,11 +509,12 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 025 checked for DRC and LVS,
+ers_slice.gds is the file that the sign-off of run 029 checked for DRC and LVS,
 both of which pass. The kit has no layout for the SRAM and register-file
 macros, so their 24 instances are empty cells in it. ers_slice.v is the final
-netlist after scan insertion, the clock tree and routing, without taps, fill
-and decap. It holds the 16 chains of section 7.
+netlist after scan insertion, the clock tree, routing and the ECO, without
+taps, fill and decap. It holds the 16 chains of section 7 and the 375 spare
+cells of section 10.
 
 8.2 LEF abstract
 ----------------
@@ -495,7 +535,8 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On run 025 it printed:
+own checks. On the abstract of run 029 it printed the same line as on run
+025's:
 
 ::
 
@@ -505,11 +546,11 @@ own checks. On run 025 it printed:
 8.3 Parasitics
 --------------
 
-The sign-off run extracts the routed database once and writes the result
-under the name of each of its corners (SS, FF and TT), since the kit has one
-set of extraction rules. The three files therefore hold the same parasitics
-of 66,356 nets in run 025, which also equal the flow's 6_final.spef but for
-the date line. When the database is newer than the last sign-off run,
+The sign-off run extracts the routed database once and writes the result under
+the name of each of its corners (SS, FF and TT), since the kit has one set of
+extraction rules. The three files therefore hold the same parasitics of 67,054
+nets in run 029 (66,356 in run 025), which also equal the flow's 6_final.spef
+but for the date line. When the database is newer than the last sign-off run,
 ``make handoff`` runs the parasitics check of the sign-off alone first, which
 gives the same extraction.
 
@@ -528,34 +569,66 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 025, the same in both
-modes.
+sign-off's. The table gives these registers for run 029, the same in both
+modes. Both differ from release 1.1's, so a chip run must take the SDC of
+the release it builds with.
 
 =========  ==================================================================  ===============  ===============  ==================
 Clock      Reference register                                                  Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
 =========  ==================================================================  ===============  ===============  ==================
-core_clk   u_replay_buffer.g_slice[2].g_bank[0].u_sram.wdata[47]$_DFF_P_/CLK   379.8            226.2            1.19
-fab_clk    ahb_hrdata[24]$_SDFF_PN0_/CLK                                       102.0            60.8             0.18
+core_clk   u_replay_buffer.g_slice[2].g_bank[0].u_sram.wdata[44]$_DFF_P_/CLK   387.7            230.7            0.50
+fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK                                       101.9            60.8             0.21
 =========  ==================================================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 025 alike.
+views and in the sign-off of run 029 alike.
 
-9 Link partner
-==============
+9 Replay timer and link partner
+===============================
+
+9.1 Registers
+-------------
 
 From release 1.2 the block has a replay timer, which replays from the oldest
 unacknowledged flit when no in-range ack or nack has come for REPLAY_TIMEOUT
-cycles with flits outstanding (Picotee-ERS interface document, section 6.3).
-The timer is off after every core reset, so the chip's software must write
-REPLAY_TIMEOUT again after each one. The far end of the link must answer every
-flit that it receives with an ack or nack word, and while the timer is off it
-must repeat its last word when no flit has reached it for longer than a round
-trip. With neither the timer nor the repeat, a lost nack, or a lost last ack
-with the window full, stops the link. The word format and range rules are in
-the Picotee-ERS interface document, section 5.
+core cycles with flits outstanding and no replay in progress (Picotee-ERS
+interface document, section 6.3). An expiry replays as a nack of that flit
+would, and its first replayed flit is valid at the east port 6 cycles after
+the expiry edge in run 029, against a limit of 8. The table gives the
+registers that release 1.2 adds or changes. Offsets are in the AHB-Lite
+window of the block, and every other register is as in release 1.1.
+
+==========  ==============  ======  ===========  ===============================================
+Offset      Name            Access  Reset        Bits
+==========  ==============  ======  ===========  ===============================================
+0x000       ID              RO      0x4552_0218  [15:8] version, 0x02 from release 1.2
+0x024       REPLAY_TIMEOUT  RW      0            [15:0] timeout in core cycles, 0 turns the
+                                                 timer off
+0x028       TIMEOUTS        RO      0            expiries of the timer, 32 bits, wrapping
+==========  ==============  ======  ===========  ===============================================
+
+Software reads the ID version to tell the releases apart. Release 1.1 reads
+0x01 there and answers an access to 0x024 or 0x028 with ERROR, as it does for
+any unmapped address. REPLAY_TIMEOUT resets to 0 with every core reset, so the
+chip's software must write it again after each one, and until then the link
+behaves as in release 1.1. A write restarts the count, whatever the value. The
+timeout should exceed the longest round trip of the link plus the far end's
+longest delay before an ack. A shorter timeout starts replays that an ack in
+flight would have made unnecessary. They are correct, but they cost bandwidth.
+An expiry counts in TIMEOUTS and not in NACKS, and the entries that it replays
+give no round-trip sample.
+
+9.2 Link partner
+----------------
+
+The far end of the link must answer every flit that it receives with an ack
+or nack word. While the timer is off, it must also repeat its last word when
+no flit has reached it for longer than a round trip. With neither the timer
+nor the repeat, a lost nack, or a lost last ack with the window full, stops
+the link. The word format and range rules are in the Picotee-ERS interface
+document, section 5.
 
 10 Spare cells
 ==============
@@ -564,16 +637,14 @@ the Picotee-ERS interface document, section 5.
 ------------
 
 The release 1.2 layout carries 25 islands of spare cells, so that a later
-logic change can be made by changing wires alone. Release 1.2 is not signed
-off yet, and the figures below come from the ECO's place stage in its first
-trial (run 028) and from a placement of the islands alone on the 1.1 routed
-database. Each island holds 13
-spare gates and flops and two tie cells, 375 cells and 41.92 um2 in all. That
-is 0.44% of the 9,449 um2 of logic cells and 0.18% of the 23,079 um2 of free
-sites that the 1.1 layout leaves outside the blockages once its fill and
-decaps are removed. The
-ECO stage places the islands with flow/scripts/eco_spares.tcl after its own
-new cells, and no other cell moves.
+logic change can be made by changing wires alone. The ECO's place stage puts
+them down with flow/scripts/eco_spares.tcl after its own new cells, and no
+other cell moves. The figures below are those of its spare report in run 029
+(build/backend/7_2_spares.rpt). Each island holds 13 spare gates and flops
+and two tie cells, 375 cells and 41.92 um2 in all. That is 0.44% of the
+9,525.5 um2 of logic cells and 0.18% of the free sites that the layout leaves
+outside its blockages once its fill and decaps are removed (19,065.6 um2 in
+the logic band and 3,904.0 um2 in the gaps of the wall).
 
 Sixteen islands stand in the logic band on a grid of 8 columns by 2 rows,
 44.00 um apart in x and 45.88 um in y. The grid comes from a pitch of about
@@ -585,8 +656,8 @@ each gap of the replay-buffer wall, that is the eight channels and the south
 gate, midway down the part of the gap below the channel mouth, where the
 write and read registers, bank muxes and hold buffers sit. The table gives
 the centre of each group of islands. Every cell of an island stands within
-20 um of its centre, and the spare report of the ECO stage lists the box
-that each island covers.
+20 um of its centre, and the spare report lists the box that each island's
+cells cover.
 
 =========  ===================  ============================================  ========
 Islands    Region               Centre x (um)                                 y (um)
@@ -600,23 +671,22 @@ Islands    Region               Centre x (um)                                 y 
            2 and 3
 =========  ===================  ============================================  ========
 
-No island is placed within 20 um of the range result register
-(u_ack.word_*, x 200.97 to 258.09 um, y 104.47 to 165.80 um with the
-margin), because the cells of the replay timer take the free sites there.
-Islands 5 and 13 fall inside that area, so their cells stand at its edge,
-about 6 um and 12 um from their grid points. The figures in this section come
-from a placement on the 1.1 routed database with its fill removed. The 1.2
-ECO places its own cells first, so an island there may stand a few sites
-from the position given.
+No spare is placed within 20 um of the range result register (u_ack.word_*,
+x 199.78 to 258.09 um and y 104.47 to 165.80 um with the margin), because the
+replay timer's logic joins that register and needs the free sites there. The
+grid points of islands 4, 5, 12 and 13 fall inside that area, so their cells
+stand at its edge. The cells of islands 4 and 12 stand 1.2 to 1.4 um west of
+their grid points, those of island 5 about 6 um south and those of island 13
+about 12 um north.
 
 10.2 Mix
 --------
 
 The mix covers the fixes that a change made in wires alone most often needs:
 an inverted or added term, a missing enable, a mux, a retimed bit and a
-buffer on a long net. The table gives the cells of one island, which every
-island repeats. The spares use the LVT flavour of the flops, since a change
-in wires alone cannot swap an implant.
+buffer on a long net. The table gives the cells of one island in run 029,
+which every island repeats. The spares use the LVT flavour of the flops,
+since a change in wires alone cannot swap an implant.
 
 =======  =========================  =====  ===========  =================================================
 Kind     Master                     Count  Area (um2)   Serves
@@ -636,9 +706,9 @@ total                               15     1.677
 =======  =========================  =====  ===========  =================================================
 
 The three inverters serve a mux select, the QN output of a flop and an
-inverted term in the same island. Two flops allow a two-bit retiming or a flop and its enable in one
-island, and a larger change takes cells from the neighbouring islands, which
-stand at most about 45 um away.
+inverted term in the same island. Two flops allow a two-bit retiming or a flop
+and its enable in one island, and a larger change takes cells from the
+neighbouring islands, which stand at most about 45 um away.
 
 10.3 Names and ties
 -------------------
@@ -666,16 +736,19 @@ AO22x1     A2, B2           an AND2 of A1 and A2, an OR2 of A1 and B1, or a mux 
 The gates and tie cells are set dont_touch, so that no repair step resizes,
 buffers or removes them. The flops are not, because the clock-tree builder
 stops on a dont_touch flop (ODB-0370). The flops are DFFHQN, not scan flops,
-so they are in no scan chain and the scan check does not count them. The
-largest tie net has 17 loads, under the route stage's fanout limit of 24.
+so they are in no scan chain and the scan check does not count them. The low
+tie of an island has 17 loads and the high tie 9, under the route stage's
+fanout limit of 24.
 
 10.4 Using a spare
 ------------------
 
 A change in wires alone keeps every cell and every layer up to M1 as the
 released layout has them. Only the routing layers M2 to M7 and the vias V1
-to V6 change, and M8 and M9 carry the supply mesh only. A spare is used as
-follows:
+to V6 change, and M8 and M9 carry the supply mesh only. The pins, the
+abstract and the bump sites therefore stay as they are, and the chip needs
+new views only for timing (Liberty, netlist, SPEF and SDC) and a new GDS. A
+spare is used as follows:
 
 1. The spare is found by name near the fix, for example with
    ``get_cells spare_*_nand2_*`` and the island positions of section 10.1,
@@ -688,15 +761,18 @@ follows:
    It adds a sink to that leaf, so the clock arrival at the other sinks of the
    leaf is checked again, and the flop is left out of the scan chains.
 4. The round routes the changed nets with every other wire held, as the
-   ECO's route stage does (``route_held`` in flow/scripts/held_route.tcl):
-   the global route runs with the held nets marked special and their shapes
+   ECO's route stage does (``route_held`` in flow/scripts/held_route.tcl).
+   The global route runs with the held nets marked special and their shapes
    as obstructions, and the detailed route with them regular and without
-   guides, so that every rule between wires holds against them; the clock
+   guides, so that every rule between wires holds against them. The clock
    tree's non-default rules are set aside while it runs. No cell moves, so
    no detailed placement is run. The stock incremental route is not used,
    since its detailed route reroutes every net (run 028), and held special
    copies are not used, since the router applies no corner spacing or
-   end-of-line rule against them (run 028, 545 violations at sign-off;
-   run 029 routed with regular held wires to 0).
+   end-of-line rule against them (run 028, 545 violations at sign-off). Run
+   029 routed its 2,721 nets this way to 0 violations in one round of 31 min
+   51 s at 8 threads, with a peak of 38.6 GB, so a round needs a machine of
+   that size even for a few nets.
 5. The sign-off of the change runs in full, since the rerouted nets also
-   change the parasitics of their neighbours.
+   change the parasitics of their neighbours, with the [frozen] table of its
+   configuration holding placement, pins, pin order and outline.
