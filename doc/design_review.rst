@@ -548,9 +548,16 @@ The table lists every finding with its failing case in brief.
        give no round-trip sample (R46), so srtt is not disturbed as well. The
        interface tells software to set the timeout above the longest round trip
        plus the far end's longest delay before an ack (interface, section 6.3).
-     - No step of test=replay_timer sets a timeout below the round trip: open
-       until a run with such a timeout shows every flit in order at the
-       scoreboard, with TIMEOUTS counting the expiries and NACKS unchanged
+     - test=replay_timer, step "timeout below the round trip" (one ack per
+       32 flits, flushed after 16 quiet cycles, REPLAY_TIMEOUT 20, 248 flits
+       on four queues at rate 1.0): 10 expiries and 223 flits sent again,
+       every flit delivered once and in order at the far end, TIMEOUTS up by
+       the 10 expiries of the model, NACKS unchanged, and the link idle with
+       1,024 free entries once the timer is off and the last ack has come.
+       Three acks met a possible expiry, and the scoreboard took each both
+       ways until the flits that followed showed the order, which was the
+       expiry first in one of them. From five random starts (bench-random)
+       the step sees 10 to 12 expiries: pass on the RTL of fb696c4
    * - R41
      - The count restarts when the last read of a replay has entered the output
        stage, where up to two replayed flits can still wait. If the MAC then

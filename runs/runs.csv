@@ -63,3 +63,4 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 029_eco_route_rules_signoff,fb696c4,24,signoff_trial,4.3,,2.1,0,0,9573,
 029_eco_route_rules_swaps30,fb696c4,24,eco_swaps_target_30ps,31.2,0,2.1,,,,
 029_eco_route_rules_signoff30,fb696c4,24,signoff_trial,31.2,,2.1,0,0,9573,
+031_timeout_below_round_trip,fb696c4,24,bench,,,,,,,

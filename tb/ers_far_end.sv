@@ -56,6 +56,12 @@ module ers_far_end (
   int unsigned repeats_sent;
   int unsigned losses;
 
+  // Delivered stream: flits taken in order, flits already held, and flits
+  // that arrived past a gap
+  int unsigned delivered      = 0;
+  int unsigned received_again = 0;
+  int unsigned out_of_order   = 0;
+
   initial begin
     ack_valid = 1'b0;
     ack_word  = '0;
@@ -140,6 +146,12 @@ module ers_far_end (
         logic [15:0] seq;
         seq       = mac_flit_hdr[15:0];
         last_flit = cycle;
+        if (seq != expected) begin
+          if (seq_distance(seq, expected) - 1 < ENTRIES)
+            received_again = received_again + 1;
+          else
+            out_of_order = out_of_order + 1;
+        end
         if (seq == expected) begin
           since_loss = since_loss + 1;
           if (lose_every > 0 && since_loss >= lose_every && !lose_armed) begin
@@ -153,6 +165,7 @@ module ers_far_end (
             forget_from(seq);
             schedule(make_word(seq, 1'b1), cycle + ack_delay);
           end else begin
+            delivered     = delivered + 1;
             expected      = seq + 1;
             last_accepted = seq;
             if (unacked == 0)

@@ -57,6 +57,10 @@ module ers_scoreboard #(
   int window_cap [MAX_QUEUES];
   bit trace = 0;
 
+  // An in-range ack that meets a possible expiry is taken both ways, and
+  // the flits that follow decide between them
+  bit decide_by_flits = 0;
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -156,6 +160,15 @@ module ers_scoreboard #(
   int           run_ready_edges;
   int unsigned  last_word_sampled;
 
+  // ack that met a possible expiry, and the link as that expiry leaves it
+  bit           undecided;
+  ers_link_ref  expired_link;
+  int unsigned  undecided_word;
+  int unsigned  undecided_from;
+  int           undecided_edges;
+  int unsigned  meetings         = 0;
+  int unsigned  meetings_expired = 0;
+
   initial begin
     trace = $test$plusargs("trace_link");
     for (int q = 0; q < MAX_QUEUES; q++)
@@ -208,6 +221,7 @@ module ers_scoreboard #(
     replay_quiet    = 0;
     run_fresh       = 0;
     run_by_timer    = 0;
+    undecided       = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -377,6 +391,9 @@ module ers_scoreboard #(
                      slot, expiry_from));
     event_now = timer.step(judged_before || idle_certain || run_certain,
                            idle_possible || run_possible, word_now);
+    if (undecided && event_now != TIMER_QUIET)
+      fail($sformatf("replay timer may expire at edge %0d, before the ack at edge %0d that met the last expiry is decided",
+                     slot, undecided_word));
     judged_before = in_range;
     case (event_now)
       TIMER_EXPIRES: begin
@@ -426,11 +443,21 @@ module ers_scoreboard #(
     word_kind_t  early_kind;
     logic [15:0] oldest;
     bit          replaying;
+    ers_link_ref previous;
     early_kind = judge_word(word.word, link.oldest,
                             next_new_history[(word.sampled - WORD_DELAY) % 8]);
     oldest    = link.oldest;
     replaying = link.owed || link.armed;
+    previous  = null;
+    if (decide_by_flits && expiry_open && !undecided)
+      previous = new link;
     kind      = link.ack_word(word.word);
+    if (undecided) begin
+      void'(expired_link.ack_word(word.word));
+      if (kind == WORD_ACK || kind == WORD_NACK)
+        undecided_word = word.sampled;
+    end else if (previous != null && kind == WORD_ACK)
+      open_meeting(previous, word);
     judged_slot     = word.sampled;
     judged_in_range = (kind == WORD_ACK || kind == WORD_NACK);
     if (judged_in_range && run_fresh)
@@ -459,6 +486,62 @@ module ers_scoreboard #(
       end
       default: ;
     endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ack that meets a possible expiry
+  // ---------------------------------------------------------------------------
+
+  // An expiry at an edge up to the word's acts as a nack of A ahead of it.
+  // An ack of every flit is not judged this way, because the replay of an
+  // expiry ahead of it may show no flit, and only TIMEOUTS would tell.
+  function automatic void open_meeting(ers_link_ref previous, word_t word);
+    if (link.oldest == link.next_new)
+      fail($sformatf("ack word 0x%08h at edge %0d acknowledges every flit while the replay timer may have expired since cycle %0d",
+                     word.word, word.sampled, expiry_from));
+    expired_link = previous;
+    expired_link.timeout();
+    void'(expired_link.ack_word(word.word));
+    undecided       = 1;
+    undecided_word  = word.sampled;
+    undecided_from  = expiry_from;
+    undecided_edges = 0;
+    expiry_open     = 0;
+    meetings++;
+    if (trace)
+      note($sformatf("ack %0d sampled at %0d meets a possible expiry since cycle %0d",
+                     word.word.seq, word.sampled, expiry_from));
+  endfunction
+
+  // A flit that only the expired link accepts shows that the expiry came
+  // first, and one that only the other accepts shows that it never came
+  function automatic void decide_meeting(header_t header);
+    ers_link_ref kept;
+    ers_link_ref expired;
+    string       kept_says;
+    string       expired_says;
+    kept         = new link;
+    expired      = new expired_link;
+    kept_says    = header.replay ? kept.replayed_flit(header.seq) : kept.new_flit(header.seq);
+    expired_says = header.replay ? expired.replayed_flit(header.seq) : expired.new_flit(header.seq);
+    if (kept_says != "" && expired_says == "") begin
+      if (trace)
+        note($sformatf("flit %0d shows the expiry ahead of the ack at edge %0d", header.seq,
+                       undecided_word));
+      expired_link.next_grant = link.next_grant;
+      link                    = expired_link;
+      timer.expired();
+      replay_late(undecided_word);
+      mark_run(1'b1, undecided_from + 1);
+      run_touched     = 1;
+      run_fresh       = 0;
+      run_first_shown = cycle;
+      undecided       = 0;
+      meetings_expired++;
+    end else if (expired_says != "")
+      undecided = 0;
+    else
+      expired_link = expired;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -519,6 +602,8 @@ module ers_scoreboard #(
     if (trace)
       note($sformatf("east %0d%s", header.seq, header.replay ? " replayed" : ""));
     slot = entry(header.seq);
+    if (undecided)
+      decide_meeting(header);
     if (!header.replay) begin
       expected_t flit;
       if (expected.size() == 0)
@@ -659,6 +744,11 @@ module ers_scoreboard #(
       end
       if (!mac_flit_ready && replay_quiet > cycle - WORD_DELAY)
         replay_quiet++;
+      if (undecided && mac_flit_ready) begin
+        undecided_edges++;
+        if (undecided_edges > EXPIRY_SHOW)
+          undecided = 0;
+      end
       if (run_fresh && run_by_timer && !run_touched && mac_flit_ready) begin
         run_ready_edges++;
         if (run_ready_edges > EXPIRY_SHOW)

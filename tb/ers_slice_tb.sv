@@ -2527,6 +2527,10 @@ module ers_slice_tb;
 
   localparam int MEET_TIMEOUT = 30;
 
+  // One ack word per 32 flits, and a timeout below the gap between two acks
+  localparam int SPARSE_TIMEOUT = 20;
+  localparam int SPARSE_FLITS   = 248;
+
   // The largest value sets every bit of the count on its way up
   int exact_timeouts [7] = '{1, 2, 3, 8, 40, 300, 65535};
   int rewrite_old [3]    = '{200, 200, 200};
@@ -3083,6 +3087,95 @@ module ers_slice_tb;
     end_replays();
     settle_timer();
     u_ahb.check_waits = 1;
+
+    // Every gap between two acks ends in an expiry, whose replay sends again
+    // flits that the far end already holds
+    begin_step("timeout below the round trip");
+    begin
+      int          ack_every;
+      int          flush_after;
+      bit          coalesce;
+      int unsigned sent;
+      int unsigned delivered;
+      int unsigned received_again;
+      int unsigned out_of_order;
+      int unsigned expiries;
+      int unsigned meetings;
+      int unsigned meetings_expired;
+      logic [31:0] timeouts_before;
+      logic [31:0] timeouts_after;
+      logic [31:0] nacks_before;
+      logic [31:0] nacks_after;
+      ack_every   = u_far.ack_every;
+      flush_after = u_far.flush_after;
+      coalesce    = u_far.coalesce;
+      reg_read(REG_TIMEOUTS, timeouts_before);
+      reg_read(REG_NACKS, nacks_before);
+      if (timeouts_before != u_sb.link.timeouts || nacks_before != u_sb.link.nacks)
+        fail($sformatf("TIMEOUTS %0d and NACKS %0d before sparse acks, the model counts %0d and %0d",
+                       timeouts_before, nacks_before, u_sb.link.timeouts, u_sb.link.nacks));
+      base_timeouts  = u_sb.link.timeouts;
+      base_nacks     = u_sb.link.nacks;
+      base_replayed  = u_sb.link.flits_replayed;
+      sent           = u_sb.link.flits_sent;
+      delivered      = u_far.delivered;
+      received_again = u_far.received_again;
+      out_of_order   = u_far.out_of_order;
+      meetings         = u_sb.meetings;
+      meetings_expired = u_sb.meetings_expired;
+      u_sb.decide_by_flits = 1;
+      u_far.ack_every      = 32;
+      u_far.coalesce       = 1;
+      u_far.flush_after    = 16;
+      set_timeout(SPARSE_TIMEOUT);
+      for (int q = 0; q < 4; q++)
+        add_backlog(q, SPARSE_FLITS / 4);
+      `WAIT_UNTIL(backlog_left() == 0 && u_qm.outstanding() == 0 && u_sb.expected.size() == 0,
+                  10 * SPARSE_FLITS, "sparse-ack traffic sent")
+
+      // Acks stop before the timer is turned off, so that no in-range word
+      // meets the write
+      u_far.hold = 1;
+      `WAIT_UNTIL(u_far.scheduled.size() == 0 && u_far.injected.size() == 0, 100,
+                  "last ack word on the wire")
+      wait_core(4);
+      set_timeout(0);
+      `WAIT_UNTIL(!u_sb.link.owed && !u_sb.expiry_open && !u_sb.undecided, 400,
+                  "end of the last timer replay")
+      u_far.hold = 0;
+      `WAIT_UNTIL(link_idle(), 400, "every flit acknowledged after sparse acks")
+      wait_core(RELEASE_SETTLE);
+      reg_expect(REG_FREE_ENTRIES, 32'(ENTRIES), "FREE_ENTRIES after sparse acks");
+
+      expiries = u_sb.link.timeouts - base_timeouts;
+      reg_read(REG_TIMEOUTS, timeouts_after);
+      reg_read(REG_NACKS, nacks_after);
+      if (timeouts_after - timeouts_before != expiries || expiries < 5)
+        fail($sformatf("TIMEOUTS rose by %0d under sparse acks, the model counted %0d expiries",
+                       timeouts_after - timeouts_before, expiries));
+      if (nacks_after != nacks_before)
+        fail($sformatf("NACKS went from %0d to %0d under sparse acks", nacks_before, nacks_after));
+      if (u_sb.link.flits_sent - sent != SPARSE_FLITS || u_far.delivered - delivered != SPARSE_FLITS
+          || u_far.expected != u_sb.link.next_new)
+        fail($sformatf("%0d new flits sent and %0d delivered in order, far end expects %0d, next new is %0d",
+                       u_sb.link.flits_sent - sent, u_far.delivered - delivered, u_far.expected,
+                       u_sb.link.next_new));
+      if (u_far.received_again - received_again != u_sb.link.flits_replayed - base_replayed
+          || u_far.out_of_order != out_of_order)
+        fail($sformatf("%0d flits replayed, the far end received %0d again and %0d past a gap",
+                       u_sb.link.flits_replayed - base_replayed, u_far.received_again - received_again,
+                       u_far.out_of_order - out_of_order));
+      note($sformatf("sparse acks: %0d flits, %0d expiries, %0d replayed, TIMEOUTS %0d to %0d, NACKS %0d to %0d",
+                     SPARSE_FLITS, expiries, u_sb.link.flits_replayed - base_replayed,
+                     timeouts_before, timeouts_after, nacks_before, nacks_after));
+      note($sformatf("sparse acks: %0d acks met a possible expiry, %0d of them after it",
+                     u_sb.meetings - meetings, u_sb.meetings_expired - meetings_expired));
+      u_sb.decide_by_flits = 0;
+      u_far.ack_every      = ack_every;
+      u_far.flush_after    = flush_after;
+      u_far.coalesce       = coalesce;
+      check_counters();
+    end
 
     drain(1000);
     check_counters();
