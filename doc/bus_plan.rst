@@ -22,9 +22,8 @@ a functional ECO. The ECO moves no 1.1 cell and routes again only the nets
 that reach its new cells or run over them, so every station stands where run
 025 (the whole sign-off run of 257538a, release 1.1) placed it. Figures of the
 placement are therefore those of run 025. Figures of timing and wiring are
-those of the ECO's trial, run 029, on run 025's own build folder as the start,
-whose swap stage still had its setup target of 2 ps. Release 1.2's own figures
-will be those of its release run, run 030. Each figure below names its run.
+those of run 030, the release run of 1.2, which built e4ad804 from a fresh
+clone and passed its sign-off (SIGNOFF PASS). Each figure below names its run.
 
 The table gives the route of each bus, which the ECO keeps.
 
@@ -55,7 +54,7 @@ pins (sequence number, nack flag and valid), and the metadata read the 46
 header bits that the east-end station rebuilds. In release 1.2 an expiry of
 the replay timer enters the range result as a nack, after the ack register,
 so the path from the north pins is the one of release 1.1. The next table
-gives the repeaters and the worst slack of each bus in run 029. Repeaters are
+gives the repeaters and the worst slack of each bus in run 030. Repeaters are
 the buffers, inverters and delay cells between consecutive stations, summed
 over the stages of the bus. The slacks are the worst of any stage of the bus
 in func, in ps (section 4), and (e) marks a figure that rests on the macro
@@ -101,7 +100,7 @@ clock gates of each column 1.5 um beyond it, at the height of lanes 144 and
 legalization. In run 025 the centres of the 1,118 input-slot flops lie
 between x 3.3 and 15.5 um and those of the 1,119 output-stage flops between
 x 345.4 and 353.1 um. Release 1.2 keeps them there, since its sign-off holds
-the placement of every 1.1 cell frozen (run 029: 0 changes).
+the placement of every 1.1 cell frozen (run 030: 0 changes).
 
 The middle station and the east-end station are left to the placer, and so
 is the header stage, which the placer set down beside the input column in
@@ -117,8 +116,8 @@ centres span in the final database of run 025, in um. The stations of the
 flit path are also given by slice s (data bits 128s to 128s + 127), and the
 east-end station by slice group. The ECO moves none of these flops. Its only
 flop in a station is u_ack.word_timeout, which joins the range result, whose
-52 flops have their centroid at 227.3, 140.6 um in run 029 within the same
-box. The bus report of run 029 reads every other row as run 025 did.
+52 flops have their centroid at 227.3, 140.6 um in run 030 within the same
+box. The bus report of run 030 reads every other row as run 025 did.
 
 ==================  =====  ===============  ================  ================
 Station             Flops  Centroid x, y    Span in x         Span in y
@@ -199,9 +198,9 @@ those of run 025, which the frozen placement keeps.
 The flow routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and
 M9 for the supply mesh. The qm\_ and mac\_ pins stand on M4 and M6 in turn (288
 pins each), and the ack\_ pins on M5 (16) and M7 (17). Release 1.2 keeps every
-pin where release 1.1 placed it (run 029: 0 changes to pins and pin order).
+pin where release 1.1 placed it (run 030: 0 changes to pins and pin order).
 The table gives the routed length by layer of the nets between the stations
-of each bus in run 029, in um. A net that feeds two stations is counted in
+of each bus in run 030, in um. A net that feeds two stations is counted in
 each stage that it serves.
 
 ==============  ======  ======  =======  ======  ======  ======
@@ -226,20 +225,21 @@ ended without overflow on any layer after 10 extra iterations, with a peak
 of 367 of the 984 M6 tracks over the wall in use, and its detailed route
 ended without violations.
 
-The ECO of run 029 then routed the 2,721 nets that reach its new cells or run
+The ECO of run 030 then routed the 2,721 nets that reach its new cells or run
 over them, 2,023 of them without their old wires, with the other 64,333 nets
 held. Its global route ended without overflow at 2.81% of its capacity in use.
 Its detailed route went from 14,606 violations to 0 in seven iterations, in
-one round of 31 min 51 s at 8 threads with a peak of 38.6 GB. The router wrote
-78 held nets again, among them the 74 nets of the clock tree's non-default
-rules, and a comparison of their shapes after run 029 found every one
-unchanged. The routing check of run 029's sign-off passed on the final
+one round of 29 min 11 s at 8 threads with a peak of 38.8 GB. The router wrote
+78 held wires again, among them the 73 held nets of the clock tree's
+non-default rules (the 74th is one of the nets routed). The route stage
+compared each of the 78 with its held shapes and found none changed, so no
+held net moved. The routing check of run 030's sign-off passed on the final
 database with 0 violations.
 
 4 Stage timing
 ==============
 
-The table gives every station stage of run 029 with the distance between the
+The table gives every station stage of run 030 with the distance between the
 centroids of its two stations, the repeaters between them (buffers, inverters
 and delay cells) and the worst slack in func, setup and hold at SS and at FF,
 in ps. Logic cells on a stage, such as the bank mux and the merge ahead of the
@@ -293,7 +293,7 @@ ack\_ pins to ack register                61.0           18 + 0 + 18        +257
 ack register to range result              30.8           7 + 24 + 0         +117.0    +635.3    +99.5    +43.7
 ========================================  =============  =================  ========  ========  =======  =======
 
-The figures come from ``make bus-report`` on the final database of run 029
+The figures come from ``make bus-report`` on the final database of run 030
 and its extraction by the finish stage (6_final.spef), which both corners
 read, timed by OpenSTA with propagated clocks under the func constraints of
 the flow. That file equals the parasitics that the run's sign-off extracted
@@ -313,13 +313,14 @@ write registers of group 1's second channel into their SRAMs) and by up to
 to the output). The cause was not looked into. The stages that had less than
 20 ps of hold at FF in run 025 lost at most 0.8 ps.
 
-The whole sign-off run of run 029 timed the same database. The table gives its
+The whole sign-off run of run 030 timed the same database. The table gives its
 worst slack in func next to the bus report's worst stage. Its worst setup at
 SS runs from reg_addr[2] through the 1.1 read select and the patch's mux to
-reg_rdata[9]. That path belongs to no bus. The swap stage of run 029 had a
-setup target of 2 ps and stopped there at +4.3 ps. Its target is now 30 ps,
-and with it the same routed database read +31.2 ps at SS in a second sign-off
-of run 029. The sign-off's worst hold at FF runs from
+reg_rdata[3]. That path belongs to no bus. The ECO's swap stage has a setup
+target of 30 ps and stopped at +31.2 ps in run 030. In the ECO's trial (run
+029) its target was 2 ps, and on the same routed database it stopped at
++4.3 ps, so the target was raised for the release. The sign-off's worst
+hold at FF runs from
 u_replay_buffer.g_slice[0].write_row_q[0][10] to the address pin addr_in[2] of
 the SRAM u_replay_buffer.g_slice[1].g_bank[2]. That path belongs to no bus
 either and ends at a macro pin, so its figure is an estimate. The bus report
@@ -327,9 +328,9 @@ times with the flow's own setup of the corners, so its figure for a stage can
 differ from the sign-off's by about a picosecond.
 
 ==============  =============================================  ===============
-Check           Sign-off of run 029                            Bus report
+Check           Sign-off of run 030                            Bus report
 ==============  =============================================  ===============
-setup at SS     +4.3 ps at reg_rdata[9], no bus                +117.0 ps
+setup at SS     +31.2 ps at reg_rdata[3], no bus               +117.0 ps
 hold at FF      +2.1 ps (e) at addr_in[2] of an SRAM, no bus   +2.3 ps
 ==============  =============================================  ===============
 
@@ -341,7 +342,7 @@ Picotee-ERS specification, section 5, defines them, whose cycle table maps
 each cycle to the stations above. Release 1.2 adds the replay that an expiry
 of the replay timer starts (Picotee-ERS interface document, section 8). The
 testbench measures all three in its directed run without contention
-(test=latency+replay_timer), which the bench check of run 029's whole
+(test=latency+replay_timer), which the bench check of run 030's whole
 sign-off run ran on the RTL of fb696c4 and which the sign-off records as
 bench_forward_latency_cycles, bench_replay_latency_cycles and
 bench_timeout_replay_cycles. The same test passed on the final netlist in
@@ -351,9 +352,9 @@ figures. The table gives them against their limits.
 =================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
 =================================  =====  ========  ======================================
-new flit, west pins to east pins   6      3         bench check of the sign-off of run 029
-nack to first replayed flit        8      7         bench check of the sign-off of run 029
-timer expiry to first replayed     8      6         bench check of the sign-off of run 029
+new flit, west pins to east pins   6      3         bench check of the sign-off of run 030
+nack to first replayed flit        8      7         bench check of the sign-off of run 030
+timer expiry to first replayed     8      6         bench check of the sign-off of run 030
 flit
 =================================  =====  ========  ======================================
 
@@ -366,7 +367,7 @@ and counted from the expiry edge it is one cycle shorter.
 6 Open points
 =============
 
-No bus stage misses setup or hold in run 029. The margins that are left are
+No bus stage misses setup or hold in run 030. The margins that are left are
 small in hold at FF: +2.3 ps from the input slots to the header stage, +9.6
 ps from the read registers of groups 1 and 2 to their east-end stations, and
 +9.1 to +11.1 ps from the write registers of group 1 and of the first
@@ -374,11 +375,10 @@ channel of group 2 into their SRAMs, which rest on the typical-only macro
 view. The smallest setup is +117.0 ps at SS, from the ack register to the
 range result.
 
-The sign-off of run 029 ran every check and passed all but record, which only
-a release run's ``--record`` fills, so release 1.2 is not signed off. No pin
-is over the slew limit at any corner. The worst at SS is 308.0 ps against 320
-ps, at place10178/A. The clock slew limit at TT is met (32.3 ps against 60
-ps).
+The sign-off of run 030 passed every check that applies to the block (SIGNOFF
+PASS, 29 checks), so release 1.2 is signed off. No pin is over the slew limit
+at any corner. The worst at SS is 308.0 ps against 320 ps, at place10178/A.
+The clock slew limit at TT is met (32.3 ps against 60 ps).
 
 The stations between the port columns do not all stand where the first bus
 plan put them, and the lanes are not straight (section 2.3). The long hops

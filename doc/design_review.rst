@@ -42,9 +42,10 @@ same run passes all 16 bench items, covers 99.7% of lines and 99.3% of
 branches, and catches the same mutants. The protocol models are those of the Picotee-ERS protocol models
 document, whose recorded runs are clean, and they were not run again for
 this table. A row marked open has no passing result yet. The rows of release
-1.2 quote the bench, coverage and mutants checks on the RTL of fb696c4 with the testbench of 28d2588, and
-the first trial of its ECO (run 028), which did not reach a routed database,
-so its layout rows stay open.
+1.2 quote the bench, coverage and mutants checks on the RTL of fb696c4 with
+the testbench of 28d2588 (R40 with the step of run 031), the trials of its
+ECO (runs 028 and 029), and run 030, the whole sign-off run of release 1.2
+(e4ad804), which closes its layout rows.
 
 2 Findings
 ==========
@@ -689,8 +690,10 @@ The table lists every finding with its failing case in brief.
        the 1.1 read select and the patch's mux to reg_rdata[9]), hold +2.1
        ps at FF on a 1.1 path, as in run 025. The swap stage then stopped at
        its 2 ps target; with 30 ps, now the target, the same database read
-       +31.2 ps of setup and +2.1 ps of hold in a whole sign-off run. Open
-       until the release run
+       +31.2 ps of setup and +2.1 ps of hold in a whole sign-off run. In run
+       030, the release run of 1.2, slack passes in both modes at every
+       corner: setup +31.2 ps at SS on reg_addr[2] to reg_rdata[3], hold +2.1
+       ps at FF: pass
    * - R48
      - The RTL adds 67 flops: 16 in the count, 50 in ers_regs and the expiry
        flag in ers_ack. The tree is not built again and no 1.1 cell moves, so
@@ -715,7 +718,7 @@ The table lists every finding with its failing case in brief.
        028's routed trial (16 of 16), but its hold misses (R49). On run
        029's trial, with nine new leaf buffers, clocks passes (port skew 35.4
        ps at SS, clock slew 32.3 ps at TT) and so does hold (+2.1 ps at FF).
-       Open until the release run
+       Run 030 reads the same figures: pass
    * - R49
      - The flow's chain check fails when chain lengths differ by more than 2
        flops (FLW-0111), and the 1.1 chains hold 664 or 665. Stitched into the
@@ -740,7 +743,9 @@ The table lists every finding with its failing case in brief.
        hold, and the trial's sign-off passed electrical (no pin over, 12.0 ps
        of slew room at SS) and slack; the scan shift simulation through
        every chain passed on the stitched and the final netlists (make
-       own-checks, 8 of 8). Open until the release run
+       own-checks, 8 of 8). Run 030: chains of 668 to 670 flops, electrical
+       with 12.0 ps of slew room, and the scan shift simulation on both
+       netlists (own checks, 8 of 8): pass
    * - R50
      - Detailed placement of the new cells moves 1.1 neighbours to make room
        unless they are locked, and a moved 1.1 cell changes 1.1 paths that get
@@ -760,7 +765,8 @@ The table lists every finding with its failing case in brief.
        sign-off's frozen check against the 1.1 routed database on run 028's
        routed trial: pass (4 of 4), and again in the whole sign-off run of
        run 029's trial (0 changes in placement, pins, pin order and outline;
-       1,023 cells added, 0 removed, 0 moved). Open until the release run
+       1,023 cells added, 0 removed, 0 moved). Run 030: frozen 4 of 4 with 0
+       changes, cells_moved 0: pass
    * - R51
      - The patch is a netlist written over the signals of the 1.1 netlist, and
        it must change every register whose next state the 1.2 RTL changes. One
@@ -783,7 +789,7 @@ The table lists every finding with its failing case in brief.
        the patched and stitched netlist and on the final netlist of the routed
        trial (6 of 6 items each, scan_en held at 0). On run 029's trial
        equiv (6 of 6), rtl and gatesim (24 of 24) pass in a whole sign-off
-       run. Open until the release run
+       run. Run 030: equiv 6 of 6, rtl, and gatesim 24 of 24: pass
    * - R52
      - Detailed routing on a routed database can move untouched neighbours and
        clock wires, and setting them FIXED or dont_touch does not stop it. It
@@ -817,7 +823,10 @@ The table lists every finding with its failing case in brief.
        nets and the rails all over the die; with them set aside the route
        of 2,721 nets converged to 0 in seven iterations, no held wire
        changed its shapes, and the trial's whole sign-off run passed
-       routing (0 violations), drc and lvs. Open until the release run
+       routing (0 violations), drc and lvs. Run 030, the committed stage from
+       end to end: 2,721 nets routed in one round to 0 violations, 78 held
+       wires written again and all with unchanged shapes (FLW-0170), and
+       routing (0 violations), drc and lvs pass: pass
    * - R53
      - The timer's flops, incrementer and compare are placed near their loads.
        The range result register stands at x 220 to 238 um, y 124 to 146 um,
@@ -835,7 +844,8 @@ The table lists every finding with its failing case in brief.
        pins, and the setup slack of the range-check stage in sign-off: the
        global route of run 029's trial ended without overflow (2.81% of its
        capacity in use) and its sign-off passed slack, the worst path being
-       the register read (R47). Open until the release run
+       the register read (R47). Run 030: the same global route (0 overflow,
+       2.81%), and slack passes: pass
    * - R54
      - A spare cell placed with floating inputs leaves undriven nets, which the
        sign-off's structure check rejects. Without dont_touch, the sweep of
@@ -850,7 +860,8 @@ The table lists every finding with its failing case in brief.
        (375 cells in 25 islands). Those on a spare's inputs, supplies and
        place (FLW-0132, FLW-0133, FLW-0135, FLW-0136) are seen to fail on bad
        inputs in tests/cases. The sign-off's structure and placement checks
-       pass on run 029's trial. Open until the release run
+       pass on run 029's trial. Run 030: structure and placement pass, 375
+       spares in 25 islands: pass
 
 3 Reviewed and consistent
 =========================

@@ -20,14 +20,12 @@ Release 1.2 adds a replay timer (section 9) to the routed layout of release
 1.1 by a functional ECO, which keeps the outline, the pins, their order, the
 supply grid and the place of every 1.1 cell as release 1.1 built them. Its
 sign-off holds the placement, the pins, the pin order and the outline frozen
-against the 1.1 database, and in run 029, the ECO's trial, it found no change
-to any of them. The ECO has no step that builds a grid. Figures that the ECO
-leaves as they were are therefore those of run 025, the sign-off run of
-release 1.1.
-Figures that the ECO can change (timing, clocks, power, drop, scan chains and
-the views) are those of run 029, whose swap stage still had its setup target
-of 2 ps, until the release run of 1.2, run 030, gives its own. Release 1.2 is
-not signed off.
+against the 1.1 database, and in run 030, the release run of 1.2, it found no
+change to any of them. The ECO has no step that builds a grid. Figures that
+the ECO leaves as they were are therefore those of run 025, the sign-off run
+of release 1.1. Figures that the ECO can change (timing, clocks, power, drop,
+scan chains and the views) are those of run 030, which built e4ad804 from a
+fresh clone and passed its sign-off (SIGNOFF PASS).
 
 2 Outline
 =========
@@ -37,7 +35,7 @@ in the Picotee-ERS specification, section 9.1, from the synthesized cell area
 of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
 outline is frozen at the values in the table, which the floorplan now takes as
 fixed numbers. The placement check of run 025 measured the same box (64,174
-um2 of die), and the frozen check of run 029 found the outline unchanged.
+um2 of die), and the frozen check of run 030 found the outline unchanged.
 
 ==========  ==================  =========
 Box         Size (um)           Aspect
@@ -61,7 +59,7 @@ the block.
 
 Every interface sits on one edge. The table gives the edges, spans and layers
 of the pins as placed by the floorplan of run 025, in die coordinates of the
-pin centres. Release 1.2 keeps every pin and its order (run 029: 0 changes),
+pin centres. Release 1.2 keeps every pin and its order (run 030: 0 changes),
 and its hand-off abstract holds the same pins.
 
 ===============================================  ============================  ========
@@ -210,7 +208,7 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 029 at TT as the power
+fab_clk at 2.5 ns. The table gives the power of run 030 at TT as the power
 check of its whole sign-off run reads it, with the activity of that run
 annotated on every pin (100% of 229,124 pins). The power check rests on the
 macros' typical-only views, so every figure in the table is an estimate.
@@ -239,7 +237,7 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 029 from the IR check of its whole sign-off run, which feeds each rail
+of run 030 from the IR check of its whole sign-off run, which feeds each rail
 at its 14 bump sites and uses the macro power of the specification (3 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
 estimates.
@@ -272,7 +270,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 029,
+The table gives the arrival at the 1,727 core_clk port registers of run 030,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -286,7 +284,7 @@ FF      230.7           217.7         257.3         238.0         26.6 ps
 ======  ==============  ============  ============  ============  ============
 
 The port registers stand around the mean, up to 35.4 ps from it at SS. The
-clocks check of run 029's whole sign-off run reads the same spread, 35.4 ps
+clocks check of run 030's whole sign-off run reads the same spread, 35.4 ps
 at SS, 29.6 ps at TT and 26.6 ps at FF, farthest at
 u_ingress.g_slot[0].u_slot.q[446], with none of the 1,727 port registers over
 the limit. Its clock slew limit of 60 ps at TT is met on every clock pin, with
@@ -308,7 +306,7 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 029 the 88 fab_clk port
+in the same way, with a limit of 125 ps. In run 030 the 88 fab_clk port
 registers arrive between 97.5 and 104.7 ps at SS (mean of all 116 registers
 101.9 ps) and between 57.4 and 63.1 ps at FF (mean 60.8 ps), at most 4.4 ps
 from the mean.
@@ -327,9 +325,9 @@ edge, because the port registers see the clock some 380 ps (SS) or 230 ps
 stay stable that long after the edge at the pin. A neighbour whose registers
 are clocked at the block's mean arrival launches later than that. The table
 gives the largest setup and hold over the bits of each input from
-ers_slice_ss.lib and ers_slice_ff.lib of run 029, in ps, the larger of rise
-and fall. These views were written by ``make handoff`` from run 029's final
-database.
+ers_slice_ss.lib and ers_slice_ff.lib of run 030, in ps, the larger of rise
+and fall. These views were written from run 030's final database by its own
+``make signoff``.
 
 =================  ========  ========  ========  ========  ========
 Input              Clock     Setup SS  Hold SS   Setup FF  Hold FF
@@ -420,8 +418,8 @@ The block has 16 scan chains, each from scan_in[i] to scan_out[i]. The scan
 stage stitches them by placement, and after the clock tree they are stitched
 again by clock leaf and balanced in length. The ECO of release 1.2 stitches
 each of its 67 new flops between two neighbours in the 1.1 chains and keeps
-the 16 chains within two flops of each other (run 029: 3,218.0 um of new scan
-wire). The table gives the chains of run 029, as listed in
+the 16 chains within two flops of each other (run 030: 3,218.0 um of new scan
+wire). The table gives the chains of run 030, as listed in
 build/backend/scan_chains_eco.txt, where each chain's registers stand in
 shift order from scan_in to scan_out with the clock of each.
 
@@ -460,8 +458,8 @@ waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
 capture is timed on every SE pin and clock gate. The scan shift simulation of
-run 029 flushed all 16 chains on both the scan-inserted and the final
-netlist. In the sign-off of run 029 shift mode meets setup and hold at every
+run 030 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 030 shift mode meets setup and hold at every
 corner. Its worst hold is +2.1 ps at FF, on the path from the write row
 register of the first replay-buffer slice
 (u_replay_buffer.g_slice[0].write_row_q[0][10]) to addr_in[2] of the SRAM
@@ -475,13 +473,11 @@ u_regs.grants[2][224]).
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them after its sign-off run,
 whose parasitics they copy. None of them is committed. The figures in this
-section are those of run 029, whose views were built by ``make handoff`` from
-copies of its final database, GDS, netlist and sign-off parasitics, because
-the trial's own build folder held only an abstract. Its sign-off ran every
-check and passed all but record, which only a release run fills. Setup and
-hold pass in both modes at every corner, and the clock slew at TT is met
-(32.3 ps against 60 ps). No pin is over the slew limit, and the worst slew at
-SS is 308.0 ps against 320 ps (place10178/A).
+section are those of run 030, whose ``make signoff`` built the views in its
+own build folder. Its sign-off passed every check that applies (SIGNOFF PASS,
+29 checks). Setup and hold pass in both modes at every corner, and the clock
+slew at TT is met (32.3 ps against 60 ps). No pin is over the slew limit, and
+the worst slew at SS is 308.0 ps against 320 ps (place10178/A).
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -509,7 +505,7 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 029 checked for DRC and LVS,
+ers_slice.gds is the file that the sign-off of run 030 checked for DRC and LVS,
 both of which pass. The kit has no layout for the SRAM and register-file
 macros, so their 24 instances are empty cells in it. ers_slice.v is the final
 netlist after scan insertion, the clock tree, routing and the ECO, without
@@ -535,7 +531,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On the abstract of run 029 it printed the same line as on run
+own checks. On the abstract of run 030 it printed the same line as on run
 025's:
 
 ::
@@ -549,7 +545,7 @@ own checks. On the abstract of run 029 it printed the same line as on run
 The sign-off run extracts the routed database once and writes the result under
 the name of each of its corners (SS, FF and TT), since the kit has one set of
 extraction rules. The three files therefore hold the same parasitics of 67,054
-nets in run 029 (66,356 in run 025), which also equal the flow's 6_final.spef
+nets in run 030 (66,356 in run 025), which also equal the flow's 6_final.spef
 but for the date line. When the database is newer than the last sign-off run,
 ``make handoff`` runs the parasitics check of the sign-off alone first, which
 gives the same extraction.
@@ -569,7 +565,7 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 029, the same in both
+sign-off's. The table gives these registers for run 030, the same in both
 modes. Both differ from release 1.1's, so a chip run must take the SDC of
 the release it builds with.
 
@@ -583,7 +579,7 @@ fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK                                       1
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 029 alike.
+views and in the sign-off of run 030 alike.
 
 9 Replay timer and link partner
 ===============================
@@ -596,7 +592,7 @@ unacknowledged flit when no in-range ack or nack has come for REPLAY_TIMEOUT
 core cycles with flits outstanding and no replay in progress (Picotee-ERS
 interface document, section 6.3). An expiry replays as a nack of that flit
 would, and its first replayed flit is valid at the east port 6 cycles after
-the expiry edge in run 029, against a limit of 8. The table gives the
+the expiry edge in run 030, against a limit of 8. The table gives the
 registers that release 1.2 adds or changes. Offsets are in the AHB-Lite
 window of the block, and every other register is as in release 1.1.
 
@@ -639,7 +635,7 @@ document, section 5.
 The release 1.2 layout carries 25 islands of spare cells, so that a later
 logic change can be made by changing wires alone. The ECO's place stage puts
 them down with flow/scripts/eco_spares.tcl after its own new cells, and no
-other cell moves. The figures below are those of its spare report in run 029
+other cell moves. The figures below are those of its spare report in run 030
 (build/backend/7_2_spares.rpt). Each island holds 13 spare gates and flops
 and two tie cells, 375 cells and 41.92 um2 in all. That is 0.44% of the
 9,525.5 um2 of logic cells and 0.18% of the free sites that the layout leaves
@@ -684,7 +680,7 @@ about 12 um north.
 
 The mix covers the fixes that a change made in wires alone most often needs:
 an inverted or added term, a missing enable, a mux, a retimed bit and a
-buffer on a long net. The table gives the cells of one island in run 029,
+buffer on a long net. The table gives the cells of one island in run 030,
 which every island repeats. The spares use the LVT flavour of the flops,
 since a change in wires alone cannot swap an implant.
 
@@ -769,10 +765,10 @@ spare is used as follows:
    no detailed placement is run. The stock incremental route is not used,
    since its detailed route reroutes every net (run 028), and held special
    copies are not used, since the router applies no corner spacing or
-   end-of-line rule against them (run 028, 545 violations at sign-off). Run
-   029 routed its 2,721 nets this way to 0 violations in one round of 31 min
-   51 s at 8 threads, with a peak of 38.6 GB, so a round needs a machine of
-   that size even for a few nets.
+   end-of-line rule against them (run 028, 545 violations at sign-off).
+   Run 030 routed its 2,721 nets this way to 0 violations in one round of
+   29 min 11 s at 8 threads, with a peak of 38.8 GB, so a round needs a
+   machine of that size even for a few nets.
 5. The sign-off of the change runs in full, since the rerouted nets also
    change the parasitics of their neighbours, with the [frozen] table of its
    configuration holding placement, pins, pin order and outline.

@@ -63,4 +63,7 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 029_eco_route_rules_signoff,fb696c4,24,signoff_trial,4.3,,2.1,0,0,9573,
 029_eco_route_rules_swaps30,fb696c4,24,eco_swaps_target_30ps,31.2,0,2.1,,,,
 029_eco_route_rules_signoff30,fb696c4,24,signoff_trial,31.2,,2.1,0,0,9573,
+030_release_1_2,fb696c4,24,start_global_route,12.9,,9.0,0,,,
+030_release_1_2,fb696c4,24,eco_route,,,,0,0,,
+030_release_1_2,fb696c4,24,signoff,31.2,,2.1,0,0,9573,51182
 031_timeout_below_round_trip,fb696c4,24,bench,,,,,,,

@@ -13,7 +13,7 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 025 (release 1.1) from its GDS,
+The picture shows the routed design of run 030 (release 1.2) from its GDS,
 M3 to M7 only (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the
 replay-buffer wall of 16 SRAMs along the south edge, where only M5 to M7
 cross the macros, the pin channels between the facing pairs, and the logic
@@ -25,49 +25,52 @@ regular grid. It is made by `make picture` from the GDS.
 ![Release 1.2 ECO cells](doc/images/ers_slice_eco_cells.png)
 
 The second picture marks the cells that the release 1.2 ECO adds to the 1.1
-layout, in its second trial (run 029, on the trial's final database): the
-replay timer's patch of 591 cells (orange) near the die centre above the
-wall, with its nine clock leaf buffers (magenta), the repair's 48 buffers
-(yellow), and the 25 islands of spare cells (cyan) across the logic band and
-the wall channels. It is made by `make picture-eco` from a database and the
-start placements.
+layout, on the final database of run 030: the replay timer's patch of 591
+cells with its reset tap (orange) near the die centre above the wall, its
+nine clock leaf buffers (magenta), the repair's 48 buffers (yellow), and the
+25 islands of spare cells (cyan) across the logic band and the wall
+channels. It is made by `make picture-eco` from a database and the start
+placements.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the two releases. Release 1.0 comes from run 018, the whole `signoff run` of
+the three releases. Release 1.0 comes from run 018, the whole `signoff run` of
 fbe1a6d (`runs/018_release_signoff.rst`). Release 1.1 comes from run 025,
-the whole `signoff run` of 257538a (`runs/025_release_1_1.rst`). Each was built
-by `make signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an
-empty build folder in one pass, unless the row names another run. Power
+the whole `signoff run` of 257538a (`runs/025_release_1_1.rst`). Release 1.2
+comes from run 030, the whole `signoff run` of e4ad804, whose figures
+53fb611 records (`runs/030_release_1_2.rst`). Each was built by `make
+signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an empty build
+folder in one pass, unless the row names another run. Power
 figures rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | 1.0, run 018 | 1.1, run 025 |
-|---|---|---|---|
-| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps |
-| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps |
-| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS |
-| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over |
-| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass |
-| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
-| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles |
-| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 logic cells in the layout |
-| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing |
-| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist |
-| Own checks | every one passes | 8 of 8 | 8 of 8 |
-| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) |
-| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW |
-| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW |
-| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 |
-| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches |
-| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged |
+| Target | Limit | 1.0, run 018 | 1.1, run 025 | 1.2, run 030 |
+|---|---|---|---|---|
+| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps | +31.2 ps |
+| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps | +2.1 ps |
+| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS | 35.4 ps at SS |
+| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over |
+| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) | no pin over, worst 308 ps (place10178/A) |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s | 409.6 Gb/s |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles | 3 cycles |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles | 7 cycles |
+| Timeout replay latency | at most 8 cycles | (no timer) | (no timer) | 6 cycles (test=replay_timer) |
+| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 logic cells in the layout | 54,462 cells at synthesis, 51,182 logic cells in the layout |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing | same core, 55.9% utilization after routing |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist | 7.1% on the final netlist |
+| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 |
+| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) |
+| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW | 30.39 mW |
+| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW | 8.46 mW |
+| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 | 9,573.0 um2 |
+| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 | 2,668, 271.5 um2 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.4% of branches |
+| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged | not run again; the models leave the timer out |
 
 The own checks are those of `make own-checks`: scan shift on both
 netlists, four-state reset, utilization at the floorplan and final, SLVT
@@ -78,15 +81,20 @@ no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 
 ## Status
 
-Release 1.2, the replay timer added to the 1.1 layout by a functional ECO, is
-in progress and not signed off. Its specification, RTL, testbench, model and
-ECO flow have landed. A trial of the whole ECO (run 029), on run 025's build
-folder as the start, passed every check of a whole `signoff run` but record,
-which only a release run's `--record` fills: frozen with no 1.1 cell moved,
-routing, drc, lvs, equiv against the synthesized 1.2 RTL, slack and the
-rest. The release run, which rebuilds the start from 257538a in an empty
-folder, is open (Release 1.2, below). Releases 1.0 and 1.1 stay built from
-their own commits.
+Release 1.2, the replay timer added to the 1.1 layout by a functional ECO,
+is signed off. Run 030, one `make signoff THREADS=8 BACKEND_THREADS=8
+SIGNOFF_ARGS="-j 8 --record"` of e4ad804 from a fresh clone into an empty
+build folder, rebuilt the 1.1 start from 257538a, ran the ECO on it and
+ended SIGNOFF PASS with 29 checks passing, frozen among them (placement,
+pins, pin order and outline: 0 changes) and the goal of 0 cells moved.
+Its `--record` wrote `runs/signoff.csv` (53fb611), and `signoff run
+--release` on its build folder, from a clone of 53fb611, ended SIGNOFF
+PASS with 30 checks passing, the record check among them (19 of 19 items),
+in 36 min (`runs/030_release_1_2.rst`). The pending list is empty. The
+start that `make start` rebuilt in the empty folder is byte for byte run 025's routed database and its
+database after the swap stage (equal sha256), and the layout is that of
+run 029's trial with the 30 ps swap target: the same swaps, setup, hold and
+recorded figures.
 
 Release 1.1 is signed off. Run 025, one `make signoff THREADS=8
 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8 --record"` of 257538a from a fresh clone
@@ -119,22 +127,31 @@ group, with the clock-tree log of the 1.0 layout as its reason.
 
 Closed:
 - Specification, interface (with the cases where two requests meet on one
-  resource), design review (R1 to R39), integration notes, bus plan and
-  protocol models in `doc/`. The bus plan, the integration notes and the
-  layout, timing and netlist rows of the design review give the figures of
-  run 025.
+  resource), design review (R1 to R54), integration notes, bus plan and
+  protocol models in `doc/`. The layout, timing and netlist rows of the
+  design review give the figures of run 025, and its rows of release 1.2
+  those of run 030. The bus plan and the integration notes give run 025's
+  figures for what the ECO keeps (placement, pins, outline, grid) and run
+  030's for timing, wiring, power, scan and the hand-off views.
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
-- Testbench: all 16 bench items pass with the three figures at or better than
-  their limits, the timestamp wrap among them (R19). Coverage, mutants, every
+- Testbench: all 16 bench items pass with the four figures at or better than
+  their limits, the timestamp wrap among them (R19), and test=replay_timer
+  with a timeout below the round trip (R40, run 031). Coverage, mutants, every
   bench run from random starts (seeds 2, 7, 9, 10 and 14) and the proof that
   mutant 106 is equivalent (`make prove-bridge`) run in CI. Seeds 1 to 16
   passed 192 of 192 runs once (`runs/019_bench_random_seeds.rst`).
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
   180.09 um).
-- Every check of the whole `signoff run` of run 025: setup and hold in both
-  modes at every corner, clock slew and port-register skew, slew, static
-  drop within 3% on both rails, gatesim on both netlists, DRC, LVS, routing,
-  equivalence, crossings and the rest.
+- Every check of the whole `signoff run` of run 030 (release 1.2), as of run
+  025 (release 1.1): setup and hold in both modes at every corner, clock
+  slew and port-register skew, slew, static drop within 3% on both rails,
+  gatesim on both netlists, DRC, LVS, routing, equivalence, crossings and
+  the rest, and for 1.2 the frozen placement, pins, pin order and outline of
+  1.1 with no 1.1 cell moved.
+- The functional ECO of release 1.2 (`mk/patch.mk`, stages 7_1 to 7_6) on
+  the 1.1 routed database that `make start` rebuilds, with 375 spare cells
+  in 25 islands for a later change in metal alone (integration notes,
+  section 10).
 - Clock tree: the header stage and the middle and east-end stations have one
   clock gate per slice group and one for the header word (b0ab0d8), balanced
   to the input slots and to the register mean
@@ -198,13 +215,19 @@ Open:
   in columns too, global route did not converge (run 012).
 - Weaknesses listed in the design review: no replay timer in releases 1.0
   and 1.1 (the far end must repeat its last word; release 1.2 adds one, and
-  with it off the repeat is still needed), counters that wrap at 2^32 (R19), shift-mode clocks
+  with it off the repeat is still needed), the 1.2 register read's setup
+  margin resting on threshold swaps of 1.1 cells, counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
   counted in NACKS (interface, section 12), and a bridge whose stale
   acknowledge, after a synchronizer that resolves one edge late, only the
   term of mutant 106 blocks (R39, shown on a formal model outside make).
 
-## Release 1.2 (in progress)
+## Release 1.2
+
+Release 1.2 is built from e4ad804, with its figures recorded in
+`runs/signoff.csv` at 53fb611. It rests on run 030 (`make signoff` in one
+pass from a fresh clone of e4ad804) and its `signoff run --release` from a
+clone of 53fb611. A checkout of either builds 1.2 with `make signoff`.
 
 Release 1.2 adds a replay timer, so that a lost nack or a lost last ack no
 longer stops the link until the far end repeats its last word (design review,
@@ -259,46 +282,53 @@ the placement estimate, so that the ECO routes once, and the patch reads
 the core reset behind a buffer of its own on a net of the reset tree near
 it, not at the tree's root.
 
-Measured in run 029 (`runs/029_eco_route_rules.rst`), with the RTL of
-fb696c4 and the flow of 05d67e1 to 619bc5f, on run 025's own build folder
-as the start; the route ran before the stage compared held wires by their
-shapes (a script compared them after). These are trial figures, not a
-sign-off of 1.2:
+What the ECO cost, run 025 (release 1.1) against run 030 (release 1.2). The
+cells are counted by the sign-off's goals against the 1.1 routed database:
 
-- The patch: 591 cells, 67 of them flops, 52 registers changed and none
-  removed; with the clock leaf buffers (9), the repair's buffers (48) and
-  the spares (375), 1,023 cells added, 0 removed, 0 moved, 6 resized
-  (flavour swaps), and 2,767 nets routed again.
-- Route: 2,721 nets routed in one round, 0 violations in seven iterations
-  of the detailed router (31 min 51 s at 8 threads, 38.6 GB), 0 overflow,
-  and no held wire changed its shapes.
-- `signoff run` of every check on the trial build: 29 passed, record
-  failed (the figures are recorded by a release run's `--record`). Against
-  run 025: setup +4.3 ps at SS (+32.4), hold +2.1 ps at FF (+2.2), port skew
-  35.4 ps (37.8), clock slew 32.3 ps (32.3), slew room 12.0 ps (9.5), VSS
-  drop 2.92% (2.92%), cell area 9,573.0 um2 (9,449.1), power outside the
-  macros 30.39 mW (30.25) and clock power 8.46 mW (8.39), both estimates
-  on the macros' typical views. `make own-checks` passed 8 of 8, the scan
-  shift simulation on both netlists among them.
-- The setup loss is the register read: the 1.1 read select now feeds the
-  patch's mux ahead of reg_rdata. The swap stage stopped at its 2 ps target
-  there. Run again with a target of 30 ps on the same routed database, now
-  the target, with finish, GDS and a whole `signoff run` after it: 29
-  passed and record failed as before, setup +31.2 ps at SS (1.2 ps below
-  1.1's), hold +2.1 ps, 14 cells resized (flavours), the other figures
-  unchanged.
+| Figure | 1.1, run 025 | 1.2, run 030 |
+|---|---|---|
+| Cells added | | 1,023: the patch 591 (67 flops, 52 registers changed, the reset tap), clock leaf buffers 9, repair buffers 48, spares 375 in 25 islands |
+| Cells removed, moved | | 0, 0 |
+| Cells resized | | 14 logic cells of 1.1, each to another threshold flavour of the same cell, 13 faster and 1 slower (fill and decap cells, which the ECO takes out and puts back, aside) |
+| Nets routed again | | 2,767 by the sign-off's count; the route stage routed 2,721 in one round, with 0 violations |
+| Synthesized cells | 53,913 | 54,462 |
+| Cell area | 9,449.1 um2 | 9,573.0 um2 |
+| Hold cells in the final layout | 2,660 (270.7 um2) | 2,668 (271.5 um2) |
+| Power outside the macros, workload at TT | 30.25 mW | 30.39 mW |
+| Clock power, workload at TT | 8.39 mW | 8.46 mW |
+| Wire length | 762,832 um | 769,654 um |
+
+The power figures rest on the macros' typical-only views and are
+estimates. The eight hold cells that 1.2 adds are the repair's eight hold
+buffers, all in the scan-input group (119 to 127 in `make hold-cells`).
+
+The margins of release 1.1 against those of 1.2:
+
+| Margin | 1.1, run 025 | 1.2, run 030 | Reason for a change |
+|---|---|---|---|
+| Setup at SS | +32.4 ps | +31.2 ps | The worst path is now the register read, reg_addr[2] to reg_rdata[3]: the 1.1 read select feeds the patch's mux ahead of reg_rdata. The swap stage's 30 ps target stops there; with a 2 ps target it stopped at +4.3 ps (run 029). The margin rests on threshold swaps of 1.1 read-select cells. |
+| Hold at FF | +2.2 ps | +2.1 ps | Where the swap stage stops, at a write address of replay-buffer slice 0 into an SRAM (an estimate on the macro's typical-only view). |
+| Port skew, core_clk at SS | 37.8 ps | 35.4 ps | The same slot-0 pin, 423.1 ps against a mean of 387.7 ps. Both arrive later than in 1.1 (417.6 and 379.8 ps), the mean by 7.9 ps. The cause was not looked into. |
+| Clock slew at TT | 32.3 ps | 32.3 ps | Unchanged, at the same pin of input slot 0. |
+| Slew at SS | 310.5 ps | 308 ps (place10178/A) | Room grew from 9.5 to 12.0 ps. |
+| VSS drop | 2.92% | 2.92% | Unchanged, at the macro clock buffer at x 20.0 um. |
+
+Run 029 (`runs/029_eco_route_rules.rst`) tried the ECO on run 025's own
+build folder as the start, and decided the route stage, the reset tap, the
+repair ahead of the route and the swap stage's 30 ps target. Run 030 is the
+first run of the committed flow from end to end: its route stage compared
+the 78 held wires that the router wrote again by their shapes and found
+every one unchanged (FLW-0170), and its swap stage ran with the 30 ps target.
+Its layout repeats run 029's with that target.
 
 Open for release 1.2:
-- The release run: one `make signoff` from a fresh clone that builds the
-  1.1 start and the ECO, SIGNOFF PASS with [frozen] judged, and `signoff
-  run --release` on it. With it, the rebuild of the start by `make start`
-  in an empty folder and its repeat of run 025's figures.
-- The bus plan, the integration notes and the hand-off views at the 1.2 run;
-  the README's column for 1.2 and the 1.2 layout picture. The picture of the
-  added cells and spare islands (doc/images/ers_slice_eco_cells.png) is from
-  run 029's trial.
+- The register read's setup margin rests on threshold swaps of 1.1
+  read-select cells (14 cells resized).
 - The ECO's detailed route needs about 38 GB of the machine's 47 GB (run
   029), so the start's rebuild and an ECO route cannot run side by side.
+- The bench step for a timeout below the round trip (design review R40)
+  came after the release (run 031): it passes on the 1.2 RTL, and the
+  release run's gate-level simulation ran the bench without it.
 
 ## Release 1.1
 
