@@ -79,11 +79,16 @@ own drain checks. In the step-only runs no ack met a possible expiry, so
 the scoreboard's two refusals on that path were not reached, and neither the
 step's wait limits nor its FREE_ENTRIES read was the first to fire.
 
-Not run
--------
+Gate level
+----------
 
-The step is not in the release run of 1.2 (run 030), whose gatesim check ran
-the bench without it on both netlists. It has run on the RTL only.
+The release run of 1.2 (run 030) ran its gatesim check before this step
+existed. ``signoff run signoff/ers_slice.toml --only gatesim -j 6`` from
+34ef72b on run 030's build folder then passed 24 of 24 items in 627 s, with
+the step in each of the eight runs of test=latency+replay_timer (the
+synthesized and the final netlist, from seeds 1 to 3 and from all ones): 10
+expiries and 223 flits replayed in six runs, 12 and 246 in two, and NACKS
+unchanged in all.
 
 ``.ci/run`` with an empty HOME, on a clean clone of fd14955 with this step
 added, passed 8 of 8 steps in 2,186 s, beside the sign-off of run 030.

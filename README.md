@@ -323,12 +323,14 @@ Its layout repeats run 029's with that target.
 
 Open for release 1.2:
 - The register read's setup margin rests on threshold swaps of 1.1
-  read-select cells (14 cells resized).
-- The ECO's detailed route needs about 38 GB of the machine's 47 GB (run
-  029), so the start's rebuild and an ECO route cannot run side by side.
+  read-select cells.
+- The ECO's detailed route peaked at 38.8 GB of the machine's 47 GB in run
+  030 (the start's own route at 39.0 GB), so the start's rebuild and an ECO
+  route cannot run side by side.
 - The bench step for a timeout below the round trip (design review R40)
-  came after the release (run 031): it passes on the 1.2 RTL, and the
-  release run's gate-level simulation ran the bench without it.
+  came after the release (run 031). It passes on the 1.2 RTL, and a gatesim
+  check with it on run 030's netlists passed 24 of 24; the release run's own
+  gate-level simulation ran the bench without it.
 
 ## Release 1.1
 
