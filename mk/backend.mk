@@ -22,23 +22,30 @@ CTS_SCAN_CHAINS := $(BACKEND_DIR)/scan_chains_cts.txt
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 
-# Release 1.2 is a functional ECO on release 1.1's routed database
-# (patch.mk), and its last stage is the threshold-swap ECO of
-# flow/scripts/eco.tcl on the patched and routed block. FLOW=full runs the
-# stages below on this RTL from its own placement instead, which is not how
-# release 1.2 is built.
-FLOW            ?= eco
+# Release 1.3 is a metal-only ECO on release 1.2's signed-off database
+# (release13.mk), which the flow builds first with FLOW=eco: release 1.2 is
+# a functional ECO on release 1.1's routed database (patch.mk), and its last
+# stage is the threshold-swap ECO of flow/scripts/eco.tcl on the patched and
+# routed block. FLOW=full runs the stages below on this RTL from its own
+# placement instead, which is not how either release is built.
+FLOW            ?= metal
+METAL_DIR       ?= $(BUILD)/metal
 
 # The swap stage mends the last slew, setup and hold misses on the routed
 # block by threshold swaps alone, which need no routing. ECO=0 leaves it out
 # of the full flow, and finish then reads the routed database itself.
 ECO             ?= 1
-ifeq ($(FLOW),eco)
+FINAL_DIR       := $(BACKEND_DIR)
+ifneq ($(filter eco metal,$(FLOW)),)
 SWAP_SOURCE_DB  := $(BACKEND_DIR)/7_5_route.odb
 ECO_DB          := $(BACKEND_DIR)/7_6_eco.odb
 CHECK_SCAN_NETLIST := $(BACKEND_DIR)/ers_slice_eco_scan.v
 CHECK_CHAINS    := $(BACKEND_DIR)/scan_chains_eco.txt
 CHECK_FLOORPLAN_DB = $(START_FLOORPLAN_DB)
+ifeq ($(FLOW),metal)
+FINAL_DIR       := $(METAL_DIR)
+ECO_DB          := $(METAL_DIR)/8_2_route.odb
+endif
 else
 SWAP_SOURCE_DB  := $(ROUTE_DB)
 CHECK_SCAN_NETLIST := $(SCAN_NETLIST)
@@ -50,11 +57,11 @@ else
 ECO_DB          := $(ROUTE_DB)
 endif
 endif
-FINAL_DB        := $(BACKEND_DIR)/6_final.odb
-FINAL_NETLIST   := $(BACKEND_DIR)/6_final.v
-FINAL_GDS       := $(BACKEND_DIR)/6_final.gds
-FINAL_SPEF      := $(BACKEND_DIR)/6_final.spef
-VIEW_LIBS       := $(BACKEND_DIR)/ers_slice_ss.lib $(BACKEND_DIR)/ers_slice_ff.lib
+FINAL_DB        := $(FINAL_DIR)/6_final.odb
+FINAL_NETLIST   := $(FINAL_DIR)/6_final.v
+FINAL_GDS       := $(FINAL_DIR)/6_final.gds
+FINAL_SPEF      := $(FINAL_DIR)/6_final.spef
+VIEW_LIBS       := $(FINAL_DIR)/ers_slice_ss.lib $(FINAL_DIR)/ers_slice_ff.lib
 
 SDC_FILES       := flow/settings.tcl flow/sdc/ers_slice.common.sdc $(FLOW_SDC)
 STAGE_COMMON    := flow/scripts/corners.tcl $(SDC_FILES) $(SHIFT_SDC)
@@ -96,11 +103,11 @@ $(BACKEND_DIR)/route.stamp: $(ROUTE_SCRIPTS) $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_guards.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(SWAP_SOURCE_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
+$(FINAL_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/views.stamp: flow/scripts/views.tcl flow/settings.tcl $(FLOW_SDC) $(FINAL_DB) FORCE
+$(FINAL_DIR)/views.stamp: flow/scripts/views.tcl flow/settings.tcl $(FLOW_SDC) $(FINAL_DB) FORCE
 	$(content_stamp)
-$(BACKEND_DIR)/gds.stamp: flow/scripts/gds.tcl flow/scripts/def2gds.py flow/settings.tcl $(FINAL_DB) FORCE
+$(FINAL_DIR)/gds.stamp: flow/scripts/gds.tcl flow/scripts/def2gds.py flow/settings.tcl $(FINAL_DB) FORCE
 	$(content_stamp)
 
 # -----------------------------------------------------------------------------
@@ -135,16 +142,20 @@ $(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/7_6_eco.odb: $(BACKEND_DIR)/eco.stamp
 	set -o pipefail; ROUTE_DB=$(SWAP_SOURCE_DB) ECO_DB=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 \
 	    | tee $(basename $@).log > /dev/null
 
-$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(BACKEND_DIR)/finish.stamp
-	$(call run_stage,flow/scripts/finish.tcl,6_finish)
+# The closing stages write beside the final database, which is the metal
+# stage's folder in FLOW=metal.
+$(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_DIR)/finish.stamp
+	set -o pipefail; BACKEND_DIR=$(FINAL_DIR) $(OPENROAD) flow/scripts/finish.tcl 2>&1 \
+	    | tee $(FINAL_DIR)/6_finish.log > /dev/null
 
-$(FINAL_GDS): $(BACKEND_DIR)/gds.stamp
-	$(call run_stage,flow/scripts/gds.tcl,6_gds)
+$(FINAL_GDS): $(FINAL_DIR)/gds.stamp
+	set -o pipefail; BACKEND_DIR=$(FINAL_DIR) $(OPENROAD) flow/scripts/gds.tcl 2>&1 \
+	    | tee $(FINAL_DIR)/6_gds.log > /dev/null
 
 # Liberty views for chip integration, one corner per session
-$(BACKEND_DIR)/ers_slice_%.lib: $(BACKEND_DIR)/views.stamp
+$(FINAL_DIR)/ers_slice_%.lib: $(FINAL_DIR)/views.stamp
 	set -o pipefail; VIEW_CORNER=$* VIEW_LIB=$@ FINAL_SPEF=$(FINAL_SPEF) $(OPENROAD) flow/scripts/views.tcl 2>&1 \
-	    | tee $(BACKEND_DIR)/6_views_$*.log > /dev/null
+	    | tee $(FINAL_DIR)/6_views_$*.log > /dev/null
 
 scan:   $(SCAN_DB)
 cts:    $(SHIFT_DB)
@@ -158,7 +169,7 @@ views:  $(VIEW_LIBS)
 # Hold cells by stage
 # -----------------------------------------------------------------------------
 
-ifeq ($(FLOW),eco)
+ifneq ($(filter eco metal,$(FLOW)),)
 HOLD_STAGES = 7_4_repair 7_5_route 7_6_eco 6_final
 else
 HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 6_final
@@ -228,7 +239,7 @@ check-cases: $(CHECK_SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
 # -----------------------------------------------------------------------------
 
 # The whole run, both modes and every corner, then the project's own checks.
-signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
+signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS) $(RELEASE_DESIGN) $(REFERENCE_13)
 	@status=0; \
 	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

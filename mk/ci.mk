@@ -8,7 +8,7 @@ CI_STEPS := ci-function bench-random prove-bridge place flow-check-cases flow-ea
 # Bench, coverage and mutants on the RTL, in one sign-off run of their own,
 # at the thread count of the run (8 in CI), which keeps CI within its 40
 # minutes now that the bench has the replay timer and the flow 29 cases
-ci-function:
+ci-function: $(RELEASE_DESIGN)
 	signoff run signoff/ers_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Each step runs even when an earlier one failed, so that the summary names

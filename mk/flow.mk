@@ -127,7 +127,10 @@ FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-
              spare_already_placed:FLW-0135 spare_input_open:FLW-0132 \
              spare_no_supply:FLW-0136 spare_over_macro:FLW-0133 \
              route_report_unparsed:FLW-0168 \
-             patch_guards_clean:pass
+             patch_guards_clean:pass \
+             metal_cell_moved:FLW-0181 metal_fill_changed:FLW-0182 \
+             metal_not_spare:FLW-0183 metal_spare_tied:FLW-0184 \
+             metal_spare_open:FLW-0185 metal_guards_clean:pass
 
 flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	@failed=0; \
@@ -149,7 +152,7 @@ flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	done; \
 	test $$failed -eq 0
 
-flow-early: $(PLACED_DB)
+flow-early: $(PLACED_DB) $(RELEASE_DESIGN)
 	signoff run signoff/ers_slice.toml --early $(PLACED_DB) --out $(FLOW_EARLY)
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases flow-check-cases flow-early

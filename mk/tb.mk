@@ -2,17 +2,18 @@
 # tb.mk  Testbench, random starts and mutants
 # -----------------------------------------------------------------------------
 
-bench:
+bench: $(RELEASE_DESIGN)
 	signoff run signoff/ers_slice.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # Every bench run again from random initial state, one build for all seeds
 BENCH_RANDOM_SEEDS ?= 2 7 9 10 14
 BENCH_RANDOM_DIR   ?= $(BUILD)/bench_random
 
-bench-random:
-	scripts/bench_random --work $(BENCH_RANDOM_DIR) --seeds "$(BENCH_RANDOM_SEEDS)" --jobs $(THREADS)
+bench-random: $(RELEASE_DESIGN)
+	scripts/bench_random --work $(BENCH_RANDOM_DIR) --seeds "$(BENCH_RANDOM_SEEDS)" --jobs $(THREADS) \
+	    --design $(RELEASE_DESIGN)
 
-mutants:
+mutants: $(RELEASE_DESIGN)
 	signoff run signoff/ers_slice.toml -j 4 --only mutants --out $(BUILD)/signoff_mutants
 
 .PHONY: bench bench-random mutants

@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/ers_slice.limits.toml"
-design  = "design.json"
+
+# Release 1.3's RTL, model and testbench: the 1.2 files with the patches of
+# eco/ applied, in a copy made by make release-copy
+design  = "build/release_1_3/design.json"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -22,30 +25,38 @@ model = ["model/fakeregfile_128x64.v"]
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/backend/6_final.odb"
-gds   = "build/backend/6_final.gds"
+synth = "build/release_1_3/synth/1_synth.v"
+odb   = "build/metal/6_final.odb"
+gds   = "build/metal/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Functional ECO on release 1.1
+# Metal-only ECO on release 1.2
 # -----------------------------------------------------------------------------
 
-# Release 1.2 adds the replay timer to release 1.1's routed database. The
-# patch removes no 1.1 cell, so nothing is excepted.
+# Release 1.3 rewires spare cells of release 1.2's signed-off database. Only
+# the touched nets are routed again, on M2 to M4 (M5 where an antenna needs a
+# layer change), so every layer from V4 up stays as 1.2 left it.
 [frozen]
-start  = "build/start_1_1/src/build/backend/5_eco.odb"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 is built as a functional ECO on the routed database of release 1.1 (257538a), whose cells, pins and outline stay where they are"
+start  = "build/backend/6_final.odb"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.3 is a metal-only ECO on the signed-off database of release 1.2 (e4ad804): cells, fill, pins and outline stay, and the change is made in wires from V4 down, so the masks from V5 up are those of 1.2"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
+figure = "cells_resized"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"

@@ -18,12 +18,12 @@
 # A violation left after a round that names a routed or moved net sends
 # every signal net that it names to the next round, where those nets are
 # routed again with all others held, the last round's wires among them.
-proc route_held {touched report_prefix {new_cells {}}} {
+proc route_held {touched report_prefix {new_cells {}} {global_layers {}}} {
   set rounds 3
   set moved [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set prefix ${report_prefix}_$round
-    lassign [route_round $touched $prefix $new_cells] routed moved_now
+    lassign [route_round $touched $prefix $new_cells $global_layers] routed moved_now
     foreach name $moved_now { dict set moved $name 1 }
     # Violations between held wires alone stood in the 1.1 route, which
     # sign-off passed, and are left as they are
@@ -77,8 +77,10 @@ proc drc_report_sources {path} {
 }
 
 # One round: route the chosen nets with every other wire held; returns the
-# routed nets and the held nets that the router moved
-proc route_round {touched report_prefix new_cells} {
+# routed nets and the held nets that the router moved. A layer range in
+# global_layers bounds the guides alone: the detailed router keeps the whole
+# range, since it stops on a held net with wires outside its own (DRT-0415).
+proc route_round {touched report_prefix new_cells {global_layers {}}} {
   set block [ord::get_db_block]
 
   # New cells stand where fill stood, under wires that had no pins to avoid.
@@ -176,7 +178,13 @@ proc route_round {touched report_prefix new_cells} {
   set_global_routing_layer_adjustment M2 0.40
   set_global_routing_layer_adjustment M3 0.30
   set_global_routing_layer_adjustment M4-M7 0.25
+  if {$global_layers ne ""} {
+    set_routing_layers -signal $global_layers
+  }
   global_route -congestion_report_file ${report_prefix}_congestion.rpt -verbose
+  if {$global_layers ne ""} {
+    set_routing_layers -signal [join $::signal_layers -]
+  }
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
