@@ -19,11 +19,11 @@ proc box_um {box um} {
 # -----------------------------------------------------------------------------
 
 # Fill is left out, because the route stages place it again in every free
-# site. A new flop that is not a spare can only come from the patch netlist,
+# site. A spare whose output drives a net is one that release 1.3 uses. A new flop that is not a spare can only come from the patch netlist,
 # and the repair adds buffers and hold delay cells alone.
 set macros {}
 set cells {}
-set count [dict create patch 0 clock_leaf 0 repair_buffer 0 other 0 spare 0]
+set count [dict create patch 0 clock_leaf 0 repair_buffer 0 other 0 spare 0 spare_used 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
   set cell [$master getName]
   if {[string match spare_* $name]} {
     set class spare
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set class spare_used }
+    }
   } elseif {[string match eco_clock_leaf_* $name]} {
     set class clock_leaf
   } elseif {[string match eco_patch_* $name] || $name eq "eco_reset_tap" || [regexp {^(SDFH|DFFHQN)} $cell]} {

@@ -21,6 +21,7 @@ classes = [
     ("repair_buffer", "repair buffer",     0xffff40),
     ("other",         "other new cell",    0xffffff),
     ("spare",         "spare cell",        0x20c0ff),
+    ("spare_used",    "spare used by 1.3", 0xff2020),
 ]
 
 # -----------------------------------------------------------------------------

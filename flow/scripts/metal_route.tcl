@@ -25,7 +25,7 @@ close $file
 set wire_before [dict create]
 dict for {name net} $touched {
   set wire [$net getWire]
-  dict set wire_before $name [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  dict set wire_before $name [expr {$wire eq "NULL" ? 0 : [$wire length]}]
 }
 
 # -----------------------------------------------------------------------------
@@ -60,6 +60,7 @@ foreach pin [split [string trim [read $file]] \n] { dict set moves $pin 1 }
 close $file
 metal_check_connections $start $block $moves
 metal_check_spares $block
+write_db $::env(METAL_ROUTE_DB)
 
 set report [open $out/8_2_route.rpt w]
 puts $report "Nets routed again by the metal-only change\n"
@@ -90,7 +91,7 @@ foreach name $names {
     }
   }
   set before [expr {[dict get $wire_before $name] / double($dbu)}]
-  set after  [expr {[$wire getLength] / double($dbu)}]
+  set after  [expr {[$wire length] / double($dbu)}]
   set total  [expr {$total + $after - $before}]
   puts $report [format "%-20s %10.2f %10.2f %10.2f  %s" $name $before $after [expr {$after - $before}] \
     [lsort -dictionary [dict keys $layers]]]
@@ -98,5 +99,3 @@ foreach name $names {
 puts $report [format "\nwire added %.2f um on %d nets" $total [llength $names]]
 close $report
 utl::info FLW 190 [format "%.2f um of wire added on %d nets" $total [llength $names]]
-
-write_db $::env(METAL_ROUTE_DB)
