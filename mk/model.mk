@@ -3,15 +3,17 @@
 # -----------------------------------------------------------------------------
 
 MODEL_DIR     := $(BUILD)/model
-MODEL_SOURCES := model/murphi/ers_link.m model/murphi/ers_pipeline.m
+# The release's models, from the patched copy of release13.mk
+MODEL_SRC     := $(RELEASE_DIR)/src/model/murphi
+MODEL_SOURCES := $(MODEL_SRC)/ers_link.m $(MODEL_SRC)/ers_pipeline.m
 MODEL_THREADS := 2
 
 # Sums wrap modulo the sequence space, so values need a signed type.
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --value-type int16_t
 
-model: $(MODEL_SOURCES:model/murphi/%.m=$(MODEL_DIR)/%.result)
+model: $(MODEL_SOURCES:$(MODEL_SRC)/%.m=$(MODEL_DIR)/%.result)
 
-$(MODEL_DIR)/%.c: model/murphi/%.m
+$(MODEL_DIR)/%.c: $(MODEL_SRC)/%.m
 	@mkdir -p $(MODEL_DIR)
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
@@ -38,12 +40,12 @@ $(MODEL_DIR)/%.result: $(MODEL_DIR)/%.verifier
 # end with an error, else the model no longer sees that fault.
 MODEL_CASES := $(wildcard tests/cases/murphi_*.sed)
 
-model-cases:
+model-cases: $(MODEL_SRC)/ers_link.m
 	@mkdir -p $(MODEL_DIR)/cases
 	@for case in $(MODEL_CASES); do \
 	    name=$$(basename $$case .sed); \
-	    sed -f $$case model/murphi/ers_link.m > $(MODEL_DIR)/cases/$$name.m; \
-	    if cmp -s model/murphi/ers_link.m $(MODEL_DIR)/cases/$$name.m; then \
+	    sed -f $$case $(MODEL_SRC)/ers_link.m > $(MODEL_DIR)/cases/$$name.m; \
+	    if cmp -s $(MODEL_SRC)/ers_link.m $(MODEL_DIR)/cases/$$name.m; then \
 	        echo "$$name: the edit matched nothing"; exit 1; \
 	    fi; \
 	    rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/cases/$$name.c $(MODEL_DIR)/cases/$$name.m || exit 1; \

@@ -18,7 +18,7 @@ RELEASE_SYNTH    := $(RELEASE_DIR)/synth
 $(RELEASE_DIR)/copy.stamp: scripts/release_copy $(RELEASE_PATCHES) $(RELEASE_INPUTS) FORCE
 	$(content_stamp)
 
-$(RELEASE_DESIGN) $(RELEASE_RTL) &: $(RELEASE_DIR)/copy.stamp
+$(RELEASE_DESIGN) $(RELEASE_RTL) $(MODEL_SOURCES) &: $(RELEASE_DIR)/copy.stamp
 	scripts/release_copy --out $(RELEASE_DIR) $(RELEASE_PATCHES)
 
 release-copy: $(RELEASE_DESIGN)

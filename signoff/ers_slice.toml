@@ -34,13 +34,13 @@ gds   = "build/metal/6_final.gds"
 # -----------------------------------------------------------------------------
 
 # Release 1.3 rewires spare cells of release 1.2's signed-off database. Only
-# the touched nets are routed again, on M2 to M4 (M5 where an antenna needs a
-# layer change), so every layer from V4 up stays as 1.2 left it.
+# the touched nets are routed again, with guides on M2 to M4 and the detailed
+# router free to climb to M5, so every layer from V5 up stays as 1.2 left it.
 [frozen]
 start  = "build/backend/6_final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 is a metal-only ECO on the signed-off database of release 1.2 (e4ad804): cells, fill, pins and outline stay, and the change is made in wires from V4 down, so the masks from V5 up are those of 1.2"
+reason = "release 1.3 is a metal-only ECO on the signed-off database of release 1.2 (e4ad804): cells, fill, pins and outline stay, and the change is made in wires on M2 to M5, so the masks from V5 up are those of 1.2"
 
 [[goal]]
 figure = "cells_added"

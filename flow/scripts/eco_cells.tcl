@@ -19,7 +19,8 @@ proc box_um {box um} {
 # -----------------------------------------------------------------------------
 
 # Fill is left out, because the route stages place it again in every free
-# site. A spare whose output drives a net is one that release 1.3 uses. A new flop that is not a spare can only come from the patch netlist,
+# site. A spare gate or flop whose output drives a net is one that release
+# 1.3 uses. A new flop that is not a spare can only come from the patch netlist,
 # and the repair adds buffers and hold delay cells alone.
 set macros {}
 set cells {}
@@ -37,7 +38,8 @@ foreach inst [$block getInsts] {
   set cell [$master getName]
   if {[string match spare_* $name]} {
     set class spare
-    foreach iterm [$inst getITerms] {
+    if {[regexp {^spare_\d+_tie(lo|hi)_} $name]} { set iterms {} } else { set iterms [$inst getITerms] }
+    foreach iterm $iterms {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set class spare_used }
     }
   } elseif {[string match eco_clock_leaf_* $name]} {

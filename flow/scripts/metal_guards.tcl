@@ -151,3 +151,40 @@ proc metal_check_spares {block} {
   utl::info FLW 184 "$used spares used with every input on logic, $unused unused with every input tied"
   return [list $used $unused]
 }
+
+# -----------------------------------------------------------------------------
+# Wires
+# -----------------------------------------------------------------------------
+
+# Drawn length in um and the layers of each named net's wire: a segment
+# counts its long side, so each one adds its width once
+proc metal_wires {block names} {
+  set dbu [$block getDbUnitsPerMicron]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set wires [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    set length 0
+    set layers [dict create]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      $itr begin [$net getWire]
+      while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            dict set layers [regsub {^M} [[$via getBottomLayer] getName] V] 1
+          } else {
+            dict set layers [[$shape getTechLayer] getName] 1
+            incr length [expr {max([$shape getDX], [$shape getDY])}]
+          }
+        }
+      }
+    }
+    dict set wires $name [list [expr {$length / double($dbu)}] [lsort -dictionary [dict keys $layers]]]
+  }
+  return $wires
+}

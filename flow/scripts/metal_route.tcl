@@ -22,18 +22,16 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-set wire_before [dict create]
-dict for {name net} $touched {
-  set wire [$net getWire]
-  dict set wire_before $name [expr {$wire eq "NULL" ? 0 : [$wire length]}]
-}
+set before [metal_wires $block [dict keys $touched]]
 
 # -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
 
-# The spares stand within 45 um of the logic, so the touched nets need no
-# layer above M4, and every mask from V4 up stays that of release 1.2.
+# The spares stand within 45 um of the logic, so the guides of the touched
+# nets end at M4. The detailed router keeps its whole range (see
+# held_route.tcl) and can still climb one layer for access, so the change
+# reaches M5 at most, and every mask from V5 up stays that of release 1.2.
 set moved [route_held $touched $out/8_2_route {} M2-M4]
 if {$moved} {
   utl::error FLW 188 "the router moved $moved held nets (see $out/8_2_route_moved.txt), so other wires did not stay"
@@ -62,40 +60,22 @@ metal_check_connections $start $block $moves
 metal_check_spares $block
 write_db $::env(METAL_ROUTE_DB)
 
+set after [metal_wires $block [dict keys $before]]
 set report [open $out/8_2_route.rpt w]
-puts $report "Nets routed again by the metal-only change\n"
-puts $report [format "%-20s %10s %10s %10s  %s" Net "Before um" "After um" "Added um" Layers]
+puts $report "Nets routed again by the metal-only change, drawn wire in um\n"
+puts $report [format "%-18s %8s %8s %8s  %-28s %s" Net Before After Added "Layers before" "Layers after"]
 set total 0.0
-set file [open $out/8_1_touched.txt]
-set names [split [string trim [read $file]] \n]
-close $file
-foreach name $names {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { utl::error FLW 188 "touched net $name has no wire after the route" }
-  set layers [dict create]
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        dict set layers [regsub {^M} [[$via getBottomLayer] getName] V] 1
-      } else {
-        dict set layers [[$box getTechLayer] getName] 1
-      }
-    }
-  }
-  set before [expr {[dict get $wire_before $name] / double($dbu)}]
-  set after  [expr {[$wire length] / double($dbu)}]
-  set total  [expr {$total + $after - $before}]
-  puts $report [format "%-20s %10.2f %10.2f %10.2f  %s" $name $before $after [expr {$after - $before}] \
-    [lsort -dictionary [dict keys $layers]]]
+set layers_changed [dict create]
+foreach name [lsort -dictionary [dict keys $before]] {
+  lassign [dict get $before $name] length_before layers_before
+  lassign [dict get $after $name] length_after layers_after
+  if {![llength $layers_after]} { utl::error FLW 188 "touched net $name has no wire after the route" }
+  set total [expr {$total + $length_after - $length_before}]
+  foreach layer [concat $layers_before $layers_after] { dict set layers_changed $layer 1 }
+  puts $report [format "%-18s %8.2f %8.2f %8.2f  %-28s %s" $name $length_before $length_after \
+    [expr {$length_after - $length_before}] [join $layers_before] [join $layers_after]]
 }
-puts $report [format "\nwire added %.2f um on %d nets" $total [llength $names]]
+set layers_changed [lsort -dictionary [dict keys $layers_changed]]
+puts $report [format "\nwire added %.2f um on %d nets, on the layers %s" $total [dict size $before] [join $layers_changed]]
 close $report
-utl::info FLW 190 [format "%.2f um of wire added on %d nets" $total [llength $names]]
+utl::info FLW 190 [format "%.2f um of wire added on %d nets, on %s" $total [dict size $before] [join $layers_changed]]
