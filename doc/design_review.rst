@@ -25,8 +25,12 @@ and by the four-state reset check, and R38 is the one survivor of the mutants
 check. Findings R40 to R54 come from the review of release 1.2, made the same
 way before any run of it. R40 to R46 work cases through the replay timer of
 the interface, and R47 to R54 through the build of 1.2 as a functional ECO on
-the routed database of release 1.1 (specification, section 9). A later change
-of the architecture is reviewed the same way and added here.
+the routed database of release 1.1 (specification, section 9). Findings R55
+to R59 cover release 1.3 and were written before any run of it. R55 works
+cases through the interface's rule for a nack of S while nothing is
+outstanding, and R56 to R59 through a change made in wires alone from the
+spare cells of 1.2 (specification, section 9). A later change of the
+architecture is reviewed the same way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column names
@@ -45,7 +49,8 @@ this table. A row marked open has no passing result yet. The rows of release
 1.2 quote the bench, coverage and mutants checks on the RTL of fb696c4 with
 the testbench of 28d2588 (R40 with the step of run 031), the trials of its
 ECO (runs 028 and 029), and run 030, the whole sign-off run of release 1.2
-(e4ad804), which closes its layout rows.
+(e4ad804), which closes its layout rows. The rows of release 1.3 are open,
+since none of its runs has been made.
 
 2 Findings
 ==========
@@ -862,6 +867,102 @@ The table lists every finding with its failing case in brief.
        inputs in tests/cases. The sign-off's structure and placement checks
        pass on run 029's trial. Run 030: structure and placement pass, 375
        spares in 25 islands: pass
+   * - R55
+     - The replay timer is off, as after every core reset, and the link is
+       idle with S = A. A far end whose last word was a nack of S repeats it
+       once per round trip (R15, R45). R13 put a nack of S in range, so each
+       repeat counted in NACKS, which software reads as the link's loss
+       count, and started an empty replay, although no flit was lost. At a
+       round trip of 1,000 cycles NACKS rose by 800,000 for each second of
+       idle link.
+     - minor
+     - Release 1.3 drops a nack of S while S = A, as R16 drops the repeated
+       ack of A - 1. It changes nothing and is not counted, starts no replay
+       and takes no sample (interface, section 5.2). The range check clears
+       the result register's valid bit for it, so A stays and the replay
+       controller, the release engine and the counters see no word. R13 put
+       the nack of S in range for the acknowledgement that it carries, and
+       with S = A it carries none. A loss is never dropped this way, because
+       a flit is in S for every word sampled two edges or more after its
+       take, and no far end answers that soon. A repeat that crosses the
+       first new flit after a quiet spell is still a nack of A with that
+       flit outstanding, so it counts once and replays from that flit,
+       because the design cannot tell it from a loss. The change is made in
+       wires alone (R56 to R59).
+     - test=nack, steps "idle nack repeats", "nack of S with flits
+       outstanding", "idle nack beside a flit at the east port" and "idle
+       nack beside a timer expiry", and test=resets, steps "idle nack after
+       a core reset" and "idle nack in the first cycle after a fabric
+       reset", on the patched RTL, then rtl on the 1.3 netlist against the
+       patched RTL and equiv against the patched RTL's reference netlist:
+       open. The weakness of 1.2 that NACKS counts idle repeats is closed by
+       the release run of 1.3 once this row and R56 to R59 pass
+   * - R56
+     - The fix gates the valid bit of the range result register with the
+       nack bit of the ack pin register and the S = A compare. No spare
+       stands within 20 um of that register, whose surroundings 1.2 kept for
+       the timer's cells (R53), so the nearest islands stand at the edge of
+       that area (integration notes, section 10.1). Each net of the fix runs
+       out to an island and back, and a spare gate of x1 drive sends its
+       edge over that wire into the result register at the end of the
+       range-check stage.
+     - serious
+     - The gates come from the nearest island. A detour out to an island and
+       back is at most 90 um, under the 120 um that the route stage leaves
+       unbuffered (integration notes, section 10.1). Where slew needs more,
+       the island's spare buffer drives the long net, because no repeater
+       can be added.
+     - slack and electrical (slew, capacitance and fanout) of the sign-off
+       on the extracted 1.3 layout, in func and shift at every corner: open
+   * - R57
+     - A change in wires alone runs neither the repair stage nor the
+       threshold swaps, since each adds or changes a cell. The fix lengthens
+       the path into the valid bit and adds pin and wire load to the nack
+       bit and the S = A compare, which also feed the range check, the
+       result register and the timer's clear. The rerouted nets also change
+       the coupling of their held neighbours. Release 1.2 met setup at SS by
+       +31.2 ps and hold at FF by +2.1 ps (run 030), and its register read's
+       margin rests on threshold swaps (R47), so a 1.2 path that the change
+       slows has little room and no stage to mend it.
+     - serious
+     - Every net that the fix does not touch stays held as 1.2 routed it
+       (integration notes, section 10.4). A path that misses can be mended
+       in wires only, by another route, a spare from another island or the
+       island's spare buffer on the loaded net. The metal stages compare
+       every cell with the 1.2 database by name, master, place and
+       orientation (FLW-0181, fill and taps FLW-0182), so a threshold swap
+       stops them as a resize would.
+     - slack of the sign-off on the extracted 1.3 layout, in func and shift
+       at every corner, the frozen check with keep base_layers and the
+       flow's guards: open
+   * - R58
+     - A new wire from a spare to a gate input is longer than the 1.2 wire
+       that it replaces, and a long piece on a low layer can collect more
+       charge than the gate's antenna rule allows. The usual mend, a diode
+       beside the gate, is a new cell and would change the base layers that
+       a change in wires alone keeps.
+     - minor
+     - No diode is added. A wire that breaks a rule is mended by a layer
+       change alone, taking the net up to a higher layer near the gate that
+       it drives, so that the piece on the low layer stays short. The
+       platform's technology LEF states no antenna rules, so on ASAP7 the
+       antenna check has nothing to judge, and the new wires and vias rest
+       on drc.
+     - antenna and drc on the 1.3 GDS: open
+   * - R59
+     - Each island holds two spare flops (DFFHQN) with D and CLK tied low,
+       in no scan chain (integration notes, sections 10.2 and 10.3). A
+       change that put one into use would add a register that scan cannot
+       load or observe, and a sink on a leaf of the core_clk tree whose
+       other sinks would then arrive later.
+     - minor
+     - Not needed. The rule changes only the next state of the valid bit of
+       the range result register, which 1.2 already holds, so the change
+       uses no spare flop and the unused ones keep their ties. The scan
+       chains and the clock tree stay as 1.2 built them.
+     - the frozen check with keep base_layers, equiv against the patched
+       RTL's reference netlist and rtl against the patched RTL, which
+       compare the netlist register by register, and the flow's guards: open
 
 3 Reviewed and consistent
 =========================
@@ -877,7 +978,7 @@ These cases were worked through and found consistent, so they need no change:
 * sequence wrap at 2^16 against 1,024 entries, since 2^16 is a multiple of
   1,024 and at most 1,024 flits are outstanding;
 * the range rule when nothing is outstanding, where after R13 only a nack of S
-  is in range and it changes nothing;
+  is in range, and after R55 it changes nothing and is not counted;
 * credit return at the take, registered twice, which needs 28 of the 32
   credits at a 24-cycle answer;
 * a nack while the output stage holds new flits, which the replay end covers,

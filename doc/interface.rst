@@ -194,9 +194,14 @@ range when d < w and a nack when d <= w.
 * An ack of n acknowledges every flit up to and including n, and A becomes n+1.
 * A nack of n reports flit n lost and acknowledges every flit before it. A
   becomes n and a replay starts from n (section 6.2).
-* A nack of S acknowledges every flit sent and replays nothing. The far end
-  sends it when it already holds every flit and then receives a corrupted one.
+* A nack of S while flits are outstanding (S != A) acknowledges every flit
+  sent and replays nothing. The far end sends it when it already holds every
+  flit and then receives a corrupted one.
 * A repeated ack of A-1 changes nothing and is not counted.
+* A nack of S while nothing is outstanding (S = A) is an idle repeat, and it
+  too changes nothing and is not counted. It starts no replay and takes no
+  round-trip sample. Every flit sent is already acknowledged, so dropping
+  it loses nothing. Up to release 1.2 it was counted in NACKS.
 * Any other word out of range changes nothing and is counted in PROTO_ERRORS.
   This includes an older stale ack, an ack of a flit not yet sent and any ack
   while nothing is outstanding (S = A).
@@ -206,6 +211,26 @@ every earlier word, including one in the previous cycle. For a word sampled
 at edge m, S counts every new flit taken at the east port at edges up to m-2.
 Whether a flit taken at edge m-1, m or m+1 is counted is not specified, since
 a far end cannot acknowledge a flit that soon.
+
+The same edges decide whether a repeated nack is an idle repeat when a new
+flit is taken near it. Let the link be idle with S = A = n, and let the far
+end's repeat of its nack of n be sampled at edge m while new flit n is taken
+at the east port at edge k. A flit still waiting in the output stage has not
+been taken yet. The table gives the outcome.
+
+=============  ==========================================  ======================================
+Take of n      Outcome of the word                         Seen at the far end
+=============  ==========================================  ======================================
+k <= m-2       nack of A with flit n outstanding, counted  flit n, then flit n again with the
+               in NACKS, replay from n (section 6.2)       replay flag set, together with every
+                                                           new flit that left before the replay
+m-1 to m+1     free, either of the other two rows          either of the other two rows
+k >= m+2       idle repeat, dropped and not counted        flit n once
+=============  ==========================================  ======================================
+
+Both outcomes deliver every flit in order, and the counted one costs a
+replay. A real loss of flit n is reported a round trip after its take, when n
+is in S, so it is never dropped as an idle repeat.
 
 A lost nack or a lost last ack would stop the link with its window full, so
 the design has a replay timer (section 6.3). While it is off, the far end must
@@ -291,14 +316,15 @@ it expires when its count reaches REPLAY_TIMEOUT. An expiry starts a replay
 from A exactly as a nack of A would (section 6.2). It is counted in TIMEOUTS
 and not in NACKS, and the entries it replays give no round-trip sample
 (section 5.3), since they have been read for a replay. REPLAY_TIMEOUT resets
-to 0, which turns the timer off, so that after a core reset the link behaves
-as in release 1.1 until software sets the timeout.
+to 0, which turns the timer off, so that after a core reset the link runs
+without it, as release 1.1 did, until software sets the timeout.
 
 The count restarts from 0 after every cycle in which one of the following
 holds:
 
-* an in-range ack or nack word was judged in the cycle before, so that for a
-  word sampled at edge m the count restarts at edge m + 2;
+* an in-range ack or nack word other than an idle repeat (section 5.2) was
+  judged in the cycle before, so that for a word sampled at edge m the count
+  restarts at edge m + 2;
 * a nack or an expiry has been taken, until its replay's reads have drained
   into the output stage (one cycle for a nack that replays nothing);
 * S = A;
@@ -315,7 +341,9 @@ With flits outstanding and no replay, for an in-range ack sampled at edge m,
 the timer expires at edge e = m + 2 + REPLAY_TIMEOUT unless one of the rules
 above restarts it first, and the same holds after a nack that replays
 nothing. An out-of-range word, or the repeat of A-1, restarts nothing, and
-sampled at edge e - 1 it puts the expiry off to edge e + 1. From an idle link,
+sampled at edge e - 1 it puts the expiry off to edge e + 1. An idle repeat of
+a nack restarts nothing either, and it never meets an expiry, because it is
+judged only while S = A, where the count stands at 0. From an idle link,
 with the first flit taken at the east port at edge k, the timer expires at an
 edge e with k + 1 + REPLAY_TIMEOUT <= e <= k + 4 + REPLAY_TIMEOUT, and the
 same bound holds after a replay from the edge at which its last read enters
@@ -462,7 +490,8 @@ Offset     Name            Access  Reset        Bits
 0x010      FLITS_SENT      RO      0            new flits taken at the east port
 0x014      FLITS_REPLAYED  RO      0            replayed flits taken at the east port
 0x018      ACKS            RO      0            in-range ack words
-0x01C      NACKS           RO      0            in-range nack words
+0x01C      NACKS           RO      0            in-range nack words, without idle repeats
+                                                (section 5.2) or expiries
 0x020      PROTO_ERRORS    RO      0            ack words counted as out of range (section 5.2)
 0x024      REPLAY_TIMEOUT  RW      0            [15:0] replay timer in cycles, 0 is off (section 6.3)
 0x028      TIMEOUTS        RO      0            expiries of the replay timer
@@ -650,22 +679,44 @@ none does.
        * an ack of n after a nack of n is in range, unless n = S, where it is
          counted in PROTO_ERRORS;
        * a second nack of n is in range, counted in NACKS and replays again
-         from n. The far end's idle repeats of a nack are counted the same
-         way.
+         from n, unless n = S. The first then leaves S = A, and the second
+         is an idle repeat, dropped uncounted. The far end's idle repeats of
+         a nack are dropped in the same way while S = A.
      - Nack then ack: test=replay_overlap, step "ack of the nacked entry".
        Nack then nack: test=replay_overlap, steps "nack during stalls, N more
        nacks behind it". The other pairs are sent only several cycles apart,
        in test=bad_acks, steps "boundaries" and "nack of S".
+   * - Repeats of a nack of S on an idle link (S = A)
+     - Each is an idle repeat (section 5.2). A, the free count, NACKS and
+       PROTO_ERRORS keep their values, nothing is replayed, no round-trip
+       sample is taken and the replay timer stays at 0.
+     - test=nack, step "idle nack repeats"
+   * - Nack of S with flits outstanding (S != A)
+     - In range and counted in NACKS. A becomes S, and the entries from the
+       old A up to S - 1 are released without a round-trip sample. Nothing is replayed
+       apart from new flits still in the output stage (row "Nack of S while
+       new flits wait in the output stage").
+     - test=nack, step "nack of S with flits outstanding"
    * - Ack word and a transfer at the east port in nearby cycles
      - Free for transfers at edges m-1 to m+1 of a word at edge m (section 5.2).
-     - Not driven. The scoreboard fails a run that sends a word whose range
-       depends on those transfers.
+     - Not driven, except for the repeat of a nack in the next row. The
+       scoreboard fails a run that sends any other word whose range depends
+       on those transfers.
+   * - Repeat of a nack of S and a new flit taken at the east port in nearby
+       cycles
+     - Decided by the edge k of the take, by the table of section 5.2. For a
+       word at edge m, a take at k <= m-2 makes the word a nack of A,
+       counted in NACKS, and the flit is sent again as a replayed flit. A
+       take at k >= m+2 leaves it an idle repeat, and the flit is sent once.
+       Free for k from m-1 to m+1, where a testbench must accept both.
+     - test=nack, step "idle nack beside a flit at the east port"
    * - Nack while the output stage holds new flits
      - Those flits leave first and are included in the replay.
      - test=replay_overlap, steps "nack during stalls, N more nacks behind it"
    * - Nack of S while new flits wait in the output stage
      - Free for those flits: they leave first and may be sent again as
-       replayed flits.
+       replayed flits. With S = A the nack is judged by the table of section
+       5.2, so a flit taken at edge m+2 or later is sent once.
      - test=nack, step "nack of S, output stage full"
    * - Ack during a replay
      - The replay moves past the acknowledged entries. Reads already issued
@@ -710,6 +761,14 @@ none does.
        arrives.
      - test=replay_timer, steps "expiry meets an in-range ack" and "expiry
        meets an out-of-range word"
+   * - Repeat of a nack of S near a replay timer expiry
+     - They never meet. An idle repeat is judged only while S = A, where the
+       count stands at 0, and an expiry waits for a cycle with no word on
+       the pin register. A dropped repeat restarts nothing, so the timer
+       counts from the first cycle with S != A as from an idle link (section
+       6.3). A repeat judged once a new flit is in S is a nack of A and
+       restarts the count as any in-range nack does.
+     - test=nack, step "idle nack beside a timer expiry"
    * - Replay timer during a replay
      - No expiry while the replay's reads are in progress. The count starts
        again from 0 when they have drained into the output stage, where up
@@ -762,10 +821,16 @@ none does.
        reset, next write K edges after it, core period P ns"
    * - Ack word in the first cycle after a core reset
      - A word sampled at edge r + 3 is taken and judged with A = S = 0. A nack
-       of 0 is in range and changes nothing, and every other word is out of
-       range until a flit has been sent.
+       of 0 is an idle repeat, dropped and not counted, and every other word
+       is out of range until a flit has been sent.
      - test=resets, step "core reset in mid-traffic" (an ack of 7 and a nack
        of 0 just after the reset)
+   * - Repeat of a nack after a core reset
+     - The reset leaves A = S = 0 (section 11.2). Until the first new flit is
+       counted in S, a nack of 0 is an idle repeat and is dropped uncounted,
+       and a nack of any other number is out of range and counted in
+       PROTO_ERRORS. NACKS stays at 0.
+     - test=resets, step "idle nack after a core reset"
    * - Flit offered in the first cycle after a core reset
      - Not taken: qm_flit_ready stays low until a grant is waiting for its
        flit.
@@ -780,3 +845,8 @@ none does.
        normally, possibly after extra wait states (section 11.4).
      - test=resets, steps "write taken at fabric edge r+K" and "read taken
        at fabric edge r+K"
+   * - Repeat of a nack in the first cycle after a fabric reset
+     - A fabric reset alone does not reach the ack port, the link state or the
+       counters (section 11.4). The repeat is judged as on any idle link and
+       dropped, and NACKS keeps its value.
+     - test=resets, step "idle nack in the first cycle after a fabric reset"

@@ -243,7 +243,19 @@ change slowly and arrive registered from ers_window.
 
 The ack word is registered at the north pins and checked in the same cycle
 against the acknowledged and last sent sequence numbers, and the result is
-registered. The release engine walks the newly acknowledged entries at up to
+registered. A nack of S that finds nothing outstanding (S = A) is the far
+end's idle repeat. The check leaves the valid bit of the result register clear
+for it, so it starts no replay, takes no sample, is not counted and leaves A
+where it is. Release 1.3 adds this rule. Until then each such word counted
+in NACKS, and a far end whose last word was a nack sends one every round trip
+on an idle link while the replay timer is off. A transfer at the east port
+reaches the check through three registers (the registered transfer pulse,
+the count of sent flits in the output stage and its copy beside the range
+check), so a flit taken at edge k is in S for a word sampled at edge k + 2 or
+later. That decides the outcome when a repeat meets a new flit (Picotee-ERS
+interface document, section 5.2).
+
+The release engine walks the newly acknowledged entries at up to
 two per cycle. It reads their queue numbers from the metadata store, lowers
 those queues' in-flight counts and raises the free-entry count. Two
 consecutive entries lie in different metadata banks, so both reads of a cycle
@@ -313,7 +325,8 @@ the controller does not take it as a wrap of the whole sequence space. The
 new-flit path resumes with its held flits only when the pointer has reached
 the end and no replay read is left in the read stages. Resuming when the
 pointer reaches the end would let a held flit meet replayed flits still in
-flight, which the pipeline model showed.
+flight, which the pipeline model showed. An idle repeat never reaches the
+controller (section 4.2).
 
 Release 1.2 adds a replay timer (ers_replay_timer), so that a lost nack or a
 lost last ack no longer stops the link (Picotee-ERS design review, R15). Its
@@ -322,7 +335,8 @@ sits beside the range-check stage and reads only register outputs, so its
 expiry does not wait for the range check. Its 16-bit count restarts from zero
 on these signals:
 
-* the range result register holding an in-range word or an expiry;
+* the range result register holding an in-range word or an expiry (an idle
+  repeat leaves it empty);
 * the registered S and A compared for equality;
 * the replay controller's freeze register, or a nack in the result register;
 * a one-cycle strobe after every write of REPLAY_TIMEOUT, and a timeout of 0.
@@ -349,7 +363,8 @@ The replay timeout (REPLAY_TIMEOUT) resets to 0, which turns the timer off.
 After every core reset the link therefore depends on the far end's repeat of
 its last word until software writes the timeout again. The range result
 register carries a flag with an expiry, so ers_regs counts it in TIMEOUTS and
-not in NACKS. The ID register reads version 0x02 from release 1.2. The
+not in NACKS. An idle repeat leaves the valid bit clear and reaches no
+counter. The ID register reads version 0x02 from release 1.2. The
 register map is given in the Picotee-ERS interface document, section 10.
 
 5 Latency
@@ -492,6 +507,10 @@ these:
 * the window limit is at least one flit, and the smoothing step is rounded
   away from zero.
 
+The idle rule of release 1.3 (section 4.2) has not been model-checked. The
+pipeline model still takes a nack of S while S = A as a nack of S, as
+release 1.2 does.
+
 Each counterexample became a directed testbench case (T1 to T7), spread over
 test=nack, test=bad_acks, test=replay_overlap and test=gating.
 
@@ -510,6 +529,17 @@ cells for a later metal-only change. The ECO has a sign-off configuration of
 its own, with the same limits and a [frozen] table that starts from the 1.1
 routed database and keeps its placement, pins, pin order and outline. Its
 risks are reviewed in the Picotee-ERS design review, R47 to R54.
+
+Release 1.3 is a change in wires alone on the layout of release 1.2, made
+from the spare cells that 1.2 placed (Picotee-ERS integration notes, section
+10). It carries the idle rule of section 4.2 and nothing else. No cell is
+added, removed, moved or resized, so the cells and their places stay as 1.2
+has them, and only wires and vias change. The 1.3 RTL is the 1.2 RTL with a
+patch to ers_ack, which is kept apart so that the 1.2 RTL still rebuilds
+the 1.2 layout. Its sign-off must find the base layers of the 1.2 layout
+unchanged and the netlist equal to the patched RTL. The change and the
+risks of making it in wires alone are reviewed in the Picotee-ERS design
+review, R55 to R59.
 
 9.1 Area and outline
 --------------------
@@ -775,3 +805,7 @@ check reads 99.7% of lines and 99.4% of branches, and the mutants check
 catches 30 of 30 and 19 of 20. Three draws placed ten mutants in the timer
 and its registers, and each is caught by test=replay_timer. The layout rows
 of the design review for the ECO stay open until its runs pass.
+
+Release 1.3 adds steps for the idle rule to test=nack and test=resets, with
+the names that the Picotee-ERS interface document gives in section 12. No
+bench run on the 1.3 RTL is recorded yet.
