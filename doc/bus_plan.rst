@@ -25,6 +25,16 @@ placement are therefore those of run 025. Figures of timing and wiring are
 those of run 030, the release run of 1.2, which built e4ad804 from a fresh
 clone and passed its sign-off (SIGNOFF PASS). Each figure below names its run.
 
+Release 1.3 changes no cell. It joins four spare gates to the range result's
+valid bit by wires alone and routes 10 nets again (Picotee-ERS integration
+notes, section 10.5). None of them belongs to the new-flit, buffer-write,
+replay-read or metadata-read bus, so their figures of run 030 hold for it. Four
+belong to the ack bus, on its stage from the ack register to the range result:
+_00023_ (QN of the nack flag), _40533_ (the range term) and the new nets
+r13_keep_n and r13_keep. On that stage the bus report of run 032, a trial of
+the change, reads +70.2 ps of setup at SS and +614.0 ps at FF, against +117.0
+and +635.3 ps in run 030, with one more inverter and the same hold.
+
 The table gives the route of each bus, which the ECO keeps.
 
 ==============  =====  ==============================================  ===========  ========================================

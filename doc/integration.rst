@@ -640,7 +640,9 @@ other cell moves. The figures below are those of its spare report in run 030
 and two tie cells, 375 cells and 41.92 um2 in all. That is 0.44% of the
 9,525.5 um2 of logic cells and 0.18% of the free sites that the layout leaves
 outside its blockages once its fill and decaps are removed (19,065.6 um2 in
-the logic band and 3,904.0 um2 in the gaps of the wall).
+the logic band and 3,904.0 um2 in the gaps of the wall). Release 1.3 uses
+four spare gates of island 12 and leaves the islands where they stand
+(section 10.5).
 
 Sixteen islands stand in the logic band on a grid of 8 columns by 2 rows,
 44.00 um apart in x and 45.88 um in y. The grid comes from a pitch of about
@@ -739,36 +741,156 @@ fanout limit of 24.
 10.4 Using a spare
 ------------------
 
-A change in wires alone keeps every cell and every layer up to M1 as the
-released layout has them. Only the routing layers M2 to M7 and the vias V1
-to V6 change, and M8 and M9 carry the supply mesh only. The pins, the
-abstract and the bump sites therefore stay as they are, and the chip needs
-new views only for timing (Liberty, netlist, SPEF and SDC) and a new GDS. A
-spare is used as follows:
+A change in wires alone keeps every cell, with its fill and taps, as the
+released layout has them. Only the routing layers and their vias change, and
+M8 and M9 carry the supply mesh only. The pins, the abstract and the bump
+sites therefore stay as they are, and the chip needs new views only for timing
+(Liberty, netlist, SPEF and SDC) and a new GDS. Release 1.3 is built this way
+on the final database of release 1.2, and a later change follows the same
+steps:
 
-1. The spare is found by name near the fix, for example with
-   ``get_cells spare_*_nand2_*`` and the island positions of section 10.1,
-   taking a cell of the nearest island whose inputs are all still on ties.
-2. Its dont_touch is cleared, because odb refuses to change the connections
-   of a dont_touch cell. The inputs that the fix uses are disconnected from
-   the tie net and connected to the fix's nets, and the output is connected to
-   its loads. The other inputs stay on their ties.
-3. A flop takes its clock from the nearest leaf net of the core_clk tree.
-   It adds a sink to that leaf, so the clock arrival at the other sinks of the
-   leaf is checked again, and the flop is left out of the scan chains.
-4. The round routes the changed nets with every other wire held, as the
-   ECO's route stage does (``route_held`` in flow/scripts/held_route.tcl).
-   The global route runs with the held nets marked special and their shapes
-   as obstructions, and the detailed route with them regular and without
-   guides, so that every rule between wires holds against them. The clock
-   tree's non-default rules are set aside while it runs. No cell moves, so
-   no detailed placement is run. The stock incremental route is not used,
-   since its detailed route reroutes every net (run 028), and held special
-   copies are not used, since the router applies no corner spacing or
-   end-of-line rule against them (run 028, 545 violations at sign-off).
-   Run 030 routed its 2,721 nets this way to 0 violations in one round of
-   29 min 11 s at 8 threads, with a peak of 38.8 GB, so a round needs a
-   machine of that size even for a few nets.
+1. The change is written as a change file in the form of
+   flow/eco/idle_nack.tcl, which make reads as METAL_CHANGE. Its list
+   ``metal_gates`` gives each gate a name, a spare kind and the source of each
+   input it uses: a net by name, the net on a pin of the start, or the output
+   of an earlier gate. Inputs that it leaves out stay on their ties, with the
+   levels of section 10.3. ``metal_moves`` names the input pins of start cells
+   that move to a gate's output, and ``metal_expect`` names pairs of pins or
+   nets that must share a net in the start, so that a start other than the
+   one the change was written for stops the stage. A flop's CLK is given as
+   the nearest leaf net of the core_clk tree. It adds a sink to that leaf, so
+   the clock arrival at the leaf's other sinks is checked again, and the flop
+   stays out of the scan chains.
+2. make (FLOW=metal, the default) first builds the start, release 1.2's final
+   database, with FLOW=eco. The connect stage (8_1,
+   flow/scripts/metal_connect.tcl, ``make metal-connect``) then writes a
+   snapshot of every cell with its master, place, orientation and signal nets,
+   and takes the nearest island that holds every kind the change needs,
+   measured from the drivers of the named nets and the cells of the moved
+   pins. There it takes the lowest-numbered free spare of each kind, clears
+   dont_touch around each pin move (odb refuses to change a dont_touch
+   connection) and sets it again. Each gate's output gets a net of its own,
+   named r13\_ and the gate. The stage writes build/metal/8_1_connect.rpt and
+   the list of nets to route again, which holds every net that gained or lost
+   a pin, the island's ties included.
+3. The route stage (8_2, flow/scripts/metal_route.tcl, ``make metal-route``)
+   routes the listed nets with every other wire held, as the release 1.2 ECO's
+   route stage does (``route_held`` in flow/scripts/held_route.tcl). The
+   global route runs on M2 to M4, with the held nets marked special and their
+   shapes as obstructions. The detailed route runs with the held nets regular
+   and without guides, so that every rule between wires holds against them. It
+   keeps the whole layer range, since it stops on a held net with wires
+   outside its own (DRT-0415), and can climb a layer for pin access. The clock
+   tree's non-default rules are set aside while it runs. The stock incremental
+   route is not used, since its detailed route reroutes every net (run 028),
+   and held special copies are not used, since the router applies no corner
+   spacing or end-of-line rule against them (run 028, 545 violations at
+   sign-off). The stage stops if the router moved a held net (FLW-0188) or on
+   an antenna violation (FLW-0189), and writes build/metal/8_2_route.rpt with
+   the drawn wire and the layers of each routed net before and after.
+4. Finish, GDS and the Liberty views run on the routed database in
+   build/metal. No repair and no threshold swap run, since either would
+   change a cell.
 5. The sign-off of the change runs in full, since the rerouted nets also
-   change the parasitics of their neighbours, with the [frozen] table of its
-   configuration holding placement, pins, pin order and outline.
+   change the parasitics of their neighbours. Its [frozen] table names the
+   released final database as start, keeps base_layers, pins, pin_order and
+   outline, and lists under layers every mask that the change must leave as it
+   was, V5 to M9 and the pad layer for a change routed as above. base_layers
+   holds every cell and fill cell in its place, which a change in metal alone
+   requires, and the layer list is the check that the detailed router climbed
+   no higher than M5. Goals bound cells_added, cells_removed, cells_moved and
+   cells_resized at 0 and record nets_rerouted.
+
+The connect and route stages check the database that they write, and stop
+with the codes in the table. FLW-0186 belongs to the connect stage alone.
+
+=========  ================================================================
+Code       Stops when
+=========  ================================================================
+FLW-0181   a start cell is added, removed, moved, turned or given another
+           master
+FLW-0182   a fill or tap cell changed
+FLW-0183   a pin of a cell that is not a spare changed its net, other than
+           the input pins that the change moves
+FLW-0184   a used spare has an input on a tie or on no net, or the number of
+           used spares differs from the change's gates
+FLW-0185   an unused spare has an input that is not on a tie of its own
+           island
+FLW-0186   the change names a cell, pin or net that the start lacks, a pair
+           of metal_expect is on two nets, or no island holds the kinds that
+           the change needs
+=========  ================================================================
+
+FLW-0181 to FLW-0185 are each seen to stop on a bad input of
+tests/cases/metal\_\*, which CI runs. FLW-0186 has no such case.
+
+10.5 Release 1.3
+----------------
+
+Release 1.3 gates the range result's valid bit off for a nack while nothing
+is outstanding (S = A), so that such a nack starts no replay, takes no
+round-trip sample and is not counted in NACKS (Picotee-ERS interface
+document, section 5.2, for the nack of S). In release 1.2 the bit takes the
+OR of the range term and the timer's expiry in the patch cell eco_patch_518.
+Release 1.3 puts the four gates below ahead of its range input, so that the
+term becomes range AND (NOT nack OR NOT idle). The 1.2 patch compares S and A
+in two halves, so idle is the NOR of its two inequality nets. The figures of
+release 1.3 are those of run 032, a trial of the change on run 030's final
+database. The release run will replace them.
+
+The table gives the spares that release 1.3 uses, all of island 12, which
+the connect stage took as the nearest island (33.2 um from the logic that
+the change joins). The cells keep their places and masters.
+
+=========  ================  =====  ==================================  ==========  ===============================
+Gate       Spare             Kind   Inputs                              Output      Computes
+=========  ================  =====  ==================================  ==========  ===============================
+idle       spare_12_nor2_0   nor2   A eco_net_438, B eco_net_448        r13_idle    S = A
+busy       spare_12_inv_0    inv    A r13_idle                          r13_busy    NOT idle
+keep_n     spare_12_oai21_0  oai21  A1 _00023_ (QN of u_ack.nack_q),    r13_keep_n  NOT ((NOT nack OR busy) AND
+                                    A2 r13_busy, B _40533_ (range)                  range)
+keep       spare_12_inv_1    inv    A r13_keep_n                        r13_keep    the gated range term, moved
+                                                                                    onto eco_patch_518/A
+=========  ================  =====  ==================================  ==========  ===============================
+
+Every input of the four gates moved off a tie onto logic, and eco_patch_518/A
+moved from _40533_ to r13_keep. The low tie of island 12 keeps 11 loads and
+its high tie 8. The route stage of run 032 routed the 10 nets that gained or
+lost a pin (the four new nets, the four logic nets that the gates join and the
+two ties of island 12), with the other 67,048 nets held. Its detailed route
+went from 37 violations to 0 in two iterations, in 21 min 23 s at 8 threads
+with a peak of 38.1 GB, so even a change of a few nets needs a machine of that
+size. No held net moved, and no held wire was written again. The change added
+154.6 um of drawn wire, measured on the trial's connect and route databases,
+on M2 to M5 and the vias V1 to V4. The detailed router took three nets up to
+M5.
+
+The sign-off of run 032 ran every group but function, so it could not judge
+the four bench goals and ended SIGNOFF FAIL on them. Every check that ran
+passed, except the antenna check, which had nothing to judge because the kit
+has no antenna rules. The frozen check found no change to the base layers,
+pins, pin order, outline or any layer from V5 up, the goals counted no cell
+added, removed, moved or resized and 10 nets rerouted, and the equivalence and
+RTL checks held the final netlist to release 1.3's synthesized and patched
+RTL.
+
+The table gives the spares that release 1.3 leaves, 321 gates and flops and
+the 50 tie cells. Island 12 keeps every cell that the change did not use, and
+the other 24 islands are as section 10.2 gives them.
+
+=======  =========  ==========  =============
+Kind     Left       Islands     In island 12
+=======  =========  ==========  =============
+dff      50         25          2
+ao22     25         25          1
+aoi21    25         25          1
+oai21    24         24          0
+buf      25         25          1
+nand2    50         25          2
+nor2     49         25          1
+inv      73         25          1
+total    321        25          9
+=======  =========  ==========  =============
+
+Island 12 has no OAI21 left, so the connect stage passes over it for a change
+that needs one and takes the nearest island that holds every kind.

@@ -14,7 +14,7 @@ BUS_REPORT  = FLOW_DIR=$(BUS_DIR) THREADS=$(BUS_THREADS) \
 # The database is only read, so it is not a prerequisite: a path that does
 # not exist must reach the script and stop it with its own message.
 # A routed database is timed on its SPEF when BUS_SPEF names one, e.g.
-#   make bus-report BUS_DB=build/backend/6_final.odb BUS_SPEF=build/backend/6_final.spef
+#   make bus-report BUS_DB=build/metal/6_final.odb BUS_SPEF=build/metal/6_final.spef
 bus-report:
 	@mkdir -p $(BUS_DIR)
 	set -o pipefail; DB=$(BUS_DB) SPEF=$(BUS_SPEF) OUT=$(BUS_DIR)/$(BUS_NAME).txt $(BUS_REPORT) \

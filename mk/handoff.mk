@@ -21,8 +21,8 @@ export HANDOFF_LEF
 
 $(HANDOFF_DIR)/ers_slice.gds:     $(FINAL_GDS)
 $(HANDOFF_DIR)/ers_slice.v:       $(FINAL_NETLIST)
-$(HANDOFF_DIR)/ers_slice_ss.lib:  $(BACKEND_DIR)/ers_slice_ss.lib
-$(HANDOFF_DIR)/ers_slice_ff.lib:  $(BACKEND_DIR)/ers_slice_ff.lib
+$(HANDOFF_DIR)/ers_slice_ss.lib:  $(FINAL_DIR)/ers_slice_ss.lib
+$(HANDOFF_DIR)/ers_slice_ff.lib:  $(FINAL_DIR)/ers_slice_ff.lib
 $(HANDOFF_DIR)/ers_slice_ss.spef: $(HANDOFF_PARASITICS)/SS.spef
 $(HANDOFF_DIR)/ers_slice_ff.spef: $(HANDOFF_PARASITICS)/FF.spef
 $(HANDOFF_DIR)/ers_slice_tt.spef: $(HANDOFF_PARASITICS)/TT.spef

@@ -11,7 +11,7 @@ PYTHON_EXE  ?= python3
 # Layout
 # -----------------------------------------------------------------------------
 
-PICTURE_GDS ?= $(BUILD)/backend/6_final.gds
+PICTURE_GDS ?= $(FINAL_GDS)
 PICTURE     := doc/images/ers_slice_layout.png
 
 picture: $(PICTURE_GDS)
