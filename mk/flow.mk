@@ -153,6 +153,6 @@ flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	test $$failed -eq 0
 
 flow-early: $(PLACED_DB) $(RELEASE_DESIGN)
-	signoff run signoff/ers_slice.toml --early $(PLACED_DB) --out $(FLOW_EARLY)
+	signoff run signoff/ers_slice.toml -j $(THREADS) --early $(PLACED_DB) --out $(FLOW_EARLY)
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases flow-check-cases flow-early
