@@ -10,7 +10,7 @@
 # built. Release 1.3 changes them by the patches in eco/, applied to a copy
 # in the build folder. Sign-off reads the copy through its design.json.
 RELEASE_SRC      := $(RELEASE_DIR)/src
-RELEASE_PATCHES  := eco/1_3_rtl.patch
+RELEASE_PATCHES  := eco/1_3_rtl.patch eco/1_3_model.patch eco/1_3_bench.patch
 RELEASE_INPUTS   := $(shell git ls-files rtl model tb design.json 2>/dev/null)
 RELEASE_RTL      := $(addprefix $(RELEASE_SRC)/,$(RTL_FILES))
 RELEASE_SYNTH    := $(RELEASE_DIR)/synth
