@@ -821,8 +821,9 @@ FLW-0186   the change names a cell, pin or net that the start lacks, a pair
            the change needs
 =========  ================================================================
 
-FLW-0181 to FLW-0185 are each seen to stop on a bad input of
-tests/cases/metal\_\*, which CI runs. FLW-0186 has no such case.
+FLW-0181 to FLW-0186 are each seen to stop on a bad input of
+tests/cases/metal\_\*, which CI runs. The case for FLW-0186 runs the 1.3
+change on the full flow's placed database, which lacks the cells it names.
 
 10.5 Release 1.3
 ----------------

@@ -130,7 +130,8 @@ FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-
              patch_guards_clean:pass \
              metal_cell_moved:FLW-0181 metal_fill_changed:FLW-0182 \
              metal_not_spare:FLW-0183 metal_spare_tied:FLW-0184 \
-             metal_spare_open:FLW-0185 metal_guards_clean:pass
+             metal_spare_open:FLW-0185 metal_change_mismatch:FLW-0186 \
+             metal_guards_clean:pass
 
 flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	@failed=0; \

@@ -81,6 +81,24 @@ no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 
 ## Status
 
+Release 1.3, a change in wires alone on the 1.2 layout so that NACKS no
+longer counts the far end's idle repeat of a nack of S, is in progress and
+not signed off. Its RTL, model and testbench are patches in `eco/` on the 1.2
+files, its change is four spare gates of island 12 (`flow/eco/idle_nack.tcl`),
+and `make signoff` now builds release 1.2 first (`FLOW=eco`) and the change
+after it in `build/metal` (`FLOW=metal`, the default). Run 032 ran the
+metal stages as a trial on run 030's signed-off database: no cell added,
+removed, moved or resized, 10 nets routed again with 154.6 um of wire on M2
+to M5, 0 held nets moved, and a sign-off run of every group but function
+passed 22 checks, frozen with keep base_layers and the layers from V5 up
+among them (0 changes each), equiv and rtl against the patched RTL among
+them. Setup, hold, port skew, clock slew, worst slew, VSS drop and power
+read as in run 030 (`runs/032_metal_eco_trial.rst`). Run 033 rebuilt the
+whole chain from a fresh clone of 0ebc6a2 into an empty folder
+(`runs/033_rebuild_rehearsal.rst`). The release run, one `make signoff` of
+one commit from a fresh clone with `--record`, and `signoff run --release`
+on it have not run yet, so the 1.3 column is not in the table.
+
 Release 1.2, the replay timer added to the 1.1 layout by a functional ECO,
 is signed off. Run 030, one `make signoff THREADS=8 BACKEND_THREADS=8
 SIGNOFF_ARGS="-j 8 --record"` of e4ad804 from a fresh clone into an empty
@@ -218,9 +236,17 @@ Open:
   with it off the repeat is still needed), the 1.2 register read's setup
   margin resting on threshold swaps of 1.1 cells, counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
-  counted in NACKS (interface, section 12), and a bridge whose stale
+  counted in NACKS in releases 1.0 to 1.2 (R55; release 1.3 drops them and
+  is not yet signed off), and a bridge whose stale
   acknowledge, after a synchronizer that resolves one edge late, only the
   term of mutant 106 blocks (R39, shown on a formal model outside make).
+- Release 1.3 keeps the ID register's version at 0x02. The version is a
+  constant of the register read path, whose setup margin rests on threshold
+  swaps (R47), so a change in wires alone leaves it, and software cannot
+  tell 1.3 from 1.2 by the ID.
+- Release 1.3's release run and `signoff run --release` on it. Run 032 is a
+  trial on run 030's database, not a rebuild, and left the function group
+  out of its sign-off run apart from the gate-level simulation.
 
 ## Release 1.2
 
@@ -412,18 +438,34 @@ protocol models, SymbiYosys with ABC for the equivalence proof, and the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is
 created on first use.
 
-The test command is `make ci`, which `.ci/run` calls. It runs the testbench,
-line and branch coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the equivalence proof of mutant 106
-with its failing twin, every bench run from random initial state at seeds 2,
-7, 9, 10 and 14, the flow through placement and scan stitching with its
-checks and their bad inputs (the threshold-swap stage's guards, the scan
-re-stitch's checks and the release 1.2 patch guards among them), `signoff run --early` on the placed database and the
-floorplan check with its bad inputs, and closes on a line that counts passed
-and failed steps.
+The test command is `make ci`, which `.ci/run` calls. It makes the patched
+copy of the RTL, model and testbench, then runs its steps side by side
+within `THREADS` (8 in CI), each on its own share of the threads: the
+testbench, line and branch coverage and mutants in three `signoff run
+--only` runs, every bench run from random initial state at seeds 2, 7, 9, 10
+and 14, the equivalence proof of mutant 106 with its failing twin, the flow
+through placement and scan stitching with its checks and their bad inputs
+(the threshold-swap stage's guards, the scan re-stitch's checks, the release
+1.2 patch guards and the metal stages' guards among them), `signoff run
+--early` on the placed database and the floorplan check with its bad inputs.
+It prints each step's log in order, a table of each step's start, end and
+wall time, and a line that counts passed and failed steps.
+
+Release 1.2 changed `rtl/`, `model/` and `tb/` in place, and `make start`
+rebuilds its start, the 1.1 layout, from this repository's history at
+257538a, so a shallow clone cannot build it. Release 1.3 takes the patch
+form instead: `rtl/`, `model/` and `tb/` stay those of 1.2, from which make
+rebuilds the 1.2 database unchanged, and the 1.3 change of each is a patch
+in `eco/` that `make release-copy` applies to a copy in
+`build/release_1_3/src`. The sign-off configuration's design, and with it
+the bench, coverage, mutants, gate simulation and the rtl check, reads that
+copy, and its reference netlist (`build/release_1_3/synth/1_synth.v`) is
+synthesized from it with the 1.2 synthesis script.
 
 | Target | What it does |
 |---|---|
+| `make release-copy` | the 1.3 copy of the RTL, model and testbench, with the patches of `eco/` applied, in `build/release_1_3` |
+| `make reference-1-3` | the reference netlist of that copy, with the 1.2 synthesis script |
 | `make bench` | the 12 testbench runs through signoff |
 | `make mutants` | mutant runs through signoff |
 | `make bench-random` | every bench run from random initial state (`BENCH_RANDOM_SEEDS`, 2 7 9 10 14 by default) |
@@ -440,8 +482,10 @@ and failed steps.
 | `make picture` | the layout picture above, from the routed GDS |
 | `make picture-eco` | the picture of the ECO's new cells and spare islands, from a database and the start placements |
 | `make start` | release 1.1's routed database, rebuilt from the files of 257538a in `build/start_1_1` |
-| `make patch eco-repair` | the ECO stages up to the patch, and up to the repaired database |
-| `make signoff` | every result from a clean checkout to GDS through the 1.1 start and the ECO, the whole `signoff run`, the own checks and the hand-off views; `FLOW=full` takes the back end from this RTL's own placement instead, which is not how 1.2 is built |
+| `make patch eco-repair` | the 1.2 ECO stages up to the patch, and up to the repaired database |
+| `make start-1-2` | release 1.2's signed-off database in `build/backend`, built with `FLOW=eco` |
+| `make metal-connect metal-route` | the 1.3 change: spare gates joined to the nets of `flow/eco/idle_nack.tcl`, then the touched nets routed with every other wire held, in `build/metal` |
+| `make signoff` | every result from a clean checkout to GDS through the 1.1 start, the 1.2 ECO and the 1.3 change, the whole `signoff run`, the own checks and the hand-off views; `FLOW=eco` stops at release 1.2, and `FLOW=full` takes the back end from this RTL's own placement instead, which is how neither release is built |
 
 A stage is run again only when the content of its inputs changes. The thread
 count is pinned (`THREADS`, 8 for the front of the flow, `BACKEND_THREADS`, 6
@@ -449,10 +493,11 @@ by default for the back end).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.2, one module per file |
+| `eco/` | the release 1.3 patches of the RTL, model and testbench |
 | `tb/` | self-checking testbench |
 | `model/` | reference model of the link rules, register-file model, Murphi models |
-| `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings |
+| `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings, the ECO changes (`flow/eco/`) |
 | `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks, LEF abstract), bus report, document figures, random-start bench, equivalence proof |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
