@@ -894,8 +894,10 @@ The table lists every finding with its failing case in brief.
        nack beside a timer expiry", and test=resets, steps "idle nack after
        a core reset" and "idle nack in the first cycle after a fabric
        reset", on the patched RTL, then rtl on the 1.3 netlist against the
-       patched RTL and equiv against the patched RTL's reference netlist:
-       open. The weakness of 1.2 that NACKS counts idle repeats is closed by
+       patched RTL and equiv against the patched RTL's reference netlist.
+       Run 034: the six steps pass on the patched RTL and fail on the 1.2
+       RTL. Run 032 (a trial on run 030's database): rtl and equiv pass.
+       Open until the release run of 1.3. The weakness of 1.2 that NACKS counts idle repeats is closed by
        the release run of 1.3 once this row and R56 to R59 pass
    * - R56
      - The fix gates the valid bit of the range result register with the
@@ -913,7 +915,12 @@ The table lists every finding with its failing case in brief.
        the island's spare buffer drives the long net, because no repeater
        can be added.
      - slack and electrical (slew, capacitance and fanout) of the sign-off
-       on the extracted 1.3 layout, in func and shift at every corner: open
+       on the extracted 1.3 layout, in func and shift at every corner. Run
+       032 (trial): island 12 stands 33.2 um from the logic, and the valid
+       bit's setup at SS fell from +140.8 to +50.6 ps, with 208 ps of slew
+       on the range result's net, which now also reaches the island. Slack
+       and electrical pass, and the worst slew stays 308 ps. Open until the
+       release run
    * - R57
      - A change in wires alone runs neither the repair stage nor the
        threshold swaps, since each adds or changes a cell. The fix lengthens
@@ -934,7 +941,10 @@ The table lists every finding with its failing case in brief.
        stops them as a resize would.
      - slack of the sign-off on the extracted 1.3 layout, in func and shift
        at every corner, the frozen check with keep base_layers and the
-       flow's guards: open
+       flow's guards. Run 032 (trial): setup +31.19 ps and hold +2.07 ps as
+       in 1.2, no held net moved, frozen 0 changes on the base layers and
+       on every layer from V5 up, and the guards pass. Open until the
+       release run
    * - R58
      - A new wire from a spare to a gate input is longer than the 1.2 wire
        that it replaces, and a long piece on a low layer can collect more
@@ -948,7 +958,9 @@ The table lists every finding with its failing case in brief.
        platform's technology LEF states no antenna rules, so on ASAP7 the
        antenna check has nothing to judge, and the new wires and vias rest
        on drc.
-     - antenna and drc on the 1.3 GDS: open
+     - antenna and drc on the 1.3 GDS. Run 032 (trial): the route stage's
+       check_antennas finds 0 violations, the sign-off's antenna check is
+       N/A for want of rules, and drc passes. Open until the release run
    * - R59
      - Each island holds two spare flops (DFFHQN) with D and CLK tied low,
        in no scan chain (integration notes, sections 10.2 and 10.3). A
@@ -962,7 +974,10 @@ The table lists every finding with its failing case in brief.
        chains and the clock tree stay as 1.2 built them.
      - the frozen check with keep base_layers, equiv against the patched
        RTL's reference netlist and rtl against the patched RTL, which
-       compare the netlist register by register, and the flow's guards: open
+       compare the netlist register by register, and the flow's guards.
+       Run 032 (trial): the change uses a NOR2, an OAI21 and two inverters,
+       the 321 unused spares keep every input tied, and frozen, equiv and
+       rtl pass. Open until the release run
 
 3 Reviewed and consistent
 =========================

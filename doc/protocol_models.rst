@@ -53,14 +53,18 @@ without any fairness assumption.
 
 Both models are run by make model, which builds into build/model, compiles the
 generated C with -O2 -mcx16 and runs each verifier on two threads under a
-five-minute limit. The table gives the clean run of the committed models.
+five-minute limit. Release 1.3 patches both models (decision 7), and make
+model reads them from the patched copy that make release-copy writes. The
+table gives the clean runs of the 1.2 models and of the 1.3 copy (run 034).
 
-================  ==========  ============  ========  =======================
-Model             States      Rules fired   Time      Properties
-================  ==========  ============  ========  =======================
-ers_link.m        597,824     2,737,344     8 s       6 invariants, 2 liveness
-ers_pipeline.m    2,162,932   11,059,684    87 s      5 invariants, 1 liveness
-================  ==========  ============  ========  =======================
+================  =======  ==========  ============  ========  =======================
+Model             Release  States      Rules fired   Time      Properties
+================  =======  ==========  ============  ========  =======================
+ers_link.m        1.2      597,824     2,737,344     8 s       6 invariants, 2 liveness
+ers_pipeline.m    1.2      2,162,932   11,059,684    87 s      5 invariants, 1 liveness
+ers_link.m        1.3      597,824     2,737,344     8 s       6 invariants, 2 liveness
+ers_pipeline.m    1.3      2,112,632   10,786,828    95 s      5 invariants, 1 liveness
+================  =======  ==========  ============  ========  =======================
 
 A version of ers_pipeline.m with two queues (window products 0 and 4) had
 explored 14.4 million states at 300 s without finishing and was cut to one
@@ -98,7 +102,9 @@ and the RTL must follow it.
    in-flight counts at the following edge.
 7. A nack of S (one past the newest new flit transferred) is in range. It
    acknowledges every flit before S and starts a replay that covers only the
-   flits still in the output stage, if any. Acks keep the strict range.
+   flits still in the output stage, if any. Acks keep the strict range. From
+   release 1.3 a nack of S while nothing is outstanding is dropped, as the
+   idle repeat of an ack of A-1 is, since it acknowledges nothing.
 8. The far end nacks every corrupted flit, also a replayed one, and repeats its
    newest word (an ack of E-1 or a nack of E, E being the flit it expects)
    while the link is idle. Release 1.2 adds a replay timer, but the timer is
