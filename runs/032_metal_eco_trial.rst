@@ -106,5 +106,11 @@ base_layers, pins, pin_order, outline and the layers V5 to Pad. equiv passed
 6 of 6 against the reference netlist of the patched RTL, rtl 6 of 6, drc and
 lvs passed.
 
-Not run here: the bench, gate simulation, coverage and mutants on the 1.3
-bench, the own checks, and the rebuild of the start from an empty folder.
+``signoff run signoff/ers_slice.toml -j 4 --only gatesim`` from 475f49f,
+with the 1.3 bench, on the reference netlist of the patched RTL and on the
+trial's final netlist (build/signoff_t032g): 24 of 24 runs pass, in 1,475 s
+beside a route.
+
+Not run here: the bench, coverage and mutants (run 034 ran them on the RTL), the
+other own checks, the hand-off views, and the rebuild of the start from an
+empty folder (run 033).
