@@ -163,6 +163,30 @@ in every run here. ``flow-early`` ran ``signoff run --early`` without
 ``-j``, so for about a minute it could take every core of the machine. It
 now passes ``-j $(THREADS)``, its share.
 
+Run on the landed flow
+----------------------
+
+``.ci/run`` with an empty HOME on a clean clone of 942e4ba, which has the
+bench and model patches, the metal cases and ``-j`` on ``flow-early``,
+passed 11 of 11 steps in 834 s, beside a whole sign-off run at eight jobs:
+
+=========================  ======  ======
+Step                       Wall s  Result
+=========================  ======  ======
+release-copy               0       pass
+ci-function                645     pass
+ci-coverage                754     pass
+ci-mutants                 832     pass
+bench-random               724     pass
+prove-bridge               36      pass
+place                      560     pass
+flow-check-cases           178     pass
+flow-early                 164     pass
+check-floorplan            8       pass
+check-floorplan-cases      42      pass
+total                      834
+=========================  ======  ======
+
 Commands
 --------
 

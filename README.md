@@ -22,15 +22,17 @@ stand in a column beside the qm\_ pins at the west edge and the output stage
 beside the mac\_ pins at the east edge. The M5, M6 and M7 straps show as the
 regular grid. It is made by `make picture` from the GDS.
 
-![Release 1.2 ECO cells](doc/images/ers_slice_eco_cells.png)
+![ECO cells of releases 1.2 and 1.3](doc/images/ers_slice_eco_cells.png)
 
 The second picture marks the cells that the release 1.2 ECO adds to the 1.1
-layout, on the final database of run 030: the replay timer's patch of 591
-cells with its reset tap (orange) near the die centre above the wall, its
-nine clock leaf buffers (magenta), the repair's 48 buffers (yellow), and the
-25 islands of spare cells (cyan) across the logic band and the wall
-channels. It is made by `make picture-eco` from a database and the start
-placements.
+layout, and the spares that the release 1.3 change uses, on the final
+database of run 033 (the 1.3 layout rebuilt from an empty folder, equal to
+run 032's trial): the replay timer's patch of 591 cells with its reset tap
+(orange) near the die centre above the wall, its nine clock leaf buffers
+(magenta), the repair's 48 buffers (yellow), the 25 islands of spare cells
+(cyan) across the logic band and the wall channels, and the four spares of
+island 12 that 1.3 joins to the range check (red), above the patch. It is
+made by `make picture-eco` from a database and the start placements.
 
 ## Targets and results
 
@@ -86,18 +88,31 @@ longer counts the far end's idle repeat of a nack of S, is in progress and
 not signed off. Its RTL, model and testbench are patches in `eco/` on the 1.2
 files, its change is four spare gates of island 12 (`flow/eco/idle_nack.tcl`),
 and `make signoff` now builds release 1.2 first (`FLOW=eco`) and the change
-after it in `build/metal` (`FLOW=metal`, the default). Run 032 ran the
-metal stages as a trial on run 030's signed-off database: no cell added,
-removed, moved or resized, 10 nets routed again with 154.6 um of wire on M2
-to M5, 0 held nets moved, and a sign-off run of every group but function
-passed 22 checks, frozen with keep base_layers and the layers from V5 up
-among them (0 changes each), equiv and rtl against the patched RTL among
-them. Setup, hold, port skew, clock slew, worst slew, VSS drop and power
-read as in run 030 (`runs/032_metal_eco_trial.rst`). Run 033 rebuilt the
-whole chain from a fresh clone of 0ebc6a2 into an empty folder
-(`runs/033_rebuild_rehearsal.rst`). The release run, one `make signoff` of
-one commit from a fresh clone with `--record`, and `signoff run --release`
-on it have not run yet, so the 1.3 column is not in the table.
+after it in `build/metal` (`FLOW=metal`, the default).
+
+- Run 032 ran the metal stages as a trial on run 030's signed-off database:
+  no cell added, removed, moved or resized, 10 nets routed again with 154.6
+  um of wire on M2 to M5, 0 held nets moved. Its sign-off run of every group
+  but function passed 22 checks, frozen among them (keep base_layers, pins,
+  pin order, outline and the layers from V5 up, 0 changes each), equiv and
+  rtl against the patched RTL among them, and gatesim passed 24 of 24 with
+  the 1.3 bench. Setup +31.19 ps, hold +2.07 ps, port skew 35.4 ps, clock
+  slew 32.35 ps, worst slew 308 ps, VSS drop 2.92% and 162.61 mW (an
+  estimate) read as in run 030 (`runs/032_metal_eco_trial.rst`).
+- Run 033 rebuilt the whole chain from a fresh clone of 0ebc6a2 into an
+  empty folder in one make, in 159 min. The 1.1 start, the 1.2 ECO and the
+  1.2 final database equal run 030's, and the metal databases, netlist and
+  DEF equal run 032's (sha256, `runs/033_rebuild_rehearsal.rst`).
+- Run 034: the bench passes 16 of 16 on the patched RTL with the six new
+  steps and fails them on the 1.2 RTL, coverage 99.7% and 99.4%, mutants 30
+  of 30 and 19 of 20, four mutants in the changed term caught, and both
+  Murphi models clean with the rule (`runs/034_idle_nack_bench.rst`).
+- CI runs its steps side by side in about 11 to 14 minutes
+  (`runs/035_ci_side_by_side.rst`).
+
+The release run, one `make signoff` of one commit from a fresh clone with
+`--record`, and `signoff run --release` on it have not run yet, so the 1.3
+column is not in the table.
 
 Release 1.2, the replay timer added to the 1.1 layout by a functional ECO,
 is signed off. Run 030, one `make signoff THREADS=8 BACKEND_THREADS=8
@@ -245,8 +260,13 @@ Open:
   swaps (R47), so a change in wires alone leaves it, and software cannot
   tell 1.3 from 1.2 by the ID.
 - Release 1.3's release run and `signoff run --release` on it. Run 032 is a
-  trial on run 030's database, not a rebuild, and left the function group
-  out of its sign-off run apart from the gate-level simulation.
+  trial on run 030's database, run 033 a rebuild of the layout from a commit
+  before the bench patches, and the sign-off run on run 033's folder is not
+  a release run (`runs/033_rebuild_rehearsal.rst`).
+- The metal route stage needs about 39 GB, as the 1.2 ECO route does, for 10
+  nets: the detailed router builds the whole die. The range result's valid
+  bit keeps +50.6 ps of setup at SS after the change (+140.8 ps in 1.2),
+  and its source net now carries 208 ps of slew (run 032).
 
 ## Release 1.2
 
