@@ -23,19 +23,19 @@ in run 032.
 
 Every database equals the one it repeats:
 
-=======================================  ========================  =======
-Database                                 Compared with             sha256
-=======================================  ========================  =======
-start_1_1 .../backend/5_route.odb        run 030                   equal
-start_1_1 .../backend/5_eco.odb          run 030                   equal
-backend/7_5_route.odb                    run 030                   equal
-backend/7_6_eco.odb, backend/6_final.odb run 030                   equal
-backend/6_final.v                        run 030                   equal
-metal/8_1_connect.odb, 8_1_connect.rpt   run 032                   equal
-metal/8_2_route.odb                      run 032                   equal
-metal/6_final.v, metal/6_final.def       run 032                   equal
-metal/6_final.spef                       run 032                   date line only
-=======================================  ========================  =======
+============================================  =============  ===============
+Database                                      Compared with  sha256
+============================================  =============  ===============
+start_1_1 .../backend/5_route.odb             run 030        equal
+start_1_1 .../backend/5_eco.odb               run 030        equal
+backend/7_5_route.odb                         run 030        equal
+backend/7_6_eco.odb, backend/6_final.odb      run 030        equal
+backend/6_final.v                             run 030        equal
+metal/8_1_connect.odb, 8_1_connect.rpt        run 032        equal
+metal/8_2_route.odb                           run 032        equal
+metal/6_final.v, metal/6_final.def            run 032        equal
+metal/6_final.spef                            run 032        date line only
+============================================  =============  ===============
 
 So the held-route stage, whose global route took a layer range in 96201de,
 routes the 1.2 ECO as before, and the metal stages of the make flow give
@@ -47,5 +47,29 @@ Sign-off on the rebuilt layout
 
 ``make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8"`` from a
 clone of 942e4ba, on run 033's build folder, found every stage up to date
-and ran the release copy, the reference netlist of the patched RTL, the
-whole sign-off run, the own checks and the hand-off views.
+and ran the release copy, the reference netlist of the patched RTL and the
+whole sign-off run, which ended in 49 min, beside a CI run:
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ers_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: cells added, removed, moved and resized 0, nets rerouted 10,
+setup +31.19 ps, hold +2.07 ps, clock slew 32.35 ps, drop 2.92%, cell area
+9,573.0 um2, 162.61 mW (an estimate on the macros' typical views), timeout
+replay 6 cycles and 409.6 Gb/s. The record check compares them with
+runs/signoff.csv of release 1.2, since no run recorded 1.3.
+
+This is not the release run. The layout was built from 0ebc6a2 and signed
+off from 942e4ba, which differ in the bench and model patches, the CI, the
+documents and the metal cases, none of them an input of a layout stage. The
+own checks and the hand-off views that make signoff runs after the sign-off
+had not ended when this record was written.

@@ -70,5 +70,6 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 032_metal_eco_trial,580c2ed,24,metal_route,,,,0,0,,
 032_metal_eco_trial,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51182
 033_rebuild_rehearsal,580c2ed,24,metal_route,,,,0,0,,
+033_rebuild_rehearsal,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51182
 034_idle_nack_bench,580c2ed,24,bench,,,,,,,
 035_ci_side_by_side,580c2ed,24,ci,,,,,,,

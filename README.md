@@ -102,7 +102,11 @@ after it in `build/metal` (`FLOW=metal`, the default).
 - Run 033 rebuilt the whole chain from a fresh clone of 0ebc6a2 into an
   empty folder in one make, in 159 min. The 1.1 start, the 1.2 ECO and the
   1.2 final database equal run 030's, and the metal databases, netlist and
-  DEF equal run 032's (sha256, `runs/033_rebuild_rehearsal.rst`).
+  DEF equal run 032's (sha256). `make signoff` from 942e4ba on that folder
+  then ended SIGNOFF PASS with 30 checks, frozen, goals (cells added,
+  removed, moved and resized 0) and record among them
+  (`runs/033_rebuild_rehearsal.rst`). It is not the release run, since the
+  layout and the sign-off came from two commits.
 - Run 034: the bench passes 16 of 16 on the patched RTL with the six new
   steps and fails them on the 1.2 RTL, coverage 99.7% and 99.4%, mutants 30
   of 30 and 19 of 20, four mutants in the changed term caught, and both
@@ -260,9 +264,9 @@ Open:
   swaps (R47), so a change in wires alone leaves it, and software cannot
   tell 1.3 from 1.2 by the ID.
 - Release 1.3's release run and `signoff run --release` on it. Run 032 is a
-  trial on run 030's database, run 033 a rebuild of the layout from a commit
-  before the bench patches, and the sign-off run on run 033's folder is not
-  a release run (`runs/033_rebuild_rehearsal.rst`).
+  trial on run 030's database, and run 033 a rebuild of the layout from a
+  commit before the bench patches with a sign-off from a later one, which is
+  not a release run (`runs/033_rebuild_rehearsal.rst`).
 - The metal route stage needs about 39 GB, as the 1.2 ECO route does, for 10
   nets: the detailed router builds the whole die. The range result's valid
   bit keeps +50.6 ps of setup at SS after the change (+140.8 ps in 1.2),
