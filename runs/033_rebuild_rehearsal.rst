@@ -71,5 +71,9 @@ runs/signoff.csv of release 1.2, since no run recorded 1.3.
 This is not the release run. The layout was built from 0ebc6a2 and signed
 off from 942e4ba, which differ in the bench and model patches, the CI, the
 documents and the metal cases, none of them an input of a layout stage. The
-own checks and the hand-off views that make signoff runs after the sign-off
-had not ended when this record was written.
+own checks passed 8 of 8. The hand-off step then made the release copy
+again, because the copy kept its source files' dates and stood older than
+its stamp, and the parasitics run that it started emptied build/signoff_backend,
+so the whole run's report.json is lost. The figures above were read from it
+before. 4870521 dates the copy's files at the copy and lets the parasitics
+wait for the copy without depending on its date.
