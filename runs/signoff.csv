@@ -11,8 +11,8 @@ ers_slice,exceptions,8
 ers_slice,hold_slack_ns,0.002071
 ers_slice,max_delays_ns,1.25
 ers_slice,period_ns,1.25
-ers_slice,power_mw,162.609
+ers_slice,power_mw,162.613
 ers_slice,setup_slack_ns,0.031191
-ers_slice,synth_cells,54462
+ers_slice,synth_cells,54297
 ers_slice,timed_endpoints,60504
-ers_slice,wire_length_um,769654
+ers_slice,wire_length_um,769806
