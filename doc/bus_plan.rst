@@ -21,19 +21,21 @@ Release 1.2 is the routed layout of release 1.1 with the replay timer added by
 a functional ECO. The ECO moves no 1.1 cell and routes again only the nets
 that reach its new cells or run over them, so every station stands where run
 025 (the whole sign-off run of 257538a, release 1.1) placed it. Figures of the
-placement are therefore those of run 025. Figures of timing and wiring are
-those of run 030, the release run of 1.2, which built e4ad804 from a fresh
-clone and passed its sign-off (SIGNOFF PASS). Each figure below names its run.
+placement are therefore those of run 025. Run 030, the release run of 1.2,
+built e4ad804 from a fresh clone and passed its sign-off (SIGNOFF PASS).
 
 Release 1.3 changes no cell. It joins four spare gates to the range result's
 valid bit by wires alone and routes 10 nets again (Picotee-ERS integration
-notes, section 10.5). None of them belongs to the new-flit, buffer-write,
-replay-read or metadata-read bus, so their figures of run 030 hold for it. Four
-belong to the ack bus, on its stage from the ack register to the range result:
-_00023_ (QN of the nack flag), _40533_ (the range term) and the new nets
-r13_keep_n and r13_keep. On that stage the bus report of run 032, a trial of
-the change, reads +70.2 ps of setup at SS and +614.0 ps at FF, against +117.0
-and +635.3 ps in run 030, with one more inverter and the same hold.
+notes, section 10.5). Figures of timing and wiring are those of run 036, the
+release run of 1.3, which built 2f30017 from a fresh clone and passed its
+sign-off (SIGNOFF PASS). None of the 10 nets belongs to the new-flit,
+buffer-write, replay-read or metadata-read bus, and the bus report of run 036
+reads every figure of those buses as run 030's. Four belong to the ack bus,
+on its stage from the ack register to the range result: _00023_ (QN of the
+nack flag), _40533_ (the range term) and the new nets r13_keep_n and
+r13_keep. On that stage run 036 reads +70.2 ps of setup at SS and +614.0 ps
+at FF, against +117.0 and +635.3 ps in run 030, with one more inverter and
+the same hold. Each figure below names its run.
 
 The table gives the route of each bus, which the ECO keeps.
 
@@ -64,7 +66,7 @@ pins (sequence number, nack flag and valid), and the metadata read the 46
 header bits that the east-end station rebuilds. In release 1.2 an expiry of
 the replay timer enters the range result as a nack, after the ack register,
 so the path from the north pins is the one of release 1.1. The next table
-gives the repeaters and the worst slack of each bus in run 030. Repeaters are
+gives the repeaters and the worst slack of each bus in run 036. Repeaters are
 the buffers, inverters and delay cells between consecutive stations, summed
 over the stages of the bus. The slacks are the worst of any stage of the bus
 in func, in ps (section 4), and (e) marks a figure that rests on the macro
@@ -78,7 +80,7 @@ New flit        4,125    1,118      1,686   6,929    +243.0       +499.6       +
 Buffer write    4,139    2,048      505     6,692    +546.1       +815.5       +65.6        +9.1 (e)
 Replay read     1,223    512        155     1,890    +490.0       +817.1 (e)   +33.4        +9.6
 Metadata read   179      184        0       363      +393.9 (e)   +700.3 (e)   +183.9       +103.2
-Ack             25       24         18      67       +117.0       +390.0       +71.8        +30.1
+Ack             25       25         18      68       +70.2        +390.0       +71.8        +30.1
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
 
 Every station flop is an SDFH, whose only output is QN. On a stage without
@@ -90,7 +92,9 @@ stage has no such inverters. Most delay cells come from hold repair, and
 1,639 of the new-flit bus's 1,686 stand on its two west stages. Every stage
 of the buses but the ack bus has as many repeaters as in run 025. The ack bus
 has 4 buffers and 2 inverters more than its 61 repeaters of run 025, all on
-its stage into the range result, where the patch's logic joins it.
+its stage into the range result, where the patch's logic joins it, and
+release 1.3 adds one more inverter there, the spare that drives the gated
+range term.
 
 2 Stations
 ==========
@@ -207,10 +211,11 @@ those of run 025, which the frozen placement keeps.
 
 The flow routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and
 M9 for the supply mesh. The qm\_ and mac\_ pins stand on M4 and M6 in turn (288
-pins each), and the ack\_ pins on M5 (16) and M7 (17). Release 1.2 keeps every
-pin where release 1.1 placed it (run 030: 0 changes to pins and pin order).
+pins each), and the ack\_ pins on M5 (16) and M7 (17). Releases 1.2 and 1.3
+keep every pin where release 1.1 placed it (runs 030 and 036: 0 changes to
+pins and pin order).
 The table gives the routed length by layer of the nets between the stations
-of each bus in run 030, in um. A net that feeds two stations is counted in
+of each bus in run 036, in um. A net that feeds two stations is counted in
 each stage that it serves.
 
 ==============  ======  ======  =======  ======  ======  ======
@@ -220,13 +225,15 @@ New flit        44,934  72,958  93,275   39,911  79,241  5,799
 Buffer write    52,425  78,103  108,566  47,004  88,266  6,867
 Replay read     26,020  40,067  38,834   29,246  44,955  3,863
 Metadata read   4,858   4,727   8,932    6,439   15,370  1,854
-Ack             823     1,184   761      49      2       17
+Ack             844     1,205   804      57      2       17
 ==============  ======  ======  =======  ======  ======  ======
 
 The new-flit and metadata buses run mostly on M4 and M6 with their turns on M3
 and M5, as planned. The buffer-write taps go down on M3 and M5 rather than M5
 and M7, and the replay read leaves the wall on M3 to M6 in about equal parts.
-The ack bus stays on the lower layers.
+The ack bus stays on the lower layers. Against run 030 it gained 21 um on
+M2, 21 um on M3, 43 um on M4 and 8 um on M5, the nets that the 1.3 change
+routed again.
 
 The ECO holds every wire that it does not route again, so most wires of the
 buses are those of release 1.1's route, and the lengths above differ from
@@ -246,10 +253,16 @@ compared each of the 78 with its held shapes and found none changed, so no
 held net moved. The routing check of run 030's sign-off passed on the final
 database with 0 violations.
 
+The 1.3 change of run 036 routed 10 nets, with the other 67,048 held in the
+same way. Its detailed route went from 37 violations to 0 in two iterations,
+in 22 min 10 s at 8 threads with a peak of 38.2 GB, and moved no held net. It
+added 154.6 um of wire on M2 to M5, and the routing check of run 036's
+sign-off passed with 0 violations.
+
 4 Stage timing
 ==============
 
-The table gives every station stage of run 030 with the distance between the
+The table gives every station stage of run 036 with the distance between the
 centroids of its two stations, the repeaters between them (buffers, inverters
 and delay cells) and the worst slack in func, setup and hold at SS and at FF,
 in ps. Logic cells on a stage, such as the bank mux and the merge ahead of the
@@ -299,11 +312,11 @@ read, group 3 to east-end, group 3        24.5           0 + 128 + 0        +897
 east-end, group 3 to output               62.6           55 + 0 + 0         +808.5    +1010.7   +59.4    +23.2
 metadata macros to east-end header (e)    95.7           83 + 184 + 0       +393.9    +700.3    +224.2   +183.6
 east-end header to output                 177.4          96 + 0 + 0         +747.5    +940.6    +183.9   +103.2
-ack\_ pins to ack register                61.0           18 + 0 + 18        +257.2    +390.0    +71.8    +30.1
-ack register to range result              30.8           7 + 24 + 0         +117.0    +635.3    +99.5    +43.7
+ack\_ pins to ack register                61.0           18 + 0 + 18        +257.3    +390.0    +71.8    +30.1
+ack register to range result              30.8           7 + 25 + 0         +70.2     +614.0    +99.5    +43.7
 ========================================  =============  =================  ========  ========  =======  =======
 
-The figures come from ``make bus-report`` on the final database of run 030
+The figures come from ``make bus-report`` on the final database of run 036
 and its extraction by the finish stage (6_final.spef), which both corners
 read, timed by OpenSTA with propagated clocks under the func constraints of
 the flow. That file equals the parasitics that the run's sign-off extracted
@@ -311,9 +324,14 @@ the flow. That file equals the parasitics that the run's sign-off extracted
 the mean clock arrival at both corners, as in the hand-off constraints.
 
 Every stage meets setup and hold at both corners. The tightest setup is at SS
-from the ack register to the range result (+117.0 ps at acked[2]). That is
-12.2 ps less than in run 025, and the patch's logic now joins that stage (313
-logic cells on it against 278). The qm\_ port stage, where hold repair put
+from the ack register to the range result, +70.2 ps at u_ack.word_valid, the
+valid bit that the 1.3 change gates. In run 030 it was +117.0 ps at acked[2],
+12.2 ps less than in run 025, after the 1.2 patch's logic had joined that
+stage (313 logic cells on it against 278). Release 1.3 adds its OAI21 as
+logic (314) and its last inverter as a repeater. The sign-off of run 036
+reads +50.6 ps at that bit, on the path from acked[0] through the S = A
+compare, which starts at no station of the ack bus. Every other stage reads
+as in run 030, but for 0.1 ps of setup at SS on the ack pins' stage. The qm\_ port stage, where hold repair put
 1,122 delay cells between the pins and the input column, keeps +243.0 ps. The
 tightest hold is at FF from the input slots to the header stage (+2.3 ps at
 header_meta[38]), as in run 025. The other stages, with the same repeaters as
@@ -323,7 +341,7 @@ write registers of group 1's second channel into their SRAMs) and by up to
 to the output). The cause was not looked into. The stages that had less than
 20 ps of hold at FF in run 025 lost at most 0.8 ps.
 
-The whole sign-off run of run 030 timed the same database. The table gives its
+The whole sign-off run of run 036 timed the same database. The table gives its
 worst slack in func next to the bus report's worst stage. Its worst setup at
 SS runs from reg_addr[2] through the 1.1 read select and the patch's mux to
 reg_rdata[3]. That path belongs to no bus. The ECO's swap stage has a setup
@@ -338,9 +356,9 @@ times with the flow's own setup of the corners, so its figure for a stage can
 differ from the sign-off's by about a picosecond.
 
 ==============  =============================================  ===============
-Check           Sign-off of run 030                            Bus report
+Check           Sign-off of run 036                            Bus report
 ==============  =============================================  ===============
-setup at SS     +31.2 ps at reg_rdata[3], no bus               +117.0 ps
+setup at SS     +31.2 ps at reg_rdata[3], no bus               +70.2 ps
 hold at FF      +2.1 ps (e) at addr_in[2] of an SRAM, no bus   +2.3 ps
 ==============  =============================================  ===============
 
@@ -352,8 +370,9 @@ Picotee-ERS specification, section 5, defines them, whose cycle table maps
 each cycle to the stations above. Release 1.2 adds the replay that an expiry
 of the replay timer starts (Picotee-ERS interface document, section 8). The
 testbench measures all three in its directed run without contention
-(test=latency+replay_timer), which the bench check of run 030's whole
-sign-off run ran on the RTL of fb696c4 and which the sign-off records as
+(test=latency+replay_timer), which the bench check of run 036's whole
+sign-off run ran on the patched RTL of release 1.3 (the RTL of fb696c4 with
+the 1.3 patch) and which the sign-off records as
 bench_forward_latency_cycles, bench_replay_latency_cycles and
 bench_timeout_replay_cycles. The same test passed on the final netlist in
 the run's gate-level check, from every start state, and printed the same
@@ -362,9 +381,9 @@ figures. The table gives them against their limits.
 =================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
 =================================  =====  ========  ======================================
-new flit, west pins to east pins   6      3         bench check of the sign-off of run 030
-nack to first replayed flit        8      7         bench check of the sign-off of run 030
-timer expiry to first replayed     8      6         bench check of the sign-off of run 030
+new flit, west pins to east pins   6      3         bench check of the sign-off of run 036
+nack to first replayed flit        8      7         bench check of the sign-off of run 036
+timer expiry to first replayed     8      6         bench check of the sign-off of run 036
 flit
 =================================  =====  ========  ======================================
 
@@ -377,16 +396,17 @@ and counted from the expiry edge it is one cycle shorter.
 6 Open points
 =============
 
-No bus stage misses setup or hold in run 030. The margins that are left are
+No bus stage misses setup or hold in run 036. The margins that are left are
 small in hold at FF: +2.3 ps from the input slots to the header stage, +9.6
 ps from the read registers of groups 1 and 2 to their east-end stations, and
 +9.1 to +11.1 ps from the write registers of group 1 and of the first
 channel of group 2 into their SRAMs, which rest on the typical-only macro
-view. The smallest setup is +117.0 ps at SS, from the ack register to the
-range result.
+view. The smallest setup is +70.2 ps at SS, from the ack register to the
+range result's valid bit.
 
-The sign-off of run 030 passed every check that applies to the block (SIGNOFF
-PASS, 29 checks), so release 1.2 is signed off. No pin is over the slew limit
+The sign-off of run 036 passed every check that applies to the block (SIGNOFF
+PASS, 29 checks), so release 1.3 is signed off, as run 030 signed off
+release 1.2. No pin is over the slew limit
 at any corner. The worst at SS is 308.0 ps against 320 ps, at place10178/A.
 The clock slew limit at TT is met (32.3 ps against 60 ps).
 
@@ -404,4 +424,5 @@ build folder and gathers the figures of this document and of the
 Picotee-ERS integration notes into one file, with the source of each. On a
 release 1.2 build folder it reads the global route and the grid from the 1.1
 start in ``build/start_1_1/src/build`` and the ECO's own figures from its
-stage logs and reports.
+stage logs and reports, and on a release 1.3 build folder the metal stages'
+figures from ``build/metal``.

@@ -49,8 +49,10 @@ this table. A row marked open has no passing result yet. The rows of release
 1.2 quote the bench, coverage and mutants checks on the RTL of fb696c4 with
 the testbench of 28d2588 (R40 with the step of run 031), the trials of its
 ECO (runs 028 and 029), and run 030, the whole sign-off run of release 1.2
-(e4ad804), which closes its layout rows. The rows of release 1.3 are open,
-since none of its runs has been made.
+(e4ad804), which closes its layout rows. The rows of release 1.3 quote run
+034 (the bench, coverage, mutants and protocol models on the patched RTL),
+run 032 (a trial of the change on run 030's database) and run 036, the
+whole sign-off run of release 1.3 (2f30017), which closes them.
 
 2 Findings
 ==========
@@ -897,8 +899,9 @@ The table lists every finding with its failing case in brief.
        patched RTL and equiv against the patched RTL's reference netlist.
        Run 034: the six steps pass on the patched RTL and fail on the 1.2
        RTL. Run 032 (a trial on run 030's database): rtl and equiv pass.
-       Open until the release run of 1.3. The weakness of 1.2 that NACKS counts idle repeats is closed by
-       the release run of 1.3 once this row and R56 to R59 pass
+       Run 036: bench 16 of 16, gatesim 24 of 24 on both netlists, rtl and
+       equiv pass on the 1.3 layout: pass. The weakness of 1.2 that NACKS
+       counts idle repeats is closed in release 1.3
    * - R56
      - The fix gates the valid bit of the range result register with the
        nack bit of the ack pin register and the S = A compare. No spare
@@ -919,8 +922,9 @@ The table lists every finding with its failing case in brief.
        032 (trial): island 12 stands 33.2 um from the logic, and the valid
        bit's setup at SS fell from +140.8 to +50.6 ps, with 208 ps of slew
        on the range result's net, which now also reaches the island. Slack
-       and electrical pass, and the worst slew stays 308 ps. Open until the
-       release run
+       and electrical pass, and the worst slew stays 308 ps. Run 036, whose
+       databases equal run 032's: slack and electrical pass in both modes at
+       every corner, worst slew 308 ps: pass
    * - R57
      - A change in wires alone runs neither the repair stage nor the
        threshold swaps, since each adds or changes a cell. The fix lengthens
@@ -943,8 +947,9 @@ The table lists every finding with its failing case in brief.
        at every corner, the frozen check with keep base_layers and the
        flow's guards. Run 032 (trial): setup +31.19 ps and hold +2.07 ps as
        in 1.2, no held net moved, frozen 0 changes on the base layers and
-       on every layer from V5 up, and the guards pass. Open until the
-       release run
+       on every layer from V5 up, and the guards pass. Run 036: setup
+       +31.2 ps and hold +2.1 ps, frozen 0 changes on the base layers and
+       on every layer from V5 up, and the guards pass: pass
    * - R58
      - A new wire from a spare to a gate input is longer than the 1.2 wire
        that it replaces, and a long piece on a low layer can collect more
@@ -960,7 +965,8 @@ The table lists every finding with its failing case in brief.
        on drc.
      - antenna and drc on the 1.3 GDS. Run 032 (trial): the route stage's
        check_antennas finds 0 violations, the sign-off's antenna check is
-       N/A for want of rules, and drc passes. Open until the release run
+       N/A for want of rules, and drc passes. Run 036: the same, antenna
+       N/A for want of rules and drc passes: pass
    * - R59
      - Each island holds two spare flops (DFFHQN) with D and CLK tied low,
        in no scan chain (integration notes, sections 10.2 and 10.3). A
@@ -977,7 +983,8 @@ The table lists every finding with its failing case in brief.
        compare the netlist register by register, and the flow's guards.
        Run 032 (trial): the change uses a NOR2, an OAI21 and two inverters,
        the 321 unused spares keep every input tied, and frozen, equiv and
-       rtl pass. Open until the release run
+       rtl pass. Run 036: the same four spares, FLW-0185 passes on the 321
+       unused ones, and frozen, equiv and rtl pass: pass
 
 3 Reviewed and consistent
 =========================

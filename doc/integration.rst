@@ -27,6 +27,16 @@ of release 1.1. Figures that the ECO can change (timing, clocks, power, drop,
 scan chains and the views) are those of run 030, which built e4ad804 from a
 fresh clone and passed its sign-off (SIGNOFF PASS).
 
+Release 1.3 changes wires alone on the final database of release 1.2
+(section 10.5). Every cell and fill cell keeps its master and place, and
+only M2 to M5 and their vias V1 to V4 change. Its sign-off holds the base
+layers, pins, pin order, outline and every layer from V5 up frozen against
+the 1.2 database, and in run 036, the release run of 1.3, it found no change
+to any of them. Figures of timing, clocks, power, drop, scan and the views
+below are those of run 036, which built 2f30017 from a fresh clone and
+passed its sign-off (SIGNOFF PASS). Where they differ from run 030's, the
+text says so.
+
 2 Outline
 =========
 
@@ -35,7 +45,8 @@ in the Picotee-ERS specification, section 9.1, from the synthesized cell area
 of the frozen RTL, and the flow keeps a margin of 2.16 um on every side. The
 outline is frozen at the values in the table, which the floorplan now takes as
 fixed numbers. The placement check of run 025 measured the same box (64,174
-um2 of die), and the frozen check of run 030 found the outline unchanged.
+um2 of die), and the frozen checks of runs 030 and 036 found the outline
+unchanged.
 
 ==========  ==================  =========
 Box         Size (um)           Aspect
@@ -59,8 +70,8 @@ the block.
 
 Every interface sits on one edge. The table gives the edges, spans and layers
 of the pins as placed by the floorplan of run 025, in die coordinates of the
-pin centres. Release 1.2 keeps every pin and its order (run 030: 0 changes),
-and its hand-off abstract holds the same pins.
+pin centres. Releases 1.2 and 1.3 keep every pin and its order (runs 030 and
+036: 0 changes), and their hand-off abstracts hold the same pins.
 
 ===============================================  ============================  ========
 Pins                                             Edge and span (um)            Layers
@@ -208,9 +219,9 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 030 at TT as the power
+fab_clk at 2.5 ns. The table gives the power of run 036 at TT as the power
 check of its whole sign-off run reads it, with the activity of that run
-annotated on every pin (100% of 229,124 pins). The power check rests on the
+annotated on every pin (100% of 229,128 pins). The power check rests on the
 macros' typical-only views, so every figure in the table is an estimate.
 
 ==================================  ================
@@ -227,7 +238,8 @@ The macro figure is what the kit's typical-only macro views give. The static
 IR analysis (section 4.5) uses the 60 mW of macro power that the
 specification states instead. The activity comes from a run without cell
 delays, so glitch power is left out. Release 1.1 read 162.5 mW in run 025,
-so release 1.2 draws about 0.1 mW more, also an estimate.
+so release 1.2 draws about 0.1 mW more, also an estimate. Release 1.3 reads
+162.61 mW as release 1.2 did in run 030, 0.004 mW more.
 
 4.5 Static IR drop
 ------------------
@@ -237,7 +249,7 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 030 from the IR check of its whole sign-off run, which feeds each rail
+of run 036 from the IR check of its whole sign-off run, which feeds each rail
 at its 14 bump sites and uses the macro power of the specification (3 mW for
 each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
 estimates.
@@ -253,7 +265,8 @@ Both worst points are clock buffers in the west part of the block. The VDD
 one is a delay buffer of the core_clk tree just above the top of the wall,
 and the VSS one is the clock buffer of the westmost replay-buffer macro at
 the top of the wall. The VSS drop leaves 0.5 mV of the block's share, so the
-chip must not count on any margin there. Both figures equal those of run 025.
+chip must not count on any margin there. Both figures equal those of runs
+025 and 030.
 
 5 Clocks and port timing
 ========================
@@ -270,7 +283,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 030,
+The table gives the arrival at the 1,727 core_clk port registers of run 036,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -284,7 +297,7 @@ FF      230.7           217.7         257.3         238.0         26.6 ps
 ======  ==============  ============  ============  ============  ============
 
 The port registers stand around the mean, up to 35.4 ps from it at SS. The
-clocks check of run 030's whole sign-off run reads the same spread, 35.4 ps
+clocks check of run 036's whole sign-off run reads the same spread, 35.4 ps
 at SS, 29.6 ps at TT and 26.6 ps at FF, farthest at
 u_ingress.g_slot[0].u_slot.q[446], with none of the 1,727 port registers over
 the limit. Its clock slew limit of 60 ps at TT is met on every clock pin, with
@@ -297,7 +310,8 @@ its own and five 1.1 leaves. Even so the mean arrival over all registers is
 7.9 ps later at SS and 4.5 ps later at FF than in run 025 (379.8 and 226.2
 ps), and the port registers moved with it. The cause was not looked into. A
 chip that timed its ports against release 1.1 must take the arrival of
-release 1.2 from its own views.
+release 1.2 from its own views. Release 1.3 keeps the 1.2 tree, and every
+figure of this section reads as in run 030.
 
 5.2 fab_clk
 -----------
@@ -306,7 +320,7 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 030 the 88 fab_clk port
+in the same way, with a limit of 125 ps. In run 036 the 88 fab_clk port
 registers arrive between 97.5 and 104.7 ps at SS (mean of all 116 registers
 101.9 ps) and between 57.4 and 63.1 ps at FF (mean 60.8 ps), at most 4.4 ps
 from the mean.
@@ -325,8 +339,8 @@ edge, because the port registers see the clock some 380 ps (SS) or 230 ps
 stay stable that long after the edge at the pin. A neighbour whose registers
 are clocked at the block's mean arrival launches later than that. The table
 gives the largest setup and hold over the bits of each input from
-ers_slice_ss.lib and ers_slice_ff.lib of run 030, in ps, the larger of rise
-and fall. These views were written from run 030's final database by its own
+ers_slice_ss.lib and ers_slice_ff.lib of run 036, in ps, the larger of rise
+and fall. These views were written from run 036's final database by its own
 ``make signoff``.
 
 =================  ========  ========  ========  ========  ========
@@ -338,7 +352,7 @@ qm_hoq_count       core_clk  -163.4    277.4     -110.5    174.7
 qm_flit_valid      core_clk  5.1       252.1     -21.7     155.0
 mac_flit_ready     core_clk  -13.9     255.1     -22.5     149.4
 ack_word           core_clk  -155.4    218.9     -116.3    149.1
-ack_valid          core_clk  -132.8    180.8     -109.0    131.1
+ack_valid          core_clk  -132.9    180.9     -109.0    131.2
 ahb_hsel           fab_clk   322.6     -24.0     139.7     0.1
 ahb_hwdata         fab_clk   74.6      20.3      31.5      22.5
 =================  ========  ========  ========  ========  ========
@@ -352,7 +366,9 @@ inputs but mac_flit_ready need 3 to 10 ps less setup and about as much more
 hold, and the core_clk outputs come 3 to 8 ps later, in line with the later
 clock arrival of section 5.1. mac_flit_ready needs 26.6 ps less setup at SS,
 and ahb_hreadyout comes 42.2 ps later and ahb_hresp 24.6 ps earlier at SS.
-The causes of these three were not looked into.
+The causes of these three were not looked into. Against run 030 only
+ack_valid moved, by 0.1 ps in its setup and hold at SS and its hold at FF.
+The cause was not looked into.
 
 The next table gives the clock-to-output delay of the outputs at the 4 fF load
 of the specification's port budgets, the larger of rise and fall, over the
@@ -419,7 +435,8 @@ stage stitches them by placement, and after the clock tree they are stitched
 again by clock leaf and balanced in length. The ECO of release 1.2 stitches
 each of its 67 new flops between two neighbours in the 1.1 chains and keeps
 the 16 chains within two flops of each other (run 030: 3,218.0 um of new scan
-wire). The table gives the chains of run 030, as listed in
+wire). Release 1.3 keeps them as they are. The table gives the chains of run
+036, the same as run 030's, as listed in
 build/backend/scan_chains_eco.txt, where each chain's registers stand in
 shift order from scan_in to scan_out with the clock of each.
 
@@ -458,14 +475,20 @@ waveform and time them together, so they check the lockup latch and the AHB
 crossing as synchronous paths. Every port has the 1.25 ns budget of the
 specification in shift, scan_en included, so its switch between shift and
 capture is timed on every SE pin and clock gate. The scan shift simulation of
-run 030 flushed all 16 chains on both the scan-inserted and the final
-netlist. In the sign-off of run 030 shift mode meets setup and hold at every
+run 036 flushed all 16 chains on both the scan-inserted and the final
+netlist. In the sign-off of run 036 shift mode meets setup and hold at every
 corner. Its worst hold is +2.1 ps at FF, on the path from the write row
 register of the first replay-buffer slice
 (u_replay_buffer.g_slice[0].write_row_q[0][10]) to addr_in[2] of the SRAM
 u_replay_buffer.g_slice[1].g_bank[2], which is also the worst hold in func.
-At SS the worst hold is +10.0 ps (scan_in[7] to the SI pin of
-u_regs.grants[2][224]).
+At SS the worst hold is +7.4 ps (scan_in[7] to the SI pin of
+u_regs.grants[2][224]), +10.0 ps in run 030. The sign-off counts the input
+budgets from the register nearest the mean clock arrival, and the mean moved
+by 0.004 ps with the pin loads of the 1.3 change, so it took another
+register (u_egress.skid_q[506] in place of
+u_replay_buffer.g_slice[0].g_bank[2].u_sram.wdata[42]). The port-input hold
+at SS moved with it, in func too (+23.1 ps at qm_hoq_count[25], against
++25.3 ps elsewhere in run 030). The hold at FF, which binds, is unchanged.
 
 8 Hand-off views
 ================
@@ -473,7 +496,7 @@ u_regs.grants[2][224]).
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them after its sign-off run,
 whose parasitics they copy. None of them is committed. The figures in this
-section are those of run 030, whose ``make signoff`` built the views in its
+section are those of run 036, whose ``make signoff`` built the views in its
 own build folder. Its sign-off passed every check that applies (SIGNOFF PASS,
 29 checks). Setup and hold pass in both modes at every corner, and the clock
 slew at TT is met (32.3 ps against 60 ps). No pin is over the slew limit, and
@@ -505,12 +528,12 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 030 checked for DRC and LVS,
+ers_slice.gds is the file that the sign-off of run 036 checked for DRC and LVS,
 both of which pass. The kit has no layout for the SRAM and register-file
 macros, so their 24 instances are empty cells in it. ers_slice.v is the final
 netlist after scan insertion, the clock tree, routing and the ECO, without
 taps, fill and decap. It holds the 16 chains of section 7 and the 375 spare
-cells of section 10.
+cells of section 10, four of whose gates release 1.3 uses.
 
 8.2 LEF abstract
 ----------------
@@ -531,8 +554,8 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On the abstract of run 030 it printed the same line as on run
-025's:
+own checks. On the abstracts of runs 030 and 036 it printed the same line as
+on run 025's:
 
 ::
 
@@ -544,8 +567,9 @@ own checks. On the abstract of run 030 it printed the same line as on run
 
 The sign-off run extracts the routed database once and writes the result under
 the name of each of its corners (SS, FF and TT), since the kit has one set of
-extraction rules. The three files therefore hold the same parasitics of 67,054
-nets in run 030 (66,356 in run 025), which also equal the flow's 6_final.spef
+extraction rules. The three files therefore hold the same parasitics of 67,058
+nets in run 036 (67,054 in run 030 and 66,356 in run 025; release 1.3 adds the
+four nets of its gates), which also equal the flow's 6_final.spef
 but for the date line. When the database is newer than the last sign-off run,
 ``make handoff`` runs the parasitics check of the sign-off alone first, which
 gives the same extraction.
@@ -565,21 +589,21 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 030, the same in both
-modes. Both differ from release 1.1's, so a chip run must take the SDC of
+sign-off's. The table gives these registers for run 036, the same in both
+modes and the same as run 030's. Both differ from release 1.1's, so a chip run must take the SDC of
 the release it builds with.
 
 =========  ==================================================================  ===============  ===============  ==================
 Clock      Reference register                                                  Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
 =========  ==================================================================  ===============  ===============  ==================
-core_clk   u_replay_buffer.g_slice[2].g_bank[0].u_sram.wdata[44]$_DFF_P_/CLK   387.7            230.7            0.50
+core_clk   u_replay_buffer.g_slice[2].g_bank[0].u_sram.wdata[44]$_DFF_P_/CLK   387.7            230.7            0.49
 fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK                                       101.9            60.8             0.21
 =========  ==================================================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 030 alike.
+views and in the sign-off of run 036 alike.
 
 9 Replay timer and link partner
 ===============================
@@ -592,7 +616,7 @@ unacknowledged flit when no in-range ack or nack has come for REPLAY_TIMEOUT
 core cycles with flits outstanding and no replay in progress (Picotee-ERS
 interface document, section 6.3). An expiry replays as a nack of that flit
 would, and its first replayed flit is valid at the east port 6 cycles after
-the expiry edge in run 030, against a limit of 8. The table gives the
+the expiry edge in runs 030 and 036, against a limit of 8. The table gives the
 registers that release 1.2 adds or changes. Offsets are in the AHB-Lite
 window of the block, and every other register is as in release 1.1.
 
@@ -836,8 +860,9 @@ OR of the range term and the timer's expiry in the patch cell eco_patch_518.
 Release 1.3 puts the four gates below ahead of its range input, so that the
 term becomes range AND (NOT nack OR NOT idle). The 1.2 patch compares S and A
 in two halves, so idle is the NOR of its two inequality nets. The figures of
-release 1.3 are those of run 032, a trial of the change on run 030's final
-database. The release run will replace them.
+release 1.3 are those of run 036, its release run, whose connect and route
+databases equal those of run 032, a trial of the change on run 030's final
+database (sha256).
 
 The table gives the spares that release 1.3 uses, all of island 12, which
 the connect stage took as the nearest island (33.2 um from the logic that
@@ -856,24 +881,24 @@ keep       spare_12_inv_1    inv    A r13_keep_n                        r13_keep
 
 Every input of the four gates moved off a tie onto logic, and eco_patch_518/A
 moved from _40533_ to r13_keep. The low tie of island 12 keeps 11 loads and
-its high tie 8. The route stage of run 032 routed the 10 nets that gained or
+its high tie 8. The route stage of run 036 routed the 10 nets that gained or
 lost a pin (the four new nets, the four logic nets that the gates join and the
 two ties of island 12), with the other 67,048 nets held. Its detailed route
-went from 37 violations to 0 in two iterations, in 21 min 23 s at 8 threads
-with a peak of 38.1 GB, so even a change of a few nets needs a machine of that
+went from 37 violations to 0 in two iterations, in 22 min 10 s at 8 threads
+with a peak of 38.2 GB, so even a change of a few nets needs a machine of that
 size. No held net moved, and no held wire was written again. The change added
-154.6 um of drawn wire, measured on the trial's connect and route databases,
-on M2 to M5 and the vias V1 to V4. The detailed router took three nets up to
-M5.
+154.6 um of drawn wire, measured on the connect and route databases, on M2 to
+M5 and the vias V1 to V4, so those eight masks are the ones that a change in
+wires alone needs. The detailed router took three nets up to M5.
 
-The sign-off of run 032 ran every group but function, so it could not judge
-the four bench goals and ended SIGNOFF FAIL on them. Every check that ran
-passed, except the antenna check, which had nothing to judge because the kit
-has no antenna rules. The frozen check found no change to the base layers,
-pins, pin order, outline or any layer from V5 up, the goals counted no cell
-added, removed, moved or resized and 10 nets rerouted, and the equivalence and
-RTL checks held the final netlist to release 1.3's synthesized and patched
-RTL.
+The sign-off of run 036 passed every check that applies (SIGNOFF PASS, 29
+checks), and the antenna check had nothing to judge because the kit has no
+antenna rules. The frozen check found no change to the base layers, pins,
+pin order, outline or any layer from V5 up, the goals counted no cell added,
+removed, moved or resized and 10 nets rerouted, and the equivalence and RTL
+checks held the final netlist to release 1.3's synthesized and patched RTL.
+Run 032's sign-off of the trial, of every group but function, had found the
+same.
 
 The table gives the spares that release 1.3 leaves, 321 gates and flops and
 the 50 tie cells. Island 12 keeps every cell that the change did not use, and

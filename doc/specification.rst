@@ -802,8 +802,8 @@ all 16 bench items with egress_gbps 409.6, forward_latency_cycles 3,
 replay_latency_cycles 7 and timeout_replay_cycles 6 (limit 8). The coverage
 check reads 99.7% of lines and 99.4% of branches, and the mutants check
 catches 30 of 30 and 19 of 20. Three draws placed ten mutants in the timer
-and its registers, and each is caught by test=replay_timer. The layout rows
-of the design review for the ECO stay open until its runs pass.
+and its registers, and each is caught by test=replay_timer. Run 030, the
+release run of 1.2, closed the layout rows of the design review for the ECO.
 
 Release 1.3 adds steps for the idle rule to test=nack and test=resets, with
 the names that the Picotee-ERS interface document gives in section 12. On the
@@ -811,3 +811,5 @@ patched RTL the bench passes 16 of 16 items with the same four figures, and
 coverage reads 99.7% of lines and 99.4% of branches. The mutants check
 catches 30 of 30 and 19 of 20, and three draws placed four mutants in the
 changed term, each caught. On the 1.2 RTL the new steps fail (run 034).
+Run 036, the release run of 1.3, passed the bench and the gate-level
+simulation of both netlists with the patched bench.

@@ -68,8 +68,12 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 030_release_1_2,fb696c4,24,signoff,31.2,,2.1,0,0,9573,51182
 031_timeout_below_round_trip,fb696c4,24,bench,,,,,,,
 032_metal_eco_trial,580c2ed,24,metal_route,,,,0,0,,
-032_metal_eco_trial,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51182
+032_metal_eco_trial,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51011
 033_rebuild_rehearsal,580c2ed,24,metal_route,,,,0,0,,
-033_rebuild_rehearsal,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51182
+033_rebuild_rehearsal,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51011
 034_idle_nack_bench,580c2ed,24,bench,,,,,,,
 035_ci_side_by_side,580c2ed,24,ci,,,,,,,
+036_release_1_3,580c2ed,24,start_global_route,12.9,,9.0,0,,,
+036_release_1_3,580c2ed,24,eco_route,,,,0,0,,
+036_release_1_3,580c2ed,24,metal_route,,,,0,0,,
+036_release_1_3,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51011

@@ -13,21 +13,21 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 030 (release 1.2) from its GDS,
+The picture shows the routed design of run 036 (release 1.3) from its GDS,
 M3 to M7 only (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the
 replay-buffer wall of 16 SRAMs along the south edge, where only M5 to M7
 cross the macros, the pin channels between the facing pairs, and the logic
 band above, where M6 carries the flit lanes east to west. The input slots
 stand in a column beside the qm\_ pins at the west edge and the output stage
 beside the mac\_ pins at the east edge. The M5, M6 and M7 straps show as the
-regular grid. It is made by `make picture` from the GDS.
+regular grid. Release 1.3's 154.6 um of new wire near island 12 does not
+show at this scale. It is made by `make picture` from the GDS.
 
 ![ECO cells of releases 1.2 and 1.3](doc/images/ers_slice_eco_cells.png)
 
 The second picture marks the cells that the release 1.2 ECO adds to the 1.1
 layout, and the spares that the release 1.3 change uses, on the final
-database of run 033 (the 1.3 layout rebuilt from an empty folder, equal to
-run 032's trial): the replay timer's patch of 591 cells with its reset tap
+database of run 036 (release 1.3): the replay timer's patch of 591 cells with its reset tap
 (orange) near the die centre above the wall, its nine clock leaf buffers
 (magenta), the repair's 48 buffers (yellow), the 25 islands of spare cells
 (cyan) across the logic band and the wall channels, and the four spares of
@@ -37,42 +37,44 @@ made by `make picture-eco` from a database and the start placements.
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the three releases. Release 1.0 comes from run 018, the whole `signoff run` of
+the four releases. Release 1.0 comes from run 018, the whole `signoff run` of
 fbe1a6d (`runs/018_release_signoff.rst`). Release 1.1 comes from run 025,
 the whole `signoff run` of 257538a (`runs/025_release_1_1.rst`). Release 1.2
 comes from run 030, the whole `signoff run` of e4ad804, whose figures
-53fb611 records (`runs/030_release_1_2.rst`). Each was built by `make
+53fb611 records (`runs/030_release_1_2.rst`). Release 1.3 comes from run
+036, the whole `signoff run` of 2f30017, whose figures 5bf2450 records
+(`runs/036_release_1_3.rst`). Each was built by `make
 signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an empty build
 folder in one pass, unless the row names another run. Power
 figures rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | 1.0, run 018 | 1.1, run 025 | 1.2, run 030 |
-|---|---|---|---|---|
-| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps | +31.2 ps |
-| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps | +2.1 ps |
-| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS | 35.4 ps at SS |
-| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over |
-| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) | no pin over, worst 308 ps (place10178/A) |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass |
-| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
-| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s | 409.6 Gb/s |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles | 3 cycles |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles | 7 cycles |
-| Timeout replay latency | at most 8 cycles | (no timer) | (no timer) | 6 cycles (test=replay_timer) |
-| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 logic cells in the layout, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 logic cells in the layout | 54,462 cells at synthesis, 51,182 logic cells in the layout |
-| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing | same core, 55.9% utilization after routing |
-| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist | 7.1% on the final netlist |
-| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 |
-| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) |
-| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW | 30.39 mW |
-| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW | 8.46 mW |
-| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 | 9,573.0 um2 |
-| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 | 2,668, 271.5 um2 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.4% of branches |
-| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged | not run again; the models leave the timer out |
+| Target | Limit | 1.0, run 018 | 1.1, run 025 | 1.2, run 030 | 1.3, run 036 |
+|---|---|---|---|---|---|
+| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps | +31.2 ps | +31.2 ps |
+| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps | +2.1 ps | +2.1 ps |
+| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS | 35.4 ps at SS | 35.4 ps at SS |
+| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over |
+| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) | no pin over, worst 308 ps (place10178/A) | no pin over, worst 308 ps (place10178/A) |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles | 3 cycles | 3 cycles |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles | 7 cycles | 7 cycles |
+| Timeout replay latency | at most 8 cycles | (no timer) | (no timer) | 6 cycles (test=replay_timer) | 6 cycles |
+| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 of them neither buffers nor ties, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 of them neither buffers nor ties | 54,462 cells at synthesis, 51,182 of them neither buffers nor ties | 54,297 cells at synthesis of the patched RTL, 51,011 of them neither buffers nor ties; the layout keeps 1.2's cells |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing | same core, 55.9% utilization after routing | same core, 55.9% utilization after routing |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist | 7.1% on the final netlist | 7.1% on the final netlist |
+| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
+| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) |
+| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW | 30.39 mW | 30.39 mW |
+| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW | 8.46 mW | 8.46 mW |
+| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 | 9,573.0 um2 | 9,573.0 um2 |
+| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 | 2,668, 271.5 um2 | 2,668, 271.5 um2 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.4% of branches | 99.7% of lines, 99.4% of branches |
+| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged | not run again; the models leave the timer out | both clean with the 1.3 rule (597,824 and 2,112,632 states, run 034) |
 
 The own checks are those of `make own-checks`: scan shift on both
 netlists, four-state reset, utilization at the floorplan and final, SLVT
@@ -84,39 +86,30 @@ no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 ## Status
 
 Release 1.3, a change in wires alone on the 1.2 layout so that NACKS no
-longer counts the far end's idle repeat of a nack of S, is in progress and
-not signed off. Its RTL, model and testbench are patches in `eco/` on the 1.2
-files, its change is four spare gates of island 12 (`flow/eco/idle_nack.tcl`),
-and `make signoff` now builds release 1.2 first (`FLOW=eco`) and the change
-after it in `build/metal` (`FLOW=metal`, the default).
+longer counts the far end's idle repeat of a nack of S, is signed off. Run
+036, one `make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8
+--record"` of 2f30017 from a fresh clone into an empty build folder, rebuilt
+the 1.1 start from 257538a, ran the 1.2 ECO on it and the 1.3 change on
+that, and ended SIGNOFF PASS with 29 checks passing, frozen among them
+(base layers, pins, pin order, outline and every layer from V5 up: 0
+changes) and the goals of 0 cells added, removed, moved and resized. Its
+`--record` wrote `runs/signoff.csv` (5bf2450), and `signoff run --release`
+on its build folder, from a clone of 5bf2450, ended SIGNOFF PASS with
+30 checks passing, the record check among them (19 of 19 items)
+(`runs/036_release_1_3.rst`). The pending list is empty. The 1.1 start,
+the 1.2 ECO and the 1.2 final database equal run 030's, and the 1.3
+databases equal those of run 032's trial and run 033's rebuild (equal
+sha256).
 
-- Run 032 ran the metal stages as a trial on run 030's signed-off database:
-  no cell added, removed, moved or resized, 10 nets routed again with 154.6
-  um of wire on M2 to M5, 0 held nets moved. Its sign-off run of every group
-  but function passed 22 checks, frozen among them (keep base_layers, pins,
-  pin order, outline and the layers from V5 up, 0 changes each), equiv and
-  rtl against the patched RTL among them, and gatesim passed 24 of 24 with
-  the 1.3 bench. Setup +31.19 ps, hold +2.07 ps, port skew 35.4 ps, clock
-  slew 32.35 ps, worst slew 308 ps, VSS drop 2.92% and 162.61 mW (an
-  estimate) read as in run 030 (`runs/032_metal_eco_trial.rst`).
-- Run 033 rebuilt the whole chain from a fresh clone of 0ebc6a2 into an
-  empty folder in one make, in 159 min. The 1.1 start, the 1.2 ECO and the
-  1.2 final database equal run 030's, and the metal databases, netlist and
-  DEF equal run 032's (sha256). `make signoff` from 942e4ba on that folder
-  then ended SIGNOFF PASS with 30 checks, frozen, goals (cells added,
-  removed, moved and resized 0) and record among them
-  (`runs/033_rebuild_rehearsal.rst`). It is not the release run, since the
-  layout and the sign-off came from two commits.
-- Run 034: the bench passes 16 of 16 on the patched RTL with the six new
-  steps and fails them on the 1.2 RTL, coverage 99.7% and 99.4%, mutants 30
-  of 30 and 19 of 20, four mutants in the changed term caught, and both
-  Murphi models clean with the rule (`runs/034_idle_nack_bench.rst`).
-- CI runs its steps side by side in about 11 to 14 minutes
-  (`runs/035_ci_side_by_side.rst`).
-
-The release run, one `make signoff` of one commit from a fresh clone with
-`--record`, and `signoff run --release` on it have not run yet, so the 1.3
-column is not in the table.
+The 1.3 change takes four spare gates of island 12 (a NOR2, an OAI21 and
+two inverters), routes 10 nets again with 154.6 um of wire on M2 to M5 and
+V1 to V4, and leaves 321 spares (release notes below). Its RTL, model and
+testbench are patches in `eco/` on the 1.2 files, and its change is
+`flow/eco/idle_nack.tcl`. `make signoff` builds release 1.2 first
+(`FLOW=eco`) and the change after it in `build/metal` (`FLOW=metal`, the
+default). The bench passes 16 of 16 on the patched RTL with the six new
+steps and fails them on the 1.2 RTL (run 034), and CI runs its steps side by
+side in about 11 to 14 minutes (`runs/035_ci_side_by_side.rst`).
 
 Release 1.2, the replay timer added to the 1.1 layout by a functional ECO,
 is signed off. Run 030, one `make signoff THREADS=8 BACKEND_THREADS=8
@@ -164,31 +157,40 @@ group, with the clock-tree log of the 1.0 layout as its reason.
 
 Closed:
 - Specification, interface (with the cases where two requests meet on one
-  resource), design review (R1 to R54), integration notes, bus plan and
+  resource), design review (R1 to R59), integration notes, bus plan and
   protocol models in `doc/`. The layout, timing and netlist rows of the
-  design review give the figures of run 025, and its rows of release 1.2
-  those of run 030. The bus plan and the integration notes give run 025's
-  figures for what the ECO keeps (placement, pins, outline, grid) and run
-  030's for timing, wiring, power, scan and the hand-off views.
+  design review give the figures of run 025, its rows of release 1.2 those
+  of run 030 and its rows of release 1.3 those of run 036. The bus plan and
+  the integration notes give run 025's figures for what the ECOs keep
+  (placement, pins, outline, grid) and run 036's for timing, wiring, power,
+  scan, the spares and the hand-off views.
 - RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
 - Testbench: all 16 bench items pass with the four figures at or better than
-  their limits, the timestamp wrap among them (R19), and test=replay_timer
-  with a timeout below the round trip (R40, run 031). Coverage, mutants, every
+  their limits, the timestamp wrap among them (R19), test=replay_timer
+  with a timeout below the round trip (R40, run 031), and the six steps of
+  the 1.3 rule in test=nack and test=resets (run 034). Coverage, mutants, every
   bench run from random starts (seeds 2, 7, 9, 10 and 14) and the proof that
   mutant 106 is equivalent (`make prove-bridge`) run in CI. Seeds 1 to 16
   passed 192 of 192 runs once (`runs/019_bench_random_seeds.rst`).
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
   180.09 um).
-- Every check of the whole `signoff run` of run 030 (release 1.2), as of run
-  025 (release 1.1): setup and hold in both modes at every corner, clock
-  slew and port-register skew, slew, static drop within 3% on both rails,
-  gatesim on both netlists, DRC, LVS, routing, equivalence, crossings and
-  the rest, and for 1.2 the frozen placement, pins, pin order and outline of
-  1.1 with no 1.1 cell moved.
+- Every check of the whole `signoff run` of run 036 (release 1.3), as of
+  runs 030 (release 1.2) and 025 (release 1.1): setup and hold in both
+  modes at every corner, clock slew and port-register skew, slew, static
+  drop within 3% on both rails, gatesim on both netlists, DRC, LVS,
+  routing, equivalence, crossings and the rest; for 1.2 the frozen
+  placement, pins, pin order and outline of 1.1 with no 1.1 cell moved, and
+  for 1.3 the frozen base layers, pins, pin order, outline and layers V5 to
+  Pad of 1.2 with no cell added, removed, moved or resized.
 - The functional ECO of release 1.2 (`mk/patch.mk`, stages 7_1 to 7_6) on
   the 1.1 routed database that `make start` rebuilds, with 375 spare cells
   in 25 islands for a later change in metal alone (integration notes,
   section 10).
+- The change in wires alone of release 1.3 (`mk/release13.mk`, stages 8_1
+  and 8_2) on the 1.2 final database: four spares of island 12 joined by
+  `flow/eco/idle_nack.tcl`, the touched nets routed with every other wire
+  held, and guards FLW-0181 to FLW-0186, each seen to stop on a bad input
+  in `tests/cases/metal_*`.
 - Clock tree: the header stage and the middle and east-end stations have one
   clock gate per slice group and one for the header word (b0ab0d8), balanced
   to the input slots and to the register mean
@@ -255,22 +257,124 @@ Open:
   with it off the repeat is still needed), the 1.2 register read's setup
   margin resting on threshold swaps of 1.1 cells, counters that wrap at 2^32 (R19), shift-mode clocks
   assumed in phase from one tester source (R30), idle repeats of a nack of S
-  counted in NACKS in releases 1.0 to 1.2 (R55; release 1.3 drops them and
-  is not yet signed off), and a bridge whose stale
+  counted in NACKS in releases 1.0 to 1.2 (R55; release 1.3 drops them),
+  and a bridge whose stale
   acknowledge, after a synchronizer that resolves one edge late, only the
   term of mutant 106 blocks (R39, shown on a formal model outside make).
 - Release 1.3 keeps the ID register's version at 0x02. The version is a
   constant of the register read path, whose setup margin rests on threshold
   swaps (R47), so a change in wires alone leaves it, and software cannot
   tell 1.3 from 1.2 by the ID.
-- Release 1.3's release run and `signoff run --release` on it. Run 032 is a
-  trial on run 030's database, and run 033 a rebuild of the layout from a
-  commit before the bench patches with a sign-off from a later one, which is
-  not a release run (`runs/033_rebuild_rehearsal.rst`).
 - The metal route stage needs about 39 GB, as the 1.2 ECO route does, for 10
   nets: the detailed router builds the whole die. The range result's valid
-  bit keeps +50.6 ps of setup at SS after the change (+140.8 ps in 1.2),
-  and its source net now carries 208 ps of slew (run 032).
+  bit keeps +50.6 ps of setup at SS after the change (+140.8 ps in 1.2,
+  run 036's sign-off), and its source net now carries 208 ps of slew (run
+  032, on a database equal to run 036's).
+- The bench judges a repeat of a nack of S that meets a take at the east
+  port inside the window that the interface leaves free (section 5.2)
+  either way. The 1.3 RTL drops it there, so the branch that judges it as a
+  nack of A was exercised only on a scratch RTL that reads S one cycle
+  earlier (run 034).
+
+## Releases
+
+| Release | Built from | Figures recorded at | Release run | What it is |
+|---|---|---|---|---|
+| 1.0 | fbe1a6d | 05e2c57 | run 018 | the block from RTL to GDS |
+| 1.1 | 257538a | 257538a | run 025 | the 1.0 function with clock gates per slice group and the flow changes that took the hold cells down |
+| 1.2 | e4ad804 | 53fb611 | run 030 | the replay timer, a functional ECO on the 1.1 routed database |
+| 1.3 | 2f30017 | 5bf2450 | run 036 | idle repeats of a nack of S no longer counted, a change in wires alone on the 1.2 final database |
+
+A checkout of the commit that a release was built from builds it with
+`make signoff`.
+
+## Release 1.3
+
+Release 1.3 is built from 2f30017, with its figures recorded in
+`runs/signoff.csv` at 5bf2450. It rests on run 036 (`make signoff` in one
+pass from a fresh clone of 2f30017) and its `signoff run --release` from a
+clone of 5bf2450 (`runs/036_release_1_3.rst`).
+
+With the replay timer off, as it is after reset, a far end whose last word
+was a nack of S repeats it once per round trip on an idle link, and in
+releases 1.0 to 1.2 NACKS, which software reads as the link's loss count,
+counted each repeat. In release 1.3 a nack of S while S = A (nothing
+outstanding) changes nothing and is not counted, as a repeated ack of A-1
+is not: it starts no replay and takes no round-trip sample. A nack of S
+with flits outstanding keeps its 1.2 outcome (interface, sections 5.2, 10
+and 12; design review, R55). The ID register's version stays 0x02 (Open,
+above). The RTL, model and testbench changes are patches in `eco/`, which
+`make release-copy` applies to a copy of the 1.2 files. The bench gains six
+steps in test=nack and test=resets, which fail on the 1.2 RTL (run 034), and
+two 1.2 expectations that counted such a nack now do not. The design review
+gains R55 to R59.
+
+The layout is the 1.2 final database with the change made in wires alone:
+four spare gates of the 1.2 ECO's islands compute the new term of the range
+result's valid bit, and only the nets that gained or lost a pin are routed
+again. No repair or threshold swap runs, since either would change a cell.
+
+| Stage | Script | What it does |
+|---|---|---|
+| start | `mk/release13.mk` | release 1.2's final database, built by a `FLOW=eco` sub-make (the 1.1 start from 257538a, then the 1.2 ECO) |
+| 8_1 connect | `flow/scripts/metal_connect.tcl`, `flow/eco/idle_nack.tcl` | takes the gates of the change from the nearest island that holds their kinds, moves their inputs off the island ties onto the named nets, moves eco_patch_518/A to their output, and writes the connect report |
+| 8_2 route | `flow/scripts/metal_route.tcl`, `flow/scripts/held_route.tcl` | routes the touched nets with every other wire held as a regular wire, global route on M2 to M4, and writes the wire and layer report |
+| finish, GDS, views | `mk/backend.mk` | on the routed database in `build/metal` |
+
+The connect and route stages stop if a start cell is added, removed, moved,
+turned or given another master (FLW-0181), if fill or taps change
+(FLW-0182), if a pin of a cell that is not a spare changes its net other
+than the moved ones (FLW-0183), if a used spare keeps an input on a tie
+(FLW-0184), if an unused spare has an input off its ties (FLW-0185), or if
+the change names what the start lacks (FLW-0186); each is seen to stop on a
+bad input in `tests/cases/metal_*`, which CI runs. The sign-off
+configuration's [frozen] table names the 1.2 final database as start and
+keeps base_layers (every cell and fill cell in its place), pins, pin order,
+outline and the layers V5 to Pad, which a route on M2 to M5 leaves as they
+were. Its goals bound cells added, removed, moved and resized at 0 and
+record the nets routed again.
+
+What the change cost, run 030 (release 1.2) against run 036 (release 1.3).
+The cells are counted by the sign-off's goals against the 1.2 final
+database, the spares by the connect report, and the wire and layers by
+`flow/scripts/metal_wires.tcl` on the connect and route databases:
+
+| Figure | 1.2, run 030 | 1.3, run 036 |
+|---|---|---|
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| Spares used | | 4, all of island 12, 33.2 um from the logic that the change joins: NOR2 spare_12_nor2_0 (S = A), INV spare_12_inv_0, OAI21 spare_12_oai21_0 and INV spare_12_inv_1 |
+| Spares left | 325 gates and flops, and the 50 tie cells | 321 (island 12 keeps 9; no OAI21 left there), and the 50 tie cells |
+| Nets routed again | | 10: the four new nets, the four logic nets that the gates join and the two ties of island 12; 0 held nets moved |
+| Wire added | | 154.6 um |
+| Layers changed, the masks of the change | | M2, M3, M4, M5 and V1, V2, V3, V4 |
+| Layers kept | | V5 to Pad, with every cell and fill cell, by the frozen check |
+| Wire length | 769,654 um | 769,806 um |
+| Cell area | 9,573.0 um2 | 9,573.0 um2 |
+| Hold cells in the final layout | 2,668 (271.5 um2) | 2,668 (271.5 um2) |
+| Power outside the macros, workload at TT | 30.39 mW | 30.39 mW |
+| Clock power, workload at TT | 8.46 mW | 8.46 mW |
+
+The power figures rest on the macros' typical-only views and are
+estimates. Integration notes, section 10.5, give each spare with its inputs
+and the spares left by kind.
+
+The margins of release 1.2 against those of 1.3:
+
+| Margin | 1.2, run 030 | 1.3, run 036 | Reason for a change |
+|---|---|---|---|
+| Setup at SS | +31.2 ps | +31.2 ps | The worst path is still the register read, reg_addr[2] to reg_rdata[3], which the change does not touch. The range result's valid bit, which it lengthens, went from +140.8 to +50.6 ps, on the path from acked[0] through the S = A compare (run 036's sign-off). |
+| Hold at FF | +2.1 ps | +2.1 ps | Unchanged, at the write address of replay-buffer slice 0 (an estimate on the macro's typical-only view). |
+| Port skew, core_clk at SS | 35.4 ps | 35.4 ps | Unchanged: the tree is 1.2's. |
+| Clock slew at TT | 32.3 ps | 32.3 ps | Unchanged. |
+| Slew at SS | 308 ps (place10178/A) | 308 ps (place10178/A) | Unchanged; the range term's net, which now also reaches island 12, reads 208 ps (run 032). |
+| VSS drop | 2.92% | 2.92% | Unchanged. |
+
+Open for release 1.3:
+- The ID register's version stays 0x02, so software cannot tell 1.3 from
+  1.2 by the ID.
+- The metal route needs about 39 GB for 10 nets.
+- The branch of the bench that judges a repeat inside the interface's free
+  window as a nack of A was exercised only on a scratch RTL (run 034).
 
 ## Release 1.2
 
