@@ -375,6 +375,11 @@ Open for release 1.3:
 - The metal route needs about 39 GB for 10 nets.
 - The branch of the bench that judges a repeat inside the interface's free
   window as a nack of A was exercised only on a scratch RTL (run 034).
+- The mutant draws at seeds 4 and 32, run only to place mutants in the
+  changed term, left survivors (4 in draw 4, 2 in draw 32) in units that
+  the change does not touch (ers_meta_store, ers_replay_buffer, ers_replay,
+  ers_queue, ers_regs). They have no better test yet (run 034). The sign-off's own draw catches
+  30 of 30 and 19 of 20.
 
 ## Release 1.2
 
