@@ -9,12 +9,6 @@ BUILD       ?= build
 THREADS     ?= 8
 export TMPDIR ?= /tmp
 
-# The release's RTL, model and testbench (release13.mk), which every
-# sign-off run reads, and its reference netlist
-RELEASE_DIR    := $(BUILD)/release_1_3
-RELEASE_DESIGN := $(RELEASE_DIR)/design.json
-REFERENCE_13   := $(RELEASE_DIR)/synth/1_synth.v
-
 help:
 	@echo "make bench      testbench through signoff (lock, design, bench)"
 	@echo "make model      protocol models (rumur)"

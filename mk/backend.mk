@@ -22,31 +22,11 @@ CTS_SCAN_CHAINS := $(BACKEND_DIR)/scan_chains_cts.txt
 SHIFT_DB        := $(BACKEND_DIR)/4_3_shift_hold.odb
 ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 
-# Release 1.3 is a metal-only ECO on release 1.2's signed-off database
-# (release13.mk), which the flow builds first with FLOW=eco: release 1.2 is
-# a functional ECO on release 1.1's routed database (patch.mk), and its last
-# stage is the threshold-swap ECO of flow/scripts/eco.tcl on the patched and
-# routed block. FLOW=full runs the stages below on this RTL from its own
-# placement instead, which is not how either release is built.
-FLOW            ?= metal
-METAL_DIR       ?= $(BUILD)/metal
-
 # The swap stage mends the last slew, setup and hold misses on the routed
-# block by threshold swaps alone, which need no routing. ECO=0 leaves it out
-# of the full flow, and finish then reads the routed database itself.
+# block by threshold swaps alone, which need no routing. ECO=0 leaves it out,
+# and finish then reads the routed database itself.
 ECO             ?= 1
 FINAL_DIR       := $(BACKEND_DIR)
-ifneq ($(filter eco metal,$(FLOW)),)
-SWAP_SOURCE_DB  := $(BACKEND_DIR)/7_5_route.odb
-ECO_DB          := $(BACKEND_DIR)/7_6_eco.odb
-CHECK_SCAN_NETLIST := $(BACKEND_DIR)/ers_slice_eco_scan.v
-CHECK_CHAINS    := $(BACKEND_DIR)/scan_chains_eco.txt
-CHECK_FLOORPLAN_DB = $(START_FLOORPLAN_DB)
-ifeq ($(FLOW),metal)
-FINAL_DIR       := $(METAL_DIR)
-ECO_DB          := $(METAL_DIR)/8_2_route.odb
-endif
-else
 SWAP_SOURCE_DB  := $(ROUTE_DB)
 CHECK_SCAN_NETLIST := $(SCAN_NETLIST)
 CHECK_CHAINS    := $(CTS_SCAN_CHAINS)
@@ -55,7 +35,6 @@ ifeq ($(ECO),1)
 ECO_DB          := $(BACKEND_DIR)/5_eco.odb
 else
 ECO_DB          := $(ROUTE_DB)
-endif
 endif
 FINAL_DB        := $(FINAL_DIR)/6_final.odb
 FINAL_NETLIST   := $(FINAL_DIR)/6_final.v
@@ -137,13 +116,11 @@ $(SHIFT_DB): $(BACKEND_DIR)/shift.stamp
 $(ROUTE_DB): $(BACKEND_DIR)/route.stamp
 	$(call run_stage,flow/scripts/route.tcl,5_route)
 
-$(BACKEND_DIR)/5_eco.odb $(BACKEND_DIR)/7_6_eco.odb: $(BACKEND_DIR)/eco.stamp
+$(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/eco.stamp
 	@mkdir -p $(BACKEND_DIR)
 	set -o pipefail; ROUTE_DB=$(SWAP_SOURCE_DB) ECO_DB=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 \
 	    | tee $(basename $@).log > /dev/null
 
-# The closing stages write beside the final database, which is the metal
-# stage's folder in FLOW=metal.
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_DIR)/finish.stamp
 	set -o pipefail; BACKEND_DIR=$(FINAL_DIR) $(OPENROAD) flow/scripts/finish.tcl 2>&1 \
 	    | tee $(FINAL_DIR)/6_finish.log > /dev/null
@@ -169,11 +146,7 @@ views:  $(VIEW_LIBS)
 # Hold cells by stage
 # -----------------------------------------------------------------------------
 
-ifneq ($(filter eco metal,$(FLOW)),)
-HOLD_STAGES = 7_4_repair 7_5_route 7_6_eco 6_final
-else
 HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 6_final
-endif
 
 hold-cells:
 	@for stage in $(HOLD_STAGES); do \
@@ -203,13 +176,17 @@ hold-estimate:
 # -----------------------------------------------------------------------------
 
 # Each check runs even when an earlier one failed, so the summary names
-# every failure.
+# every failure. The final utilization of releases 1.0 to 1.3 was 55.7 to
+# 56.3%: outside 54 to 58%, logic was lost or a repair ran away.
+UTILIZATION_FINAL := 56 2
+export UTILIZATION_FINAL
+
 OWN_CHECKS = \
   "scan_shift_sim scripts/scan_shift_sim --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
   "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(CHECK_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
-  "xcheck scripts/xcheck --netlist $(SYNTH_NETLIST) --work $(BACKEND_DIR)/xcheck" \
+  "xcheck scripts/xcheck --netlist $(FINAL_NETLIST) --work $(BACKEND_DIR)/xcheck" \
   "utilization scripts/utilization $(CHECK_FLOORPLAN_DB) 52 1" \
-  "utilization_final scripts/utilization $(FINAL_DB)" \
+  "utilization_final scripts/utilization $(FINAL_DB) $(UTILIZATION_FINAL)" \
   "vt_share scripts/vt_share $(FINAL_NETLIST)" \
   "clock_report env SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl"
 
@@ -231,7 +208,7 @@ own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(CHECK_SCAN_NETLIST) $(CHECK_CHAINS)
 
 # Every own check must fail on its bad input.
 check-cases: $(CHECK_SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
-	SCAN_NETLIST=$(CHECK_SCAN_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) \
+	SCAN_NETLIST=$(CHECK_SCAN_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) \
 	    tests/cases/run_cases $(BACKEND_DIR)/cases
 
 # -----------------------------------------------------------------------------
@@ -239,7 +216,7 @@ check-cases: $(CHECK_SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
 # -----------------------------------------------------------------------------
 
 # The whole run, both modes and every corner, then the project's own checks.
-signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS) $(RELEASE_DESIGN) $(REFERENCE_13)
+signoff: $(FINAL_GDS) $(FINAL_DB) $(VIEW_LIBS)
 	@status=0; \
 	signoff run signoff/ers_slice.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -13,20 +13,20 @@ CI_LOG := $(BUILD)/ci
 # core. A sign-off run starts a build only while it has a core left, so one
 # run at -j 8 built the mutants' model after the bench's. Three runs side by
 # side build all three at once.
-ci-function: $(RELEASE_DESIGN)
+ci-function: design.json
 	signoff run signoff/ers_slice.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
 
-ci-coverage: $(RELEASE_DESIGN)
+ci-coverage: design.json
 	signoff run signoff/ers_slice.toml -j $(THREADS) --only coverage --out $(BUILD)/signoff_ci_coverage
 
-ci-mutants: $(RELEASE_DESIGN)
+ci-mutants: design.json
 	signoff run signoff/ers_slice.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff_ci_mutants
 
 # -----------------------------------------------------------------------------
 # Steps
 # -----------------------------------------------------------------------------
 
-CI_STEPS := release-copy ci-function ci-coverage ci-mutants bench-random prove-bridge \
+CI_STEPS := ci-function ci-coverage ci-mutants bench-random prove-bridge \
             place flow-check-cases flow-early check-floorplan check-floorplan-cases
 
 # Threads of a step at THREADS=8, one where none is given. Other thread
@@ -37,12 +37,8 @@ CI_THREADS_place      := 3
 
 # Steps whose results a step reads. It waits for them and fails unrun when
 # one of them failed.
-CI_NEEDS_ci-function           := release-copy
-CI_NEEDS_ci-coverage           := release-copy
-CI_NEEDS_ci-mutants            := release-copy
-CI_NEEDS_bench-random          := release-copy
 CI_NEEDS_flow-check-cases      := place
-CI_NEEDS_flow-early            := place release-copy
+CI_NEEDS_flow-early            := place
 CI_NEEDS_check-floorplan       := place
 CI_NEEDS_check-floorplan-cases := place
 
@@ -53,7 +49,6 @@ CI_AFTER_check-floorplan-cases := check-floorplan
 # Files that a step makes for the steps that need it. Those steps get them
 # as old files (make -o), so that no two makes run the same content stamp at
 # once.
-CI_MADE_release-copy = $(RELEASE_DESIGN)
 CI_MADE_place        = $(SYNTH_NETLIST) $(PLACED_DB)
 
 # Starts one step in the background. It leaves its log and a status line

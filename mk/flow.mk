@@ -120,18 +120,7 @@ FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-
              scan_order_repeated_register:FLW-0112 scan_order_no_lockup:FLW-0113 \
              scan_order_synchronizer_end:FLW-0114 scan_order_enable:FLW-0115 \
              scan_order_crossed_links:FLW-0116 scan_order_missing_gate:FLW-0117 \
-             scan_order_clean:pass \
-             patch_missing_register:FLW-0140 patch_reference_missing:FLW-0141 \
-             patch_start_cell_moved:FLW-0143 patch_unplaced_cell:FLW-0145 \
-             patch_unstitched_flop:FLW-0146 patch_reset_tap_missing:FLW-0149 \
-             spare_already_placed:FLW-0135 spare_input_open:FLW-0132 \
-             spare_no_supply:FLW-0136 spare_over_macro:FLW-0133 \
-             route_report_unparsed:FLW-0168 \
-             patch_guards_clean:pass \
-             metal_cell_moved:FLW-0181 metal_fill_changed:FLW-0182 \
-             metal_not_spare:FLW-0183 metal_spare_tied:FLW-0184 \
-             metal_spare_open:FLW-0185 metal_change_mismatch:FLW-0186 \
-             metal_guards_clean:pass
+             scan_order_clean:pass
 
 flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	@failed=0; \
@@ -153,7 +142,7 @@ flow-check-cases: $(PLACED_DB) $(SCAN_DB) $(SCAN_CHAINS) $(SYNTH_NETLIST)
 	done; \
 	test $$failed -eq 0
 
-flow-early: $(PLACED_DB) $(RELEASE_DESIGN)
+flow-early: $(PLACED_DB) design.json
 	signoff run signoff/ers_slice.toml -j $(THREADS) --early $(PLACED_DB) --out $(FLOW_EARLY)
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-cases flow-check-cases flow-early

@@ -34,7 +34,7 @@ $(HANDOFF_COPIES):
 # The sign-off run writes one SPEF for each of its corners, all from one
 # extraction. When the database is newer than the last run, its parasitics
 # check is run alone first, which empties the stale run's folder.
-$(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF_PARASITICS)/TT.spef &: $(FINAL_DB) | $(RELEASE_DESIGN)
+$(HANDOFF_PARASITICS)/SS.spef $(HANDOFF_PARASITICS)/FF.spef $(HANDOFF_PARASITICS)/TT.spef &: $(FINAL_DB)
 	signoff run signoff/ers_slice.toml -j $(BACKEND_THREADS) --only parasitics --out $(SIGNOFF_OUT)
 
 # -----------------------------------------------------------------------------

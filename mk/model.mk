@@ -3,8 +3,7 @@
 # -----------------------------------------------------------------------------
 
 MODEL_DIR     := $(BUILD)/model
-# The release's models, from the patched copy of release13.mk
-MODEL_SRC     := $(RELEASE_DIR)/src/model/murphi
+MODEL_SRC     := model/murphi
 MODEL_SOURCES := $(MODEL_SRC)/ers_link.m $(MODEL_SRC)/ers_pipeline.m
 MODEL_THREADS := 2
 

@@ -52,6 +52,7 @@ package ers_ref_pkg;
     WORD_ACK,
     WORD_NACK,
     WORD_REPEAT,
+    WORD_IDLE_NACK,
     WORD_ERROR
   } word_kind_t;
 
@@ -82,13 +83,17 @@ package ers_ref_pkg;
     return distance;
   endfunction
 
-  // Ack words against A (oldest unacknowledged) and S (next new flit)
+  // Ack words against A (oldest unacknowledged) and S (next new flit). A
+  // nack of S while S = A is the far end's idle repeat and is dropped
+  // uncounted, like the repeat of A-1.
   function automatic word_kind_t judge_word(ack_word_t word, logic [15:0] oldest,
                                             logic [15:0] next_new);
     int unsigned offset;
     int unsigned window;
     offset = seq_distance(oldest, word.seq);
     window = seq_distance(oldest, next_new);
+    if (word.nack && offset == 0 && window == 0)
+      return WORD_IDLE_NACK;
     if (word.nack)
       return (offset <= window) ? WORD_NACK : WORD_ERROR;
     if (offset < window)
@@ -291,6 +296,7 @@ package ers_ref_pkg;
     int unsigned acks;
     int unsigned nacks;
     int unsigned repeats;
+    int unsigned idle_nacks;
     int unsigned errors;
     int unsigned flits_sent;
     int unsigned flits_replayed;
@@ -316,6 +322,7 @@ package ers_ref_pkg;
       acks           = 0;
       nacks          = 0;
       repeats        = 0;
+      idle_nacks     = 0;
       errors         = 0;
       flits_sent     = 0;
       flits_replayed = 0;
@@ -359,8 +366,14 @@ package ers_ref_pkg;
     endfunction
 
     function word_kind_t ack_word(ack_word_t word);
+      return ack_word_against(word, next_new);
+    endfunction
+
+    // The range check may count up to three fewer flits than next_new, so
+    // a word can also be judged against an earlier S
+    function word_kind_t ack_word_against(ack_word_t word, logic [15:0] sent);
       word_kind_t kind;
-      kind = judge_word(word, oldest, next_new);
+      kind = judge_word(word, oldest, sent);
       case (kind)
         WORD_ACK: begin
           acks   = acks + 1;
@@ -383,8 +396,9 @@ package ers_ref_pkg;
           owed      = (word.seq != next_new);
           armed     = (word.seq == next_new);
         end
-        WORD_REPEAT: repeats = repeats + 1;
-        default:     errors  = errors + 1;
+        WORD_REPEAT:    repeats    = repeats + 1;
+        WORD_IDLE_NACK: idle_nacks = idle_nacks + 1;
+        default:        errors     = errors + 1;
       endcase
       return kind;
     endfunction

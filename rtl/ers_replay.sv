@@ -156,12 +156,19 @@ module ers_replay
   // ---------------------------------------------------------------
   // Every unreleased entry below mark_q has been read for a replay, because
   // the pointer only skips entries that an ack has already freed. The mark
-  // is dropped once the release engine reaches it. An ack gives no sample
-  // when the oldest entry it releases, the sampled one, lies below the mark.
+  // is dropped once the release engine has reached or passed it: the engine
+  // frees up to two entries a cycle, so release_at can step from mark_q - 1
+  // to mark_q + 1. Unpassed, mark_q lies 0 to ENTRIES above release_at. An
+  // ack gives no sample when the oldest entry it releases, the sampled one,
+  // lies below the mark.
   logic [SEQ_BITS-1:0] mark_gap;
+  logic [SEQ_BITS-1:0] mark_ahead;
+  logic                mark_reached;
 
-  assign mark_gap    = mark_q - word_from;
-  assign sample_skip = mark_valid_q && (mark_gap != '0) && (mark_gap <= SEQ_BITS'(ENTRIES));
+  assign mark_gap     = mark_q - word_from;
+  assign sample_skip  = mark_valid_q && (mark_gap != '0) && (mark_gap <= SEQ_BITS'(ENTRIES));
+  assign mark_ahead   = mark_q - release_at;
+  assign mark_reached = (mark_ahead == '0) || (mark_ahead > SEQ_BITS'(ENTRIES));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,7 +178,7 @@ module ers_replay
       if (issue && (!mark_valid_q || (pointer - mark_q) < SEQ_BITS'(ENTRIES))) begin
         mark_valid_q <= 1'b1;
         mark_q       <= pointer_after;
-      end else if (release_at == mark_q) begin
+      end else if (mark_reached) begin
         mark_valid_q <= 1'b0;
       end
     end
@@ -194,6 +201,9 @@ module ers_replay
         replay_has_entries_left: assert (!replaying_q || pointer_q != last_q);
         replay_holds_freeze: assert (!replaying_q || freeze_q);
         reads_hold_freeze: assert (!(stage_valid_q != '0) || freeze_q);
+        // A set mark lies at most ENTRIES above the release engine, or one
+        // entry below it in the cycle after a two-entry step passed it.
+        mark_within_reach: assert (!mark_valid_q || (mark_ahead + SEQ_BITS'(1)) <= SEQ_BITS'(ENTRIES + 1));
       end
 `endif
     end

@@ -23,6 +23,10 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 source flow/scripts/port_registers.tcl
 set port_registers [port_registers]
 puts "port registers: [dict size $port_registers]"
+if {[dict size $port_registers] == 0} {
+  puts "CLOCK REPORT FAIL: no port register found"
+  exit 1
+}
 
 # -----------------------------------------------------------------------------
 # Arrivals
@@ -38,10 +42,17 @@ proc summary {values} {
   list $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean
 }
 
+# A clock is judged at each corner: its port registers must lie within 5% of
+# its period or 30 ps of the mean over all its registers, whichever is more,
+# as the sign-off's clock check holds them on this kit.
+set failures {}
+set judged 0
 puts [format "%-9s %-6s %-10s %7s %9s %9s %9s %9s %11s" \
   clock corner sinks count min_ps max_ps mean_ps skew_ps worst_dev_ps]
 dict for {clock pins} $latencies {
+  # The period in the SDC's unit, ps
   set period [expr {[get_property [get_clocks $clock] period]}]
+  puts [format "%s: period %.1f ps, port-register limit %.1f ps" $clock $period [expr {max(0.05 * $period, 30.0)}]]
   foreach corner {ss ff} {
     set all {}
     set at_ports {}
@@ -62,12 +73,23 @@ dict for {clock pins} $latencies {
       puts [format "%-9s %-6s %-10s %7d %9.1f %9.1f %9.1f %9.1f %11.1f" \
         $clock $corner $group $count $low $high $mean [expr {$high - $low}] $deviation]
       if {$group eq "ports"} {
+        incr judged
         set limit [expr {max(0.05 * $period, 30.0)}]
         if {$deviation > $limit} {
-          puts [format "  port registers of %s at %s lie %.1f ps from the mean, beyond %.1f" \
+          lappend failures [format "port registers of %s at %s lie %.1f ps from the mean, beyond %.1f ps" \
             $clock $corner $deviation $limit]
         }
       }
     }
   }
 }
+
+foreach failure $failures { puts "  $failure" }
+if {$judged == 0} {
+  puts "CLOCK REPORT FAIL: no clock has port registers with arrivals"
+  exit 1
+} elseif {[llength $failures] > 0} {
+  puts "CLOCK REPORT FAIL: [llength $failures] of $judged clock and corner pairs"
+  exit 1
+}
+puts "CLOCK REPORT PASS: port registers within the limit for $judged clock and corner pairs"

@@ -4,9 +4,7 @@
 
 include = "signoff/ers_slice.limits.toml"
 
-# Release 1.3's RTL, model and testbench: the 1.2 files with the patches of
-# eco/ applied, in a copy made by make release-copy
-design  = "build/release_1_3/design.json"
+design  = "design.json"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -25,41 +23,9 @@ model = ["model/fakeregfile_128x64.v"]
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/release_1_3/synth/1_synth.v"
-odb   = "build/metal/6_final.odb"
-gds   = "build/metal/6_final.gds"
-
-# -----------------------------------------------------------------------------
-# Metal-only ECO on release 1.2
-# -----------------------------------------------------------------------------
-
-# Release 1.3 rewires spare cells of release 1.2's signed-off database. Only
-# the touched nets are routed again, with guides on M2 to M4 and the detailed
-# router free to climb to M5, so every layer from V5 up stays as 1.2 left it.
-[frozen]
-start  = "build/backend/6_final.odb"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 is a metal-only ECO on the signed-off database of release 1.2 (e4ad804): cells, fill, pins and outline stay, and the change is made in wires on M2 to M5, so the masks from V5 up are those of 1.2"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/flow/1_synth.v"
+odb   = "build/backend/6_final.odb"
+gds   = "build/backend/6_final.gds"
 
 [[goal]]
 figure = "bench_timeout_replay_cycles"

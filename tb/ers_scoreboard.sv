@@ -34,6 +34,10 @@ module ers_scoreboard #(
   localparam int EXPIRY_WATCH = 16;
   localparam int EXPIRY_SHOW  = 12;
 
+  // Ready edges in which a nack of A, judged with a flit that has just left
+  // counted, must show its replay
+  localparam int NACK_SHOW = 16;
+
   typedef struct {
     header_t      header;
     logic [511:0] data;
@@ -169,6 +173,17 @@ module ers_scoreboard #(
   int unsigned  meetings         = 0;
   int unsigned  meetings_expired = 0;
 
+  // nack of A = S beside a new flit, and the link as a judged nack leaves it
+  bit           idle_meeting;
+  ers_link_ref  nacked_link;
+  int unsigned  idle_meeting_word;
+  int           idle_meeting_edges;
+  int unsigned  idle_meetings        = 0;
+  int unsigned  idle_meetings_judged = 0;
+
+  // cycles with a flit offered at the east port
+  int unsigned  east_offers = 0;
+
   initial begin
     trace = $test$plusargs("trace_link");
     for (int q = 0; q < MAX_QUEUES; q++)
@@ -222,6 +237,7 @@ module ers_scoreboard #(
     run_fresh       = 0;
     run_by_timer    = 0;
     undecided       = 0;
+    idle_meeting    = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -394,6 +410,9 @@ module ers_scoreboard #(
     if (undecided && event_now != TIMER_QUIET)
       fail($sformatf("replay timer may expire at edge %0d, before the ack at edge %0d that met the last expiry is decided",
                      slot, undecided_word));
+    if (idle_meeting && event_now != TIMER_QUIET)
+      fail($sformatf("replay timer may expire at edge %0d, before the nack at edge %0d beside a new flit is decided",
+                     slot, idle_meeting_word));
     judged_before = in_range;
     case (event_now)
       TIMER_EXPIRES: begin
@@ -442,16 +461,27 @@ module ers_scoreboard #(
     word_kind_t  kind;
     word_kind_t  early_kind;
     logic [15:0] oldest;
+    logic [15:0] early_sent;
     bit          replaying;
     ers_link_ref previous;
-    early_kind = judge_word(word.word, link.oldest,
-                            next_new_history[(word.sampled - WORD_DELAY) % 8]);
+    ers_link_ref dropped;
+    early_sent = next_new_history[(word.sampled - WORD_DELAY) % 8];
+    early_kind = judge_word(word.word, link.oldest, early_sent);
     oldest    = link.oldest;
     replaying = link.owed || link.armed;
     previous  = null;
     if (decide_by_flits && expiry_open && !undecided)
       previous = new link;
+    dropped = null;
+    if (early_kind == WORD_IDLE_NACK)
+      dropped = new link;
     kind      = link.ack_word(word.word);
+    if (idle_meeting)
+      void'(nacked_link.ack_word(word.word));
+    if (dropped != null && kind == WORD_NACK) begin
+      open_idle_meeting(dropped, word, early_sent);
+      kind = WORD_IDLE_NACK;
+    end
     if (undecided) begin
       void'(expired_link.ack_word(word.word));
       if (kind == WORD_ACK || kind == WORD_NACK)
@@ -545,6 +575,57 @@ module ers_scoreboard #(
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Idle nack beside a new flit
+  // ---------------------------------------------------------------------------
+
+  // A nack of A sampled while S = A, with a new flit taken in the next three
+  // cycles, is either dropped or judged as a nack of A with that flit
+  // counted. The dropped link goes on as the model's, and the judged one
+  // waits beside it.
+  function automatic void open_idle_meeting(ers_link_ref dropped, word_t word,
+                                            logic [15:0] early_sent);
+    if (idle_meeting || undecided || expiry_open)
+      fail($sformatf("nack %0d at edge %0d meets a new flit while an earlier word is undecided",
+                     word.word.seq, word.sampled));
+    void'(dropped.ack_word_against(word.word, early_sent));
+    nacked_link        = link;
+    link               = dropped;
+    idle_meeting       = 1;
+    idle_meeting_word  = word.sampled;
+    idle_meeting_edges = 0;
+    idle_meetings++;
+    replay_late(word.sampled);
+    if (trace)
+      note($sformatf("nack %0d sampled at %0d meets new flit %0d", word.word.seq, word.sampled,
+                     link.next_new - 1));
+  endfunction
+
+  // A replayed flit that only the judged nack explains shows that the flit
+  // was counted, and a flit that only the dropped word explains shows that
+  // it was not
+  function automatic void decide_idle_nack(header_t header);
+    ers_link_ref dropped;
+    ers_link_ref nacked;
+    string       dropped_says;
+    string       nacked_says;
+    dropped      = new link;
+    nacked       = new nacked_link;
+    dropped_says = header.replay ? dropped.replayed_flit(header.seq) : dropped.new_flit(header.seq);
+    nacked_says  = header.replay ? nacked.replayed_flit(header.seq) : nacked.new_flit(header.seq);
+    if (dropped_says != "" && nacked_says == "") begin
+      if (trace)
+        note($sformatf("flit %0d shows the nack at edge %0d judged", header.seq, idle_meeting_word));
+      nacked_link.next_grant = link.next_grant;
+      link                   = nacked_link;
+      idle_meeting           = 0;
+      idle_meetings_judged++;
+    end else if (nacked_says != "")
+      idle_meeting = 0;
+    else
+      nacked_link = nacked;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Grants
   // ---------------------------------------------------------------------------
 
@@ -604,6 +685,8 @@ module ers_scoreboard #(
     slot = entry(header.seq);
     if (undecided)
       decide_meeting(header);
+    if (idle_meeting)
+      decide_idle_nack(header);
     if (!header.replay) begin
       expected_t flit;
       if (expected.size() == 0)
@@ -749,6 +832,13 @@ module ers_scoreboard #(
         if (undecided_edges > EXPIRY_SHOW)
           undecided = 0;
       end
+      if (idle_meeting && mac_flit_ready) begin
+        idle_meeting_edges++;
+        if (idle_meeting_edges > NACK_SHOW)
+          idle_meeting = 0;
+      end
+      if (mac_flit_valid)
+        east_offers++;
       if (run_fresh && run_by_timer && !run_touched && mac_flit_ready) begin
         run_ready_edges++;
         if (run_ready_edges > EXPIRY_SHOW)

@@ -60,9 +60,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
-# Bumps of each rail stand 50 um apart along a row and 88 um between rows
-# of the same rail.
-set_pdnsim_source_settings -bump_dx 50 -bump_dy 88 -bump_size 16
+# Bumps of each rail stand bump_pitch apart along a row. The rows lie at
+# y = (2j + 1) x P / 8 with the rails alternating, so rows of one rail stand
+# P / 2 apart, where P is the die height.
+set block      [ord::get_db_block]
+set die_height [expr {[[$block getDieArea] dy] / double([$block getDBUPerMicron])}]
+set rail_rows  [expr {$die_height / 2.0}]
+utl::info FLW 195 [format "drop analysis bumps: %.3f um along a row, %.3f um between rows of a rail" \
+    $bump_pitch $rail_rows]
+set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $rail_rows -bump_size 16
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0
 analyze_power_grid -net VDD -corner ss -source_type BUMPS -voltage_file $out/6_final_vdd.csv

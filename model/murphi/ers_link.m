@@ -171,11 +171,12 @@ begin
   next_send := (next_send + 1) % COUNT;
 end;
 
--- A nack of next_new is in range. The far end sends it when a corrupted
--- duplicate arrives after it holds every flit, and dropping it would lose
--- the acknowledgement that it carries. Every other word out of range is
--- dropped, and the only one a correct far end sends is a repeated ack of
--- oldest - 1.
+-- A nack of next_new is in range while flits are outstanding. The far end
+-- sends it when a corrupted duplicate arrives after it holds every flit,
+-- and dropping it would lose the acknowledgement that it carries. With
+-- nothing outstanding it carries none and is dropped uncounted, like the
+-- far end's repeated ack of oldest - 1. Every other word out of range is
+-- dropped, and the only one a correct far end sends is that repeated ack.
 rule "take ack word"
   reverse_n > 0
 ==>
@@ -190,7 +191,9 @@ begin
   offset := (word.n - wire(oldest) + SEQ_SPACE) % SEQ_SPACE;
   sent := ahead(oldest, next_new);
 
-  if offset < sent | (word.nack & offset = sent) then
+  if word.nack & offset = 0 & sent = 0 then
+    dropped := true;
+  elsif offset < sent | (word.nack & offset = sent) then
     n := (oldest + offset) % COUNT;
     replayed := ahead(oldest, next_send);
     if word.nack then

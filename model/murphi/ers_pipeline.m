@@ -476,13 +476,16 @@ ruleset grant : 0..QUEUES; ready : boolean; deliver : boolean;
       release_at := step(release_at, read_count);
     end;
 
-    -- Range check and ack pointer
+    -- Range check and ack pointer. A nack of sent while nothing is
+    -- outstanding passes the check but is dropped, so it starts no replay.
     next_ack := ack_reg;
     if ack_reg.valid then
       offset := distance(acked, ack_reg.n);
       span := distance(acked, sent);
       assert offset < span | (ack_reg.nack & offset = span) "ack word out of range";
-      if ack_reg.nack then
+      if ack_reg.nack & span = 0 then
+        clear_word(next_ack);
+      elsif ack_reg.nack then
         acked := ack_reg.n;
       else
         acked := step(ack_reg.n, 1);

@@ -2,6 +2,11 @@
 # patch.mk  Release 1.2 as a functional ECO on the 1.1 layout
 # -----------------------------------------------------------------------------
 
+# Not part of the build. Release 1.4 is laid out by the full flow from its
+# own RTL, so the Makefile does not include this file. It runs as
+# mk/patch.mk at commit 7c12358, with the FLOW=eco and FLOW=metal settings of
+# that commit's mk/backend.mk, and there builds release 1.2.
+
 # -----------------------------------------------------------------------------
 # Start
 # -----------------------------------------------------------------------------

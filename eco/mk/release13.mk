@@ -2,6 +2,11 @@
 # release13.mk  Release 1.3 as a metal-only ECO on the 1.2 layout
 # -----------------------------------------------------------------------------
 
+# Not part of the build. Release 1.4 is laid out by the full flow from its
+# own RTL, so the Makefile does not include this file. It runs as
+# mk/release13.mk at commit 7c12358, with the FLOW=eco and FLOW=metal settings of
+# that commit's mk/backend.mk, and there builds release 1.3.
+
 # -----------------------------------------------------------------------------
 # Patched RTL, model and testbench
 # -----------------------------------------------------------------------------
