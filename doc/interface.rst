@@ -256,8 +256,11 @@ end may acknowledge cumulatively: with one ack for every 32 flits, the named
 entry's round trip is up to 31 cycles shorter than the time its oldest entry
 held its place, and a window of that size would hold a queue at rate 1.0
 below one flit per cycle. No sample is taken for a nack, or when the oldest
-released entry has been read for a replay. When acks arrive faster than the
-release engine frees their entries, only the newest ack's sample is taken. The estimate srtt
+released entry has been read for a replay. An ack's sample is lost when a
+later in-range ack is judged before the cycle in which the release engine
+reads the ack's oldest entry. With nothing left to free and no replay read
+on that entry's bank, the engine reads it in the cycle after the word is
+judged, so such an ack keeps its sample. The estimate srtt
 is kept in 16.3 fixed point, as the integer R = 8 x srtt, and follows each
 sample s as below, rounding away from zero so that a steady sample is reached
 exactly.
@@ -345,8 +348,9 @@ sampled at edge e - 1 it puts the expiry off to edge e + 1. An idle repeat of
 a nack restarts nothing either, and it never meets an expiry, because it is
 judged only while S = A, where the count stands at 0. From an idle link,
 with the first flit taken at the east port at edge k, the timer expires at an
-edge e with k + 1 + REPLAY_TIMEOUT <= e <= k + 4 + REPLAY_TIMEOUT, and the
-same bound holds after a replay from the edge at which its last read enters
+edge e with k + 1 + REPLAY_TIMEOUT <= e <= k + 4 + REPLAY_TIMEOUT. After a
+replay it expires at an edge e with x + REPLAY_TIMEOUT <= e <= x + 3 +
+REPLAY_TIMEOUT, where x is the edge at which the replay's last read enters
 the output stage.
 
 The timer does not hold while mac_flit_ready is low. The far end's answer to
@@ -558,8 +562,8 @@ written again.
 ------------------------------------
 
 The fabric side learns of a core reset through a synchronizer, so its view
-lags the pin. The rules below hold for every AHB transfer, with times counted
-in fab_clk edges.
+lags the pin. The rules below hold at the nominal clock periods of section 2
+for every AHB transfer, with times counted in fab_clk edges.
 
 * A transfer taken 8 or more edges after core_rst_n falls and before it rises
   gets ERROR. The fabric side answers it without crossing, in the two cycles
@@ -589,7 +593,9 @@ with ahb_hreadyout low.
 A fabric reset alone leaves the core domain running with its register values
 and traffic. While the fabric domain is in reset (edges f + 2 to r + 1),
 ahb_hresp is low and ahb_hrdata zero, and ahb_hreadyout is high unless a
-transfer has been taken during the reset. The slave does not perform such a
+transfer has been taken during the reset, except that an ERROR answer whose
+first cycle ends at edge f + 2 shows its second cycle, with ahb_hresp and
+ahb_hreadyout high, in cycle f + 2. The slave does not perform such a
 transfer and answers it at once with the two-cycle ERROR response, ahb_hresp
 high in the two cycles after the take and ahb_hreadyout low in the first of
 them. A transfer whose address phase falls in the synchronizer's two edges

@@ -140,10 +140,6 @@ F5      With srtt += (d >> 3), a steady sample above srtt is never       9
         convergence does not hold.
 ======  ===============================================================  ==========
 
-Note that decision 8 makes every idle repeat of an ack of A-1 a stale word,
-which the range check drops and counts in PROTO_ERRORS. A far end that follows
-decision 8 therefore raises PROTO_ERRORS while the link is idle.
-
 The estimator was checked separately, in the first start state of
 ers_pipeline.m, for every start value from 1.0 to 128.0 cycles and every sample
 from 1 to 128 cycles. It always reaches the sample exactly and never falls
@@ -166,8 +162,8 @@ T1      Send sequence numbers 0 to 3 with mac_flit_ready high and no ack.
         leaves, and the next new flit carries sequence number 4.
 T2      Let the far-end model drop the only ack of a full window (rate 1.0,
         srtt small enough that the window is four flits), then repeat its
-        newest ack while idle. Grants resume. Only the repeats of ack(A-1)
-        count in PROTO_ERRORS.
+        newest ack while idle. Grants resume. The repeats of ack(A-1) are
+        dropped uncounted, and PROTO_ERRORS keeps its value.
 T3      Hold mac_flit_ready low and grant sequence numbers 0 to 3 in four
         consecutive cycles. Raise ready for the one cycle that transfers
         flit 0 and have the far-end model report it corrupted, so that its

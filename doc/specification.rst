@@ -262,9 +262,12 @@ consecutive entries lie in different metadata banks, so both reads of a cycle
 go to different banks, and the engine keeps off the banks that the replay
 reads in that cycle.
 
-When the engine frees the oldest entry that an ack newly releases, the one
-at A as it stood before the word, it takes a round-trip sample from that
-entry's grant timestamp, unless it has been read for a replay. The named
+The engine keeps one sample target, the oldest entry that the newest in-range
+ack releases (the one at A as it stood before the word). When its walk reads
+that entry, it takes a round-trip sample from the entry's grant timestamp,
+unless the entry has been read for a replay. An ack whose target the walk has
+not read when a later in-range ack is judged loses its sample (Picotee-ERS
+interface document, section 5.3). The named
 entry would serve only a far end that acknowledges every flit: with
 cumulative acks its round trip is shorter than the time the oldest entry
 held its place, and a window sized to it holds a full-rate queue below one
