@@ -64,7 +64,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 # y = (2j + 1) x P / 8 with the rails alternating, so rows of one rail stand
 # P / 2 apart, where P is the die height.
 set block      [ord::get_db_block]
-set die_height [expr {[[$block getDieArea] dy] / double([$block getDBUPerMicron])}]
+set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
 set rail_rows  [expr {$die_height / 2.0}]
 utl::info FLW 195 [format "drop analysis bumps: %.3f um along a row, %.3f um between rows of a rail" \
     $bump_pitch $rail_rows]

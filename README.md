@@ -571,54 +571,48 @@ protocol models, SymbiYosys with ABC for the equivalence proof, and the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` is
 created on first use.
 
-The test command is `make ci`, which `.ci/run` calls. It makes the patched
-copy of the RTL, model and testbench, then runs its steps side by side
-within `THREADS` (8 in CI), each on its own share of the threads: the
-testbench, line and branch coverage and mutants in three `signoff run
---only` runs, every bench run from random initial state at seeds 2, 7, 9, 10
-and 14, the equivalence proof of mutant 106 with its failing twin, the flow
-through placement and scan stitching with its checks and their bad inputs
-(the threshold-swap stage's guards, the scan re-stitch's checks, the release
-1.2 patch guards and the metal stages' guards among them), `signoff run
---early` on the placed database and the floorplan check with its bad inputs.
-It prints each step's log in order, a table of each step's start, end and
-wall time, and a line that counts passed and failed steps.
+The test command is `make ci`, which `.ci/run` calls. It runs its steps
+side by side within `THREADS` (8 in CI), each on its own share of the
+threads: the testbench, line and branch coverage and mutants in three
+`signoff run --only` runs, every bench run from random initial state at
+seeds 2, 7, 9, 10 and 14, the equivalence proof of mutant 106 with its
+failing twin, the flow through placement and scan stitching with its checks
+and their bad inputs (the threshold-swap stage's guards and the scan
+re-stitch's checks among them), `signoff run --early` on the placed database
+and the floorplan check with its bad inputs. It prints each step's log in
+order, a table of each step's start, end and wall time, and a line that
+counts passed and failed steps.
 
-Release 1.2 changed `rtl/`, `model/` and `tb/` in place, and `make start`
-rebuilds its start, the 1.1 layout, from this repository's history at
-257538a, so a shallow clone cannot build it. Release 1.3 takes the patch
-form instead: `rtl/`, `model/` and `tb/` stay those of 1.2, from which make
-rebuilds the 1.2 database unchanged, and the 1.3 change of each is a patch
-in `eco/` that `make release-copy` applies to a copy in
-`build/release_1_3/src`. The sign-off configuration's design, and with it
-the bench, coverage, mutants, gate simulation and the rtl check, reads that
-copy, and its reference netlist (`build/release_1_3/synth/1_synth.v`) is
-synthesized from it with the 1.2 synthesis script.
+Release 1.4 is laid out by the full flow from the RTL in `rtl/`. The ECOs
+that built releases 1.2 and 1.3 on earlier layouts are kept in the tree but
+are no longer part of the build or of CI: their make files are in
+`eco/mk/`, their patches in `eco/`, their scripts in `flow/eco/` and
+`flow/scripts/` (eco_patch, eco_place, eco_spares, eco_scan, eco_repair,
+eco_route, held_route, metal_connect, metal_route, metal_guards,
+patch_guards, patch_synth, eco_cells, eco_png) and their bad inputs in
+`tests/cases/` (patch_\*, spare_\*, route_report_\*, metal_\*). They run at
+commit 7c12358, where `make signoff` builds release 1.3 through the 1.1
+start, the 1.2 ECO and the 1.3 change, and `make picture-eco` draws the ECO
+picture.
 
 | Target | What it does |
 |---|---|
-| `make release-copy` | the 1.3 copy of the RTL, model and testbench, with the patches of `eco/` applied, in `build/release_1_3` |
-| `make reference-1-3` | the reference netlist of that copy, with the 1.2 synthesis script |
 | `make bench` | the 12 testbench runs through signoff |
 | `make mutants` | mutant runs through signoff |
 | `make bench-random` | every bench run from random initial state (`BENCH_RANDOM_SEEDS`, 2 7 9 10 14 by default) |
 | `make prove-bridge` | sby proof that mutant 106 of the AHB bridge is equivalent, and that the same term stuck at 0 is not |
 | `make model` | both Murphi models (rumur), outside CI; `make model-cases` shows them failing on planted faults |
 | `make synth floorplan pdn place` | flow stages, each with its checkpoint in `build/flow` |
-| `make scan cts route` | the full flow's back-end stages on this RTL's placement in `build/backend` (the clock tree in two, `4_2_tree` and `4_2_cts`) |
-| `make eco finish gds` | the threshold-swap stage, finish and GDS, on the ECO's repaired database (or with `FLOW=full` on the full flow's route) |
+| `make scan cts route` | the back-end stages in `build/backend` (the clock tree in two, `4_2_tree` and `4_2_cts`) |
+| `make eco finish gds` | the threshold-swap stage on the routed database, finish and GDS |
 | `make hold-cells` | hold cells of each back-end stage's database by endpoint group (`scripts/hold_cells.tcl`) |
 | `make hold-estimate` | hold at FF of the final database under the placement estimate and under the sign-off FF extraction, and the estimate's error per register endpoint (`scripts/hold_estimate.tcl`, `scripts/hold_compare`) |
 | `make views` | Liberty views of the routed block at SS and FF, one corner per session |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF abstract, Liberty, netlist, SPEF, SDC), then `scripts/lef_check` |
+| `make own-checks` | the own checks on the final layout; `make check-cases` runs each against its bad input |
 | `make bus-report` | stations, repeaters, layers and the setup and hold slack of every bus stage at SS and FF |
 | `make picture` | the layout picture above, from the routed GDS |
-| `make picture-eco` | the picture of the ECO's new cells and spare islands, from a database and the start placements |
-| `make start` | release 1.1's routed database, rebuilt from the files of 257538a in `build/start_1_1` |
-| `make patch eco-repair` | the 1.2 ECO stages up to the patch, and up to the repaired database |
-| `make start-1-2` | release 1.2's signed-off database in `build/backend`, built with `FLOW=eco` |
-| `make metal-connect metal-route` | the 1.3 change: spare gates joined to the nets of `flow/eco/idle_nack.tcl`, then the touched nets routed with every other wire held, in `build/metal` |
-| `make signoff` | every result from a clean checkout to GDS through the 1.1 start, the 1.2 ECO and the 1.3 change, the whole `signoff run`, the own checks and the hand-off views; `FLOW=eco` stops at release 1.2, and `FLOW=full` takes the back end from this RTL's own placement instead, which is how neither release is built |
+| `make signoff` | every result from a clean checkout to GDS, the whole `signoff run`, the own checks and the hand-off views |
 
 A stage is run again only when the content of its inputs changes. The thread
 count is pinned (`THREADS`, 8 for the front of the flow, `BACKEND_THREADS`, 6
@@ -626,13 +620,13 @@ by default for the back end).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.2, one module per file |
-| `eco/` | the release 1.3 patches of the RTL, model and testbench |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | the patches and make files of the release 1.2 and 1.3 ECOs, outside the build |
 | `tb/` | self-checking testbench |
 | `model/` | reference model of the link rules, register-file model, Murphi models |
-| `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings, the ECO changes (`flow/eco/`) |
+| `flow/` | constraints by mode, Yosys and OpenROAD scripts by stage, settings, the ECO changes of releases 1.2 and 1.3 (`flow/eco/`) |
 | `scripts/` | own checks (floorplan, scan shift, four-state reset, utilization, SLVT share, clocks, LEF abstract), bus report, document figures, random-start bench, equivalence proof |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/cases/` | bad inputs that the own checks must reject |
+| `tests/cases/` | bad inputs that the own checks and the flow's guards must reject |
