@@ -62,13 +62,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
 # Bumps of each rail stand bump_pitch apart along a row. The rows lie at
 # y = (2j + 1) x P / 8 with the rails alternating, so rows of one rail stand
-# P / 2 apart, where P is the die height.
+# P / 2 apart, where P is the die height. The solver takes whole microns.
 set block      [ord::get_db_block]
 set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
-set rail_rows  [expr {$die_height / 2.0}]
-utl::info FLW 195 [format "drop analysis bumps: %.3f um along a row, %.3f um between rows of a rail" \
-    $bump_pitch $rail_rows]
-set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $rail_rows -bump_size 16
+set rail_rows  [expr {int(round($die_height / 2.0))}]
+set bump_step  [expr {int(round($bump_pitch))}]
+utl::info FLW 195 [format "drop analysis bumps: %d um along a row, %d um between rows of a rail (P / 2 = %.3f um)" \
+    $bump_step $rail_rows [expr {$die_height / 2.0}]]
+set_pdnsim_source_settings -bump_dx $bump_step -bump_dy $rail_rows -bump_size 16
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0
 analyze_power_grid -net VDD -corner ss -source_type BUMPS -voltage_file $out/6_final_vdd.csv
