@@ -36,6 +36,10 @@ ECO_DB          := $(BACKEND_DIR)/5_eco.odb
 else
 ECO_DB          := $(ROUTE_DB)
 endif
+# Named clock cells take another flavour after the swap stage
+# (flow/eco/clock_swaps.tcl), and finish reads the result.
+CLOCK_SWAPS     := flow/eco/clock_swaps.tcl
+CLOCK_SWAP_DB   := $(BACKEND_DIR)/5_clock_swap.odb
 FINAL_DB        := $(FINAL_DIR)/6_final.odb
 FINAL_NETLIST   := $(FINAL_DIR)/6_final.v
 FINAL_GDS       := $(FINAL_DIR)/6_final.gds
@@ -82,7 +86,10 @@ $(BACKEND_DIR)/route.stamp: $(ROUTE_SCRIPTS) $(STAGE_COMMON) $(SHIFT_DB) FORCE
 	$(content_stamp)
 $(BACKEND_DIR)/eco.stamp: flow/scripts/eco.tcl flow/scripts/eco_guards.tcl flow/scripts/eco_extract.tcl $(STAGE_COMMON) $(SWAP_SOURCE_DB) FORCE
 	$(content_stamp)
-$(FINAL_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(ECO_DB) FORCE
+$(BACKEND_DIR)/clock_swap.stamp: flow/scripts/clock_swap.tcl flow/scripts/eco_guards.tcl $(CLOCK_SWAPS) \
+                                $(STAGE_COMMON) $(ECO_DB) FORCE
+	$(content_stamp)
+$(FINAL_DIR)/finish.stamp: flow/scripts/finish.tcl $(STAGE_COMMON) $(CLOCK_SWAP_DB) FORCE
 	$(content_stamp)
 $(FINAL_DIR)/views.stamp: flow/scripts/views.tcl flow/settings.tcl $(FLOW_SDC) $(FINAL_DB) FORCE
 	$(content_stamp)
@@ -121,8 +128,12 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_DIR)/eco.stamp
 	set -o pipefail; ROUTE_DB=$(SWAP_SOURCE_DB) ECO_DB=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 \
 	    | tee $(basename $@).log > /dev/null
 
+$(CLOCK_SWAP_DB): $(BACKEND_DIR)/clock_swap.stamp
+	set -o pipefail; CLOCK_SWAPS=$(CLOCK_SWAPS) SWAP_IN_DB=$(ECO_DB) SWAP_OUT_DB=$@ $(OPENROAD) \
+	    flow/scripts/clock_swap.tcl 2>&1 | tee $(BACKEND_DIR)/5_clock_swap.log > /dev/null
+
 $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_DIR)/finish.stamp
-	set -o pipefail; BACKEND_DIR=$(FINAL_DIR) $(OPENROAD) flow/scripts/finish.tcl 2>&1 \
+	set -o pipefail; ECO_DB=$(CLOCK_SWAP_DB) BACKEND_DIR=$(FINAL_DIR) $(OPENROAD) flow/scripts/finish.tcl 2>&1 \
 	    | tee $(FINAL_DIR)/6_finish.log > /dev/null
 
 $(FINAL_GDS): $(FINAL_DIR)/gds.stamp
@@ -137,7 +148,7 @@ $(FINAL_DIR)/ers_slice_%.lib: $(FINAL_DIR)/views.stamp
 scan:   $(SCAN_DB)
 cts:    $(SHIFT_DB)
 route:  $(ROUTE_DB)
-eco:    $(ECO_DB)
+eco:    $(CLOCK_SWAP_DB)
 finish: $(FINAL_DB)
 gds:    $(FINAL_GDS)
 views:  $(VIEW_LIBS)
@@ -146,7 +157,7 @@ views:  $(VIEW_LIBS)
 # Hold cells by stage
 # -----------------------------------------------------------------------------
 
-HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 6_final
+HOLD_STAGES = 4_2_cts 4_3_shift_hold 5_route 5_eco 5_clock_swap 6_final
 
 hold-cells:
 	@for stage in $(HOLD_STAGES); do \

@@ -115,7 +115,7 @@ check-floorplan-cases: $(PLACED_DB)
 FLOW_CASES = flow_unmatched_constraint:FLW-0001 flow_unconstrained_endpoint:FLW-0002 \
              flow_floating_supply:FLW-0003 flow_illegal_macro:FLW-0006 \
              eco_resized_cell:FLW-0063 eco_slew_scene_column:FLW-0065 \
-             eco_guards_clean:pass \
+             eco_guards_clean:pass clock_swap_data_cell:FLW-0198 \
              scan_order_short_file:FLW-0110 scan_order_unbalanced:FLW-0111 \
              scan_order_repeated_register:FLW-0112 scan_order_no_lockup:FLW-0113 \
              scan_order_synchronizer_end:FLW-0114 scan_order_enable:FLW-0115 \
