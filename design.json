@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency+replay_timer",
-      "+test=nack",
+      "+test=nack+replay_samples",
       "+test=replay_overlap",
       "+test=bad_acks",
       "+test=gating",

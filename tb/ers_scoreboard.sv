@@ -134,6 +134,9 @@ module ers_scoreboard #(
   int unsigned release_early;
   logic [15:0] sample_low;
   logic [15:0] sample_high;
+  int unsigned srtt_samples;
+  int unsigned srtt_skips;
+  int unsigned sample_sampled;
 
   // replay timer
   ers_timer_ref timer = new();
@@ -225,8 +228,11 @@ module ers_scoreboard #(
     end
     srtt_low     = srtt_load(16'd64);
     srtt_high    = srtt_low;
-    release_busy  = 0;
-    release_early = 0;
+    release_busy   = 0;
+    release_early  = 0;
+    srtt_samples   = 0;
+    srtt_skips     = 0;
+    sample_sampled = 0;
     timer.reset();
     write_begin_due  = 0;
     write_finish_due = 0;
@@ -323,15 +329,30 @@ module ers_scoreboard #(
   // The timestamp has 16 bits, so both bounds are taken modulo 2^16, and a
   // run must keep a long hold clear of the point where they would straddle
   // a multiple of 65,536.
-  function automatic void sample_srtt(logic [15:0] oldest, int unsigned sampled, int unsigned freed);
+  //
+  // An entry counts as read for a replay once its replayed flit has been
+  // taken at the east port, until a new flit takes its place. While replay
+  // reads are on their way that is not yet known, so a run that tracks srtt
+  // must not acknowledge such an entry.
+  function automatic void sample_srtt(logic [15:0] oldest, int unsigned sampled, int unsigned freed,
+                                      bit reads_open);
     int unsigned earliest;
     int unsigned start;
     earliest      = (release_early > sampled + 4) ? release_early : sampled + 4;
     release_early = earliest + freed / 2;
     start         = (release_busy > sampled + 8) ? release_busy : sampled + 8;
     release_busy  = start + (freed + 1) / 2;
-    if (!track_srtt || sent_replayed[entry(oldest)])
+    if (!track_srtt)
       return;
+    if (sent_replayed[entry(oldest)]) begin
+      srtt_skips++;
+      return;
+    end
+    if (reads_open)
+      fail($sformatf("testbench acknowledged flit %0d at edge %0d while replay reads were on their way, so whether it gives a sample is open",
+                     oldest, sampled));
+    srtt_samples++;
+    sample_sampled = sampled;
     sample_low  = 16'(earliest - grant_cycle[entry(oldest)]);
     sample_high = 16'(release_busy - grant_cycle[entry(oldest)] + 2);
     srtt_low    = srtt_next(srtt_low, sample_low);
@@ -463,12 +484,14 @@ module ers_scoreboard #(
     logic [15:0] oldest;
     logic [15:0] early_sent;
     bit          replaying;
+    bit          reads_open;
     ers_link_ref previous;
     ers_link_ref dropped;
     early_sent = next_new_history[(word.sampled - WORD_DELAY) % 8];
     early_kind = judge_word(word.word, link.oldest, early_sent);
-    oldest    = link.oldest;
-    replaying = link.owed || link.armed;
+    oldest     = link.oldest;
+    replaying  = link.owed || link.armed;
+    reads_open = replaying || replay_quiet > word.sampled;
     previous  = null;
     if (decide_by_flits && expiry_open && !undecided)
       previous = new link;
@@ -505,7 +528,7 @@ module ers_scoreboard #(
     case (kind)
       WORD_ACK: begin
         acknowledge(oldest, link.oldest);
-        sample_srtt(oldest, word.sampled, seq_distance(oldest, link.oldest));
+        sample_srtt(oldest, word.sampled, seq_distance(oldest, link.oldest), reads_open);
       end
       WORD_NACK: begin
         acknowledge(oldest, link.oldest);

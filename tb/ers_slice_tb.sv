@@ -1626,12 +1626,18 @@ module ers_slice_tb;
   // Run full_rate: one queue at rate 1.0 and burst 2 for over 65,536 cycles
   // ---------------------------------------------------------------------------
 
+  // Lone flits at the end of the first lap, each sent with SRTT loaded far
+  // above its round trip
+  localparam logic [15:0] LAP_PROBE [3] = '{16'd65024, 16'd65535, 16'd0};
+  localparam logic [15:0] LAP_SRTT      = 16'd5000;
+
   task automatic run_full_rate();
     int unsigned first;
     int unsigned granted;
     int unsigned errors;
     int unsigned flits;
     logic [31:0] srtt;
+    logic [15:0] seq;
     localparam int WINDOW           = 65_600;
     localparam int COALESCED_SETTLE = 1500;
     localparam int COALESCED_WINDOW = 2000;
@@ -1642,8 +1648,26 @@ module ers_slice_tb;
     u_qm.packet_max = 16;
     set_rate(0, 17'h1_0000);
     set_burst(0, 8'd2);
-    set_backlog(0, ENDLESS);
     set_enable(0, 1'b1);
+
+    // The nack of 0 starts a replay of flits 0 to 3, and the ack of 3 at the
+    // next edge ends it after its one read. The release walk then frees 0
+    // to 3 in two steps of two entries.
+    step = "ack that ends a replay after one read";
+    u_far.hold = 1;
+    add_backlog(0, 4);
+    `WAIT_UNTIL(u_sb.link.next_new == 16'd4 && u_qm.outstanding() == 0, 100, "flits 0 to 3 sent")
+    wait_core(12);
+    u_far.send_word(32'h0001_0000);
+    u_far.send_word(32'h0000_0003);
+    u_far.unacked = 0;
+    `WAIT_UNTIL(u_sb.link.oldest == 16'd4 && u_sb.link.flits_replayed == 1, 40, "flit 0 replayed")
+    wait_core(RELEASE_SETTLE);
+    if (u_sb.link.flits_replayed != 1 || u_sb.run_seq != 16'd0)
+      fail($sformatf("replay from 0 ended by an ack at the next edge sent %0d flits from %0d",
+                     u_sb.link.flits_replayed, u_sb.run_seq));
+    u_far.hold = 0;
+    set_backlog(0, ENDLESS);
 
     // Words out of range while S passes 32,768, with acks for every second
     // flit so that each word finds a free cycle on the ack port
@@ -1663,7 +1687,34 @@ module ers_slice_tb;
     if (u_sb.link.errors - errors != 540)
       fail($sformatf("%0d of 540 out-of-range words counted", u_sb.link.errors - errors));
     note($sformatf("out-of-range words sent up to sequence %0d", u_sb.link.next_new));
+
+    // The replay of flit 0 ended below flit 1, and sequence numbers 64,513
+    // to 0 lie less than 1,024 below it modulo 2^16. Their acks must give
+    // samples all the same.
+    step = "lone acks at the end of the first lap";
+    `WAIT_UNTIL(u_sb.link.next_grant == LAP_PROBE[0] - 16'd3, 40_000, "grant of flit 65,020")
+    stop_traffic();
+    foreach (LAP_PROBE[i]) begin
+      `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 800, "quiet link before a lone flit")
+      if (u_sb.link.next_new != LAP_PROBE[i]) begin
+        add_backlog(0, int'(LAP_PROBE[i] - u_sb.link.next_new));
+        `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 1200, "quiet link before a lone flit")
+      end
+      wait_core(RELEASE_SETTLE);
+      set_srtt(LAP_SRTT);
+      u_sb.track_srtt = 1;
+      send_one(seq);
+      `WAIT_UNTIL(link_idle(), 200, "lone flit acknowledged")
+      wait_core(RELEASE_SETTLE);
+      expect_srtt($sformatf("after the lone ack of flit %0d, loaded with 0x%05h", seq,
+                            srtt_load(LAP_SRTT)), srtt);
+      u_sb.track_srtt = 0;
+      note($sformatf("SRTT 0x%05h after the lone ack of flit %0d, model 0x%05h..0x%05h",
+                     srtt, seq, u_sb.srtt_low, u_sb.srtt_high));
+    end
+    set_srtt(64);
     u_far.ack_every = 1;
+    set_backlog(0, ENDLESS);
     wait_core(400);
 
     step = "window";
@@ -1885,7 +1936,7 @@ module ers_slice_tb;
   task automatic send_one(output logic [15:0] seq);
     seq = u_sb.link.next_new;
     add_backlog(0, 1);
-    `WAIT_UNTIL(u_sb.link.next_new == seq + 1, 200, "flit sent")
+    `WAIT_UNTIL(u_sb.link.next_new == seq + 16'd1, 200, "flit sent")
   endtask
 
   task automatic expect_srtt(input string what, output logic [31:0] srtt);
@@ -1995,6 +2046,80 @@ module ers_slice_tb;
                    WRAP_RATE, window_before, window_after));
 
     drain(600);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run replay_samples: no round-trip sample from entries read for a replay
+  // ---------------------------------------------------------------------------
+
+  // Each nack replays the 67 flits of one round trip, so the replay from
+  // the first loss ends at 118, more than 1,024 entries below the second
+  // loss
+  localparam logic [15:0] FIRST_LOSS   = 16'd52;
+  localparam logic [15:0] SECOND_LOSS  = 16'd1145;
+  localparam int          SKIPPED_ACKS = 7;
+
+  task automatic run_replay_samples();
+    logic [31:0] steady;
+    logic [31:0] srtt;
+    int unsigned samples;
+    int unsigned skips;
+    int unsigned reads;
+    int unsigned losses;
+    step = "configure";
+    losses            = u_far.losses;
+    u_far.ack_delay   = 64;
+    u_far.ack_every   = 10;
+    u_far.flush_after = 16;
+    u_sb.track_srtt   = 1;
+    u_far.lose(FIRST_LOSS);
+
+    // SRTT starts above the round trip, so the window never holds the
+    // queue below rate 1.0 and each replay spans a whole round trip
+    set_srtt(100);
+    set_backlog(0, ENDLESS);
+    set_enable(0, 1'b1);
+
+    step = "replay from the first loss";
+    `WAIT_UNTIL(u_far.losses == losses + 1, 400, "loss of the first flit")
+    u_far.lose(SECOND_LOSS);
+    `WAIT_UNTIL(u_sb.link.nacks == 1 && !u_sb.link.owed, 400, "replay from the first loss")
+    note($sformatf("replay of %0d flits from %0d", u_sb.run_length, u_sb.run_seq));
+
+    // The acks of 1154 to 1214 each free an entry read for the replay
+    // first, so SRTT must hold through them
+    step = "acks of entries read for the replay from the second loss";
+    `WAIT_UNTIL(u_sb.link.nacks == 2, 2000, "nack of the second loss")
+    `WAIT_UNTIL(cycle >= u_sb.sample_sampled + RELEASE_SETTLE, 2 * RELEASE_SETTLE,
+                "last sample before the nack")
+    samples = u_sb.srtt_samples;
+    skips   = u_sb.srtt_skips;
+    expect_srtt("before the acks of replayed entries", steady);
+    reads = 0;
+    while (u_sb.srtt_samples == samples) begin
+      reg_read(REG_SRTT, srtt);
+      if (u_sb.srtt_samples != samples)
+        break;
+      reads++;
+      if (srtt != steady)
+        fail($sformatf("SRTT moved from 0x%05h to 0x%05h through %0d acks of entries read for the replay from %0d, which give no sample",
+                       steady, srtt, u_sb.srtt_skips - skips, SECOND_LOSS));
+      if (reads > 40)
+        fail("no sample after the acks of replayed entries");
+    end
+    if (u_sb.run_seq != SECOND_LOSS || u_sb.srtt_skips - skips < SKIPPED_ACKS)
+      fail($sformatf("replay of %0d flits from %0d and %0d acks of replayed entries, expected a replay from %0d and %0d acks",
+                     u_sb.run_length, u_sb.run_seq, u_sb.srtt_skips - skips, SECOND_LOSS,
+                     SKIPPED_ACKS));
+    note($sformatf("SRTT 0x%05h in %0d reads through %0d acks of entries replayed from %0d to %0d",
+                   steady, reads + 1, u_sb.srtt_skips - skips, u_sb.run_seq,
+                   u_sb.run_seq + 16'(u_sb.run_length) - 16'd1));
+
+    step = "samples after the replay";
+    wait_core(400);
+    drain(600);
+    expect_srtt("after the drain", srtt);
     check_counters();
   endtask
 
@@ -3546,7 +3671,7 @@ module ers_slice_tb;
 
   function automatic int run_cycles(string name);
     case (name)
-      "full_rate":      return 150_000;
+      "full_rate":      return 170_000;
       "gating":         return 40_000;
       "oversubscribed": return 24_000;
       "registers":      return 30_000;
@@ -3573,6 +3698,7 @@ module ers_slice_tb;
       "registers":      run_registers();
       "resets":         run_resets();
       "timestamp_wrap": run_timestamp_wrap();
+      "replay_samples": run_replay_samples();
       "replay_timer":   run_replay_timer();
       default:          fail($sformatf("no run named '%s'", name));
     endcase
