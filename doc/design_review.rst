@@ -29,8 +29,10 @@ the routed database of release 1.1 (specification, section 9). Findings R55
 to R59 cover release 1.3 and were written before any run of it. R55 works
 cases through the interface's rule for a nack of S while nothing is
 outstanding, and R56 to R59 through a change made in wires alone from the
-spare cells of 1.2 (specification, section 9). A later change of the
-architecture is reviewed the same way and added here.
+spare cells of 1.2 (specification, section 9). Finding R60 was found on the
+1.3 RTL by two directed cases of the release walk and the replay mark, and
+is covered by release 1.4. A later change of the architecture is reviewed
+the same way and added here.
 
 Severity is serious where the case loses or corrupts flits, stops the link or
 misses a limit of the specification, and minor otherwise. The last column names
@@ -985,6 +987,27 @@ The table lists every finding with its failing case in brief.
        the 321 unused spares keep every input tied, and frozen, equiv and
        rtl pass. Run 036: the same four spares, FLW-0185 passes on the 321
        unused ones, and frozen, equiv and rtl pass: pass
+   * - R60
+     - The replay mark is the entry after the last one that a replay has
+       read, and it is dropped when the release engine reaches it. The
+       engine frees up to two entries a cycle, so it can step from the entry
+       below the mark to the one above it. A mark left set drops the sample
+       of every ack whose oldest entry lies in the 1,024 entries below it one
+       sequence lap later, and blocks the mark of a later replay 1,024 or
+       more entries past it, whose entries then give samples that include
+       the replay (R46).
+     - serious
+     - The mark is dropped once the engine has reached or passed it: an
+       unpassed mark lies 0 to 1,024 entries above the engine, so a
+       distance of 0 or above 1,024 means reached. An assertion holds a set
+       mark within that reach. The engine's other comparison, the sample
+       target, is made against both entries of each step.
+     - test=full_rate, step "lone acks at the end of the first lap" (a
+       replay of flit 0 ended by an ack at the next edge, then flits 65,024,
+       65,535 and 0 alone, each with its sample), and
+       test=nack+replay_samples (SRTT holds through the acks of entries
+       read for a replay 1,024 entries past an earlier one). Both fail on
+       the 1.3 RTL and pass on the 1.4 RTL; run 037: pass
 
 3 Reviewed and consistent
 =========================

@@ -519,29 +519,14 @@ test=nack, test=bad_acks, test=replay_overlap and test=gating.
 9 Floorplan
 ===========
 
-Release 1.2 is built as a functional ECO on the routed database of release
-1.1 (257538a), so the floorplan, clock tree, power grid and scan chains
-described in this and the following sections are kept as 1.1 built them. The
-1.2 RTL is synthesized with the settings of 1.1 into the reference netlist,
-and the 1.1 database is patched only where the logic changes. No 1.1 cell
-moves. New cells are placed in free sites near their loads, new flops are
-stitched into the nearest scan chains with the chain lengths kept balanced,
-only new paths are repaired and only touched nets are routed again. The layout also receives islands of spare
-cells for a later metal-only change. The ECO has a sign-off configuration of
-its own, with the same limits and a [frozen] table that starts from the 1.1
-routed database and keeps its placement, pins, pin order and outline. Its
-risks are reviewed in the Picotee-ERS design review, R47 to R54.
-
-Release 1.3 is a change in wires alone on the layout of release 1.2, made
-from the spare cells that 1.2 placed (Picotee-ERS integration notes, section
-10). It carries the idle rule of section 4.2 and nothing else. No cell is
-added, removed, moved or resized, so the cells and their places stay as 1.2
-has them, and only wires and vias change. The 1.3 RTL is the 1.2 RTL with a
-patch to ers_ack, which is kept apart so that the 1.2 RTL still rebuilds
-the 1.2 layout. Its sign-off must find the base layers of the 1.2 layout
-unchanged and the netlist equal to the patched RTL. The change and the
-risks of making it in wires alone are reviewed in the Picotee-ERS design
-review, R55 to R59.
+The layout of release 1.4 is built by the full flow from its own RTL:
+synthesis, floorplan, power grid, placement, scan, clock tree, routing and
+threshold swaps. The outline, the pins and their order are fixed values of
+the floorplan, so they are those of every earlier release, and the
+sections below describe the floorplan that every release has kept. The
+layout has no spare cells. Releases 1.2 and 1.3 were ECOs on the layouts
+of 1.1 and 1.2, whose risks are reviewed in the Picotee-ERS design review,
+R47 to R59.
 
 9.1 Area and outline
 --------------------
