@@ -28,8 +28,6 @@ ROUTE_DB        := $(BACKEND_DIR)/5_route.odb
 ECO             ?= 1
 FINAL_DIR       := $(BACKEND_DIR)
 SWAP_SOURCE_DB  := $(ROUTE_DB)
-CHECK_SCAN_NETLIST := $(SCAN_NETLIST)
-CHECK_CHAINS    := $(CTS_SCAN_CHAINS)
 CHECK_FLOORPLAN_DB := $(FLOORPLAN_DB)
 ifeq ($(ECO),1)
 ECO_DB          := $(BACKEND_DIR)/5_eco.odb
@@ -193,15 +191,15 @@ UTILIZATION_FINAL := 56 2
 export UTILIZATION_FINAL
 
 OWN_CHECKS = \
-  "scan_shift_sim scripts/scan_shift_sim --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
-  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(CHECK_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
+  "scan_shift_sim scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim" \
+  "scan_shift_final scripts/scan_shift_sim --netlist $(FINAL_NETLIST) --chains $(CTS_SCAN_CHAINS) --work $(BACKEND_DIR)/scan_sim_final" \
   "xcheck scripts/xcheck --netlist $(FINAL_NETLIST) --work $(BACKEND_DIR)/xcheck" \
   "utilization scripts/utilization $(CHECK_FLOORPLAN_DB) 52 1" \
   "utilization_final scripts/utilization $(FINAL_DB) $(UTILIZATION_FINAL)" \
   "vt_share scripts/vt_share $(FINAL_NETLIST)" \
   "clock_report env SPEF=$(FINAL_SPEF) $(OPENROAD) scripts/clock_report.tcl"
 
-own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(CHECK_SCAN_NETLIST) $(CHECK_CHAINS)
+own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(SCAN_NETLIST) $(SCAN_CHAINS) $(CTS_SCAN_CHAINS)
 	@rm -f $(BACKEND_DIR)/own_checks.failed
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -218,8 +216,8 @@ own-checks: $(FINAL_DB) $(FINAL_NETLIST) $(CHECK_SCAN_NETLIST) $(CHECK_CHAINS)
 	test $$failed -eq 0
 
 # Every own check must fail on its bad input.
-check-cases: $(CHECK_SCAN_NETLIST) $(FINAL_DB) $(FINAL_NETLIST)
-	SCAN_NETLIST=$(CHECK_SCAN_NETLIST) SCAN_CHAINS=$(CHECK_CHAINS) FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) \
+check-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(FINAL_DB) $(FINAL_NETLIST)
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) \
 	    tests/cases/run_cases $(BACKEND_DIR)/cases
 
 # -----------------------------------------------------------------------------
