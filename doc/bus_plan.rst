@@ -17,33 +17,21 @@ and the header, middle and east-end stations have one clock gate for each
 slice group (ers_sliced_station). Each stage from one station to the next is
 one cycle of core_clk (1.25 ns).
 
-Release 1.2 is the routed layout of release 1.1 with the replay timer added by
-a functional ECO. The ECO moves no 1.1 cell and routes again only the nets
-that reach its new cells or run over them, so every station stands where run
-025 (the whole sign-off run of 257538a, release 1.1) placed it. Figures of the
-placement are therefore those of run 025. Run 030, the release run of 1.2,
-built e4ad804 from a fresh clone and passed its sign-off (SIGNOFF PASS).
+Release 1.4 is laid out by the full flow from its own RTL on the frozen
+outline, pins and pin order, so every station, repeater and wire below is
+placed and routed anew. Every figure in sections 1 to 4 is that of run 037,
+the release run of 1.4, read from its stage logs and its final database. Its
+sign-off had not ended when this plan was brought to run 037, so the
+latencies of section 5 are still those of run 036, measured on the RTL of
+release 1.3.
 
-Release 1.3 changes no cell. It joins four spare gates to the range result's
-valid bit by wires alone and routes 10 nets again (Picotee-ERS integration
-notes, section 10.5). Figures of timing and wiring are those of run 036, the
-release run of 1.3, which built 2f30017 from a fresh clone and passed its
-sign-off (SIGNOFF PASS). None of the 10 nets belongs to the new-flit,
-buffer-write, replay-read or metadata-read bus, and the bus report of run 036
-reads every figure of those buses as run 030's. Four belong to the ack bus,
-on its stage from the ack register to the range result: _00023_ (QN of the
-nack flag), _40533_ (the range term) and the new nets r13_keep_n and
-r13_keep. On that stage run 036 reads +70.2 ps of setup at SS and +614.0 ps
-at FF, against +117.0 and +635.3 ps in run 030, with one more inverter and
-the same hold. Each figure below names its run.
-
-The table gives the route of each bus, which the ECO keeps.
+The table gives the route of each bus.
 
 ==============  =====  ==============================================  ===========  ========================================
 Bus             Bits   Route                                           Main layers  Registers on the way
 ==============  =====  ==============================================  ===========  ========================================
 New flit        576    qm\_ pins to the input column, the header       M4 and M6,   input slots, header stage, middle
-                       stage beside it, then down and east to the      turns on M3  station, output stage
+                       stage (section 2.2), then down and east to the  turns on M3  station, output stage
                        middle station over each slice group, then up   and M5
                        and east to the output column and the mac\_
                        pins
@@ -63,10 +51,9 @@ Ack             18     north pins down to the ack register, then to    M2 to M4 
 
 The ack bus counts the 18 bits that the ack register takes from the 33 ack\_
 pins (sequence number, nack flag and valid), and the metadata read the 46
-header bits that the east-end station rebuilds. In release 1.2 an expiry of
-the replay timer enters the range result as a nack, after the ack register,
-so the path from the north pins is the one of release 1.1. The next table
-gives the repeaters and the worst slack of each bus in run 036. Repeaters are
+header bits that the east-end station rebuilds. An expiry of the replay timer
+enters the range result as a nack, after the ack register. The next table
+gives the repeaters and the worst slack of each bus in run 037. Repeaters are
 the buffers, inverters and delay cells between consecutive stations, summed
 over the stages of the bus. The slacks are the worst of any stage of the bus
 in func, in ps (section 4), and (e) marks a figure that rests on the macro
@@ -76,11 +63,11 @@ view.
 Bus             Buffers  Inverters  Delay   Total    Setup SS     Setup FF     Hold SS      Hold FF
                                     cells
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
-New flit        4,125    1,118      1,686   6,929    +243.0       +499.6       +29.1        +2.3
-Buffer write    4,139    2,048      505     6,692    +546.1       +815.5       +65.6        +9.1 (e)
-Replay read     1,223    512        155     1,890    +490.0       +817.1 (e)   +33.4        +9.6
-Metadata read   179      184        0       363      +393.9 (e)   +700.3 (e)   +183.9       +103.2
-Ack             25       25         18      68       +70.2        +390.0       +71.8        +30.1
+New flit        4,116    1,118      1,467   6,701    +247.4       +501.2       +27.7        +3.2
+Buffer write    3,313    2,048      813     6,174    +502.8       +768.4       +40.0        +10.9 (e)
+Replay read     1,171    512        1       1,684    +580.6       +824.6 (e)   +33.3        +8.9
+Metadata read   163      0          0       163      +453.1 (e)   +696.5 (e)   +153.0       +86.8
+Ack             25       22         17      64       +191.4       +392.7       +31.4        +12.4
 ==============  =======  =========  ======  =======  ===========  ===========  ===========  ===========
 
 Every station flop is an SDFH, whose only output is QN. On a stage without
@@ -88,13 +75,9 @@ logic, each bit leaves its launching station through one inverter, and these
 inverters are counted with the repeaters because the database holds them on
 the bus. Where logic follows the station, as behind the input slots and the
 middle and east-end stations, the inversion is taken into that logic and the
-stage has no such inverters. Most delay cells come from hold repair, and
-1,639 of the new-flit bus's 1,686 stand on its two west stages. Every stage
-of the buses but the ack bus has as many repeaters as in run 025. The ack bus
-has 4 buffers and 2 inverters more than its 61 repeaters of run 025, all on
-its stage into the range result, where the patch's logic joins it, and
-release 1.3 adds one more inverter there, the spare that drives the gated
-range term.
+stage has no such inverters. Most delay cells come
+from hold repair, and 1,327 of the new-flit bus's 1,467 stand on its two west
+stages.
 
 2 Stations
 ==========
@@ -111,61 +94,60 @@ packs the input column eastward from 0.5 um inside the core's west edge and
 the output column westward from 0.5 um inside its east edge. It puts the
 clock gates of each column 1.5 um beyond it, at the height of lanes 144 and
 432. The columns are fixed through global placement and released before
-legalization. In run 025 the centres of the 1,118 input-slot flops lie
+legalization. In run 037 the centres of the 1,118 input-slot flops lie
 between x 3.3 and 15.5 um and those of the 1,119 output-stage flops between
-x 345.4 and 353.1 um. Release 1.2 keeps them there, since its sign-off holds
-the placement of every 1.1 cell frozen (run 030: 0 changes).
+x 345.4 and 353.1 um.
 
 The middle station and the east-end station are left to the placer, and so
-is the header stage, which the placer set down beside the input column in
-run 025. With the middle and east-end stations in columns as well, every
-lane at the height of the metadata register files had to cross them on M6,
-and global route did not converge (run 012).
+is the header stage. In run 037 the placer set the header data flops of
+slices 0, 1 and 3 down beside the input column and those of slice 2 at x 175
+to 205 um and y 71 to 106 um, near the south gate between slice groups 1
+and 2. The cause was not looked into. With the middle and east-end stations in columns as well,
+every lane at the height of the metadata register files had to cross them on
+M6, and global route did not converge (run 012).
 
 2.2 Stations as placed
 ----------------------
 
 The table gives the centroid of each station's flops and the box that their
-centres span in the final database of run 025, in um. The stations of the
+centres span in the final database of run 037, in um. The stations of the
 flit path are also given by slice s (data bits 128s to 128s + 127), and the
-east-end station by slice group. The ECO moves none of these flops. Its only
-flop in a station is u_ack.word_timeout, which joins the range result, whose
-52 flops have their centroid at 227.3, 140.6 um in run 030 within the same
-box. The bus report of run 030 reads every other row as run 025 did.
+east-end station by slice group.
 
 ==================  =====  ===============  ================  ================
 Station             Flops  Centroid x, y    Span in x         Span in y
 ==================  =====  ===============  ================  ================
 input slots         1,118  7.0, 127.6       3.3 to 15.5       88.4 to 167.5
-header stage        575    24.3, 116.3      12.4 to 116.8     87.1 to 152.1
-header, slice 0     128    18.4, 96.0       12.4 to 23.1      87.1 to 105.4
-header, slice 1     128    21.0, 110.2      16.3 to 26.1      101.9 to 122.4
-header, slice 2     128    23.5, 125.0      18.4 to 28.5      107.1 to 134.9
-header, slice 3     128    19.8, 139.7      16.1 to 26.4      114.6 to 152.1
-middle station      559    199.6, 95.3      58.4 to 335.9     53.6 to 123.8
-middle, slice 0     128    64.8, 89.6       58.4 to 71.1      63.6 to 104.9
-middle, slice 1     128    150.4, 90.7      146.5 to 156.4    63.0 to 104.9
-middle, slice 2     128    247.4, 90.6      242.4 to 251.2    53.6 to 114.6
-middle, slice 3     128    331.9, 108.8     326.9 to 335.9    93.0 to 123.8
-output stage        1,119  350.7, 128.2     345.4 to 353.1    88.4 to 169.4
-east-end, group 0   128    67.0, 72.6       63.6 to 74.7      41.2 to 105.2
-east-end, group 1   128    152.1, 38.8      149.5 to 154.1    12.3 to 61.4
-east-end, group 2   128    248.9, 62.7      244.9 to 253.0    28.5 to 98.7
-east-end, group 3   128    333.8, 82.5      331.1 to 336.1    47.9 to 120.8
-east-end, header    46     207.9, 93.6      203.9 to 213.6    91.1 to 96.0
-ack register        18     219.1, 163.2     215.8 to 220.7    154.8 to 176.7
-range result        51     227.5, 140.8     219.1 to 237.4    124.6 to 147.3
+header stage        575    61.1, 107.5      12.4 to 205.3     70.6 to 153.5
+header, slice 0     128    18.5, 96.1       12.4 to 23.9      87.1 to 105.4
+header, slice 1     128    22.3, 109.8      16.3 to 28.6      102.2 to 117.3
+header, slice 2     128    187.2, 89.9      175.4 to 205.3    70.6 to 106.0
+header, slice 3     128    22.4, 136.0      16.6 to 25.9      106.0 to 153.5
+middle station      559    200.5, 94.1      56.8 to 336.7     49.0 to 123.3
+middle, slice 0     128    64.9, 93.6       56.8 to 72.9      63.6 to 105.4
+middle, slice 1     128    149.9, 87.1      145.6 to 153.6    57.9 to 107.3
+middle, slice 2     128    247.6, 83.6      240.8 to 254.1    49.0 to 99.8
+middle, slice 3     128    332.1, 109.5     327.0 to 336.7    92.5 to 123.3
+output stage        1,119  350.7, 128.1     345.4 to 353.1    88.4 to 169.4
+east-end, group 0   128    67.3, 80.5       63.6 to 73.3      51.2 to 104.9
+east-end, group 1   128    151.9, 43.9      148.9 to 154.1    22.5 to 64.7
+east-end, group 2   128    249.1, 57.6      246.2 to 252.1    23.4 to 99.2
+east-end, group 3   128    333.6, 79.4      326.7 to 337.2    53.1 to 106.8
+east-end, header    46     219.6, 92.9      210.5 to 227.4    88.2 to 96.5
+ack register        18     203.9, 157.6     195.6 to 211.8    142.7 to 177.8
+range result        52     213.5, 137.7     206.5 to 218.3    104.9 to 150.8
 ==================  =====  ===============  ================  ================
 
 The input slots and the output stage of each slice span the same rows within
 2 um (slice 0 from y 88.4 to 107.1 um, slice 3 from y 142.2 to 162.7 um), so
 every slice leaves the block at the height at which it enters. The write
-registers of six channels stand in their channels (y 42.0 to 76.3 um), while
-those of the second channels of groups 2 and 3 reach y 90.9 and 96.0 um,
-above the top of the wall at y 86.2 um. The read registers stand in the
-second channel of each group (y 5.8 to 74.9 um), as planned. The header stage
-spans x 12.4 to 116.8 um only because of its 63 header_meta flops, and its
-512 data flops stand between x 12.4 and 28.5 um.
+registers of six channels stand in their channels (y 42.3 to 76.0 um), while
+those of the second channels of groups 2 and 3 reach y 91.4 and 89.2 um,
+above the top of the wall at y 86.2 um. The read registers of groups 0 to 2
+stand in the second channel of their group (y 4.5 to 69.3 um). Those of
+group 3 spread from x 293.4 to 334.8 um and up to y 104.4 um, above the top
+of the wall. The header stage spans x 12.4 to 205.3 um only because of slice
+2, and the data flops of the other slices stand between x 12.4 and 28.6 um.
 
 2.3 What the first bus plan did not keep
 ----------------------------------------
@@ -173,96 +155,75 @@ spans x 12.4 to 116.8 um only because of its 63 header_meta flops, and its
 The first bus plan (Picotee-ERS specification, section 9.5) put every station
 on a straight lane across the band: the header stage beside the west pins,
 the middle station at mid-die, the east-end station at the east end of the
-wall, and each lane at its pin height from edge to edge. Run 025 keeps the
-registers at the two edges and the header stage beside the west pins, and
-release 1.2 keeps run 025's placement. The table compares the plan with the
-stations as placed.
+wall, and each lane at its pin height from edge to edge. Run 037 keeps the
+registers at the two edges and most of the header stage beside the west
+pins. The table compares the plan with the stations as placed.
 
 ==================  ==========================  ==============================================
-Station             First bus plan              Run 025
+Station             First bus plan              Run 037
 ==================  ==========================  ==============================================
 input slots         at the qm\_ pins            column at x 3 to 16 um, each flop at its
                                                 lane's height
-header stage        beside the west pins        data flops of every slice at x 12.4 to 28.5 um
-                                                (centroids x 18.4 to 23.5 um)
+header stage        beside the west pins        slices 0, 1 and 3 at x 12.4 to 28.6 um
+                                                (centroids x 18.5 to 22.4 um), slice 2 at
+                                                x 175.4 to 205.3 um
 middle station      at mid-die, on the lanes    each slice over its own slice group
-                                                (centroids x 64.8, 150.4, 247.4 and 331.9 um),
-                                                at y 89.6 to 108.8 um, just above the top of
+                                                (centroids x 64.9, 149.9, 247.6 and 332.1 um),
+                                                at y 83.6 to 109.5 um, around the top of
                                                 the wall
 east-end station    at the east end of the      in or above the second channel of each group
-                    wall                        (centroids x 67.0, 152.1, 248.9 and 333.8 um)
+                    wall                        (centroids x 67.3, 151.9, 249.1 and 333.6 um)
 output stage        at the mac\_ pins           column at x 345 to 353 um, each flop at its
                                                 lane's height
 ==================  ==========================  ==============================================
 
 The lanes are therefore not straight between the port columns. A lane leaves
-the input column at its pin height (y 88 to 168 um), reaches the header stage
-beside it, runs south and east to the middle station of its slice, and
-returns north and east to the output column at its pin height. The crossing
-of the die falls into the stages from the header to the middle station
-(196.3 um between centroids) and from the middle station to the output
-(184.0 um), and a replay from group 0 crosses 339.4 um from the east-end
-station to the output column. The port stages are 8.0 um (qm\_ pins to input
-slots) and 6.1 um (output stage to mac\_ pins) long. These distances are
-those of run 025, which the frozen placement keeps.
+the input column at its pin height (y 88 to 168 um), reaches the header
+stage, runs south and east to the middle station of its slice, and returns
+north and east to the output column at its pin height. Between centroids the
+crossing of the die falls into the stages from the input slots to the header
+stage (74.3 um, drawn east by slice 2), from the header to the middle station
+(152.8 um) and from the middle station to the output (184.3 um), and a
+replay from group 0 crosses 331.1 um from the east-end station to the output
+column. The port stages are 8.0 um (qm\_ pins to input slots) and 6.1 um
+(output stage to mac\_ pins) long.
 
 3 Layers
 ========
 
 The flow routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and
 M9 for the supply mesh. The qm\_ and mac\_ pins stand on M4 and M6 in turn (288
-pins each), and the ack\_ pins on M5 (16) and M7 (17). Releases 1.2 and 1.3
-keep every pin where release 1.1 placed it (runs 030 and 036: 0 changes to
-pins and pin order).
+pins each), and the ack\_ pins on M5 (16) and M7 (17). They stand where they
+stood in every earlier release (Picotee-ERS integration notes, section 3).
 The table gives the routed length by layer of the nets between the stations
-of each bus in run 036, in um. A net that feeds two stations is counted in
+of each bus in run 037, in um. A net that feeds two stations is counted in
 each stage that it serves.
 
-==============  ======  ======  =======  ======  ======  ======
-Bus             M2      M3      M4       M5      M6      M7
-==============  ======  ======  =======  ======  ======  ======
-New flit        44,934  72,958  93,275   39,911  79,241  5,799
-Buffer write    52,425  78,103  108,566  47,004  88,266  6,867
-Replay read     26,020  40,067  38,834   29,246  44,955  3,863
-Metadata read   4,858   4,727   8,932    6,439   15,370  1,854
-Ack             844     1,205   804      57      2       17
-==============  ======  ======  =======  ======  ======  ======
+==============  ======  ======  ======  ======  ======  ======
+Bus             M2      M3      M4      M5      M6      M7
+==============  ======  ======  ======  ======  ======  ======
+New flit        46,469  71,993  94,511  39,645  72,441  6,208
+Buffer write    46,269  68,257  79,599  37,198  67,672  4,427
+Replay read     26,897  42,255  42,508  27,722  40,647  3,513
+Metadata read   4,105   4,696   9,035   5,492   16,931  2,002
+Ack             588     1,127   332     16      2       18
+==============  ======  ======  ======  ======  ======  ======
 
-The new-flit and metadata buses run mostly on M4 and M6 with their turns on M3
-and M5, as planned. The buffer-write taps go down on M3 and M5 rather than M5
-and M7, and the replay read leaves the wall on M3 to M6 in about equal parts.
-The ack bus stays on the lower layers. Against run 030 it gained 21 um on
-M2, 21 um on M3, 43 um on M4 and 8 um on M5, the nets that the 1.3 change
-routed again.
+The new-flit bus runs mostly on M4 and M6 with its turns on M3 and M5, and
+the metadata read mostly on M6. The buffer-write taps go down on M3 and M5
+rather than M5 and M7, and the replay read leaves the wall on M3 to M6 in
+about equal parts. The ack bus stays on the lower layers.
 
-The ECO holds every wire that it does not route again, so most wires of the
-buses are those of release 1.1's route, and the lengths above differ from
-run 025's by the bus nets that it routed again. Global route of run 025
-ended without overflow on any layer after 10 extra iterations, with a peak
-of 367 of the 984 M6 tracks over the wall in use, and its detailed route
-ended without violations.
-
-The ECO of run 030 then routed the 2,721 nets that reach its new cells or run
-over them, 2,023 of them without their old wires, with the other 64,333 nets
-held. Its global route ended without overflow at 2.81% of its capacity in use.
-Its detailed route went from 14,606 violations to 0 in seven iterations, in
-one round of 29 min 11 s at 8 threads with a peak of 38.8 GB. The router wrote
-78 held wires again, among them the 73 held nets of the clock tree's
-non-default rules (the 74th is one of the nets routed). The route stage
-compared each of the 78 with its held shapes and found none changed, so no
-held net moved. The routing check of run 030's sign-off passed on the final
-database with 0 violations.
-
-The 1.3 change of run 036 routed 10 nets, with the other 67,048 held in the
-same way. Its detailed route went from 37 violations to 0 in two iterations,
-in 22 min 10 s at 8 threads with a peak of 38.2 GB, and moved no held net. It
-added 154.6 um of wire on M2 to M5, and the routing check of run 036's
-sign-off passed with 0 violations.
+Global route of run 037 ended without overflow on any layer after 6 extra
+iterations, at 20.21% of its capacity in use and with a peak of 375 of the
+984 M6 tracks over the wall in use. Its detailed route went from 16,398
+violations after the first iteration to 0 in seven iterations, in 54 min
+28 s at 8 threads with a peak of 39.7 GB.
 
 4 Stage timing
 ==============
 
-The table gives every station stage of run 036 with the distance between the
+The table gives every station stage of run 037 with the distance between the
 centroids of its two stations, the repeaters between them (buffers, inverters
 and delay cells) and the worst slack in func, setup and hold at SS and at FF,
 in ps. Logic cells on a stage, such as the bank mux and the merge ahead of the
@@ -277,106 +238,73 @@ so their figures are estimates.
 ========================================  =============  =================  ========  ========  =======  =======
 Stage                                     Distance (um)  Repeaters          Setup SS  Setup FF  Hold SS  Hold FF
 ========================================  =============  =================  ========  ========  =======  =======
-qm\_ pins to input slots                  8.0            538 + 0 + 1,122    +243.0    +499.6    +66.6    +16.1
-input slots to header                     28.6           46 + 0 + 517       +845.0    +1031.2   +29.1    +2.3
-header to middle station                  196.3          1,703 + 559 + 47   +469.4    +831.6    +91.2    +39.4
-middle station to output                  184.0          1,279 + 0 + 0      +525.6    +824.9    +67.1    +25.6
-output to mac\_ pins                      6.1            559 + 559 + 0      +462.7    +555.6    +81.8    +40.9
-header to write 0, channel A              56.2           71 + 128 + 0       +857.1    +1043.2   +65.6    +26.5
-write 0, channel A to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +810.0    +987.3    +127.0   +35.6
-header to write 0, channel B              95.6           134 + 128 + 0      +836.6    +1018.9   +115.3   +58.4
-write 0, channel B to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +845.1    +997.2    +116.9   +31.4
-header to write 1, channel A              140.6          304 + 128 + 0      +733.8    +916.3    +128.8   +64.1
-write 1, channel A to SRAMs, group 1 (e)  36.9           128 + 128 + 135    +745.9    +952.7    +71.6    +11.1
-header to write 1, channel B              181.2          357 + 128 + 0      +697.7    +903.6    +162.1   +87.9
-write 1, channel B to SRAMs, group 1 (e)  36.1           128 + 128 + 243    +705.9    +931.4    +69.9    +9.1
-header to write 2, channel A              237.5          487 + 128 + 0      +578.6    +847.8    +240.5   +139.6
-write 2, channel A to SRAMs, group 2 (e)  37.1           128 + 128 + 127    +780.4    +963.7    +69.2    +10.1
-header to write 2, channel B              277.9          517 + 128 + 0      +575.1    +843.5    +246.6   +148.7
-write 2, channel B to SRAMs, group 2 (e)  37.1           128 + 128 + 0      +819.9    +988.5    +131.4   +44.8
-header to write 3, channel A              323.1          614 + 128 + 0      +546.1    +815.5    +298.6   +173.0
-write 3, channel A to SRAMs, group 3 (e)  36.4           128 + 128 + 0      +864.2    +1008.8   +127.9   +40.0
-header to write 3, channel B              362.1          631 + 128 + 0      +558.4    +828.8    +318.5   +177.0
-write 3, channel B to SRAMs, group 3 (e)  37.0           128 + 128 + 0      +776.6    +964.0    +168.6   +62.9
-SRAMs, group 0 to read, group 0 (e)       23.6           0 + 0 + 0          +752.3    +868.3    +123.8   +144.3
-read, group 0 to east-end, group 0        32.4           2 + 128 + 71       +919.6    +1073.6   +57.0    +18.6
-east-end, group 0 to output               339.4          577 + 0 + 0        +490.0    +822.7    +241.1   +130.7
-SRAMs, group 1 to read, group 1 (e)       36.3           0 + 0 + 0          +647.6    +817.1    +200.7   +176.7
-read, group 1 to east-end, group 1        10.9           0 + 128 + 0        +1009.9   +1107.0   +33.4    +9.6
-east-end, group 1 to output               287.9          412 + 0 + 0        +675.2    +910.1    +179.8   +96.4
-SRAMs, group 2 to read, group 2 (e)       22.9           0 + 0 + 0          +654.4    +819.4    +101.0   +131.6
-read, group 2 to east-end, group 2        17.9           1 + 128 + 84       +925.7    +1073.7   +40.6    +9.6
-east-end, group 2 to output               167.3          176 + 0 + 0        +753.7    +971.6    +100.3   +44.3
-SRAMs, group 3 to read, group 3 (e)       35.9           0 + 0 + 0          +781.2    +892.8    +58.7    +112.6
-read, group 3 to east-end, group 3        24.5           0 + 128 + 0        +897.9    +1060.3   +61.9    +16.7
-east-end, group 3 to output               62.6           55 + 0 + 0         +808.5    +1010.7   +59.4    +23.2
-metadata macros to east-end header (e)    95.7           83 + 184 + 0       +393.9    +700.3    +224.2   +183.6
-east-end header to output                 177.4          96 + 0 + 0         +747.5    +940.6    +183.9   +103.2
-ack\_ pins to ack register                61.0           18 + 0 + 18        +257.3    +390.0    +71.8    +30.1
-ack register to range result              30.8           7 + 25 + 0         +70.2     +614.0    +99.5    +43.7
+qm\_ pins to input slots                  8.0            538 + 0 + 615      +247.4    +501.2    +57.4    +6.5
+input slots to header                     74.3           443 + 0 + 712      +698.3    +966.1    +27.7    +3.2
+header to middle station                  152.8          1,343 + 559 + 140  +341.9    +727.1    +96.7    +54.0
+middle station to output                  184.3          1,233 + 0 + 0      +524.8    +818.9    +94.9    +42.3
+output to mac\_ pins                      6.1            559 + 559 + 0      +441.3    +541.3    +78.8    +37.4
+header to write 0, channel A              83.5           80 + 128 + 0       +845.3    +1020.6   +71.1    +40.9
+write 0, channel A to SRAMs, group 0 (e)  37.6           128 + 128 + 0      +802.2    +991.7    +112.7   +22.4
+header to write 0, channel B              50.0           137 + 128 + 0      +799.2    +991.6    +131.6   +78.4
+write 0, channel B to SRAMs, group 0 (e)  36.8           128 + 128 + 0      +911.7    +1037.8   +99.1    +15.1
+header to write 1, channel A              95.1           304 + 128 + 0      +730.8    +939.9    +117.3   +58.3
+write 1, channel A to SRAMs, group 1 (e)  36.7           128 + 128 + 255    +751.4    +950.9    +169.2   +53.6
+header to write 1, channel B              135.3          349 + 128 + 0      +712.9    +920.3    +142.0   +82.8
+write 1, channel B to SRAMs, group 1 (e)  36.5           128 + 128 + 256    +647.9    +903.2    +162.1   +43.6
+header to write 2, channel A              192.0          74 + 128 + 96      +835.3    +1021.8   +40.0    +26.2
+write 2, channel A to SRAMs, group 2 (e)  36.9           128 + 128 + 110    +745.1    +951.2    +67.8    +10.9
+header to write 2, channel B              231.8          143 + 128 + 96     +743.4    +957.9    +103.1   +63.0
+write 2, channel B to SRAMs, group 2 (e)  37.5           128 + 128 + 0      +871.7    +1007.0   +140.7   +48.7
+header to write 3, channel A              277.6          591 + 128 + 0      +508.5    +768.4    +262.6   +170.9
+write 3, channel A to SRAMs, group 3 (e)  36.3           128 + 128 + 0      +788.9    +961.5    +147.9   +50.5
+header to write 3, channel B              317.3          611 + 128 + 0      +502.8    +770.4    +278.2   +178.4
+write 3, channel B to SRAMs, group 3 (e)  36.1           128 + 128 + 0      +848.3    +995.3    +144.9   +48.9
+SRAMs, group 0 to read, group 0 (e)       25.8           0 + 0 + 0          +751.4    +867.2    +124.4   +148.0
+read, group 0 to east-end, group 0        42.7           10 + 128 + 0       +914.0    +1063.4   +60.0    +24.5
+east-end, group 0 to output               331.1          542 + 0 + 0        +580.6    +837.6    +232.7   +126.6
+SRAMs, group 1 to read, group 1 (e)       41.2           1 + 0 + 0          +670.3    +824.6    +91.7    +126.7
+read, group 1 to east-end, group 1        20.8           0 + 128 + 0        +1004.9   +1104.3   +33.3    +8.9
+east-end, group 1 to output               283.1          392 + 0 + 0        +642.6    +887.6    +191.0   +98.2
+SRAMs, group 2 to read, group 2 (e)       22.5           0 + 0 + 0          +679.4    +834.4    +100.9   +132.8
+read, group 2 to east-end, group 2        13.4           4 + 128 + 0        +917.4    +1067.3   +61.8    +24.4
+east-end, group 2 to output               172.2          169 + 0 + 0        +752.3    +969.1    +99.1    +44.5
+SRAMs, group 3 to read, group 3 (e)       50.6           0 + 0 + 1          +730.5    +857.6    +77.3    +112.4
+read, group 3 to east-end, group 3        6.6            0 + 128 + 0        +941.5    +1074.6   +48.4    +9.2
+east-end, group 3 to output               65.9           53 + 0 + 0         +806.5    +1008.6   +97.7    +47.8
+metadata macros to east-end header (e)    108.1          72 + 0 + 0         +453.1    +696.5    +289.9   +224.2
+east-end header to output                 166.3          91 + 0 + 0         +747.9    +951.2    +153.0   +86.8
+ack\_ pins to ack register                51.4           18 + 0 + 17        +269.1    +392.7    +31.4    +12.4
+ack register to range result              29.5           7 + 22 + 0         +191.4    +660.2    +95.0    +39.3
 ========================================  =============  =================  ========  ========  =======  =======
 
-The figures come from ``make bus-report`` on the final database of run 036
+The figures come from ``make bus-report`` on the final database of run 037
 and its extraction by the finish stage (6_final.spef), which both corners
 read, timed by OpenSTA with propagated clocks under the func constraints of
-the flow. That file equals the parasitics that the run's sign-off extracted
-(SS.spef) but for its date line. Port delays count from the register nearest
-the mean clock arrival at both corners, as in the hand-off constraints.
+the flow. Port delays count from the register nearest the
+mean clock arrival at both corners, as in the hand-off constraints.
 
 Every stage meets setup and hold at both corners. The tightest setup is at SS
-from the ack register to the range result, +70.2 ps at u_ack.word_valid, the
-valid bit that the 1.3 change gates. In run 030 it was +117.0 ps at acked[2],
-12.2 ps less than in run 025, after the 1.2 patch's logic had joined that
-stage (313 logic cells on it against 278). Release 1.3 adds its OAI21 as
-logic (314) and its last inverter as a repeater. The sign-off of run 036
-reads +50.6 ps at that bit, on the path from acked[0] through the S = A
-compare, which starts at no station of the ack bus. Every other stage reads
-as in run 030, but for 0.1 ps of setup at SS on the ack pins' stage. The qm\_ port stage, where hold repair put
-1,122 delay cells between the pins and the input column, keeps +243.0 ps. The
-tightest hold is at FF from the input slots to the header stage (+2.3 ps at
-header_meta[38]), as in run 025. The other stages, with the same repeaters as
-in run 025, moved by up to 68.0 ps of setup at SS (from +773.9 to +705.9 ps,
-write registers of group 1's second channel into their SRAMs) and by up to
-11.2 ps of hold at FF (from +141.9 to +130.7 ps, east-end station of group 0
-to the output). The cause was not looked into. The stages that had less than
-20 ps of hold at FF in run 025 lost at most 0.8 ps.
-
-The whole sign-off run of run 036 timed the same database. The table gives its
-worst slack in func next to the bus report's worst stage. Its worst setup at
-SS runs from reg_addr[2] through the 1.1 read select and the patch's mux to
-reg_rdata[3]. That path belongs to no bus. The ECO's swap stage has a setup
-target of 30 ps and stopped at +31.2 ps in run 030. In the ECO's trial (run
-029) its target was 2 ps, and on the same routed database it stopped at
-+4.3 ps, so the target was raised for the release. The sign-off's worst
-hold at FF runs from
-u_replay_buffer.g_slice[0].write_row_q[0][10] to the address pin addr_in[2] of
-the SRAM u_replay_buffer.g_slice[1].g_bank[2]. That path belongs to no bus
-either and ends at a macro pin, so its figure is an estimate. The bus report
-times with the flow's own setup of the corners, so its figure for a stage can
-differ from the sign-off's by about a picosecond.
-
-==============  =============================================  ===============
-Check           Sign-off of run 036                            Bus report
-==============  =============================================  ===============
-setup at SS     +31.2 ps at reg_rdata[3], no bus               +70.2 ps
-hold at FF      +2.1 ps (e) at addr_in[2] of an SRAM, no bus   +2.3 ps
-==============  =============================================  ===============
+from the ack register to the range result, +191.4 ps at acked[0]. The
+tightest hold is at FF from the input slots to the header stage, +3.2 ps at
+header_meta[57]. The qm\_ port stage, where hold repair put 615 delay cells
+between the pins and the input column, keeps +247.4 ps of setup at SS. The
+long hops from the header stage to the write registers of group 3 keep about
++503 ps of setup at SS.
 
 5 Latency
 =========
 
 The latencies are counted in core cycles without contention, as the
 Picotee-ERS specification, section 5, defines them, whose cycle table maps
-each cycle to the stations above. Release 1.2 adds the replay that an expiry
-of the replay timer starts (Picotee-ERS interface document, section 8). The
-testbench measures all three in its directed run without contention
-(test=latency+replay_timer), which the bench check of run 036's whole
-sign-off run ran on the patched RTL of release 1.3 (the RTL of fb696c4 with
-the 1.3 patch) and which the sign-off records as
-bench_forward_latency_cycles, bench_replay_latency_cycles and
-bench_timeout_replay_cycles. The same test passed on the final netlist in
-the run's gate-level check, from every start state, and printed the same
-figures. The table gives them against their limits.
+each cycle to the stations above. The replay that an expiry of the replay
+timer starts is counted in the same way (Picotee-ERS interface document,
+section 8). The testbench measures all three in its directed run without
+contention (test=latency+replay_timer), which the bench check of run 036's
+whole sign-off run ran on the patched RTL of release 1.3 and which the
+sign-off records as bench_forward_latency_cycles,
+bench_replay_latency_cycles and bench_timeout_replay_cycles. The same test
+passed on run 036's final netlist in its gate-level check and printed the
+same figures. The table gives them against their limits.
 
 =================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
@@ -396,25 +324,21 @@ and counted from the expiry edge it is one cycle shorter.
 6 Open points
 =============
 
-No bus stage misses setup or hold in run 036. The margins that are left are
-small in hold at FF: +2.3 ps from the input slots to the header stage, +9.6
-ps from the read registers of groups 1 and 2 to their east-end stations, and
-+9.1 to +11.1 ps from the write registers of group 1 and of the first
-channel of group 2 into their SRAMs, which rest on the typical-only macro
-view. The smallest setup is +70.2 ps at SS, from the ack register to the
-range result's valid bit.
-
-The sign-off of run 036 passed every check that applies to the block (SIGNOFF
-PASS, 29 checks), so release 1.3 is signed off, as run 030 signed off
-release 1.2. No pin is over the slew limit
-at any corner. The worst at SS is 308.0 ps against 320 ps, at place10178/A.
-The clock slew limit at TT is met (32.3 ps against 60 ps).
+No bus stage misses setup or hold in run 037. The margins that are left are
+small in hold at FF: +3.2 ps from the input slots to the header stage, +8.9
+and +9.2 ps from the read registers of groups 1 and 3 to their east-end
+stations, and +10.9 ps from the write registers of the first channel of
+group 2 into their SRAMs, which rests on the typical-only macro view. The
+smallest setup is +191.4 ps at SS, from the ack register to the range
+result.
 
 The stations between the port columns do not all stand where the first bus
-plan put them, and the lanes are not straight (section 2.3). The long hops
-sit in the header to middle station and middle station to output stages,
-which keep +469.4 and +525.6 ps of setup at SS, and in the east-end to output
-stage of group 0 (+490.0 ps).
+plan put them, and the lanes are not straight (section 2.3). The header
+flops of slice 2 stand near the south gate, away from the input column. The
+long hops sit in the header to middle station and middle station to output
+stages, which keep +341.9 and +524.8 ps of setup at SS, in the header to
+write register stages of group 3 (+502.8 ps) and in the east-end to output
+stage of group 0 (+580.6 ps).
 
 Every figure of a stage that starts or ends at an SRAM or register file rests
 on the typical-only macro view and is an estimate. The figures are made by
@@ -422,7 +346,5 @@ on the typical-only macro view and is an estimate. The figures are made by
 named by BUS_SPEF, and only reads them. ``scripts/doc_figures`` runs it on a
 build folder and gathers the figures of this document and of the
 Picotee-ERS integration notes into one file, with the source of each. On a
-release 1.2 build folder it reads the global route and the grid from the 1.1
-start in ``build/start_1_1/src/build`` and the ECO's own figures from its
-stage logs and reports, and on a release 1.3 build folder the metal stages'
-figures from ``build/metal``.
+build of the full flow it reads the global route from the route stage's log
+and the supply mesh from the power-grid database of the same build.
