@@ -19,11 +19,9 @@ one cycle of core_clk (1.25 ns).
 
 Release 1.4 is laid out by the full flow from its own RTL on the frozen
 outline, pins and pin order, so every station, repeater and wire below is
-placed and routed anew. Every figure in sections 1 to 4 is that of run 037,
-the release run of 1.4, read from its stage logs and its final database. Its
-sign-off had not ended when this plan was brought to run 037, so the
-latencies of section 5 are still those of run 036, measured on the RTL of
-release 1.3.
+placed and routed anew. Every figure in this plan is that of run 037, the
+release run of 1.4, read from its stage logs, its final database and its
+sign-off run.
 
 The table gives the route of each bus.
 
@@ -299,19 +297,19 @@ Picotee-ERS specification, section 5, defines them, whose cycle table maps
 each cycle to the stations above. The replay that an expiry of the replay
 timer starts is counted in the same way (Picotee-ERS interface document,
 section 8). The testbench measures all three in its directed run without
-contention (test=latency+replay_timer), which the bench check of run 036's
-whole sign-off run ran on the patched RTL of release 1.3 and which the
-sign-off records as bench_forward_latency_cycles,
-bench_replay_latency_cycles and bench_timeout_replay_cycles. The same test
-passed on run 036's final netlist in its gate-level check and printed the
-same figures. The table gives them against their limits.
+contention (test=latency+replay_timer), which the bench check of run 037's
+sign-off ran on the RTL of release 1.4 and which the sign-off records as
+bench_forward_latency_cycles, bench_replay_latency_cycles and
+bench_timeout_replay_cycles. The same test passed on run 037's final netlist
+in each of the four runs of its gate-level check, and printed the same
+figures. The table gives them against their limits.
 
 =================================  =====  ========  ======================================
 Latency                            Limit  Measured  Run
 =================================  =====  ========  ======================================
-new flit, west pins to east pins   6      3         bench check of the sign-off of run 036
-nack to first replayed flit        8      7         bench check of the sign-off of run 036
-timer expiry to first replayed     8      6         bench check of the sign-off of run 036
+new flit, west pins to east pins   6      3         bench check of the sign-off of run 037
+nack to first replayed flit        8      7         bench check of the sign-off of run 037
+timer expiry to first replayed     8      6         bench check of the sign-off of run 037
 flit
 =================================  =====  ========  ======================================
 

@@ -25,12 +25,7 @@ placed an earlier release needs no change to its floorplan. Every cell,
 wire, timing figure and view is new, so the chip must take every view of
 release 1.4 (section 8). The figures below are those of run 037, the
 release run of 1.4, read from its stage logs, its final database and
-abstract and its Liberty views. Its sign-off had not ended when these notes
-were brought to run 037, so the figures that rest on it are still those of
-run 036, the sign-off run of release 1.3, and hold for that layout only:
-the power and drop of sections 4.4 and 4.5, the port-register arrival and
-clock checks of sections 5.1 and 5.2, the hand-off checks of section 8 and
-the expiry latency of section 9.1.
+abstract, its Liberty views, its sign-off run and its hand-off views.
 
 2 Outline
 =========
@@ -182,8 +177,9 @@ Row     Net     y (um)    x (um)
 3       VSS     157.58    50, 100, 150, 200, 250, 300, 350
 ======  ======  ========  ==================================
 
-Rows 0 and 1 lie over the replay-buffer wall, which draws 48 mW of the 60 mW
-that the analysis assigns to the macros. Each rail has 14 bumps over the block.
+Rows 0 and 1 lie over the replay-buffer wall, whose 16 macros draw 84.7 mW
+of the 132.2 mW that the analysis of run 037 assigns to the macros
+(section 4.4). Each rail has 14 bumps over the block.
 
 4.3 Top straps
 --------------
@@ -212,25 +208,26 @@ feeds each rail at exactly the 14 sites of section 4.2, one point a bump
 
 The power is taken on the workload run of the testbench (test=workload),
 which carries one flit per cycle for 12.2 us with core_clk at 1.25 ns and
-fab_clk at 2.5 ns. The table gives the power of run 036 at TT as the power
-check of its whole sign-off run reads it, with the activity of that run
-annotated on every pin (100% of 229,128 pins). The power check rests on the
-macros' typical-only views, so every figure in the table is an estimate.
+fab_clk at 2.5 ns. The table gives the power of run 037 at TT as the power
+check of its sign-off reads it, with the activity of that run annotated on
+every pin (100% of 224,922 pins). The power check rests on the macros'
+typical-only views, so every figure in the table is an estimate.
 
 ==================================  ================
 Part                                mW
 ==================================  ================
 SRAM and register-file macros       132.2 (estimate)
-clock network                       8.5 (estimate)
+clock network                       8.6 (estimate)
 sequential cells                    10.7 (estimate)
-combinational cells                 11.2 (estimate)
-total                               162.6 (estimate)
+combinational cells                 11.0 (estimate)
+total                               162.4 (estimate)
 ==================================  ================
 
-The macro figure is what the kit's typical-only macro views give. The static
-IR analysis (section 4.5) uses the 60 mW of macro power that the
-specification states instead. The activity comes from a run without cell
-delays, so glitch power is left out.
+The macro figure is the 72.2 mW that the kit's typical-only macro views give,
+plus the macro power that the specification states for the analysis (3 mW
+for each 256x128 macro and 1.5 mW for each 128x64 macro, 60 mW in all),
+which the sign-off adds to each macro. The activity comes from a run without
+cell delays, so glitch power is left out.
 
 4.5 Static IR drop
 ------------------
@@ -240,24 +237,23 @@ pin, must stay within 3% of the supply on each rail, which is 21 mV at
 0.70 V. This is the block's share only. The drop in the package, bumps and
 redistribution up to the bump sites belongs to the chip and adds to it, so the
 chip's own budget must leave the block its 3%. The table gives the worst drop
-of run 036 from the IR check of its whole sign-off run, which feeds each rail
-at its 14 bump sites and uses the macro power of the specification (3 mW for
-each 256x128 macro and 1.5 mW for each 128x64 macro), so the figures are
-estimates.
+of run 037 from the IR check of its sign-off, which feeds each rail at its 14
+bump sites and takes the power of every instance from the power check
+(section 4.4), 162.4 mW in all. The macro power in it rests on the
+typical-only views, so the figures are estimates.
 
 ======  ========  ========  ==========================================================
 Rail    Drop      Voltage   Worst point
 ======  ========  ========  ==========================================================
-VDD     2.01%     14.1 mV   delaybuf_6_core_clk at (75.8, 87.2)
-VSS     2.92%     20.5 mV   macro_clock_buffer_815409 at (20.0, 85.9)
+VDD     1.92%     13.4 mV   macro_clock_buffer_015618 at (43.8, 118.5)
+VSS     2.91%     20.4 mV   macro_clock_buffer_815626 at (20.0, 85.9)
 ======  ========  ========  ==========================================================
 
-Both worst points are clock buffers in the west part of the block. The VDD
-one is a delay buffer of the core_clk tree just above the top of the wall,
-and the VSS one is the clock buffer of the westmost replay-buffer macro at
-the top of the wall. The VSS drop leaves 0.5 mV of the block's share, so the
-chip must not count on any margin there. Both figures equal those of runs
-025 and 030.
+Both worst points are macro clock buffers in the west part of the block. The
+VDD one drives the clock of the westmost metadata register file and stands
+just east of its north end, and the VSS one drives the clock of the westmost
+replay-buffer macro at the top of the wall. The VSS drop leaves 0.6 mV of the
+block's share, so the chip must not count on any margin there.
 
 5 Clocks and port timing
 ========================
@@ -274,7 +270,7 @@ end of each port path see the same arrival, within the skew that those
 budgets leave. The sign-off allows each port register to stand at most 5% of
 the period (62.5 ps) from the mean.
 
-The table gives the arrival at the 1,727 core_clk port registers of run 036,
+The table gives the arrival at the 1,727 core_clk port registers of run 037,
 measured by scripts/clock_report.tcl on the final database with its
 extraction. Each latency is taken midway between the early and the late
 arrival, as the sign-off takes it, and is counted from the core_clk pin.
@@ -283,19 +279,18 @@ arrival, as the sign-off takes it, and is counted from the core_clk pin.
 Corner  Mean of all     Port min      Port max      Port mean     Farthest
         registers (ps)  (ps)          (ps)          (ps)          from mean
 ======  ==============  ============  ============  ============  ============
-SS      387.7           372.4         423.1         391.3         35.4 ps
-FF      230.7           217.7         257.3         238.0         26.6 ps
+SS      407.7           388.8         436.7         398.5         29.0 ps
+FF      241.7           225.6         261.7         242.7         20.0 ps
 ======  ==============  ============  ============  ============  ============
 
-The port registers stand around the mean, up to 35.4 ps from it at SS. The
-clocks check of run 036's whole sign-off run reads the same spread, 35.4 ps
-at SS, 29.6 ps at TT and 26.6 ps at FF, farthest at
-u_ingress.g_slot[0].u_slot.q[446], with none of the 1,727 port registers over
-the limit. Its clock slew limit of 60 ps at TT is met on every clock pin, with
-a worst slew of 32.3 ps at u_ingress.g_slot[0].u_slot.q[446]. Over every sink
-of the tree, macros and clock gates included, the Liberty views of run 037
-give an insertion delay of 222.1 to 500.7 ps at SS and 139.9 to 332.0 ps at
-FF.
+The port registers stand around the mean, up to 29.0 ps from it at SS. The
+clocks check of run 037's sign-off reads the same spread, 29.0 ps at SS,
+23.3 ps at TT and 20.0 ps at FF, farthest at mac_flit_data[148], with none of
+the 1,727 port registers over the limit. Its clock slew limit of 60 ps at TT
+is met on every clock pin, with a worst slew of 31.6 ps at
+u_ingress.g_slot[0].u_slot.q[42]. Over every sink of the tree, macros and
+clock gates included, the Liberty views of run 037 give an insertion delay of
+222.1 to 500.7 ps at SS and 139.9 to 332.0 ps at FF.
 
 The clock tree of release 1.4 is built anew, so a chip that timed its ports
 against an earlier release must take the arrival from the views of release
@@ -308,10 +303,11 @@ fab_clk enters in the south gate and serves only the fabric side of the AHB
 bridge, which stands above the gate. It is asynchronous to core_clk, and the
 block holds its own synchronizers, so no phase relation is needed. The ahb\_
 budget of 1.25 ns is counted from the mean arrival at the bridge's registers
-in the same way, with a limit of 125 ps. In run 036 the 88 fab_clk port
-registers arrive between 97.5 and 104.7 ps at SS (mean of all 116 registers
-101.9 ps) and between 57.4 and 63.1 ps at FF (mean 60.8 ps), at most 4.4 ps
-from the mean.
+in the same way, with a limit of 125 ps. In run 037 the 88 fab_clk port
+registers arrive between 81.1 and 88.2 ps at SS (mean of all 116 registers
+85.1 ps) and between 46.5 and 53.8 ps at FF (mean 50.4 ps), at most 4.0 ps
+from the mean, as scripts/clock_report.tcl and the clocks check of the
+sign-off both read it.
 
 In scan shift both clock pins carry the tester's 10 ns clock in phase from one
 source (section 7). The block has no clock outputs and no generated clocks.
@@ -459,11 +455,26 @@ capture is timed on every SE pin and clock gate.
 The views are built from the final routed database by ``make handoff`` into
 ``build/handoff/``, and ``make signoff`` builds them after its sign-off run,
 whose parasitics they copy. None of them is committed. The figures in this
-section are those of run 036, whose ``make signoff`` built the views in its
+section are those of run 037, whose ``make signoff`` built the views in its
 own build folder. Its sign-off passed every check that applies (SIGNOFF PASS,
-29 checks). Setup and hold pass in both modes at every corner, and the clock
-slew at TT is met (32.3 ps against 60 ps). No pin is over the slew limit, and
-the worst slew at SS is 308.0 ps against 320 ps (place10178/A).
+28 checks, with frozen, antenna, rebuilt, levels, faults and record not
+applicable). Setup and hold pass in both modes at every corner, and the clock
+slew at TT is met (31.6 ps against 60 ps). No pin is over the slew limit, and
+the worst slew at SS is 301.1 ps against 320 ps (_78549_/A).
+
+The own checks that ``make signoff`` runs after the sign-off passed 7 of 8,
+so the make run ended with an error. The scan shift simulation of the final
+netlist, which is the netlist handed off, flushed all 16 chains. The same
+simulation of the scan stage's netlist (ers_slice_scan.v) failed on chains 0
+and 7, with 331 of 687 and 357 of 688 bits wrong, because it was given the
+chain list of the second stitch after the clock tree. In that list chains 0
+and 7 hold 670 and 669 flops, while in the scan stage's netlist they hold 669
+and 670. The own checks now give each netlist its own chain list, and with
+scan_chains.txt the scan stage's netlist of run 037 flushes all 16 chains.
+The four-state simulation after reset, the utilization at the floorplan
+(52.03%) and at the end (55.62%), the SLVT share (7.5% against 35%), the
+clock report (section 5.1) and the LEF check (section 8.2) passed.
+
 The table lists each view, the file that it comes from and its use.
 
 ===========  =======================================  ===================================  ==========================================
@@ -491,12 +502,16 @@ its own drivers into the ports. The SDC keeps the driving cell (BUFx4) and the
 8.1 GDS and netlist
 -------------------
 
-ers_slice.gds is the file that the sign-off of run 036 checked for DRC and LVS,
-both of which pass. The kit has no layout for the SRAM and register-file
-macros, so their 24 instances are empty cells in it. ers_slice.v is the final
-netlist after scan insertion, the clock tree, routing and the threshold
-swaps, without taps, fill and decap. It holds the 16 chains of section 7 and
-no spare cells (section 10).
+ers_slice.gds is the file that the sign-off of run 037 checked for DRC and
+LVS, both of which pass. The DRC deck ran on 137 of the die's 684 windows,
+and the 108,202 markers in the 16 rules that stock blocks also break are not
+judged. The kit has no LVS deck, so the LVS check traced the metal and vias
+of the GDS to the cells' pins and extracted no device. The kit has no layout
+for the SRAM and register-file macros, so their 24 instances are empty cells
+in the GDS. ers_slice.v, the netlist that the sign-off of run 037 checked, is
+the final netlist after scan insertion, the clock tree, routing and the
+threshold swaps, without taps, fill and decap. It holds the 16 chains of
+section 7 and no spare cells (section 10).
 
 8.2 LEF abstract
 ----------------
@@ -517,8 +532,7 @@ implant layers. The hand-off script keeps its pins and outline and writes the
 obstructions anew. ``scripts/lef_check`` reads the abstract back with the ASAP7
 technology LEF, in its own parser and in OpenROAD, and holds it to sections 2
 to 4. ``make handoff`` runs it, and ``make own-checks`` runs it with the other
-own checks. On the abstracts of runs 030 and 036 it printed the same line as
-on run 025's:
+own checks. On the abstract of run 037 both runs printed this line:
 
 ::
 
@@ -530,10 +544,9 @@ on run 025's:
 
 The sign-off run extracts the routed database once and writes the result under
 the name of each of its corners (SS, FF and TT), since the kit has one set of
-extraction rules. The three files therefore hold the same parasitics of 67,058
-nets in run 036 (67,054 in run 030 and 66,356 in run 025; release 1.3 adds the
-four nets of its gates), which also equal the flow's 6_final.spef
-but for the date line. When the database is newer than the last sign-off run,
+extraction rules. In run 037 the three files are identical and hold the
+parasitics of 65,930 nets, and they equal the flow's 6_final.spef but for the
+date line. When the database is newer than the last sign-off run,
 ``make handoff`` runs the parasitics check of the sign-off alone first, which
 gives the same extraction.
 
@@ -552,21 +565,21 @@ arrival at both corners, named by ``-reference_pin``. A flat chip run keeps
 that name under the block's instance path. The sign-off names the register
 nearest the mean of each corner on its own, so a chip run with these files
 can read a port's slack up to the offset in the table away from the
-sign-off's. The table gives these registers for run 036, the same in both
-modes and the same as run 030's. Both differ from release 1.1's, so a chip run must take the SDC of
-the release it builds with.
+sign-off's. The table gives these registers for run 037, which are the same
+in both modes. The clock tree of release 1.4 is built anew, so a chip run
+must take these files and not those of an earlier release.
 
 =========  ==================================================================  ===============  ===============  ==================
 Clock      Reference register                                                  Mean at SS (ps)  Mean at FF (ps)  Off the mean (ps)
 =========  ==================================================================  ===============  ===============  ==================
-core_clk   u_replay_buffer.g_slice[2].g_bank[0].u_sram.wdata[44]$_DFF_P_/CLK   387.7            230.7            0.49
-fab_clk    ahb_hrdata[27]$_SDFF_PN0_/CLK                                       101.9            60.8             0.21
+core_clk   u_pick.g_queue[13].u_queue.bucket_q[19]$_SDFF_PP0_/CLK              407.7            241.7            0.12
+fab_clk    ahb_hrdata[0]$_SDFF_PN0_/CLK                                        85.1             50.4             0.07
 =========  ==================================================================  ===============  ===============  ==================
 
 The SRAM and register-file macros have typical views only, which both
 corners read with a derate of 0.90 and 1.10 on the macros' own delays. Every
 timing figure of a path through a macro is therefore an estimate, in these
-views and in the sign-off of run 036 alike.
+views and in the sign-off of run 037 alike.
 
 9 Replay timer and link partner
 ===============================
@@ -579,7 +592,8 @@ unacknowledged flit when no in-range ack or nack has come for REPLAY_TIMEOUT
 core cycles with flits outstanding and no replay in progress (Picotee-ERS
 interface document, section 6.3). An expiry replays as a nack of that flit
 would, and its first replayed flit is valid at the east port 6 cycles after
-the expiry edge in run 036 on the RTL of release 1.3, against a limit of 8.
+the expiry edge, against a limit of 8. The bench check of run 037's sign-off
+measured this on the RTL of release 1.4 (Picotee-ERS bus plan, section 5).
 The table gives the registers that release 1.2 adds or changes. Offsets are
 in the AHB-Lite window of the block, and every other register is as in
 release 1.1.
