@@ -462,18 +462,13 @@ applicable). Setup and hold pass in both modes at every corner, and the clock
 slew at TT is met (31.6 ps against 60 ps). No pin is over the slew limit, and
 the worst slew at SS is 301.1 ps against 320 ps (_78549_/A).
 
-The own checks that ``make signoff`` runs after the sign-off passed 7 of 8,
-so the make run ended with an error. The scan shift simulation of the final
-netlist, which is the netlist handed off, flushed all 16 chains. The same
-simulation of the scan stage's netlist (ers_slice_scan.v) failed on chains 0
-and 7, with 331 of 687 and 357 of 688 bits wrong, because it was given the
-chain list of the second stitch after the clock tree. In that list chains 0
-and 7 hold 670 and 669 flops, while in the scan stage's netlist they hold 669
-and 670. The own checks now give each netlist its own chain list, and with
-scan_chains.txt the scan stage's netlist of run 037 flushes all 16 chains.
-The four-state simulation after reset, the utilization at the floorplan
-(52.03%) and at the end (55.62%), the SLVT share (7.5% against 35%), the
-clock report (section 5.1) and the LEF check (section 8.2) passed.
+The own checks of ``make own-checks`` pass 8 of 8 on run 037's build: the
+scan shift simulation of the scan stage's netlist and of the final netlist,
+which is the netlist handed off (all 16 chains flushed in each), the
+four-state simulation after reset of the final netlist, the utilization at
+the floorplan (52.03%) and at the end (55.62%), the SLVT share (7.5%
+against 35%), the clock report (section 5.1) and the LEF check (section
+8.2).
 
 The table lists each view, the file that it comes from and its use.
 

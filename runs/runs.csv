@@ -77,3 +77,7 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 036_release_1_3,580c2ed,24,eco_route,,,,0,0,,
 036_release_1_3,580c2ed,24,metal_route,,,,0,0,,
 036_release_1_3,580c2ed,24,signoff,31.2,,2.1,0,0,9573,51011
+037_release_1_4,40fccdc,24,global_route,-18.7,-55.1,8.2,0,,,
+037_release_1_4,40fccdc,24,eco,15.8,,3.2,,,,
+037_release_1_4,40fccdc,24,signoff_first,,,-11.5,,,,
+037_release_1_4,40fccdc,24,signoff,15.8,,3.2,0,0,9398,50500

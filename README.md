@@ -13,68 +13,59 @@ The design is flat, in ASAP7, with about 50,000 cells, 16 fakeram_256x128 and
 
 ![Routed ers_slice](doc/images/ers_slice_layout.png)
 
-The picture shows the routed design of run 036 (release 1.3) from its GDS,
+The picture shows the routed design of run 037 (release 1.4) from its GDS,
 M3 to M7 only (M3 blue, M4 red, M5 green, M6 yellow, M7 purple): the
 replay-buffer wall of 16 SRAMs along the south edge, where only M5 to M7
 cross the macros, the pin channels between the facing pairs, and the logic
 band above, where M6 carries the flit lanes east to west. The input slots
 stand in a column beside the qm\_ pins at the west edge and the output stage
 beside the mac\_ pins at the east edge. The M5, M6 and M7 straps show as the
-regular grid. Release 1.3's 154.6 um of new wire near island 12 does not
-show at this scale. It is made by `make picture` from the GDS.
-
-![ECO cells of releases 1.2 and 1.3](doc/images/ers_slice_eco_cells.png)
-
-The second picture marks the cells that the release 1.2 ECO adds to the 1.1
-layout, and the spares that the release 1.3 change uses, on the final
-database of run 036 (release 1.3): the replay timer's patch of 591 cells with its reset tap
-(orange) near the die centre above the wall, its nine clock leaf buffers
-(magenta), the repair's 48 buffers (yellow), the 25 islands of spare cells
-(cyan) across the logic band and the wall channels, and the four spares of
-island 12 that 1.3 joins to the range check (red), above the patch. It is
-made by `make picture-eco` from a database and the start placements.
+regular grid. It is made by `make picture` from the GDS.
 
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-the four releases. Release 1.0 comes from run 018, the whole `signoff run` of
+the five releases. Release 1.0 comes from run 018, the whole `signoff run` of
 fbe1a6d (`runs/018_release_signoff.rst`). Release 1.1 comes from run 025,
 the whole `signoff run` of 257538a (`runs/025_release_1_1.rst`). Release 1.2
 comes from run 030, the whole `signoff run` of e4ad804, whose figures
 53fb611 records (`runs/030_release_1_2.rst`). Release 1.3 comes from run
 036, the whole `signoff run` of 2f30017, whose figures 5bf2450 records
-(`runs/036_release_1_3.rst`). Each was built by `make
+(`runs/036_release_1_3.rst`). Release 1.4 comes from run 037, whose
+sign-off ran on 369f0ad and whose figures 854ef8f records
+(`runs/037_release_1_4.rst`). Releases 1.0 to 1.3 were each built by `make
 signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an empty build
-folder in one pass, unless the row names another run. Power
+folder in one pass, and release 1.4 by the same command continued in its
+folder after each stop, unless the row names another run. Power
 figures rest on the macros' typical-only views and are estimates.
 
-| Target | Limit | 1.0, run 018 | 1.1, run 025 | 1.2, run 030 | 1.3, run 036 |
-|---|---|---|---|---|---|
-| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps | +31.2 ps | +31.2 ps |
-| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps | +2.1 ps | +2.1 ps |
-| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS | 35.4 ps at SS | 35.4 ps at SS |
-| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over |
-| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) | no pin over, worst 308 ps (place10178/A) | no pin over, worst 308 ps (place10178/A) |
-| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% |
-| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass |
-| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
-| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
-| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
-| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles | 3 cycles | 3 cycles |
-| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles | 7 cycles | 7 cycles |
-| Timeout replay latency | at most 8 cycles | (no timer) | (no timer) | 6 cycles (test=replay_timer) | 6 cycles |
-| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 of them neither buffers nor ties, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 of them neither buffers nor ties | 54,462 cells at synthesis, 51,182 of them neither buffers nor ties | 54,297 cells at synthesis of the patched RTL, 51,011 of them neither buffers nor ties; the layout keeps 1.2's cells |
-| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing | same core, 55.9% utilization after routing | same core, 55.9% utilization after routing |
-| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist | 7.1% on the final netlist | 7.1% on the final netlist |
-| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
-| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) |
-| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW | 30.39 mW | 30.39 mW |
-| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW | 8.46 mW | 8.46 mW |
-| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 | 9,573.0 um2 | 9,573.0 um2 |
-| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 | 2,668, 271.5 um2 | 2,668, 271.5 um2 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.4% of branches | 99.7% of lines, 99.4% of branches |
-| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged | not run again; the models leave the timer out | both clean with the 1.3 rule (597,824 and 2,112,632 states, run 034) |
+| Target | Limit | 1.0, run 018 | 1.1, run 025 | 1.2, run 030 | 1.3, run 036 | 1.4, run 037 |
+|---|---|---|---|---|---|---|
+| Setup at SS, func and shift | 0 ps | +43.3 ps | +32.4 ps | +31.2 ps | +31.2 ps | +15.8 ps |
+| Hold at FF, func and shift | 0 ps | +2.9 ps | +2.2 ps | +2.1 ps | +2.1 ps | +3.2 ps (shift at SS +3.4 ps) |
+| Port-register skew | at most 62.5 ps | 31.5 ps at SS | 37.8 ps at SS | 35.4 ps at SS | 35.4 ps at SS | 29.0 ps at SS |
+| Clock slew at TT | 60 ps | 31.7 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over | 32.3 ps, no pin over | 31.6 ps, no pin over |
+| Slew at SS | 320 ps | no pin over, worst 316.1 ps (hold18600/A) | no pin over, worst 310.5 ps (scan_out_gate_6/A) | no pin over, worst 308 ps (place10178/A) | no pin over, worst 308 ps (place10178/A) | no pin over, worst 301.1 ps (_78549_/A) |
+| Static IR drop | at most 3% per rail, at the bump sites | VDD 1.99%, VSS 2.93% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% | VDD 2.01%, VSS 2.92% | VDD 1.92%, VSS 2.91% |
+| DRC, LVS | no class beyond a stock block's | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass | drc, lvs and routing pass |
+| Gate-level simulation | every run from every start | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists | 24 of 24 pass on both netlists |
+| Die area | 64,100 to 64,250 um2 | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) | 64,174 um2 (356.35 x 180.09 um) |
+| Throughput | 409.6 Gb/s | 409.6 Gb/s (`egress_gbps`, test=workload) | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s | 409.6 Gb/s |
+| Forward latency | at most 6 cycles | 3 cycles (test=latency) | 3 cycles | 3 cycles | 3 cycles | 3 cycles |
+| Replay latency | at most 8 cycles | 7 cycles (test=latency) | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Timeout replay latency | at most 8 cycles | (no timer) | (no timer) | 6 cycles (test=replay_timer) | 6 cycles | 6 cycles |
+| Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 of them neither buffers nor ties, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 of them neither buffers nor ties | 54,462 cells at synthesis, 51,182 of them neither buffers nor ties | 54,297 cells at synthesis of the patched RTL, 51,011 of them neither buffers nor ties; the layout keeps 1.2's cells | 53,690 cells at synthesis, 50,500 of them neither buffers nor ties |
+| Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing | same core, 55.9% utilization after routing | same core, 55.9% utilization after routing | same core, 55.6% utilization after routing |
+| SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist | 7.1% on the final netlist | 7.1% on the final netlist | 7.5% on the final netlist |
+| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8, each failing on its bad input |
+| Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) | 162.4 mW, 132.2 mW of it in the macros (an estimate) |
+| Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW | 30.39 mW | 30.39 mW | 30.22 mW |
+| Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW | 8.46 mW | 8.46 mW | 8.56 mW |
+| Cell area | (reported) | 9,807.4 um2 | 9,449.1 um2 | 9,573.0 um2 | 9,573.0 um2 | 9,397.8 um2 |
+| Hold cells in the final layout | (reported) | 7,716, 787.0 um2 (run 020) | 2,660, 270.7 um2 | 2,668, 271.5 um2 | 2,668, 271.5 um2 | 2,452, 249.4 um2 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.3% of branches | 99.7% of lines, 99.4% of branches | 99.7% of lines, 99.4% of branches | 99.7% of lines, 99.4% of branches |
+| Protocol models | no error | both clean (597,824 and 2,162,932 states, `make model`) | not run again; the link rules are unchanged | not run again; the models leave the timer out | both clean with the 1.3 rule (597,824 and 2,112,632 states, run 034) | both clean (597,824 and 2,112,632 states, `make model`) |
 
 The own checks are those of `make own-checks`: scan shift on both
 netlists, four-state reset, utilization at the floorplan and final, SLVT
@@ -85,196 +76,132 @@ no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
 
 ## Status
 
-Release 1.3, a change in wires alone on the 1.2 layout so that NACKS no
-longer counts the far end's idle repeat of a nack of S, is signed off. Run
-036, one `make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8
---record"` of 2f30017 from a fresh clone into an empty build folder, rebuilt
-the 1.1 start from 257538a, ran the 1.2 ECO on it and the 1.3 change on
-that, and ended SIGNOFF PASS with 29 checks passing, frozen among them
-(base layers, pins, pin order, outline and every layer from V5 up: 0
-changes) and the goals of 0 cells added, removed, moved and resized. Its
-`--record` wrote `runs/signoff.csv` (5bf2450), and `signoff run --release`
-on its build folder, from a clone of 5bf2450, ended SIGNOFF PASS with
-30 checks passing, the record check among them (19 of 19 items)
-(`runs/036_release_1_3.rst`). The pending list is empty. The 1.1 start,
-the 1.2 ECO and the 1.2 final database equal run 030's, and the 1.3
-databases equal those of run 032's trial and run 033's rebuild (equal
-sha256).
+Release 1.4, which mends the replay mark so that round-trip samples are
+neither lost nor taken from replayed entries, is signed off. It is a new
+layout, built by the full flow from the RTL in `rtl/` on the frozen outline
+and pin order. Run 037, `make signoff THREADS=8 BACKEND_THREADS=8
+SIGNOFF_ARGS="-j 8 --record"` from a fresh clone of 40fccdc into an empty
+build folder, built synthesis to the swap stage, stopped twice in the
+finish stage on its own script and once at sign-off on a hold miss in
+shift mode, and was continued in the same folder from the stage that each
+mend changed, at 369f0ad (`runs/037_release_1_4.rst`). Its sign-off ended
+SIGNOFF PASS with 28 checks passing (frozen is N/A, since a new layout
+freezes nothing), and its `--record` wrote `runs/signoff.csv` (854ef8f).
+Its own checks passed 7 of 8: the scan shift simulation of the scan
+netlist had been given the chain file of the re-stitched chains. With each
+netlist paired with its own chain file (c1841a1), `make own-checks` on the
+same folder passed 8 of 8 and `make check-cases` rejected all 9 bad inputs. The pending list
+is empty.
 
-The 1.3 change takes four spare gates of island 12 (a NOR2, an OAI21 and
-two inverters), routes 10 nets again with 154.6 um of wire on M2 to M5 and
-V1 to V4, and leaves 321 spares (release notes below). Its RTL, model and
-testbench are patches in `eco/` on the 1.2 files, and its change is
-`flow/eco/idle_nack.tcl`. `make signoff` builds release 1.2 first
-(`FLOW=eco`) and the change after it in `build/metal` (`FLOW=metal`, the
-default). The bench passes 16 of 16 on the patched RTL with the six new
-steps and fails them on the 1.2 RTL (run 034), and CI runs its steps side by
-side in about 11 to 14 minutes (`runs/035_ci_side_by_side.rst`).
-
-Release 1.2, the replay timer added to the 1.1 layout by a functional ECO,
-is signed off. Run 030, one `make signoff THREADS=8 BACKEND_THREADS=8
-SIGNOFF_ARGS="-j 8 --record"` of e4ad804 from a fresh clone into an empty
-build folder, rebuilt the 1.1 start from 257538a, ran the ECO on it and
-ended SIGNOFF PASS with 29 checks passing, frozen among them (placement,
-pins, pin order and outline: 0 changes) and the goal of 0 cells moved.
-Its `--record` wrote `runs/signoff.csv` (53fb611), and `signoff run
---release` on its build folder, from a clone of 53fb611, ended SIGNOFF
-PASS with 30 checks passing, the record check among them (19 of 19 items),
-in 36 min (`runs/030_release_1_2.rst`). The pending list is empty. The
-start that `make start` rebuilt in the empty folder is byte for byte run 025's routed database and its
-database after the swap stage (equal sha256), and the layout is that of
-run 029's trial with the 30 ps swap target: the same swaps, setup, hold and
-recorded figures.
-
-Release 1.1 is signed off. Run 025, one `make signoff THREADS=8
-BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8 --record"` of 257538a from a fresh clone
-into an empty build folder, ended SIGNOFF PASS with 28 checks passing,
-and `signoff run --release` on its build folder, from a clone of 257538a,
-ended SIGNOFF PASS with 29 checks passing, the record check among them (`runs/025_release_1_1.rst`). The pending list is
-empty. Release 1.0 stays built from its own commit (below).
-
-Run 024, the same command on c3d12d1, whose flow equals 257538a's, had ended
-SIGNOFF PASS with 28 checks passing and recorded `runs/signoff.csv`
-(257538a). Its build folder was lost with its machine before `signoff run
---release` had been run on it, so run 025 built the release again. Run 025's
-`--record` left `runs/signoff.csv` as run 024 had written it, and its global
-route, ECO and sign-off figures equal run 024's.
-
-Against release 1.0, the 1.1 layout holds 2,660 hold cells
-(7,716 in run 020), 9,449.1 um2 of cells (9,807.4 um2) and 30.25 mW
-outside the macros (30.62 mW), but 8.39 mW of clock power (8.20 mW).
-Two figures of the release's aim are therefore not met: the hold cells stand
-above a third of 1.0's (2,572), and the clock power above 1.0's. Both are
-listed under Open with their causes.
-
-The RTL was frozen at 54197cc. The changes since are d8adf03 with its
-assertion in e0bbf09, which answers a transfer taken in the fabric reset at
-once, with the failing gate-level simulation of run 010 as its reason,
-00629d9 and 269b038, which start the RTL checks only after the resets have
-been seen, in simulation-only code (the synthesized netlist is unchanged),
-and b0ab0d8, which gives the three wide stations a clock gate per slice
-group, with the clock-tree log of the 1.0 layout as its reason.
+Releases 1.0 to 1.3 stay signed off as built from their own commits (table
+of releases below). Release 1.2 added the replay timer by a functional ECO
+on the 1.1 layout, and release 1.3 stopped counting idle repeats of a nack
+of S by a change in wires alone on the 1.2 layout. Both ECOs are kept in
+the tree outside the build (Using the repository, below).
 
 Closed:
 - Specification, interface (with the cases where two requests meet on one
-  resource), design review (R1 to R59), integration notes, bus plan and
-  protocol models in `doc/`. The layout, timing and netlist rows of the
-  design review give the figures of run 025, its rows of release 1.2 those
-  of run 030 and its rows of release 1.3 those of run 036. The bus plan and
-  the integration notes give run 025's figures for what the ECOs keep
-  (placement, pins, outline, grid) and run 036's for timing, wiring, power,
-  scan, the spares and the hand-off views.
-- RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register files.
+  resource), design review (R1 to R60), integration notes, bus plan and
+  protocol models in `doc/`. The integration notes and the bus plan give
+  run 037's figures.
+- RTL of every unit at full size, 24 queues, all 16 SRAMs and 8 register
+  files, with the replay timer of 1.2, the idle-nack rule of 1.3 and the
+  replay mark of 1.4.
 - Testbench: all 16 bench items pass with the four figures at or better than
   their limits, the timestamp wrap among them (R19), test=replay_timer
-  with a timeout below the round trip (R40, run 031), and the six steps of
-  the 1.3 rule in test=nack and test=resets (run 034). Coverage, mutants, every
-  bench run from random starts (seeds 2, 7, 9, 10 and 14) and the proof that
-  mutant 106 is equivalent (`make prove-bridge`) run in CI. Seeds 1 to 16
-  passed 192 of 192 runs once (`runs/019_bench_random_seeds.rst`).
+  with a timeout below the round trip (R40, run 031), the six steps of the
+  1.3 rule in test=nack and test=resets (run 034), and the two steps of the
+  replay mark in test=full_rate and test=nack+replay_samples, which fail on
+  the 1.3 RTL (run 037). Coverage, mutants, every bench run from random
+  starts (seeds 2, 7, 9, 10 and 14) and the proof that mutant 106 is
+  equivalent (`make prove-bridge`) run in CI. Seeds 1 to 16 passed 192 of
+  192 runs once (`runs/019_bench_random_seeds.rst`).
+- Protocol models: both clean (597,824 and 2,112,632 states, `make model`,
+  run in the session of run 037), and `make model-cases` shows both planted
+  faults caught.
+- Hold cells: 2,452 (249.4 um2) in the 1.4 layout, under a third of 1.0's
+  7,716 (2,572), which release 1.1 aimed at and missed with 2,660.
 - The outline is frozen as fixed values in the floorplan (die 356.35 x
-  180.09 um).
-- Every check of the whole `signoff run` of run 036 (release 1.3), as of
-  runs 030 (release 1.2) and 025 (release 1.1): setup and hold in both
-  modes at every corner, clock slew and port-register skew, slew, static
-  drop within 3% on both rails, gatesim on both netlists, DRC, LVS,
-  routing, equivalence, crossings and the rest; for 1.2 the frozen
-  placement, pins, pin order and outline of 1.1 with no 1.1 cell moved, and
-  for 1.3 the frozen base layers, pins, pin order, outline and layers V5 to
-  Pad of 1.2 with no cell added, removed, moved or resized.
-- The functional ECO of release 1.2 (`mk/patch.mk`, stages 7_1 to 7_6) on
-  the 1.1 routed database that `make start` rebuilds, with 375 spare cells
-  in 25 islands for a later change in metal alone (integration notes,
-  section 10).
-- The change in wires alone of release 1.3 (`mk/release13.mk`, stages 8_1
-  and 8_2) on the 1.2 final database: four spares of island 12 joined by
-  `flow/eco/idle_nack.tcl`, the touched nets routed with every other wire
-  held, and guards FLW-0181 to FLW-0186, each seen to stop on a bad input
-  in `tests/cases/metal_*`.
+  180.09 um), and the pins and their order are placed by the floorplan
+  script as in every release.
+- Every check of the whole `signoff run` of run 037 (release 1.4) on
+  369f0ad, as of runs 036, 030 and 025 for releases 1.3, 1.2 and 1.1: setup
+  and hold in both modes at every corner, clock slew and port-register
+  skew, slew, static drop within 3% on both rails, gatesim on both
+  netlists, DRC, LVS, routing, equivalence, crossings and the rest.
 - Clock tree: the header stage and the middle and east-end stations have one
-  clock gate per slice group and one for the header word (b0ab0d8), balanced
-  to the input slots and to the register mean
-  (`flow/scripts/clock_targets.tcl`); registers that a macro separates from
-  their leaf move to a sibling leaf or take a buffer of their own; each
-  macro has the tree's BUFx12.
+  clock gate per slice group and one for the header word, balanced to the
+  input slots and to the register mean (`flow/scripts/clock_targets.tcl`);
+  registers that a macro separates from their leaf move to a sibling leaf or
+  take a buffer of their own; each macro has the tree's BUFx12.
 - Scan chains are stitched again by clock leaf on the built tree
   (`flow/scripts/scan_order.tcl`), 16 balanced chains with the one lockup
   latch, and the scan shift simulation passes on both netlists.
 - Global route bounds every signal wire at 120 um, and repairs slew a second
-  time on its final guides (c3d12d1).
-- The ECO stage (`flow/scripts/eco.tcl`, on by default) mends slew, setup
-  and hold misses on the routed database by threshold swaps alone, so no
-  cell moves and no wire is routed again. Its guards (FLW 63, FLW 65) are
-  seen to fail on bad inputs in `tests/cases/`.
+  time on its final guides.
+- The swap stage (`flow/scripts/eco.tcl`) mends slew, setup and hold misses
+  on the routed database by threshold swaps alone, and the clock-swap stage
+  (`flow/scripts/clock_swap.tcl`) gives named clock cells another flavour
+  with their reasons (`flow/eco/clock_swaps.tcl`), so no cell moves and no
+  wire is routed again. Their guards (FLW 63, FLW 65, FLW 198) are seen to
+  fail on bad inputs in `tests/cases/`.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF,
   final netlist, SPEF at SS, TT and FF, SDC of func and shift) into
   `build/handoff`, built by `make signoff` after its run, and the own LEF
   check (`scripts/lef_check`).
-- The own checks of `make own-checks`, each seen to fail on its bad input in
-  `tests/cases/`.
+- The own checks of `make own-checks`, 8 of them, each seen to fail on its
+  bad input in `tests/cases/` (`make check-cases`): scan shift on the scan
+  and final netlists, the four-state reset check on the final netlist,
+  utilization at the floorplan (52 +/- 1%) and final (56 +/- 2%), SLVT
+  share, the clock report (port registers within 5% of the period or 30 ps
+  of the mean) and the LEF abstract.
 
 Open:
-- Hold cells: 2,660 in run 025 against a third of 1.0's 7,716 (2,572). By
-  group: port inputs 1,140, macro inputs 594, header stage 544, east end
-  151, scan inputs 119, other 111 and middle station 1
-  (`scripts/hold_cells.tcl` on the routed database). The port inputs are the
-  largest group. Their budget starts at the reference register's early
-  arrival while the input slots capture at their late arrival, on branches
-  that share only the clock port, so the derate on about 230 ps of insertion
-  is padded on every slot bit (`runs/022_sdc_reference_margin.rst`). Three
-  attempts at an earlier slot clock lost their gain at global route, where
-  the moved gates read 215 ps of clock-pin slew at SS
-  (`runs/021_clock_targets_trials.rst`). The macro inputs did not come down
-  either: a macro clock taken from a net near the root read well at the
-  clock tree and lost its gain at global route (run 021).
-- Clock power: 8.39 mW in run 025 against 8.20 mW in run 020. Read from the
-  power check's instance table of run 025, the 1,280 tree buffers take 7.42
-  mW, the 24 macro clock buffers 0.43 mW, the 713 dummy loads 0.28 mW, the
-  12 buffers of the root delay chain 0.11 mW and the 31 clock gates 0.03 mW.
-  The header stage and the middle and east-end stations have five gates each
-  where 1.0 had one (31 gates against 19), and the 426 buffers under them
-  take 1.17 mW. Run 020's build was not kept, so the same split of 1.0 is
-  not at hand. Every tree buffer is a BUFx12, and the 585 leaves drive a
-  median of 12 sinks. BUFx6f leaves took 1.03 mW (16%) off the clock at the
-  tree stage and left no clock pin over 55 ps at global route, but ended
-  global route with 3,010 hold cells, the port and macro inputs having risen
-  (run 027, trial A). A tree without dummy loads saved 0.46 mW at the tree
-  stage, but added 195 hold cells by global route and lost 13.3 ps of setup
-  there (run 026). Neither was taken.
-- The hold repair keeps its 10 ps of margin over the SDC's uncertainty. On
-  run 020's layout the sign-off extraction read register endpoints at most
-  9.11 ps worse than the placement estimate (99.9th percentile 5.04 ps); a
-  5 ps margin ended global route with +0.2 ps of hold (run 022). The
-  global-route estimate against sign-off is not measured: the full flow
-  keeps no global-route database.
-- Two margins of 1.0 are smaller in 1.1: setup at SS (+32.4 ps against +43.3
-  ps) and port skew (37.8 ps against 31.5 ps, limit 62.5 ps), and the clock
-  slew at TT is 0.6 ps higher. Their reasons are in the release notes below.
+- The layout of release 1.4 has no spare cells. The 375 spares of the 1.2
+  ECO lived in that ECO's layout, and the full flow places none, so a later
+  change in wires alone has no gates to use; the next change needs a new
+  layout or a functional ECO.
+- The ID register's version stays 0x02, as in releases 1.2 and 1.3, so
+  software cannot tell 1.4 from 1.2 or 1.3 by the ID.
+- Setup at SS: +15.8 ps against +31.2 ps in 1.3. The swap stage stopped at
+  +15.8 ps, short of its 30 ps target, and the worst path ends at
+  sample[15], from the register-file read (run 037).
+- Hold in shift mode at SS rests on the clock-swap stage's one named swap
+  (the east-station group 0 gate at SLVT), which takes scan_in[4] to
+  east_q[12]/SI from -11.5 ps to +3.4 ps. Scan chain 4 starts at a
+  flop of the east station, whose clock stands 60 ps after the register the
+  budget counts from; a chain order that starts it near the mean would not
+  need the swap.
+- Clock power: 8.56 mW in run 037 against 8.20 mW in run 020 (release
+  1.0). Release 1.1's analysis of it stands (release 1.1 notes, below).
+- The hold repair keeps its 10 ps of margin over the SDC's uncertainty. The
+  global-route estimate against sign-off is not measured: the flow keeps no
+  global-route database.
 - The header, middle and east-end stations are left to the placer: with them
   in columns too, global route did not converge (run 012).
-- Weaknesses listed in the design review: no replay timer in releases 1.0
-  and 1.1 (the far end must repeat its last word; release 1.2 adds one, and
-  with it off the repeat is still needed), the 1.2 register read's setup
-  margin resting on threshold swaps of 1.1 cells, counters that wrap at 2^32 (R19), shift-mode clocks
-  assumed in phase from one tester source (R30), idle repeats of a nack of S
-  counted in NACKS in releases 1.0 to 1.2 (R55; release 1.3 drops them),
-  and a bridge whose stale
-  acknowledge, after a synchronizer that resolves one edge late, only the
-  term of mutant 106 blocks (R39, shown on a formal model outside make).
-- Release 1.3 keeps the ID register's version at 0x02. The version is a
-  constant of the register read path, whose setup margin rests on threshold
-  swaps (R47), so a change in wires alone leaves it, and software cannot
-  tell 1.3 from 1.2 by the ID.
-- The metal route stage needs about 39 GB, as the 1.2 ECO route does, for 10
-  nets: the detailed router builds the whole die. The range result's valid
-  bit keeps +50.6 ps of setup at SS after the change (+140.8 ps in 1.2,
-  run 036's sign-off), and its source net now carries 208 ps of slew (run
-  032, on a database equal to run 036's).
 - The bench judges a repeat of a nack of S that meets a take at the east
   port inside the window that the interface leaves free (section 5.2)
-  either way. The 1.3 RTL drops it there, so the branch that judges it as a
+  either way. The RTL drops it there, so the branch that judges it as a
   nack of A was exercised only on a scratch RTL that reads S one cycle
   earlier (run 034).
+- The mutant draws at seeds 4 and 32, run only to place mutants in the 1.3
+  change, left survivors (4 in draw 4, 2 in draw 32) in ers_meta_store,
+  ers_replay_buffer, ers_replay, ers_queue and ers_regs. They have no better
+  test yet (run 034). The sign-off's own draw catches 30 of 30 and 19 of 20.
+- Weaknesses listed in the design review: counters that wrap at 2^32 (R19),
+  shift-mode clocks assumed in phase from one tester source (R30), and a
+  bridge whose stale acknowledge, after a synchronizer that resolves one
+  edge late, only the term of mutant 106 blocks (R39, shown on a formal
+  model outside make). With the replay timer off, as after reset, the far
+  end must still repeat its last word.
+- The bench steps of the replay mark: the step of test=nack+replay_samples
+  catches the 1.3 fault because its first replay ends on an odd entry, so
+  that the walk steps over the mark; with the far end one cycle nearer the
+  1.3 RTL passed it in a trial. The scoreboard applies every ack's sample
+  and does not model the loss of an older ack's sample when a later ack is
+  judged first (interface, section 5.3); neither step meets that case.
+- `signoff run --release` has not been run on run 037's build, and a pass
+  of 369f0ad from an empty build folder has not been run.
 
 ## Releases
 
@@ -284,11 +211,101 @@ Open:
 | 1.1 | 257538a | 257538a | run 025 | the 1.0 function with clock gates per slice group and the flow changes that took the hold cells down |
 | 1.2 | e4ad804 | 53fb611 | run 030 | the replay timer, a functional ECO on the 1.1 routed database |
 | 1.3 | 2f30017 | 5bf2450 | run 036 | idle repeats of a nack of S no longer counted, a change in wires alone on the 1.2 final database |
+| 1.4 | 369f0ad | 854ef8f | run 037 | the replay mark mended, a new layout by the full flow from the 1.4 RTL |
 
 A checkout of the commit that a release was built from builds it with
-`make signoff`.
+`make signoff`. Release 1.4 was built by run 037 from 40fccdc and
+continued in the same folder on the commits that mended its stops, ending
+at 369f0ad. The inputs of every stage that it built are those of 369f0ad
+by their content stamps. A pass of 369f0ad from an empty folder has not
+been run.
+
+## Release 1.4
+
+Release 1.4 is built from 369f0ad, with its figures recorded in
+`runs/signoff.csv` at 854ef8f. It rests on run 037, `make signoff` from a
+fresh clone of 40fccdc into an empty build folder, continued in that folder
+after each stop on the commit that mended it, up to 369f0ad
+(`runs/037_release_1_4.rst`).
+
+The replay controller marks the entry after the last one that a replay has
+read, and an ack whose oldest released entry lies below the mark gives no
+round-trip sample (interface, section 5.3). The mark was dropped only when
+the release engine's position equalled it, but the engine frees up to two
+entries a cycle and could step from one below the mark to one above it. The
+mark then stayed set: one sequence round later, every ack whose oldest entry
+lay in the 1,024 entries below it lost its sample, and a later replay 1,024
+or more entries past it set no mark, so the acks after that replay took
+samples from replayed entries. In release 1.4 the mark is dropped once the
+engine has reached or passed it, and an assertion holds a set mark within
+reach of the engine. The only other position compared with the engine's is
+the sample target, which is compared with both entries of each step. The
+bench gains a step for each case, and each fails on the 1.3 RTL (run 037
+record). The ID register's version stays 0x02 (Open, above).
+
+The layout is built by the full flow from this RTL, the 1.1 flow with the
+swap stage's 30 ps setup target of 1.2, on the frozen outline and pin
+order: synthesis, floorplan, grid, placement, scan, clock tree, shift hold,
+route, threshold swaps, finish. The ECOs of releases 1.2 and 1.3 do not run
+(Using the repository, below).
+
+Flow and check changes of release 1.4:
+- `xcheck`, the four-state reset check, runs on the final netlist of the
+  layout, with its scan chains and scan_out gates, and its bad input opens
+  every reader of core_rst_n there.
+- `clock_report` fails when the port registers of a clock lie beyond 5% of
+  its period or 30 ps from the mean, whichever is more, at either corner,
+  and its bad input clocks one port register from the clock port.
+- `utilization_final` fails outside 54 to 58% (releases 1.0 to 1.3 ended at
+  55.7 to 56.3%), and its bad input halves the core.
+- The finish stage's own drop analysis takes the bump rows of one rail P / 2
+  apart, from the die height (90.045 um, given to the solver as 90 um,
+  since it takes whole microns), in place of 88 um. The sign-off drop, fed
+  at the 14 sites of each rail, does not read it.
+- A clock-swap stage after the swap stage gives named clock cells another
+  threshold flavour, each with its reason (`flow/eco/clock_swaps.tcl`),
+  and stops on a cell that drives no clock net (FLW-0198) or on any change
+  of footprint. Its one entry takes the gate of east-station group 0 to
+  SLVT: run 037's first sign-off missed shift-mode hold at SS by 11.5 ps
+  from scan_in[4] to east_q[12]/SI, the first flop of scan chain 4, whose
+  clock stood 60 ps after the register that the budget counts from.
+
+The new layout against release 1.3 (run 036 against run 037). Power rests
+on the macros' typical-only views and is an estimate:
+
+| Figure | 1.3, run 036 | 1.4, run 037 | Reason for a change |
+|---|---|---|---|
+| Setup at SS | +31.2 ps | +15.8 ps | The worst path ends at sample[15] from the register-file read, as in 1.1. Setup read -18.7 ps after the global-route repair and -38.3 ps once extracted, and the swap stage stopped at +15.8 ps after 12 rounds (45 cells to a faster flavour), short of its 30 ps target. |
+| Hold at FF | +2.1 ps | +3.2 ps | Where the swap stage leaves it, at header_meta[57]. |
+| Hold in shift mode at SS | +7.4 ps | +3.4 ps | scan_in[4] to east_q[12]/SI, after the clock swap (-11.5 ps before it). |
+| Port skew, core_clk at SS | 35.4 ps | 29.0 ps | mac_flit_data[148] at 436.7 ps against a mean of 407.7 ps. |
+| Clock slew at TT | 32.3 ps | 31.6 ps | At a clock pin of input slot 0. |
+| Slew at SS | 308 ps | 301.1 ps (_78549_/A) | Room grew from 12 to 19 ps. |
+| VDD, VSS drop | 2.01%, 2.92% | 1.92%, 2.91% | VSS at the clock buffer of a wall macro at x 20.0 um, as before. |
+| Cell area | 9,573.0 um2 | 9,397.8 um2 | The 1.3 layout also held the 1.2 patch's repair buffers and its 375 spare cells. |
+| Hold cells in the final layout | 2,668 (271.5 um2) | 2,452 (249.4 um2) | 634 at port inputs, where 1.1 had 1,140. This is under a third of 1.0's 7,716 (2,572), which release 1.1 aimed at and missed. |
+| Power outside the macros | 30.39 mW | 30.22 mW | |
+| Clock power | 8.46 mW | 8.56 mW | Still above 1.0's 8.20 mW (Open). |
+| Wire length | 769,806 um | 753,677 um | |
+| Synthesized cells | 54,297 | 53,690 | Both by the same synthesis script, 1.3's from the patched copy of the RTL. The cause of the difference was not looked into. |
+
+Open for release 1.4: no spare cells, the ID version, the setup margin
+below 1.3's and the shift-mode hold that rests on one clock swap (Open,
+above). `signoff run --release` has not been run on run 037's build, and
+a pass of 369f0ad from an empty folder has not been run.
 
 ## Release 1.3
+
+![ECO cells of releases 1.2 and 1.3](doc/images/ers_slice_eco_cells.png)
+
+The picture marks the cells that the release 1.2 ECO adds to the 1.1
+layout, and the spares that the release 1.3 change uses, on the final
+database of run 036 (release 1.3): the replay timer's patch of 591 cells
+with its reset tap (orange) near the die centre above the wall, its nine
+clock leaf buffers (magenta), the repair's 48 buffers (yellow), the 25
+islands of spare cells (cyan) across the logic band and the wall channels,
+and the four spares of island 12 that 1.3 joins to the range check (red),
+above the patch. It was made by `make picture-eco` at 7c12358.
 
 Release 1.3 is built from 2f30017, with its figures recorded in
 `runs/signoff.csv` at 5bf2450. It rests on run 036 (`make signoff` in one
