@@ -57,7 +57,7 @@ figures rest on the macros' typical-only views and are estimates.
 | Size | about 50,000 cells | 53,367 cells at synthesis, 50,259 of them neither buffers nor ties, NUM_QUEUES 24 | 53,913 cells at synthesis, 50,694 of them neither buffers nor ties | 54,462 cells at synthesis, 51,182 of them neither buffers nor ties | 54,297 cells at synthesis of the patched RTL, 51,011 of them neither buffers nor ties; the layout keeps 1.2's cells | 53,690 cells at synthesis, 50,500 of them neither buffers nor ties |
 | Outline | about 2:1 | core 352.03 x 175.77 um (2.00:1), 56.3% utilization after routing | same core, 55.7% utilization after routing | same core, 55.9% utilization after routing | same core, 55.9% utilization after routing | same core, 55.6% utilization after routing |
 | SLVT share | at most 35% of cells | 7.0% on the final netlist | 6.9% on the final netlist | 7.1% on the final netlist | 7.1% on the final netlist | 7.5% on the final netlist |
-| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8, each failing on its bad input |
+| Own checks | every one passes | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 (`make own-checks` at c1841a1), each failing on its bad input |
 | Power | (reported) | 162.8 mW on the workload run, 132.2 mW of it in the macros (an estimate) | 162.5 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) | 162.6 mW, 132.2 mW of it in the macros (an estimate) | 162.4 mW, 132.2 mW of it in the macros (an estimate) |
 | Power outside the macros | (reported) | 30.62 mW (run 020, the rebuild of 1.0) | 30.25 mW | 30.39 mW | 30.39 mW | 30.22 mW |
 | Clock power | (reported) | 8.20 mW (run 020) | 8.39 mW | 8.46 mW | 8.46 mW | 8.56 mW |
@@ -69,7 +69,13 @@ figures rest on the macros' typical-only views and are estimates.
 
 The own checks are those of `make own-checks`: scan shift on both
 netlists, four-state reset, utilization at the floorplan and final, SLVT
-share, clock report and LEF abstract. Run 020 rebuilt release 1.0 (ec30eb8)
+share, clock report and LEF abstract. In releases 1.0 to 1.3 the
+four-state reset check of `make own-checks` ran on the synthesized netlist
+of `rtl/`, without scan chains (in 1.2 and 1.3 that of the 1.2 RTL), not on
+the netlist that shipped; run 025 ran it by hand on 1.1's final netlist.
+The clock report and the final utilization printed their figures without a
+limit that could fail them. From release 1.4 the reset check runs on the
+final netlist, and both others fail beyond their limits. Run 020 rebuilt release 1.0 (ec30eb8)
 and repeated run 018's setup, hold, clock slew, VSS drop, cell area and
 power exactly; the rows that name it were read from it because run 018 kept
 no hold-cell count or power by group (`runs/020_hold_clock_baseline.rst`).
