@@ -636,7 +636,4 @@ A change made in wires alone can only reconnect cells that the layout
 already holds. On release 1.4 any logic change that needs a gate or a flop
 must therefore place new cells, which changes the base layers and the fill.
 Such a change needs a full mask set, a new GDS and every hand-off view, and
-its sign-off must cover the whole layout again. The connect stage of the
-release 1.3 change (flow/scripts/metal_connect.tcl) takes its gates from
-spare islands and stops with FLW-0186 when no island holds the cells that a
-change needs, as on this layout.
+its sign-off must cover the whole layout again.
