@@ -156,7 +156,8 @@ Closed:
   `build/handoff`, built by `make signoff` after its run, and the own LEF
   check (`scripts/lef_check`).
 - The own checks of `make own-checks`, 8 of them, each seen to fail on its
-  bad input in `tests/cases/` (`make check-cases`): scan shift on the scan
+  bad input in `tests/cases/` (`make check-cases`, run 037; the scan shift
+  script's bad input runs on the scan netlist): scan shift on the scan
   and final netlists, the four-state reset check on the final netlist,
   utilization at the floorplan (52 +/- 1%) and final (56 +/- 2%), SLVT
   share, the clock report (port registers within 5% of the period or 30 ps
