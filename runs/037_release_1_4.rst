@@ -44,10 +44,10 @@ scan, clock tree, shift hold    12 min
 route                           1 h 27 min   detailed route 54 min 28 s, peak
                                              39.7 GB, 0 violations
 swap stage                      14 min       45 setup swaps, 1 hold swap
-clock swap to views             9 min        on 369f0ad
+synthesis again to views        10 min       on 369f0ad
 sign-off                        1 h 7 min    at -j 8, with CI beside it for
-                                             its last 25 min
-own checks, hand-off views      13 min       own checks 7 of 8 (below)
+                                             its last 22 min
+own checks, hand-off views      15 min       own checks 7 of 8 (below)
 ==============================  ===========  ===================================
 
 Timing through the flow
