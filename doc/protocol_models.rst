@@ -53,9 +53,9 @@ without any fairness assumption.
 
 Both models are run by make model, which builds into build/model, compiles the
 generated C with -O2 -mcx16 and runs each verifier on two threads under a
-five-minute limit. Release 1.3 patches both models (decision 7), and make
-model reads them from the patched copy that make release-copy writes. The
-table gives the clean runs of the 1.2 models and of the 1.3 copy (run 034).
+five-minute limit. Release 1.3 changes both models (decision 7), and make
+model runs them as they stand in model/murphi. The table gives the clean runs
+of the 1.2 models and of the 1.3 copy (run 034).
 
 ================  =======  ==========  ============  ========  =======================
 Model             Release  States      Rules fired   Time      Properties

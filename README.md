@@ -327,8 +327,9 @@ outstanding) changes nothing and is not counted, as a repeated ack of A-1
 is not: it starts no replay and takes no round-trip sample. A nack of S
 with flits outstanding keeps its 1.2 outcome (interface, sections 5.2, 10
 and 12; design review, R55). The ID register's version stays 0x02 (Open,
-above). The RTL, model and testbench changes are patches in `eco/`, which
-`make release-copy` applies to a copy of the 1.2 files. The bench gains six
+above). The RTL, model and testbench changes are the patches in `eco/`, which
+`make release-copy` applied to a copy of the 1.2 files up to 7c12358. From
+release 1.4 they stand in `rtl/`, `model/` and `tb/`. The bench gains six
 steps in test=nack and test=resets, which fail on the 1.2 RTL (run 034), and
 two 1.2 expectations that counted such a nack now do not. The design review
 gains R55 to R59.
@@ -338,9 +339,11 @@ four spare gates of the 1.2 ECO's islands compute the new term of the range
 result's valid bit, and only the nets that gained or lost a pin are routed
 again. No repair or threshold swap runs, since either would change a cell.
 
+The stages run at 7c12358 (Using the repository):
+
 | Stage | Script | What it does |
 |---|---|---|
-| start | `mk/release13.mk` | release 1.2's final database, built by a `FLOW=eco` sub-make (the 1.1 start from 257538a, then the 1.2 ECO) |
+| start | `eco/mk/release13.mk` | release 1.2's final database, built by a `FLOW=eco` sub-make (the 1.1 start from 257538a, then the 1.2 ECO) |
 | 8_1 connect | `flow/scripts/metal_connect.tcl`, `flow/eco/idle_nack.tcl` | takes the gates of the change from the nearest island that holds their kinds, moves their inputs off the island ties onto the named nets, moves eco_patch_518/A to their output, and writes the connect report |
 | 8_2 route | `flow/scripts/metal_route.tcl`, `flow/scripts/held_route.tcl` | routes the touched nets with every other wire held as a regular wire, global route on M2 to M4, and writes the wire and layer report |
 | finish, GDS, views | `mk/backend.mk` | on the routed database in `build/metal` |
@@ -426,8 +429,8 @@ adds test=replay_timer, and the model learns the timer. The design review
 gains R40 to R54.
 
 The layout is built as a functional ECO on release 1.1's routed database
-(`mk/patch.mk`), which `make start` rebuilds from the files of 257538a in
-`build/start_1_1`:
+(`eco/mk/patch.mk`), which `make start` rebuilds at 7c12358 from the files
+of 257538a in `build/start_1_1`:
 
 | Stage | Script | What it does |
 |---|---|---|
