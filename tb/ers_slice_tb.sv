@@ -2127,6 +2127,9 @@ module ers_slice_tb;
   // Run registers: map, access rules and counters
   // ---------------------------------------------------------------------------
 
+  // Cycles between the two trials of the odd release walk
+  localparam int ODD_TRIAL_GAP = 4096;
+
   function automatic int unsigned bench_count(logic [11:0] address);
     case (address)
       REG_FLITS_SENT:     return u_sb.link.flits_sent;
@@ -2406,6 +2409,48 @@ module ers_slice_tb;
     u_far.hold = 0;
     u_far.send_ack(u_sb.link.next_new - 1);
     `WAIT_UNTIL(link_idle(), 300, "held flits acknowledged")
+
+    // The same with 127 entries in the first ack, so that the walk frees the
+    // second ack's oldest entry as the second of a pair. Its flit is added
+    // at a fixed cycle, 4,096 cycles later in the second trial, so that
+    // bit 12 of its grant timestamp differs between the two trials.
+    begin
+      int unsigned added;
+      for (int trial = 0; trial < 2; trial++) begin
+        step = $sformatf("sample behind the release walk, odd first ack, trial %0d", trial);
+        u_far.hold = 1;
+        set_srtt(200);
+        wait_core(WINDOW_SETTLE);
+        add_backlog(0, 127);
+        `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0
+                    && u_sb.link.outstanding() == 127, 400, "127 flits held")
+        added = (trial == 0) ? cycle + 20 : added + ODD_TRIAL_GAP;
+        while (cycle < added)
+          @(negedge core_clk);
+        add_backlog(0, 3);
+        `WAIT_UNTIL(u_sb.expected.size() == 0 && u_qm.outstanding() == 0 && backlog_left() == 0
+                    && u_sb.link.outstanding() == 130, 100, "130 flits held")
+        wait_core(12);
+        set_srtt(10);
+        u_sb.track_srtt = 1;
+        held_from = u_sb.link.oldest;
+        u_far.send_ack(held_from + 126);
+        wait_core(10);
+        u_far.send_ack(held_from + 128);
+        wait_core(2 * RELEASE_SETTLE);
+        u_sb.track_srtt = 0;
+        reg_read(REG_SRTT, data);
+        if (data + SRTT_ONE < u_sb.srtt_low || data > u_sb.srtt_high + SRTT_ONE)
+          fail($sformatf("SRTT reads 0x%05h after an ack behind an odd release walk, the bench bounds it to 0x%05h..0x%05h",
+                         data, u_sb.srtt_low, u_sb.srtt_high));
+        note($sformatf("SRTT 0x%05h within 0x%05h..0x%05h, flit %0d granted in cycle %0d",
+                       data, u_sb.srtt_low, u_sb.srtt_high, held_from + 127,
+                       u_sb.grant_cycle[(held_from + 127) % ENTRIES]));
+        u_far.hold = 0;
+        u_far.send_ack(u_sb.link.next_new - 1);
+        `WAIT_UNTIL(link_idle(), 300, "held flits acknowledged")
+      end
+    end
 
     drain(300);
     check_counters();
