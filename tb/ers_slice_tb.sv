@@ -1868,6 +1868,25 @@ module ers_slice_tb;
     if (u_sb.link.flits_replayed - replayed != ENTRIES - 1)
       fail($sformatf("nack of A+1 with 1,024 flits held replayed %0d",
                      u_sb.link.flits_replayed - replayed));
+
+    // The oldest entry moves on by one per trial, so that it lies once in
+    // each of the four banks. An ack frees it, the one new flit that this
+    // admits fills the buffer again, written just before the oldest entry,
+    // and a nack of the new oldest replays all 1,024 entries.
+    step = "replay of the whole buffer from each bank";
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [15:0] oldest;
+      oldest = u_sb.link.oldest;
+      u_far.send_ack(oldest);
+      `WAIT_UNTIL(u_sb.link.oldest == oldest + 1 && u_sb.link.outstanding() == ENTRIES
+                  && u_sb.expected.size() == 0, 200, "buffer filled again by one new flit")
+      wait_core(12);
+      replayed = u_sb.link.flits_replayed;
+      nack_and_wait(u_sb.link.oldest, 1200);
+      if (u_sb.link.flits_replayed - replayed != ENTRIES || u_sb.run_length != ENTRIES)
+        fail($sformatf("nack of %0d with 1,024 flits held replayed %0d, %0d in a row",
+                       oldest + 1, u_sb.link.flits_replayed - replayed, u_sb.run_length));
+    end
     u_far.hold = 0;
 
     audit_windows(num_queues);
