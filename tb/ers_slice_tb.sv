@@ -1670,12 +1670,16 @@ module ers_slice_tb;
     set_backlog(0, ENDLESS);
 
     // Words out of range while S passes 32,768, with acks for every second
-    // flit so that each word finds a free cycle on the ack port
+    // flit so that each word finds a free cycle on the ack port. A flit is
+    // lost near S = 4,096, 12,288, 20,480 and 28,672, so that a replay runs
+    // in each of the first four eighths of the sequence space.
     step = "out-of-range words as S grows";
     u_far.ack_every = 2;
     errors = u_sb.link.errors;
     for (int i = 0; i < 540; i++) begin
       wait_core(64);
+      if (i % 128 == 64)
+        u_far.lose(u_sb.link.next_new + 16'd16);
       case (i % 4)
         0: u_far.send_word(ack_of(u_sb.link.next_new + 16'(100 + i % 50)));
         1: u_far.send_word(ack_of(u_sb.link.oldest - 16'(300 + i % 100)));
@@ -1686,6 +1690,8 @@ module ers_slice_tb;
     wait_core(20);
     if (u_sb.link.errors - errors != 540)
       fail($sformatf("%0d of 540 out-of-range words counted", u_sb.link.errors - errors));
+    if (u_far.losses != 4)
+      fail($sformatf("%0d of 4 flits lost as S grows", u_far.losses));
     note($sformatf("out-of-range words sent up to sequence %0d", u_sb.link.next_new));
 
     // The replay of flit 0 ended below flit 1, and sequence numbers 64,513
