@@ -2085,6 +2085,10 @@ module ers_slice_tb;
   localparam logic [15:0] SECOND_LOSS  = 16'd1145;
   localparam int          SKIPPED_ACKS = 7;
 
+  // Restart of a replay below the entries that its first pass has read
+  localparam logic [15:0] RESTART_SRTT  = 16'd5000;
+  localparam int          RESTART_STALL = 40;
+
   task automatic run_replay_samples();
     logic [31:0] steady;
     logic [31:0] srtt;
@@ -2092,6 +2096,9 @@ module ers_slice_tb;
     int unsigned skips;
     int unsigned reads;
     int unsigned losses;
+    logic [15:0] first;
+    int unsigned replayed;
+    int unsigned restart;
     step = "configure";
     losses            = u_far.losses;
     u_far.ack_delay   = 64;
@@ -2145,6 +2152,47 @@ module ers_slice_tb;
     wait_core(400);
     drain(600);
     expect_srtt("after the drain", srtt);
+
+    // A nack restarts a replay 20 entries above its start, below what the
+    // first pass has read, and a MAC stall stops the restarted pass after
+    // its first reads. An ack then moves the standing pointer onto an entry
+    // read by the first pass, and the next ack releases that entry first.
+    // Neither ack gives a sample, so SRTT keeps the value loaded.
+    step = "acks of replayed entries while a restarted replay stands";
+    u_far.hold = 1;
+    set_srtt(RESTART_SRTT);
+    u_sb.track_srtt = 1;
+    wait_core(WINDOW_SETTLE);
+    first = u_sb.link.next_new;
+    add_backlog(0, 200);
+    `WAIT_UNTIL(u_sb.link.next_new == first + 16'd200 && u_sb.expected.size() == 0, 600,
+                "200 flits held")
+    wait_core(12);
+    replayed = u_sb.link.flits_replayed;
+    u_far.send_nack(first);
+    wait_replayed(replayed + 60);
+    restart = cycle + 4;
+    send_at(nack_of(first + 16'd20), restart);
+    wait_core(1);
+    u_mac.script  = 1'b0;
+    u_mac.pattern = READY_SCRIPT;
+    wait_core(4);
+    u_far.send_ack(first + 16'd30);
+    wait_core(4);
+    u_far.send_ack(first + 16'd40);
+    wait_core(RESTART_STALL);
+    u_mac.pattern = READY_ALWAYS;
+    `WAIT_UNTIL(!u_sb.link.owed, 400, "end of the restarted replay")
+    wait_core(RELEASE_SETTLE);
+    expect_srtt("after acks of replayed entries while a restarted replay stood", srtt);
+    if (srtt != 32'(srtt_load(RESTART_SRTT)) || u_sb.link.oldest != first + 16'd41)
+      fail($sformatf("SRTT 0x%05h and A %0d after acks up to %0d under a restarted replay",
+                     srtt, u_sb.link.oldest, first + 16'd40));
+    u_sb.track_srtt = 0;
+    u_far.hold      = 0;
+    `WAIT_UNTIL(link_idle(), 600, "restarted block acknowledged")
+
+    drain(600);
     check_counters();
   endtask
 
