@@ -1390,7 +1390,9 @@ module ers_slice_tb;
     int          position;
     int          last;
     int          taken;
-    localparam int SHAPER_WINDOW = 2048;
+    localparam int SHAPER_WINDOW  = 2048;
+    localparam int LOW_RATE       = 16;
+    localparam int LOW_RATE_SLACK = 8;
 
     // Windows with srtt at 20 cycles and no acks, so no sample moves it
     step = "window limits";
@@ -1617,6 +1619,55 @@ module ers_slice_tb;
     end
     if (u_sb.grant_log.size() < 100)
       fail($sformatf("%0d grants in 120 cycles on four full-rate queues", u_sb.grant_log.size()));
+
+    // Queue q at 16 + q units of 2^-16 flits per cycle with a one-flit
+    // bucket takes one grant from its full bucket. It must take its second
+    // as soon as the model's bucket holds a flit again, 1,681 to 4,096
+    // cycles later, so that every low rate bit shows in the grant time.
+    step = "lowest rates";
+    stop_traffic();
+    `WAIT_UNTIL(backlog_left() == 0 && link_idle(), 600, "round-robin flits acknowledged")
+    for (int q = 0; q < num_queues; q++) begin
+      set_enable(q, 1'b0);
+      set_burst(q, 8'd1);
+      set_rate(q, 17'(LOW_RATE + q));
+      set_backlog(q, 2);
+      earlier[q] = u_sb.grants[q];
+    end
+    fork
+      for (int q = 0; q < num_queues; q++)
+        set_enable(q, 1'b1);
+      begin
+        int unsigned refilled [MAX_QUEUES];
+        bit          done [MAX_QUEUES];
+        int          left;
+        int          waited;
+        for (int q = 0; q < num_queues; q++) begin
+          refilled[q] = 0;
+          done[q]     = 0;
+        end
+        left   = num_queues;
+        waited = 0;
+        while (left > 0) begin
+          @(negedge core_clk);
+          waited++;
+          if (waited > 8000)
+            fail($sformatf("%0d queues at the lowest rates still wait for their second grant", left));
+          for (int q = 0; q < num_queues; q++) begin
+            taken = u_sb.grants[q] - earlier[q];
+            if (taken == 1 && refilled[q] == 0 && u_sb.bucket[q] >= RATE_ONE)
+              refilled[q] = cycle;
+            if (taken == 2 && !done[q]) begin
+              if (refilled[q] == 0 || cycle > refilled[q] + LOW_RATE_SLACK)
+                fail($sformatf("queue %0d at rate 0x%05h took its second grant in cycle %0d, its bucket held a flit from cycle %0d",
+                               q, LOW_RATE + q, cycle, refilled[q]));
+              done[q] = 1;
+              left--;
+            end
+          end
+        end
+      end
+    join
 
     drain(800);
     check_counters();
@@ -3790,7 +3841,7 @@ module ers_slice_tb;
   function automatic int run_cycles(string name);
     case (name)
       "full_rate":      return 170_000;
-      "gating":         return 40_000;
+      "gating":         return 50_000;
       "oversubscribed": return 24_000;
       "registers":      return 30_000;
       "replay_overlap": return 40_000;
