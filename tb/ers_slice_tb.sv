@@ -1687,6 +1687,7 @@ module ers_slice_tb;
     int unsigned granted;
     int unsigned errors;
     int unsigned flits;
+    int          window_queue;
     logic [31:0] srtt;
     logic [15:0] seq;
     localparam int WINDOW           = 65_600;
@@ -1771,13 +1772,24 @@ module ers_slice_tb;
     end
     set_srtt(64);
     u_far.ack_every = 1;
-    set_backlog(0, ENDLESS);
+
+    // Queue 0 has taken every grant of the first lap and the window runs on
+    // another queue, so that two grant counters carry into bit 16
+    step = "grant counter after the first lap";
+    if (u_sb.grants[0] < 32'h1_0000)
+      fail($sformatf("queue 0 took %0d grants in the first lap", u_sb.grants[0]));
+    reg_expect(reg_grants(0), u_sb.grants[0], "Q_GRANTS(0) after the first lap");
+    window_queue = num_queues - 3;
+    set_rate(window_queue, 17'h1_0000);
+    set_burst(window_queue, 8'd2);
+    set_enable(window_queue, 1'b1);
+    set_backlog(window_queue, ENDLESS);
     wait_core(400);
 
     step = "window";
-    first = u_sb.grants[0];
+    first = u_sb.grants[window_queue];
     wait_core(WINDOW);
-    granted = u_sb.grants[0] - first;
+    granted = u_sb.grants[window_queue] - first;
     if (granted != WINDOW)
       fail($sformatf("%0d grants in %0d cycles at rate 1.0, %0d missed",
                      granted, WINDOW, WINDOW - granted));
