@@ -801,3 +801,29 @@ catches 30 of 30 and 19 of 20, and three draws placed four mutants in the
 changed term, each caught. On the 1.2 RTL the new steps fail (run 034).
 Run 036, the release run of 1.3, passed the bench and the gate-level
 simulation of both netlists with the patched bench.
+
+The mutant draws at seeds 4 and 32, run to place mutants in the 1.3
+change, left six survivors in units that the change does not touch. Each is
+now caught by a bench step, listed below, and both draws catch 30 of 30 and
+20 of 20. The bench still passes 16 of 16 items, coverage reads 99.7% of
+lines and 99.4% of branches, and the sign-off's own draw catches 30 of 30
+and 19 of 20.
+
+=====  ======  =================  ================================================
+Draw   Mutant  Unit               Run and step
+=====  ======  =================  ================================================
+4      6       ers_meta_store     test=registers, "sample behind the release
+                                  walk, odd first ack"
+4      90      ers_replay_buffer  test=oversubscribed, "replay of the whole buffer
+                                  from each bank"
+4      100     ers_replay         test=full_rate, "out-of-range words as S grows"
+4      110     ers_replay         test=nack+replay_samples, "acks of replayed
+                                  entries while a restarted replay stands"
+32     19      ers_queue          test=gating, "lowest rates"
+32     25      ers_regs           test=full_rate, counters at the end of the run
+=====  ======  =================  ================================================
+
+Mutant 25 sits in the grant counter of queue 21, which test=full_rate drives
+past 2^16 because its window runs on queue NQ - 3. Only the counters of queues
+0 and NQ - 3 pass 2^16 in the bench, and the other 22 carry into bit 16
+untested.
