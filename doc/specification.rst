@@ -805,9 +805,9 @@ simulation of both netlists with the patched bench.
 The mutant draws at seeds 4 and 32, run to place mutants in the 1.3
 change, left six survivors in units that the change does not touch. Each is
 now caught by a bench step, listed below, and both draws catch 30 of 30 and
-20 of 20. The bench still passes 16 of 16 items, coverage reads 99.7% of
-lines and 99.4% of branches, and the sign-off's own draw catches 30 of 30
-and 19 of 20.
+20 of 20 (run 039). The bench still passes 16 of 16 items, coverage reads
+99.7% of lines and 99.4% of branches, and the sign-off's own draw catches 30
+of 30 and 19 of 20.
 
 =====  ======  =================  ================================================
 Draw   Mutant  Unit               Run and step
