@@ -81,4 +81,5 @@ backend_4_cts,44e883d,24,cts,12.9,0,12.8,,,,
 037_release_1_4,40fccdc,24,eco,15.8,,3.2,,,,
 037_release_1_4,40fccdc,24,signoff_first,,,-11.5,,,,
 037_release_1_4,40fccdc,24,signoff,15.8,,3.2,0,0,9398,50500
+038_release_1_4_one_pass,3eae9cc,24,signoff,15.8,,3.2,0,0,9398,50500
 039_mutant_survivors,3eae9cc,24,bench,,,,,,,

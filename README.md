@@ -36,7 +36,10 @@ sign-off ran on 369f0ad and whose figures 854ef8f records
 (`runs/037_release_1_4.rst`). Releases 1.0 to 1.3 were each built by `make
 signoff THREADS=8 BACKEND_THREADS=8` from a fresh clone into an empty build
 folder in one pass, and release 1.4 by the same command continued in its
-folder after each stop, unless the row names another run. Power
+folder after each stop, unless the row names another run. Run 038 built
+release 1.4 again in one pass from a fresh clone of 3eae9cc with
+`signoff run --release` and gave every figure of the 1.4 column again
+(`runs/038_release_1_4_one_pass.rst`). Power
 figures rest on the macros' typical-only views and are estimates.
 
 | Target | Limit | 1.0, run 018 | 1.1, run 025 | 1.2, run 030 | 1.3, run 036 | 1.4, run 037 |
@@ -99,6 +102,22 @@ netlist paired with its own chain file (c1841a1), `make own-checks` on the
 same folder passed 8 of 8 and `make check-cases` rejected all 9 bad inputs. The pending list
 is empty.
 
+Run 038, `make signoff THREADS=8 BACKEND_THREADS=8 SIGNOFF_ARGS="-j 8
+--release"` from a fresh clone of 3eae9cc into an empty build folder, built
+release 1.4 again in one pass. Against 369f0ad, 3eae9cc changes only the
+pairing of the own checks' chain files, documents and run records. Every database from
+synthesis to the final one equals run 037's by sha256, the GDS equals it
+but for its dates, and the release run ended SIGNOFF PASS with 29 checks
+passing, record among them, and every figure of its report equal to run
+037's but the bench's wall time. Its own checks passed 8 of 8, and `make
+check-cases` rejected all 9 bad inputs on its files. The run took 3 h 46
+min (`runs/038_release_1_4_one_pass.rst`).
+
+Run 039 added bench steps that catch the six mutants that survived the
+draws at seeds 4 and 32 (specification, section 14). Both draws now catch
+30 of 30 and 20 of 20, and the gate-level simulation with these steps
+passed 24 of 24 on run 038's netlists (`runs/039_mutant_survivors.rst`).
+
 Releases 1.0 to 1.3 stay signed off as built from their own commits (table
 of releases below). Release 1.2 added the replay timer by a functional ECO
 on the 1.1 layout, and release 1.3 stopped counting idle repeats of a nack
@@ -116,10 +135,11 @@ Closed:
 - Testbench: all 16 bench items pass with the four figures at or better than
   their limits, the timestamp wrap among them (R19), test=replay_timer
   with a timeout below the round trip (R40, run 031), the six steps of the
-  1.3 rule in test=nack and test=resets (run 034), and the two steps of the
+  1.3 rule in test=nack and test=resets (run 034), the two steps of the
   replay mark in test=full_rate and test=nack+replay_samples, which fail on
-  the 1.3 RTL (run 037). Coverage, mutants, every bench run from random
-  starts (seeds 2, 7, 9, 10 and 14) and the proof that mutant 106 is
+  the 1.3 RTL (run 037), and the six steps that catch the survivors of the
+  mutant draws at seeds 4 and 32 (run 039). Coverage, mutants, every bench
+  run from random starts (seeds 2, 7, 9, 10 and 14) and the proof that mutant 106 is
   equivalent (`make prove-bridge`) run in CI. Seeds 1 to 16 passed 192 of
   192 runs once (`runs/019_bench_random_seeds.rst`).
 - Protocol models: both clean (597,824 and 2,112,632 states, `make model`,
@@ -191,10 +211,11 @@ Open:
   either way. The RTL drops it there, so the branch that judges it as a
   nack of A was exercised only on a scratch RTL that reads S one cycle
   earlier (run 034).
-- The mutant draws at seeds 4 and 32, run only to place mutants in the 1.3
-  change, left survivors (4 in draw 4, 2 in draw 32) in ers_meta_store,
-  ers_replay_buffer, ers_replay, ers_queue and ers_regs. They have no better
-  test yet (run 034). The sign-off's own draw catches 30 of 30 and 19 of 20.
+- Only the grant counters of queues 0 and 21 are driven past 2^16 by the
+  bench, so a fault in bit 16 or above of the other 22 goes unseen. The
+  catch of mutant 25 of the draw at seed 32 rests on its lying in queue 21
+  (run 039). Driving all 24 would take about 1.57 million cycles, more than
+  twice the bench.
 - Weaknesses listed in the design review: counters that wrap at 2^32 (R19),
   shift-mode clocks assumed in phase from one tester source (R30), and a
   bridge whose stale acknowledge, after a synchronizer that resolves one
@@ -207,8 +228,6 @@ Open:
   1.3 RTL passed it in a trial. The scoreboard applies every ack's sample
   and does not model the loss of an older ack's sample when a later ack is
   judged first (interface, section 5.3); neither step meets that case.
-- `signoff run --release` has not been run on run 037's build, and a pass
-  of 369f0ad from an empty build folder has not been run.
 
 ## Releases
 
@@ -218,14 +237,16 @@ Open:
 | 1.1 | 257538a | 257538a | run 025 | the 1.0 function with clock gates per slice group and the flow changes that took the hold cells down |
 | 1.2 | e4ad804 | 53fb611 | run 030 | the replay timer, a functional ECO on the 1.1 routed database |
 | 1.3 | 2f30017 | 5bf2450 | run 036 | idle repeats of a nack of S no longer counted, a change in wires alone on the 1.2 final database |
-| 1.4 | 369f0ad | 854ef8f | run 037 | the replay mark mended, a new layout by the full flow from the 1.4 RTL |
+| 1.4 | 369f0ad | 854ef8f | run 037, and run 038 in one pass from 3eae9cc with `--release` | the replay mark mended, a new layout by the full flow from the 1.4 RTL |
 
 A checkout of the commit that a release was built from builds it with
 `make signoff`. Release 1.4 was built by run 037 from 40fccdc and
 continued in the same folder on the commits that mended its stops, ending
 at 369f0ad. The inputs of every stage that it built are those of 369f0ad
-by their content stamps. A pass of 369f0ad from an empty folder has not
-been run.
+by their content stamps. Run 038 built 3eae9cc, which changes only the own
+checks' chain pairing, documents and run records against 369f0ad, in one pass from an
+empty folder, with the same databases by sha256 and `signoff run
+--release` ending SIGNOFF PASS.
 
 ## Release 1.4
 
@@ -298,8 +319,8 @@ on the macros' typical-only views and is an estimate:
 
 Open for release 1.4: no spare cells, the ID version, the setup margin
 below 1.3's and the shift-mode hold that rests on one clock swap (Open,
-above). `signoff run --release` has not been run on run 037's build, and
-a pass of 369f0ad from an empty folder has not been run.
+above). Run 038 built it again in one pass and passed `signoff run
+--release` (Status, above).
 
 ## Release 1.3
 
@@ -405,8 +426,9 @@ Open for release 1.3:
 - The mutant draws at seeds 4 and 32, run only to place mutants in the
   changed term, left survivors (4 in draw 4, 2 in draw 32) in units that
   the change does not touch (ers_meta_store, ers_replay_buffer, ers_replay,
-  ers_queue, ers_regs). They have no better test yet (run 034). The sign-off's own draw catches
-  30 of 30 and 19 of 20.
+  ers_queue, ers_regs), which got no better test in release 1.3. Run 039
+  added steps that catch all six (Status, above). The sign-off's own draw
+  catches 30 of 30 and 19 of 20.
 
 ## Release 1.2
 
